@@ -1,0 +1,300 @@
+Washita-DBF specification
+=========================
+
+Washita-DBF is the digital beamformer of one 16-element subarray in an upper-mid-band
+active antenna unit. It splits each element's complex baseband stream into 16 subbands,
+weights every subband sample for two beams, sums the 16 elements per subband and beam, and
+turns the two beam spectra back into time samples. The design runs on one core clock of
+1.0625 GHz (941.18 ps) in ASAP7. Configuration is 32-bit AHB-Lite on ``hclk`` and test
+access is an IEEE 1149.1 TAP on ``tck``.
+
+The die holds four identical hardened partitions (``dbf_partition``, instances ``u_part0``
+to ``u_part3``) and a top level (``washita_dbf``). Partition ``p`` serves elements ``4p``
+to ``4p+3``. The ports and registers are listed in :doc:`interface`. This document
+gives the behaviour, the number formats and the latencies that verification needs.
+
+Both filter banks use the polyphase-plus-FFT structure of "A 6×5×4mm³ General Purpose
+Audio Sensor Node with a 4.7μW Audio Processing IC" (section "Audio Processing IC"), where
+polyphase subband filtering is computed with an FFT instead of a direct filter bank. Here
+the analysis bank is critically sampled with 16 subbands, and the synthesis bank is its
+transpose.
+
+Stream and frames
+-----------------
+
+The stream is rate matched and has no backpressure. A frame is 64 consecutive input
+cycles: 16 samples of element 0 of each partition, then 16 of element 1, 2 and 3. The top
+sends 32 output samples per frame, beam 0 and beam 1 in turn, one every other cycle, so
+throughput is 500 samples per 1000 cycles.
+
+``TAPS``, the number of taps per polyphase branch, is a parameter of both levels (3 to
+5). The prototype filter has ``L = 16*TAPS`` coefficients.
+
+Frame acceptance
+~~~~~~~~~~~~~~~~
+
+A frame starts in a cycle in which ``elem_valid`` and ``elem_sof`` are both high and no
+frame slot is open. It opens a slot of exactly 64 cycles. ``elem_sof`` is ignored inside a
+slot. If ``elem_valid`` is low in any cycle of the slot, the frame is dropped: its
+remaining samples are replaced by zero, it still runs through the analysis filter (so the
+history lines of all four elements advance by one frame), and its sums are never sent.
+A new frame can start in the first cycle after a slot ends. Outside a slot, cycles without
+``elem_sof`` are ignored.
+
+After a core reset or a BIST run the filter histories are cleared (see below). Frames whose
+``elem_sof`` arrives earlier than ``T_READY`` cycles after the reset or BIST end are not
+accepted.
+
+Partition data path
+-------------------
+
+All arithmetic is two's complement. ``>>>`` is an arithmetic right shift, so it rounds
+towards minus infinity. ``wrapN(v)`` keeps the low ``N`` bits of ``v`` as a signed
+number, and ``satN(v)`` clamps ``v`` to ``[-2**(N-1), 2**(N-1)-1]``. Complex values are
+pairs (I, Q) and every operation on them is done on the two parts separately unless a
+complex product is shown.
+
+Input samples
+~~~~~~~~~~~~~
+
+Sample ``n`` (0 to 15) of element ``e`` in frame ``m`` is ``x[e][m][n]``, with 12-bit I and
+Q (``elem_data[11:0]`` is I, ``elem_data[23:12]`` is Q at the partition).
+
+Prototype filter
+~~~~~~~~~~~~~~~~
+
+The coefficients are fixed 16-bit constants, computed as follows with ``L = 16*TAPS``::
+
+    c[n] = sinc((n - (L-1)/2) / 16) * (0.54 - 0.46*cos(2*pi*n/(L-1)))
+    h[n] = floor(32767 * c[n] / max(c) + 0.5)          n = 0 .. L-1
+
+``sinc(x)`` is ``sin(pi*x)/(pi*x)`` with ``sinc(0) = 1``. The reference model computes the
+table, and the RTL holds it as a generated package. Both banks use the same ``h``.
+
+Analysis polyphase filter
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Branch ``j`` of element ``e`` gets sample ``j`` of each frame::
+
+    acc        = sum over t = 0 .. TAPS-1 of h[16*t + j] * x[e][m-t][j]
+    u[e][m][j] = wrap16(acc >>> 12)
+
+Samples before the first frame after a reset or BIST run are zero. The ``TAPS-1`` older
+samples of each (element, branch) line are kept in the history macros, I parts in one and
+Q parts in the other, 12 bits a sample.
+
+16-point FFT
+~~~~~~~~~~~~
+
+The 16 branch outputs ``u[0..15]`` of an element block go through a radix-2² decimation in
+frequency FFT, written below with ``n = 8*n1 + 4*n2 + n3`` and ``k = k1 + 2*k2 + 4*k3``.
+Every butterfly output is halved, and the twiddle multiply halves once more, so the result
+is the DFT divided by 32. Sums inside a butterfly are formed at full width before the
+shift, so no intermediate overflows::
+
+    A(n2, n3; k1)  = (u[4*n2 + n3] + (-1)**k1 * u[4*n2 + n3 + 8]) >>> 1
+    B(n3; k1, k2)  = (A(0, n3; k1) + (-j)**k1 * (-1)**k2 * A(1, n3; k1)) >>> 1
+    C(n3; k1, k2)  = (B(n3; k1, k2) * W[n3 * (k1 + 2*k2)]) >>> 15
+    with n3 = 2*m1 + m2 and k3 = l1 + 2*l2:
+    D(m2; l1)      = (C(m2) + (-1)**l1 * C(m2 + 2)) >>> 1
+    X[k]           = (D(0; l1) + (-j)**l1 * (-1)**l2 * D(1; l1)) >>> 1
+
+``W[i]`` is the 16-bit twiddle ``round(16384 * exp(-2j*pi*i/16))`` per part, with halves
+rounded away from zero, so ``W[0] = 16384`` (the product with ``W[0]`` is still taken,
+which halves the value). The complex product is ``(Br*Wr - Bi*Wi, Br*Wi + Bi*Wr)``, each
+part shifted by 15 and kept in 16 bits. Multiplying by ``-j`` maps ``(a, b)`` to
+``(b, -a)``. All of ``A``, ``B``, ``C``, ``D`` and ``X`` are 16 bits.
+
+Subbands leave the FFT in bit-reversed order: the ``t``-th output of a block (``t`` = 0 to
+15) is subband ``k = bitrev4(t)``.
+
+Weights
+~~~~~~~
+
+The active weight bank is read at address ``{state[1:0], e[1:0], k[3:0]}``. The 64-bit
+word holds the beam 0 weight in bits 31:0 and beam 1 in bits 63:32, each with I in the
+low 16 bits and Q in the high 16 bits (Q15 format). For beam ``b``::
+
+    P[b] = wrap21(X * w[b] >>> 11)            complex product, parts shifted separately
+
+``state`` is the steering state in use for the frame.
+
+Element sums
+~~~~~~~~~~~~
+
+Per frame, subband and beam::
+
+    S[b][k] = wrap23(P[b] of element 0 + element 1 + element 2 + element 3)
+
+The sums of a frame are sent as a burst of 16 cycles on ``sum_data`` in natural subband
+order, with ``sum_valid`` high and ``sum_sof`` high on subband 0. ``sum_data`` holds, from
+the most significant bit, beam 1 I, beam 1 Q, beam 0 I and beam 0 Q, 23 bits each. A
+partition sends the sums of every accepted frame that was not dropped and was weighted
+from a known bank (see below).
+
+Top data path
+-------------
+
+The top adds the four partitions' sums::
+
+    Z[b][k] = S[b][k] of u_part0 + u_part1 + u_part2 + u_part3        (25 bits, exact)
+
+and scales them for the synthesis bank::
+
+    Y[b][k] = sat16(Z[b][k] >>> 6)
+
+The four partitions run in lock step, so their bursts arrive in the same cycle.
+
+16-point IFFT
+~~~~~~~~~~~~~
+
+The IFFT is the FFT above with ``W[i]`` replaced by its conjugate and ``-j`` by ``+j``.
+It takes ``Y[b][0..15]`` in natural order and gives ``v[b][m][t']`` for time index
+``t' = bitrev4(t)`` at its ``t``-th output. Beam 0's block goes first, beam 1's block
+follows it.
+
+Synthesis polyphase filter
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For received frame ``m``, beam ``b`` and time index ``j``::
+
+    acc           = sum over t = 0 .. TAPS-1 of h[16*t + j] * v[b][m-t][j]
+    y[b][16*m+j]  = sat16(acc >>> 14)
+
+``m`` counts the frames that the top has received. A frame that a partition did not send
+is not counted, and samples before the first received frame after a reset or BIST run are
+zero. The history macros hold the ``TAPS-1`` older ``v`` samples of each (beam, branch)
+line, I in one macro and Q in the other, 16 bits a sample.
+
+Beam output
+~~~~~~~~~~~
+
+Each received frame gives 32 output samples in this order: ``y[0][16m]``, ``y[1][16m]``,
+``y[0][16m+1]``, ``y[1][16m+1]`` and so on to ``y[1][16m+15]``. They leave on alternate
+cycles, with ``beam_valid`` high, ``beam_id`` the beam, ``beam_data[15:0]`` I and
+``beam_data[31:16]`` Q, and ``beam_sof`` high on the first sample of the frame. The last
+sample leaves 62 cycles after the first. ``beam_valid`` is low in every other cycle.
+
+Latencies
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - From
+     - To
+     - Cycles
+   * - ``T_WR``
+     - ``elem_sof`` sampled at the top port
+     - first weight read of that frame
+     - set by the RTL, see :doc:`interface`
+   * - ``T_OUT``
+     - ``elem_sof`` sampled at the top port
+     - ``beam_sof`` of that frame
+     - set by the RTL, see :doc:`interface`
+   * - ``T_READY``
+     - ``core_rst_n`` sampled high, or BIST enable seen low
+     - first cycle in which ``elem_sof`` is accepted
+     - at most 96
+
+Weights and band switch
+-----------------------
+
+Each partition holds two weight banks, active and shadow. Only a band switch writes the
+shadow bank. The band library (two 256x256 macros at the top, bands 0 and 1) keeps two
+complete weight sets. Word ``a`` of a band holds the four partitions' 64-bit weights at
+bank address ``a``, partition ``p`` in bits ``64p+63:64p``.
+
+A band switch is a write of the ``BAND_SWITCH`` register. The write's data is on the bus
+at the ``hclk`` edge that ends its first data-phase cycle (edge ``E``). The core accepts
+it at most 3 core cycles after ``E``, and the transfer completes only after that. The band
+is then read from the library at addresses 0 to 255, one per cycle, and written into every
+partition's shadow bank. The first shadow write happens at most 8 core cycles after ``E``
+and the last at most 263 cycles after ``E`` (and at least 260).
+
+Each partition swaps its banks once the last shadow write has landed, in the first cycle
+in which a frame start reaches its weight-read stage or in which that stage holds no
+frame. A frame therefore never mixes two banks. A frame uses the new bank exactly when its
+start reaches the weight-read stage at least one cycle after the last shadow write. The
+new weights are in use within 3 + 5 + 255 + 64 = 327 cycles of ``E``.
+
+While a switch is running or waiting to swap in any partition, a further ``BAND_SWITCH``
+write is refused with an ERROR response and has no effect.
+
+A steering-state change (register ``STEER``) takes effect in the same way, at a frame
+start in the weight-read stage or while that stage holds no frame.
+
+Known weights
+~~~~~~~~~~~~~
+
+A core reset or a BIST run leaves the active bank's contents unknown. Each partition
+marks its active bank unknown on either, and known again at the next swap. Frames weighted
+from an unknown bank are not sent, so ``beam_valid`` stays low after a core reset or BIST
+until the first frame weighted after a band switch reaches the output. Library contents
+survive a core reset.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 941.18 ps in ``func`` and ``bist``, 10 ns in ``shift`` and ``capture``
+     - data path, configuration registers, core half of the bridge, BIST engines; the
+       partitions have no other clock
+   * - ``hclk``
+     - 4 ns
+     - AHB half of the bridge; in test mode it is clocked by ``core_clk`` through a clock
+       mux
+   * - ``tck``
+     - 20 ns
+     - TAP controller, instruction register, ``BIST_CTRL`` and ``BIST_STATUS``
+
+The three clocks are asynchronous to each other. Every reset can be asserted and released
+alone, and a reset pulse can be as short as one cycle of its clock.
+
+``core_rst_n``
+   Synchronized into the core domain and used as a synchronous reset. It clears the data
+   path, the configuration registers, the band-switch state and the BIST engines, marks
+   the weights unknown and clears both filters' histories (the history macros are swept
+   with zeros, which takes at most ``T_READY`` cycles). Weight banks and library keep
+   their contents. While the core is in reset, and until the AHB half has seen the reset
+   end, every AHB transfer to the block completes with an ERROR response and has no
+   effect. A transfer that was in flight when the reset came also ends with ERROR and
+   has no effect.
+
+``hresetn``
+   Released synchronously to ``hclk``, as AHB requires, and used directly as a
+   synchronous reset of the AHB half, so a transfer in the first cycle after the reset is
+   captured. It clears the AHB half only. A core access in flight completes in the core,
+   but its response is dropped, and the AHB half holds the data phase of the next transfer
+   until the core half is idle again.
+
+``trst_n``
+   Resets the TAP controller, the instruction register and ``BIST_CTRL`` asynchronously,
+   whether or not ``tck`` runs. ``tms`` must be high while ``trst_n`` rises, which keeps the
+   controller in Test-Logic-Reset, so the release needs no synchronizer. Clearing
+   ``BIST_CTRL`` drops BIST enable, which stops any run and hands the macros back to the
+   data path.
+
+Test
+----
+
+Full scan with clock gating. ``test_mode`` is high in the ``shift`` and ``capture`` modes
+and selects ``core_clk`` for the AHB half. ``scan_en`` selects shift. The top ports carry
+40 chains: bits 0 to 7 for the top's own flip-flops and ``8+8p`` to ``15+8p`` for partition
+``p``.
+
+Each of the 28 macros has a March C- engine of its own (10N operations: up w0; up r0 w1;
+up r1 w0; down r0 w1; down r1 w0; up r0, with all-zero and all-one words). On two-port
+macros, reads use the read port and writes the write port. BIST is run through the TAP:
+``BIST_CTRL`` sets enable, start and the 28-bit macro select, and ``BIST_STATUS`` gives 28
+done and 28 fail bits. Macro numbers are listed in :doc:`interface`. All selected engines
+run in parallel, and the run of all 28 ends within 2,700 core cycles of the start. BIST
+overwrites the weights, the library and the histories, so the weights must be reloaded
+and a band switch run afterwards.
