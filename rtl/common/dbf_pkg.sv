@@ -1,0 +1,7 @@
+// Design-wide constants
+package dbf_pkg;
+
+  // Taps per polyphase branch, in both filter banks (3 to 5)
+  localparam int TAPS = 4;
+
+endpackage
