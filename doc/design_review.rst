@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and worked
+from the requirements and the plan alone. A second reading of the plan against the
+requirements added cases S1 to S5. Each finding below is a case that failed on the plan
+as it stood, with the fix now in :doc:`specification` and the test or run that covers it.
+Bench runs are named by their plusargs (see :doc:`verification`).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A steering write followed at once by a band switch kept the bridge busy, so the
+       core saw the command 15 to 24 cycles late and the switch took up to 348 cycles. A
+       separate fast path for the command could overtake a library write and broadcast a
+       stale word.
+     - serious
+     - The command is an ordinary register write behind the bridge, writes are not
+       posted, and the 330 cycles count from the edge that ends the command's first
+       data-phase cycle (3 + 5 + 255 + 64 = 327).
+     - bench ``test=switch_after_write``
+   * - R2
+     - With TRST synchronized by plain flip-flops, TRST held low with TCK stopped left
+       the TAP and BIST enable at power-up values.
+     - serious
+     - ``trst_n`` resets the TAP controller, instruction register and ``BIST_CTRL``
+       asynchronously (amended by S5: no release synchronizer).
+     - bench ``test=tap``; four-state reset check
+   * - R3
+     - A fixed 32-entry output map let the next frame overwrite beam 0 sample 14 at
+       cycle 71 before it was sent at cycle 75.
+     - serious
+     - The output buffer reorders in place with the write map alternating each frame
+       between the slot and its 5-bit reversal, or has 64 entries.
+     - bench ``test=workload`` against the model over many frames
+   * - R4
+     - A toggle synchronizer for the command turned an ``hclk`` reset after an odd number
+       of switches into a spurious command.
+     - serious
+     - No toggle. The command is accepted only while no switch runs or waits to swap,
+       otherwise it gets ERROR.
+     - bench ``test=resets`` (each reset alone after one and two switches),
+       ``test=band_switch`` (second command)
+   * - R5
+     - A swap timed at the input gave element 3 of the last frame before a gap the new
+       band and elements 0 to 2 the old one, and that frame waited for the next start of
+       frame.
+     - serious
+     - Valid and frame start travel with the data, the swap is taken at the weight-read
+       stage, the pipeline flushes, and the read-out runs on its own count.
+     - bench ``test=gap``
+   * - R6
+     - A late acknowledge after an ``hclk`` reset completed the next access with OKAY,
+       and a short core reset could be missed by the AHB half.
+     - serious
+     - The core half copies the request and shows a busy level, the AHB half waits for
+       it after its own reset or an ERROR, and the core reset seen by the AHB half is
+       stretched.
+     - bench ``test=resets``
+   * - R7
+     - The centre column left about 3,700 um² of rows for 3,500 to 4,000 um² of the top's
+       routed logic.
+     - serious
+     - Shared library port registers, and placement regions for the top's logic in the
+       channels and margins.
+     - top placement run, region densities in runs/
+   * - R8
+     - With the top's tree balanced to the partition clock pins, partition and top
+       registers were 280 ps apart, and the broadcast missed hold at FF.
+     - serious
+     - The top's registers are balanced to the partitions' registers, 35 ps skew per
+       level and 30 ps between levels.
+     - flat timing in every mode at SS and FF, and the insertion and skew script (clock
+       tree work, not yet run)
+   * - R9
+     - A second command between the first switch's last write and its swap wrote the
+       same shadow bank, and the swap mixed two bands.
+     - serious
+     - As R4, a command is refused until every partition has swapped.
+     - bench ``test=band_switch``
+   * - R10
+     - After a core reset bank 0 became active whatever it held.
+     - minor
+     - Each partition marks its bank unknown after reset or BIST and sends no frame
+       weighted from it.
+     - bench ``test=resets``
+   * - R11
+     - One broadcast register served two libraries against the register-at-macro rule.
+     - minor
+     - The band mux sits ahead of the broadcast register, the one stated exception.
+     - top synthesis and timing runs
+   * - R12
+     - The test clock mux made a clock branch with no lockup latches and no arrival
+       target.
+     - minor
+     - Lockup latches where chains enter or leave that branch, and a test-mode arrival
+       target.
+     - scan shift simulation and shift-mode hold (scan work, not yet run)
+   * - R13
+     - Every macro input missed the macros' 50 ps hold at FF.
+     - minor
+     - Macro clock pins are tapped about 40 ps ahead of their input registers, and the
+       remaining hold buffers are counted.
+     - hold at FF in sign-off (clock tree work, not yet run)
+   * - R14
+     - Partitions sized at 54% from synthesis ended at 58 to 64% when routed.
+     - minor
+     - The outline is sized from the placed area plus growth.
+     - floorplan check on the placed partition
+   * - R15
+     - The top's IR share held for only one bump model.
+     - minor
+     - Each rail has its own 50 um bump array, each bump is modelled over its pad.
+     - IR estimate of the placed top in runs/
+   * - S1
+     - After a core reset, frames weighted from unknown weights, and outputs mixing
+       uncleared filter history, were sent as valid.
+     - serious
+     - Both filters' histories are cleared after a reset or BIST run, and frames
+       weighted from an unknown bank are never sent, so every sent sample is made from
+       known weights and known history.
+     - bench ``test=resets`` and ``test=bist`` against the model
+   * - S2
+     - A frame dropped after element 1 left the element histories a frame apart, and an
+       early restart broke the 64-cycle spacing.
+     - serious
+     - A dropped frame is completed with zero samples to its 64th cycle and not sent, and
+       ``elem_sof`` is ignored until its slot ends.
+     - bench ``test=dropped``
+   * - S3
+     - The first AHB transfer after ``hresetn`` rose was missed while the synchronized
+       reset was still low, and completed with OKAY.
+     - serious
+     - ``hresetn`` is used directly as the synchronous reset of the AHB half, and every
+       selected transfer is captured when ``hready`` is high.
+     - bench ``test=ahb`` with ``hready`` from another slave
+   * - S4
+     - After a two-cycle core reset the core half accepted the old request, so a write
+       answered with ERROR was still carried out.
+     - serious
+     - After a core reset the core half accepts nothing until the AHB half has
+       acknowledged the reset and the request is low.
+     - bench ``test=resets``
+   * - S5
+     - A two-stage TRST release synchronizer made the TAP miss the first TMS bits after
+       release.
+     - serious
+     - ``trst_n`` drives the TAP's asynchronous resets directly; ``tms`` is high at
+       release, as IEEE 1149.1 recommends.
+     - bench ``test=tap``
