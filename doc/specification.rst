@@ -76,8 +76,12 @@ Analysis polyphase filter
 
 Branch ``j`` of element ``e`` gets sample ``j`` of each frame::
 
-    acc        = sum over t = 0 .. TAPS-1 of h[16*t + j] * x[e][m-t][j]
+    acc        = sum over t = 0 .. TAPS-1 of h[16*(TAPS-1-t) + j] * x[e][m-t][j]
     u[e][m][j] = wrap16(acc >>> 12)
+
+The oldest sample takes the first block of ``h``, so the branch filters together form one
+time-invariant filter. Pairing the newest sample with the first block instead reverses
+``h`` inside each block and costs about 50 dB of stopband rejection at ``TAPS`` = 4.
 
 Samples before the first frame after a reset or BIST run are zero. The ``TAPS-1`` older
 samples of each (element, branch) line are kept in the history macros, I parts in one and

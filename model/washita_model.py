@@ -161,8 +161,8 @@ class Partition:
         branches = []
         for j in range(SUBBANDS):
             line = [samples[j]] + self.history[element][j]
-            acc_re = sum(self.coeff[SUBBANDS * t + j] * line[t][0] for t in range(self.taps))
-            acc_im = sum(self.coeff[SUBBANDS * t + j] * line[t][1] for t in range(self.taps))
+            acc_re = sum(self.coeff[SUBBANDS * (self.taps - 1 - t) + j] * line[t][0] for t in range(self.taps))
+            acc_im = sum(self.coeff[SUBBANDS * (self.taps - 1 - t) + j] * line[t][1] for t in range(self.taps))
             branches.append((wrap(acc_re >> 12, 16), wrap(acc_im >> 12, 16)))
             self.history[element][j] = line[:self.taps - 1]
         return branches

@@ -223,3 +223,19 @@ def test_port_words_round_trip():
     frame = [[(e, n) for n in range(16)] for e in range(16)]
     cycles = wm.frame_cycles(frame)
     assert wm.unpack_elem(cycles[17]) == [(1, 1), (5, 1), (9, 1), (13, 1)]
+
+
+@pytest.mark.parametrize("taps", [3, 4, 5])
+def test_analysis_bank_rejects_distant_tone(taps):
+    # a tone 3.25 subbands away from subband 5 must be at least 40 dB down there
+    def level(bin_position):
+        partition = wm.Partition(taps)
+        peak = 0.0
+        for frame in range(3 * taps):
+            block = tone_block(frame, bin_position, 2000)
+            spectrum = wm.fft16(partition.analysis(0, block))
+            if frame >= taps:
+                peak = max(peak, abs(complex(*spectrum[5])))
+        return peak
+
+    assert 20 * math.log10(max(level(8.25), 1e-3) / level(5.0)) < -40.0
