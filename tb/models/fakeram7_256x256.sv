@@ -1,0 +1,27 @@
+// Behavioural model of the 256x256 single-port library macro
+module fakeram7_256x256 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [255:0] wd_in,
+  output logic [255:0] rd_out
+);
+
+  logic [255:0] memory [0:255];
+
+  // Write
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+  end
+
+  // Read, registered, held between reads
+  always_ff @(posedge clk) begin
+    if (ce_in && !we_in) begin
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
