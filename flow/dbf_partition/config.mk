@@ -1,0 +1,48 @@
+# dbf_partition: ORFS settings by stage
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+PARTITION_FLOW_DIR = $(PROJECT_ROOT)/flow/dbf_partition
+export COMMON_FLOW_DIR = $(PROJECT_ROOT)/flow/common
+
+export DESIGN_NAME = dbf_partition
+export DESIGN_NICKNAME = dbf_partition
+
+include $(COMMON_FLOW_DIR)/asap7.mk
+
+# Sources
+export VERILOG_FILES ?= $(shell $(PYTHON_EXE) $(COMMON_FLOW_DIR)/sources.py $(PROJECT_ROOT) $(DESIGN_NAME))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/dbf_partition/flow.sdc
+export PARTITION_SDC_DIR = $(PROJECT_ROOT)/constraints/dbf_partition
+
+# Macros
+PARTITION_MACROS = fakeram_256x64 fakeregfile_64x64 fakeregfile_32x46
+export ADDITIONAL_LEFS = $(foreach m,$(PARTITION_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(PARTITION_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Synthesis
+export ABC_CLOCK_PERIOD_IN_PS = 941.18
+
+# Floorplan. The outline is 1.2:1, and both sides are 0.024 um more than a
+# multiple of the M4 and M5 pitch (0.048 um), so that pins stay on track when
+# the top mirrors the partition. The core keeps a margin of four rows.
+export DIE_AREA = 0 0 115.992 96.648
+export CORE_AREA = 1.08 1.08 114.912 95.31
+export FOOTPRINT_TCL = $(PARTITION_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PARTITION_FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(PARTITION_FLOW_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Repair
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
