@@ -17,7 +17,7 @@ module dbf_band_library (
   input  logic         access_write,
   input  logic         access_band,
   input  logic [7:0]   access_address,
-  input  logic [2:0]   access_lane,
+  input  logic [7:0]   access_lane,
   input  logic [31:0]  access_wdata,
   output logic [255:0] word,
   output logic         wt_valid,
@@ -49,6 +49,7 @@ module dbf_band_library (
   logic [255:0] rd_out_1;
 
   // BIST engines
+  logic         bist_busy_0;
   logic         bist_read_0;
   logic         bist_write_0;
   logic [7:0]   bist_address_0;
@@ -70,7 +71,7 @@ module dbf_band_library (
     .enable     (bist_en),
     .start      (bist_start),
     .select     (bist_sel[0]),
-    .busy       (),
+    .busy       (bist_busy_0),
     .done       (bist_done[0]),
     .fail       (bist_fail[0]),
     .read_en    (bist_read_0),
@@ -120,18 +121,21 @@ module dbf_band_library (
   assign bist_write = bist_write_0 || bist_write_1;
 
   always_comb begin
-    merged_word = word;
-    merged_word[32*access_lane +: 32] = access_wdata;
+    for (int lane = 0; lane < 8; lane++) begin
+      merged_word[32*lane +: 32] = access_lane[lane] ? access_wdata : word[32*lane +: 32];
+    end
   end
 
   assign capture_1 = read_1 && read_bist;
   assign wdata_load = capture_1 || (bist_en ? bist_write : access_write);
 
+  // The BIST pattern is chosen by which engine runs rather than by its write request,
+  // so the 256 selects stay off the engines' request decode
   always_comb begin
     if (capture_1) begin
       next_wdata = rd_out_1;
     end else if (bist_en) begin
-      next_wdata = bist_write_0 ? bist_data_0 : bist_data_1;
+      next_wdata = bist_busy_0 ? bist_data_0 : bist_data_1;
     end else begin
       next_wdata = merged_word;
     end
@@ -153,12 +157,13 @@ module dbf_band_library (
     end
   end
 
+  // The address is loaded every cycle, since it matters only with a chip enable
   always_ff @(posedge clk) begin
     if (bist_en) begin
       port_address <= bist_read_0 ? bist_address_0 : bist_address_1;
     end else if (switch_read) begin
       port_address <= switch_address;
-    end else if (access_read || access_write) begin
+    end else begin
       port_address <= access_address;
     end
   end
@@ -249,7 +254,7 @@ module dbf_band_library (
 
   // Both engines issue the same requests when both run, and a read check of engine 25
   // never meets a BIST write in the write-data register.
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_n && bist_en && bist_read_0 && bist_read_1) begin
       assert (bist_address_0 == bist_address_1 && bist_write_0 == bist_write_1)
         else $error("library BIST engines out of step");

@@ -29,7 +29,7 @@ module dbf_bridge_core (
   output logic         access_write,
   output logic         access_band,
   output logic [7:0]   access_address,
-  output logic [2:0]   access_lane,
+  output logic [7:0]   access_lane,
   output logic [31:0]  access_wdata,
   input  logic [255:0] library_word
 );
@@ -53,6 +53,7 @@ module dbf_bridge_core (
   logic        command_write;
   logic [31:0] command_wdata;
   logic [1:0]  wait_count;
+  logic [7:0]  lane_select;
   logic        band;
 
   // Request into core_clk
@@ -73,11 +74,17 @@ module dbf_bridge_core (
   assign command_library = !command_address[12];
   assign command_register = command_address[1:0];
   assign switch_refused = switch_running || bist_en;
-  assign library_lane = library_word[32*access_lane +: 32];
+  // Lane of a library word, by a one-hot select taken while decoding
+  always_comb begin
+    library_lane = '0;
+    for (int lane = 0; lane < 8; lane++) begin
+      library_lane = library_lane | (library_word[32*lane +: 32] & {32{lane_select[lane]}});
+    end
+  end
 
   assign access_band = command_address[11];
   assign access_address = command_address[10:3];
-  assign access_lane = command_address[2:0];
+  assign access_lane = lane_select;
   assign access_wdata = command_wdata;
 
   // Library and band-switch requests, straight to the library port registers
@@ -93,6 +100,12 @@ module dbf_bridge_core (
       command_address <= request_address;
       command_write <= request_write;
       command_wdata <= request_wdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == DECODE) begin
+      lane_select <= 8'd1 << command_address[2:0];
     end
   end
 

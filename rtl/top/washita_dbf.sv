@@ -118,7 +118,7 @@ module washita_dbf (
   logic         access_write;
   logic         access_band;
   logic [7:0]   access_address;
-  logic [2:0]   access_lane;
+  logic [7:0]   access_lane;
   logic [31:0]  access_wdata;
   logic [255:0] library_word;
   logic         bist_en;
