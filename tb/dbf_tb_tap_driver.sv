@@ -1,0 +1,136 @@
+`timescale 1ns/1ps
+// IEEE 1149.1 TAP driver; TCK runs only while a sequence is clocked
+module dbf_tb_tap_driver (
+  output logic tck,
+  output logic tms,
+  output logic tdi,
+  input  logic tdo
+);
+
+  localparam real HALF_NS = 10.0;
+  localparam int STEPS = 128;
+
+  longint update_ps = 0;
+  int errors = 0;
+
+  initial begin
+    tck = 1'b0;
+    tms = 1'b1;
+    tdi = 1'b0;
+  end
+
+  // $realtime goes into a real on its own: inside an expression it loses its fraction
+  function automatic longint now_ps();
+    real t;
+    t = $realtime;
+    return longint'(t * 1000.0);
+  endfunction
+
+  function automatic void fail(input string text);
+    errors++;
+    $display("BENCH FAIL: %0.1f ns tap: %s", $realtime, text);
+  endfunction
+
+  // One process clocks every sequence. Each TCK period starts low: TMS and TDI change
+  // after the falling edge, and TDO is taken just before the rising edge because the TAP
+  // moves it on the falling edge.
+  bit                 request = 0;
+  int                 request_n = 0;
+  int                 request_update = -1;
+  logic [STEPS-1:0]   request_tms;
+  logic [STEPS-1:0]   request_tdi;
+  logic [STEPS-1:0]   response_tdo;
+
+  initial begin
+    forever begin
+      wait (request == 1);
+      if (tck)
+        fail("sequence started with TCK high");
+      response_tdo = '0;
+      for (int i = 0; i < request_n; i++) begin
+        tms = request_tms[i];
+        tdi = request_tdi[i];
+        #(HALF_NS);
+        response_tdo[i] = tdo;
+        tck = 1'b1;
+        #(HALF_NS);
+        tck = 1'b0;
+        if (i == request_update)
+          update_ps = now_ps();
+      end
+      request = 0;
+    end
+  end
+
+  task automatic clock_steps(input int n, input logic [STEPS-1:0] modes, input logic [STEPS-1:0] data,
+                          input int update_step, output logic [STEPS-1:0] out);
+    request_n = n;
+    request_tms = modes;
+    request_tdi = data;
+    request_update = update_step;
+    request = 1;
+    wait (request == 0);
+    out = response_tdo;
+  endtask
+
+  task automatic steps(input logic [STEPS-1:0] modes, input int n);
+    logic [STEPS-1:0] out;
+    clock_steps(n, modes, '0, -1, out);
+  endtask
+
+  task automatic step(input logic mode);
+    steps(STEPS'(mode), 1);
+  endtask
+
+  task automatic test_logic_reset();
+    steps(STEPS'(5'h1F), 5);
+  endtask
+
+  task automatic idle(input int n);
+    steps('0, n);
+  endtask
+
+  task automatic random_walk(input int n);
+    steps({$urandom, $urandom, $urandom, $urandom}, n);
+  endtask
+
+  // From Run-Test/Idle back to Run-Test/Idle
+  task automatic scan_ir(input logic [3:0] code, output logic [3:0] captured);
+    logic [STEPS-1:0] out;
+    clock_steps(10, STEPS'(10'b01_1000_0011), STEPS'({code, 4'b0000}), -1, out);
+    captured = out[7:4];
+  endtask
+
+  // Select-DR, Capture-DR, Shift-DR for n bits, Exit1-DR, Update-DR (whose falling edge
+  // sets update_ps), Run-Test/Idle
+  task automatic scan_dr(input int n, input logic [63:0] data_in, output logic [63:0] data_out);
+    logic [STEPS-1:0] modes;
+    logic [STEPS-1:0] data;
+    logic [STEPS-1:0] out;
+    modes = STEPS'(1) | (STEPS'(3) << (n + 2));
+    data = STEPS'(data_in) << 3;
+    clock_steps(n + 5, modes, data, n + 3, out);
+    data_out = 64'(out >> 3);
+    if (n < 64)
+      data_out = data_out & ((64'd1 << n) - 1);
+  endtask
+
+  // Stops TCK high after a rising edge
+  task automatic stop_high(input logic mode);
+    tms = mode;
+    #(HALF_NS);
+    tck = 1'b1;
+    #(HALF_NS);
+  endtask
+
+  // TMS high, as it must be while TRST rises
+  task automatic park();
+    tms = 1'b1;
+  endtask
+
+  task automatic resume_low();
+    tck = 1'b0;
+    #(HALF_NS);
+  endtask
+
+endmodule

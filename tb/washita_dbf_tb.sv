@@ -1,0 +1,1497 @@
+`timescale 1ns/1ps
+// Self-checking top-level testbench of washita_dbf
+module washita_dbf_tb;
+
+  // Latencies of the RTL (interface, latency list)
+  localparam int T_WR = 30;
+  localparam int T_OUT = 0;
+  localparam int T_READY = 96;
+
+  localparam int FRAME = 64;
+  localparam int SWITCH_LAST_WRITE_MIN = 260;
+  localparam int SWITCH_LAST_WRITE_MAX = 263;
+  localparam int BIST_CYCLES_MAX = 2700;
+  localparam int WATCHDOG_NS = 1000000;
+
+  localparam logic [14:0] ADDR_ID = 15'h4000;
+  localparam logic [14:0] ADDR_STEER = 15'h4004;
+  localparam logic [14:0] ADDR_BAND_SWITCH = 15'h4008;
+  localparam logic [14:0] ADDR_STATUS = 15'h400C;
+  localparam logic [31:0] ID_VALUE = 32'h44424631;
+  localparam logic [31:0] IDCODE_VALUE = 32'h1DBF0001;
+
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_BIST_CTRL = 4'b1000;
+  localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam logic [27:0] ALL_MACROS = 28'hFFFFFFF;
+
+  localparam logic [1:0] IDLE = 2'b00;
+  localparam logic [1:0] BUSY = 2'b01;
+  localparam logic [1:0] NONSEQ = 2'b10;
+
+  // Frame actions in the case files
+  localparam int ACT_SWITCH = 1;
+  localparam int ACT_SWITCH_REFUSED = 2;
+  localparam int ACT_STEER = 3;
+  localparam int ACT_LIBRARY_WRITE = 4;
+  localparam int ACT_STATUS_RUNNING = 5;
+  localparam int ACT_CORE_RESET = 6;
+  localparam int ACT_HCLK_RESET = 7;
+  localparam int ACT_TAP_RESET = 8;
+
+  localparam int MAX_FRAMES = 512;
+  localparam int MAX_LIBRARY = 8192;
+  localparam int PLAN_WORDS = 256;
+
+  // Clocks
+  real    period_ns;
+  longint core_half_ps;
+  longint core_period_ps;
+  longint core_first_ps;
+  longint hclk_period_ps;
+  logic   core_clk;
+  logic   hclk;
+
+  initial begin
+    core_clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.94118;
+    core_half_ps = longint'(period_ns * 500.0 + 0.5);
+    core_period_ps = 2 * core_half_ps;
+    // Core edges fall on odd picoseconds and hclk edges on even ones, so no two coincide
+    core_first_ps = core_half_ps | 1;
+    #(core_first_ps / 1000.0);
+    forever begin
+      core_clk = 1'b1;
+      #(core_half_ps / 1000.0);
+      core_clk = 1'b0;
+      #(core_half_ps / 1000.0);
+    end
+  end
+
+  initial begin
+    hclk = 1'b0;
+    hclk_period_ps = 4000;
+    #1.3;
+    forever begin
+      hclk = 1'b1;
+      #2.0;
+      hclk = 1'b0;
+      #2.0;
+    end
+  end
+
+  // Design
+  logic        core_rst_n;
+  logic [95:0] elem_data;
+  logic        elem_valid;
+  logic        elem_sof;
+  logic [31:0] beam_data;
+  logic        beam_valid;
+  logic        beam_id;
+  logic        beam_sof;
+  logic        hresetn;
+  logic        hsel;
+  logic [14:0] haddr;
+  logic [1:0]  htrans;
+  logic        hwrite;
+  logic [2:0]  hsize;
+  logic [31:0] hwdata;
+  logic        hready;
+  logic        hreadyout;
+  logic [31:0] hrdata;
+  logic        hresp;
+  logic        tck;
+  logic        trst_n;
+  logic        tms;
+  logic        tdi;
+  logic        tdo;
+  logic        bist_done;
+  logic        bist_fail;
+  logic        test_mode;
+  logic        scan_en;
+  logic [39:0] scan_in;
+  logic [39:0] scan_out;
+
+  washita_dbf dut (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .elem_data  (elem_data),
+    .elem_valid (elem_valid),
+    .elem_sof   (elem_sof),
+    .beam_data  (beam_data),
+    .beam_valid (beam_valid),
+    .beam_id    (beam_id),
+    .beam_sof   (beam_sof),
+    .hclk       (hclk),
+    .hresetn    (hresetn),
+    .hsel       (hsel),
+    .haddr      (haddr),
+    .htrans     (htrans),
+    .hwrite     (hwrite),
+    .hsize      (hsize),
+    .hwdata     (hwdata),
+    .hready     (hready),
+    .hreadyout  (hreadyout),
+    .hrdata     (hrdata),
+    .hresp      (hresp),
+    .tck        (tck),
+    .trst_n     (trst_n),
+    .tms        (tms),
+    .tdi        (tdi),
+    .tdo        (tdo),
+    .bist_done  (bist_done),
+    .bist_fail  (bist_fail),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  dbf_tb_ahb_master u_ahb (
+    .hclk           (hclk),
+    .hresetn        (hresetn),
+    .core_first_ps  (core_first_ps),
+    .core_period_ps (core_period_ps),
+    .hclk_period_ps (hclk_period_ps),
+    .hsel           (hsel),
+    .haddr          (haddr),
+    .htrans         (htrans),
+    .hwrite         (hwrite),
+    .hsize          (hsize),
+    .hwdata         (hwdata),
+    .hready         (hready),
+    .hreadyout      (hreadyout),
+    .hrdata         (hrdata),
+    .hresp          (hresp)
+  );
+
+  dbf_tb_tap_driver u_tap (
+    .tck (tck),
+    .tms (tms),
+    .tdi (tdi),
+    .tdo (tdo)
+  );
+
+  dbf_tb_beam_checker #(.T_OUT(T_OUT)) u_check (
+    .core_clk       (core_clk),
+    .core_first_ps  (core_first_ps),
+    .core_period_ps (core_period_ps),
+    .beam_data      (beam_data),
+    .beam_valid     (beam_valid),
+    .beam_id        (beam_id),
+    .beam_sof       (beam_sof)
+  );
+
+  // Time and core cycles
+  int errors = 0;
+
+  function automatic void fail(input string text);
+    errors++;
+    if (errors <= 40)
+      $display("BENCH FAIL: %0.1f ns: %s", $realtime, text);
+  endfunction
+
+  // $realtime goes into a real on its own: inside an expression it loses its fraction
+  function automatic longint now_ps();
+    real t;
+    t = $realtime;
+    return longint'(t * 1000.0);
+  endfunction
+
+  // Core cycle k is the rising edge at core_first_ps + k * core_period_ps
+  function automatic longint cycle_at(input longint t_ps);
+    return (t_ps - core_first_ps) / core_period_ps;
+  endfunction
+
+  function automatic longint cycle_now();
+    return cycle_at(now_ps());
+  endfunction
+
+  // Rising edge that samples what the next falling-edge drive puts on the inputs
+  function automatic longint next_drive_edge();
+    longint first_fall;
+    longint t;
+    t = now_ps();
+    first_fall = core_first_ps + core_half_ps;
+    if (t < first_fall)
+      return 1;
+    return (t - first_fall) / core_period_ps + 2;
+  endfunction
+
+  task automatic core_cycles(input int n);
+    repeat (n) @(negedge core_clk);
+  endtask
+
+  task automatic wait_cycle(input longint cycle);
+    while (cycle_now() < cycle)
+      @(negedge core_clk);
+  endtask
+
+  // Case files
+  string test_name;
+  string case_dir;
+
+  logic [95:0] frame_mem [MAX_FRAMES * FRAME];
+  logic [63:0] sched_mem [MAX_FRAMES];
+  logic [47:0] library_mem [MAX_LIBRARY];
+  logic [31:0] plan_mem [PLAN_WORDS];
+  int group_start [32];
+  int group_count [32];
+  int segment_first [64];
+  int segment_count [64];
+  int segment_expect [64];
+  int segments_total = 0;
+  string path_list [5] = '{"plan.hex", "frames.hex", "sched.hex", "library.hex", "expect.hex"};
+
+  function automatic bit file_exists(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return 0;
+    $fclose(fd);
+    return 1;
+  endfunction
+
+  task automatic load_case();
+    int groups;
+    int segments;
+    int p;
+    string path;
+    case_dir = {"tests/cases/", test_name};
+    for (int i = 0; i < PLAN_WORDS; i++)
+      plan_mem[i] = '0;
+    foreach (sched_mem[i])
+      sched_mem[i] = '0;
+    foreach (library_mem[i])
+      library_mem[i] = '0;
+    foreach (frame_mem[i])
+      frame_mem[i] = '0;
+    foreach (path_list[i]) begin
+      path = {case_dir, "/", path_list[i]};
+      if (!file_exists(path))
+        fail($sformatf("case file %s missing", path));
+    end
+    $readmemh({case_dir, "/plan.hex"}, plan_mem);
+    $readmemh({case_dir, "/frames.hex"}, frame_mem);
+    $readmemh({case_dir, "/sched.hex"}, sched_mem);
+    $readmemh({case_dir, "/library.hex"}, library_mem);
+    u_check.load({case_dir, "/expect.hex"});
+    groups = plan_mem[0];
+    p = 1;
+    for (int g = 0; g < groups; g++) begin
+      group_start[g] = plan_mem[p];
+      group_count[g] = plan_mem[p + 1];
+      p += 2;
+    end
+    segments = plan_mem[p];
+    segments_total = segments;
+    p++;
+    for (int s = 0; s < segments; s++) begin
+      segment_first[s] = plan_mem[p];
+      segment_count[s] = plan_mem[p + 1];
+      segment_expect[s] = plan_mem[p + 2];
+      p += 3;
+    end
+    if (groups == 0 && segments == 0)
+      fail($sformatf("case %s has no plan", test_name));
+  endtask
+
+  // Schedule word of a frame
+  function automatic int s_gap(input logic [63:0] w);
+    return int'(w[15:0]);
+  endfunction
+  function automatic bit s_anchored(input logic [63:0] w);
+    return w[16];
+  endfunction
+  function automatic bit s_sent(input logic [63:0] w);
+    return w[17];
+  endfunction
+  function automatic bit s_measure(input logic [63:0] w);
+    return w[18];
+  endfunction
+  function automatic bit s_pulse(input logic [63:0] w);
+    return w[19];
+  endfunction
+  function automatic bit s_extra_sof(input logic [63:0] w);
+    return w[20];
+  endfunction
+  function automatic bit s_ghost(input logic [63:0] w);
+    return w[21];
+  endfunction
+  function automatic bit s_nostart(input logic [63:0] w);
+    return w[22];
+  endfunction
+  function automatic int s_drop(input logic [63:0] w);
+    return int'(w[28:23]);
+  endfunction
+  function automatic int s_gen(input logic [63:0] w);
+    return int'(w[35:32]);
+  endfunction
+  function automatic int s_action(input logic [63:0] w);
+    return int'(w[39:36]);
+  endfunction
+  function automatic int s_value(input logic [63:0] w);
+    return int'(w[51:40]);
+  endfunction
+  function automatic int s_distance(input logic [63:0] w);
+    return int'(w[63:52]);
+  endfunction
+
+  // Band switches accepted so far, by the core cycle of edge E
+  longint switch_edge [256];
+  int     switch_count = 0;
+  int     switch_figure = -1;
+  int     bank_bits = -1;
+
+  function automatic void record_switch(input longint edge_ps);
+    switch_edge[switch_count % 256] = cycle_at(edge_ps);
+    switch_count++;
+  endfunction
+
+  // Every frame's weight read is checked against the switch windows when it happens: a
+  // frame of the newest band must start its weight reads at least 264 cycles after E, a
+  // frame of the band before at most 259 cycles after E. The last shadow write lands 260
+  // to 263 cycles after E, so only these placements are predictable.
+  longint gen_read [$];
+  int     gen_frame [$];
+  int     gen_value [$];
+  bit     gen_measure [$];
+
+  always @(negedge core_clk) begin
+    while (gen_read.size() > 0 && cycle_now() >= gen_read[0]) begin
+      check_generation(gen_read[0], gen_frame[0], gen_value[0], gen_measure[0]);
+      void'(gen_read.pop_front());
+      void'(gen_frame.pop_front());
+      void'(gen_value.pop_front());
+      void'(gen_measure.pop_front());
+    end
+  end
+
+  function automatic void check_generation(input longint read_cycle, input int frame, input int gen,
+                                           input bit measure);
+    longint distance;
+    if (switch_count == 0) begin
+      if (gen != 0)
+        fail($sformatf("frame %0d expects switch %0d before any switch", frame, gen));
+      return;
+    end
+    distance = read_cycle - switch_edge[(switch_count - 1) % 256];
+    if (gen == switch_count % 16) begin
+      if (distance < SWITCH_LAST_WRITE_MAX + 1)
+        fail($sformatf("frame %0d reads weights %0d cycles after E, too early for the new band",
+                       frame, distance));
+      if (measure) begin
+        $display("band switch: frame %0d reads the new band %0d cycles after E", frame, distance);
+        if (distance > switch_figure)
+          switch_figure = int'(distance);
+      end
+    end else if (gen == (switch_count - 1) % 16) begin
+      if (distance > SWITCH_LAST_WRITE_MIN - 1)
+        fail($sformatf("frame %0d reads weights %0d cycles after E, too late for the old band",
+                       frame, distance));
+    end else begin
+      fail($sformatf("frame %0d expects switch %0d, %0d switches accepted", frame, gen, switch_count));
+    end
+  endfunction
+
+  // Element input
+  bit     stream_stop = 0;
+  longint last_drive_edge = 0;
+  longint frame_sof [MAX_FRAMES];
+  bit     launched [MAX_FRAMES];
+  int     actions_running = 0;
+
+  task automatic drive_core(input logic valid, input logic sof, input logic [95:0] data);
+    @(negedge core_clk);
+    elem_valid = valid;
+    elem_sof = sof;
+    elem_data = data;
+    last_drive_edge = cycle_now() + 1;
+  endtask
+
+  function automatic logic [95:0] noise96();
+    return {$urandom, $urandom, $urandom};
+  endfunction
+
+  // Between frames: stray elem_valid without elem_sof, or elem_sof without elem_valid
+  task automatic drive_gap();
+    int pick;
+    pick = $urandom_range(0, 7);
+    drive_core(pick == 0, pick == 1, noise96());
+  endtask
+
+  task automatic drive_idle();
+    elem_valid = 1'b0;
+    elem_sof = 1'b0;
+  endtask
+
+  task automatic drive_frame(input int i);
+    logic [63:0] w;
+    logic valid;
+    logic sof;
+    int drop;
+    w = sched_mem[i];
+    drop = s_drop(w);
+    for (int c = 0; c < FRAME; c++) begin
+      if (stream_stop) begin
+        drive_idle();
+        return;
+      end
+      if (s_nostart(w)) begin
+        valid = (c != 0);
+        sof = (c == 0);
+      end else begin
+        valid = !(drop != 0 && (s_pulse(w) ? c == drop : c >= drop));
+        sof = (c == 0) || (s_extra_sof(w) && c == 20);
+      end
+      drive_core(valid, sof, valid ? frame_mem[i * FRAME + c] : noise96());
+      if (c == 0) begin
+        if (last_drive_edge != frame_sof[i])
+          fail($sformatf("frame %0d driven at cycle %0d, planned %0d", i, last_drive_edge, frame_sof[i]));
+        if (!s_ghost(w) && !s_nostart(w)) begin
+          if (s_sent(w))
+            u_check.expect_frame(frame_sof[i]);
+          gen_read.push_back(frame_sof[i] + T_WR);
+          gen_frame.push_back(i);
+          gen_value.push_back(s_gen(w));
+          gen_measure.push_back(s_measure(w));
+        end
+      end
+    end
+  endtask
+
+  // Starts the actions of the frames whose start is known from here
+  task automatic plan_ahead(input int i, input int last);
+    longint sof;
+    logic [63:0] w;
+    sof = frame_sof[i];
+    for (int j = i; j <= last; j++) begin
+      w = sched_mem[j];
+      if (j > i) begin
+        if (s_anchored(w))
+          break;
+        sof = sof + FRAME + s_gap(w);
+      end
+      if (s_action(w) != 0 && !launched[j]) begin
+        automatic int frame = j;
+        automatic longint target = sof + T_WR - s_distance(w);
+        launched[j] = 1;
+        actions_running++;
+        fork
+          frame_action(frame, target);
+        join_none
+      end
+    end
+  endtask
+
+  // One process drives every segment, so the frame code is built only once
+  bit stream_request = 0;
+  int stream_segment = 0;
+
+  task automatic stream(input int s);
+    stream_segment = s;
+    stream_request = 1;
+    wait (stream_request == 0);
+  endtask
+
+  initial begin
+    forever begin
+      wait (stream_request == 1);
+      stream_body(stream_segment);
+      stream_request = 0;
+    end
+  end
+
+  task automatic stream_body(input int s);
+    int first;
+    int last;
+    logic [63:0] w;
+    first = segment_first[s];
+    last = first + segment_count[s] - 1;
+    stream_stop = 0;
+    u_check.set_next(segment_expect[s]);
+    for (int i = first; i <= last; i++)
+      launched[i] = 0;
+    for (int i = first; i <= last; i++) begin
+      if (stream_stop)
+        break;
+      w = sched_mem[i];
+      if (s_anchored(w)) begin
+        if (switch_count == 0)
+          fail($sformatf("frame %0d placed after a switch that never came", i));
+        frame_sof[i] = switch_edge[(switch_count - 1) % 256] + s_gap(w) - T_WR;
+      end else if (i == first) begin
+        frame_sof[i] = next_drive_edge() + s_gap(w);
+      end else begin
+        frame_sof[i] = frame_sof[i - 1] + FRAME + s_gap(w);
+      end
+      plan_ahead(i, last);
+      while (!stream_stop && next_drive_edge() < frame_sof[i])
+        drive_gap();
+      if (stream_stop)
+        break;
+      drive_frame(i);
+    end
+    if (!stream_stop)
+      drive_core(1'b0, 1'b0, noise96());
+    drive_idle();
+  endtask
+
+  // Outputs of every frame sent so far, then quiet; and every action finished
+  task automatic drain();
+    longint limit;
+    limit = cycle_now() + 4000;
+    while ((!u_check.idle() || actions_running != 0) && cycle_now() < limit)
+      @(negedge core_clk);
+    if (!u_check.idle())
+      fail("frames due at the beam output never came");
+    if (actions_running != 0)
+      fail("frame actions still running");
+    core_cycles(100);
+  endtask
+
+  // Resets
+  task automatic core_reset(input int cycles);
+    @(negedge core_clk);
+    stream_stop = 1;
+    core_rst_n = 1'b0;
+    u_check.abort();
+    gen_read.delete();
+    gen_frame.delete();
+    gen_value.delete();
+    gen_measure.delete();
+    bank_bits = -1;
+    core_cycles(cycles);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic start_up(input bit release_trst);
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    trst_n = 1'b0;
+    elem_valid = 1'b0;
+    elem_sof = 1'b0;
+    elem_data = '0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    core_cycles(20);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    if (release_trst) begin
+      #5;
+      trst_n = 1'b1;
+      u_tap.test_logic_reset();
+      u_tap.idle(1);
+      u_tap.park();
+    end
+    bridge_ready();
+    core_cycles(2 * T_READY);
+  endtask
+
+  // After a core reset the bridge answers ERROR until the AHB half has seen the reset end
+  task automatic bridge_ready();
+    logic error;
+    logic [31:0] data;
+    int tries;
+    tries = 0;
+    do begin
+      u_ahb.transfer(1'b0, 3'd2, ADDR_ID, '0, error, data);
+      tries++;
+    end while (error && tries < 50);
+    if (error)
+      fail("bridge answers ERROR long after the core reset");
+    else if (data !== ID_VALUE)
+      fail($sformatf("ID 0x%08h", data));
+  endtask
+
+  // Library and switches
+  task automatic load_group(input int g);
+    int n;
+    int k;
+    k = 0;
+    while (k < group_count[g]) begin
+      n = group_count[g] - k;
+      if (n > 8)
+        n = 8;
+      u_ahb.acquire();
+      for (int i = 0; i < n; i++) begin
+        logic [47:0] entry;
+        entry = library_mem[group_start[g] + k + i];
+        u_ahb.set(i, 1'b1, NONSEQ, 1'b1, 3'd2, entry[46:32], entry[31:0], 0);
+      end
+      u_ahb.run(n, -1);
+      for (int i = 0; i < n; i++)
+        if (u_ahb.res_error[i])
+          fail($sformatf("library write %0d of group %0d answered ERROR", k + i, g));
+      k += n;
+    end
+  endtask
+
+  function automatic logic [14:0] entry_address(input int index);
+    return library_mem[index][46:32];
+  endfunction
+
+  function automatic logic [31:0] entry_data(input int index);
+    return library_mem[index][31:0];
+  endfunction
+
+  task automatic switch_command(input logic band);
+    u_ahb.acquire();
+    u_ahb.set(0, 1'b1, NONSEQ, 1'b1, 3'd2, ADDR_BAND_SWITCH, 32'(band), 0);
+    u_ahb.run(1, -1);
+    if (u_ahb.res_error[0])
+      fail($sformatf("BAND_SWITCH %0d answered ERROR", band));
+    else
+      record_switch(u_ahb.res_edge_ps[0]);
+  endtask
+
+  task automatic wait_switch_done();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      u_ahb.read(ADDR_STATUS, status);
+      polls++;
+    end while (status[0] && polls < 60);
+    if (status[0])
+      fail("switch never completes");
+    if (!status[1])
+      fail("STATUS shows unknown weights after a switch");
+    if (status[7:4] != 4'h0 && status[7:4] != 4'hF)
+      fail($sformatf("partitions on different banks: STATUS 0x%08h", status));
+    if (bank_bits >= 0 && status[7:4] == 4'(bank_bits))
+      fail("STATUS shows no bank swap after a switch");
+    bank_bits = status[7:4];
+  endtask
+
+  task automatic switch_idle(input logic band);
+    switch_command(band);
+    wait_switch_done();
+  endtask
+
+  task automatic status_check(input logic [31:0] mask, input logic [31:0] value);
+    u_ahb.read_check(ADDR_STATUS, mask, value);
+  endtask
+
+  // Frame actions
+  bit          act_error [MAX_FRAMES];
+  bit          act_reset_seen [MAX_FRAMES];
+  longint      act_end_cycle [MAX_FRAMES];
+  bit          post_error [MAX_FRAMES];
+  bit          post_done [MAX_FRAMES];
+
+  task automatic frame_action(input int j, input longint target);
+    logic [63:0] w;
+    int value;
+    logic [31:0] data;
+    w = sched_mem[j];
+    value = s_value(w);
+    act_error[j] = 0;
+    act_reset_seen[j] = 0;
+    post_error[j] = 0;
+    post_done[j] = 0;
+    case (s_action(w))
+      ACT_SWITCH, ACT_SWITCH_REFUSED, ACT_STEER, ACT_LIBRARY_WRITE, ACT_STATUS_RUNNING: begin
+        wait_cycle(target - 30);
+        u_ahb.acquire();
+        case (s_action(w))
+          ACT_STEER:
+            u_ahb.set(0, 1'b1, NONSEQ, 1'b1, 3'd2, ADDR_STEER, 32'(value), 0);
+          ACT_LIBRARY_WRITE:
+            u_ahb.set(0, 1'b1, NONSEQ, 1'b1, 3'd2, entry_address(value), entry_data(value), 0);
+          ACT_STATUS_RUNNING:
+            u_ahb.set(0, 1'b1, NONSEQ, 1'b0, 3'd2, ADDR_STATUS, '0, 0);
+          default:
+            u_ahb.set(0, 1'b1, NONSEQ, 1'b1, 3'd2, ADDR_BAND_SWITCH, 32'(value), 0);
+        endcase
+        u_ahb.run(1, target);
+        act_error[j] = u_ahb.res_error[0];
+        act_reset_seen[j] = u_ahb.reset_seen;
+        act_end_cycle[j] = cycle_at(u_ahb.res_end_ps[0]);
+        data = u_ahb.res_rdata[0];
+        case (s_action(w))
+          ACT_SWITCH: begin
+            if (act_error[j])
+              fail($sformatf("BAND_SWITCH %0d before frame %0d answered ERROR", value, j));
+            else
+              record_switch(u_ahb.res_edge_ps[0]);
+          end
+          ACT_SWITCH_REFUSED: begin
+            if (!act_error[j]) begin
+              fail($sformatf("BAND_SWITCH %0d during a running switch accepted", value));
+              record_switch(u_ahb.res_edge_ps[0]);
+            end
+          end
+          ACT_STEER: begin
+            if (act_error[j])
+              fail("STEER write answered ERROR");
+          end
+          ACT_STATUS_RUNNING: begin
+            if (act_error[j] || !data[0])
+              fail($sformatf("STATUS 0x%08h during a switch", data));
+          end
+          default: ;
+        endcase
+      end
+      ACT_CORE_RESET: begin
+        wait_cycle(target - 1);
+        core_reset(value & 255);
+        if (value & 256) begin
+          u_ahb.acquire();
+          u_ahb.set(0, 1'b1, NONSEQ, 1'b1, 3'd2, ADDR_STEER, 32'd3, 0);
+          u_ahb.run(1, -1);
+          post_error[j] = u_ahb.res_error[0];
+          post_done[j] = 1;
+        end
+      end
+      ACT_HCLK_RESET: begin
+        wait_cycle(target);
+        hclk_reset(value & 255, (value & 256) != 0, 32'd2, post_error[j]);
+        post_done[j] = (value & 256) != 0;
+      end
+      ACT_TAP_RESET: begin
+        wait_cycle(target);
+        u_tap.park();
+        trst_n = 1'b0;
+        #(10.0 * value);
+        trst_n = 1'b1;
+      end
+      default:
+        fail($sformatf("frame %0d: unknown action", j));
+    endcase
+    actions_running--;
+  endtask
+
+  // hresetn alone for `cycles` hclk periods; with `post`, a STEER write is on the bus in
+  // the first cycle after the release
+  task automatic hclk_reset(input int cycles, input bit post, input logic [31:0] steer,
+                            output bit error);
+    error = 0;
+    @(negedge hclk);
+    hresetn = 1'b0;
+    repeat (cycles - 1) @(negedge hclk);
+    if (post) begin
+      u_ahb.acquire();
+      u_ahb.set(0, 1'b1, NONSEQ, 1'b1, 3'd2, ADDR_STEER, steer, 0);
+      fork
+        begin
+          @(negedge hclk);
+          hresetn = 1'b1;
+        end
+        u_ahb.run(1, -1);
+      join
+      error = u_ahb.res_error[0];
+    end else begin
+      @(negedge hclk);
+      hresetn = 1'b1;
+    end
+  endtask
+
+  task automatic wait_actions();
+    longint limit;
+    limit = cycle_now() + 4000;
+    while (actions_running != 0 && cycle_now() < limit)
+      @(negedge core_clk);
+    if (actions_running != 0)
+      fail("frame actions still running");
+  endtask
+
+  // TAP
+  task automatic bist_ctrl(input logic enable, input logic start, input logic [27:0] select);
+    logic [3:0] captured;
+    logic [63:0] out;
+    u_tap.scan_ir(IR_BIST_CTRL, captured);
+    u_tap.scan_dr(30, {34'd0, select, start, enable}, out);
+  endtask
+
+  task automatic bist_status(output logic [27:0] done, output logic [27:0] failed);
+    logic [3:0] captured;
+    logic [63:0] out;
+    u_tap.scan_ir(IR_BIST_STATUS, captured);
+    u_tap.scan_dr(56, '0, out);
+    done = out[27:0];
+    failed = out[55:28];
+  endtask
+
+  // Starts a run and waits for bist_done; returns core cycles from Update-DR to bist_done
+  task automatic bist_run(input logic [27:0] select, output int cycles);
+    longint start_cycle;
+    bit low_seen;
+    int polls;
+    bist_ctrl(1'b1, 1'b0, select);
+    bist_ctrl(1'b1, 1'b1, select);
+    start_cycle = cycle_at(u_tap.update_ps);
+    low_seen = 0;
+    polls = 0;
+    while (!(low_seen && bist_done) && polls < 3000) begin
+      u_tap.idle(1);
+      if (!bist_done)
+        low_seen = 1;
+      polls++;
+    end
+    cycles = int'(cycle_now() - start_cycle);
+    if (!low_seen)
+      fail("bist_done never fell after start");
+    if (!bist_done)
+      fail($sformatf("BIST of 0x%07h never done", select));
+    if (bist_fail)
+      fail($sformatf("BIST of 0x%07h fails", select));
+  endtask
+
+  // Tests
+  task automatic test_workload();
+    longint first_ns;
+    longint last_ns;
+    int a;
+    int b;
+    longint per_kcycle;
+    start_up(1);
+    load_group(0);
+    load_group(1);
+    switch_idle(1'b0);
+    first_ns = longint'($realtime);
+    stream(0);
+    drain();
+    last_ns = longint'($realtime);
+
+    // Throughput over whole frames, first sample of frame a to first sample of frame b
+    a = 1;
+    b = u_check.frames_done - 1;
+    if (b - a < 32) begin
+      fail($sformatf("only %0d frames came out", u_check.frames_done));
+    end else begin
+      per_kcycle = (u_check.samples_before[b] - u_check.samples_before[a]) * 1000
+                   / (u_check.frame_start[b] - u_check.frame_start[a]);
+      $display("FIGURE beam_samples_per_kcycle %0d", per_kcycle);
+      if (per_kcycle < 500)
+        fail($sformatf("%0d beam samples per 1000 cycles", per_kcycle));
+    end
+    $display("FIGURE workload_start_ns %0d", first_ns);
+    $display("FIGURE workload_end_ns %0d", last_ns);
+  endtask
+
+  task automatic test_band_switch();
+    logic [31:0] data;
+    start_up(1);
+    load_group(0);
+    load_group(1);
+    switch_idle(1'b0);
+
+    // Back to back with the input idle: the next command as soon as the first has
+    // swapped, and a frame at the first cycle that must see the new band
+    switch_command(1'b1);
+    stream(0);
+    drain();
+    wait_switch_done();
+    u_ahb.read_check(ADDR_BAND_SWITCH, 32'h1, 32'h1);
+
+    // Worst frame phase: the frame before the swap reads 255 to 259 cycles after E
+    stream(1);
+    drain();
+    wait_switch_done();
+
+    // Commands refused while a switch runs or waits to swap
+    stream(2);
+    drain();
+    wait_switch_done();
+    u_ahb.read_check(ADDR_BAND_SWITCH, 32'h1, 32'h1);
+  endtask
+
+  task automatic test_switch_after_write();
+    logic [31:0] data;
+    start_up(1);
+    load_group(0);
+    load_group(1);
+    load_group(2);
+    switch_idle(1'b0);
+
+    // STEER write, then BAND_SWITCH on the next transfer
+    u_ahb.acquire();
+    u_ahb.set(0, 1'b1, NONSEQ, 1'b1, 3'd2, ADDR_STEER, 32'd1, 0);
+    u_ahb.set(1, 1'b1, NONSEQ, 1'b1, 3'd2, ADDR_BAND_SWITCH, 32'd1, 0);
+    u_ahb.run(2, -1);
+    if (u_ahb.res_error[0] || u_ahb.res_error[1])
+      fail("STEER then BAND_SWITCH answered ERROR");
+    else
+      record_switch(u_ahb.res_edge_ps[1]);
+    stream(0);
+    drain();
+    wait_switch_done();
+    u_ahb.read_check(ADDR_STEER, 32'h3, 32'h1);
+
+    // Library write, then BAND_SWITCH of that band on the next transfer
+    u_ahb.write(ADDR_STEER, 32'd0);
+    u_ahb.acquire();
+    u_ahb.set(0, 1'b1, NONSEQ, 1'b1, 3'd2, entry_address(group_start[3]), entry_data(group_start[3]), 0);
+    u_ahb.set(1, 1'b1, NONSEQ, 1'b1, 3'd2, ADDR_BAND_SWITCH, 32'd0, 0);
+    u_ahb.run(2, -1);
+    if (u_ahb.res_error[0] || u_ahb.res_error[1])
+      fail("library write then BAND_SWITCH answered ERROR");
+    else
+      record_switch(u_ahb.res_edge_ps[1]);
+    stream(1);
+    drain();
+    wait_switch_done();
+    u_ahb.read_check(entry_address(group_start[3]), '1, entry_data(group_start[3]));
+
+    // Library write behind a switch waits for the library, so the broadcast keeps the old word
+    u_ahb.acquire();
+    u_ahb.set(0, 1'b1, NONSEQ, 1'b1, 3'd2, ADDR_BAND_SWITCH, 32'd1, 0);
+    u_ahb.set(1, 1'b1, NONSEQ, 1'b1, 3'd2, entry_address(group_start[4]), entry_data(group_start[4]), 0);
+    u_ahb.run(2, -1);
+    if (u_ahb.res_error[0] || u_ahb.res_error[1]) begin
+      fail("BAND_SWITCH then library write answered ERROR");
+    end else begin
+      record_switch(u_ahb.res_edge_ps[0]);
+      if (cycle_at(u_ahb.res_end_ps[1]) < switch_edge[(switch_count - 1) % 256] + 256)
+        fail($sformatf("library write done %0d cycles after E, before the switch read word 255",
+                       cycle_at(u_ahb.res_end_ps[1]) - switch_edge[(switch_count - 1) % 256]));
+    end
+    stream(2);
+    drain();
+    wait_switch_done();
+    u_ahb.read_check(entry_address(group_start[4]), '1, entry_data(group_start[4]));
+
+    // The next switch of that band carries the new word
+    switch_idle(1'b1);
+    stream(3);
+    drain();
+
+    // Library read behind a switch waits too, and reads the written word
+    switch_command(1'b0);
+    u_ahb.read_check(entry_address(group_start[4]), '1, entry_data(group_start[4]));
+    if (cycle_now() < switch_edge[(switch_count - 1) % 256] + 256)
+      fail("library read done before the switch read word 255");
+    wait_switch_done();
+    stream(4);
+    drain();
+  endtask
+
+  task automatic test_steering();
+    start_up(1);
+    for (int g = 0; g < 4; g++)
+      load_group(g);
+    switch_idle(1'b0);
+
+    // Changes at frame boundaries, some in consecutive frames
+    stream(0);
+    drain();
+
+    // A change while the weight-read stage holds no frame
+    u_ahb.write(ADDR_STEER, 32'd2);
+    stream(1);
+    drain();
+    u_ahb.read_check(ADDR_STEER, 32'h3, 32'h2);
+  endtask
+
+  task automatic test_ahb();
+    logic [31:0] data;
+    logic [31:0] value;
+    int words [6] = '{0, 1, 37, 128, 254, 255};
+    start_up(1);
+
+    // Reset values
+    u_ahb.read_check(ADDR_ID, '1, ID_VALUE);
+    u_ahb.read_check(ADDR_STATUS, '1, 32'h0);
+    u_ahb.read_check(ADDR_STEER, 32'h3, 32'h0);
+    u_ahb.read_check(ADDR_BAND_SWITCH, 32'h1, 32'h0);
+
+    // Registers
+    for (int s = 1; s <= 4; s++) begin
+      u_ahb.write(ADDR_STEER, 32'(s % 4));
+      u_ahb.read_check(ADDR_STEER, 32'h3, 32'(s % 4));
+    end
+
+    // Library lanes of both bands, no aliasing between them
+    for (int band = 0; band < 2; band++)
+      foreach (words[i])
+        for (int lane = 0; lane < 8; lane++)
+          u_ahb.write(15'(band * 'h2000 + words[i] * 32 + lane * 4), lane_pattern(band, words[i], lane));
+    for (int band = 0; band < 2; band++)
+      foreach (words[i])
+        for (int lane = 0; lane < 8; lane++)
+          u_ahb.read_check(15'(band * 'h2000 + words[i] * 32 + lane * 4), '1, lane_pattern(band, words[i], lane));
+
+    // ERROR cases, each without effect
+    u_ahb.write(ADDR_STEER, 32'd1);
+    u_ahb.expect_error(1'b1, 3'd0, ADDR_STEER, 32'd2);
+    u_ahb.expect_error(1'b1, 3'd1, ADDR_STEER, 32'd2);
+    u_ahb.expect_error(1'b1, 3'd3, ADDR_STEER, 32'd2);
+    u_ahb.expect_error(1'b0, 3'd0, ADDR_STEER, 32'd0);
+    u_ahb.expect_error(1'b0, 3'd1, ADDR_STEER, 32'd0);
+    u_ahb.read_check(ADDR_STEER, 32'h3, 32'h1);
+    u_ahb.expect_error(1'b1, 3'd1, 15'h0024, 32'hDEAD_BEEF);
+    u_ahb.expect_error(1'b1, 3'd0, 15'h3000, 32'hDEAD_BEEF);
+    u_ahb.read_check(15'h0024, '1, lane_pattern(0, 1, 1));
+    u_ahb.read_check(15'h3000, '1, lane_pattern(1, 128, 0));
+    u_ahb.expect_error(1'b1, 3'd2, 15'h4010, 32'd0);
+    u_ahb.expect_error(1'b1, 3'd2, 15'h4FFC, 32'd0);
+    u_ahb.expect_error(1'b1, 3'd2, 15'h7FFC, 32'd0);
+    u_ahb.expect_error(1'b0, 3'd2, 15'h4010, 32'd0);
+    u_ahb.expect_error(1'b0, 3'd2, 15'h6000, 32'd0);
+    u_ahb.expect_error(1'b1, 3'd2, ADDR_ID, 32'd0);
+    u_ahb.expect_error(1'b1, 3'd2, ADDR_STATUS, 32'hFFFF_FFFF);
+    u_ahb.read_check(ADDR_ID, '1, ID_VALUE);
+    u_ahb.read_check(ADDR_STATUS, '1, 32'h0);
+
+    // IDLE and BUSY complete at once, also between transfers
+    u_ahb.acquire();
+    u_ahb.set(0, 1'b1, IDLE, 1'b1, 3'd2, ADDR_STEER, 32'd3, 0);
+    u_ahb.set(1, 1'b1, BUSY, 1'b1, 3'd2, ADDR_STEER, 32'd3, 0);
+    u_ahb.set(2, 1'b1, NONSEQ, 1'b1, 3'd2, ADDR_STEER, 32'd2, 0);
+    u_ahb.set(3, 1'b1, IDLE, 1'b0, 3'd2, ADDR_STEER, 32'd0, 0);
+    u_ahb.set(4, 1'b1, NONSEQ, 1'b0, 3'd2, ADDR_STEER, 32'd0, 0);
+    u_ahb.run(5, -1);
+    if (u_ahb.res_error[2] || u_ahb.res_error[4] || u_ahb.res_rdata[4][1:0] != 2'd2)
+      fail("transfers around IDLE and BUSY");
+
+    // Back to back: a read sees the write before it, and an ERROR does not disturb the next
+    u_ahb.acquire();
+    u_ahb.set(0, 1'b1, NONSEQ, 1'b1, 3'd2, ADDR_STEER, 32'd3, 0);
+    u_ahb.set(1, 1'b1, NONSEQ, 1'b0, 3'd2, ADDR_STEER, 32'd0, 0);
+    u_ahb.set(2, 1'b1, NONSEQ, 1'b1, 3'd2, 15'h2004, 32'h1234_5678, 0);
+    u_ahb.set(3, 1'b1, NONSEQ, 1'b0, 3'd2, 15'h2004, 32'd0, 0);
+    u_ahb.set(4, 1'b1, NONSEQ, 1'b1, 3'd2, 15'h4010, 32'd0, 0);
+    u_ahb.set(5, 1'b1, NONSEQ, 1'b1, 3'd2, ADDR_STEER, 32'd1, 0);
+    u_ahb.set(6, 1'b1, NONSEQ, 1'b0, 3'd2, ADDR_STEER, 32'd0, 0);
+    u_ahb.run(7, -1);
+    if (u_ahb.res_error[0] || u_ahb.res_error[1] || u_ahb.res_rdata[1][1:0] != 2'd3)
+      fail("STEER read after write on the next transfer");
+    if (u_ahb.res_error[2] || u_ahb.res_error[3] || u_ahb.res_rdata[3] != 32'h1234_5678)
+      fail("library read after write on the next transfer");
+    if (!u_ahb.res_error[4])
+      fail("unmapped write answered OKAY");
+    if (u_ahb.res_error[5] || u_ahb.res_error[6] || u_ahb.res_rdata[6][1:0] != 2'd1)
+      fail("write after an ERROR");
+
+    // hready from another slave: its wait states must hold our address phase
+    u_ahb.acquire();
+    u_ahb.set(0, 1'b0, NONSEQ, 1'b1, 3'd2, ADDR_STEER, 32'd1, 5);
+    u_ahb.set(1, 1'b1, NONSEQ, 1'b1, 3'd2, ADDR_STEER, 32'd2, 0);
+    u_ahb.set(2, 1'b0, NONSEQ, 1'b1, 3'd2, ADDR_STEER, 32'd3, 3);
+    u_ahb.set(3, 1'b1, NONSEQ, 1'b0, 3'd2, ADDR_STEER, 32'd0, 0);
+    u_ahb.set(4, 1'b0, NONSEQ, 1'b0, 3'd2, 15'h4008, 32'd0, 0);
+    u_ahb.set(5, 1'b1, NONSEQ, 1'b0, 3'd2, 15'h2004, 32'd0, 0);
+    u_ahb.run(6, -1);
+    if (u_ahb.res_error[1] || u_ahb.res_error[3] || u_ahb.res_rdata[3][1:0] != 2'd2)
+      fail("STEER write behind another slave's wait states");
+    if (u_ahb.res_error[5] || u_ahb.res_rdata[5] != 32'h1234_5678)
+      fail("library read behind another slave's transfer");
+
+    // A command captured twice would start a switch and then be refused
+    u_ahb.acquire();
+    u_ahb.set(0, 1'b0, NONSEQ, 1'b1, 3'd2, 15'h4008, 32'd0, 7);
+    u_ahb.set(1, 1'b1, NONSEQ, 1'b1, 3'd2, ADDR_BAND_SWITCH, 32'd1, 0);
+    u_ahb.run(2, -1);
+    if (u_ahb.res_error[1])
+      fail("BAND_SWITCH behind another slave's wait states answered ERROR");
+    else
+      record_switch(u_ahb.res_edge_ps[1]);
+    wait_switch_done();
+    u_ahb.read_check(ADDR_BAND_SWITCH, 32'h1, 32'h1);
+
+    // hresetn alone, and a transfer in the first cycle after it
+    for (int k = 0; k < 3; k++) begin
+      logic error;
+      hclk_reset(3, 1'b1, 32'(k), error);
+      if (error)
+        fail("first transfer after hresetn answered ERROR");
+      u_ahb.read_check(ADDR_STEER, 32'h3, 32'(k));
+    end
+    @(negedge hclk);
+    hresetn = 1'b0;
+    repeat (2) @(negedge hclk);
+    u_ahb.acquire();
+    u_ahb.set(0, 1'b1, NONSEQ, 1'b1, 3'd2, 15'h2FFC, 32'hCAFE_0001, 0);
+    u_ahb.set(1, 1'b1, NONSEQ, 1'b0, 3'd2, 15'h2FFC, 32'd0, 0);
+    fork
+      begin
+        @(negedge hclk);
+        hresetn = 1'b1;
+      end
+      u_ahb.run(2, -1);
+    join
+    if (u_ahb.res_error[0] || u_ahb.res_error[1] || u_ahb.res_rdata[1] != 32'hCAFE_0001)
+      fail("library write and read in the first cycles after hresetn");
+  endtask
+
+  function automatic logic [31:0] lane_pattern(input int band, input int word, input int lane);
+    return {4'(band + 1), 4'(lane), 8'(word), 8'(~word), 4'(lane + 5), 4'(band * 3 + 2)};
+  endfunction
+
+  task automatic test_resets();
+    logic [31:0] data;
+    logic [3:0] captured;
+    int a;
+    start_up(1);
+    load_group(0);
+    load_group(1);
+    switch_idle(1'b0);
+
+    // After one completed switch: hresetn alone, trst_n alone, then a one-cycle core
+    // reset while a second switch runs and a library write waits behind it
+    stream(0);
+    wait_actions();
+    core_cycles(2 * T_READY);
+    a = segment_first[0] + 2;
+    if (!act_error[a])
+      fail("library write cut by a core reset answered OKAY");
+    bridge_ready();
+    status_check(32'h3, 32'h0);
+    u_ahb.read_check(ADDR_BAND_SWITCH, 32'h1, 32'h0);
+    u_ahb.read_check(ADDR_STEER, 32'h3, 32'h0);
+    u_ahb.read_check(entry_address(group_start[2] + 1), '1, entry_data(group_start[2] + 1));
+
+    // Unknown weights send nothing until a switch completes, on cleared histories
+    stream(1);
+    drain();
+    wait_switch_done();
+
+    // After two completed switches: a core reset with a STEER write in the first hclk
+    // cycle after it; a write answered ERROR must not be carried out
+    stream(2);
+    wait_actions();
+    core_cycles(2 * T_READY);
+    a = segment_first[2] + 4;
+    bridge_ready();
+    if (!post_done[a])
+      fail("no transfer after the core reset");
+    else
+      u_ahb.read_check(ADDR_STEER, 32'h3, post_error[a] ? 32'h0 : 32'h3);
+    u_ahb.write(ADDR_STEER, 32'd0);
+    status_check(32'h3, 32'h0);
+    stream(3);
+    drain();
+    status_check(32'h3, 32'h0);
+    switch_idle(1'b0);
+    stream(4);
+    drain();
+
+    // hresetn alone while a library write waits behind a switch; the write completes in
+    // the core, its response is dropped, and a STEER write right after the reset is done
+    stream(5);
+    drain();
+    a = segment_first[5] + 6;
+    if (!post_done[a] || post_error[a])
+      fail("STEER write in the first cycle after hresetn not completed with OKAY");
+    a = segment_first[5] + 7;
+    if (!act_reset_seen[a])
+      fail("library write was not in flight when hresetn came");
+    wait_switch_done();
+    u_ahb.read_check(ADDR_STEER, 32'h3, 32'h2);
+    u_ahb.read_check(entry_address(group_start[3]), '1, entry_data(group_start[3]));
+    u_ahb.read_check(ADDR_BAND_SWITCH, 32'h1, 32'h0);
+    u_ahb.write(ADDR_STEER, 32'd0);
+    stream(6);
+    drain();
+
+    // hresetn and trst_n alone in mid-traffic after several switches start nothing
+    stream(7);
+    drain();
+    status_check(32'h3, 32'h2);
+    u_ahb.read_check(ADDR_BAND_SWITCH, 32'h1, 32'h0);
+
+    // trst_n during a BIST run drops BIST enable and hands the macros back
+    u_tap.test_logic_reset();
+    u_tap.idle(1);
+    bist_ctrl(1'b1, 1'b0, 28'h000003C | 28'hC000000);
+    bist_ctrl(1'b1, 1'b1, 28'h000003C | 28'hC000000);
+    u_tap.idle(3);
+    u_tap.park();
+    trst_n = 1'b0;
+    #50;
+    trst_n = 1'b1;
+    core_cycles(2 * T_READY);
+    u_ahb.read_check(entry_address(group_start[0]), '1, entry_data(group_start[0]));
+    status_check(32'h3, 32'h0);
+    bank_bits = -1;
+    switch_idle(1'b1);
+    stream(8);
+    drain();
+  endtask
+
+  task automatic test_tap();
+    logic [3:0] captured;
+    logic [63:0] out;
+    logic [15:0] pattern;
+    logic [3:0] codes [4] = '{4'b1111, 4'b0000, 4'b0110, 4'b1011};
+
+    // TRST low from the start with TCK stopped; BIST must be off
+    start_up(0);
+    load_group(0);
+    switch_idle(1'b0);
+    stream(0);
+    drain();
+
+    // TMS high at the release, then 0, 1, 1, 0, 0 reaches Shift-IR
+    #7;
+    trst_n = 1'b1;
+    #3;
+    u_tap.step(1'b0);
+    u_tap.scan_ir(IR_IDCODE, captured);
+    if (captured != 4'b0001)
+      fail($sformatf("IR capture %b right after TRST", captured));
+    u_tap.scan_dr(32, '0, out);
+    if (out[31:0] != IDCODE_VALUE)
+      fail($sformatf("IDCODE 0x%08h", out[31:0]));
+
+    // BYPASS on its own code and on unused codes
+    foreach (codes[i]) begin
+      pattern = 16'($urandom);
+      u_tap.scan_ir(codes[i], captured);
+      if (captured != 4'b0001)
+        fail($sformatf("IR capture %b", captured));
+      u_tap.scan_dr(17, {47'd0, 1'b0, pattern}, out);
+      if (out[0] != 1'b0 || out[16:1] != pattern)
+        fail($sformatf("BYPASS with IR %b", codes[i]));
+    end
+
+    // Test-Logic-Reset selects IDCODE
+    u_tap.test_logic_reset();
+    u_tap.idle(1);
+    u_tap.scan_dr(32, '0, out);
+    if (out[31:0] != IDCODE_VALUE)
+      fail($sformatf("IDCODE 0x%08h after Test-Logic-Reset", out[31:0]));
+
+    // BIST enabled, the TAP left in a random state with TCK stopped low, then TRST
+    bist_ctrl(1'b1, 1'b0, ALL_MACROS);
+    core_cycles(100);
+    u_ahb.expect_error(1'b0, 3'd2, entry_address(group_start[0]), '0);
+    stream(1);
+    drain();
+    u_tap.random_walk(11);
+    u_tap.park();
+    trst_n = 1'b0;
+    #200;
+    trst_n = 1'b1;
+    core_cycles(2 * T_READY);
+    u_ahb.read_check(entry_address(group_start[0]), '1, entry_data(group_start[0]));
+    status_check(32'h3, 32'h0);
+    bank_bits = -1;
+    switch_idle(1'b0);
+    stream(2);
+    drain();
+
+    // The same with TCK stopped high in Shift-DR
+    u_tap.step(1'b0);
+    bist_ctrl(1'b1, 1'b0, ALL_MACROS);
+    u_tap.steps(32'b001, 3);
+    u_tap.steps(32'b0, 5);
+    u_tap.stop_high(1'b0);
+    u_tap.park();
+    trst_n = 1'b0;
+    #100;
+    trst_n = 1'b1;
+    u_tap.resume_low();
+    core_cycles(2 * T_READY);
+    u_ahb.read_check(entry_address(group_start[0]), '1, entry_data(group_start[0]));
+    bank_bits = -1;
+    switch_idle(1'b0);
+    stream(3);
+    drain();
+  endtask
+
+  task automatic test_bist();
+    logic [27:0] done;
+    logic [27:0] failed;
+    int cycles;
+    logic [27:0] subsets [3] = '{28'h5555555, 28'h0003FFF, 28'hAAAAAAA};
+    start_up(1);
+
+    // All 28 macros; registers stay reachable, the library does not
+    bist_ctrl(1'b1, 1'b0, ALL_MACROS);
+    core_cycles(100);
+    u_ahb.expect_error(1'b1, 3'd2, 15'h0000, 32'd1);
+    u_ahb.expect_error(1'b0, 3'd2, 15'h2000, 32'd0);
+    u_ahb.write(ADDR_STEER, 32'd1);
+    u_ahb.read_check(ADDR_STEER, 32'h3, 32'h1);
+    u_ahb.write(ADDR_STEER, 32'd0);
+    fork
+      bist_run(ALL_MACROS, cycles);
+      stream(0);
+    join
+    $display("FIGURE bist_cycles %0d", cycles);
+    if (cycles > BIST_CYCLES_MAX + 5 * 21)
+      fail($sformatf("BIST of all macros took %0d cycles", cycles));
+    bist_status(done, failed);
+    if (done != ALL_MACROS || failed != 28'd0)
+      fail($sformatf("BIST_STATUS done 0x%07h fail 0x%07h", done, failed));
+
+    // Subsets, each read out per macro
+    foreach (subsets[i]) begin
+      bist_run(subsets[i], cycles);
+      bist_status(done, failed);
+      if (done != subsets[i] || failed != 28'd0)
+        fail($sformatf("BIST_STATUS done 0x%07h fail 0x%07h after a run of 0x%07h", done, failed, subsets[i]));
+    end
+
+    // Back to the data path: weights reloaded and switched in
+    bist_ctrl(1'b0, 1'b0, 28'd0);
+    drain();
+    core_cycles(2 * T_READY);
+    u_ahb.read_check(15'h0A4C, '1, 32'h0);
+    status_check(32'h3, 32'h0);
+    load_group(0);
+    switch_idle(1'b0);
+    stream(1);
+    drain();
+  endtask
+
+  task automatic test_gap();
+    start_up(1);
+    load_group(0);
+    load_group(1);
+    switch_idle(1'b0);
+    for (int s = 0; s < segments_total; s++) begin
+      stream(s);
+      drain();
+      wait_switch_done();
+    end
+  endtask
+
+  task automatic test_dropped();
+    start_up(1);
+    load_group(0);
+    switch_idle(1'b0);
+    stream(0);
+    drain();
+  endtask
+
+  // Run
+  bit test_start = 0;
+
+  initial begin
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    trst_n = 1'b0;
+    elem_valid = 1'b0;
+    elem_sof = 1'b0;
+    elem_data = '0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    #0.1;
+    $display("test %s, core clock period %0d ps, T_WR %0d", test_name, core_period_ps, T_WR);
+    if (test_name != "ahb")
+      load_case();
+    test_start = 1;
+  end
+
+  // One process per test keeps each test's code apart
+
+  initial begin
+    wait (test_start);
+    if (test_name == "workload") begin
+      test_workload();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "band_switch") begin
+      test_band_switch();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "switch_after_write") begin
+      test_switch_after_write();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "steering") begin
+      test_steering();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "ahb") begin
+      test_ahb();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "resets") begin
+      test_resets();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "tap") begin
+      test_tap();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "bist") begin
+      test_bist();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "gap") begin
+      test_gap();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "dropped") begin
+      test_dropped();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (!(test_name inside {"workload", "band_switch", "switch_after_write", "steering", "ahb", "resets",
+                            "tap", "bist", "gap", "dropped"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish();
+    end
+  end
+
+  initial begin
+    #(WATCHDOG_NS * 1.0);
+    fail("watchdog");
+    finish();
+  end
+
+  function automatic void finish();
+    int total;
+    if (switch_figure >= 0)
+      $display("FIGURE band_switch_cycles %0d", switch_figure);
+    total = errors + u_ahb.errors + u_tap.errors + u_check.errors;
+    $display("%0d frames compared, %0d switches, %0d core cycles", u_check.frames_done, switch_count, cycle_now());
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", total);
+    $finish;
+  endfunction
+
+endmodule
