@@ -1,10 +1,11 @@
 // AHB-Lite slave half of the configuration bridge, on hclk.
 // Every selected transfer is captured, checked for the errors that the address alone
 // decides, and handed to the core half by a four-phase request and acknowledge. The data
-// phase is held with hreadyout low until the acknowledge has fallen again, so writes are
-// not posted and one transfer's answer can never complete the next. A core reset is seen
-// through its own handshake (core_reset_pending, reset_ack), which stretches it here to
-// at least three hclk periods.
+// phase is held with hreadyout low until the acknowledge has fallen again, and the
+// response is taken then, so writes are not posted and one transfer's answer can never
+// complete the next. A core reset is seen through its own handshake
+// (core_reset_pending, reset_ack), which stretches it here to at least three hclk
+// periods.
 module dbf_ahb_bridge (
   input  logic        hclk,
   input  logic        hresetn,
@@ -40,7 +41,6 @@ module dbf_ahb_bridge (
 
   logic [2:0] state;
   logic       local_error;
-  logic       response_error;
   logic       wait_idle;
   logic [1:0] settle;
   logic       ack_sync;
@@ -103,7 +103,6 @@ module dbf_ahb_bridge (
       hreadyout <= 1'b1;
       hresp <= 1'b0;
       hrdata <= '0;
-      response_error <= 1'b0;
       wait_idle <= 1'b1;
       settle <= 2'd3;
     end else begin
@@ -141,8 +140,6 @@ module dbf_ahb_bridge (
           if (ack_sync) begin
             state <= RELEASE;
             request <= 1'b0;
-            response_error <= core_error;
-            hrdata <= core_rdata;
           end else if (pending_sync) begin
             state <= ERROR_1;
             request <= 1'b0;
@@ -152,7 +149,8 @@ module dbf_ahb_bridge (
         end
         RELEASE: begin
           if (!ack_sync) begin
-            if (response_error) begin
+            hrdata <= core_rdata;
+            if (core_error) begin
               state <= ERROR_1;
               hresp <= 1'b1;
               wait_idle <= 1'b1;

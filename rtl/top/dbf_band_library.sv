@@ -14,6 +14,7 @@ module dbf_band_library (
   input  logic         switch_band,
   input  logic [7:0]   switch_address,
   input  logic         access_read,
+  input  logic         access_stage,
   input  logic         access_write,
   input  logic         access_band,
   input  logic [7:0]   access_address,
@@ -127,7 +128,7 @@ module dbf_band_library (
   end
 
   assign capture_1 = read_1 && read_bist;
-  assign wdata_load = capture_1 || (bist_en ? bist_write : access_write);
+  assign wdata_load = capture_1 || (bist_en ? bist_write : access_stage);
 
   // The BIST pattern is chosen by which engine runs rather than by its write request,
   // so the 256 selects stay off the engines' request decode

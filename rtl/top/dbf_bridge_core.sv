@@ -1,9 +1,12 @@
 // Core half of the configuration bridge, with the configuration registers.
 // A request from the AHB half is copied when it is accepted and then decoded here, and
 // the acknowledge is held until the request has fallen. busy stays high from the moment
-// a request is seen until the acknowledge has fallen. After a core reset we accept
-// nothing until the AHB half has acknowledged the reset and the request is low, so a
-// request that the AHB half answered with ERROR is never carried out afterwards.
+// a request is seen until the acknowledge has fallen. A library write reads the word,
+// merges the lane into the write-data register and is written to the macro only when
+// the acknowledge falls, so a core reset before that point leaves the library as it was
+// and turns the response into an ERROR. After a core reset we accept nothing until the
+// AHB half has acknowledged the reset and the request is low, so a request that the AHB
+// half answered with ERROR is never carried out afterwards.
 module dbf_bridge_core (
   input  logic         clk,
   input  logic         rst_n,
@@ -26,6 +29,7 @@ module dbf_bridge_core (
   input  logic [3:0]   bank,
   input  logic         bist_en,
   output logic         access_read,
+  output logic         access_stage,
   output logic         access_write,
   output logic         access_band,
   output logic [7:0]   access_address,
@@ -54,6 +58,7 @@ module dbf_bridge_core (
   logic [31:0] command_wdata;
   logic [1:0]  wait_count;
   logic [7:0]  lane_select;
+  logic        write_staged;
   logic        band;
 
   // Request into core_clk
@@ -70,10 +75,11 @@ module dbf_bridge_core (
   logic       switch_refused;
   logic [31:0] library_lane;
 
-  assign accept = state == IDLE && request_sync && !reset_pending && !reset_ack_sync;
+  assign accept = state == IDLE && request_sync && !ack && !reset_pending && !reset_ack_sync;
   assign command_library = !command_address[12];
   assign command_register = command_address[1:0];
   assign switch_refused = switch_running || bist_en;
+
   // Lane of a library word, by a one-hot select taken while decoding
   always_comb begin
     library_lane = '0;
@@ -92,7 +98,8 @@ module dbf_bridge_core (
                         && command_write && !switch_refused;
   assign switch_band = command_wdata[0];
   assign access_read = state == DECODE && command_library && !bist_en && !switch_reading;
-  assign access_write = state == LIBRARY && wait_count == 2'd2 && command_write && !bist_en;
+  assign access_stage = state == LIBRARY && wait_count == 2'd2 && command_write && !bist_en;
+  assign access_write = state == RESPOND && !request_sync && write_staged && !bist_en;
 
   // Acceptance copies the request
   always_ff @(posedge clk) begin
@@ -122,20 +129,51 @@ module dbf_bridge_core (
     if (!rst_n) begin
       busy <= 1'b0;
     end else begin
-      busy <= request_sync || state != IDLE;
+      busy <= request_sync || state != IDLE || ack;
     end
   end
 
   // Command sequence
+  logic        respond;
+  logic        response_error;
+  logic [31:0] response_data;
+
+  always_comb begin
+    respond = 1'b0;
+    response_error = 1'b0;
+    response_data = library_lane;
+    if (state == DECODE) begin
+      if (command_library) begin
+        respond = bist_en;
+        response_error = 1'b1;
+      end else begin
+        respond = 1'b1;
+        case (command_register)
+          REG_ID: begin
+            response_data = ID_VALUE;
+          end
+          REG_STEER: begin
+            response_data = {30'd0, steer};
+          end
+          REG_BAND_SWITCH: begin
+            response_data = {31'd0, band};
+            response_error = command_write && switch_refused;
+          end
+          REG_STATUS: begin
+            response_data = {24'd0, bank, 2'd0, weights_known, switch_running};
+          end
+        endcase
+      end
+    end else if (state == LIBRARY && wait_count == 2'd2) begin
+      respond = 1'b1;
+      response_error = bist_en;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
-      ack <= 1'b0;
-      error <= 1'b0;
-      rdata <= '0;
       wait_count <= '0;
-      steer <= '0;
-      band <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -144,62 +182,74 @@ module dbf_bridge_core (
           end
         end
         DECODE: begin
-          if (command_library) begin
-            if (bist_en) begin
-              state <= RESPOND;
-              ack <= 1'b1;
-              error <= 1'b1;
-            end else if (!switch_reading) begin
-              state <= LIBRARY;
-              wait_count <= '0;
-            end
-          end else begin
+          if (respond) begin
             state <= RESPOND;
-            ack <= 1'b1;
-            case (command_register)
-              REG_ID: begin
-                rdata <= ID_VALUE;
-              end
-              REG_STEER: begin
-                rdata <= {30'd0, steer};
-                if (command_write) begin
-                  steer <= command_wdata[1:0];
-                end
-              end
-              REG_BAND_SWITCH: begin
-                rdata <= {31'd0, band};
-                if (command_write) begin
-                  if (switch_refused) begin
-                    error <= 1'b1;
-                  end else begin
-                    band <= command_wdata[0];
-                  end
-                end
-              end
-              REG_STATUS: begin
-                rdata <= {24'd0, bank, 2'd0, weights_known, switch_running};
-              end
-            endcase
+          end else if (access_read) begin
+            state <= LIBRARY;
+            wait_count <= '0;
           end
         end
         LIBRARY: begin
-          // Word valid in the broadcast register three cycles after the read request
+          // Word in the broadcast register three cycles after the read request
           wait_count <= wait_count + 2'd1;
-          if (wait_count == 2'd2) begin
+          if (respond) begin
             state <= RESPOND;
-            ack <= 1'b1;
-            error <= bist_en;
-            rdata <= library_lane;
           end
         end
         default: begin
           if (!request_sync) begin
             state <= IDLE;
-            ack <= 1'b0;
-            error <= 1'b0;
           end
         end
       endcase
+    end
+  end
+
+  // Configuration registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      steer <= '0;
+      band <= 1'b0;
+    end else begin
+      if (state == DECODE && !command_library && command_write && command_register == REG_STEER) begin
+        steer <= command_wdata[1:0];
+      end
+      if (switch_start) begin
+        band <= command_wdata[0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_staged <= 1'b0;
+    end else if (access_stage) begin
+      write_staged <= 1'b1;
+    end else if (state == RESPOND && !request_sync) begin
+      write_staged <= 1'b0;
+    end
+  end
+
+  // Response
+  // The acknowledge falls only with the request, also in a core reset, and the AHB half
+  // takes the response when it sees the acknowledge fall. A core reset while the
+  // acknowledge is high therefore makes that response an ERROR.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      if (ack) begin
+        error <= 1'b1;
+      end
+    end else if (respond) begin
+      rdata <= response_data;
+      error <= response_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!request_sync) begin
+      ack <= 1'b0;
+    end else if (rst_n && respond) begin
+      ack <= 1'b1;
     end
   end
 

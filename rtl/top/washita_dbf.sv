@@ -115,6 +115,7 @@ module washita_dbf (
   logic         weights_known;
   logic [3:0]   bank;
   logic         access_read;
+  logic         access_stage;
   logic         access_write;
   logic         access_band;
   logic [7:0]   access_address;
@@ -149,6 +150,7 @@ module washita_dbf (
     .bank            (bank),
     .bist_en         (bist_en),
     .access_read     (access_read),
+    .access_stage    (access_stage),
     .access_write    (access_write),
     .access_band     (access_band),
     .access_address  (access_address),
@@ -190,6 +192,7 @@ module washita_dbf (
     .switch_band    (switch_read_band),
     .switch_address (switch_read_address),
     .access_read    (access_read),
+    .access_stage   (access_stage),
     .access_write   (access_write),
     .access_band    (access_band),
     .access_address (access_address),
