@@ -1,0 +1,63 @@
+# washita_dbf: ORFS settings by stage
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW_DIR = $(PROJECT_ROOT)/flow/washita_dbf
+export COMMON_FLOW_DIR = $(PROJECT_ROOT)/flow/common
+
+export DESIGN_NAME = washita_dbf
+export DESIGN_NICKNAME = washita_dbf
+
+include $(COMMON_FLOW_DIR)/asap7.mk
+
+# Partition views
+# The partition's build writes them; PARTITION_VIEWS may point at an early
+# abstract instead.
+PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/dbf_partition/views
+export PARTITION_LEF ?= $(PARTITION_VIEWS)/dbf_partition.lef
+PARTITION_LIB_SLOW = $(wildcard $(PARTITION_VIEWS)/dbf_partition_slow.lib)
+PARTITION_LIB_FAST = $(wildcard $(PARTITION_VIEWS)/dbf_partition_fast.lib)
+
+# Sources
+# The partition is a black box here, so its RTL only gives its ports. Until
+# that lands, PARTITION_STUB names a file with its port list.
+PARTITION_STUB ?=
+export VERILOG_FILES ?= $(shell $(PYTHON_EXE) $(COMMON_FLOW_DIR)/sources.py $(PROJECT_ROOT) $(DESIGN_NAME)) $(PARTITION_STUB)
+export SYNTH_BLACKBOXES = dbf_partition
+export TOP_CONSTRAINTS = $(PROJECT_ROOT)/constraints/washita_dbf
+export SDC_FILE = $(TOP_CONSTRAINTS)/flow.sdc
+
+# Macros
+TOP_MACROS = fakeram7_256x256 fakeregfile_64x64
+TOP_MACRO_LIBS = $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export ADDITIONAL_LEFS = $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(PARTITION_LEF)
+export ADDITIONAL_LIBS = $(TOP_MACRO_LIBS) $(PARTITION_LIB_SLOW)
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_MACRO_LIBS) $(PARTITION_LIB_SLOW)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_MACRO_LIBS) $(PARTITION_LIB_FAST)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Synthesis
+# Modules keep their names, so that placement regions can take them.
+export ABC_CLOCK_PERIOD_IN_PS = 941.18
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Floorplan
+# Die and core follow from the partition abstract (geometry.tcl). Partitions,
+# macros, pins and placement regions are placed by floorplan.tcl.
+TOP_GEOMETRY = PARTITION_LEF=$(PARTITION_LEF) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 tclsh $(TOP_FLOW_DIR)/geometry.tcl
+export DIE_AREA := $(shell $(TOP_GEOMETRY) die)
+export CORE_AREA := $(shell $(TOP_GEOMETRY) core)
+export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Repair
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10

@@ -1,0 +1,52 @@
+# washita_dbf targets, included by the project's Makefile from the root
+
+include flow/common/orfs.mk
+
+TOP_CONFIG = flow/washita_dbf/config.mk
+TOP_WORK = build/washita_dbf
+TOP_VARIANT ?= base
+TOP_RESULTS = $(TOP_WORK)/results/asap7/washita_dbf/$(TOP_VARIANT)
+TOP_OPENROAD = openroad -no_init -no_splash -exit -threads $(ORFS_THREADS)
+
+# Partition views for the top's own scripts, as for the flow (config.mk)
+export PARTITION_VIEWS ?= $(abspath build/dbf_partition/views)
+export PARTITION_LEF ?= $(PARTITION_VIEWS)/dbf_partition.lef
+
+# Extra ORFS variables, for example PARTITION_VIEWS of an early abstract
+TOP_ORFS_ARGS ?=
+top_orfs = $(call orfs,$(TOP_CONFIG),$(TOP_WORK),FLOW_VARIANT=$(TOP_VARIANT) $(TOP_ORFS_ARGS) $(1))
+
+.PHONY: top-synth top-floorplan top-place top-reports top-ir top-picture top-early top-clean
+
+# Stages; each saves its database, and make restarts from the one that changed
+top-synth:
+	$(call top_orfs,synth)
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/synth.v
+
+top-floorplan:
+	$(call top_orfs,floorplan)
+
+top-place:
+	$(call top_orfs,place)
+
+# Placed timing at SS, region density and congestion
+top-reports:
+	TOP_RESULTS=$(TOP_RESULTS) $(TOP_OPENROAD) flow/washita_dbf/reports.tcl 2>&1 | tee $(TOP_WORK)/reports.log
+
+# Static drop from the two bump arrays, on the placed top
+top-ir:
+	TOP_RESULTS=$(TOP_RESULTS) FLOW_HOME=$(FLOW_HOME) $(TOP_OPENROAD) flow/washita_dbf/ir.tcl 2>&1 | tee $(TOP_WORK)/ir.log
+
+# Layout picture of the placed top (TOP_PICTURE_STAGE=2_floorplan for the floorplan)
+TOP_PICTURE_STAGE ?= 3_place
+top-picture:
+	PICTURE_ODB=$(TOP_RESULTS)/$(TOP_PICTURE_STAGE).odb PICTURE_DUMP=$(TOP_WORK)/$(TOP_PICTURE_STAGE).outline \
+		$(TOP_OPENROAD) flow/washita_dbf/picture.tcl
+	$(PYTHON_EXE) flow/washita_dbf/picture.py $(TOP_WORK)/$(TOP_PICTURE_STAGE).outline $(TOP_WORK)/$(TOP_PICTURE_STAGE).png
+
+# Constraints of the synthesized netlist, as CI runs them
+top-early:
+	signoff run signoff/washita_dbf.toml --early $(TOP_RESULTS)/1_2_yosys.v
+
+top-clean:
+	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
