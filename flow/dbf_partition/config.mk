@@ -36,8 +36,11 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(PARTITION_FLOW_DIR)/pdn.tcl
 
-# Placement
+# Placement. Buffers and ties that a step adds join the supplies at once.
 export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW_DIR)/supply_connect.tcl
+export POST_RESIZE_TCL = $(COMMON_FLOW_DIR)/supply_connect.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/supply_connect.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export IO_PLACER_H = M4

@@ -1,0 +1,79 @@
+include = "signoff/dbf_partition.limits.toml"
+design = "designs/dbf_partition.json"
+
+[vars]
+results = "build/dbf_partition/results/asap7/dbf_partition/base"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dbf_partition/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dbf_partition/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/dbf_partition/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/dbf_partition/bist.sdc"]
+
+# The kit's fakeregfile models have other ports than their LEF, so every
+# macro is simulated by the project's own model.
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplanning and stitched after placement"
+
+# Port budgets, shared with the top
+#
+# Every sum and weight bit is one register-to-register wire between the
+# partition and the top's adder-tree or broadcast registers, at most about
+# 200 um long. At SS with 5% derates the top's part of such a path is about
+# 50 ps of clock-to-output, 110 ps for the wire and its two repeaters, 25 ps
+# of setup and 30 ps of mean arrival between the levels, about 215 ps; the
+# partition's part (a register beside the pin) is about 70 ps. Of the 913 ps
+# left after uncertainty, the top gets 550 ps and the partition 363 ps, each
+# side more than twice what it needs. The element inputs come from the top's
+# input registers at the die's west edge, which a mirrored copy sees up to
+# 300 um away, so the top gets 600 ps there. Minimum delays are zero, so
+# hold holds at the pins without any delay on the other side. In the scan
+# modes, and on the south edge always, ports take 40% of the period as at the
+# top's test pins.
+[[timing.port]]
+name = ["elem_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = ["rst_n", "wt_*", "sum_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
