@@ -1,7 +1,7 @@
 // Beam synthesis data path of the top level.
-// The four partitions' subband sums are added and scaled, both beams go through one IFFT
-// and one polyphase filter in turn, and an output buffer sends the time samples in order,
-// beams interleaved, one every other cycle. BIST enable clears every valid flag in the
+// The four partitions' subband sums are added and scaled, and both beams go through one
+// IFFT in turn. A reorder buffer puts the IFFT outputs in output order, beams interleaved,
+// and one polyphase filter turns them into one output sample every other cycle. BIST enable clears every valid flag in the
 // path, so no frame in flight is sent after the macros have been taken.
 module dbf_beam_synth (
   input  logic         clk,
@@ -98,30 +98,55 @@ module dbf_beam_synth (
     .out_side  (ifft_out_beam)
   );
 
-  // Synthesis filter and its history
-  logic               history_read_enable;
-  logic [4:0]         history_read_line;
-  logic [63:0]        history_read_i;
-  logic [63:0]        history_read_q;
-  logic               history_write_enable;
-  logic [4:0]         history_write_line;
-  logic [63:0]        history_write_i;
-  logic [63:0]        history_write_q;
-  logic               filter_valid;
-  logic               filter_sof;
-  logic [4:0]         filter_index;
-  logic signed [15:0] filter_re;
-  logic signed [15:0] filter_im;
+  // Reorder into output order
+  logic               fetch_valid;
+  logic [4:0]         fetch_line;
+  logic               sample_valid;
+  logic               sample_sof;
+  logic [4:0]         sample_line;
+  logic signed [15:0] sample_re;
+  logic signed [15:0] sample_im;
 
-  dbf_synth_filter u_filter (
+  dbf_synth_reorder u_reorder (
     .clk          (clk),
     .clear_n      (clear_n),
+    .scan_en      (scan_en),
     .in_valid     (ifft_out_valid),
     .in_sof       (ifft_out_sof),
     .in_beam      (ifft_out_beam),
     .in_slot      (ifft_out_slot),
     .in_re        (ifft_out_re),
     .in_im        (ifft_out_im),
+    .fetch_valid  (fetch_valid),
+    .fetch_line   (fetch_line),
+    .sample_valid (sample_valid),
+    .sample_sof   (sample_sof),
+    .sample_line  (sample_line),
+    .sample_re    (sample_re),
+    .sample_im    (sample_im)
+  );
+
+  // Synthesis filter and its history
+  logic        history_read_enable;
+  logic [4:0]  history_read_line;
+  logic [63:0] history_read_i;
+  logic [63:0] history_read_q;
+  logic        history_write_enable;
+  logic [4:0]  history_write_line;
+  logic [63:0] history_write_i;
+  logic [63:0] history_write_q;
+
+  dbf_synth_filter u_filter (
+    .clk          (clk),
+    .clear_n      (clear_n),
+    .scan_en      (scan_en),
+    .fetch_valid  (fetch_valid),
+    .fetch_line   (fetch_line),
+    .sample_valid (sample_valid),
+    .sample_sof   (sample_sof),
+    .sample_line  (sample_line),
+    .sample_re    (sample_re),
+    .sample_im    (sample_im),
     .read_enable  (history_read_enable),
     .read_line    (history_read_line),
     .read_data_i  (history_read_i),
@@ -130,11 +155,10 @@ module dbf_beam_synth (
     .write_line   (history_write_line),
     .write_data_i (history_write_i),
     .write_data_q (history_write_q),
-    .out_valid    (filter_valid),
-    .out_sof      (filter_sof),
-    .out_index    (filter_index),
-    .out_re       (filter_re),
-    .out_im       (filter_im)
+    .beam_data    (beam_data),
+    .beam_valid   (beam_valid),
+    .beam_id      (beam_id),
+    .beam_sof     (beam_sof)
   );
 
   dbf_synth_history u_history (
@@ -154,22 +178,6 @@ module dbf_beam_synth (
     .bist_sel     (bist_sel),
     .bist_done    (bist_done),
     .bist_fail    (bist_fail)
-  );
-
-  // Output buffer
-  dbf_synth_output u_output (
-    .clk        (clk),
-    .clear_n    (clear_n),
-    .scan_en    (scan_en),
-    .in_valid   (filter_valid),
-    .in_sof     (filter_sof),
-    .in_index   (filter_index),
-    .in_re      (filter_re),
-    .in_im      (filter_im),
-    .beam_data  (beam_data),
-    .beam_valid (beam_valid),
-    .beam_id    (beam_id),
-    .beam_sof   (beam_sof)
   );
 
 endmodule

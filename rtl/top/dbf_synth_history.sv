@@ -36,20 +36,6 @@ module dbf_synth_history (
     end
   end
 
-  // BIST start edge
-  logic bist_start_q;
-  logic bist_start_pulse;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bist_start_q <= 1'b0;
-    end else begin
-      bist_start_q <= bist_start;
-    end
-  end
-
-  assign bist_start_pulse = bist_start && !bist_start_q;
-
   // One macro per part, I then Q
   logic [63:0] functional_write_data [2];
   logic [63:0] macro_read_data [2];
@@ -76,7 +62,7 @@ module dbf_synth_history (
       .rst_n      (rst_n),
       .scan_en    (scan_en),
       .enable     (bist_en),
-      .start      (bist_start_pulse),
+      .start      (bist_start),
       .select     (bist_sel[part]),
       .busy       (),
       .done       (bist_done[part]),
