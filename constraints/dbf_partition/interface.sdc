@@ -1,7 +1,9 @@
 # Partition interfaces, budgeted from the mean clock arrival at the registers
 
-# Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Drivers and loads; the timing views leave the drivers out
+if {![info exists partition_drivers] || $partition_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl

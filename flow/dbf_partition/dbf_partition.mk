@@ -20,7 +20,7 @@ PARTITION_CHECK_STAGE ?= placed
 
 .PHONY: partition-synth partition-floorplan partition-place-gp partition-place \
 	partition-flow-checks partition-floorplan-check partition-early partition-ci \
-	partition-lef partition-image partition-clean
+	partition-lef partition-views partition-image partition-clean
 
 # Stages; each saves its database, and make restarts from the one that changed
 partition-synth:
@@ -35,21 +35,25 @@ partition-place-gp:
 partition-place:
 	$(call partition_orfs,place)
 
-# Liberty files of each corner, as the flow reads them
-$(PARTITION_WORK)/corner_libs.txt: $(PARTITION_CONFIG) flow/common/asap7.mk
+# Liberty files of each corner, as the flow reads them; the typical corner
+# takes the macros' views as they are
+$(PARTITION_WORK)/libs_%.txt: $(PARTITION_CONFIG) flow/common/asap7.mk
 	@mkdir -p $(@D)
-	@$(call partition_orfs,print-WC_LIB_FILES print-BC_LIB_FILES) | sed 's/_LIB_FILES://' | tr '\n' ' ' > $@
+	@$(call partition_orfs,print-$*_LIB_FILES) | sed 's/^$*_LIB_FILES: *//' > $@
+
+$(PARTITION_WORK)/libs_TC.txt: $(PARTITION_CONFIG) flow/common/asap7.mk
+	@mkdir -p $(@D)
+	@$(call partition_orfs,print-TC_NLDM_LIB_FILES print-ADDITIONAL_LIBS) | sed 's/^[A-Z_]*: *//' | tr '\n' ' ' > $@
 
 # Unmatched constraints, unconstrained endpoints, illegal macros and
-# unconnected supplies, in every mode
-partition-flow-checks: $(PARTITION_WORK)/corner_libs.txt
+# unconnected supplies, one mode a target (make -j runs them side by side)
+partition-flow-checks: $(addprefix partition-flow-check-,$(PARTITION_MODES))
+
+partition-flow-check-%: $(PARTITION_WORK)/libs_WC.txt $(PARTITION_WORK)/libs_BC.txt
 	@mkdir -p $(PARTITION_LOGS)
-	@for mode in $(PARTITION_MODES); do \
-	  CORNER_LIBS="$$(cat $<)" DATABASE=$(PARTITION_CHECK_DB) SDC=constraints/dbf_partition/$$mode.sdc \
-	    $(PARTITION_OPENROAD) flow/common/flow_checks.tcl > $(PARTITION_LOGS)/flow_checks_$$mode.log 2>&1; \
-	  status=$$?; grep -E "^FAIL|FLOW CHECKS" $(PARTITION_LOGS)/flow_checks_$$mode.log | head -20; \
-	  if [ $$status -ne 0 ]; then exit 1; fi; \
-	done
+	@CORNER_LIBS="WC $$(cat $(word 1,$^)) BC $$(cat $(word 2,$^))" DATABASE=$(PARTITION_CHECK_DB) SDC=constraints/dbf_partition/$*.sdc \
+	  openroad -no_init -no_splash -exit flow/common/flow_checks.tcl > $(PARTITION_LOGS)/flow_checks_$*.log 2>&1; \
+	  status=$$?; grep -E "^FAIL|FLOW CHECKS" $(PARTITION_LOGS)/flow_checks_$*.log | head -20; exit $$status
 
 # Floorplan and scan targets against the database and config.mk
 partition-floorplan-check:
@@ -60,13 +64,27 @@ partition-early:
 
 # CI: the flow through global placement, then every check on it
 partition-ci: partition-place-gp
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) partition-flow-checks partition-floorplan-check partition-early
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j $(ORFS_THREADS) partition-flow-checks partition-floorplan-check
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) partition-early
 
 # LEF abstract for the top, from the floorplan on
 PARTITION_ABSTRACT_DB ?= $(PARTITION_RESULTS)/2_floorplan.odb
 partition-lef:
 	@mkdir -p $(PARTITION_VIEWS)
 	DATABASE=$(PARTITION_ABSTRACT_DB) LEF=$(PARTITION_VIEWS)/dbf_partition.lef $(PARTITION_OPENROAD) flow/dbf_partition/abstract.tcl
+
+# Liberty views, one corner a session, from the checked database
+PARTITION_VIEW_SPEF ?= $(PARTITION_RESULTS)/6_final.spef
+partition-views: $(PARTITION_WORK)/libs_WC.txt $(PARTITION_WORK)/libs_BC.txt $(PARTITION_WORK)/libs_TC.txt
+	@mkdir -p $(PARTITION_VIEWS)
+	@for view in slow:WC fast:BC typ:TC; do \
+	  name=$${view%%:*}; \
+	  VIEW_LIBS="$$(cat $(PARTITION_WORK)/libs_$${view#*:}.txt)" DATABASE=$(PARTITION_CHECK_DB) \
+	  SDC=constraints/dbf_partition/views.sdc SPEF=$(PARTITION_VIEW_SPEF) LIB=$(PARTITION_VIEWS)/dbf_partition_$$name.lib \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    $(PARTITION_OPENROAD) flow/dbf_partition/views.tcl > $(PARTITION_LOGS)/views_$$name.log 2>&1 || exit 1; \
+	  echo "$(PARTITION_VIEWS)/dbf_partition_$$name.lib"; \
+	done
 
 # Layout picture of the checked database
 partition-image:

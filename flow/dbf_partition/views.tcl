@@ -1,0 +1,22 @@
+# Liberty view of the partition at one corner, for the top
+#
+# openroad views.tcl with DATABASE, VIEW_LIBS (this corner's Liberty files),
+# SDC, PLATFORM_DIR and LIB in the environment. One corner a session: with
+# several loaded, every view gets the slow corner's clock-to-output.
+
+foreach library $::env(VIEW_LIBS) {
+  read_liberty $library
+}
+read_db $::env(DATABASE)
+read_sdc $::env(SDC)
+source [file join [file dirname [info script]] .. common parasitics.tcl]
+
+if {[file exists $::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+# The model takes the tree's insertion delay as its own, not a source latency
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name [file rootname [file tail $::env(LIB)]] -cell_name dbf_partition $::env(LIB)
