@@ -1,0 +1,248 @@
+// Analysis polyphase filter
+// Sample j of an element block meets the TAPS-1 older samples of line {element, j},
+// read from the history macros (I in one, Q in the other), and the TAPS products with
+// the prototype coefficients are summed and scaled to 16 bits. The line, shifted by the
+// new sample, is written back at once and read again only by the next frame. BIST and
+// the sweep after reset share the macro input registers with the filter.
+module dbf_part_analysis
+  import dbf_pkg::TAPS;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic               slot_valid,
+  input  logic [5:0]         slot_position,
+  input  logic signed [11:0] sample_re,
+  input  logic signed [11:0] sample_im,
+  input  logic               clear_active,
+  input  logic [5:0]         clear_address,
+  input  logic               bist_en,
+  input  logic               bist_start,
+  input  logic [1:0]         bist_select,
+  output logic [1:0]         bist_done,
+  output logic [1:0]         bist_fail,
+  output logic               u_valid,
+  output logic               u_block_start,
+  output logic signed [15:0] u_re,
+  output logic signed [15:0] u_im
+);
+
+  localparam int HISTORY = 12 * (TAPS - 1);
+
+  // Prototype table, h[16*t + j]
+  typedef logic [16*TAPS-1:0][15:0] coeff_table_t;
+
+  function automatic coeff_table_t coeff_table();
+    for (int i = 0; i < 16 * TAPS; i++) begin
+      coeff_table[i] = dbf_coeff_pkg::proto_coeff(TAPS, i);
+    end
+  endfunction
+
+  localparam coeff_table_t COEFF = coeff_table();
+
+  // Sample pipeline
+  logic               valid_1;
+  logic               valid_2;
+  logic               valid_3;
+  logic               valid_4;
+  logic [5:0]         position_1;
+  logic [5:0]         position_2;
+  logic [5:0]         position_3;
+  logic               block_start_4;
+  logic signed [11:0] x_re_1;
+  logic signed [11:0] x_im_1;
+  logic signed [11:0] x_re_2;
+  logic signed [11:0] x_im_2;
+  logic signed [11:0] x_re_3;
+  logic signed [11:0] x_im_3;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_1 <= 1'b0;
+      valid_2 <= 1'b0;
+      valid_3 <= 1'b0;
+      valid_4 <= 1'b0;
+      u_valid <= 1'b0;
+      block_start_4 <= 1'b0;
+      u_block_start <= 1'b0;
+    end else begin
+      valid_1 <= slot_valid;
+      valid_2 <= valid_1;
+      valid_3 <= valid_2;
+      valid_4 <= valid_3;
+      u_valid <= valid_4;
+      block_start_4 <= valid_3 && position_3[3:0] == 4'd0;
+      u_block_start <= block_start_4;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    position_1 <= slot_position;
+    position_2 <= position_1;
+    position_3 <= position_2;
+    x_re_1 <= sample_re;
+    x_im_1 <= sample_im;
+    x_re_2 <= x_re_1;
+    x_im_2 <= x_im_1;
+    x_re_3 <= x_re_2;
+    x_im_3 <= x_im_2;
+  end
+
+  // BIST engines, history I then Q
+  logic        bist_read_en [2];
+  logic [5:0]  bist_read_addr [2];
+  logic        bist_write_en [2];
+  logic [5:0]  bist_write_addr [2];
+  logic [63:0] bist_write_data [2];
+  logic [63:0] history_q [2];
+
+  for (genvar m = 0; m < 2; m++) begin : g_bist
+    dbf_bist_march #(
+      .ADDR_BITS    (6),
+      .DATA_BITS    (64),
+      .TWO_PORT     (1'b1),
+      .READ_LATENCY (3)
+    ) u_bist (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .enable     (bist_en),
+      .start      (bist_start),
+      .select     (bist_select[m]),
+      .busy       (),
+      .done       (bist_done[m]),
+      .fail       (bist_fail[m]),
+      .read_en    (bist_read_en[m]),
+      .read_addr  (bist_read_addr[m]),
+      .write_en   (bist_write_en[m]),
+      .write_addr (bist_write_addr[m]),
+      .write_data (bist_write_data[m]),
+      .read_data  (history_q[m])
+    );
+  end
+
+  // New line: the sample enters at the bottom and the oldest one leaves
+  logic [63:0] line_next [2];
+
+  assign line_next[0] = 64'({history_q[0][HISTORY-13:0], x_re_3});
+  assign line_next[1] = 64'({history_q[1][HISTORY-13:0], x_im_3});
+
+  // History macros with their port registers
+  for (genvar m = 0; m < 2; m++) begin : g_history
+    logic        read_en_q;
+    logic [5:0]  read_addr_q;
+    logic        read_done;
+    logic        write_en_q;
+    logic [5:0]  write_addr_q;
+    logic [63:0] write_data_q;
+    logic [63:0] read_data;
+    logic [63:0] read_q;
+    logic        gated_clk;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_en_q <= 1'b0;
+        write_en_q <= 1'b0;
+        read_done <= 1'b0;
+      end else begin
+        read_en_q <= bist_en ? bist_read_en[m] : slot_valid;
+        write_en_q <= bist_en ? bist_write_en[m] : clear_active || valid_3;
+        read_done <= read_en_q;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      read_addr_q <= bist_en ? bist_read_addr[m] : slot_position;
+    end
+
+    always_ff @(posedge clk) begin
+      if (bist_en) begin
+        write_addr_q <= bist_write_addr[m];
+        write_data_q <= bist_write_data[m];
+      end else if (clear_active) begin
+        write_addr_q <= clear_address;
+        write_data_q <= 64'd0;
+      end else begin
+        write_addr_q <= position_3;
+        write_data_q <= line_next[m];
+      end
+    end
+
+    fakeregfile_64x64 u_macro (
+      .wclk      (clk),
+      .wen_in    (write_en_q),
+      .waddr_in  (write_addr_q),
+      .wdata_in  (write_data_q),
+      .wmask_in  ({64{1'b1}}),
+      .rclk      (clk),
+      .ren_in    (read_en_q),
+      .raddr_in  (read_addr_q),
+      .rdata_out (read_data)
+    );
+
+    // Output register, clocked only after a read
+    dbf_clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (read_done),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      read_q <= read_data;
+    end
+
+    assign history_q[m] = read_q;
+  end
+
+  // Coefficients for the sample now at stage 2, ready beside it at stage 3. The sample
+  // of t frames before takes h[16*(TAPS-1-t) + j], so the oldest one takes the first block.
+  logic signed [15:0] coeff [TAPS];
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TAPS; t++) begin
+      coeff[t] <= COEFF[16*(TAPS-1-t) + int'(position_2[3:0])];
+    end
+  end
+
+  // Products: tap 0 is the new sample, tap t the sample of t frames before
+  logic signed [11:0] tap_re [TAPS];
+  logic signed [11:0] tap_im [TAPS];
+  logic signed [27:0] product_re [TAPS];
+  logic signed [27:0] product_im [TAPS];
+
+  always_comb begin
+    tap_re[0] = x_re_3;
+    tap_im[0] = x_im_3;
+    for (int t = 1; t < TAPS; t++) begin
+      tap_re[t] = history_q[0][12*(t-1) +: 12];
+      tap_im[t] = history_q[1][12*(t-1) +: 12];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TAPS; t++) begin
+      product_re[t] <= tap_re[t] * coeff[t];
+      product_im[t] <= tap_im[t] * coeff[t];
+    end
+  end
+
+  // Sum modulo 2**28 is enough for wrap16(acc >>> 12)
+  logic signed [27:0] acc_re;
+  logic signed [27:0] acc_im;
+
+  always_comb begin
+    acc_re = '0;
+    acc_im = '0;
+    for (int t = 0; t < TAPS; t++) begin
+      acc_re = acc_re + product_re[t];
+      acc_im = acc_im + product_im[t];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    u_re <= acc_re[27:12];
+    u_im <= acc_im[27:12];
+  end
+
+endmodule
