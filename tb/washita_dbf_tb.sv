@@ -3,7 +3,7 @@
 module washita_dbf_tb;
 
   // Latencies of the RTL (interface, latency list)
-  localparam int T_WR = 30;
+  localparam int T_WR = 25;
   localparam int T_OUT = 0;
   localparam int T_READY = 96;
 
@@ -939,20 +939,28 @@ module washita_dbf_tb;
     wait_switch_done();
     u_ahb.read_check(entry_address(group_start[3]), '1, entry_data(group_start[3]));
 
-    // Library write behind a switch waits for the library, so the broadcast keeps the old word
+    // Library write behind a switch waits for the library, so the broadcast keeps the old
+    // word. The frame after the switch is placed while the write still waits.
     u_ahb.acquire();
     u_ahb.set(0, 1'b1, NONSEQ, 1'b1, 3'd2, ADDR_BAND_SWITCH, 32'd1, 0);
     u_ahb.set(1, 1'b1, NONSEQ, 1'b1, 3'd2, entry_address(group_start[4]), entry_data(group_start[4]), 0);
-    u_ahb.run(2, -1);
-    if (u_ahb.res_error[0] || u_ahb.res_error[1]) begin
-      fail("BAND_SWITCH then library write answered ERROR");
-    end else begin
-      record_switch(u_ahb.res_edge_ps[0]);
-      if (cycle_at(u_ahb.res_end_ps[1]) < switch_edge[(switch_count - 1) % 256] + 256)
-        fail($sformatf("library write done %0d cycles after E, before the switch read word 255",
-                       cycle_at(u_ahb.res_end_ps[1]) - switch_edge[(switch_count - 1) % 256]));
-    end
-    stream(2);
+    u_ahb.res_done[0] = 0;
+    fork
+      u_ahb.run(2, -1);
+      begin
+        wait (u_ahb.res_done[0]);
+        if (u_ahb.res_error[0])
+          fail("BAND_SWITCH answered ERROR");
+        else
+          record_switch(u_ahb.res_edge_ps[0]);
+        stream(2);
+      end
+    join
+    if (u_ahb.res_error[1])
+      fail("library write behind a switch answered ERROR");
+    else if (cycle_at(u_ahb.res_end_ps[1]) < switch_edge[(switch_count - 1) % 256] + 256)
+      fail($sformatf("library write done %0d cycles after E, before the switch read word 255",
+                     cycle_at(u_ahb.res_end_ps[1]) - switch_edge[(switch_count - 1) % 256]));
     drain();
     wait_switch_done();
     u_ahb.read_check(entry_address(group_start[4]), '1, entry_data(group_start[4]));

@@ -385,7 +385,7 @@ def case_resets():
     c.switch_idle(0)
 
     # hresetn at W0 - 40, trst_n at W1 - 40, switch at E1 = W6 - 319, library write at
-    # E1 + 40, one-cycle core reset at E1 + 150 (frame 4 or earlier is cut)
+    # E1 + 50, one-cycle core reset at E1 + 150 (frame 4 or earlier is cut)
     c.begin()
     for i in range(7):
         if i == 0:
@@ -393,7 +393,7 @@ def case_resets():
         elif i == 1:
             c.frame(action=ACT_TAP_RESET, value=10, distance=40)
         elif i == 2:
-            c.frame(action=ACT_LIBRARY_WRITE, value=c.groups[2][0], distance=23)
+            c.frame(action=ACT_LIBRARY_WRITE, value=c.groups[2][0], distance=13)
         elif i == 4:
             c.frame(action=ACT_CORE_RESET, value=1, distance=41)
         elif i == 6:
@@ -433,14 +433,14 @@ def case_resets():
         c.frame(gap=20 if i == 0 else 0)
     c.end()
 
-    # Switch at E = W8 - 255 (frame 8 keeps the old bank), library write at E + 30,
+    # Switch at E = W8 - 255 (frame 8 keeps the old bank), library write at E + 45,
     # hresetn at E + 100 with a STEER write right after it
     c.begin()
     for i in range(9):
         if i == 6:
             c.frame(action=ACT_HCLK_RESET, value=2 | POST_ACCESS, distance=27)
         elif i == 7:
-            c.frame(action=ACT_LIBRARY_WRITE, value=c.groups[3][0], distance=161)
+            c.frame(action=ACT_LIBRARY_WRITE, value=c.groups[3][0], distance=146)
         elif i == 8:
             c.frame(action=ACT_SWITCH, value=0, distance=255)
         else:
