@@ -1,11 +1,10 @@
 // AHB-Lite slave half of the configuration bridge, on hclk.
-// Every selected transfer is captured, checked for the errors that the address alone
+// Every selected transfer is captured, checked for the errors that its address alone
 // decides, and handed to the core half by a four-phase request and acknowledge. The data
-// phase is held with hreadyout low until the acknowledge has fallen again, and the
-// response is taken then, so writes are not posted and one transfer's answer can never
-// complete the next. A core reset is seen through its own handshake
-// (core_reset_pending, reset_ack), which stretches it here to at least three hclk
-// periods.
+// phase is held with hreadyout low until the acknowledge has fallen, and the response is
+// taken then, so writes are not posted and one transfer's answer can never complete the
+// next. A core reset reaches us through its own handshake (core_reset_pending,
+// reset_ack), which stretches it here to at least three hclk periods.
 module dbf_ahb_bridge (
   input  logic        hclk,
   input  logic        hresetn,

@@ -1,11 +1,9 @@
-// Band library: the two 256x256 macros, their shared port registers and the broadcast
-// register.
-// The address, control and write-data registers are shared by both macros, and the
-// band mux sits ahead of the broadcast register, which drives the partitions' wt_*
+// Band library: the two 256x256 macros, their shared port registers and the broadcast register
+// The band mux sits ahead of the broadcast register, which drives the partitions' wt_*
 // ports and also returns words for AHB reads and read-modify-write. The BIST engines of
-// both macros run in lock step through the same port registers. Engine 24 checks its
-// reads in the broadcast register, and engine 25 in the write-data register, which
-// March C- never needs for a write in the cycle that such a read returns.
+// both macros run in lock step through the shared port registers. Engine 24 checks its
+// reads in the broadcast register and engine 25 in the write-data register, which March
+// C- never needs for a write in the cycle that such a read returns.
 module dbf_band_library (
   input  logic         clk,
   input  logic         rst_n,

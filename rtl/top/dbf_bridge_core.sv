@@ -1,12 +1,10 @@
 // Core half of the configuration bridge, with the configuration registers.
-// A request from the AHB half is copied when it is accepted and then decoded here, and
-// the acknowledge is held until the request has fallen. busy stays high from the moment
-// a request is seen until the acknowledge has fallen. A library write reads the word,
-// merges the lane into the write-data register and is written to the macro only when
-// the acknowledge falls, so a core reset before that point leaves the library as it was
-// and turns the response into an ERROR. After a core reset we accept nothing until the
-// AHB half has acknowledged the reset and the request is low, so a request that the AHB
-// half answered with ERROR is never carried out afterwards.
+// A request is copied when it is accepted, decoded, and acknowledged until the request
+// falls, and busy covers all of that. A library write is a read-modify-write whose merged
+// word reaches the macro only when the acknowledge falls, so a core reset before then
+// leaves the library unchanged and turns the response into an ERROR. After a core reset
+// we accept nothing until the AHB half has acknowledged the reset and the request is low,
+// so a request answered with ERROR is never carried out later.
 module dbf_bridge_core (
   input  logic         clk,
   input  logic         rst_n,
