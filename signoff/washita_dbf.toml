@@ -2,7 +2,7 @@ include = "signoff/washita_dbf.limits.toml"
 design = "$design"
 
 [vars]
-design = "designs/washita_dbf.json"
+design = "design.json"
 top = "build/washita_dbf/results/asap7/washita_dbf/base"
 partition = "build/dbf_partition/views"
 
@@ -34,6 +34,15 @@ model = ["tb/models/fakeram7_256x256.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
+
+# Memories inside the partition, which the top's bench simulates as RTL
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.sv"]
 
 [[macro]]
 name = "dbf_partition"
