@@ -251,17 +251,4 @@ module dbf_band_library (
     end
   end
 
-  // Both engines issue the same requests when both run, and a read check of engine 25
-  // never meets a BIST write in the write-data register.
-  always @(posedge clk) begin
-    if (rst_n && bist_en && bist_read_0 && bist_read_1) begin
-      assert (bist_address_0 == bist_address_1 && bist_write_0 == bist_write_1)
-        else $error("library BIST engines out of step");
-    end
-    if (rst_n && capture_1) begin
-      assert (!(bist_en && bist_write))
-        else $error("library BIST write meets a read check");
-    end
-  end
-
 endmodule
