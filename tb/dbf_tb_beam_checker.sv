@@ -28,6 +28,7 @@ module dbf_tb_beam_checker #(
   int     sample = 0;
   int     grace = 0;
 
+  bit     armed = 0;
   int     latency = T_OUT;
   int     errors = 0;
   int     frames_done = 0;
@@ -105,8 +106,11 @@ module dbf_tb_beam_checker #(
 
   // Outputs are taken at the falling edge, so they are the values after rising edge `cycle`
   always @(negedge core_clk) begin
-    longint cycle;
-    cycle = cycle_now();
+    if (armed)
+      check_cycle(cycle_now());
+  end
+
+  function automatic void check_cycle(input longint cycle);
     if (beam_sof && !beam_valid)
       fail("beam_sof without beam_valid");
     if (grace > 0) begin
@@ -149,6 +153,6 @@ module dbf_tb_beam_checker #(
       void'(pending_sof.pop_front());
       void'(pending_index.pop_front());
     end
-  end
+  endfunction
 
 endmodule

@@ -115,6 +115,58 @@ module dbf_tb_tap_driver (
       data_out = data_out & ((64'd1 << n) - 1);
   endtask
 
+  // The same two scans with a stop in Pause-IR or Pause-DR halfway, so the scan passes
+  // Exit1, Pause and Exit2 before shifting on
+  task automatic scan_ir_paused(input logic [3:0] code, output logic [3:0] captured);
+    logic [STEPS-1:0] out;
+    logic [13:0] data;
+    data = '0;
+    data[4] = code[0];
+    data[5] = code[1];
+    data[10] = code[2];
+    data[11] = code[3];
+    clock_steps(14, STEPS'(14'b01_1001_0010_0011), STEPS'(data), -1, out);
+    captured = {out[11], out[10], out[5], out[4]};
+  endtask
+
+  task automatic scan_dr_paused(input int n, input int first, input logic [63:0] data_in,
+                                output logic [63:0] data_out);
+    logic [STEPS-1:0] modes;
+    logic [STEPS-1:0] data;
+    logic [STEPS-1:0] out;
+    int second;
+    second = n - first;
+    modes = STEPS'(1) | (STEPS'(1) << (first + 2)) | (STEPS'(1) << (first + 5))
+            | (STEPS'(3) << (first + 6 + second));
+    data = (STEPS'(data_in & ((64'd1 << first) - 1)) << 3) | (STEPS'(data_in >> first) << (first + 7));
+    clock_steps(n + 9, modes, data, n + 7, out);
+    data_out = 64'((out >> 3) & ((STEPS'(1) << first) - 1)) | (64'(out >> (first + 7)) << first);
+    if (n < 64)
+      data_out = data_out & ((64'd1 << n) - 1);
+  endtask
+
+  // Scans that leave Pause through Exit2 straight to Update
+  task automatic scan_ir_pause_update(input logic [3:0] code, output logic [3:0] captured);
+    logic [STEPS-1:0] out;
+    clock_steps(12, STEPS'(12'b0110_1000_0011), STEPS'({code, 4'b0000}), -1, out);
+    captured = out[7:4];
+  endtask
+
+  task automatic scan_dr_pause_update(input int n, input logic [63:0] data_in, output logic [63:0] data_out);
+    logic [STEPS-1:0] modes;
+    logic [STEPS-1:0] out;
+    modes = STEPS'(1) | (STEPS'(1) << (n + 2)) | (STEPS'(3) << (n + 4));
+    clock_steps(n + 7, modes, STEPS'(data_in) << 3, n + 5, out);
+    data_out = 64'(out >> 3);
+    if (n < 64)
+      data_out = data_out & ((64'd1 << n) - 1);
+  endtask
+
+  // Capture-IR straight to Exit1-IR and Update-IR, which loads the capture value 0001
+  task automatic ir_capture_only();
+    steps(STEPS'(6'b01_1011), 6);
+  endtask
+
   // Stops TCK high after a rising edge
   task automatic stop_high(input logic mode);
     tms = mode;

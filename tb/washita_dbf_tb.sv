@@ -577,7 +577,9 @@ module washita_dbf_tb;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
+    // Outputs are judged once the core reset has acted
     core_cycles(20);
+    u_check.armed = 1;
     @(negedge hclk);
     hresetn = 1'b1;
     @(negedge core_clk);
@@ -1167,12 +1169,39 @@ module washita_dbf_tb;
     core_cycles(2 * T_READY);
     a = segment_first[2] + 4;
     bridge_ready();
-    if (!post_done[a])
+    if (!post_done[a]) begin
       fail("no transfer after the core reset");
-    else
+    end else begin
+      $display("STEER write in the first hclk cycle after the core reset: %s", post_error[a] ? "ERROR" : "OKAY");
       u_ahb.read_check(ADDR_STEER, 32'h3, post_error[a] ? 32'h0 : 32'h3);
+    end
     u_ahb.write(ADDR_STEER, 32'd0);
     status_check(32'h3, 32'h0);
+
+    // Core resets while a STEER write is in flight: ERROR and no effect, unless the
+    // transfer ends before the AHB half can have seen the reset
+    for (int k = 0; k < 3; k++) begin
+      longint reset_cycle;
+      u_ahb.acquire();
+      u_ahb.set(0, 1'b1, NONSEQ, 1'b1, 3'd2, ADDR_STEER, 32'd1, 0);
+      u_ahb.res_edge_ps[0] = 0;
+      fork
+        u_ahb.run(1, -1);
+        begin
+          wait (u_ahb.res_edge_ps[0] != 0);
+          wait_cycle(cycle_at(u_ahb.res_edge_ps[0]) + 4 + 6 * k);
+          reset_cycle = cycle_now();
+          core_reset(1);
+        end
+      join
+      $display("STEER write with a core reset %0d cycles after E: %s after %0d more cycles", 4 + 6 * k,
+               u_ahb.res_error[0] ? "ERROR" : "OKAY", cycle_at(u_ahb.res_end_ps[0]) - reset_cycle);
+      if (!u_ahb.res_error[0] && cycle_at(u_ahb.res_end_ps[0]) > reset_cycle + 16)
+        fail("STEER write cut by a core reset answered OKAY");
+      core_cycles(2 * T_READY);
+      bridge_ready();
+      u_ahb.read_check(ADDR_STEER, 32'h3, 32'h0);
+    end
     stream(3);
     drain();
     status_check(32'h3, 32'h0);
@@ -1204,6 +1233,17 @@ module washita_dbf_tb;
     status_check(32'h3, 32'h2);
     u_ahb.read_check(ADDR_BAND_SWITCH, 32'h1, 32'h0);
 
+    // A core reset while the STEER write after an hresetn waits for the core half
+    stream(8);
+    wait_actions();
+    core_cycles(2 * T_READY);
+    bridge_ready();
+    a = segment_first[8] + 6;
+    if (!post_done[a] || !post_error[a])
+      fail("STEER write waiting through a core reset not answered ERROR");
+    u_ahb.read_check(ADDR_STEER, 32'h3, 32'h0);
+    status_check(32'h3, 32'h0);
+
     // trst_n during a BIST run drops BIST enable and hands the macros back
     u_tap.test_logic_reset();
     u_tap.idle(1);
@@ -1219,7 +1259,7 @@ module washita_dbf_tb;
     status_check(32'h3, 32'h0);
     bank_bits = -1;
     switch_idle(1'b1);
-    stream(8);
+    stream(9);
     drain();
   endtask
 
@@ -1258,6 +1298,24 @@ module washita_dbf_tb;
       if (out[0] != 1'b0 || out[16:1] != pattern)
         fail($sformatf("BYPASS with IR %b", codes[i]));
     end
+
+    // Scans through Pause and Exit2, and an IR update with no shift
+    u_tap.scan_ir_paused(IR_BYPASS, captured);
+    if (captured != 4'b0001)
+      fail($sformatf("IR capture %b in a paused scan", captured));
+    pattern = 16'($urandom);
+    u_tap.scan_dr_paused(17, 7, {47'd0, 1'b0, pattern}, out);
+    if (out[0] != 1'b0 || out[16:1] != pattern)
+      fail("BYPASS after a paused IR scan, in a paused DR scan");
+    u_tap.scan_ir_pause_update(IR_IDCODE, captured);
+    u_tap.scan_dr_paused(32, 13, '0, out);
+    if (out[31:0] != IDCODE_VALUE)
+      fail($sformatf("IDCODE 0x%08h in a paused DR scan", out[31:0]));
+    u_tap.scan_ir(IR_BYPASS, captured);
+    u_tap.ir_capture_only();
+    u_tap.scan_dr_pause_update(32, '0, out);
+    if (out[31:0] != IDCODE_VALUE)
+      fail($sformatf("IDCODE 0x%08h after an IR update with no shift", out[31:0]));
 
     // Test-Logic-Reset selects IDCODE
     u_tap.test_logic_reset();
@@ -1347,6 +1405,15 @@ module washita_dbf_tb;
     load_group(0);
     switch_idle(1'b0);
     stream(1);
+    drain();
+
+    // Start with enable low runs nothing: the weights stay known and the frames go on
+    bist_ctrl(1'b0, 1'b1, ALL_MACROS);
+    bist_ctrl(1'b0, 1'b0, ALL_MACROS);
+    core_cycles(3000);
+    status_check(32'h3, 32'h2);
+    u_ahb.read_check(entry_address(group_start[0]), '1, entry_data(group_start[0]));
+    stream(2);
     drain();
   endtask
 

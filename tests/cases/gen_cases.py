@@ -68,6 +68,12 @@ class Case:
         self.segments = []
         self.switches = 0
         self.segment_open = None
+        self.coherent = set()
+        self.saturated = 0
+        self.run = None
+        self.run_left = 0
+        self.run_phase = 0.0
+        self.run_frame = 0
 
     # Library
 
@@ -82,9 +88,10 @@ class Case:
         a few subbands weighted alike in every element, so that tones add up to the
         saturation of the adder-tree scaling."""
         writes = []
-        coherent = {k: ((self.rng.choice([24000, -24000, 32767]), self.rng.randint(-4000, 4000)),
-                        (self.rng.randint(-4000, 4000), self.rng.choice([-32768, 28000])))
+        coherent = {k: ((self.rng.choice([-32768, 32767]), self.rng.randint(-2000, 2000)),
+                        (self.rng.randint(-2000, 2000), self.rng.choice([-32768, 32767])))
                     for k in self.rng.sample(range(16), 4)}
+        self.coherent.update(coherent)
         for e in range(4):
             for k in range(16):
                 address = wm.bank_address(state, e, k)
@@ -146,12 +153,23 @@ class Case:
 
     def samples(self):
         r = self.rng
-        kind = r.choice(["noise", "tone", "tone", "tone", "mixed", "impulse", "extreme"])
+        if self.run_left == 0:
+            kind = r.choice(["noise", "tone", "tone", "loud", "mixed", "impulse", "extreme"])
+            if kind == "loud" and not self.coherent:
+                kind = "tone"
+            if kind == "loud":
+                # In phase on every element, in a subband weighted alike everywhere, for a
+                # few frames so that the filter history fills: the sums reach the
+                # saturation of the adder-tree scaling
+                self.run = ("tone", r.choice(sorted(self.coherent)), 3000, 0.0)
+                self.run_left = 4
+            else:
+                self.run = (kind, r.uniform(0, 16), r.choice([2047, 1800, 1200, 600]), r.uniform(-math.pi, math.pi))
+                self.run_left = 1
+            self.run_phase = r.uniform(-math.pi, math.pi)
+            self.run_frame = 0
+        kind, frequency, amplitude, steer = self.run
         data = []
-        if kind == "tone" or kind == "mixed":
-            frequency = r.uniform(0, 16)
-            amplitude = r.choice([2047, 1800, 1200, 600])
-            steer = r.uniform(-math.pi, math.pi)
         for element in range(16):
             row = []
             for n in range(16):
@@ -162,7 +180,7 @@ class Case:
                 elif kind == "extreme":
                     value = r.choice([(-2048, -2048), (2047, 2047), (-2048, 2047), (2047, -2048)])
                 else:
-                    phase = 2 * math.pi * frequency * (len(self.frames) * 16 + n) / 16 + steer * element
+                    phase = 2 * math.pi * frequency * (16 * self.run_frame + n) / 16 + steer * element + self.run_phase
                     i = amplitude * math.cos(phase)
                     q = amplitude * math.sin(phase)
                     if kind == "mixed":
@@ -171,6 +189,8 @@ class Case:
                     value = (max(-2048, min(2047, int(round(i)))), max(-2048, min(2047, int(round(q)))))
                 row.append(value)
             data.append(row)
+        self.run_left -= 1
+        self.run_frame += 1
         return data
 
     def begin(self):
@@ -191,6 +211,9 @@ class Case:
             out = []
         else:
             out = self.model.frame(samples, drop)
+            if out:
+                self.saturated += sum(1 for spectrum in self.model.top.spectra for value in spectrum
+                                      for part in value if part in (32767, -32768))
         for _, i, q in out:
             self.expect.append(wm.pack_beam(i, q))
         self.frames.append(wm.frame_cycles(samples))
@@ -382,6 +405,7 @@ def case_resets():
     c.entries([c.lane_write(0, 0x21, 5, old ^ 0x5A5A5A5A), c.lane_write(0, 0x21, 5, old)])
     new_word = c.model.read_lane(0, 0x07, 1) ^ 0x00FF00FF
     c.entries([c.lane_write(0, 0x07, 1, new_word)])
+    same = c.entries([c.lane_write(1, 0x09, 4, c.model.read_lane(1, 0x09, 4))])
     c.switch_idle(0)
 
     # hresetn at W0 - 40, trst_n at W1 - 40, switch at E1 = W6 - 319, library write at
@@ -464,6 +488,24 @@ def case_resets():
             c.frame(gap=20 if i == 0 else 0)
     c.end()
 
+    # As before, with a core reset at E + 150 while the STEER write after hresetn waits;
+    # the library write leaves the word as it was, so either outcome of it is the same
+    c.begin()
+    for i in range(10):
+        if i == 6:
+            c.frame(action=ACT_HCLK_RESET, value=2 | POST_ACCESS, distance=27)
+        elif i == 7:
+            c.frame(action=ACT_LIBRARY_WRITE, value=same, distance=146)
+        elif i == 8:
+            c.frame(action=ACT_SWITCH, value=1, distance=255)
+        elif i == 9:
+            c.frame(action=ACT_CORE_RESET, value=2, distance=169)
+        else:
+            c.frame(gap=20 if i == 0 else 0)
+    c.end()
+    c.switch_lost()
+    c.reset()
+
     # trst_n during BIST: histories cleared, weights unknown, library kept
     c.reset()
     c.switch_idle(1)
@@ -512,6 +554,10 @@ def case_bist():
     c.switch_idle(0)
     c.begin()
     for i in range(6):
+        c.frame(gap=20 if i == 0 else 0)
+    c.end()
+    c.begin()
+    for i in range(4):
         c.frame(gap=20 if i == 0 else 0)
     c.end()
     return c
@@ -592,7 +638,8 @@ def main(names):
         case = CASES[name]()
         case.write(os.path.join(here, name))
         sent = len(case.expect) // 32
-        print("%-20s %3d frames, %3d sent, %4d library writes" % (name, len(case.frames), sent, len(case.library)))
+        print("%-20s %3d frames, %3d sent, %4d library writes, %3d saturated subband sums"
+              % (name, len(case.frames), sent, len(case.library), case.saturated))
 
 
 if __name__ == "__main__":
