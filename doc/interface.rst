@@ -197,8 +197,13 @@ cycles with ``hreadyout`` low. IDLE and BUSY transfers complete at once with OKA
 An ERROR response is two cycles long, as AHB-Lite requires. A transfer gets ERROR, and has
 no effect, when it is not a word transfer, when its address is not mapped, when it writes
 a read-only register, when the core is in reset or has not yet seen the AHB half
-acknowledge the reset, when it accesses the library while BIST is enabled, or when it
-writes ``BAND_SWITCH`` while a switch is running.
+acknowledge the reset, when it accesses the library or writes ``BAND_SWITCH`` while BIST is enabled, or when
+it writes ``BAND_SWITCH`` while a switch is running. Enabling BIST abandons a running
+switch.
+
+A core reset that comes in the last two or three ``hclk`` cycles of a transfer, after the
+core has already dropped its acknowledge, cannot reach the AHB half in time. That transfer
+completes with OKAY, and it was carried out before the reset.
 
 Address map
 ~~~~~~~~~~~
@@ -302,8 +307,13 @@ Test-Logic-Reset selects ``IDCODE``.
      - ``1111`` and every other code
      - 1 bit
 
-``BIST_CTRL`` is updated in Update-DR. A run starts when start rises while enable is
-high, and the selected engines run once. Status bits are cleared when a run starts.
+The instruction register and ``BIST_CTRL`` are loaded on the rising ``tck`` edge that
+leaves Update-IR or Update-DR. Test-Logic-Reset selects ``IDCODE`` but keeps
+``BIST_CTRL``, which only ``trst_n`` clears. A run starts when start rises while enable is
+high, and the selected engines run once. Status bits are cleared when a run starts and by
+a core reset. ``bist_done`` is high when every selected engine is done (also when none is
+selected), and it is held low for three ``tck`` cycles after each ``BIST_CTRL`` update so
+that an earlier run's result is never shown as the new one's.
 
 BIST macro numbers
 ~~~~~~~~~~~~~~~~~~
