@@ -8,9 +8,11 @@ export ASAP7_USE_VT = LVT RVT SLVT
 
 # Synthesis at the slow corner. The stock adder map and Yosys's own ABC pass
 # leave slow full-adder chains, so both are off and ABC maps for delay.
+# Multipliers are Booth encoded with a Wallace tree: the default array
+# multiplier was 100 ps slower on the partition's 16x16 products.
 export CORNER = WC
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -booth
 export SYNTH_HDL_FRONTEND = slang
 
 # Placement and repair at both corners, macros by their typical view in each

@@ -20,7 +20,7 @@ PARTITION_CHECK_STAGE ?= placed
 
 .PHONY: partition-synth partition-floorplan partition-place-gp partition-place \
 	partition-flow-checks partition-floorplan-check partition-early partition-ci \
-	partition-lef partition-views partition-image partition-clean
+	partition-lef partition-views partition-report partition-image partition-clean
 
 # Stages; each saves its database, and make restarts from the one that changed
 partition-synth:
@@ -85,6 +85,12 @@ partition-views: $(PARTITION_WORK)/libs_WC.txt $(PARTITION_WORK)/libs_BC.txt $(P
 	    $(PARTITION_OPENROAD) flow/dbf_partition/views.tcl > $(PARTITION_LOGS)/views_$$name.log 2>&1 || exit 1; \
 	  echo "$(PARTITION_VIEWS)/dbf_partition_$$name.lib"; \
 	done
+
+# Cells, flops, area and worst paths of the checked database, functional mode at SS
+partition-report: $(PARTITION_WORK)/libs_WC.txt
+	VIEW_LIBS="$$(cat $<)" DATABASE=$(PARTITION_CHECK_DB) SDC=constraints/dbf_partition/func.sdc \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 REPORT=$(basename $(PARTITION_CHECK_DB))_timing.txt \
+	  $(PARTITION_OPENROAD) flow/common/timing_report.tcl > $(PARTITION_LOGS)/timing_report.log 2>&1 || { tail $(PARTITION_LOGS)/timing_report.log; exit 1; }
 
 # Layout picture of the checked database
 partition-image:
