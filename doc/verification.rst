@@ -103,20 +103,25 @@ Runs
        ``STEER`` write in the first ``hclk`` cycle after it (ERROR means no effect); an
        ``hresetn`` while a library write waits behind a switch (the write completes, its
        response is dropped, and a ``STEER`` write in the first cycle after the reset is
-       done); ``trst_n`` during a BIST run
+       done); core resets 4, 10 and 16 cycles after a ``STEER`` write's edge E, and one
+       while a transfer waits for the core half after ``hresetn`` (ERROR, no effect);
+       ``trst_n`` during a BIST run
      - R4, R6, R10, S1, S4
    * - ``test=tap``
      - data path with ``trst_n`` held low and TCK never started; TMS 0, 1, 1, 0, 0 right
        after the release reaches Shift-IR; IR capture, IDCODE, BYPASS on used and unused
-       codes; BIST enabled and the TAP left mid-sequence with TCK stopped low, and again
+       codes; scans through Pause-IR and Pause-DR, and an IR update with no shift;
+       BIST enabled and the TAP left mid-sequence with TCK stopped low, and again
        stopped high in Shift-DR, then ``trst_n``: the library answers again and the data
        path works after a switch
      - R2, S5
    * - ``test=bist``
-     - all 28 engines through the TAP with ``bist_done``, ``bist_fail`` and
-       ``BIST_STATUS``; three subsets read out per macro; library access refused while
-       BIST is enabled; ``beam_valid`` low while frames stream during BIST; weights
-       reloaded and switched in, then the model comparison
+     - BIST enabled while frames stream, after which no frame may come out; all 28
+       engines through the TAP with ``bist_done``, ``bist_fail`` and ``BIST_STATUS``; no
+       new run after a core reset with enable and start left high; three subsets read
+       out per macro; library access refused while BIST is enabled; ``beam_valid`` low
+       while frames stream during BIST; weights reloaded and switched in, then the model
+       comparison; start with enable low runs nothing
      - S1; BIST goal
    * - ``test=gap``
      - nine switches whose last shadow write lands at different phases around the last

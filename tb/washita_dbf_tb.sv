@@ -39,6 +39,7 @@ module washita_dbf_tb;
   localparam int ACT_CORE_RESET = 6;
   localparam int ACT_HCLK_RESET = 7;
   localparam int ACT_TAP_RESET = 8;
+  localparam int ACT_BIST_ENABLE = 9;
 
   localparam int MAX_FRAMES = 512;
   localparam int MAX_LIBRARY = 8192;
@@ -756,6 +757,20 @@ module washita_dbf_tb;
         hclk_reset(value & 255, (value & 256) != 0, 32'd2, post_error[j]);
         post_done[j] = (value & 256) != 0;
       end
+      // BIST_CTRL is already in the IR; from the Update-DR edge on no frame may come out
+      ACT_BIST_ENABLE: begin
+        longint last_update;
+        logic [63:0] out;
+        wait_cycle(target);
+        last_update = u_tap.update_ps;
+        fork
+          u_tap.scan_dr(30, {34'd0, ALL_MACROS, 1'b0, 1'b1}, out);
+          begin
+            wait (u_tap.update_ps != last_update);
+            u_check.abort();
+          end
+        join
+      end
       ACT_TAP_RESET: begin
         wait_cycle(target);
         u_tap.park();
@@ -1365,13 +1380,19 @@ module washita_dbf_tb;
   task automatic test_bist();
     logic [27:0] done;
     logic [27:0] failed;
+    logic [3:0] captured;
     int cycles;
     logic [27:0] subsets [3] = '{28'h5555555, 28'h0003FFF, 28'hAAAAAAA};
     start_up(1);
+    load_group(0);
+    switch_idle(1'b0);
+
+    // BIST enabled while frames stream: frames in flight never come out
+    u_tap.scan_ir(IR_BIST_CTRL, captured);
+    stream(0);
+    drain();
 
     // All 28 macros; registers stay reachable, the library does not
-    bist_ctrl(1'b1, 1'b0, ALL_MACROS);
-    core_cycles(100);
     u_ahb.expect_error(1'b1, 3'd2, 15'h0000, 32'd1);
     u_ahb.expect_error(1'b0, 3'd2, 15'h2000, 32'd0);
     u_ahb.write(ADDR_STEER, 32'd1);
@@ -1379,7 +1400,7 @@ module washita_dbf_tb;
     u_ahb.write(ADDR_STEER, 32'd0);
     fork
       bist_run(ALL_MACROS, cycles);
-      stream(0);
+      stream(1);
     join
     $display("FIGURE bist_cycles %0d", cycles);
     if (cycles > BIST_CYCLES_MAX + 5 * 21)
@@ -1387,6 +1408,15 @@ module washita_dbf_tb;
     bist_status(done, failed);
     if (done != ALL_MACROS || failed != 28'd0)
       fail($sformatf("BIST_STATUS done 0x%07h fail 0x%07h", done, failed));
+
+    // A core reset with enable and start left high starts no new run
+    core_reset(2);
+    core_cycles(2 * T_READY);
+    bridge_ready();
+    core_cycles(3500);
+    u_tap.idle(4);
+    if (bist_done)
+      fail("BIST ran again after a core reset with start left high");
 
     // Subsets, each read out per macro
     foreach (subsets[i]) begin
@@ -1402,9 +1432,10 @@ module washita_dbf_tb;
     core_cycles(2 * T_READY);
     u_ahb.read_check(15'h0A4C, '1, 32'h0);
     status_check(32'h3, 32'h0);
-    load_group(0);
+    load_group(1);
+    bank_bits = -1;
     switch_idle(1'b0);
-    stream(1);
+    stream(2);
     drain();
 
     // Start with enable low runs nothing: the weights stay known and the frames go on
@@ -1412,8 +1443,8 @@ module washita_dbf_tb;
     bist_ctrl(1'b0, 1'b0, ALL_MACROS);
     core_cycles(3000);
     status_check(32'h3, 32'h2);
-    u_ahb.read_check(entry_address(group_start[0]), '1, entry_data(group_start[0]));
-    stream(2);
+    u_ahb.read_check(entry_address(group_start[1]), '1, entry_data(group_start[1]));
+    stream(3);
     drain();
   endtask
 

@@ -33,6 +33,7 @@ ACT_STATUS_RUNNING = 5
 ACT_CORE_RESET = 6
 ACT_HCLK_RESET = 7
 ACT_TAP_RESET = 8
+ACT_BIST_ENABLE = 9
 POST_ACCESS = 256
 
 # Frame placement against edge E of a band switch: the last shadow write lands 260 to 263
@@ -545,6 +546,18 @@ def case_tap():
 
 def case_bist():
     c = Case("bist", 7)
+    c.band_group(0, 0)
+    c.switch_idle(0)
+
+    # BIST enable updates about 10 cycles after frame 14 starts, 722 cycles after the
+    # action starts its 30-bit DR scan
+    c.begin()
+    for i in range(25):
+        if i == 14:
+            c.frame(action=ACT_BIST_ENABLE, distance=737)
+        else:
+            c.frame(gap=20 if i == 0 else 0, ghost=i > 14)
+    c.end()
     c.begin()
     for i in range(20):
         c.frame(gap=200 if i == 0 else 0, ghost=True)
