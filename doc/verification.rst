@@ -116,13 +116,17 @@ Runs
        path works after a switch
      - R2, S5
    * - ``test=bist``
-     - BIST enabled while frames stream, after which no frame may come out; all 28
-       engines through the TAP with ``bist_done``, ``bist_fail`` and ``BIST_STATUS``; no
-       new run after a core reset with enable and start left high; three subsets read
-       out per macro; library access refused while BIST is enabled; ``beam_valid`` low
-       while frames stream during BIST; weights reloaded and switched in, then the model
-       comparison; start with enable low runs nothing
+     - all 28 engines through the TAP with ``bist_done``, ``bist_fail`` and
+       ``BIST_STATUS``; no new run after a core reset with enable and start left high;
+       three subsets read out per macro; library access refused while BIST is enabled;
+       ``beam_valid`` low while frames stream during BIST; weights reloaded and switched
+       in, then the model comparison; start with enable low runs nothing
      - S1; BIST goal
+   * - ``test=bist_enable``
+     - BIST enabled while frames stream: from the Update-DR edge on (8 cycles allowed for
+       the synchronizer) no frame comes out, not even one already waiting at the output;
+       after enable falls, nothing is sent until a switch, and then on cleared histories
+     - S1
    * - ``test=gap``
      - nine switches whose last shadow write lands at different phases around the last
        frame before a gap (weight read 140 to 300 cycles after E); that frame comes out

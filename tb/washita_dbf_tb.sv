@@ -1384,15 +1384,10 @@ module washita_dbf_tb;
     int cycles;
     logic [27:0] subsets [3] = '{28'h5555555, 28'h0003FFF, 28'hAAAAAAA};
     start_up(1);
-    load_group(0);
-    switch_idle(1'b0);
-
-    // BIST enabled while frames stream: frames in flight never come out
-    u_tap.scan_ir(IR_BIST_CTRL, captured);
-    stream(0);
-    drain();
 
     // All 28 macros; registers stay reachable, the library does not
+    bist_ctrl(1'b1, 1'b0, ALL_MACROS);
+    core_cycles(100);
     u_ahb.expect_error(1'b1, 3'd2, 15'h0000, 32'd1);
     u_ahb.expect_error(1'b0, 3'd2, 15'h2000, 32'd0);
     u_ahb.write(ADDR_STEER, 32'd1);
@@ -1400,7 +1395,7 @@ module washita_dbf_tb;
     u_ahb.write(ADDR_STEER, 32'd0);
     fork
       bist_run(ALL_MACROS, cycles);
-      stream(1);
+      stream(0);
     join
     $display("FIGURE bist_cycles %0d", cycles);
     if (cycles > BIST_CYCLES_MAX + 5 * 21)
@@ -1432,10 +1427,9 @@ module washita_dbf_tb;
     core_cycles(2 * T_READY);
     u_ahb.read_check(15'h0A4C, '1, 32'h0);
     status_check(32'h3, 32'h0);
-    load_group(1);
-    bank_bits = -1;
+    load_group(0);
     switch_idle(1'b0);
-    stream(2);
+    stream(1);
     drain();
 
     // Start with enable low runs nothing: the weights stay known and the frames go on
@@ -1443,8 +1437,31 @@ module washita_dbf_tb;
     bist_ctrl(1'b0, 1'b0, ALL_MACROS);
     core_cycles(3000);
     status_check(32'h3, 32'h2);
-    u_ahb.read_check(entry_address(group_start[1]), '1, entry_data(group_start[1]));
-    stream(3);
+    u_ahb.read_check(entry_address(group_start[0]), '1, entry_data(group_start[0]));
+    stream(2);
+    drain();
+  endtask
+
+  task automatic test_bist_enable();
+    logic [3:0] captured;
+    start_up(1);
+    load_group(0);
+    switch_idle(1'b0);
+
+    // BIST enabled while frames stream: no frame comes out from the Update-DR edge on,
+    // not even one already waiting at the output
+    u_tap.scan_ir(IR_BIST_CTRL, captured);
+    stream(0);
+    drain();
+
+    // Enable dropped again: unknown weights until a switch, then cleared histories
+    bist_ctrl(1'b0, 1'b0, 28'd0);
+    core_cycles(2 * T_READY);
+    status_check(32'h3, 32'h0);
+    u_ahb.read_check(entry_address(group_start[0]), '1, entry_data(group_start[0]));
+    bank_bits = -1;
+    switch_idle(1'b0);
+    stream(1);
     drain();
   endtask
 
@@ -1558,6 +1575,14 @@ module washita_dbf_tb;
 
   initial begin
     wait (test_start);
+    if (test_name == "bist_enable") begin
+      test_bist_enable();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (test_start);
     if (test_name == "gap") begin
       test_gap();
       finish();
@@ -1575,7 +1600,7 @@ module washita_dbf_tb;
   initial begin
     wait (test_start);
     if (!(test_name inside {"workload", "band_switch", "switch_after_write", "steering", "ahb", "resets",
-                            "tap", "bist", "gap", "dropped"})) begin
+                            "tap", "bist", "bist_enable", "gap", "dropped"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish();
     end

@@ -546,18 +546,6 @@ def case_tap():
 
 def case_bist():
     c = Case("bist", 7)
-    c.band_group(0, 0)
-    c.switch_idle(0)
-
-    # BIST enable updates about 10 cycles after frame 14 starts, 722 cycles after the
-    # action starts its 30-bit DR scan
-    c.begin()
-    for i in range(25):
-        if i == 14:
-            c.frame(action=ACT_BIST_ENABLE, distance=737)
-        else:
-            c.frame(gap=20 if i == 0 else 0, ghost=i > 14)
-    c.end()
     c.begin()
     for i in range(20):
         c.frame(gap=200 if i == 0 else 0, ghost=True)
@@ -571,6 +559,31 @@ def case_bist():
     c.end()
     c.begin()
     for i in range(4):
+        c.frame(gap=20 if i == 0 else 0)
+    c.end()
+    return c
+
+
+def case_bist_enable():
+    c = Case("bist_enable", 10)
+    c.band_group(0, 0)
+    c.switch_idle(0)
+
+    # BIST enable updates about 10 cycles after frame 14 starts, 722 cycles after the
+    # action starts its 30-bit DR scan; later frames meet a data path in BIST
+    c.begin()
+    for i in range(25):
+        if i == 14:
+            c.frame(action=ACT_BIST_ENABLE, distance=737)
+        else:
+            c.frame(gap=20 if i == 0 else 0, ghost=i > 14)
+    c.end()
+
+    # No run was started, so the library is kept; histories cleared, weights unknown
+    c.reset()
+    c.switch_idle(0)
+    c.begin()
+    for i in range(6):
         c.frame(gap=20 if i == 0 else 0)
     c.end()
     return c
@@ -640,6 +653,7 @@ CASES = {
     "resets": case_resets,
     "tap": case_tap,
     "bist": case_bist,
+    "bist_enable": case_bist_enable,
     "gap": case_gap,
     "dropped": case_dropped,
 }
