@@ -166,6 +166,48 @@ Each run prints its figures as ``FIGURE name value``.
      - ``test=workload``
      - the window of the frame stream, for the power analysis
 
+Results
+-------
+
+On the RTL as of the bench's last change, ``signoff run`` with ``--only bench`` passes
+every run except ``test=bist_enable``. There a frame that was waiting at the output starts
+7 cycles after the Update-DR edge that enables BIST and is cut after 4 samples, while
+:doc:`interface` (section Requests that meet) keeps ``beam_valid`` low from the cycle in
+which enable is seen. The measured latency ``T_OUT`` is 145 cycles in every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure or check
+     - Result
+     - Made by
+   * - ``beam_samples_per_kcycle``
+     - 500
+     - ``test=workload``
+   * - ``band_switch_cycles``
+     - 301 in ``test=workload``, at most 323
+     - ``test=band_switch``
+   * - ``bist_cycles``
+     - 2,654
+     - ``test=bist``
+   * - line and branch coverage
+     - 99.2 % and 99.1 %
+     - ``signoff run --only coverage``
+   * - mutants caught
+     - 27 of 30, and 17 of 20 in control logic
+     - ``signoff run --only mutants``, before ``test=bist_enable`` and the BIST rerun check
+       were added
+
+Coverage misses four branches. The March C- fail path needs a faulty macro. The
+saturation of the synthesis filter output is not reached: with 12-bit inputs the largest
+beam sample in all cases is 2,833, because only a full-scale tone in phase on every
+element saturates even one subband sum. Six mutants survived. Two drop the reset of the
+IFFT during BIST, which ``test=bist_enable`` now checks, and one lets a start left high
+rerun BIST after a core reset, which ``test=bist`` now checks. The other three change an
+FFT stage only between blocks, drop the reset of the FFT's frame-start line, which the
+next block start overrides, and change a March C- read step, which only a faulty macro
+would show.
+
 What the ports cannot show
 --------------------------
 
