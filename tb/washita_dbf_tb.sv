@@ -684,7 +684,6 @@ module washita_dbf_tb;
   // Frame actions
   bit          act_error [MAX_FRAMES];
   bit          act_reset_seen [MAX_FRAMES];
-  longint      act_end_cycle [MAX_FRAMES];
   bit          post_error [MAX_FRAMES];
   bit          post_done [MAX_FRAMES];
 
@@ -715,7 +714,6 @@ module washita_dbf_tb;
         u_ahb.run(1, target);
         act_error[j] = u_ahb.res_error[0];
         act_reset_seen[j] = u_ahb.reset_seen;
-        act_end_cycle[j] = cycle_at(u_ahb.res_end_ps[0]);
         data = u_ahb.res_rdata[0];
         case (s_action(w))
           ACT_SWITCH: begin
@@ -893,7 +891,6 @@ module washita_dbf_tb;
   endtask
 
   task automatic test_band_switch();
-    logic [31:0] data;
     start_up(1);
     load_group(0);
     load_group(1);
@@ -920,7 +917,6 @@ module washita_dbf_tb;
   endtask
 
   task automatic test_switch_after_write();
-    logic [31:0] data;
     start_up(1);
     load_group(0);
     load_group(1);
@@ -1015,8 +1011,6 @@ module washita_dbf_tb;
   endtask
 
   task automatic test_ahb();
-    logic [31:0] data;
-    logic [31:0] value;
     int words [6] = '{0, 1, 37, 128, 254, 255};
     start_up(1);
 
@@ -1150,8 +1144,6 @@ module washita_dbf_tb;
   endfunction
 
   task automatic test_resets();
-    logic [31:0] data;
-    logic [3:0] captured;
     int a;
     start_up(1);
     load_group(0);
@@ -1380,7 +1372,6 @@ module washita_dbf_tb;
   task automatic test_bist();
     logic [27:0] done;
     logic [27:0] failed;
-    logic [3:0] captured;
     int cycles;
     logic [27:0] subsets [3] = '{28'h5555555, 28'h0003FFF, 28'hAAAAAAA};
     start_up(1);
