@@ -18,10 +18,10 @@ PARTITION_LIB_SLOW = $(wildcard $(PARTITION_VIEWS)/dbf_partition_slow.lib)
 PARTITION_LIB_FAST = $(wildcard $(PARTITION_VIEWS)/dbf_partition_fast.lib)
 
 # Sources
-# The partition is a black box here, so its RTL only gives its ports. Until
-# that lands, PARTITION_STUB names a file with its port list.
-PARTITION_STUB ?=
-export VERILOG_FILES ?= $(shell $(PYTHON_EXE) $(COMMON_FLOW_DIR)/sources.py $(PROJECT_ROOT) $(DESIGN_NAME)) $(PARTITION_STUB)
+# The partition is a black box here, taken from its Liberty view, so its RTL
+# stays out: the front end would elaborate it even as a black box.
+export VERILOG_FILES ?= $(filter-out $(PROJECT_ROOT)/rtl/partition/%, \
+                        $(shell $(PYTHON_EXE) $(COMMON_FLOW_DIR)/sources.py $(PROJECT_ROOT) $(DESIGN_NAME)))
 export SYNTH_BLACKBOXES = dbf_partition
 export TOP_CONSTRAINTS = $(PROJECT_ROOT)/constraints/washita_dbf
 export SDC_FILE = $(TOP_CONSTRAINTS)/flow.sdc
@@ -49,6 +49,7 @@ export DIE_AREA := $(shell $(TOP_GEOMETRY) die)
 export CORE_AREA := $(shell $(TOP_GEOMETRY) core)
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/regions.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl

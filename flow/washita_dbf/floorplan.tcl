@@ -164,3 +164,4 @@ foreach edge {north south west east} {
     }
     puts "placed [llength $ports] pins on the $edge edge"
 }
+

@@ -120,9 +120,9 @@ proc pad_straps {x} {
 }
 
 # area budget
-# About 19,000 cells at the top, 3,000 um2 at synthesis and 25% more once
-# scanned, buffered and repaired, at a density of at most 0.65.
-set top_cell_area 3750.0
+# The plan's 19,000 cells came out at 36,000 and 4,600 um2 in the first
+# synthesis. Scan, buffers and repair add about 25%, at a density of at most 0.65.
+set top_cell_area 5750.0
 set top_density 0.65
 
 proc area_of {box} {

@@ -44,7 +44,7 @@ for line in open(dump):
         top.shapes(layer("pin", 0xd50000)).insert(box(rest).enlarged(0.4, 0.4))
     elif kind == "region":
         top.shapes(layer("region", 0x000000)).insert(box(rest[1:]))
-    elif kind == "strap" and supply:
+    elif kind == "strap" and supply and rest[0] == "M9":
         net_color = 0xc62828 if rest[1] == "VDD" else 0x1565c0
         top.shapes(layer(rest[0] + " " + rest[1], net_color)).insert(box(rest[2:]))
 

@@ -1,0 +1,56 @@
+# Placed top: timing at SS with estimated wires, density of the placement
+# areas, and global-route congestion
+
+set results $::env(TOP_RESULTS)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set ::env(PLATFORM_DIR) $platform
+set stage [expr {[info exists ::env(TOP_REPORT_STAGE)] ? $::env(TOP_REPORT_STAGE) : "3_place"}]
+
+read_db $results/$stage.odb
+foreach vt {L R SL} {
+    foreach group {AO INVBUF OA SIMPLE} {
+        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_2*.lib.gz]
+    }
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+}
+foreach macro {fakeram7_256x256 fakeregfile_64x64} {
+    read_liberty $platform/lib/NLDM/$macro.lib
+}
+foreach lib [glob -nocomplain $::env(PARTITION_VIEWS)/dbf_partition_slow.lib] {
+    read_liberty $lib
+}
+set ::env(TOP_CONSTRAINTS) [file normalize constraints/washita_dbf]
+read_sdc constraints/washita_dbf/func.sdc
+set placed [expr {![string match {[12]_*} $stage]}]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+if {$placed} {
+    estimate_parasitics -placement
+}
+
+# timing
+puts "\n== setup at SS, func mode, ideal clocks, [expr {$placed ? "placement parasitics" : "no wires"}]"
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 1 -fields {fanout cap slew} -digits 1
+puts "\n== worst endpoints"
+report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -format end -digits 1
+puts "\n== hold at SS"
+report_worst_slack -min
+puts "\n== cells"
+report_design_area
+report_cell_usage -verbose
+
+if {!$placed} {
+    exit
+}
+
+# density of the placement areas
+puts "\n== placement areas"
+source [file join [file dirname [info script]] check_regions.tcl]
+
+# congestion
+puts "\n== global route"
+source $platform/fastroute.tcl
+set_routing_layers -signal M2-M7
+global_route -allow_congestion -verbose -congestion_report_file [file dirname $results]/../../../reports/congestion_$stage.rpt
