@@ -118,13 +118,15 @@ Runs
    * - ``test=bist``
      - all 28 engines through the TAP with ``bist_done``, ``bist_fail`` and
        ``BIST_STATUS``; no new run after a core reset with enable and start left high;
-       three subsets read out per macro; library access refused while BIST is enabled;
+       three subsets read out per macro; library access and ``BAND_SWITCH`` refused while
+       BIST is enabled;
        ``beam_valid`` low while frames stream during BIST; weights reloaded and switched
        in, then the model comparison; start with enable low runs nothing
      - S1; BIST goal
    * - ``test=bist_enable``
-     - BIST enabled while frames stream: from the Update-DR edge on (8 cycles allowed for
-       the synchronizer) no frame comes out, not even one already waiting at the output;
+     - BIST enabled while frames stream: from the ``tck`` edge that loads ``BIST_CTRL``
+       on (8 cycles allowed for the synchronizer) no frame comes out, not even one already
+       waiting at the output;
        after enable falls, nothing is sent until a switch, and then on cleared histories
      - S1
    * - ``test=gap``
@@ -160,8 +162,8 @@ Each run prints its figures as ``FIGURE name value``.
        frame that uses the new band, where the bench placed that frame at the boundary
    * - ``bist_cycles``
      - ``test=bist``
-     - core cycles from the Update-DR edge that starts the run of all 28 macros to
-       ``bist_done``, including both synchronizers
+     - core cycles from the ``tck`` edge that loads ``BIST_CTRL`` with start for all 28
+       macros to ``bist_done``, including both synchronizers
    * - ``workload_start_ns``, ``workload_end_ns``
      - ``test=workload``
      - the window of the frame stream, for the power analysis
@@ -170,10 +172,7 @@ Results
 -------
 
 On the RTL as of the bench's last change, ``signoff run`` with ``--only bench`` passes
-every run except ``test=bist_enable``. There a frame that was waiting at the output starts
-7 cycles after the Update-DR edge that enables BIST and is cut after 4 samples, while
-:doc:`interface` (section Requests that meet) keeps ``beam_valid`` low from the cycle in
-which enable is seen. The measured latency ``T_OUT`` is 145 cycles in every run.
+every run. The measured latency ``T_OUT`` is 145 cycles in every run.
 
 .. list-table::
    :header-rows: 1
@@ -188,7 +187,7 @@ which enable is seen. The measured latency ``T_OUT`` is 145 cycles in every run.
      - 301 in ``test=workload``, at most 323
      - ``test=band_switch``
    * - ``bist_cycles``
-     - 2,654
+     - 2,644
      - ``test=bist``
    * - line and branch coverage
      - 99.2 % and 99.1 %

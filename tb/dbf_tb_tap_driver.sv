@@ -53,10 +53,10 @@ module dbf_tb_tap_driver (
         #(HALF_NS);
         response_tdo[i] = tdo;
         tck = 1'b1;
+        if (i == request_update + 1)
+          update_ps = now_ps();
         #(HALF_NS);
         tck = 1'b0;
-        if (i == request_update)
-          update_ps = now_ps();
       end
       request = 0;
     end
@@ -101,8 +101,8 @@ module dbf_tb_tap_driver (
     captured = out[7:4];
   endtask
 
-  // Select-DR, Capture-DR, Shift-DR for n bits, Exit1-DR, Update-DR (whose falling edge
-  // sets update_ps), Run-Test/Idle
+  // Select-DR, Capture-DR, Shift-DR for n bits, Exit1-DR, Update-DR, Run-Test/Idle; the
+  // rising edge that leaves Update-DR loads the register and sets update_ps
   task automatic scan_dr(input int n, input logic [63:0] data_in, output logic [63:0] data_out);
     logic [STEPS-1:0] modes;
     logic [STEPS-1:0] data;

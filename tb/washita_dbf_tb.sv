@@ -1381,6 +1381,7 @@ module washita_dbf_tb;
     core_cycles(100);
     u_ahb.expect_error(1'b1, 3'd2, 15'h0000, 32'd1);
     u_ahb.expect_error(1'b0, 3'd2, 15'h2000, 32'd0);
+    u_ahb.expect_error(1'b1, 3'd2, ADDR_BAND_SWITCH, 32'd0);
     u_ahb.write(ADDR_STEER, 32'd1);
     u_ahb.read_check(ADDR_STEER, 32'h3, 32'h1);
     u_ahb.write(ADDR_STEER, 32'd0);

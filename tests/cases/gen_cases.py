@@ -569,8 +569,8 @@ def case_bist_enable():
     c.band_group(0, 0)
     c.switch_idle(0)
 
-    # BIST enable updates about 10 cycles after frame 14 starts, 722 cycles after the
-    # action starts its 30-bit DR scan; later frames meet a data path in BIST
+    # BIST_CTRL loads about 20 cycles after frame 14 starts, 733 cycles after the action
+    # starts its 30-bit DR scan; later frames meet a data path in BIST
     c.begin()
     for i in range(25):
         if i == 14:
