@@ -85,7 +85,8 @@ def draw(json_path, png_path):
         rect(strap[0] + " " + strap[1], 10 + ("M5", "M6").index(strap[0]) * 2 + (strap[1] == "VSS"), strap[2:])
     for name, master, orient, *coords in shapes["macros"]:
         rect("macros", 5, coords)
-        label = f"{name.split('.')[-1]} {orient}"
+        parts = name.replace("\\", "").split(".")
+        label = f"{'.'.join(parts[-3:-1] if parts[-1] == 'u_macro' else parts[-1:])} {orient}"
         top.shapes(layer("labels", 6)).insert(kdb.DText(label, kdb.DTrans(coords[0] + 0.5, coords[3] - 2.0)))
     for name, *coords in shapes["pins"]:
         x0, y0, x1, y1 = coords

@@ -68,7 +68,29 @@ puts $report [format "setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps" \
 close $report
 puts [exec cat $::env(REPORT)]
 
+# Failing endpoints by register or macro bus, bits taken together
+set buses {}
+foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+  set slack [get_property $path slack]
+  regsub -all {\[[0-9]+\]} [get_full_name [get_property $path endpoint]] {[]} bus
+  regsub {\$_[A-Z0-9_]+_/[A-Z]+$} $bus {} bus
+  if {[dict exists $buses $bus]} {
+    lassign [dict get $buses $bus] worst count
+    dict set buses $bus [list [expr {min($worst, $slack)}] [incr count]]
+  } else {
+    dict set buses $bus [list $slack 1]
+  }
+}
+set rows {}
+dict for {bus figures} $buses {
+  lappend rows [list {*}$figures $bus]
+}
+
 utl::redirectFileAppendBegin $::env(REPORT)
+puts "\nFailing endpoints by bus, setup (worst ps, count)"
+foreach row [lsort -real -index 0 $rows] {
+  puts [format "%8.1f %5d  %s" {*}$row]
+}
 puts "\nWorst endpoints, setup"
 report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end
 puts "\nWorst paths, setup"
