@@ -193,19 +193,18 @@ every run. The measured latency ``T_OUT`` is 145 cycles in every run.
      - 99.2 % and 99.1 %
      - ``signoff run --only coverage``
    * - mutants caught
-     - 28 of 30, and 17 of 20 in control logic
-     - ``signoff run --only mutants`` without ``test=bist_enable``, which fails on the
-       unmutated RTL
+     - 29 of 30, and 17 of 20 in control logic
+     - ``signoff run --only mutants``
 
 Coverage misses four branches. The March C- fail path needs a faulty macro. The
 saturation of the synthesis filter output is not reached: with 12-bit inputs the largest
 beam sample in all cases is 2,833, because only a full-scale tone in phase on every
-element saturates even one subband sum. Five mutants survive. Two drop the reset of the
-IFFT during BIST, which ``test=bist_enable`` checks once it passes. The other three change
-an FFT stage only between blocks, drop the reset of the FFT's frame-start line, which the
-next block start overrides, and change a March C- read step, which only a faulty macro
-would show. A sixth, which let a start left high rerun BIST after a core reset, is caught
-since ``test=bist`` checks that case.
+element saturates even one subband sum. Four mutants survive. One changes an FFT stage
+only between blocks, two drop the reset of an FFT's frame-start line (in a partition and
+in the IFFT), which the next block start overrides, and one changes a March C- read step,
+which only a faulty macro would show. Two others were caught once ``test=bist`` checked
+that a start left high does not rerun BIST after a core reset and ``test=bist_enable``
+enabled BIST in mid-stream.
 
 What the ports cannot show
 --------------------------
