@@ -93,6 +93,7 @@
       "+test=resets",
       "+test=tap",
       "+test=bist",
+      "+test=bist_enable",
       "+test=gap",
       "+test=dropped"
     ]

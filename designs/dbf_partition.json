@@ -72,6 +72,7 @@
       "+test=resets",
       "+test=tap",
       "+test=bist",
+      "+test=bist_enable",
       "+test=gap",
       "+test=dropped"
     ],
