@@ -43,14 +43,98 @@ foreach line [split $messages "\n"] {
 }
 
 # Timing setup: no unconstrained endpoint, unclocked register, loop or
-# clock fault
+# clock fault. OpenSTA passes no rising edge through an ICG whose enable or
+# test enable is held at 1, so registers behind such a gate, and the paths
+# that they start, read as unconstrained although sign-off times them. Those
+# endpoints are listed apart, and any other one fails.
+set held_gates {}
+foreach icg [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  foreach pin {SE ENA} {
+    if {[sta::pin_sim_logic_value [get_pins [get_full_name $icg]/$pin]] eq "1"} {
+      set net [[[sta::sta_to_db_inst $icg] findITerm GCLK] getNet]
+      foreach sink [$net getITerms] {
+        dict set held_gates [[$sink getInst] getName] 1
+      }
+    }
+  }
+}
+
+# True when every register or macro that starts a path to the endpoint (and
+# the endpoint's own register) is clocked through a held gate
+proc excused {endpoint} {
+  global held_gates
+  set block [ord::get_db_block]
+  if {[regexp {^(.*)/([^/]+)$} $endpoint -> inst_name pin_name]} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    if {$inst eq "NULL"} {
+      return 0
+    }
+    if {[dict exists $held_gates [$inst getName]]} {
+      return 1
+    }
+    set nets [list [[$inst findITerm $pin_name] getNet]]
+  } else {
+    set nets [list [[$block findBTerm $endpoint] getNet]]
+  }
+  set seen {}
+  set starts 0
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    if {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getIoType] eq "INPUT"} {
+      return 0
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      set master [$driver getMaster]
+      if {[$master isBlock] || [$master findMTerm CLK] ne "NULL"} {
+        if {![dict exists $held_gates [$driver getName]]} {
+          return 0
+        }
+        incr starts
+        continue
+      }
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal]} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+  return [expr {$starts > 0}]
+}
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 set messages [utl::teeStringEnd]
+set behind 0
+set listing ""
 foreach line [split $messages "\n"] {
-  if {[regexp {\S} $line] && ![regexp {^\s*$} $line]} {
-    fail "check_setup: $line"
+  if {![regexp {\S} $line]} {
+    continue
   }
+  if {[regexp {^Warning: There (is|are) \d+ unconstrained endpoints?} $line]} {
+    set listing endpoints
+    continue
+  }
+  if {$listing eq "endpoints" && [regexp {^\s+(\S+)$} $line -> name]} {
+    if {[dict size $held_gates] && [excused $name]} {
+      incr behind
+    } else {
+      fail "unconstrained endpoint $name"
+    }
+    continue
+  }
+  set listing ""
+  fail "check_setup: $line"
+}
+if {$behind} {
+  puts "note: $behind endpoints lie behind clock gates that case analysis holds open ([dict size $held_gates] gated pins)"
 }
 
 # Macros: placed and fixed, inside the core, on the grid, apart

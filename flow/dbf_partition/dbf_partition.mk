@@ -18,7 +18,7 @@ partition_orfs = $(call orfs,$(PARTITION_CONFIG),$(PARTITION_WORK),$(PARTITION_O
 PARTITION_CHECK_DB ?= $(PARTITION_RESULTS)/3_3_place_gp.odb
 PARTITION_CHECK_STAGE ?= placed
 
-.PHONY: partition-synth partition-floorplan partition-place-gp partition-place \
+.PHONY: partition-synth partition-floorplan partition-place-gp partition-place partition-place-repair \
 	partition-flow-checks partition-floorplan-check partition-early partition-ci \
 	partition-lef partition-views partition-report partition-image partition-clean
 
@@ -34,6 +34,11 @@ partition-place-gp:
 
 partition-place:
 	$(call partition_orfs,place)
+
+# Setup repair on the placement, to tell what the flow can close from what the
+# RTL must
+partition-place-repair:
+	$(call partition_orfs,place_repair_timing)
 
 # Liberty files of each corner, as the flow reads them; the typical corner
 # takes the macros' views as they are
