@@ -178,6 +178,8 @@ Each received frame gives 32 output samples in this order: ``y[0][16m]``, ``y[1]
 cycles, with ``beam_valid`` high, ``beam_id`` the beam, ``beam_data[15:0]`` I and
 ``beam_data[31:16]`` Q, and ``beam_sof`` high on the first sample of the frame. The last
 sample leaves 62 cycles after the first. ``beam_valid`` is low in every other cycle.
+While ``beam_valid`` is low, ``beam_id`` and ``beam_sof`` are low and ``beam_data`` holds
+the last sample sent (unknown until the first one).
 
 Latencies
 ~~~~~~~~~
@@ -299,6 +301,9 @@ up r1 w0; down r0 w1; down r1 w0; up r0, with all-zero and all-one words). On tw
 macros, reads use the read port and writes the write port. BIST is run through the TAP:
 ``BIST_CTRL`` sets enable, start and the 28-bit macro select, and ``BIST_STATUS`` gives 28
 done and 28 fail bits. Macro numbers are listed in :doc:`interface`. All selected engines
-run in parallel, and the run of all 28 ends within 2,700 core cycles of the start. BIST
+run in parallel. An engine does one operation a cycle, so its run takes ``10N`` cycles plus
+at most 8 for start and read-back, where ``N`` is the macro's word count (256 for the
+weight banks and the library, 64 for the histories, 32 for the element sums). The run of
+all 28 therefore ends within 2,700 core cycles of the start. BIST
 overwrites the weights, the library and the histories, so the weights must be reloaded
 and a band switch run afterwards.
