@@ -5,4 +5,4 @@
 
 read_db $::env(DATABASE)
 source $::env(PLATFORM_DIR)/fastroute.tcl
-global_route -allow_congestion -congestion_report_file $::env(REPORT)
+global_route -verbose -allow_congestion -congestion_report_file $::env(REPORT)

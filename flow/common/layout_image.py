@@ -120,7 +120,7 @@ def draw(json_path, png_path):
         view.insert_layer(view.end_layers(), props)
     view.max_hier()
     view.zoom_fit()
-    view.save_image(png_path, 1000, 860)
+    view.save_image(png_path, 800, 690)
     if units:
         print("units:", ", ".join(f"{u}=#{palette[i % len(palette)]:06x}" for i, u in enumerate(units)))
 
