@@ -2,9 +2,10 @@ Top floorplan 01: die, column and bump grid
 ===========================================
 
 Run: ``make -f flow/washita_dbf/washita_dbf.mk top-floorplan`` with the partition
-abstract of the partition build (115.992 x 96.648 um), the first top netlist, and
-``top-ir`` on a placed stand-in netlist with a stand-in partition abstract of the
-first estimate (115 x 96 um).
+abstract of the partition build and the first top netlist, and ``top-ir`` on a
+placed stand-in netlist with a stand-in partition abstract of the first estimate
+(115 x 96 um). The partition abstract grew from 115.992 x 96.648 um to
+132.168 x 110.136 um during the run, and the die followed it.
 
 Die
 ---
@@ -19,22 +20,23 @@ the centre column.
    * - Item
      - um
    * - partition
-     - 115.992 x 96.648
+     - 132.168 x 110.136 (first abstract 115.992 x 96.648)
    * - channels (middle and beside the column)
      - 10.0
    * - margins
      - 4.32
    * - die
-     - 317.952 x 211.950
+     - 358.452 x 238.950 (first abstract 317.952 x 211.950)
    * - centre column
-     - 57.33 wide (band library 33.25, strip 24.08)
+     - 65.48 wide (band library 33.25, strip 32.23)
    * - middle row between lib0 and lib1
-     - 38.6 high
+     - 62.3 high
 
-The column alone has 5,600 um2 of rows, while the top's logic needs about
+The column alone has 9,000 um2 of rows, while the top's logic needs about
 8,850 um2 at a density of 0.65 (4,600 um2 at synthesis plus 25% for scan,
-repair and buffers). The channels and margins add 10,900 um2, so the top's logic
-is placed in regions there as well (``regions.tcl``).
+repair and buffers). With the first abstract the column had 5,600 um2. The
+channels and margins add 12,400 um2, so the top's logic also spreads there, and
+``check_regions.tcl`` holds each area's density.
 
 Power grid and drop
 -------------------

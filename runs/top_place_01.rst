@@ -20,10 +20,11 @@ is not in a region out of it, so the first attempt, with the adder tree and the
 synthesis bank in regions as well, left the band library's port registers only
 the leftover channels.
 
-Fix: only the element registers keep a region, a single rectangle at the west
+Fix: only the element registers kept a region, a single rectangle at the west
 edge. The filter alone would have filled the middle channel's east half and the
 east margin (about 1,700 um2 of rows after the macro halos) to 67% before any
 repair, so it is left to the placer, and ``check_regions.tcl`` holds the density
-of every area instead.
+of every area instead. The one remaining region failed in turn
+(``top_place_02.rst``).
 
 Not checked: timing of this placement, which was not legal.

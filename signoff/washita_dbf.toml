@@ -112,5 +112,5 @@ reason = "scan flops are swapped in at the floorplan and stitched in placement o
 # (written by flow/washita_dbf/bump_sources.tcl)
 
 [power]
-sources.VDD = [["M9", 3.680, 12.480], ["M9", 3.680, 18.480], ["M9", 3.680, 24.480], ["M9", 6.320, 12.480], ["M9", 6.320, 18.480], ["M9", 6.320, 24.480], ["M9", 8.960, 12.480], ["M9", 8.960, 18.480], ["M9", 8.960, 24.480], ["M9", 11.600, 12.480], ["M9", 11.600, 18.480], ["M9", 11.600, 24.480], ["M9", 14.240, 12.480], ["M9", 14.240, 18.480], ["M9", 14.240, 24.480], ["M9", 3.680, 62.480], ["M9", 3.680, 68.480], ["M9", 3.680, 74.480], ["M9", 6.320, 62.480], ["M9", 6.320, 68.480], ["M9", 6.320, 74.480], ["M9", 8.960, 62.480], ["M9", 8.960, 68.480], ["M9", 8.960, 74.480], ["M9", 11.600, 62.480], ["M9", 11.600, 68.480], ["M9", 11.600, 74.480], ["M9", 14.240, 62.480], ["M9", 14.240, 68.480], ["M9", 14.240, 74.480], ["M9", 3.680, 112.480], ["M9", 3.680, 118.480], ["M9", 3.680, 124.480], ["M9", 6.320, 112.480], ["M9", 6.320, 118.480], ["M9", 6.320, 124.480], ["M9", 8.960, 112.480], ["M9", 8.960, 118.480], ["M9", 8.960, 124.480], ["M9", 11.600, 112.480], ["M9", 11.600, 118.480], ["M9", 11.600, 124.480], ["M9", 14.240, 112.480], ["M9", 14.240, 118.480], ["M9", 14.240, 124.480], ["M9", 3.680, 162.480], ["M9", 3.680, 168.480], ["M9", 3.680, 174.480], ["M9", 6.320, 162.480], ["M9", 6.320, 168.480], ["M9", 6.320, 174.480], ["M9", 8.960, 162.480], ["M9", 8.960, 168.480], ["M9", 8.960, 174.480], ["M9", 11.600, 162.480], ["M9", 11.600, 168.480], ["M9", 11.600, 174.480], ["M9", 14.240, 162.480], ["M9", 14.240, 168.480], ["M9", 14.240, 174.480], ["M9", 53.680, 12.480], ["M9", 53.680, 18.480], ["M9", 53.680, 24.480], ["M9", 56.320, 12.480], ["M9", 56.320, 18.480], ["M9", 56.320, 24.480], ["M9", 58.960, 12.480], ["M9", 58.960, 18.480], ["M9", 58.960, 24.480], ["M9", 61.600, 12.480], ["M9", 61.600, 18.480], ["M9", 61.600, 24.480], ["M9", 64.240, 12.480], ["M9", 64.240, 18.480], ["M9", 64.240, 24.480], ["M9", 53.680, 62.480], ["M9", 53.680, 68.480], ["M9", 53.680, 74.480], ["M9", 56.320, 62.480], ["M9", 56.320, 68.480], ["M9", 56.320, 74.480], ["M9", 58.960, 62.480], ["M9", 58.960, 68.480], ["M9", 58.960, 74.480], ["M9", 61.600, 62.480], ["M9", 61.600, 68.480], ["M9", 61.600, 74.480], ["M9", 64.240, 62.480], ["M9", 64.240, 68.480], ["M9", 64.240, 74.480], ["M9", 53.680, 112.480], ["M9", 53.680, 118.480], ["M9", 53.680, 124.480], ["M9", 56.320, 112.480], ["M9", 56.320, 118.480], ["M9", 56.320, 124.480], ["M9", 58.960, 112.480], ["M9", 58.960, 118.480], ["M9", 58.960, 124.480], ["M9", 61.600, 112.480], ["M9", 61.600, 118.480], ["M9", 61.600, 124.480], ["M9", 64.240, 112.480], ["M9", 64.240, 118.480], ["M9", 64.240, 124.480], ["M9", 53.680, 162.480], ["M9", 53.680, 168.480], ["M9", 53.680, 174.480], ["M9", 56.320, 162.480], ["M9", 56.320, 168.480], ["M9", 56.320, 174.480], ["M9", 58.960, 162.480], ["M9", 58.960, 168.480], ["M9", 58.960, 174.480], ["M9", 61.600, 162.480], ["M9", 61.600, 168.480], ["M9", 61.600, 174.480], ["M9", 64.240, 162.480], ["M9", 64.240, 168.480], ["M9", 64.240, 174.480], ["M9", 103.680, 12.480], ["M9", 103.680, 18.480], ["M9", 103.680, 24.480], ["M9", 106.320, 12.480], ["M9", 106.320, 18.480], ["M9", 106.320, 24.480], ["M9", 108.960, 12.480], ["M9", 108.960, 18.480], ["M9", 108.960, 24.480], ["M9", 111.600, 12.480], ["M9", 111.600, 18.480], ["M9", 111.600, 24.480], ["M9", 114.240, 12.480], ["M9", 114.240, 18.480], ["M9", 114.240, 24.480], ["M9", 103.680, 62.480], ["M9", 103.680, 68.480], ["M9", 103.680, 74.480], ["M9", 106.320, 62.480], ["M9", 106.320, 68.480], ["M9", 106.320, 74.480], ["M9", 108.960, 62.480], ["M9", 108.960, 68.480], ["M9", 108.960, 74.480], ["M9", 111.600, 62.480], ["M9", 111.600, 68.480], ["M9", 111.600, 74.480], ["M9", 114.240, 62.480], ["M9", 114.240, 68.480], ["M9", 114.240, 74.480], ["M9", 103.680, 112.480], ["M9", 103.680, 118.480], ["M9", 103.680, 124.480], ["M9", 106.320, 112.480], ["M9", 106.320, 118.480], ["M9", 106.320, 124.480], ["M9", 108.960, 112.480], ["M9", 108.960, 118.480], ["M9", 108.960, 124.480], ["M9", 111.600, 112.480], ["M9", 111.600, 118.480], ["M9", 111.600, 124.480], ["M9", 114.240, 112.480], ["M9", 114.240, 118.480], ["M9", 114.240, 124.480], ["M9", 103.680, 162.480], ["M9", 103.680, 168.480], ["M9", 103.680, 174.480], ["M9", 106.320, 162.480], ["M9", 106.320, 168.480], ["M9", 106.320, 174.480], ["M9", 108.960, 162.480], ["M9", 108.960, 168.480], ["M9", 108.960, 174.480], ["M9", 111.600, 162.480], ["M9", 111.600, 168.480], ["M9", 111.600, 174.480], ["M9", 114.240, 162.480], ["M9", 114.240, 168.480], ["M9", 114.240, 174.480], ["M9", 153.680, 12.480], ["M9", 153.680, 18.480], ["M9", 153.680, 24.480], ["M9", 156.320, 12.480], ["M9", 156.320, 18.480], ["M9", 156.320, 24.480], ["M9", 158.960, 12.480], ["M9", 158.960, 18.480], ["M9", 158.960, 24.480], ["M9", 161.600, 12.480], ["M9", 161.600, 18.480], ["M9", 161.600, 24.480], ["M9", 164.240, 12.480], ["M9", 164.240, 18.480], ["M9", 164.240, 24.480], ["M9", 153.680, 62.480], ["M9", 153.680, 68.480], ["M9", 153.680, 74.480], ["M9", 156.320, 62.480], ["M9", 156.320, 68.480], ["M9", 156.320, 74.480], ["M9", 158.960, 62.480], ["M9", 158.960, 68.480], ["M9", 158.960, 74.480], ["M9", 161.600, 62.480], ["M9", 161.600, 68.480], ["M9", 161.600, 74.480], ["M9", 164.240, 62.480], ["M9", 164.240, 68.480], ["M9", 164.240, 74.480], ["M9", 153.680, 112.480], ["M9", 153.680, 118.480], ["M9", 153.680, 124.480], ["M9", 156.320, 112.480], ["M9", 156.320, 118.480], ["M9", 156.320, 124.480], ["M9", 158.960, 112.480], ["M9", 158.960, 118.480], ["M9", 158.960, 124.480], ["M9", 161.600, 112.480], ["M9", 161.600, 118.480], ["M9", 161.600, 124.480], ["M9", 164.240, 112.480], ["M9", 164.240, 118.480], ["M9", 164.240, 124.480], ["M9", 153.680, 162.480], ["M9", 153.680, 168.480], ["M9", 153.680, 174.480], ["M9", 156.320, 162.480], ["M9", 156.320, 168.480], ["M9", 156.320, 174.480], ["M9", 158.960, 162.480], ["M9", 158.960, 168.480], ["M9", 158.960, 174.480], ["M9", 161.600, 162.480], ["M9", 161.600, 168.480], ["M9", 161.600, 174.480], ["M9", 164.240, 162.480], ["M9", 164.240, 168.480], ["M9", 164.240, 174.480], ["M9", 203.680, 12.480], ["M9", 203.680, 18.480], ["M9", 203.680, 24.480], ["M9", 206.320, 12.480], ["M9", 206.320, 18.480], ["M9", 206.320, 24.480], ["M9", 208.960, 12.480], ["M9", 208.960, 18.480], ["M9", 208.960, 24.480], ["M9", 211.600, 12.480], ["M9", 211.600, 18.480], ["M9", 211.600, 24.480], ["M9", 214.240, 12.480], ["M9", 214.240, 18.480], ["M9", 214.240, 24.480], ["M9", 203.680, 62.480], ["M9", 203.680, 68.480], ["M9", 203.680, 74.480], ["M9", 206.320, 62.480], ["M9", 206.320, 68.480], ["M9", 206.320, 74.480], ["M9", 208.960, 62.480], ["M9", 208.960, 68.480], ["M9", 208.960, 74.480], ["M9", 211.600, 62.480], ["M9", 211.600, 68.480], ["M9", 211.600, 74.480], ["M9", 214.240, 62.480], ["M9", 214.240, 68.480], ["M9", 214.240, 74.480], ["M9", 203.680, 112.480], ["M9", 203.680, 118.480], ["M9", 203.680, 124.480], ["M9", 206.320, 112.480], ["M9", 206.320, 118.480], ["M9", 206.320, 124.480], ["M9", 208.960, 112.480], ["M9", 208.960, 118.480], ["M9", 208.960, 124.480], ["M9", 211.600, 112.480], ["M9", 211.600, 118.480], ["M9", 211.600, 124.480], ["M9", 214.240, 112.480], ["M9", 214.240, 118.480], ["M9", 214.240, 124.480], ["M9", 203.680, 162.480], ["M9", 203.680, 168.480], ["M9", 203.680, 174.480], ["M9", 206.320, 162.480], ["M9", 206.320, 168.480], ["M9", 206.320, 174.480], ["M9", 208.960, 162.480], ["M9", 208.960, 168.480], ["M9", 208.960, 174.480], ["M9", 211.600, 162.480], ["M9", 211.600, 168.480], ["M9", 211.600, 174.480], ["M9", 214.240, 162.480], ["M9", 214.240, 168.480], ["M9", 214.240, 174.480], ["M9", 253.680, 12.480], ["M9", 253.680, 18.480], ["M9", 253.680, 24.480], ["M9", 256.320, 12.480], ["M9", 256.320, 18.480], ["M9", 256.320, 24.480], ["M9", 258.960, 12.480], ["M9", 258.960, 18.480], ["M9", 258.960, 24.480], ["M9", 261.600, 12.480], ["M9", 261.600, 18.480], ["M9", 261.600, 24.480], ["M9", 264.240, 12.480], ["M9", 264.240, 18.480], ["M9", 264.240, 24.480], ["M9", 253.680, 62.480], ["M9", 253.680, 68.480], ["M9", 253.680, 74.480], ["M9", 256.320, 62.480], ["M9", 256.320, 68.480], ["M9", 256.320, 74.480], ["M9", 258.960, 62.480], ["M9", 258.960, 68.480], ["M9", 258.960, 74.480], ["M9", 261.600, 62.480], ["M9", 261.600, 68.480], ["M9", 261.600, 74.480], ["M9", 264.240, 62.480], ["M9", 264.240, 68.480], ["M9", 264.240, 74.480], ["M9", 253.680, 112.480], ["M9", 253.680, 118.480], ["M9", 253.680, 124.480], ["M9", 256.320, 112.480], ["M9", 256.320, 118.480], ["M9", 256.320, 124.480], ["M9", 258.960, 112.480], ["M9", 258.960, 118.480], ["M9", 258.960, 124.480], ["M9", 261.600, 112.480], ["M9", 261.600, 118.480], ["M9", 261.600, 124.480], ["M9", 264.240, 112.480], ["M9", 264.240, 118.480], ["M9", 264.240, 124.480], ["M9", 253.680, 162.480], ["M9", 253.680, 168.480], ["M9", 253.680, 174.480], ["M9", 256.320, 162.480], ["M9", 256.320, 168.480], ["M9", 256.320, 174.480], ["M9", 258.960, 162.480], ["M9", 258.960, 168.480], ["M9", 258.960, 174.480], ["M9", 261.600, 162.480], ["M9", 261.600, 168.480], ["M9", 261.600, 174.480], ["M9", 264.240, 162.480], ["M9", 264.240, 168.480], ["M9", 264.240, 174.480], ["M9", 303.680, 12.480], ["M9", 303.680, 18.480], ["M9", 303.680, 24.480], ["M9", 306.320, 12.480], ["M9", 306.320, 18.480], ["M9", 306.320, 24.480], ["M9", 308.960, 12.480], ["M9", 308.960, 18.480], ["M9", 308.960, 24.480], ["M9", 311.600, 12.480], ["M9", 311.600, 18.480], ["M9", 311.600, 24.480], ["M9", 314.240, 12.480], ["M9", 314.240, 18.480], ["M9", 314.240, 24.480], ["M9", 303.680, 62.480], ["M9", 303.680, 68.480], ["M9", 303.680, 74.480], ["M9", 306.320, 62.480], ["M9", 306.320, 68.480], ["M9", 306.320, 74.480], ["M9", 308.960, 62.480], ["M9", 308.960, 68.480], ["M9", 308.960, 74.480], ["M9", 311.600, 62.480], ["M9", 311.600, 68.480], ["M9", 311.600, 74.480], ["M9", 314.240, 62.480], ["M9", 314.240, 68.480], ["M9", 314.240, 74.480], ["M9", 303.680, 112.480], ["M9", 303.680, 118.480], ["M9", 303.680, 124.480], ["M9", 306.320, 112.480], ["M9", 306.320, 118.480], ["M9", 306.320, 124.480], ["M9", 308.960, 112.480], ["M9", 308.960, 118.480], ["M9", 308.960, 124.480], ["M9", 311.600, 112.480], ["M9", 311.600, 118.480], ["M9", 311.600, 124.480], ["M9", 314.240, 112.480], ["M9", 314.240, 118.480], ["M9", 314.240, 124.480], ["M9", 303.680, 162.480], ["M9", 303.680, 168.480], ["M9", 303.680, 174.480], ["M9", 306.320, 162.480], ["M9", 306.320, 168.480], ["M9", 306.320, 174.480], ["M9", 308.960, 162.480], ["M9", 308.960, 168.480], ["M9", 308.960, 174.480], ["M9", 311.600, 162.480], ["M9", 311.600, 168.480], ["M9", 311.600, 174.480], ["M9", 314.240, 162.480], ["M9", 314.240, 168.480], ["M9", 314.240, 174.480]]
-sources.VSS = [["M9", 28.680, 37.480], ["M9", 28.680, 43.480], ["M9", 28.680, 49.480], ["M9", 31.320, 37.480], ["M9", 31.320, 43.480], ["M9", 31.320, 49.480], ["M9", 33.960, 37.480], ["M9", 33.960, 43.480], ["M9", 33.960, 49.480], ["M9", 36.600, 37.480], ["M9", 36.600, 43.480], ["M9", 36.600, 49.480], ["M9", 39.240, 37.480], ["M9", 39.240, 43.480], ["M9", 39.240, 49.480], ["M9", 28.680, 87.480], ["M9", 28.680, 93.480], ["M9", 28.680, 99.480], ["M9", 31.320, 87.480], ["M9", 31.320, 93.480], ["M9", 31.320, 99.480], ["M9", 33.960, 87.480], ["M9", 33.960, 93.480], ["M9", 33.960, 99.480], ["M9", 36.600, 87.480], ["M9", 36.600, 93.480], ["M9", 36.600, 99.480], ["M9", 39.240, 87.480], ["M9", 39.240, 93.480], ["M9", 39.240, 99.480], ["M9", 28.680, 137.480], ["M9", 28.680, 143.480], ["M9", 28.680, 149.480], ["M9", 31.320, 137.480], ["M9", 31.320, 143.480], ["M9", 31.320, 149.480], ["M9", 33.960, 137.480], ["M9", 33.960, 143.480], ["M9", 33.960, 149.480], ["M9", 36.600, 137.480], ["M9", 36.600, 143.480], ["M9", 36.600, 149.480], ["M9", 39.240, 137.480], ["M9", 39.240, 143.480], ["M9", 39.240, 149.480], ["M9", 28.680, 187.480], ["M9", 28.680, 193.480], ["M9", 28.680, 199.480], ["M9", 31.320, 187.480], ["M9", 31.320, 193.480], ["M9", 31.320, 199.480], ["M9", 33.960, 187.480], ["M9", 33.960, 193.480], ["M9", 33.960, 199.480], ["M9", 36.600, 187.480], ["M9", 36.600, 193.480], ["M9", 36.600, 199.480], ["M9", 39.240, 187.480], ["M9", 39.240, 193.480], ["M9", 39.240, 199.480], ["M9", 78.680, 37.480], ["M9", 78.680, 43.480], ["M9", 78.680, 49.480], ["M9", 81.320, 37.480], ["M9", 81.320, 43.480], ["M9", 81.320, 49.480], ["M9", 83.960, 37.480], ["M9", 83.960, 43.480], ["M9", 83.960, 49.480], ["M9", 86.600, 37.480], ["M9", 86.600, 43.480], ["M9", 86.600, 49.480], ["M9", 89.240, 37.480], ["M9", 89.240, 43.480], ["M9", 89.240, 49.480], ["M9", 78.680, 87.480], ["M9", 78.680, 93.480], ["M9", 78.680, 99.480], ["M9", 81.320, 87.480], ["M9", 81.320, 93.480], ["M9", 81.320, 99.480], ["M9", 83.960, 87.480], ["M9", 83.960, 93.480], ["M9", 83.960, 99.480], ["M9", 86.600, 87.480], ["M9", 86.600, 93.480], ["M9", 86.600, 99.480], ["M9", 89.240, 87.480], ["M9", 89.240, 93.480], ["M9", 89.240, 99.480], ["M9", 78.680, 137.480], ["M9", 78.680, 143.480], ["M9", 78.680, 149.480], ["M9", 81.320, 137.480], ["M9", 81.320, 143.480], ["M9", 81.320, 149.480], ["M9", 83.960, 137.480], ["M9", 83.960, 143.480], ["M9", 83.960, 149.480], ["M9", 86.600, 137.480], ["M9", 86.600, 143.480], ["M9", 86.600, 149.480], ["M9", 89.240, 137.480], ["M9", 89.240, 143.480], ["M9", 89.240, 149.480], ["M9", 78.680, 187.480], ["M9", 78.680, 193.480], ["M9", 78.680, 199.480], ["M9", 81.320, 187.480], ["M9", 81.320, 193.480], ["M9", 81.320, 199.480], ["M9", 83.960, 187.480], ["M9", 83.960, 193.480], ["M9", 83.960, 199.480], ["M9", 86.600, 187.480], ["M9", 86.600, 193.480], ["M9", 86.600, 199.480], ["M9", 89.240, 187.480], ["M9", 89.240, 193.480], ["M9", 89.240, 199.480], ["M9", 128.680, 37.480], ["M9", 128.680, 43.480], ["M9", 128.680, 49.480], ["M9", 131.320, 37.480], ["M9", 131.320, 43.480], ["M9", 131.320, 49.480], ["M9", 133.960, 37.480], ["M9", 133.960, 43.480], ["M9", 133.960, 49.480], ["M9", 136.600, 37.480], ["M9", 136.600, 43.480], ["M9", 136.600, 49.480], ["M9", 139.240, 37.480], ["M9", 139.240, 43.480], ["M9", 139.240, 49.480], ["M9", 128.680, 87.480], ["M9", 128.680, 93.480], ["M9", 128.680, 99.480], ["M9", 131.320, 87.480], ["M9", 131.320, 93.480], ["M9", 131.320, 99.480], ["M9", 133.960, 87.480], ["M9", 133.960, 93.480], ["M9", 133.960, 99.480], ["M9", 136.600, 87.480], ["M9", 136.600, 93.480], ["M9", 136.600, 99.480], ["M9", 139.240, 87.480], ["M9", 139.240, 93.480], ["M9", 139.240, 99.480], ["M9", 128.680, 137.480], ["M9", 128.680, 143.480], ["M9", 128.680, 149.480], ["M9", 131.320, 137.480], ["M9", 131.320, 143.480], ["M9", 131.320, 149.480], ["M9", 133.960, 137.480], ["M9", 133.960, 143.480], ["M9", 133.960, 149.480], ["M9", 136.600, 137.480], ["M9", 136.600, 143.480], ["M9", 136.600, 149.480], ["M9", 139.240, 137.480], ["M9", 139.240, 143.480], ["M9", 139.240, 149.480], ["M9", 128.680, 187.480], ["M9", 128.680, 193.480], ["M9", 128.680, 199.480], ["M9", 131.320, 187.480], ["M9", 131.320, 193.480], ["M9", 131.320, 199.480], ["M9", 133.960, 187.480], ["M9", 133.960, 193.480], ["M9", 133.960, 199.480], ["M9", 136.600, 187.480], ["M9", 136.600, 193.480], ["M9", 136.600, 199.480], ["M9", 139.240, 187.480], ["M9", 139.240, 193.480], ["M9", 139.240, 199.480], ["M9", 178.680, 37.480], ["M9", 178.680, 43.480], ["M9", 178.680, 49.480], ["M9", 181.320, 37.480], ["M9", 181.320, 43.480], ["M9", 181.320, 49.480], ["M9", 183.960, 37.480], ["M9", 183.960, 43.480], ["M9", 183.960, 49.480], ["M9", 186.600, 37.480], ["M9", 186.600, 43.480], ["M9", 186.600, 49.480], ["M9", 189.240, 37.480], ["M9", 189.240, 43.480], ["M9", 189.240, 49.480], ["M9", 178.680, 87.480], ["M9", 178.680, 93.480], ["M9", 178.680, 99.480], ["M9", 181.320, 87.480], ["M9", 181.320, 93.480], ["M9", 181.320, 99.480], ["M9", 183.960, 87.480], ["M9", 183.960, 93.480], ["M9", 183.960, 99.480], ["M9", 186.600, 87.480], ["M9", 186.600, 93.480], ["M9", 186.600, 99.480], ["M9", 189.240, 87.480], ["M9", 189.240, 93.480], ["M9", 189.240, 99.480], ["M9", 178.680, 137.480], ["M9", 178.680, 143.480], ["M9", 178.680, 149.480], ["M9", 181.320, 137.480], ["M9", 181.320, 143.480], ["M9", 181.320, 149.480], ["M9", 183.960, 137.480], ["M9", 183.960, 143.480], ["M9", 183.960, 149.480], ["M9", 186.600, 137.480], ["M9", 186.600, 143.480], ["M9", 186.600, 149.480], ["M9", 189.240, 137.480], ["M9", 189.240, 143.480], ["M9", 189.240, 149.480], ["M9", 178.680, 187.480], ["M9", 178.680, 193.480], ["M9", 178.680, 199.480], ["M9", 181.320, 187.480], ["M9", 181.320, 193.480], ["M9", 181.320, 199.480], ["M9", 183.960, 187.480], ["M9", 183.960, 193.480], ["M9", 183.960, 199.480], ["M9", 186.600, 187.480], ["M9", 186.600, 193.480], ["M9", 186.600, 199.480], ["M9", 189.240, 187.480], ["M9", 189.240, 193.480], ["M9", 189.240, 199.480], ["M9", 228.680, 37.480], ["M9", 228.680, 43.480], ["M9", 228.680, 49.480], ["M9", 231.320, 37.480], ["M9", 231.320, 43.480], ["M9", 231.320, 49.480], ["M9", 233.960, 37.480], ["M9", 233.960, 43.480], ["M9", 233.960, 49.480], ["M9", 236.600, 37.480], ["M9", 236.600, 43.480], ["M9", 236.600, 49.480], ["M9", 239.240, 37.480], ["M9", 239.240, 43.480], ["M9", 239.240, 49.480], ["M9", 228.680, 87.480], ["M9", 228.680, 93.480], ["M9", 228.680, 99.480], ["M9", 231.320, 87.480], ["M9", 231.320, 93.480], ["M9", 231.320, 99.480], ["M9", 233.960, 87.480], ["M9", 233.960, 93.480], ["M9", 233.960, 99.480], ["M9", 236.600, 87.480], ["M9", 236.600, 93.480], ["M9", 236.600, 99.480], ["M9", 239.240, 87.480], ["M9", 239.240, 93.480], ["M9", 239.240, 99.480], ["M9", 228.680, 137.480], ["M9", 228.680, 143.480], ["M9", 228.680, 149.480], ["M9", 231.320, 137.480], ["M9", 231.320, 143.480], ["M9", 231.320, 149.480], ["M9", 233.960, 137.480], ["M9", 233.960, 143.480], ["M9", 233.960, 149.480], ["M9", 236.600, 137.480], ["M9", 236.600, 143.480], ["M9", 236.600, 149.480], ["M9", 239.240, 137.480], ["M9", 239.240, 143.480], ["M9", 239.240, 149.480], ["M9", 228.680, 187.480], ["M9", 228.680, 193.480], ["M9", 228.680, 199.480], ["M9", 231.320, 187.480], ["M9", 231.320, 193.480], ["M9", 231.320, 199.480], ["M9", 233.960, 187.480], ["M9", 233.960, 193.480], ["M9", 233.960, 199.480], ["M9", 236.600, 187.480], ["M9", 236.600, 193.480], ["M9", 236.600, 199.480], ["M9", 239.240, 187.480], ["M9", 239.240, 193.480], ["M9", 239.240, 199.480], ["M9", 278.680, 37.480], ["M9", 278.680, 43.480], ["M9", 278.680, 49.480], ["M9", 281.320, 37.480], ["M9", 281.320, 43.480], ["M9", 281.320, 49.480], ["M9", 283.960, 37.480], ["M9", 283.960, 43.480], ["M9", 283.960, 49.480], ["M9", 286.600, 37.480], ["M9", 286.600, 43.480], ["M9", 286.600, 49.480], ["M9", 289.240, 37.480], ["M9", 289.240, 43.480], ["M9", 289.240, 49.480], ["M9", 278.680, 87.480], ["M9", 278.680, 93.480], ["M9", 278.680, 99.480], ["M9", 281.320, 87.480], ["M9", 281.320, 93.480], ["M9", 281.320, 99.480], ["M9", 283.960, 87.480], ["M9", 283.960, 93.480], ["M9", 283.960, 99.480], ["M9", 286.600, 87.480], ["M9", 286.600, 93.480], ["M9", 286.600, 99.480], ["M9", 289.240, 87.480], ["M9", 289.240, 93.480], ["M9", 289.240, 99.480], ["M9", 278.680, 137.480], ["M9", 278.680, 143.480], ["M9", 278.680, 149.480], ["M9", 281.320, 137.480], ["M9", 281.320, 143.480], ["M9", 281.320, 149.480], ["M9", 283.960, 137.480], ["M9", 283.960, 143.480], ["M9", 283.960, 149.480], ["M9", 286.600, 137.480], ["M9", 286.600, 143.480], ["M9", 286.600, 149.480], ["M9", 289.240, 137.480], ["M9", 289.240, 143.480], ["M9", 289.240, 149.480], ["M9", 278.680, 187.480], ["M9", 278.680, 193.480], ["M9", 278.680, 199.480], ["M9", 281.320, 187.480], ["M9", 281.320, 193.480], ["M9", 281.320, 199.480], ["M9", 283.960, 187.480], ["M9", 283.960, 193.480], ["M9", 283.960, 199.480], ["M9", 286.600, 187.480], ["M9", 286.600, 193.480], ["M9", 286.600, 199.480], ["M9", 289.240, 187.480], ["M9", 289.240, 193.480], ["M9", 289.240, 199.480]]
+sources.VDD = [["M9", 11.440, 13.440], ["M9", 11.440, 19.440], ["M9", 11.440, 25.440], ["M9", 14.080, 13.440], ["M9", 14.080, 19.440], ["M9", 14.080, 25.440], ["M9", 16.720, 13.440], ["M9", 16.720, 19.440], ["M9", 16.720, 25.440], ["M9", 19.360, 13.440], ["M9", 19.360, 19.440], ["M9", 19.360, 25.440], ["M9", 22.000, 13.440], ["M9", 22.000, 19.440], ["M9", 22.000, 25.440], ["M9", 11.440, 63.440], ["M9", 11.440, 69.440], ["M9", 11.440, 75.440], ["M9", 14.080, 63.440], ["M9", 14.080, 69.440], ["M9", 14.080, 75.440], ["M9", 16.720, 63.440], ["M9", 16.720, 69.440], ["M9", 16.720, 75.440], ["M9", 19.360, 63.440], ["M9", 19.360, 69.440], ["M9", 19.360, 75.440], ["M9", 22.000, 63.440], ["M9", 22.000, 69.440], ["M9", 22.000, 75.440], ["M9", 11.440, 113.440], ["M9", 11.440, 119.440], ["M9", 11.440, 125.440], ["M9", 14.080, 113.440], ["M9", 14.080, 119.440], ["M9", 14.080, 125.440], ["M9", 16.720, 113.440], ["M9", 16.720, 119.440], ["M9", 16.720, 125.440], ["M9", 19.360, 113.440], ["M9", 19.360, 119.440], ["M9", 19.360, 125.440], ["M9", 22.000, 113.440], ["M9", 22.000, 119.440], ["M9", 22.000, 125.440], ["M9", 11.440, 163.440], ["M9", 11.440, 169.440], ["M9", 11.440, 175.440], ["M9", 14.080, 163.440], ["M9", 14.080, 169.440], ["M9", 14.080, 175.440], ["M9", 16.720, 163.440], ["M9", 16.720, 169.440], ["M9", 16.720, 175.440], ["M9", 19.360, 163.440], ["M9", 19.360, 169.440], ["M9", 19.360, 175.440], ["M9", 22.000, 163.440], ["M9", 22.000, 169.440], ["M9", 22.000, 175.440], ["M9", 11.440, 213.440], ["M9", 11.440, 219.440], ["M9", 11.440, 225.440], ["M9", 14.080, 213.440], ["M9", 14.080, 219.440], ["M9", 14.080, 225.440], ["M9", 16.720, 213.440], ["M9", 16.720, 219.440], ["M9", 16.720, 225.440], ["M9", 19.360, 213.440], ["M9", 19.360, 219.440], ["M9", 19.360, 225.440], ["M9", 22.000, 213.440], ["M9", 22.000, 219.440], ["M9", 22.000, 225.440], ["M9", 61.440, 13.440], ["M9", 61.440, 19.440], ["M9", 61.440, 25.440], ["M9", 64.080, 13.440], ["M9", 64.080, 19.440], ["M9", 64.080, 25.440], ["M9", 66.720, 13.440], ["M9", 66.720, 19.440], ["M9", 66.720, 25.440], ["M9", 69.360, 13.440], ["M9", 69.360, 19.440], ["M9", 69.360, 25.440], ["M9", 72.000, 13.440], ["M9", 72.000, 19.440], ["M9", 72.000, 25.440], ["M9", 61.440, 63.440], ["M9", 61.440, 69.440], ["M9", 61.440, 75.440], ["M9", 64.080, 63.440], ["M9", 64.080, 69.440], ["M9", 64.080, 75.440], ["M9", 66.720, 63.440], ["M9", 66.720, 69.440], ["M9", 66.720, 75.440], ["M9", 69.360, 63.440], ["M9", 69.360, 69.440], ["M9", 69.360, 75.440], ["M9", 72.000, 63.440], ["M9", 72.000, 69.440], ["M9", 72.000, 75.440], ["M9", 61.440, 113.440], ["M9", 61.440, 119.440], ["M9", 61.440, 125.440], ["M9", 64.080, 113.440], ["M9", 64.080, 119.440], ["M9", 64.080, 125.440], ["M9", 66.720, 113.440], ["M9", 66.720, 119.440], ["M9", 66.720, 125.440], ["M9", 69.360, 113.440], ["M9", 69.360, 119.440], ["M9", 69.360, 125.440], ["M9", 72.000, 113.440], ["M9", 72.000, 119.440], ["M9", 72.000, 125.440], ["M9", 61.440, 163.440], ["M9", 61.440, 169.440], ["M9", 61.440, 175.440], ["M9", 64.080, 163.440], ["M9", 64.080, 169.440], ["M9", 64.080, 175.440], ["M9", 66.720, 163.440], ["M9", 66.720, 169.440], ["M9", 66.720, 175.440], ["M9", 69.360, 163.440], ["M9", 69.360, 169.440], ["M9", 69.360, 175.440], ["M9", 72.000, 163.440], ["M9", 72.000, 169.440], ["M9", 72.000, 175.440], ["M9", 61.440, 213.440], ["M9", 61.440, 219.440], ["M9", 61.440, 225.440], ["M9", 64.080, 213.440], ["M9", 64.080, 219.440], ["M9", 64.080, 225.440], ["M9", 66.720, 213.440], ["M9", 66.720, 219.440], ["M9", 66.720, 225.440], ["M9", 69.360, 213.440], ["M9", 69.360, 219.440], ["M9", 69.360, 225.440], ["M9", 72.000, 213.440], ["M9", 72.000, 219.440], ["M9", 72.000, 225.440], ["M9", 111.440, 13.440], ["M9", 111.440, 19.440], ["M9", 111.440, 25.440], ["M9", 114.080, 13.440], ["M9", 114.080, 19.440], ["M9", 114.080, 25.440], ["M9", 116.720, 13.440], ["M9", 116.720, 19.440], ["M9", 116.720, 25.440], ["M9", 119.360, 13.440], ["M9", 119.360, 19.440], ["M9", 119.360, 25.440], ["M9", 122.000, 13.440], ["M9", 122.000, 19.440], ["M9", 122.000, 25.440], ["M9", 111.440, 63.440], ["M9", 111.440, 69.440], ["M9", 111.440, 75.440], ["M9", 114.080, 63.440], ["M9", 114.080, 69.440], ["M9", 114.080, 75.440], ["M9", 116.720, 63.440], ["M9", 116.720, 69.440], ["M9", 116.720, 75.440], ["M9", 119.360, 63.440], ["M9", 119.360, 69.440], ["M9", 119.360, 75.440], ["M9", 122.000, 63.440], ["M9", 122.000, 69.440], ["M9", 122.000, 75.440], ["M9", 111.440, 113.440], ["M9", 111.440, 119.440], ["M9", 111.440, 125.440], ["M9", 114.080, 113.440], ["M9", 114.080, 119.440], ["M9", 114.080, 125.440], ["M9", 116.720, 113.440], ["M9", 116.720, 119.440], ["M9", 116.720, 125.440], ["M9", 119.360, 113.440], ["M9", 119.360, 119.440], ["M9", 119.360, 125.440], ["M9", 122.000, 113.440], ["M9", 122.000, 119.440], ["M9", 122.000, 125.440], ["M9", 111.440, 163.440], ["M9", 111.440, 169.440], ["M9", 111.440, 175.440], ["M9", 114.080, 163.440], ["M9", 114.080, 169.440], ["M9", 114.080, 175.440], ["M9", 116.720, 163.440], ["M9", 116.720, 169.440], ["M9", 116.720, 175.440], ["M9", 119.360, 163.440], ["M9", 119.360, 169.440], ["M9", 119.360, 175.440], ["M9", 122.000, 163.440], ["M9", 122.000, 169.440], ["M9", 122.000, 175.440], ["M9", 111.440, 213.440], ["M9", 111.440, 219.440], ["M9", 111.440, 225.440], ["M9", 114.080, 213.440], ["M9", 114.080, 219.440], ["M9", 114.080, 225.440], ["M9", 116.720, 213.440], ["M9", 116.720, 219.440], ["M9", 116.720, 225.440], ["M9", 119.360, 213.440], ["M9", 119.360, 219.440], ["M9", 119.360, 225.440], ["M9", 122.000, 213.440], ["M9", 122.000, 219.440], ["M9", 122.000, 225.440], ["M9", 161.440, 13.440], ["M9", 161.440, 19.440], ["M9", 161.440, 25.440], ["M9", 164.080, 13.440], ["M9", 164.080, 19.440], ["M9", 164.080, 25.440], ["M9", 166.720, 13.440], ["M9", 166.720, 19.440], ["M9", 166.720, 25.440], ["M9", 169.360, 13.440], ["M9", 169.360, 19.440], ["M9", 169.360, 25.440], ["M9", 172.000, 13.440], ["M9", 172.000, 19.440], ["M9", 172.000, 25.440], ["M9", 161.440, 63.440], ["M9", 161.440, 69.440], ["M9", 161.440, 75.440], ["M9", 164.080, 63.440], ["M9", 164.080, 69.440], ["M9", 164.080, 75.440], ["M9", 166.720, 63.440], ["M9", 166.720, 69.440], ["M9", 166.720, 75.440], ["M9", 169.360, 63.440], ["M9", 169.360, 69.440], ["M9", 169.360, 75.440], ["M9", 172.000, 63.440], ["M9", 172.000, 69.440], ["M9", 172.000, 75.440], ["M9", 161.440, 113.440], ["M9", 161.440, 119.440], ["M9", 161.440, 125.440], ["M9", 164.080, 113.440], ["M9", 164.080, 119.440], ["M9", 164.080, 125.440], ["M9", 166.720, 113.440], ["M9", 166.720, 119.440], ["M9", 166.720, 125.440], ["M9", 169.360, 113.440], ["M9", 169.360, 119.440], ["M9", 169.360, 125.440], ["M9", 172.000, 113.440], ["M9", 172.000, 119.440], ["M9", 172.000, 125.440], ["M9", 161.440, 163.440], ["M9", 161.440, 169.440], ["M9", 161.440, 175.440], ["M9", 164.080, 163.440], ["M9", 164.080, 169.440], ["M9", 164.080, 175.440], ["M9", 166.720, 163.440], ["M9", 166.720, 169.440], ["M9", 166.720, 175.440], ["M9", 169.360, 163.440], ["M9", 169.360, 169.440], ["M9", 169.360, 175.440], ["M9", 172.000, 163.440], ["M9", 172.000, 169.440], ["M9", 172.000, 175.440], ["M9", 161.440, 213.440], ["M9", 161.440, 219.440], ["M9", 161.440, 225.440], ["M9", 164.080, 213.440], ["M9", 164.080, 219.440], ["M9", 164.080, 225.440], ["M9", 166.720, 213.440], ["M9", 166.720, 219.440], ["M9", 166.720, 225.440], ["M9", 169.360, 213.440], ["M9", 169.360, 219.440], ["M9", 169.360, 225.440], ["M9", 172.000, 213.440], ["M9", 172.000, 219.440], ["M9", 172.000, 225.440], ["M9", 211.440, 13.440], ["M9", 211.440, 19.440], ["M9", 211.440, 25.440], ["M9", 214.080, 13.440], ["M9", 214.080, 19.440], ["M9", 214.080, 25.440], ["M9", 216.720, 13.440], ["M9", 216.720, 19.440], ["M9", 216.720, 25.440], ["M9", 219.360, 13.440], ["M9", 219.360, 19.440], ["M9", 219.360, 25.440], ["M9", 222.000, 13.440], ["M9", 222.000, 19.440], ["M9", 222.000, 25.440], ["M9", 211.440, 63.440], ["M9", 211.440, 69.440], ["M9", 211.440, 75.440], ["M9", 214.080, 63.440], ["M9", 214.080, 69.440], ["M9", 214.080, 75.440], ["M9", 216.720, 63.440], ["M9", 216.720, 69.440], ["M9", 216.720, 75.440], ["M9", 219.360, 63.440], ["M9", 219.360, 69.440], ["M9", 219.360, 75.440], ["M9", 222.000, 63.440], ["M9", 222.000, 69.440], ["M9", 222.000, 75.440], ["M9", 211.440, 113.440], ["M9", 211.440, 119.440], ["M9", 211.440, 125.440], ["M9", 214.080, 113.440], ["M9", 214.080, 119.440], ["M9", 214.080, 125.440], ["M9", 216.720, 113.440], ["M9", 216.720, 119.440], ["M9", 216.720, 125.440], ["M9", 219.360, 113.440], ["M9", 219.360, 119.440], ["M9", 219.360, 125.440], ["M9", 222.000, 113.440], ["M9", 222.000, 119.440], ["M9", 222.000, 125.440], ["M9", 211.440, 163.440], ["M9", 211.440, 169.440], ["M9", 211.440, 175.440], ["M9", 214.080, 163.440], ["M9", 214.080, 169.440], ["M9", 214.080, 175.440], ["M9", 216.720, 163.440], ["M9", 216.720, 169.440], ["M9", 216.720, 175.440], ["M9", 219.360, 163.440], ["M9", 219.360, 169.440], ["M9", 219.360, 175.440], ["M9", 222.000, 163.440], ["M9", 222.000, 169.440], ["M9", 222.000, 175.440], ["M9", 211.440, 213.440], ["M9", 211.440, 219.440], ["M9", 211.440, 225.440], ["M9", 214.080, 213.440], ["M9", 214.080, 219.440], ["M9", 214.080, 225.440], ["M9", 216.720, 213.440], ["M9", 216.720, 219.440], ["M9", 216.720, 225.440], ["M9", 219.360, 213.440], ["M9", 219.360, 219.440], ["M9", 219.360, 225.440], ["M9", 222.000, 213.440], ["M9", 222.000, 219.440], ["M9", 222.000, 225.440], ["M9", 261.440, 13.440], ["M9", 261.440, 19.440], ["M9", 261.440, 25.440], ["M9", 264.080, 13.440], ["M9", 264.080, 19.440], ["M9", 264.080, 25.440], ["M9", 266.720, 13.440], ["M9", 266.720, 19.440], ["M9", 266.720, 25.440], ["M9", 269.360, 13.440], ["M9", 269.360, 19.440], ["M9", 269.360, 25.440], ["M9", 272.000, 13.440], ["M9", 272.000, 19.440], ["M9", 272.000, 25.440], ["M9", 261.440, 63.440], ["M9", 261.440, 69.440], ["M9", 261.440, 75.440], ["M9", 264.080, 63.440], ["M9", 264.080, 69.440], ["M9", 264.080, 75.440], ["M9", 266.720, 63.440], ["M9", 266.720, 69.440], ["M9", 266.720, 75.440], ["M9", 269.360, 63.440], ["M9", 269.360, 69.440], ["M9", 269.360, 75.440], ["M9", 272.000, 63.440], ["M9", 272.000, 69.440], ["M9", 272.000, 75.440], ["M9", 261.440, 113.440], ["M9", 261.440, 119.440], ["M9", 261.440, 125.440], ["M9", 264.080, 113.440], ["M9", 264.080, 119.440], ["M9", 264.080, 125.440], ["M9", 266.720, 113.440], ["M9", 266.720, 119.440], ["M9", 266.720, 125.440], ["M9", 269.360, 113.440], ["M9", 269.360, 119.440], ["M9", 269.360, 125.440], ["M9", 272.000, 113.440], ["M9", 272.000, 119.440], ["M9", 272.000, 125.440], ["M9", 261.440, 163.440], ["M9", 261.440, 169.440], ["M9", 261.440, 175.440], ["M9", 264.080, 163.440], ["M9", 264.080, 169.440], ["M9", 264.080, 175.440], ["M9", 266.720, 163.440], ["M9", 266.720, 169.440], ["M9", 266.720, 175.440], ["M9", 269.360, 163.440], ["M9", 269.360, 169.440], ["M9", 269.360, 175.440], ["M9", 272.000, 163.440], ["M9", 272.000, 169.440], ["M9", 272.000, 175.440], ["M9", 261.440, 213.440], ["M9", 261.440, 219.440], ["M9", 261.440, 225.440], ["M9", 264.080, 213.440], ["M9", 264.080, 219.440], ["M9", 264.080, 225.440], ["M9", 266.720, 213.440], ["M9", 266.720, 219.440], ["M9", 266.720, 225.440], ["M9", 269.360, 213.440], ["M9", 269.360, 219.440], ["M9", 269.360, 225.440], ["M9", 272.000, 213.440], ["M9", 272.000, 219.440], ["M9", 272.000, 225.440], ["M9", 311.440, 13.440], ["M9", 311.440, 19.440], ["M9", 311.440, 25.440], ["M9", 314.080, 13.440], ["M9", 314.080, 19.440], ["M9", 314.080, 25.440], ["M9", 316.720, 13.440], ["M9", 316.720, 19.440], ["M9", 316.720, 25.440], ["M9", 319.360, 13.440], ["M9", 319.360, 19.440], ["M9", 319.360, 25.440], ["M9", 322.000, 13.440], ["M9", 322.000, 19.440], ["M9", 322.000, 25.440], ["M9", 311.440, 63.440], ["M9", 311.440, 69.440], ["M9", 311.440, 75.440], ["M9", 314.080, 63.440], ["M9", 314.080, 69.440], ["M9", 314.080, 75.440], ["M9", 316.720, 63.440], ["M9", 316.720, 69.440], ["M9", 316.720, 75.440], ["M9", 319.360, 63.440], ["M9", 319.360, 69.440], ["M9", 319.360, 75.440], ["M9", 322.000, 63.440], ["M9", 322.000, 69.440], ["M9", 322.000, 75.440], ["M9", 311.440, 113.440], ["M9", 311.440, 119.440], ["M9", 311.440, 125.440], ["M9", 314.080, 113.440], ["M9", 314.080, 119.440], ["M9", 314.080, 125.440], ["M9", 316.720, 113.440], ["M9", 316.720, 119.440], ["M9", 316.720, 125.440], ["M9", 319.360, 113.440], ["M9", 319.360, 119.440], ["M9", 319.360, 125.440], ["M9", 322.000, 113.440], ["M9", 322.000, 119.440], ["M9", 322.000, 125.440], ["M9", 311.440, 163.440], ["M9", 311.440, 169.440], ["M9", 311.440, 175.440], ["M9", 314.080, 163.440], ["M9", 314.080, 169.440], ["M9", 314.080, 175.440], ["M9", 316.720, 163.440], ["M9", 316.720, 169.440], ["M9", 316.720, 175.440], ["M9", 319.360, 163.440], ["M9", 319.360, 169.440], ["M9", 319.360, 175.440], ["M9", 322.000, 163.440], ["M9", 322.000, 169.440], ["M9", 322.000, 175.440], ["M9", 311.440, 213.440], ["M9", 311.440, 219.440], ["M9", 311.440, 225.440], ["M9", 314.080, 213.440], ["M9", 314.080, 219.440], ["M9", 314.080, 225.440], ["M9", 316.720, 213.440], ["M9", 316.720, 219.440], ["M9", 316.720, 225.440], ["M9", 319.360, 213.440], ["M9", 319.360, 219.440], ["M9", 319.360, 225.440], ["M9", 322.000, 213.440], ["M9", 322.000, 219.440], ["M9", 322.000, 225.440]]
+sources.VSS = [["M9", 36.440, 38.440], ["M9", 36.440, 44.440], ["M9", 36.440, 50.440], ["M9", 39.080, 38.440], ["M9", 39.080, 44.440], ["M9", 39.080, 50.440], ["M9", 41.720, 38.440], ["M9", 41.720, 44.440], ["M9", 41.720, 50.440], ["M9", 44.360, 38.440], ["M9", 44.360, 44.440], ["M9", 44.360, 50.440], ["M9", 47.000, 38.440], ["M9", 47.000, 44.440], ["M9", 47.000, 50.440], ["M9", 36.440, 88.440], ["M9", 36.440, 94.440], ["M9", 36.440, 100.440], ["M9", 39.080, 88.440], ["M9", 39.080, 94.440], ["M9", 39.080, 100.440], ["M9", 41.720, 88.440], ["M9", 41.720, 94.440], ["M9", 41.720, 100.440], ["M9", 44.360, 88.440], ["M9", 44.360, 94.440], ["M9", 44.360, 100.440], ["M9", 47.000, 88.440], ["M9", 47.000, 94.440], ["M9", 47.000, 100.440], ["M9", 36.440, 138.440], ["M9", 36.440, 144.440], ["M9", 36.440, 150.440], ["M9", 39.080, 138.440], ["M9", 39.080, 144.440], ["M9", 39.080, 150.440], ["M9", 41.720, 138.440], ["M9", 41.720, 144.440], ["M9", 41.720, 150.440], ["M9", 44.360, 138.440], ["M9", 44.360, 144.440], ["M9", 44.360, 150.440], ["M9", 47.000, 138.440], ["M9", 47.000, 144.440], ["M9", 47.000, 150.440], ["M9", 36.440, 188.440], ["M9", 36.440, 194.440], ["M9", 36.440, 200.440], ["M9", 39.080, 188.440], ["M9", 39.080, 194.440], ["M9", 39.080, 200.440], ["M9", 41.720, 188.440], ["M9", 41.720, 194.440], ["M9", 41.720, 200.440], ["M9", 44.360, 188.440], ["M9", 44.360, 194.440], ["M9", 44.360, 200.440], ["M9", 47.000, 188.440], ["M9", 47.000, 194.440], ["M9", 47.000, 200.440], ["M9", 86.440, 38.440], ["M9", 86.440, 44.440], ["M9", 86.440, 50.440], ["M9", 89.080, 38.440], ["M9", 89.080, 44.440], ["M9", 89.080, 50.440], ["M9", 91.720, 38.440], ["M9", 91.720, 44.440], ["M9", 91.720, 50.440], ["M9", 94.360, 38.440], ["M9", 94.360, 44.440], ["M9", 94.360, 50.440], ["M9", 97.000, 38.440], ["M9", 97.000, 44.440], ["M9", 97.000, 50.440], ["M9", 86.440, 88.440], ["M9", 86.440, 94.440], ["M9", 86.440, 100.440], ["M9", 89.080, 88.440], ["M9", 89.080, 94.440], ["M9", 89.080, 100.440], ["M9", 91.720, 88.440], ["M9", 91.720, 94.440], ["M9", 91.720, 100.440], ["M9", 94.360, 88.440], ["M9", 94.360, 94.440], ["M9", 94.360, 100.440], ["M9", 97.000, 88.440], ["M9", 97.000, 94.440], ["M9", 97.000, 100.440], ["M9", 86.440, 138.440], ["M9", 86.440, 144.440], ["M9", 86.440, 150.440], ["M9", 89.080, 138.440], ["M9", 89.080, 144.440], ["M9", 89.080, 150.440], ["M9", 91.720, 138.440], ["M9", 91.720, 144.440], ["M9", 91.720, 150.440], ["M9", 94.360, 138.440], ["M9", 94.360, 144.440], ["M9", 94.360, 150.440], ["M9", 97.000, 138.440], ["M9", 97.000, 144.440], ["M9", 97.000, 150.440], ["M9", 86.440, 188.440], ["M9", 86.440, 194.440], ["M9", 86.440, 200.440], ["M9", 89.080, 188.440], ["M9", 89.080, 194.440], ["M9", 89.080, 200.440], ["M9", 91.720, 188.440], ["M9", 91.720, 194.440], ["M9", 91.720, 200.440], ["M9", 94.360, 188.440], ["M9", 94.360, 194.440], ["M9", 94.360, 200.440], ["M9", 97.000, 188.440], ["M9", 97.000, 194.440], ["M9", 97.000, 200.440], ["M9", 136.440, 38.440], ["M9", 136.440, 44.440], ["M9", 136.440, 50.440], ["M9", 139.080, 38.440], ["M9", 139.080, 44.440], ["M9", 139.080, 50.440], ["M9", 141.720, 38.440], ["M9", 141.720, 44.440], ["M9", 141.720, 50.440], ["M9", 144.360, 38.440], ["M9", 144.360, 44.440], ["M9", 144.360, 50.440], ["M9", 147.000, 38.440], ["M9", 147.000, 44.440], ["M9", 147.000, 50.440], ["M9", 136.440, 88.440], ["M9", 136.440, 94.440], ["M9", 136.440, 100.440], ["M9", 139.080, 88.440], ["M9", 139.080, 94.440], ["M9", 139.080, 100.440], ["M9", 141.720, 88.440], ["M9", 141.720, 94.440], ["M9", 141.720, 100.440], ["M9", 144.360, 88.440], ["M9", 144.360, 94.440], ["M9", 144.360, 100.440], ["M9", 147.000, 88.440], ["M9", 147.000, 94.440], ["M9", 147.000, 100.440], ["M9", 136.440, 138.440], ["M9", 136.440, 144.440], ["M9", 136.440, 150.440], ["M9", 139.080, 138.440], ["M9", 139.080, 144.440], ["M9", 139.080, 150.440], ["M9", 141.720, 138.440], ["M9", 141.720, 144.440], ["M9", 141.720, 150.440], ["M9", 144.360, 138.440], ["M9", 144.360, 144.440], ["M9", 144.360, 150.440], ["M9", 147.000, 138.440], ["M9", 147.000, 144.440], ["M9", 147.000, 150.440], ["M9", 136.440, 188.440], ["M9", 136.440, 194.440], ["M9", 136.440, 200.440], ["M9", 139.080, 188.440], ["M9", 139.080, 194.440], ["M9", 139.080, 200.440], ["M9", 141.720, 188.440], ["M9", 141.720, 194.440], ["M9", 141.720, 200.440], ["M9", 144.360, 188.440], ["M9", 144.360, 194.440], ["M9", 144.360, 200.440], ["M9", 147.000, 188.440], ["M9", 147.000, 194.440], ["M9", 147.000, 200.440], ["M9", 186.440, 38.440], ["M9", 186.440, 44.440], ["M9", 186.440, 50.440], ["M9", 189.080, 38.440], ["M9", 189.080, 44.440], ["M9", 189.080, 50.440], ["M9", 191.720, 38.440], ["M9", 191.720, 44.440], ["M9", 191.720, 50.440], ["M9", 194.360, 38.440], ["M9", 194.360, 44.440], ["M9", 194.360, 50.440], ["M9", 197.000, 38.440], ["M9", 197.000, 44.440], ["M9", 197.000, 50.440], ["M9", 186.440, 88.440], ["M9", 186.440, 94.440], ["M9", 186.440, 100.440], ["M9", 189.080, 88.440], ["M9", 189.080, 94.440], ["M9", 189.080, 100.440], ["M9", 191.720, 88.440], ["M9", 191.720, 94.440], ["M9", 191.720, 100.440], ["M9", 194.360, 88.440], ["M9", 194.360, 94.440], ["M9", 194.360, 100.440], ["M9", 197.000, 88.440], ["M9", 197.000, 94.440], ["M9", 197.000, 100.440], ["M9", 186.440, 138.440], ["M9", 186.440, 144.440], ["M9", 186.440, 150.440], ["M9", 189.080, 138.440], ["M9", 189.080, 144.440], ["M9", 189.080, 150.440], ["M9", 191.720, 138.440], ["M9", 191.720, 144.440], ["M9", 191.720, 150.440], ["M9", 194.360, 138.440], ["M9", 194.360, 144.440], ["M9", 194.360, 150.440], ["M9", 197.000, 138.440], ["M9", 197.000, 144.440], ["M9", 197.000, 150.440], ["M9", 186.440, 188.440], ["M9", 186.440, 194.440], ["M9", 186.440, 200.440], ["M9", 189.080, 188.440], ["M9", 189.080, 194.440], ["M9", 189.080, 200.440], ["M9", 191.720, 188.440], ["M9", 191.720, 194.440], ["M9", 191.720, 200.440], ["M9", 194.360, 188.440], ["M9", 194.360, 194.440], ["M9", 194.360, 200.440], ["M9", 197.000, 188.440], ["M9", 197.000, 194.440], ["M9", 197.000, 200.440], ["M9", 236.440, 38.440], ["M9", 236.440, 44.440], ["M9", 236.440, 50.440], ["M9", 239.080, 38.440], ["M9", 239.080, 44.440], ["M9", 239.080, 50.440], ["M9", 241.720, 38.440], ["M9", 241.720, 44.440], ["M9", 241.720, 50.440], ["M9", 244.360, 38.440], ["M9", 244.360, 44.440], ["M9", 244.360, 50.440], ["M9", 247.000, 38.440], ["M9", 247.000, 44.440], ["M9", 247.000, 50.440], ["M9", 236.440, 88.440], ["M9", 236.440, 94.440], ["M9", 236.440, 100.440], ["M9", 239.080, 88.440], ["M9", 239.080, 94.440], ["M9", 239.080, 100.440], ["M9", 241.720, 88.440], ["M9", 241.720, 94.440], ["M9", 241.720, 100.440], ["M9", 244.360, 88.440], ["M9", 244.360, 94.440], ["M9", 244.360, 100.440], ["M9", 247.000, 88.440], ["M9", 247.000, 94.440], ["M9", 247.000, 100.440], ["M9", 236.440, 138.440], ["M9", 236.440, 144.440], ["M9", 236.440, 150.440], ["M9", 239.080, 138.440], ["M9", 239.080, 144.440], ["M9", 239.080, 150.440], ["M9", 241.720, 138.440], ["M9", 241.720, 144.440], ["M9", 241.720, 150.440], ["M9", 244.360, 138.440], ["M9", 244.360, 144.440], ["M9", 244.360, 150.440], ["M9", 247.000, 138.440], ["M9", 247.000, 144.440], ["M9", 247.000, 150.440], ["M9", 236.440, 188.440], ["M9", 236.440, 194.440], ["M9", 236.440, 200.440], ["M9", 239.080, 188.440], ["M9", 239.080, 194.440], ["M9", 239.080, 200.440], ["M9", 241.720, 188.440], ["M9", 241.720, 194.440], ["M9", 241.720, 200.440], ["M9", 244.360, 188.440], ["M9", 244.360, 194.440], ["M9", 244.360, 200.440], ["M9", 247.000, 188.440], ["M9", 247.000, 194.440], ["M9", 247.000, 200.440], ["M9", 286.440, 38.440], ["M9", 286.440, 44.440], ["M9", 286.440, 50.440], ["M9", 289.080, 38.440], ["M9", 289.080, 44.440], ["M9", 289.080, 50.440], ["M9", 291.720, 38.440], ["M9", 291.720, 44.440], ["M9", 291.720, 50.440], ["M9", 294.360, 38.440], ["M9", 294.360, 44.440], ["M9", 294.360, 50.440], ["M9", 297.000, 38.440], ["M9", 297.000, 44.440], ["M9", 297.000, 50.440], ["M9", 286.440, 88.440], ["M9", 286.440, 94.440], ["M9", 286.440, 100.440], ["M9", 289.080, 88.440], ["M9", 289.080, 94.440], ["M9", 289.080, 100.440], ["M9", 291.720, 88.440], ["M9", 291.720, 94.440], ["M9", 291.720, 100.440], ["M9", 294.360, 88.440], ["M9", 294.360, 94.440], ["M9", 294.360, 100.440], ["M9", 297.000, 88.440], ["M9", 297.000, 94.440], ["M9", 297.000, 100.440], ["M9", 286.440, 138.440], ["M9", 286.440, 144.440], ["M9", 286.440, 150.440], ["M9", 289.080, 138.440], ["M9", 289.080, 144.440], ["M9", 289.080, 150.440], ["M9", 291.720, 138.440], ["M9", 291.720, 144.440], ["M9", 291.720, 150.440], ["M9", 294.360, 138.440], ["M9", 294.360, 144.440], ["M9", 294.360, 150.440], ["M9", 297.000, 138.440], ["M9", 297.000, 144.440], ["M9", 297.000, 150.440], ["M9", 286.440, 188.440], ["M9", 286.440, 194.440], ["M9", 286.440, 200.440], ["M9", 289.080, 188.440], ["M9", 289.080, 194.440], ["M9", 289.080, 200.440], ["M9", 291.720, 188.440], ["M9", 291.720, 194.440], ["M9", 291.720, 200.440], ["M9", 294.360, 188.440], ["M9", 294.360, 194.440], ["M9", 294.360, 200.440], ["M9", 297.000, 188.440], ["M9", 297.000, 194.440], ["M9", 297.000, 200.440], ["M9", 336.440, 38.440], ["M9", 336.440, 44.440], ["M9", 336.440, 50.440], ["M9", 339.080, 38.440], ["M9", 339.080, 44.440], ["M9", 339.080, 50.440], ["M9", 341.720, 38.440], ["M9", 341.720, 44.440], ["M9", 341.720, 50.440], ["M9", 344.360, 38.440], ["M9", 344.360, 44.440], ["M9", 344.360, 50.440], ["M9", 347.000, 38.440], ["M9", 347.000, 44.440], ["M9", 347.000, 50.440], ["M9", 336.440, 88.440], ["M9", 336.440, 94.440], ["M9", 336.440, 100.440], ["M9", 339.080, 88.440], ["M9", 339.080, 94.440], ["M9", 339.080, 100.440], ["M9", 341.720, 88.440], ["M9", 341.720, 94.440], ["M9", 341.720, 100.440], ["M9", 344.360, 88.440], ["M9", 344.360, 94.440], ["M9", 344.360, 100.440], ["M9", 347.000, 88.440], ["M9", 347.000, 94.440], ["M9", 347.000, 100.440], ["M9", 336.440, 138.440], ["M9", 336.440, 144.440], ["M9", 336.440, 150.440], ["M9", 339.080, 138.440], ["M9", 339.080, 144.440], ["M9", 339.080, 150.440], ["M9", 341.720, 138.440], ["M9", 341.720, 144.440], ["M9", 341.720, 150.440], ["M9", 344.360, 138.440], ["M9", 344.360, 144.440], ["M9", 344.360, 150.440], ["M9", 347.000, 138.440], ["M9", 347.000, 144.440], ["M9", 347.000, 150.440], ["M9", 336.440, 188.440], ["M9", 336.440, 194.440], ["M9", 336.440, 200.440], ["M9", 339.080, 188.440], ["M9", 339.080, 194.440], ["M9", 339.080, 200.440], ["M9", 341.720, 188.440], ["M9", 341.720, 194.440], ["M9", 341.720, 200.440], ["M9", 344.360, 188.440], ["M9", 344.360, 194.440], ["M9", 344.360, 200.440], ["M9", 347.000, 188.440], ["M9", 347.000, 194.440], ["M9", 347.000, 200.440]]

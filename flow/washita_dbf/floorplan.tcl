@@ -1,4 +1,4 @@
-# Top floorplan: partitions, macros, pins and placement regions
+# Top floorplan: partitions, macros and pins
 
 # The stage runner sources hooks inside a procedure, so run again at global level.
 if {[info level] > 0} {

@@ -1,5 +1,5 @@
 # Top floorplan geometry, derived from the partition abstract and the macros.
-# Sourced by tclsh (die area for the flow) and by openroad (floorplan, grid, regions).
+# Sourced by tclsh (die area for the flow) and by openroad (floorplan, grid, checks).
 
 proc lef_size {path macro} {
     set file [open $path]

@@ -49,6 +49,32 @@ if {!$placed} {
 puts "\n== placement areas"
 source [file join [file dirname [info script]] check_regions.tcl]
 
+# partition-to-top wires
+# Each sum and weight bit is one register-to-register wire with no logic: the
+# distance from the partition pin to the farthest other pin on its net.
+puts "\n== partition to top wires (um)"
+set block [ord::get_db_block]
+foreach part {u_part0 u_part1 u_part2 u_part3} {
+    set inst [$block findInst $part]
+    foreach bus {sum_data wt_data} {
+        set longest 0.0
+        set cells 0
+        foreach iterm [$inst getITerms] {
+            if {![string match "$bus*" [[$iterm getMTerm] getName]]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            lassign [$iterm getAvgXY] -> px py
+            foreach other [$net getITerms] {
+                if {$other eq $iterm} continue
+                lassign [$other getAvgXY] -> ox oy
+                set longest [expr {max($longest, (abs($ox - $px) + abs($oy - $py)) / 1000.0)}]
+                if {![string match DFF* [[[$other getInst] getMaster] getName]] && ![string match SDF* [[[$other getInst] getMaster] getName]]} { incr cells }
+            }
+        }
+        puts [format "%-8s %-9s longest %6.1f  other than flops on the nets: %d" $part $bus $longest $cells]
+    }
+}
+
 # congestion
 puts "\n== global route"
 source $platform/fastroute.tcl
