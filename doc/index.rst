@@ -1,0 +1,11 @@
+Washita-DBF
+===========
+
+.. toctree::
+   :maxdepth: 1
+
+   specification
+   interface
+   integration
+   design_review
+   verification
