@@ -39,6 +39,13 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 name = "fakeregfile_32x46"
 model = ["tb/models/fakeregfile_32x46.sv"]
 
+# The partition's own bench, driving dbf_partition at its ports
+[[extra_bench]]
+top = "dbf_partition_tb"
+files = ["tb/dbf_partition_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=stream", "+test=switch", "+test=dropped", "+test=bist", "+test=cut"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
