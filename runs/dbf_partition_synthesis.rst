@@ -105,3 +105,9 @@ both sides rounded to 0.024 um over a multiple of 0.048 um, the die is
 132.168 x 110.136 um and the core 129.924 x 108.0 um (14,032 um2). That is
 larger than the first estimate of 115 x 96 to 121 x 101 um because the
 netlist has 36,000 cells rather than 29,000.
+
+``TAPS`` was then set to 3, and the outline redone the same way from that
+netlist: 4,039 um2 of cells, 185 um2 of scan (2,539 flops), 20% of growth, so
+5,069 um2 at routing and 7,191 um2 with taps and macros. The core must hold
+13,317 um2, which gives a die of 128.952 x 107.448 um (1.2001:1) and a core of
+126.792 x 105.03 um (13,317 um2, 389 rows).

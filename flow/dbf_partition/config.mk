@@ -26,10 +26,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 941.18
 # Floorplan. The outline is 1.2:1, and both sides are 0.024 um more than a
 # multiple of the M4 and M5 pitch (0.048 um), so that pins stay on track when
 # the top mirrors the partition. The core keeps a margin of four rows.
-# Size: the synthesized cells (4,359 um2) plus scan (192 um2) and 20% of growth
-# to routing, with taps and macros (2,122 um2), are 54% of the core.
-export DIE_AREA = 0 0 132.168 110.136
-export CORE_AREA = 1.08 1.08 131.004 109.08
+# Size (TAPS 3): the synthesized cells (4,039 um2) plus scan (185 um2) and 20%
+# of growth to routing, with taps and macros (2,122 um2), are 54% of the core.
+export DIE_AREA = 0 0 128.952 107.448
+export CORE_AREA = 1.08 1.08 127.872 106.11
 export FOOTPRINT_TCL = $(PARTITION_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PARTITION_FLOW_DIR)/macros.tcl

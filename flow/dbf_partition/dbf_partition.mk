@@ -4,15 +4,16 @@ include flow/common/orfs.mk
 
 PARTITION_CONFIG = flow/dbf_partition/config.mk
 PARTITION_WORK = build/dbf_partition
-PARTITION_RESULTS = $(PARTITION_WORK)/results/asap7/dbf_partition/base
-PARTITION_LOGS = $(PARTITION_WORK)/logs/asap7/dbf_partition/base
+PARTITION_VARIANT ?= base
+PARTITION_RESULTS = $(PARTITION_WORK)/results/asap7/dbf_partition/$(PARTITION_VARIANT)
+PARTITION_LOGS = $(PARTITION_WORK)/logs/asap7/dbf_partition/$(PARTITION_VARIANT)
 PARTITION_VIEWS = $(PARTITION_WORK)/views
 PARTITION_MODES = func shift capture bist
 PARTITION_OPENROAD = openroad -no_init -no_splash -exit -threads $(ORFS_THREADS)
 
 # Extra ORFS variables, for example VERILOG_FILES of a stand-in netlist
 PARTITION_ORFS_ARGS ?=
-partition_orfs = $(call orfs,$(PARTITION_CONFIG),$(PARTITION_WORK),$(PARTITION_ORFS_ARGS) $(1))
+partition_orfs = $(call orfs,$(PARTITION_CONFIG),$(PARTITION_WORK),FLOW_VARIANT=$(PARTITION_VARIANT) $(PARTITION_ORFS_ARGS) $(1))
 
 # Database and stage that the checks judge
 PARTITION_CHECK_DB ?= $(PARTITION_RESULTS)/3_3_place_gp.odb
@@ -67,10 +68,14 @@ partition-floorplan-check:
 partition-early:
 	signoff run signoff/dbf_partition.toml --early $(PARTITION_CHECK_DB) --out $(PARTITION_WORK)/signoff_early -j $(ORFS_THREADS)
 
-# CI: the flow through global placement, then every check on it
-partition-ci: partition-place-gp
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j $(ORFS_THREADS) partition-flow-checks partition-floorplan-check
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) partition-early
+# CI: the flow through global placement in a variant of its own, then every
+# check on it. The checks don't depend on timing, so the floorplan drops
+# ABC's buffers rather than repairing, and placement is not timing driven.
+PARTITION_CI = PARTITION_VARIANT=ci PARTITION_ORFS_ARGS="REMOVE_ABC_BUFFERS=1 GPL_TIMING_DRIVEN=0"
+partition-ci:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(PARTITION_CI) partition-place-gp
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(PARTITION_CI) -j $(ORFS_THREADS) partition-flow-checks partition-floorplan-check
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(PARTITION_CI) partition-early
 
 # LEF abstract for the top, from the floorplan on
 PARTITION_ABSTRACT_DB ?= $(PARTITION_RESULTS)/2_floorplan.odb
