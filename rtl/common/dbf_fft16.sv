@@ -23,12 +23,12 @@ module dbf_fft16 #(
   output logic [SIDE-1:0]    out_side
 );
 
-  // Stage latencies: butterflies DELAY + 1, twiddle 2
-  localparam int LATENCY = 21;
+  // Stage latencies: butterflies DELAY + 1, twiddle 3
+  localparam int LATENCY = 22;
   localparam int AT_STAGE2 = 9;
   localparam int AT_TWIDDLE = 14;
-  localparam int AT_STAGE4 = 16;
-  localparam int AT_STAGE5 = 19;
+  localparam int AT_STAGE4 = 17;
+  localparam int AT_STAGE5 = 20;
 
   // Block starts, valid and side bits beside the data
   logic            block_start;
@@ -86,7 +86,8 @@ module dbf_fft16 #(
   dbf_fft_butterfly #(
     .DELAY   (8),
     .ROTATE  (1'b0),
-    .INVERSE (INVERSE)
+    .INVERSE (INVERSE),
+    .AHEAD   (1'b0)
   ) u_stage1 (
     .clk    (clk),
     .rst_n  (rst_n),
@@ -100,11 +101,12 @@ module dbf_fft16 #(
   dbf_fft_butterfly #(
     .DELAY   (4),
     .ROTATE  (1'b1),
-    .INVERSE (INVERSE)
+    .INVERSE (INVERSE),
+    .AHEAD   (1'b1)
   ) u_stage2 (
     .clk    (clk),
     .rst_n  (rst_n),
-    .start  (sof_line[AT_STAGE2-1]),
+    .start  (sof_line[AT_STAGE2-2]),
     .in_re  (a_re),
     .in_im  (a_im),
     .out_re (b_re),
@@ -126,7 +128,8 @@ module dbf_fft16 #(
   dbf_fft_butterfly #(
     .DELAY   (2),
     .ROTATE  (1'b0),
-    .INVERSE (INVERSE)
+    .INVERSE (INVERSE),
+    .AHEAD   (1'b0)
   ) u_stage4 (
     .clk    (clk),
     .rst_n  (rst_n),
@@ -140,11 +143,12 @@ module dbf_fft16 #(
   dbf_fft_butterfly #(
     .DELAY   (1),
     .ROTATE  (1'b1),
-    .INVERSE (INVERSE)
+    .INVERSE (INVERSE),
+    .AHEAD   (1'b1)
   ) u_stage5 (
     .clk    (clk),
     .rst_n  (rst_n),
-    .start  (sof_line[AT_STAGE5-1]),
+    .start  (sof_line[AT_STAGE5-2]),
     .in_re  (d_re),
     .in_im  (d_im),
     .out_re (out_re),

@@ -7,7 +7,8 @@
 module dbf_fft_butterfly #(
   parameter int DELAY = 8,
   parameter bit ROTATE = 1'b0,
-  parameter bit INVERSE = 1'b0
+  parameter bit INVERSE = 1'b0,
+  parameter bit AHEAD = 1'b0
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -20,11 +21,14 @@ module dbf_fft_butterfly #(
 
   localparam int PHASE_BIT = $clog2(DELAY);
 
-  // Block position
+  // Block position. With AHEAD set, start leads the block by one cycle and the stage's
+  // controls are registered, which takes them off the adder paths.
   logic       active;
   logic [3:0] position;
-  logic       current_active;
-  logic [3:0] current_position;
+  logic       combine_next;
+  logic       rotate_next;
+  logic       combine;
+  logic       rotate;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -39,14 +43,23 @@ module dbf_fft_butterfly #(
     end
   end
 
-  assign current_active = start || active;
-  assign current_position = start ? 4'd0 : position;
+  assign combine_next = !start && active && position[PHASE_BIT];
+  assign rotate_next = ROTATE && !start && position[(PHASE_BIT + 1) % 4];
 
-  logic combine;
-  logic rotate;
-
-  assign combine = current_active && current_position[PHASE_BIT];
-  assign rotate = ROTATE && current_position[(PHASE_BIT + 1) % 4];
+  if (AHEAD) begin : g_ahead
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        combine <= 1'b0;
+        rotate <= 1'b0;
+      end else begin
+        combine <= combine_next;
+        rotate <= rotate_next;
+      end
+    end
+  end else begin : g_now
+    assign combine = combine_next;
+    assign rotate = rotate_next;
+  end
 
   // Feedback delay line
   logic signed [15:0] line_re [DELAY];

@@ -2,7 +2,7 @@
 // Block position q = 8*k1 + 4*k2 + n3 takes W[n3 * (k1 + 2*k2)], a Q14 twiddle, and the
 // product is shifted right by 15. The twiddle is picked one cycle ahead (start_ahead
 // leads the block by one cycle) and registered, so both multiplier inputs come straight
-// from flops. Products are registered before the final add.
+// from flops. The products take two cycles and the final add a third.
 module dbf_fft_twiddle #(
   parameter bit INVERSE = 1'b0
 ) (
@@ -81,25 +81,58 @@ module dbf_fft_twiddle #(
     twiddle_im <= INVERSE ? -twiddle_im_next : twiddle_im_next;
   end
 
-  // Partial products; |W| <= 16384, so 31 bits hold each one
-  logic signed [30:0] product_rr;
-  logic signed [30:0] product_ii;
-  logic signed [30:0] product_ri;
-  logic signed [30:0] product_ir;
+  // Products, two cycles
+  logic signed [31:0] product_rr;
+  logic signed [31:0] product_ii;
+  logic signed [31:0] product_ri;
+  logic signed [31:0] product_ir;
 
-  always_ff @(posedge clk) begin
-    product_rr <= 31'(in_re * twiddle_re);
-    product_ii <= 31'(in_im * twiddle_im);
-    product_ri <= 31'(in_re * twiddle_im);
-    product_ir <= 31'(in_im * twiddle_re);
-  end
+  dbf_multiplier #(
+    .A_BITS (16),
+    .B_BITS (16)
+  ) u_multiply_rr (
+    .clk     (clk),
+    .a       (in_re),
+    .b       (twiddle_re),
+    .product (product_rr)
+  );
 
-  // Sum and scale
+  dbf_multiplier #(
+    .A_BITS (16),
+    .B_BITS (16)
+  ) u_multiply_ii (
+    .clk     (clk),
+    .a       (in_im),
+    .b       (twiddle_im),
+    .product (product_ii)
+  );
+
+  dbf_multiplier #(
+    .A_BITS (16),
+    .B_BITS (16)
+  ) u_multiply_ri (
+    .clk     (clk),
+    .a       (in_re),
+    .b       (twiddle_im),
+    .product (product_ri)
+  );
+
+  dbf_multiplier #(
+    .A_BITS (16),
+    .B_BITS (16)
+  ) u_multiply_ir (
+    .clk     (clk),
+    .a       (in_im),
+    .b       (twiddle_re),
+    .product (product_ir)
+  );
+
+  // Sum and scale; |W| <= 16384, so neither sum overflows 32 bits
   logic signed [31:0] sum_re;
   logic signed [31:0] sum_im;
 
-  assign sum_re = 32'(product_rr) - 32'(product_ii);
-  assign sum_im = 32'(product_ri) + 32'(product_ir);
+  assign sum_re = product_rr - product_ii;
+  assign sum_im = product_ri + product_ir;
 
   always_ff @(posedge clk) begin
     out_re <= 16'(sum_re >>> 15);

@@ -44,11 +44,11 @@ module dbf_part_analysis
   logic               valid_1;
   logic               valid_2;
   logic               valid_3;
-  logic               valid_4;
+  logic [3:0]         valid_late;
+  logic [3:0]         block_start_late;
   logic [5:0]         position_1;
   logic [5:0]         position_2;
   logic [5:0]         position_3;
-  logic               block_start_4;
   logic signed [11:0] x_re_1;
   logic signed [11:0] x_im_1;
   logic signed [11:0] x_re_2;
@@ -61,20 +61,19 @@ module dbf_part_analysis
       valid_1 <= 1'b0;
       valid_2 <= 1'b0;
       valid_3 <= 1'b0;
-      valid_4 <= 1'b0;
-      u_valid <= 1'b0;
-      block_start_4 <= 1'b0;
-      u_block_start <= 1'b0;
+      valid_late <= 4'd0;
+      block_start_late <= 4'd0;
     end else begin
       valid_1 <= slot_valid;
       valid_2 <= valid_1;
       valid_3 <= valid_2;
-      valid_4 <= valid_3;
-      u_valid <= valid_4;
-      block_start_4 <= valid_3 && position_3[3:0] == 4'd0;
-      u_block_start <= block_start_4;
+      valid_late <= {valid_late[2:0], valid_3};
+      block_start_late <= {block_start_late[2:0], valid_3 && position_3[3:0] == 4'd0};
     end
   end
+
+  assign u_valid = valid_late[3];
+  assign u_block_start = block_start_late[3];
 
   always_ff @(posedge clk) begin
     position_1 <= slot_position;
@@ -220,23 +219,66 @@ module dbf_part_analysis
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < TAPS; t++) begin
-      product_re[t] <= tap_re[t] * coeff[t];
-      product_im[t] <= tap_im[t] * coeff[t];
-    end
+  for (genvar t = 0; t < TAPS; t++) begin : g_tap
+    dbf_multiplier #(
+      .A_BITS (12),
+      .B_BITS (16)
+    ) u_multiply_re (
+      .clk     (clk),
+      .a       (tap_re[t]),
+      .b       (coeff[t]),
+      .product (product_re[t])
+    );
+
+    dbf_multiplier #(
+      .A_BITS (12),
+      .B_BITS (16)
+    ) u_multiply_im (
+      .clk     (clk),
+      .a       (tap_im[t]),
+      .b       (coeff[t]),
+      .product (product_im[t])
+    );
   end
 
-  // Sum modulo 2**28 is enough for wrap16(acc >>> 12)
+  // Sums of tap pairs, then the total. Modulo 2**28 is enough for wrap16(acc >>> 12).
+  localparam int PAIRS = (TAPS + 1) / 2;
+
+  logic signed [27:0] pair_re [PAIRS];
+  logic signed [27:0] pair_im [PAIRS];
+
+  for (genvar i = 0; i < PAIRS; i++) begin : g_pair
+    logic signed [27:0] sum_re;
+    logic signed [27:0] sum_im;
+    logic signed [27:0] sum_re_q;
+    logic signed [27:0] sum_im_q;
+
+    if (2*i + 1 < TAPS) begin : g_two
+      assign sum_re = product_re[2*i] + product_re[2*i + 1];
+      assign sum_im = product_im[2*i] + product_im[2*i + 1];
+    end else begin : g_one
+      assign sum_re = product_re[2*i];
+      assign sum_im = product_im[2*i];
+    end
+
+    always_ff @(posedge clk) begin
+      sum_re_q <= sum_re;
+      sum_im_q <= sum_im;
+    end
+
+    assign pair_re[i] = sum_re_q;
+    assign pair_im[i] = sum_im_q;
+  end
+
   logic signed [27:0] acc_re;
   logic signed [27:0] acc_im;
 
   always_comb begin
     acc_re = '0;
     acc_im = '0;
-    for (int t = 0; t < TAPS; t++) begin
-      acc_re = acc_re + product_re[t];
-      acc_im = acc_im + product_im[t];
+    for (int i = 0; i < PAIRS; i++) begin
+      acc_re = acc_re + pair_re[i];
+      acc_im = acc_im + pair_im[i];
     end
   end
 

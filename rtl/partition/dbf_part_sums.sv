@@ -1,7 +1,8 @@
 // Element sums and read-out
 // Sum macro b holds beam b's 23-bit I and Q at {half, subband}, frames alternating
 // halves. Element 0 writes its products, elements 1 to 3 read, add and write back, and
-// word k is read again only 16 cycles after its last write. Once element 3's last read
+// the next element reads a word 16 cycles after the last one did, long after that write
+// has landed. Once element 3's last read
 // has been issued, the read-out takes the read port for 16 cycles, while the next frame's
 // element 0 only writes, and sends the half in natural subband order. Its own count
 // starts it, so a frame is sent without waiting for the next one.
@@ -26,23 +27,23 @@ module dbf_part_sums (
   output logic [1:0]         bist_fail
 );
 
-  // Stage starts: reads 2 cycles after the weight read, writes 3 cycles after the reads
-  logic [1:0] read_delay;
+  // Stage starts: reads 4 cycles after the weight read, writes 3 cycles after the reads
+  logic [3:0] read_delay;
   logic [2:0] write_delay;
   logic       read_start;
   logic       write_start;
 
   always_ff @(posedge clk) begin
     if (!rst_n || bist_en) begin
-      read_delay <= 2'd0;
+      read_delay <= 4'd0;
       write_delay <= 3'd0;
     end else begin
-      read_delay <= {read_delay[0], weight_start};
+      read_delay <= {read_delay[2:0], weight_start};
       write_delay <= {write_delay[1:0], read_start};
     end
   end
 
-  assign read_start = read_delay[1];
+  assign read_start = read_delay[3];
   assign write_start = write_delay[2];
 
   // Read stage
@@ -190,6 +191,25 @@ module dbf_part_sums (
     assign word_next[b] = {total_re, total_im};
   end
 
+  // New words are registered before the write port registers
+  logic        total_valid;
+  logic [4:0]  total_address;
+  logic [45:0] total [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || bist_en) begin
+      total_valid <= 1'b0;
+    end else begin
+      total_valid <= write_en;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    total_address <= write_address;
+    total[0] <= word_next[0];
+    total[1] <= word_next[1];
+  end
+
   // Sum macros with their port registers
   for (genvar b = 0; b < 2; b++) begin : g_sum
     logic        read_en_q;
@@ -213,7 +233,7 @@ module dbf_part_sums (
           write_en_q <= bist_write_en[b];
         end else begin
           read_en_q <= readout_active || element_read;
-          write_en_q <= write_en;
+          write_en_q <= total_valid;
         end
         read_done <= read_en_q;
       end
@@ -226,8 +246,8 @@ module dbf_part_sums (
         write_data_q <= bist_write_data[b];
       end else begin
         read_addr_q <= readout_active ? {readout_half, readout_count} : element_address;
-        write_addr_q <= write_address;
-        write_data_q <= word_next[b];
+        write_addr_q <= total_address;
+        write_data_q <= total[b];
       end
     end
 

@@ -224,6 +224,9 @@ module dbf_part_weights (
     assign bank_q[b] = read_q;
   end
 
-  assign weight = read_bank[2] ? bank_q[1] : bank_q[0];
+  // Weight register ahead of the multipliers
+  always_ff @(posedge clk) begin
+    weight <= read_bank[2] ? bank_q[1] : bank_q[0];
+  end
 
 endmodule

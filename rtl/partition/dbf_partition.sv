@@ -31,8 +31,8 @@ module dbf_partition (
 );
 
   // Slot position at which a frame's first sample reaches the weight-read stage:
-  // analysis 5 cycles, FFT 21, less the 3-cycle weight read.
-  localparam int WEIGHT_OFFSET = 23;
+  // analysis 7 cycles, FFT 22, less the weight read and its output register, 4 cycles.
+  localparam int WEIGHT_OFFSET = 25;
 
   // Chains are stitched after synthesis
   assign scan_out = 8'd0;
