@@ -29,16 +29,16 @@ module dbf_part_analysis
 
   localparam int HISTORY = 12 * (TAPS - 1);
 
-  // Prototype table, h[16*t + j]
-  typedef logic [16*TAPS-1:0][15:0] coeff_table_t;
+  // Prototype table, h[i] in bits 16*i+15:16*i
+  localparam int TABLE_BITS = 16 * 16 * TAPS;
 
-  function automatic coeff_table_t coeff_table();
+  function automatic logic [TABLE_BITS-1:0] coeff_table();
     for (int i = 0; i < 16 * TAPS; i++) begin
-      coeff_table[i] = dbf_coeff_pkg::proto_coeff(TAPS, i);
+      coeff_table[16*i +: 16] = dbf_coeff_pkg::proto_coeff(TAPS, i);
     end
   endfunction
 
-  localparam coeff_table_t COEFF = coeff_table();
+  localparam logic [TABLE_BITS-1:0] COEFF = coeff_table();
 
   // Sample pipeline
   logic               valid_1;
@@ -200,7 +200,7 @@ module dbf_part_analysis
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < TAPS; t++) begin
-      coeff[t] <= COEFF[16*(TAPS-1-t) + int'(position_2[3:0])];
+      coeff[t] <= COEFF[16 * (16*(TAPS-1-t) + int'(position_2[3:0])) +: 16];
     end
   end
 
