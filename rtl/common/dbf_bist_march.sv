@@ -114,9 +114,6 @@ module dbf_bist_march #(
     end else if (!enable) begin
       running <= 1'b0;
       ending <= 1'b0;
-      if (start) begin
-        done <= 1'b0;
-      end
     end else if (start) begin
       running <= select;
       ending <= 1'b0;

@@ -53,7 +53,7 @@ module dbf_part_frame #(
     end
   end
 
-  assign clear_active = !clear_count[6] && !bist_en;
+  assign clear_active = !clear_count[6];
   assign clear_address = clear_count[5:0];
 
   // Slot
@@ -63,7 +63,7 @@ module dbf_part_frame #(
   logic       slot_start;
   logic       drop_now;
 
-  assign slot_start = !slot_active && valid_q && sof_q && clear_count[6] && !bist_en;
+  assign slot_start = !slot_active && valid_q && sof_q && clear_count[6];
   assign slot_valid = slot_start || slot_active;
   assign slot_position = slot_start ? 6'd0 : slot_count;
   assign drop_now = slot_active && (slot_dropped || !valid_q);

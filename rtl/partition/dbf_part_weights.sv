@@ -68,7 +68,7 @@ module dbf_part_weights (
   logic [1:0] state_now;
 
   assign swap_pending = armed || swap_q;
-  assign swap_now = swap_pending && frame_edge && !bist_en;
+  assign swap_now = swap_pending && frame_edge;
   assign active_bank = wt_bank ^ swap_now;
   assign state_now = frame_edge ? state_q : state;
 
