@@ -8,6 +8,7 @@
     "rtl/common/dbf_fft16.sv",
     "rtl/common/dbf_fft_butterfly.sv",
     "rtl/common/dbf_fft_twiddle.sv",
+    "rtl/common/dbf_multiplier.sv",
     "rtl/common/dbf_sync.sv",
     "rtl/partition/dbf_part_analysis.sv",
     "rtl/partition/dbf_part_frame.sv",
