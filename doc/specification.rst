@@ -306,4 +306,6 @@ at most 8 for start and read-back, where ``N`` is the macro's word count (256 fo
 weight banks and the library, 64 for the histories, 32 for the element sums). The run of
 all 28 therefore ends within 2,700 core cycles of the start. BIST
 overwrites the weights, the library and the histories, so the weights must be reloaded
-and a band switch run afterwards.
+and a band switch run afterwards. The March C- run leaves every word at zero. When BIST
+enable falls, each partition makes bank 0 active and marks it unknown, as after a core
+reset, and the histories are cleared again. ``STEER`` keeps its value.

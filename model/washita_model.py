@@ -268,8 +268,10 @@ class Beamformer:
         self.sums = [None] * PARTITIONS
 
     def bist(self):
-        """BIST run: as a core reset, and every weight bank and library word ends as zero."""
+        """BIST run: as a core reset, every weight bank and library word ends as zero, STEER is kept."""
+        steering = self.state
         self.reset()
+        self.set_state(steering)
         for partition in self.partitions:
             partition.bist()
         self.library = [[0] * BANK_WORDS for _ in range(2)]
