@@ -11,6 +11,7 @@ module dbf_tb_tap_driver (
   localparam int STEPS = 128;
 
   longint update_ps = 0;
+  longint capture_ps = 0;
   int errors = 0;
 
   initial begin
@@ -37,6 +38,7 @@ module dbf_tb_tap_driver (
   bit                 request = 0;
   int                 request_n = 0;
   int                 request_update = -1;
+  int                 request_capture = -1;
   logic [STEPS-1:0]   request_tms;
   logic [STEPS-1:0]   request_tdi;
   logic [STEPS-1:0]   response_tdo;
@@ -55,6 +57,8 @@ module dbf_tb_tap_driver (
         tck = 1'b1;
         if (i == request_update + 1)
           update_ps = now_ps();
+        if (i == request_capture)
+          capture_ps = now_ps();
         #(HALF_NS);
         tck = 1'b0;
       end
@@ -102,14 +106,17 @@ module dbf_tb_tap_driver (
   endtask
 
   // Select-DR, Capture-DR, Shift-DR for n bits, Exit1-DR, Update-DR, Run-Test/Idle; the
-  // rising edge that leaves Update-DR loads the register and sets update_ps
+  // rising edge that leaves Capture-DR sets capture_ps, and the one that leaves Update-DR
+  // loads the register and sets update_ps
   task automatic scan_dr(input int n, input logic [63:0] data_in, output logic [63:0] data_out);
     logic [STEPS-1:0] modes;
     logic [STEPS-1:0] data;
     logic [STEPS-1:0] out;
     modes = STEPS'(1) | (STEPS'(3) << (n + 2));
     data = STEPS'(data_in) << 3;
+    request_capture = 2;
     clock_steps(n + 5, modes, data, n + 3, out);
+    request_capture = -1;
     data_out = 64'(out >> 3);
     if (n < 64)
       data_out = data_out & ((64'd1 << n) - 1);

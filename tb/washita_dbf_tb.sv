@@ -11,6 +11,9 @@ module washita_dbf_tb;
   localparam int SWITCH_LAST_WRITE_MIN = 260;
   localparam int SWITCH_LAST_WRITE_MAX = 263;
   localparam int BIST_CYCLES_MAX = 2700;
+  localparam int BIST_SLACK = 8;
+  // Synchronizers at both ends of a BIST run and the poll: five tck periods
+  localparam int BIST_SYNC = 5 * 21;
   localparam int WATCHDOG_NS = 1000000;
 
   localparam logic [14:0] ADDR_ID = 15'h4000;
@@ -324,6 +327,9 @@ module washita_dbf_tb;
   function automatic bit s_nostart(input logic [63:0] w);
     return w[22];
   endfunction
+  function automatic bit s_after(input logic [63:0] w);
+    return w[29];
+  endfunction
   function automatic int s_drop(input logic [63:0] w);
     return int'(w[28:23]);
   endfunction
@@ -477,7 +483,7 @@ module washita_dbf_tb;
       end
       if (s_action(w) != 0 && !launched[j]) begin
         automatic int frame = j;
-        automatic longint target = sof + T_WR - s_distance(w);
+        automatic longint target = s_after(w) ? sof + s_distance(w) : sof + T_WR - s_distance(w);
         launched[j] = 1;
         actions_running++;
         fork
@@ -856,6 +862,54 @@ module washita_dbf_tb;
       fail($sformatf("BIST of 0x%07h never done", select));
     if (bist_fail)
       fail($sformatf("BIST of 0x%07h fails", select));
+  endtask
+
+  function automatic int macro_words(input int macro);
+    if (macro >= 26)
+      return 64;
+    if (macro >= 24)
+      return 256;
+    case (macro % 6)
+      0, 1: return 256;
+      2, 3: return 64;
+      default: return 32;
+    endcase
+  endfunction
+
+  // BIST_STATUS read at chosen times in a run of all 28: an engine is done no earlier than
+  // 10N cycles after the start, and by 10N plus the slack and the synchronizers. The done
+  // bits are captured at the edge that leaves Capture-DR.
+  task automatic bist_snapshots(input int at [2]);
+    longint start_cycle;
+    logic [3:0] captured;
+    logic [63:0] out;
+    int polls;
+    bist_ctrl(1'b1, 1'b0, ALL_MACROS);
+    bist_ctrl(1'b1, 1'b1, ALL_MACROS);
+    start_cycle = cycle_at(u_tap.update_ps);
+    u_tap.scan_ir(IR_BIST_STATUS, captured);
+    foreach (at[i]) begin
+      longint t;
+      wait_cycle(start_cycle + at[i] - 54);
+      u_tap.scan_dr(28, '0, out);
+      t = cycle_at(u_tap.capture_ps) - start_cycle;
+      for (int m = 0; m < 28; m++) begin
+        if (out[m] && t < 10 * macro_words(m))
+          fail($sformatf("macro %0d of %0d words done %0d cycles after the start", m, macro_words(m), t));
+        if (!out[m] && t > 10 * macro_words(m) + BIST_SLACK + BIST_SYNC)
+          fail($sformatf("macro %0d of %0d words not done %0d cycles after the start", m, macro_words(m), t));
+      end
+      $display("BIST_STATUS %0d cycles after the start: done 0x%07h", t, out[27:0]);
+    end
+    polls = 0;
+    while (!bist_done && polls < 200) begin
+      u_tap.idle(1);
+      polls++;
+    end
+    if (!bist_done)
+      fail("BIST of all macros never done");
+    if (bist_fail)
+      fail("BIST of all macros fails");
   endtask
 
   // Tests
@@ -1268,6 +1322,17 @@ module washita_dbf_tb;
     switch_idle(1'b1);
     stream(9);
     drain();
+
+    // Core resets in the sum burst of a frame alone, in its output burst, and in mid
+    // stream, where they meet one frame's sums and the frame before it at the output;
+    // nothing of the cut frames comes out
+    for (int s = 10; s < 13; s++) begin
+      stream(s);
+      drain();
+      recover_reset(1'b1);
+    end
+    stream(13);
+    drain();
   endtask
 
   task automatic test_tap();
@@ -1374,6 +1439,7 @@ module washita_dbf_tb;
     logic [27:0] failed;
     int cycles;
     logic [27:0] subsets [3] = '{28'h5555555, 28'h0003FFF, 28'hAAAAAAA};
+    int kind_macro [5] = '{7, 14, 23, 24, 27};
     start_up(1);
 
     // All 28 macros; registers stay reachable, the library does not
@@ -1405,6 +1471,11 @@ module washita_dbf_tb;
     if (bist_done)
       fail("BIST ran again after a core reset with start left high");
 
+    // The reset has cleared the status of the completed run
+    bist_status(done, failed);
+    if (done != 28'd0 || failed != 28'd0)
+      fail($sformatf("BIST_STATUS done 0x%07h fail 0x%07h after a core reset", done, failed));
+
     // Subsets, each read out per macro
     foreach (subsets[i]) begin
       bist_run(subsets[i], cycles);
@@ -1412,6 +1483,30 @@ module washita_dbf_tb;
       if (done != subsets[i] || failed != 28'd0)
         fail($sformatf("BIST_STATUS done 0x%07h fail 0x%07h after a run of 0x%07h", done, failed, subsets[i]));
     end
+
+    // One macro of each kind alone: the length of its run, and every other macro not
+    // done, read with all 28 selected
+    foreach (kind_macro[k]) begin
+      logic [27:0] select;
+      int words;
+      select = 28'd1 << kind_macro[k];
+      words = macro_words(kind_macro[k]);
+      bist_run(select, cycles);
+      $display("BIST of macro %0d alone, %0d words: bist_done %0d cycles after the start", kind_macro[k],
+               words, cycles);
+      if (cycles < 10 * words || cycles > 10 * words + BIST_SLACK + BIST_SYNC)
+        fail($sformatf("BIST of macro %0d (%0d words) done %0d cycles after the start", kind_macro[k], words,
+                       cycles));
+      bist_ctrl(1'b1, 1'b0, ALL_MACROS);
+      bist_status(done, failed);
+      if (done != select || failed != 28'd0)
+        fail($sformatf("BIST_STATUS done 0x%07h fail 0x%07h after a run of macro %0d", done, failed,
+                       kind_macro[k]));
+    end
+
+    // Every engine against its own length
+    bist_snapshots('{300, 1500});
+    bist_snapshots('{630, 2550});
 
     // Back to the data path: weights reloaded and switched in
     bist_ctrl(1'b0, 1'b0, 28'd0);
@@ -1455,6 +1550,16 @@ module washita_dbf_tb;
     switch_idle(1'b0);
     stream(1);
     drain();
+
+    // BIST enabled in the sum burst of a frame alone, and in an output burst in mid stream
+    for (int s = 2; s < 4; s++) begin
+      u_tap.scan_ir(IR_BIST_CTRL, captured);
+      stream(s);
+      drain();
+      recover_bist();
+    end
+    stream(4);
+    drain();
   endtask
 
   task automatic test_gap();
@@ -1462,11 +1567,32 @@ module washita_dbf_tb;
     load_group(0);
     load_group(1);
     switch_idle(1'b0);
-    for (int s = 0; s < segments_total; s++) begin
+    for (int s = 0; s < segments_total - 1; s++) begin
       stream(s);
       drain();
       wait_switch_done();
     end
+
+    // Frames 1 to 15 cycles after the previous slot ends
+    stream(segments_total - 1);
+    drain();
+  endtask
+
+  // After a core reset: the bridge answers again, the weights are unknown, and a switch
+  // from the kept library brings them back
+  task automatic recover_reset(input logic band);
+    core_cycles(2 * T_READY);
+    bridge_ready();
+    status_check(32'h3, 32'h0);
+    switch_idle(band);
+  endtask
+
+  task automatic recover_bist();
+    bist_ctrl(1'b0, 1'b0, 28'd0);
+    core_cycles(2 * T_READY);
+    status_check(32'h3, 32'h0);
+    bank_bits = -1;
+    switch_idle(1'b0);
   endtask
 
   task automatic test_dropped();

@@ -40,6 +40,18 @@ POST_ACCESS = 256
 # cycles after E, and a timed command may land up to 4 cycles before its target.
 NEW_BAND_AT = 264
 
+# Cuts timed from a frame's elem_sof at the top port. A core reset driven at the offset
+# reaches the core three cycles later, through the reset synchronizer. The partitions'
+# sums of a frame leave 94 to 109 cycles after its elem_sof (the partition bench measures
+# 93 from the partition pin, behind the west-edge register), and its beam samples 145 to
+# 207 cycles after it. BIST_CTRL loads 733 cycles after a 30-bit DR scan starts, which is
+# T_WR + 733 - distance cycles after elem_sof.
+T_WR = 25
+RESET_IN_SUMS = 97
+RESET_IN_OUTPUT = 170
+ENABLE_IN_SUMS = T_WR + 733 - 98
+ENABLE_IN_OUTPUT = T_WR + 733 - 172
+
 
 def taps():
     text = open(os.path.join(ROOT, "rtl", "common", "dbf_pkg.sv")).read()
@@ -205,7 +217,7 @@ class Case:
         return len(self.segments) - 1
 
     def frame(self, gap=0, anchored=False, drop=None, pulse=False, extra_sof=False, ghost=False,
-              nostart=False, action=0, value=0, distance=0, measure=False):
+              nostart=False, action=0, value=0, distance=0, measure=False, after=False):
         assert self.segment_open is not None
         samples = self.samples()
         if ghost or nostart:
@@ -228,6 +240,7 @@ class Case:
         word |= int(ghost) << 21
         word |= int(nostart) << 22
         word |= (drop or 0) << 23
+        word |= int(after) << 29
         word |= (self.switches & 15) << 32
         word |= action << 36
         word |= value << 40
@@ -514,6 +527,33 @@ def case_resets():
     for i in range(5):
         c.frame(gap=20 if i == 0 else 0)
     c.end()
+
+    # One-cycle core reset in the sum burst of a frame alone, then in its output burst;
+    # every frame before it is out by then
+    for distance in [RESET_IN_SUMS, RESET_IN_OUTPUT]:
+        c.begin()
+        for i in range(3):
+            c.frame(gap=20 if i == 0 else 0)
+        c.frame(gap=150, action=ACT_CORE_RESET, value=1, distance=distance, after=True)
+        c.end()
+        c.reset()
+        c.switch_idle(1)
+
+    # Two-cycle core reset in mid stream: one frame's sum burst, the frame before it at
+    # the output
+    c.begin()
+    for i in range(8):
+        if i == 4:
+            c.frame(action=ACT_CORE_RESET, value=2, distance=RESET_IN_SUMS, after=True)
+        else:
+            c.frame(gap=20 if i == 0 else 0)
+    c.end()
+    c.reset()
+    c.switch_idle(1)
+    c.begin()
+    for i in range(4):
+        c.frame(gap=20 if i == 0 else 0)
+    c.end()
     return c
 
 
@@ -586,6 +626,30 @@ def case_bist_enable():
     for i in range(6):
         c.frame(gap=20 if i == 0 else 0)
     c.end()
+
+    # BIST enabled in the sum burst of a frame alone
+    c.begin()
+    for i in range(3):
+        c.frame(gap=20 if i == 0 else 0)
+    c.frame(gap=700, action=ACT_BIST_ENABLE, distance=ENABLE_IN_SUMS)
+    c.end()
+    c.reset()
+    c.switch_idle(0)
+
+    # BIST enabled in an output burst in mid stream; later frames meet a data path in BIST
+    c.begin()
+    for i in range(16):
+        if i == 12:
+            c.frame(action=ACT_BIST_ENABLE, distance=ENABLE_IN_OUTPUT)
+        else:
+            c.frame(gap=20 if i == 0 else 0, ghost=i > 13)
+    c.end()
+    c.reset()
+    c.switch_idle(0)
+    c.begin()
+    for i in range(4):
+        c.frame(gap=20 if i == 0 else 0)
+    c.end()
     return c
 
 
@@ -609,6 +673,17 @@ def case_gap():
         c.frame(gap=350)
         c.frame()
         c.end()
+
+    # Frames 1 to 15 cycles after the previous slot ends, so that every FFT stage meets
+    # block starts at all phases
+    gaps = list(range(1, 16))
+    c.rng.shuffle(gaps)
+    c.begin()
+    c.frame(gap=300)
+    for gap in gaps:
+        c.frame(gap=gap)
+        c.frame()
+    c.end()
     return c
 
 
