@@ -31,11 +31,13 @@ ACT_STATE = 3       # wt_state changes
 ACT_RESET = 4       # rst_n low for `value` cycles
 ACT_BIST_ENABLE = 5 # bist_en high for `value` cycles
 
-# A frame's weight reads start a few dozen cycles after its elem_sof and last 64 cycles,
-# and its sums leave well after them. A swap or steering change at this offset lands in
-# the middle of the frame's weight reads, so the frame keeps the old bank or state and
-# the next frame, back to back, takes the new one, whatever the exact read latency.
+# A frame's weight reads start L cycles after its elem_sof and last 64 cycles. L is not
+# given at the partition's ports, but the sums leave 93 cycles after elem_sof, after the
+# last read, so L is 1 to 29. A swap or steering change sampled 29 to 64 cycles after
+# elem_sof lands in the frame's reads for every such L: the frame keeps the old bank or
+# state, and the next frame, back to back, takes the new one.
 MID_READ = 62
+EARLY_READ = 40
 
 
 def taps():
@@ -219,13 +221,13 @@ def case_switch():
     c.frame(gap=300)
     for i in range(1, 16):
         if i in (2, 3, 7):
-            sums = c.frame(action=ACT_STATE, offset=MID_READ, value={2: 1, 3: 3, 7: 2}[i])
+            c.frame(action=ACT_STATE, offset=MID_READ if i != 3 else EARLY_READ, value={2: 1, 3: 3, 7: 2}[i])
             c.model.set_state({2: 1, 3: 3, 7: 2}[i])
         elif i == 5:
             c.frame(action=ACT_LOAD, offset=MID_READ, value=groups[1])
             c.load(groups[1])
         elif i == 11:
-            c.frame(action=ACT_LOAD, offset=MID_READ + 20, value=groups[2])
+            c.frame(action=ACT_LOAD, offset=EARLY_READ, value=groups[2])
             c.load(groups[2])
         else:
             c.frame()
