@@ -269,8 +269,9 @@ module dbf_partition_tb;
     wait_cycle(e + 4);
   endtask
 
-  // Active bank: after a reset it is bank 0, and it changes once for every wt_swap, within
-  // SWAP_WINDOW cycles; while BIST is enabled it is not judged
+  // Active bank: after a reset and after BIST enable falls it is bank 0, and it changes
+  // once for every wt_swap, within SWAP_WINDOW cycles; while BIST is enabled it is not
+  // judged
   logic   bank_expect = 1'b0;
   longint bank_free_until = 0;
 
@@ -293,7 +294,7 @@ module dbf_partition_tb;
       return;
     end
     if (cycle <= bank_free_until) begin
-      bank_expect = wt_bank;
+      bank_expect = 1'b0;
       return;
     end
     if (wt_bank !== bank_expect) begin
@@ -301,7 +302,7 @@ module dbf_partition_tb;
         bank_expect = wt_bank;
         void'(swap_due.pop_front());
       end else begin
-        fail($sformatf("wt_bank changed to %b without a swap", wt_bank));
+        fail($sformatf("wt_bank %b without a swap, expected %b", wt_bank, bank_expect));
         bank_expect = wt_bank;
       end
     end else if (swap_due.size() > 0 && cycle >= swap_due[0] + SWAP_WINDOW) begin
