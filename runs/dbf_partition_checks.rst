@@ -27,6 +27,30 @@ repair leaves at one point of the core before placement. The check now judges
 the grid with the fixed instances alone (macros, taps and straps) and leaves
 the cells to the supply-pin test above, since unlegalized cells meet no rail.
 
+Unconstrained endpoints in the shift mode
+-----------------------------------------
+
+On the partition RTL, the flow checks then failed in the shift mode alone
+with ``Warning: There are 1032 unconstrained endpoints`` (``sum_data``,
+``bist_done`` and the registers behind them). All of them lie behind the
+partition's clock gates, whose test enable is ``scan_en``: OpenSTA passes no
+edge through an ICG whose enable is held at 1, although sign-off times these
+registers (``signoff --early`` passed the same database in every mode). The
+check now lists such endpoints apart, and only when every register that
+starts a path to them is clocked through a held gate::
+
+    note: 1032 endpoints lie behind clock gates that case analysis holds open (705 gated pins)
+    FLOW CHECKS PASSED: shift.sdc on 3_3_place_gp.odb
+
+To show that a real fault still fails, ``tests/cases/partition_bad_constraints.sdc``
+(a clock alone, and a delay on a port that does not exist) was checked on the
+same database::
+
+    FAIL: SDC: [WARNING STA-0366] port 'elem_strobe' not found.
+    FAIL: unconstrained endpoint bist_done[0]
+    ...
+    FLOW CHECKS FAILED: 2788 faults in partition_bad_constraints.sdc on 3_3_place_gp.odb
+
 Floorplan targets on a bad floorplan
 ------------------------------------
 
