@@ -2,8 +2,9 @@
 // Self-checking top-level testbench of washita_dbf
 module washita_dbf_tb;
 
-  // Latencies of the RTL (interface, latency list)
-  localparam int T_WR = 25;
+  // Latencies of the RTL. T_WR is the west-edge register, the partition's input register
+  // and its weight-read offset of 25 slot cycles.
+  localparam int T_WR = 27;
   localparam int T_OUT = 0;
   localparam int T_READY = 96;
 
