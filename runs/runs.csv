@@ -3,7 +3,7 @@ dbf_partition_synthesis,dbf_partition,synthesis TAPS 4 (array multipliers),-241,
 dbf_partition_synthesis,dbf_partition,synthesis TAPS 4 (Booth),-137,-13526,-15,,,4359,36184,dbf_partition_synthesis.rst
 dbf_partition_synthesis,dbf_partition,synthesis TAPS 3 (Booth),-539,-52975,-15,,,4039,33719,dbf_partition_synthesis.rst
 dbf_partition_synthesis,dbf_partition,synthesis TAPS 5 (Booth),-91,-6835,-15,,,4658,38933,dbf_partition_synthesis.rst
-top_synth_01,washita_dbf,synthesis (ideal clocks and no wires),-4,-4,,,,4600,35963,top_place_02.rst
+top_synth_01,washita_dbf,synthesis (ideal clocks and no wires),-4,-4,,,,4600,35963,top_place_04.rst
 top_place_01,washita_dbf,detailed placement failed (DPL-0017),,,,,,,,top_place_01.rst
 dbf_partition_placement_taps4,dbf_partition,floorplan,-54,-1245,,,,4590,36410,dbf_partition_placement.rst
 dbf_partition_placement_taps4,dbf_partition,global placement,-125,-11812,12,0,,5113,42747,dbf_partition_placement.rst
@@ -11,3 +11,6 @@ dbf_partition_placement_taps4,dbf_partition,placement after setup repair,-69,-42
 dbf_partition_placement_taps3,dbf_partition,floorplan,-76,-1634,,,,4277,33945,dbf_partition_placement.rst
 dbf_partition_placement_taps3,dbf_partition,global placement,-165,-16041,13,0,,4723,39401,dbf_partition_placement.rst
 dbf_partition_placement_taps3,dbf_partition,placement after setup repair,-96,-7361,13,0,,4764,39779,dbf_partition_placement.rst
+top_place_02,washita_dbf,global placement did not converge (west-margin region),,,,,,,,top_place_02.rst
+top_place_03,washita_dbf,global placement did not converge (routability mode),,,,,,,,top_place_03.rst
+top_place_04,washita_dbf,detailed placement (SS; ideal clocks),-10,-26,12,0,,4813,33890,top_place_04.rst

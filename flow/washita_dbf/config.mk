@@ -55,7 +55,12 @@ export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 
 # Placement
+# The routability model spreads each net over its box, and over the partitions
+# only M7 is free to the top, so it found 65% of all tiles overflowed before any
+# cell moved and global placement never converged (runs/top_place_03.rst).
+# Congestion is judged by global routing instead.
 export PLACE_DENSITY = 0.60
+export GPL_ROUTABILITY_DRIVEN = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -35,11 +35,30 @@ report_tns
 report_checks -path_delay max -group_path_count 1 -fields {fanout cap slew} -digits 1
 puts "\n== worst endpoints"
 report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -format end -digits 1
+puts "\n== worst setup slack by module (two levels), core_clk"
+set endpoints_file [file dirname [file dirname [file dirname [file dirname $results]]]]/endpoints_$stage.txt
+report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -format end -digits 1 > $endpoints_file
+set worst [dict create]
+set file [open $endpoints_file]
+while {[gets $file line] >= 0} {
+    if {![regexp {^(\S+)/\S+ \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $line -> register slack]} continue
+    set levels [split $register /]
+    if {[llength $levels] > 1} { set levels [lrange $levels 0 end-1] }
+    set module [join [lrange $levels 0 1] /]
+    if {![dict exists $worst $module] || $slack < [lindex [dict get $worst $module] 0]} {
+        dict set worst $module [list $slack $register]
+    }
+}
+close $file
+foreach entry [lsort -real -index 1 [lmap {module value} $worst { list $module [lindex $value 0] [lindex $value 1] }]] {
+    puts [format "%-36s %8.1f  %s" {*}$entry]
+}
+
 puts "\n== hold at SS"
 report_worst_slack -min
 puts "\n== cells"
 report_design_area
-report_cell_usage -verbose
+report_cell_usage
 
 if {!$placed} {
     exit
@@ -77,6 +96,8 @@ foreach part {u_part0 u_part1 u_part2 u_part3} {
 
 # congestion
 puts "\n== global route"
+set ::env(MIN_ROUTING_LAYER) M2
+set ::env(MAX_ROUTING_LAYER) M7
+set ::env(MIN_CLK_ROUTING_LAYER) M4
 source $platform/fastroute.tcl
-set_routing_layers -signal M2-M7
 global_route -allow_congestion -verbose -congestion_report_file [file dirname $results]/../../../reports/congestion_$stage.rpt
