@@ -288,6 +288,40 @@ alone, and a reset pulse can be as short as one cycle of its clock.
    ``BIST_CTRL`` drops BIST enable, which stops any run and hands the macros back to the
    data path.
 
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition port is timed against ``core_clk`` from the mean clock arrival at the
+partition's registers. The delay is the part of the cycle that the top uses outside
+the partition. Minimum delays are zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Delay in ``func`` and ``bist``
+     - Delay in ``shift`` and ``capture``
+   * - ``elem_data``, ``elem_valid``, ``elem_sof``
+     - 600 ps
+     - 40% of the period
+   * - ``wt_*``, ``sum_*``
+     - 550 ps
+     - 40% of the period
+   * - ``rst_n``
+     - 400 ps
+     - 40% of the period
+   * - BIST and scan ports (south)
+     - 40% of the period
+     - 40% of the period
+
+The reset leaves the last flop of the top's reset synchronizer and one buffered net
+takes it to the four partitions and the top's own flops. At SS it reaches the partition
+pins 300 to 350 ps after the top's clock edge, and the levels' mean clock arrivals may
+differ by 30 ps, so the top needs at most 380 ps and gets 400 ps. The partition keeps
+513 ps of the 913 ps left after uncertainty for its reset tree to every flop. A reset
+register inside the partition would shorten this path but would release the
+partitions one cycle after the top's own logic, so the reset is budgeted instead.
+
 Test
 ----
 

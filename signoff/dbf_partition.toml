@@ -67,13 +67,29 @@ reason = "scan flops are swapped in after floorplanning and stitched after place
 # hold holds at the pins without any delay on the other side. In the scan
 # modes, and on the south edge always, ports take 40% of the period as at the
 # top's test pins.
+#
+# The reset comes from the last flop of the top's reset synchronizer, near
+# core_clk at the south edge of the centre column, and one buffered net takes
+# it to all four partitions and the top's own flops. At SS with 5% derates it
+# reaches the partition pins about 300 to 350 ps after the top's clock (50 ps
+# of clock-to-output, the rest wire and buffers over 100 to 150 um). With 30
+# ps between the levels' mean arrivals that is at most 380 ps, so the top gets
+# 400 ps and the partition 513 ps, enough for its reset tree to all its flops
+# (about 2,900, the farthest 110 um from the pin). The 550 ps of the data
+# ports left the partition 363 ps, 38 ps short at placement. 400 ps is also
+# above the 40% (376 ps) that every port takes at least.
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.40]
+
 [[timing.port]]
 name = ["elem_*"]
 modes = ["func", "bist"]
 input_ns = [0.0, 0.60]
 
 [[timing.port]]
-name = ["rst_n", "wt_*", "sum_*"]
+name = ["wt_*", "sum_*"]
 modes = ["func", "bist"]
 input_ns = [0.0, 0.55]
 output_ns = [0.0, 0.55]

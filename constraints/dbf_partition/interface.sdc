@@ -14,9 +14,16 @@ set outside [at_mean_arrival core_clk]
 set test_delay [expr {0.4 * $core_period}]
 set scan_clocking [expr {$core_period > 1000}]
 
-# East edge: reset, weights in and sums out, register to register with the top
+# Reset from the last flop of the top's reset synchronizer. It reaches the
+# partition pins about 350 ps after the top's clock, so the top gets 400 ps and
+# the partition's reset tree to every flop the rest of the cycle.
+set reset_delay [expr {$scan_clocking ? $test_delay : 400}]
+set_input_delay {*}$outside -max $reset_delay [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# East edge: weights in and sums out, register to register with the top
 set east_delay [expr {$scan_clocking ? $test_delay : 550}]
-set east_inputs [get_ports {rst_n wt_valid wt_addr[*] wt_data[*] wt_swap wt_state[*]}]
+set east_inputs [get_ports {wt_valid wt_addr[*] wt_data[*] wt_swap wt_state[*]}]
 set east_outputs [get_ports {sum_data[*] sum_valid sum_sof wt_bank}]
 set_input_delay {*}$outside -max $east_delay $east_inputs
 set_input_delay {*}$outside -min 0 $east_inputs
