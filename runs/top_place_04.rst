@@ -91,6 +91,20 @@ from the broadcast register, but that register also feeds the bridge's read-back
 mux and the library BIST engines, and placement repair put a buffer ahead of the
 partition pin on the nets to ``u_part0`` and ``u_part1``.
 
+``check_regions.tcl`` was also run on the first (illegal) placement with
+``REGION_DENSITY_LIMIT=0.3``, where it failed as it should: six areas over the
+limit and exit status 1.
+
+Crossings
+---------
+
+``signoff run signoff/washita_dbf.toml --only crossings -D stage=3_place`` on this
+database: PASS, 15 of 15 items, no unlisted crossing in func, capture or bist
+(shift mode is not searched). The bridge's request and acknowledge, the BIST
+enable, start and status go through synchronizers, the bridge's address, data
+and response and the BIST select are qualified, the core reset enters its
+synchronizer only, and trst_n is listed with its reason and not verified.
+
 IR drop
 -------
 
