@@ -25,6 +25,6 @@ edge. The filter alone would have filled the middle channel's east half and the
 east margin (about 1,700 um2 of rows after the macro halos) to 67% before any
 repair, so it is left to the placer, and ``check_regions.tcl`` holds the density
 of every area instead. The one remaining region failed in turn
-(``top_place_02.rst``).
+(run top_place_02).
 
 Not checked: timing of this placement, which was not legal.

@@ -21,5 +21,5 @@ cells and reverting to its snapshot.
 
 Fix: ``GPL_ROUTABILITY_DRIVEN = 0`` for the top, and congestion is judged by
 global routing of the placed design (``reports.tcl``). The same run without a
-placement region (this one) shows that the region of ``top_place_02.rst`` was not
+placement region (this one) shows that the region of run top_place_02 was not
 the only cause there.

@@ -36,14 +36,15 @@ export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_MACRO_LIBS) $(PARTITION_LIB_FAS
 export GDS_ALLOW_EMPTY = fake.*
 
 # Synthesis
-# Modules keep their names, so that placement regions can take them.
+# Modules keep their names, for the edge registers and the reports by module.
 export ABC_CLOCK_PERIOD_IN_PS = 941.18
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # Floorplan
 # Die and core follow from the partition abstract (geometry.tcl). Partitions,
-# macros, pins and placement regions are placed by floorplan.tcl.
+# macros and pins are placed by floorplan.tcl, the element flops by
+# edge_registers.tcl.
 TOP_GEOMETRY = PARTITION_LEF=$(PARTITION_LEF) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 tclsh $(TOP_FLOW_DIR)/geometry.tcl
 export DIE_AREA := $(shell $(TOP_GEOMETRY) die)
 export CORE_AREA := $(shell $(TOP_GEOMETRY) core)
@@ -57,7 +58,7 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 # Placement
 # The routability model spreads each net over its box, and over the partitions
 # only M7 is free to the top, so it found 65% of all tiles overflowed before any
-# cell moved and global placement never converged (runs/top_place_03.rst).
+# cell moved and global placement never converged (run top_place_03).
 # Congestion is judged by global routing instead.
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0

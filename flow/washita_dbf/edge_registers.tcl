@@ -2,7 +2,7 @@
 #
 # Runs after the taps are placed and before global placement, which leaves
 # these flops where they are. A placement region did the same job badly: the
-# global placer did not converge with it (runs/top_place_02.rst).
+# global placer did not converge with it (run top_place_02).
 
 # The stage runner sources hooks inside a procedure, so run again at global level.
 if {[info level] > 0} {
