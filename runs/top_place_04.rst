@@ -95,6 +95,13 @@ partition pin on the nets to ``u_part0`` and ``u_part1``.
 ``REGION_DENSITY_LIMIT=0.3``, where it failed as it should: six areas over the
 limit and exit status 1.
 
+Constraints and taps
+--------------------
+
+``signoff run signoff/washita_dbf.toml --early`` on this database: PASS for lock,
+placement (taps of all 33,890 cells), sdc (40 items), constrained (33) and
+exceptions (12 exceptions, all matching paths), 47,228 timed endpoints.
+
 Crossings
 ---------
 
