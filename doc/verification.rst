@@ -1,12 +1,14 @@
 Verification
 ============
 
-The top-level testbench (``tb/washita_dbf_tb.sv``) drives ``washita_dbf`` only through
-its ports and compares every beam sample with the reference model. It was written from
-:doc:`specification` and :doc:`interface`, not from the RTL. Each run is one
+Two self-checking testbenches compare the design with the reference model. The top-level
+testbench (``tb/washita_dbf_tb.sv``) drives ``washita_dbf`` only through its ports and
+compares every beam sample. The partition testbench (``tb/dbf_partition_tb.sv``) drives one
+``dbf_partition`` through its own ports and compares every element sum. Both were written
+from :doc:`specification` and :doc:`interface`, not from the RTL. Each run is one
 ``+test=NAME`` and prints ``BENCH PASS`` as its last line when nothing failed.
 
-Bench structure
+Top-level bench
 ---------------
 
 The bench runs the three clocks at their own periods and phases: ``core_clk`` from
@@ -26,7 +28,7 @@ cycles between two events is exact.
        response and that IDLE and BUSY complete at once
    * - ``tb/dbf_tb_tap_driver.sv``
      - IEEE 1149.1 driver; TCK runs only while it clocks a sequence, so it can be stopped
-       low or high
+       low or high. It records the ``tck`` edges that leave Capture-DR and Update-DR
    * - ``tb/dbf_tb_beam_checker.sv``
      - beam output against the model, frame by frame
    * - ``tests/cases/gen_cases.py``
@@ -39,14 +41,18 @@ sequence as the bench's test task through the model, so regenerate the cases aft
 change to either: ``python3 tests/cases/gen_cases.py``.
 
 Checks made in every run
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every beam sample is compared with the model, all 32 bits. The first frame of a run sets
 ``T_OUT`` (or the bench's ``T_OUT`` constant does, once it is set), and every later frame
 must start exactly ``T_OUT`` cycles after its ``elem_sof``, including the last frame before
 a gap. Within a frame, samples come every other cycle, ``beam_id`` alternates from beam 0
 and ``beam_sof`` marks only the first. A frame that is due and missing, a sample with no
-frame due, and ``beam_sof`` without ``beam_valid`` all fail the run.
+frame due, and ``beam_sof`` without ``beam_valid`` all fail the run. While ``beam_valid`` is
+low, ``beam_id`` must be low and ``beam_data`` must hold the last sample sent, except for
+one change within 8 cycles of a cut (see Deviations found below). A core reset or BIST
+enable that cuts a frame gives the output 8 cycles to stop, after which nothing of the cut
+frames may come out.
 
 A frame uses the new band exactly when its weight reads start at least one cycle after
 the last shadow write, which lands 260 to 263 cycles after edge E. The bench therefore
@@ -56,8 +62,17 @@ gives it the new one, and checks this placement when the read happens. A timed c
 lands on the last ``hclk`` edge at or before its target, up to 4 core cycles early. The
 model comparison then shows that the swap came at the predicted frame.
 
+Cuts are timed from a frame's ``elem_sof`` at the top port. The partitions send a frame's
+sums 98 to 113 cycles after it (the partition bench measures 97 cycles from the partition
+pin, which is one register behind the port), and its beam samples 150 to 212 cycles after
+it. A core reset driven 102 cycles after ``elem_sof`` reaches the core through the reset
+synchronizer in the sum burst, one driven 175 cycles after it in the output burst. BIST
+enable is timed by the ``tck`` edge that loads ``BIST_CTRL``, 102 and 175 cycles after
+``elem_sof``, and reaches the partitions about four cycles later. These offsets follow the
+RTL's latencies and must be moved with them.
+
 Runs
-----
+~~~~
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +120,10 @@ Runs
        response is dropped, and a ``STEER`` write in the first cycle after the reset is
        done); core resets 4, 10 and 16 cycles after a ``STEER`` write's edge E, and one
        while a transfer waits for the core half after ``hresetn`` (ERROR, no effect);
-       ``trst_n`` during a BIST run
+       ``trst_n`` during a BIST run; one-cycle core resets in the sum burst and in the
+       output burst of a frame alone, and a two-cycle one in mid stream that meets one
+       frame's sums and the frame before it at the output, each followed by a switch and
+       frames against the model
      - R4, R6, R10, S1, S4
    * - ``test=tap``
      - data path with ``trst_n`` held low and TCK never started; TMS 0, 1, 1, 0, 0 right
@@ -117,22 +135,31 @@ Runs
      - R2, S5
    * - ``test=bist``
      - all 28 engines through the TAP with ``bist_done``, ``bist_fail`` and
-       ``BIST_STATUS``; no new run after a core reset with enable and start left high;
-       three subsets read out per macro; library access and ``BAND_SWITCH`` refused while
-       BIST is enabled;
-       ``beam_valid`` low while frames stream during BIST; weights reloaded and switched
-       in, then the model comparison; start with enable low runs nothing
+       ``BIST_STATUS``; no new run after a core reset with enable and start left high,
+       and every done bit cleared by that reset; three subsets read out per macro; one
+       macro of each kind alone (weight bank 7, analysis history 14, element sums 23,
+       library 24, synthesis history 27), ``bist_done`` no earlier than 10N cycles after
+       the start and no later than 10N + 8 + 105 (five ``tck`` periods for the
+       synchronizers), with all other macros read not done; ``BIST_STATUS`` captured 300,
+       630, 1,500 and 2,550 cycles after the start of runs of all 28, where every engine
+       must read not done before 10N and done after 10N + 113; library access and
+       ``BAND_SWITCH`` refused while BIST is enabled; ``beam_valid`` low while frames
+       stream during BIST; weights reloaded and switched in, then the model comparison;
+       start with enable low runs nothing
      - S1; BIST goal
    * - ``test=bist_enable``
      - BIST enabled while frames stream: from the ``tck`` edge that loads ``BIST_CTRL``
        on (8 cycles allowed for the synchronizer) no frame comes out, not even one already
-       waiting at the output;
-       after enable falls, nothing is sent until a switch, and then on cleared histories
+       waiting at the output; after enable falls, nothing is sent until a switch, and then
+       on cleared histories; BIST enabled in the sum burst of a frame alone and in an
+       output burst in mid stream, each followed by a switch and frames against the model
      - S1
    * - ``test=gap``
      - nine switches whose last shadow write lands at different phases around the last
        frame before a gap (weight read 140 to 300 cycles after E); that frame comes out
-       ``T_OUT`` after its ``elem_sof`` without waiting for the next frame
+       ``T_OUT`` after its ``elem_sof`` without waiting for the next frame; frames 1 to 15
+       cycles after the previous slot ends, each gap once, so that the FFT stages meet
+       block starts at every phase
      - R5
    * - ``test=dropped``
      - ``elem_valid`` falling at cycles 1, 5, 17, 33, 40, 50 and 63 of a frame, for one
@@ -141,10 +168,81 @@ Runs
        the model zero-fills them
      - S2
 
+Partition bench
+---------------
+
+The partition bench drives ``dbf_partition`` alone, as the top does: ``bist_en``,
+``bist_start`` and ``bist_sel`` are taken as already synchronized, and ``wt_*`` and
+``sum_*`` are sampled and driven on the rising edge. It runs as an extra bench of the
+partition's sign-off configuration, so it counts for the partition's coverage and
+mutants but not at a release, where the top-level bench alone binds. Its vectors come
+from the model's ``Partition`` class through ``tests/cases/gen_partition_cases.py``,
+which writes ``tests/cases/partition/NAME/`` (the ``elem_data`` words of every frame, one
+control word per frame, groups of 256 bank words and the sums of every frame that must be
+sent). Regenerate with ``python3 tests/cases/gen_partition_cases.py``.
+
+No partition latency is specified at the partition's ports. The bench measures the sum
+latency from ``elem_sof`` on the first frame of each run (97 cycles) and holds every later
+frame to it. Every sum burst is compared cycle by cycle: 16 cycles of ``sum_valid`` in
+natural subband order, ``sum_sof`` on subband 0 only, and all 92 bits of ``sum_data``.
+A burst that is due and missing, ``sum_valid`` with no frame due and ``sum_sof`` without
+``sum_valid`` fail the run. After a reset nothing may come out from the edge that samples
+``rst_n`` low, and after a BIST enable from the edge after the one that samples it.
+
+The weight-read latency cannot be seen at the partition's ports either. A frame's 64
+weight reads end before its sums leave 97 cycles after ``elem_sof``, so they start 1 to 33
+cycles after it. Swaps and steering changes in a stream are therefore sampled 40 or 62
+cycles after a frame's ``elem_sof``, inside its weight reads for any such latency, so the
+frame keeps the old bank or state and the next frame, back to back, takes the new one.
+``wt_swap`` comes in the cycle after the last of 256 shadow writes, and between writes
+``wt_addr`` and ``wt_data`` carry noise with ``wt_valid`` low. ``wt_bank`` must be 0 after
+a reset and after BIST enable falls, and change exactly once within 66 cycles of each
+``wt_swap``, and at no other time except while BIST is enabled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Run
+     - What it checks
+     - Covers
+   * - ``test=stream``
+     - frames back to back, then frames 1 to 15 cycles after the previous slot ends, each
+       gap once and each followed by a frame back to back, with stray ``elem_valid``
+       without ``elem_sof`` and ``elem_sof`` without ``elem_valid`` between frames; the
+       last frame before a gap comes out at the same latency as the others
+     - sum latency, FFT block starts, R5
+   * - ``test=switch``
+     - three steering changes and two shadow loads in a stream, each swap in the middle of
+       a frame's weight reads; a steering change and a load with its swap while the
+       weight-read stage holds no frame; a swap with no new writes, which brings back the
+       bank loaded before
+     - bank swap at a frame start and while idle, ``wt_bank``, ``wt_state``
+   * - ``test=dropped``
+     - ``elem_valid`` low at cycles 1, 5, 17, 33, 40, 50 and 63 of a frame, for one cycle
+       or to the end; ``elem_sof`` without ``elem_valid``; ``elem_sof`` inside a frame
+     - S2
+   * - ``test=bist``
+     - each of the six macros alone: every done bit cleared at the start, ``bist_done`` of
+       the selected macro 10N to 10N + 8 cycles after the edge that samples the start,
+       no other macro done, ``bist_fail`` low; frames at the input meanwhile send nothing;
+       all six with ``bist_start`` held high run once; with enable low the status is kept
+       and a start runs nothing; a one-cycle reset clears every done bit; banks reloaded,
+       then frames on cleared histories
+     - S1; BIST run length
+   * - ``test=cut``
+     - one-cycle resets in the sum burst of a frame alone and in mid stream with two
+       frames in flight; a three-cycle reset in a burst with a shadow load from the first
+       cycle after it; a one-cycle BIST enable in a burst and a 40-cycle one in mid
+       stream; nothing of the cut frames comes out, and frames after a swap match the
+       model. After a reset a swap with no new writes makes the bank loaded before the
+       reset active again, since resets keep the bank contents
+     - S1, S4
+
 Figures
 -------
 
-Each run prints its figures as ``FIGURE name value``.
+Each run of the top-level bench prints its figures as ``FIGURE name value``.
 
 .. list-table::
    :header-rows: 1
@@ -171,8 +269,16 @@ Each run prints its figures as ``FIGURE name value``.
 Results
 -------
 
-On the RTL as of the bench's last change, ``signoff run`` with ``--only bench`` passes
-every run. The measured latency ``T_OUT`` is 145 cycles in every run.
+The figures below were made on the RTL with ``TAPS`` = 3 and the deeper multiplier
+pipeline by these two commands, which ran every bench run on the RTL, then coverage and
+mutants::
+
+    signoff run signoff/dbf_partition.toml --only lock,design,bench,coverage,mutants --out build/vf/part -j 6
+    signoff run signoff/washita_dbf.toml --only lock,design,bench,coverage,mutants --out build/vf/top -j 6
+
+Every run of both benches passes. ``T_OUT`` is 150 cycles and the partition's sum latency
+97 cycles in every run. The top-level bench's eleven runs take 10.7 s of simulation and
+the partition bench's five under a second.
 
 .. list-table::
    :header-rows: 1
@@ -184,36 +290,112 @@ every run. The measured latency ``T_OUT`` is 145 cycles in every run.
      - 500
      - ``test=workload``
    * - ``band_switch_cycles``
-     - 301 in ``test=workload``, at most 323
+     - 303 in ``test=workload``, at most 321
      - ``test=band_switch``
    * - ``bist_cycles``
      - 2,644
      - ``test=bist``
-   * - line and branch coverage
-     - 99.2 % and 99.1 %
-     - ``signoff run --only coverage``
-   * - mutants caught
+   * - BIST of one macro alone, to ``bist_done``
+     - 2,644 and 2,622 (256 words), 711 (64 words), 393 (32 words)
+     - ``test=bist``
+   * - BIST of one macro alone, engine only
+     - 10N + 5 for every macro
+     - partition ``test=bist``
+   * - top: line and branch coverage
+     - 99.4 % (1,025 of 1,031) and 99.3 % (447 of 450)
+     - ``washita_dbf.toml``, coverage
+   * - partition: line and branch coverage
+     - 99.5 % (435 of 437) and 99.4 % (171 of 172), both benches; the same with the
+       top-level bench alone
+     - ``dbf_partition.toml``, coverage
+   * - top: mutants caught
      - 29 of 30, and 17 of 20 in control logic
-     - ``signoff run --only mutants``
+     - ``washita_dbf.toml``, mutants
+   * - partition: mutants caught
+     - 27 of 30, and 19 of 20 in control logic; 26 of 30 and 18 of 20 by the top-level
+       bench alone
+     - ``dbf_partition.toml``, mutants
 
-Coverage misses four branches. The March C- fail path needs a faulty macro. The
-saturation of the synthesis filter output is not reached: with 12-bit inputs the largest
-beam sample in all cases is 2,833, because only a full-scale tone in phase on every
-element saturates even one subband sum. Four mutants survive. One changes an FFT stage
-only between blocks, two drop the reset of an FFT's frame-start line (in a partition and
-in the IFFT), which the next block start overrides, and one changes a March C- read step,
-which only a faulty macro would show. Two others were caught once ``test=bist`` checked
-that a start left high does not rerun BIST after a core reset and ``test=bist_enable``
-enabled BIST in mid-stream.
+Coverage misses the same branch at both levels, the March C- fail path, which needs a
+faulty macro. At the top, the saturation of the synthesis filter output is not reached
+either: with 12-bit inputs no case drives a beam sample to full scale.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Level, number
+     - Change
+     - Why no port shows it
+   * - partition 11
+     - clock of the analysis history I engine's clock gate inverted
+     - The engine then runs on the falling edge, half a cycle early. Its done still
+       rises 10N to 10N + 8 cycles after the start, as the specification allows, and the
+       macro sees the same operations at its rising-edge port registers. Only static
+       timing sees the half-cycle paths.
+   * - partition 21, 110; top 93, 111
+     - the reset of one element of an FFT's frame-start delay line goes to another
+       (partition 21), or the line is not reset at all (partition 110, and at the top in
+       partition 2's FFT and in the IFFT)
+     - Only a block start that is in flight when a reset or BIST enable comes survives
+       it, and it leaves the line within 22 cycles. The valid line beside it is cleared,
+       no frame is accepted until the history sweep has ended 64 cycles after the reset,
+       and every FFT stage takes its phase from the next real block start, so the outputs
+       in valid cycles are unchanged. The resets and BIST enables in a burst cut streams
+       with block starts in flight, and these mutants still pass.
+   * - partition 23
+     - bit 3 of the count of FFT stage 4 inverted at every step
+     - Stage 4 combines on bit 1 of the count alone, and the count still reaches 15 at
+       the 16th sample, so the stage ends each block at the same cycle. Blocks start at
+       least 16 cycles apart, so no input sequence gives a different output. Frames 1 to
+       15 cycles apart do not change this.
+   * - top 8
+     - the end of a block in stage 5 of partition 3's FFT never taken, so the stage stays
+       active between blocks
+     - Between blocks the stage only sends samples that are never valid, and the next
+       block start sets its count again. In the first cycle after a block, which carries
+       the block's last output, the stage does not combine in either case.
+   * - top 97
+     - a March C- read also issued in the write cycle of each read-write step, in
+       partition 0's beam 0 sum engine
+     - The extra read returns the word before the write lands, which is the value the
+       engine expects, so only a faulty macro would show it.
+
+Deviations found
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 40 25
+
+   * - Case
+     - Seen
+     - Status
+   * - core reset or BIST enable while samples leave the top
+     - ``beam_data`` changes once in the cycle in which ``beam_valid`` falls, to a sample
+       that is never sent; the specification (Beam output) says it holds the last sample
+       sent. Seen in ``test=resets`` and ``test=bist_enable``.
+     - The beam checker lets one change through within 8 cycles of a cut and prints it;
+       any other change fails. Open with the design.
 
 What the ports cannot show
 --------------------------
 
 Some behaviour is checked only through its effect. ``T_WR`` cannot be measured at the
-ports, so the bench takes it from the latency list in :doc:`interface`, and a wrong value
-shows up as a mismatch at the frames next to a swap. The core's acceptance of a command
-within 3 cycles of E is seen only inside the 263-cycle bound. BIST failure detection
-cannot be provoked, because no macro can be made faulty from the ports, so only passing
-runs and the done and fail bits are checked. History clearing is checked by the model
-comparison after each reset and BIST run, not word by word. ``sum_valid`` and ``wt_bank``
-are seen only through ``beam_valid`` and ``STATUS``. The scan ports are held inactive.
+ports, and :doc:`interface` lists no latencies yet, so the top-level bench holds it as a
+constant of 27 cycles: the west-edge register, the partition's input register and its
+weight-read offset of 25 slot cycles. A value that is too large shows up as a mismatch at
+the frames next to a swap (``test=band_switch`` and ``test=switch_after_write`` fail with 28).
+One that is too small by up to 2 cycles is not seen, because the last shadow write lands at
+the late end of its window of 260 to 263 cycles. The partition bench
+places its swaps so that the read latency does not matter, and therefore does not check a
+swap at the exact cycle boundary. The core's acceptance of a command within 3 cycles of E
+is seen only inside the 263-cycle bound. BIST failure detection cannot be provoked,
+because no macro can be made faulty from the ports, so only passing runs and the done and
+fail bits are checked. History clearing is checked by the model comparison after each
+reset and BIST run, not word by word. At the top, ``sum_valid`` and ``wt_bank`` are seen
+only through ``beam_valid`` and ``STATUS``; the partition bench checks both directly. The
+scan ports are held inactive in both benches.
