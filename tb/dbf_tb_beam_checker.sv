@@ -31,8 +31,6 @@ module dbf_tb_beam_checker #(
   bit     armed = 0;
   bit     data_seen = 0;
   logic [31:0] data_last;
-  int     data_grace = 0;
-  int     data_cut_changes = 0;
   int     latency = T_OUT;
   int     errors = 0;
   int     frames_done = 0;
@@ -82,7 +80,6 @@ module dbf_tb_beam_checker #(
     pending_index.delete();
     active = 0;
     grace = 8;
-    data_grace = 8;
   endfunction
 
   function automatic bit idle();
@@ -119,31 +116,17 @@ module dbf_tb_beam_checker #(
     if (beam_sof && !beam_valid)
       fail("beam_sof without beam_valid");
 
-    // Between samples beam_id is low and beam_data holds the last sample sent. The RTL
-    // clears beam_valid at a core reset or BIST enable while its output register still
-    // takes the sample under way, so one change is let through in the cycles in which the
-    // reset or enable reaches the output; it is counted and printed, not failed.
+    // Between samples beam_id is low and beam_data holds the last sample sent
     if (beam_valid !== 1'b1) begin
       if (beam_id !== 1'b0)
         fail($sformatf("beam_id %b without beam_valid", beam_id));
-      if (data_seen && beam_data !== data_last) begin
-        if (data_grace > 0) begin
-          data_cut_changes++;
-          $display("note: %0.1f ns beam: beam_data changed to %08h without beam_valid as the output was cut",
-                   $realtime, beam_data);
-          data_grace = 0;
-        end else begin
-          fail($sformatf("beam_data changed to %08h without beam_valid, last sample %08h", beam_data,
-                         data_last));
-        end
-        data_last = beam_data;
-      end
+      if (data_seen && beam_data !== data_last)
+        fail($sformatf("beam_data changed to %08h without beam_valid, last sample %08h", beam_data,
+                       data_last));
     end else begin
       data_last = beam_data;
       data_seen = 1;
     end
-    if (data_grace > 0)
-      data_grace--;
 
     if (grace > 0) begin
       grace--;

@@ -164,7 +164,7 @@ module dbf_synth_filter
 
   dbf_clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (part_valid[5]),
+    .enable      (part_valid[5] && clear_n),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
   );
