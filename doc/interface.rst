@@ -175,7 +175,8 @@ registers on both sides.
      - in
      - 1, 1, 6
      - south
-     - BIST control, already synchronized to ``core_clk``
+     - BIST control, already synchronized to ``core_clk``; ``bist_en`` may be high for
+       any number of cycles, and a run starts on a rising ``bist_start`` while it is high
    * - ``bist_done``, ``bist_fail``
      - out
      - 6, 6
@@ -186,6 +187,57 @@ registers on both sides.
      - 1, 1, 8, 8
      - south
      - scan
+
+Latencies
+---------
+
+Cycles are ``core_clk`` cycles. Edge ``E`` is the ``hclk`` edge that ends the
+``BAND_SWITCH`` write's first data-phase cycle, and edge 1 is the first ``core_clk`` edge
+after it. The figures are those of the RTL at ``TAPS`` = 3, measured by the testbench
+(``T_OUT``) or counted from the RTL's pipeline, and they are checked by the bench runs
+named in :doc:`verification`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Cycles
+   * - ``elem_sof`` sampled at the top port
+     - ``elem_sof`` at the partition pin
+     - 1
+   * - ``elem_sof`` sampled at the top port
+     - first weight read of the frame (``T_WR``)
+     - 27
+   * - ``elem_sof`` sampled at the partition pin
+     - ``sum_sof`` of the frame
+     - 97
+   * - ``elem_sof`` sampled at the top port
+     - ``beam_sof`` of the frame (``T_OUT``)
+     - 150
+   * - ``rst_n`` high at the partition pin, or ``bist_en`` low
+     - first ``elem_sof`` accepted by the partition
+     - 63 (65 after BIST)
+   * - edge ``E``
+     - core accepts ``BAND_SWITCH``
+     - edge 3
+   * - edge ``E``
+     - first ``wt_valid`` at the partition pins, first shadow write
+     - edges 6 and 8
+   * - edge ``E``
+     - last ``wt_valid``, ``wt_swap``, last shadow write
+     - edges 261, 262 and 263
+   * - edge ``E``
+     - ``wt_bank`` change when no frame is in the weight-read stage
+     - edge 264
+   * - BIST start
+     - engine done, for a macro of ``N`` words
+     - ``10N`` + 4
+
+The acceptance edge assumes that the request is caught at the first ``core_clk`` edge
+after ``E``. A metastable first synchronizer stage adds one cycle to every band-switch
+figure, which is why the specification allows 3 cycles for acceptance and 263 for the
+last write.
 
 AHB-Lite slave
 --------------

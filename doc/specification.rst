@@ -194,11 +194,11 @@ Latencies
    * - ``T_WR``
      - ``elem_sof`` sampled at the top port
      - first weight read of that frame
-     - set by the RTL, see :doc:`interface`
+     - see :doc:`interface`
    * - ``T_OUT``
      - ``elem_sof`` sampled at the top port
      - ``beam_sof`` of that frame
-     - set by the RTL, see :doc:`interface`
+     - see :doc:`interface`
    * - ``T_READY``
      - ``core_rst_n`` sampled high, or BIST enable seen low
      - first cycle in which ``elem_sof`` is accepted
