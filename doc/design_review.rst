@@ -24,7 +24,7 @@ Bench runs are named by their plusargs (see :doc:`verification`).
      - serious
      - The command is an ordinary register write behind the bridge, writes are not
        posted, and the 330 cycles count from the edge that ends the command's first
-       data-phase cycle (3 + 5 + 255 + 64 = 327).
+       data-phase cycle (4 + 5 + 255 + 64 = 328, with one cycle for a late synchronizer).
      - bench ``test=switch_after_write``
    * - R2
      - With TRST synchronized by plain flip-flops, TRST held low with TCK stopped left

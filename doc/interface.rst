@@ -234,10 +234,9 @@ named in :doc:`verification`.
      - engine done, for a macro of ``N`` words
      - ``10N`` + 4
 
-The acceptance edge assumes that the request is caught at the first ``core_clk`` edge
-after ``E``. A metastable first synchronizer stage adds one cycle to every band-switch
-figure, which is why the specification allows 3 cycles for acceptance and 263 for the
-last write.
+The band-switch edges assume that the request is caught at the first ``core_clk`` edge
+after ``E``, as it always is in simulation. A first synchronizer stage that resolves late
+adds one cycle to each of them.
 
 AHB-Lite slave
 --------------

@@ -214,16 +214,18 @@ bank address ``a``, partition ``p`` in bits ``64p+63:64p``.
 
 A band switch is a write of the ``BAND_SWITCH`` register. The write's data is on the bus
 at the ``hclk`` edge that ends its first data-phase cycle (edge ``E``). The core accepts
-it at most 3 core cycles after ``E``, and the transfer completes only after that. The band
-is then read from the library at addresses 0 to 255, one per cycle, and written into every
-partition's shadow bank. The first shadow write happens at most 8 core cycles after ``E``
-and the last at most 263 cycles after ``E`` (and at least 260).
+it 3 core cycles after ``E``, or 4 when the first stage of its request synchronizer
+resolves late, and the transfer completes only after that. The band is then read from the
+library at addresses 0 to 255, one per cycle, and written into every partition's shadow
+bank. The first shadow write happens 8 (or 9) core cycles after ``E`` and the last 263
+(or 264) cycles after it.
 
 Each partition swaps its banks once the last shadow write has landed, in the first cycle
 in which a frame start reaches its weight-read stage or in which that stage holds no
 frame. A frame therefore never mixes two banks. A frame uses the new bank exactly when its
 start reaches the weight-read stage at least one cycle after the last shadow write. The
-new weights are in use within 3 + 5 + 255 + 64 = 327 cycles of ``E``.
+new weights are in use within 4 + 5 + 255 + 64 = 328 cycles of ``E``, inside the 330
+that the specification allows.
 
 While a switch is running or waiting to swap in any partition, a further ``BAND_SWITCH``
 write is refused with an ERROR response and has no effect.
