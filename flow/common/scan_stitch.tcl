@@ -82,16 +82,17 @@ proc scan::cost {a b} {
   return $length
 }
 
-# Nearest-neighbour walk from one port node through the nodes to the other
-proc scan::walk {start nodes finish} {
-  set order [list $start]
-  set current $start
+# Nearest-neighbour walk through the nodes, away from a port node, or
+# towards it when backward is 1
+proc scan::walk {port nodes backward} {
+  set order [list $port]
+  set current $port
   while {[llength $nodes]} {
     set best 0
     set best_cost 1e30
     set index 0
     foreach node $nodes {
-      set c [cost $current $node]
+      set c [expr {$backward ? [cost $node $current] : [cost $current $node]}]
       if {$c < $best_cost} {
         set best_cost $c
         set best $index
@@ -102,8 +103,7 @@ proc scan::walk {start nodes finish} {
     lappend order $current
     set nodes [lreplace $nodes $best $best]
   }
-  lappend order $finish
-  return $order
+  return [expr {$backward ? [lreverse $order] : $order}]
 }
 
 # 2-opt and segment moves inside a window, ends fixed. Costs are asymmetric
@@ -288,7 +288,11 @@ foreach entry [lsort -real -index 0 $by_angle] {
 set lockups 0
 set scan_wire 0.0
 for {set k 0} {$k < $scan::chains} {incr k} {
-  set order [scan::walk in$k $scan::sector($k) out$k]
+  # Out through one half of the sector and back through the other, so that
+  # both ends of the chain lie near the ports
+  set half [expr {[llength $scan::sector($k)] / 2}]
+  set order [concat [scan::walk in$k [lrange $scan::sector($k) 0 [expr {$half - 1}]] 0] \
+                    [scan::walk out$k [lrange $scan::sector($k) $half end] 1]]
   set order [scan::improve $order]
 
   set data [$scan::port(in$k) getNet]
