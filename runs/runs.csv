@@ -14,3 +14,7 @@ dbf_partition_placement_taps3,dbf_partition,placement after setup repair,-96,-73
 top_place_02,washita_dbf,global placement did not converge (west-margin region),,,,,,,,top_place_02.rst
 top_place_03,washita_dbf,global placement did not converge (routability mode),,,,,,,,top_place_03.rst
 top_place_04,washita_dbf,detailed placement (SS; ideal clocks),-10,-26,12,0,,4813,33890,top_place_04.rst
+dbf_partition_pipeline,dbf_partition,synthesis (two-stage multipliers),-539,-43083,-15,,,5076,40904,dbf_partition_pipeline.rst
+dbf_partition_pipeline,dbf_partition,global placement,20,0,12,0,,5303,39756,dbf_partition_pipeline.rst
+dbf_partition_pipeline,dbf_partition,detailed placement,19,0,12,0,,5303,39756,dbf_partition_pipeline.rst
+dbf_partition_pipeline,dbf_partition,placement after setup repair,16,0,12,0,,5337,40091,dbf_partition_pipeline.rst

@@ -1,13 +1,19 @@
 # Cells, flops, area and the worst paths of a database at one corner
 #
 # openroad timing_report.tcl with DATABASE, VIEW_LIBS (the corner's Liberty
-# files), SDC, PLATFORM_DIR and REPORT in the environment. Placed databases
-# are timed with wire estimates from placement, others with no wire.
+# files), SDC, PLATFORM_DIR and REPORT in the environment, and optionally
+# CLOCK_TREE_BUILT and SPEF. Placed databases without a SPEF are timed with
+# wire estimates from placement, others with no wire.
 
 foreach library $::env(VIEW_LIBS) {
   read_liberty $library
 }
 read_db $::env(DATABASE)
+
+# Propagated clocks and port budgets from the tree, once it is built
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+  set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
+}
 read_sdc $::env(SDC)
 source [file join [file dirname [info script]] parasitics.tcl]
 set block [ord::get_db_block]
@@ -19,7 +25,9 @@ foreach inst [$block getInsts] {
     break
   }
 }
-if {$placed} {
+if {[info exists ::env(SPEF)] && [file exists $::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} elseif {$placed} {
   estimate_parasitics -placement
 }
 

@@ -26,10 +26,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 941.18
 # Floorplan. The outline is 1.2:1, and both sides are 0.024 um more than a
 # multiple of the M4 and M5 pitch (0.048 um), so that pins stay on track when
 # the top mirrors the partition. The core keeps a margin of four rows.
-# Size (TAPS 3): the synthesized cells (4,039 um2) plus scan (185 um2) and 20%
-# of growth to routing, with taps and macros (2,122 um2), are 54% of the core.
-export DIE_AREA = 0 0 128.952 107.448
-export CORE_AREA = 1.08 1.08 127.872 106.11
+# Size (TAPS 3, two-stage multipliers): the synthesized cells (5,072 um2) plus
+# scan (289 um2, 3,962 flops) and 20% of growth to routing, with taps and
+# macros (2,122 um2), are 54% of the core.
+export DIE_AREA = 0 0 140.28 116.904
+export CORE_AREA = 1.08 1.08 139.158 115.56
 export FOOTPRINT_TCL = $(PARTITION_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PARTITION_FLOW_DIR)/macros.tcl
@@ -51,3 +52,15 @@ export IO_PLACER_V = M5
 # Repair
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
+
+# Clock tree of SLVT BUFx12f on estimated M5 wires, in clusters of at most
+# 12 sinks within 40 um, with gated branches balanced by level. Against LVT
+# buffers and the builder's own clusters this took the registers' latest
+# arrival at SS from 329 to 288 ps and their spread from 72 to 58 ps. The
+# macros are tapped from the register tree after it is built, and timing is
+# repaired only once the constraints have been read again with the tree.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -sink_clustering_size 12 -sink_clustering_max_diameter 40 -buf_list BUFx12f_ASAP7_75t_SL
+export PRE_CTS_TCL = $(PARTITION_FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(PARTITION_FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1

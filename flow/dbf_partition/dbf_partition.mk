@@ -20,6 +20,7 @@ PARTITION_CHECK_DB ?= $(PARTITION_RESULTS)/3_3_place_gp.odb
 PARTITION_CHECK_STAGE ?= placed
 
 .PHONY: partition-synth partition-floorplan partition-place-gp partition-place partition-place-repair \
+	partition-cts partition-grt partition-route partition-final \
 	partition-flow-checks partition-floorplan-check partition-early partition-ci \
 	partition-lef partition-views partition-report partition-image partition-clean
 
@@ -40,6 +41,20 @@ partition-place:
 # RTL must
 partition-place-repair:
 	$(call partition_orfs,place_repair_timing)
+
+# Clock tree from the repaired placement, then routing and the final database
+partition-cts:
+	cp $(PARTITION_RESULTS)/3_6_place_repair_timing.odb $(PARTITION_RESULTS)/3_place.odb
+	$(call partition_orfs,cts)
+
+partition-grt:
+	$(call partition_orfs,grt)
+
+partition-route:
+	$(call partition_orfs,route)
+
+partition-final:
+	$(call partition_orfs,finish)
 
 # Liberty files of each corner, as the flow reads them; the typical corner
 # takes the macros' views as they are

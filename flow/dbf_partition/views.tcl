@@ -8,6 +8,9 @@ foreach library $::env(VIEW_LIBS) {
   read_liberty $library
 }
 read_db $::env(DATABASE)
+
+# A routed database carries its tree, so the clock is propagated
+set ::clock_tree_built [file exists $::env(SPEF)]
 read_sdc $::env(SDC)
 source [file join [file dirname [info script]] .. common parasitics.tcl]
 

@@ -1,0 +1,153 @@
+# After the tree: macro clock taps, the constraints again, timing repair
+
+# Port budgets now count from the tree's mean arrival
+set ::clock_tree_built 1
+source $::env(PARTITION_SDC_DIR)/flow.sdc
+estimate_parasitics -placement
+report_worst_slack -max
+
+# Latest clock arrival at a pin, in ps
+proc clock_arrival {pin_name} {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+# Register whose output reaches a macro input through buffers and inverters
+# only (SDFH has only QN)
+proc driving_register {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[$driver findITerm CLK] ne "NULL"} {
+      return $driver
+    }
+    if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Driver of a net, or NULL
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Free-running tree nets: driven by a buffer with no clock gate above it
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tree_nets {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set above [[$inst findITerm A] getNet]
+  set free 1
+  while {$above ne "NULL" && ![llength [$above getBTerms]]} {
+    set driver [net_driver $above]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set free 0
+      break
+    }
+    set above [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$free} {
+    lassign [$inst getLocation] x y
+    lappend tree_nets [list $net [clock_arrival [$inst getName]/Y] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+}
+puts "Free-running tree nets: [llength $tree_nets]"
+
+# Macro clock taps. Each macro's clock pins join the free-running tree at a
+# net whose arrival is about 40 ps ahead of the registers that drive its
+# inputs, so that the macros' 50 ps of hold holds at FF with few buffers.
+# Each micron from the net's driver counts as half a picosecond of error.
+set macro_lead 40.0
+set tapped [dict create]
+foreach entry $::macro_clock_pins {
+  dict lappend tapped [lindex $entry 0] [lindex $entry 1]
+}
+dict for {macro_name pins} $tapped {
+  set macro [$block findInst $macro_name]
+  set arrivals {}
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in $pins} {
+      continue
+    }
+    set register [driving_register [$iterm getNet]]
+    if {$register ne ""} {
+      lappend arrivals [clock_arrival [$register getName]/CLK]
+    }
+  }
+  if {![llength $arrivals]} {
+    error "cts_post.tcl: no input register found for $macro_name"
+  }
+  set register_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set target [expr {$register_arrival - $macro_lead}]
+
+  set pin_box [[$macro findITerm [lindex $pins 0]] getBBox]
+  set pin_x [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}]
+  set pin_y [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]
+  set best ""
+  set best_error 1e9
+  foreach candidate $tree_nets {
+    lassign $candidate net arrival x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set error [expr {abs($arrival - $target) + 0.5 * $distance}]
+    if {$error < $best_error} {
+      set best $net
+      set best_arrival $arrival
+      set best_distance $distance
+      set best_error $error
+    }
+  }
+  if {$best eq ""} {
+    error "cts_post.tcl: no tree net found for $macro_name"
+  }
+  foreach pin $pins {
+    [$macro findITerm $pin] connect $best
+  }
+  puts [format "Macro clock %-36s on %-36s %6.1f ps at %5.1f um, its input registers %6.1f ps (%d)" \
+    $macro_name [$best getName] $best_arrival $best_distance $register_arrival [llength $arrivals]]
+}
+estimate_parasitics -placement
+
+# Setup and hold repair with the tree
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Tree figures at the slow corner
+set register_arrivals {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm CLK] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lappend register_arrivals [clock_arrival [$inst getName]/CLK]
+}
+set register_arrivals [lsort -real $register_arrivals]
+puts [format "Clock tree: %d registers, arrival %.1f to %.1f ps, mean %.1f ps" \
+  [llength $register_arrivals] [lindex $register_arrivals 0] [lindex $register_arrivals end] \
+  [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]]
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+source $::env(COMMON_FLOW_DIR)/supply_connect.tcl
