@@ -18,3 +18,7 @@ dbf_partition_pipeline,dbf_partition,synthesis (two-stage multipliers),-539,-430
 dbf_partition_pipeline,dbf_partition,global placement,20,0,12,0,,5303,39756,dbf_partition_pipeline.rst
 dbf_partition_pipeline,dbf_partition,detailed placement,19,0,12,0,,5303,39756,dbf_partition_pipeline.rst
 dbf_partition_pipeline,dbf_partition,placement after setup repair,16,0,12,0,,5337,40091,dbf_partition_pipeline.rst
+top_place_05,washita_dbf,synthesis three Vt flavours (28.6% SLVT; ideal clocks and no wires),158,0,-15,,,,37125,top_place_05.rst
+top_place_05,washita_dbf,synthesis without SLVT (ideal clocks and no wires),97,0,-15,,,,37130,top_place_05.rst
+top_place_05,washita_dbf,detailed placement (SS; ideal clocks),-6,-25,12,,,5184,37177,top_place_05.rst
+top_place_05,washita_dbf,placement after setup repair (SS; ideal clocks; 3 SLVT),1,0,12,0,,5200,37335,top_place_05.rst

@@ -60,6 +60,21 @@ puts "\n== cells"
 report_design_area
 report_cell_usage
 
+# Vt mix of the standard cells, taps left out
+puts "\n== threshold voltage mix"
+set vt_count [dict create L 0 R 0 SL 0]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} continue
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> vt]} {
+        dict incr vt_count $vt
+    }
+}
+set standard_cells [tcl::mathop::+ {*}[dict values $vt_count]]
+dict for {vt count} $vt_count {
+    puts [format "%-4s %7d  %5.1f%%" ${vt}VT $count [expr {100.0 * $count / $standard_cells}]]
+}
+puts "standard cells $standard_cells, taps left out"
+
 if {!$placed} {
     exit
 }

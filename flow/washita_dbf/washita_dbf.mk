@@ -2,6 +2,8 @@
 
 include flow/common/orfs.mk
 
+PYTHON ?= /usr/bin/python3
+
 TOP_CONFIG = flow/washita_dbf/config.mk
 TOP_WORK = build/washita_dbf
 TOP_VARIANT ?= base
@@ -16,18 +18,27 @@ export PARTITION_LEF ?= $(PARTITION_VIEWS)/dbf_partition.lef
 TOP_ORFS_ARGS ?=
 top_orfs = $(call orfs,$(TOP_CONFIG),$(TOP_WORK),FLOW_VARIANT=$(TOP_VARIANT) $(TOP_ORFS_ARGS) $(1))
 
-.PHONY: top-synth top-floorplan top-place top-reports top-ir top-picture top-early top-clean
+.PHONY: top-synth top-floorplan top-place top-place-repair top-reports top-ir top-picture top-early top-clean
 
-# Stages; each saves its database, and make restarts from the one that changed
+# Stages. Each after synthesis runs on the database of the one before, so that
+# an RTL commit during a run never restarts synthesis halfway.
+# Synthesis maps without SLVT, which only timing repair may then use, to keep
+# the specification's 28% (run top_place_05).
+TOP_SYNTH_DONT_USE ?= *_ASAP7_75t_SL
+top-synth: ASAP7_DONT_USE += $(TOP_SYNTH_DONT_USE)
 top-synth:
 	$(call top_orfs,synth)
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/synth.v
 
 top-floorplan:
-	$(call top_orfs,floorplan)
+	$(call top_orfs,do-floorplan)
 
 top-place:
-	$(call top_orfs,place)
+	$(call top_orfs,do-place)
+
+# Setup repair on the detailed placement, SLVT allowed
+top-place-repair:
+	$(call top_orfs,do-3_6_place_repair_timing)
 
 # Placed timing at SS, region density and congestion
 top-reports:
@@ -44,9 +55,11 @@ top-picture:
 		$(TOP_OPENROAD) flow/washita_dbf/picture.tcl
 	$(PYTHON_EXE) flow/washita_dbf/picture.py $(TOP_WORK)/$(TOP_PICTURE_STAGE).outline $(TOP_WORK)/$(TOP_PICTURE_STAGE).png
 
-# Constraints of the synthesized netlist, as CI runs them
+# Constraints of the synthesized netlist, as CI runs them, or of a placed
+# database (TOP_EARLY_INPUT), with the partition views in use
+TOP_EARLY_INPUT ?= $(TOP_RESULTS)/1_2_yosys.v
 top-early:
-	signoff run signoff/washita_dbf.toml --early $(TOP_RESULTS)/1_2_yosys.v
+	signoff run signoff/washita_dbf.toml --early $(TOP_EARLY_INPUT) -D partition=$(PARTITION_VIEWS) -j $(ORFS_THREADS)
 
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
