@@ -23,6 +23,15 @@ class ChainError(Exception):
     pass
 
 
+def plain(name):
+    """Instance name as the netlist prints it, without the database's escapes"""
+    return name.replace("\\[", "[").replace("\\]", "]")
+
+
+def escaped(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
 def master_name(inst):
     return inst.getMaster().getName()
 
@@ -128,12 +137,12 @@ def trace(block, in_stem="scan_in", out_stem="scan_out", first_bit=0, chains=8):
                 raise ChainError(f"chain {index}: loops at {target.getName()}")
             seen.add(target.getName())
             if kind == "lockup":
-                chain["lockups"].append({"after": len(chain["cells"]), "name": target.getName(),
+                chain["lockups"].append({"after": len(chain["cells"]), "name": plain(target.getName()),
                                          "branch": clock_branch(target.findITerm("CLK").getNet())})
                 out = target.findITerm("Q")
             else:
                 inversion ^= 1
-                chain["cells"].append({"position": len(chain["cells"]) + 1, "name": target.getName(),
+                chain["cells"].append({"position": len(chain["cells"]) + 1, "name": plain(target.getName()),
                                        "branch": clock_branch(target.findITerm("CLK").getNet()),
                                        "inversion": inversion})
                 out = target.findITerm("QN")

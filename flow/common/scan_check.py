@@ -15,7 +15,7 @@ import odb
 import openroad
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from scan_chains import ChainError, PASS_THROUGH, master_name, trace  # noqa: E402
+from scan_chains import ChainError, PASS_THROUGH, escaped, master_name, plain, trace  # noqa: E402
 
 failures = []
 
@@ -91,7 +91,7 @@ def main():
 
     # Every scan flop in one chain, and no flop that is left out
     flops = [i for i in block.getInsts() if i.findITerm("SI") is not None]
-    scanned = [i.getName() for i in flops if not any(fnmatch.fnmatchcase(i.getName(), p) for p in args.exclude)]
+    scanned = [plain(i.getName()) for i in flops if not any(fnmatch.fnmatchcase(plain(i.getName()), p) for p in args.exclude)]
     in_chains = [cell["name"] for chain in chains for cell in chain["cells"]]
     missing = sorted(set(scanned) - set(in_chains))
     extra = sorted(set(in_chains) - set(scanned))
@@ -136,8 +136,8 @@ def main():
             if position + 1 == len(cells) or position in {lockup["after"] - 1 for lockup in chain["lockups"]}:
                 faults.append(f"{cell['name']} ends a chain segment")
                 continue
-            first = block.findInst(cell["name"])
-            second = block.findInst(cells[position + 1]["name"])
+            first = block.findInst(escaped(cell["name"]))
+            second = block.findInst(escaped(cells[position + 1]["name"]))
             feeds = driver_through_buffers(second.findITerm("D").getNet())
             behind = first.findITerm("QN").getNet()
             if feeds is None or not _reaches(behind, feeds):
@@ -149,7 +149,7 @@ def main():
     port = block.findBTerm(args.scan_enable)
     enable = port.getNet() if port else None
     off = [cell["name"] for chain in chains for cell in chain["cells"]
-           if enable is None or driver_through_buffers(block.findInst(cell["name"]).findITerm("SE").getNet()) != enable]
+           if enable is None or driver_through_buffers(block.findInst(escaped(cell["name"])).findITerm("SE").getNet()) != enable]
     report(not off, "scan enable", f"every SE on {args.scan_enable}" if not off else f"{len(off)} SE pins elsewhere, e.g. {off[:3]}")
 
     # Scan wiring against signal wiring, both estimated from placement
