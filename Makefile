@@ -9,7 +9,10 @@ SIGNOFF_THREADS ?= 8
 include flow/dbf_partition/dbf_partition.mk
 include flow/washita_dbf/washita_dbf.mk
 
-.PHONY: ci model-test bench-partition bench-top signoff signoff-partition signoff-top
+# Partition views by absolute path, because ORFS runs in its own folder
+PARTITION_VIEWS = $(abspath build/dbf_partition/views)
+
+.PHONY: ci ci-rtl ci-flow model-test bench-partition bench-top signoff signoff-partition signoff-top
 
 # Reference model against floating-point math
 model-test:
@@ -22,8 +25,23 @@ bench-partition:
 bench-top:
 	signoff run signoff/washita_dbf.toml --only lock,design,bench,mutants --out build/signoff/ci_washita_dbf -j $(SIGNOFF_THREADS)
 
-# Everything that CI holds each landing to
-ci: model-test bench-partition bench-top partition-ci top-early
+# Everything that CI holds each landing to: the RTL checks and the flows side by side
+ci:
+	$(MAKE) -j 2 ci-rtl ci-flow
+
+ci-rtl:
+	$(MAKE) model-test
+	$(MAKE) bench-partition
+	$(MAKE) bench-top
+
+# The top is synthesized against views of CI's own placed partition
+CI_VIEWS = $(abspath build/dbf_partition/views_ci)
+ci-flow:
+	$(MAKE) partition-ci
+	$(MAKE) PARTITION_VARIANT=ci PARTITION_VIEWS=$(CI_VIEWS) partition-lef partition-views
+	$(MAKE) TOP_VARIANT=ci PARTITION_VIEWS=$(CI_VIEWS) top-synth
+	signoff run signoff/washita_dbf.toml --early build/washita_dbf/results/asap7/washita_dbf/ci/1_2_yosys.v \
+	  -D partition=build/dbf_partition/views_ci --out build/signoff/ci_washita_dbf_early -j $(ORFS_THREADS)
 
 # Whole sign-off, from a clean checkout to GDS at both levels
 signoff: signoff-partition signoff-top
