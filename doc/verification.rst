@@ -49,8 +49,7 @@ must start exactly ``T_OUT`` cycles after its ``elem_sof``, including the last f
 a gap. Within a frame, samples come every other cycle, ``beam_id`` alternates from beam 0
 and ``beam_sof`` marks only the first. A frame that is due and missing, a sample with no
 frame due, and ``beam_sof`` without ``beam_valid`` all fail the run. While ``beam_valid`` is
-low, ``beam_id`` must be low and ``beam_data`` must hold the last sample sent, except for
-one change within 8 cycles of a cut (see Deviations found below). A core reset or BIST
+low, ``beam_id`` must be low and ``beam_data`` must hold the last sample sent. A core reset or BIST
 enable that cuts a frame gives the output 8 cycles to stop, after which nothing of the cut
 frames may come out.
 
@@ -375,18 +374,18 @@ Deviations found
      - Seen
      - Status
    * - core reset or BIST enable while samples leave the top
-     - ``beam_data`` changes once in the cycle in which ``beam_valid`` falls, to a sample
-       that is never sent; the specification (Beam output) says it holds the last sample
+     - ``beam_data`` changed once in the cycle in which ``beam_valid`` fell, to a sample
+       that was never sent; the specification (Beam output) says it holds the last sample
        sent. Seen in ``test=resets`` and ``test=bist_enable``.
-     - The beam checker lets one change through within 8 cycles of a cut and prints it;
-       any other change fails. Open with the design.
+     - Fixed: the output register's clock gate also needs the clear. The beam checker
+       now fails any change, and failed both runs on the earlier RTL.
 
 What the ports cannot show
 --------------------------
 
 Some behaviour is checked only through its effect. ``T_WR`` cannot be measured at the
-ports, and :doc:`interface` lists no latencies yet, so the top-level bench holds it as a
-constant of 27 cycles: the west-edge register, the partition's input register and its
+ports, so the top-level bench holds it as the constant of 27 cycles that :doc:`interface`
+lists: the west-edge register, the partition's input register and its
 weight-read offset of 25 slot cycles. A value that is too large shows up as a mismatch at
 the frames next to a swap (``test=band_switch`` and ``test=switch_after_write`` fail with 28).
 One that is too small by up to 2 cycles is not seen, because the last shadow write lands at
