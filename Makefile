@@ -12,11 +12,25 @@ include flow/washita_dbf/washita_dbf.mk
 # Partition views by absolute path, because ORFS runs in its own folder
 PARTITION_VIEWS = $(abspath build/dbf_partition/views)
 
-.PHONY: ci ci-rtl ci-flow model-test bench-partition bench-top signoff signoff-partition signoff-top
+.PHONY: ci ci-rtl ci-flow model-test fourstate bench-partition bench-top signoff signoff-partition signoff-top
 
 # Reference model against floating-point math
 model-test:
 	$(PYTHON) -m pytest -q tests/model
+
+# Four-state reset check in Icarus: control outputs known after each reset, and
+# unknown when trst_n is never asserted
+ASAP7_CELL_MODELS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
+	asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
+fourstate:
+	@mkdir -p build/fourstate
+	iverilog -g2012 -o build/fourstate/sim -s fourstate_tb \
+	  $$($(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
+	  tb/models/*.sv tests/fourstate/fourstate_tb.sv $(addprefix -l ,$(ASAP7_CELL_MODELS)) 2> build/fourstate/build.log
+	vvp -n build/fourstate/sim | tee build/fourstate/run.log | grep -q "^FOURSTATE PASS"
+	! vvp -n build/fourstate/sim +no_tap_reset | tee build/fourstate/bad.log | grep -q "^FOURSTATE PASS"
+	grep -q "^FOURSTATE FAIL" build/fourstate/bad.log
+	@echo "four-state check passed, and failed without trst_n as it must"
 
 # Bench, mutants and the lock at each level, on RTL alone
 bench-partition:
@@ -31,6 +45,7 @@ ci:
 
 ci-rtl:
 	$(MAKE) model-test
+	$(MAKE) fourstate
 	$(MAKE) bench-partition
 	$(MAKE) bench-top
 

@@ -32,7 +32,7 @@ Bench runs are named by their plusargs (see :doc:`verification`).
      - serious
      - ``trst_n`` resets the TAP controller, instruction register and ``BIST_CTRL``
        asynchronously (amended by S5: no release synchronizer).
-     - bench ``test=tap``; four-state reset check
+     - bench ``test=tap``; ``make fourstate``
    * - R3
      - A fixed 32-entry output map let the next frame overwrite beam 0 sample 14 at
        cycle 71 before it was sent at cycle 75.

@@ -398,3 +398,14 @@ fail bits are checked. History clearing is checked by the model comparison after
 reset and BIST run, not word by word. At the top, ``sum_valid`` and ``wt_bank`` are seen
 only through ``beam_valid`` and ``STATUS``; the partition bench checks both directly. The
 scan ports are held inactive in both benches.
+
+Four-state reset check
+----------------------
+
+``make fourstate`` runs the RTL of the whole die in Icarus, with every flip-flop and
+memory starting unknown and the kit's cell models for the wrapped cells. All three resets
+are asserted with ``tck`` stopped, then released one at a time and pulsed alone again.
+After each step ``beam_valid``, ``beam_id``, ``beam_sof``, ``hreadyout``, ``hresp``,
+``bist_done``, ``bist_fail`` and ``scan_out`` must be known. The same run with
+``+no_tap_reset`` never asserts ``trst_n`` and must fail on ``bist_done`` and ``bist_fail``,
+which it does. CI runs both.
