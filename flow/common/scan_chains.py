@@ -1,12 +1,15 @@
 """Scan chain description for the test program, traced from a stitched database.
 
-    openroad -python -exit scan_chains.py DATABASE.odb OUTPUT.json [FIRST_BIT CHAINS]
+    openroad -python -exit scan_chains.py DATABASE.odb OUTPUT.json [--first-bit N]
+        [--chains N] [--block MASTER=DESCRIPTION.json ...]
 
 Each chain is followed from its scan input port to its scan output port,
-through buffers, inverters and DLL lockup latches. The output is generated;
-edit the stitch, not the file.
+through buffers, inverters and DLL lockup latches, and through a hardened
+block's scan_in[i] to scan_out[i] by the block's own description. The output
+is generated; edit the stitch, not the file.
 """
 
+import argparse
 import json
 import re
 import sys
@@ -67,12 +70,13 @@ def clock_branch(net):
         net = driver.getInst().findITerm("A").getNet()
 
 
-def scan_loads(net, dbu, source_xy, out_stem):
+def scan_loads(net, dbu, source_xy, out_stem, blocks):
     """Chain elements that a net reaches through buffers and inverters.
 
-    Returns (kind, object, inversion, wire) for each SI pin, lockup D pin and
-    scan output port. Functional loads are skipped; wire is the Manhattan
-    length of each hop from the source pin.
+    Returns (kind, object, inversion, wire) for each SI pin, lockup D pin,
+    scan input pin of a described block and scan output port. Functional
+    loads are skipped; wire is the Manhattan length of each hop from the
+    source pin.
     """
     found = []
     pending = [(net, 0, source_xy, 0.0)]
@@ -88,6 +92,8 @@ def scan_loads(net, dbu, source_xy, out_stem):
             name = master_name(inst)
             if pin == "SI" and is_scan_flop(inst):
                 found.append(("flop", inst, inversion, hop))
+            elif name in blocks and pin.startswith("scan_in["):
+                found.append(("block", iterm, inversion, hop))
             elif pin == "D" and LATCH.match(name):
                 found.append(("lockup", inst, inversion, hop))
             elif PASS_THROUGH.match(name) or INVERTER.match(name):
@@ -102,8 +108,13 @@ def scan_loads(net, dbu, source_xy, out_stem):
     return found
 
 
-def trace(block, in_stem="scan_in", out_stem="scan_out", first_bit=0, chains=8):
-    """Every chain from scan_in[bit] to scan_out[bit], as dicts"""
+def trace(block, in_stem="scan_in", out_stem="scan_out", first_bit=0, chains=8, blocks=None):
+    """Every chain from scan_in[bit] to scan_out[bit], as dicts
+
+    blocks maps a block master to its own description, whose chain i runs
+    from the block's scan_in[i] to its scan_out[i].
+    """
+    blocks = blocks or {}
     dbu = block.getDbUnitsPerMicron()
     result = []
     for index in range(chains):
@@ -121,9 +132,10 @@ def trace(block, in_stem="scan_in", out_stem="scan_out", first_bit=0, chains=8):
         while True:
             if net is None:
                 raise ChainError(f"chain {index}: open after position {len(chain['cells'])}")
-            loads = scan_loads(net, dbu, source, out_stem)
+            loads = scan_loads(net, dbu, source, out_stem, blocks)
             if len(loads) != 1:
-                what = ", ".join(o.getName() for _, o, _, _ in loads) or "nothing"
+                what = ", ".join(o.getName() if kind != "block" else o.getInst().getName()
+                                 for kind, o, _, _ in loads) or "nothing"
                 raise ChainError(f"chain {index}: {net.getName()} after position {len(chain['cells'])} "
                                  f"reaches {what}, not exactly one chain element")
             kind, target, flip, wire = loads[0]
@@ -133,17 +145,39 @@ def trace(block, in_stem="scan_in", out_stem="scan_out", first_bit=0, chains=8):
                 if target.getName() != end_name:
                     raise ChainError(f"chain {index}: ends at {target.getName()}, not {end_name}")
                 break
+            if kind == "block":
+                inst = target.getInst()
+                pin = target.getMTerm().getName()
+                inner = next((c for c in blocks[master_name(inst)]["chains"] if c["scan_in"] == pin), None)
+                if inner is None or (inst.getName(), pin) in seen:
+                    raise ChainError(f"chain {index}: no chain of {inst.getName()} from {pin}, or a loop through it")
+                seen.add((inst.getName(), pin))
+                prefix = plain(inst.getName()) + "/"
+                offset = len(chain["cells"])
+                for lockup in inner["lockups"]:
+                    chain["lockups"].append(dict(lockup, after=offset + lockup["after"], name=prefix + lockup["name"],
+                                                 branch=prefix + lockup["branch"]))
+                for cell in inner["cells"]:
+                    chain["cells"].append(dict(cell, position=offset + cell["position"], name=prefix + cell["name"],
+                                               branch=prefix + cell["branch"], inversion=inversion ^ cell["inversion"]))
+                inversion ^= inner["inversion"]
+                out = inst.findITerm(inner["scan_out"])
+                if out is None:
+                    raise ChainError(f"chain {index}: {inst.getName()} has no pin {inner['scan_out']}")
+                net = out.getNet()
+                source = pin_xy(out, dbu)
+                continue
             if target.getName() in seen:
                 raise ChainError(f"chain {index}: loops at {target.getName()}")
             seen.add(target.getName())
             if kind == "lockup":
                 chain["lockups"].append({"after": len(chain["cells"]), "name": plain(target.getName()),
-                                         "branch": clock_branch(target.findITerm("CLK").getNet())})
+                                         "branch": plain(clock_branch(target.findITerm("CLK").getNet()))})
                 out = target.findITerm("Q")
             else:
                 inversion ^= 1
                 chain["cells"].append({"position": len(chain["cells"]) + 1, "name": plain(target.getName()),
-                                       "branch": clock_branch(target.findITerm("CLK").getNet()),
+                                       "branch": plain(clock_branch(target.findITerm("CLK").getNet())),
                                        "inversion": inversion})
                 out = target.findITerm("QN")
             net = out.getNet()
@@ -156,16 +190,24 @@ def trace(block, in_stem="scan_in", out_stem="scan_out", first_bit=0, chains=8):
 
 
 def main():
-    if len(sys.argv) not in (3, 5):
-        sys.exit(__doc__)
-    database, output = sys.argv[1], sys.argv[2]
-    first_bit, chains = (int(sys.argv[3]), int(sys.argv[4])) if len(sys.argv) == 5 else (0, 8)
+    parser = argparse.ArgumentParser(usage=__doc__)
+    parser.add_argument("database")
+    parser.add_argument("output")
+    parser.add_argument("--first-bit", type=int, default=0)
+    parser.add_argument("--chains", type=int, default=8)
+    parser.add_argument("--block", action="append", default=[], help="MASTER=DESCRIPTION.json")
+    args = parser.parse_args()
+    database, output = args.database, args.output
+    blocks = {}
+    for entry in args.block:
+        master, path = entry.split("=", 1)
+        blocks[master] = json.load(open(path))
     tech = openroad.Tech()
     design = openroad.Design(tech)
     design.readDb(database)
     block = design.getBlock()
     try:
-        found = trace(block, first_bit=first_bit, chains=chains)
+        found = trace(block, first_bit=args.first_bit, chains=args.chains, blocks=blocks)
     except ChainError as error:
         sys.exit(f"scan_chains.py: {error}")
     description = {
