@@ -237,7 +237,7 @@ module washita_dbf (
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[15:8]),
-    .scan_out   ()
+    .scan_out   (scan_out[15:8])
   );
 
   dbf_partition u_part1 (
@@ -263,7 +263,7 @@ module washita_dbf (
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[23:16]),
-    .scan_out   ()
+    .scan_out   (scan_out[23:16])
   );
 
   dbf_partition u_part2 (
@@ -289,7 +289,7 @@ module washita_dbf (
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[31:24]),
-    .scan_out   ()
+    .scan_out   (scan_out[31:24])
   );
 
   dbf_partition u_part3 (
@@ -315,7 +315,7 @@ module washita_dbf (
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[39:32]),
-    .scan_out   ()
+    .scan_out   (scan_out[39:32])
   );
 
   // Synthesis bank
@@ -362,7 +362,7 @@ module washita_dbf (
     .bist_fail (bist_fail)
   );
 
-  // Scan chains are stitched after synthesis
-  assign scan_out = '0;
+  // The top's own chains are stitched after synthesis
+  assign scan_out[7:0] = 8'd0;
 
 endmodule
