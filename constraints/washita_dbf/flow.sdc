@@ -7,3 +7,9 @@ set core_period 941.18
 set test_mode 0
 set scan_enable free
 source $::env(TOP_CONSTRAINTS)/washita_dbf.sdc
+
+# scan_en is held at 0 in functional operation and switches only at the
+# 100 MHz of the test modes, which time it at that period. The flow leaves it
+# free for the hold of the shift paths, so only its setup at the functional
+# period is taken out.
+set_false_path -setup -from [get_ports scan_en]

@@ -68,3 +68,11 @@ export MAX_ROUTING_LAYER = M7
 # Repair
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
+
+# Clock tree
+# The memories and the test clock mux are tapped from the register tree after
+# it is built, and repair follows the constraints read again with the tree.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1

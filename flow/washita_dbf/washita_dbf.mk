@@ -18,7 +18,7 @@ export PARTITION_LEF ?= $(PARTITION_VIEWS)/dbf_partition.lef
 TOP_ORFS_ARGS ?=
 top_orfs = $(call orfs,$(TOP_CONFIG),$(TOP_WORK),FLOW_VARIANT=$(TOP_VARIANT) $(TOP_ORFS_ARGS) $(1))
 
-.PHONY: top-synth top-floorplan top-place top-place-repair top-reports top-ir top-picture top-early top-clean
+.PHONY: top-synth top-floorplan top-place top-place-repair top-clock-views top-cts top-grt top-clock-report top-reports top-ir top-picture top-early top-clean
 
 # Stages. Each after synthesis runs on the database of the one before, so that
 # an RTL commit during a run never restarts synthesis halfway.
@@ -39,6 +39,30 @@ top-place:
 # Setup repair on the detailed placement, SLVT allowed
 top-place-repair:
 	$(call top_orfs,do-3_6_place_repair_timing)
+
+# Partition views for the clock tree and after. A view of a partition without
+# its own tree gets the plan's insertion budget (partition_clock_view.py).
+TOP_PARTITION_INSERTION ?= 280
+TOP_CLOCK_VIEWS = $(abspath $(TOP_WORK)/partition_clock_views)
+top-clock-views:
+	$(PYTHON) flow/washita_dbf/partition_clock_view.py $(PARTITION_VIEWS) $(TOP_CLOCK_VIEWS) \
+		$(TOP_PARTITION_INSERTION) $(FLOW_HOME)/platforms/asap7
+
+# Clock tree from the repaired placement, then global routing
+top-cts: top-clock-views
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+	$(call top_orfs,PARTITION_VIEWS=$(TOP_CLOCK_VIEWS) do-cts)
+
+top-grt:
+	$(call top_orfs,PARTITION_VIEWS=$(TOP_CLOCK_VIEWS) do-grt)
+
+# Clock arrivals at SS and FF in the functional and shift modes
+top-clock-report:
+	@for run in SS:func FF:func SS:shift FF:shift; do \
+	  CLOCK_CORNER=$${run%%:*} CLOCK_MODE=$${run#*:} TOP_RESULTS=$(TOP_RESULTS) PARTITION_VIEWS=$(TOP_CLOCK_VIEWS) \
+	    $(TOP_OPENROAD) flow/washita_dbf/clock_report.tcl > $(TOP_WORK)/clock_report_$${run%%:*}_$${run#*:}.log 2>&1 || exit 1; \
+	  sed -n '/^== clock arrivals/,$$p' $(TOP_WORK)/clock_report_$${run%%:*}_$${run#*:}.log; \
+	done
 
 # Placed timing at SS, region density and congestion
 top-reports:
