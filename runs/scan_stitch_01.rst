@@ -71,7 +71,9 @@ at x = 35 um on the south edge, under the macros, so the sixteen port links alon
 645 um. Counted as the Steiner length that each SI pin adds to its QN net (the functional
 net often passes nearby), the flop links are 3,633 um, still about 3.1% with the port links
 and latches. A stronger local search (neighbour lists, no window) took a further 4% off in
-a trial, and the branch penalty moves the figure only a little:
+a trial. A second global placement with the chains connected, started from the stitched
+placement, made it worse (5,635 um, 3.99%). The branch penalty moves the figure only a
+little:
 
 .. list-table::
    :header-rows: 1
@@ -125,6 +127,18 @@ test clock mux)::
     chain 7: 200 bits through 632 flops, inversion 0
     SCAN SHIFT PASS: 8 chains
 
+With the partitions' scan outputs joined to ``scan_out[8+8p+i]`` in the top's database (by
+script, as the RTL change would do), ``scan_chains.py --block`` traced all 40 chains
+through the partitions' own description, 15,209 flops and 1,265 latches in all, and the
+run passed on all of them::
+
+    chain 39: 515 bits through 317 flops, inversion 1
+    SCAN SHIFT PASS: 40 chains
+
+The 32 partition chains then add 12,118 um of top-level wire between the south-edge scan
+pins and the partitions' scan pins, which face the middle channel in every orientation,
+about as much as the top's own chains (12,460 um).
+
 With chain 3 cut at its 150th flop (``tests/cases/scan/cut_chain.tcl``) the same run
 failed, and the scan check failed on the open chain::
 
@@ -149,7 +163,7 @@ From the partition's description (``chains.json``, written by ``scan_chains.py``
 Not checked
 -----------
 
-Shift-mode timing through the latches, the partitions' chains at the top (the top RTL
-leaves the partitions' scan outputs open), chains after clock tree synthesis and
+Shift-mode timing through the latches, the partitions' chains at the top from RTL (the top
+RTL leaves the partitions' scan outputs open), chains after clock tree synthesis and
 routing, and the stitch inside either level's ORFS run (it was run on copies, once inside
 a procedure as ORFS sources its hooks, with detailed placement after it).
