@@ -22,3 +22,7 @@ top_place_05,washita_dbf,synthesis three Vt flavours (28.6% SLVT; ideal clocks a
 top_place_05,washita_dbf,synthesis without SLVT (ideal clocks and no wires),97,0,-15,,,,37130,top_place_05.rst
 top_place_05,washita_dbf,detailed placement (SS; ideal clocks),-6,-25,12,,,5184,37177,top_place_05.rst
 top_place_05,washita_dbf,placement after setup repair (SS; ideal clocks; 3 SLVT),1,0,12,0,,5200,37335,top_place_05.rst
+top_cts_01,washita_dbf,clock tree with the partition view as written (top registers at 5085 ps; stopped),,,,,,,,top_cts_01.rst
+top_cts_01,washita_dbf,clock tree before repair (SS; placement parasitics),-117,-3998,-121,,,,38282,top_cts_01.rst
+top_cts_01,washita_dbf,clock tree after repair (SS and FF; placement parasitics),0,0,9,,,5501,39626,top_cts_01.rst
+top_cts_01,washita_dbf,global route after repair (SS and FF),0,0,10,0,,5522,39869,top_cts_01.rst

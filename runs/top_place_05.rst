@@ -114,4 +114,32 @@ the best verdict of an early run, with lock, placement (taps of all 37,335 cells
 sdc (40 items), constrained (33) and exceptions (12 exceptions) passing over
 47,804 timed endpoints.
 
+IR drop
+-------
+
+``make top-ir IR_ACTIVITY=0.1`` on the repaired placement, as in run top_place_04:
+a vectorless activity of 0.1 gives 29.1 mW in the top's 37,335 cells and 29.6 mW a
+partition (the top's power per cell times 29,000, plus its macros), 157.6 mW in
+all. These are estimates on an assumed power, not the workload's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst drop
+     - Top cells
+     - Partitions
+     - Memories
+   * - VDD
+     - 0.64%
+     - 1.47%
+     - 0.99%
+   * - VSS
+     - 0.88%
+     - 1.11%
+     - 1.43%
+
+The worst figures sit at a partition's or memory's single solver node, as before,
+and all are under the top's 1.9%. The top's own cells read 0.64% and 0.88%
+(0.61% and 0.70% in run top_place_04, with 5,000 fewer cells).
+
 Not run: clock tree (run top_cts_01), hold at FF, the test modes.

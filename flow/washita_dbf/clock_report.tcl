@@ -1,9 +1,7 @@
 # Clock arrivals of the top with its tree, one corner and mode a session
 #
 # openroad clock_report.tcl with TOP_RESULTS, PARTITION_VIEWS, CLOCK_CORNER
-# (SS or FF), CLOCK_MODE (func or shift) and optionally TOP_REPORT_STAGE in the
-# environment. A partition's registers are taken to arrive at its clock pin
-# plus the insertion delay that its Liberty view gives.
+# (SS or FF), CLOCK_MODE (func or shift) and optionally TOP_REPORT_STAGE
 
 set results $::env(TOP_RESULTS)
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -33,7 +31,8 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# the partition's insertion delay, from the max_clock_tree_path arc of core_clk
+# the partition's insertion delay, from the max_clock_tree_path arc of core_clk;
+# its registers are taken to arrive at its clock pin plus this
 set file [open $partition_lib]
 set text [read $file]
 close $file

@@ -1,10 +1,4 @@
 # Clock pins taken off core_clk before the tree is built
-#
-# The tree builder would put the four memories on the macro tree beside the
-# partitions, clocked far from the registers that feed them, so their clock
-# pins are tapped from the register tree afterwards (cts_post.tcl). The test
-# input of the AHB clock mux is tapped afterwards too, at the arrival that puts
-# the AHB half level with the core registers in test mode.
 
 # The stage runner sources hooks inside a procedure, so run again at global level.
 if {[info level] > 0} {
@@ -17,6 +11,9 @@ set core_clock [$block findNet core_clk]
 if {$core_clock eq "NULL"} { error "cts_pre.tcl: no core_clk net" }
 
 # memories
+# The tree builder would put them on the macro tree beside the partitions,
+# clocked far from the registers that feed them, so cts_post.tcl taps them from
+# the register tree instead.
 set macro_clock_pins {}
 foreach iterm [$core_clock getITerms] {
     set inst [$iterm getInst]
@@ -29,6 +26,8 @@ if {[llength $macro_clock_pins] != 6} {
 }
 
 # test clock mux
+# Its test input is tapped afterwards too, where the AHB half arrives level
+# with the core registers in test mode.
 set mux_test_pins {}
 foreach iterm [$core_clock getITerms] {
     if {[string match u_ahb_clock_mux/* [[$iterm getInst] getName]]} {

@@ -1,16 +1,4 @@
-"""Partition views for the top's clock tree, with the partition's tree budgeted.
-
-A view written from a partition without its clock tree has the whole clock net
-on its clock pin (over a picofarad) and arcs timed from an ideal clock. The
-top's tree is balanced to the partitions' registers, so it needs the partition's
-insertion delay. For such a view we take the plan's insertion budget at SS,
-scaled to the other corners by the kit's clock buffer, and move every arc of
-core_clk by it: clock-to-output and hold later, setup earlier. The clock pin
-gets the input capacitance of the partition's root buffer. A view whose clock
-pin is already light (a built tree) is copied unchanged.
-
-    partition_clock_view.py SOURCE_DIR OUTPUT_DIR INSERTION_PS PLATFORM_DIR
-"""
+"""Partition views for the top's clock tree: partition_clock_view.py SOURCE OUTPUT INSERTION_PS PLATFORM"""
 
 import glob
 import gzip
@@ -64,6 +52,11 @@ def shift_values(group, names, delta):
     return group
 
 
+# A view written from a partition without its tree has the whole clock net on
+# its clock pin and arcs timed from an ideal clock. The top's tree is balanced to
+# the partitions' registers, so we give such a view the plan's insertion budget:
+# every arc of core_clk moves by it (clock-to-output and hold later, setup
+# earlier), and the clock pin gets the input of the partition's root buffer.
 def budgeted(text, insertion, capacitance):
     out = []
     last = 0
@@ -113,6 +106,7 @@ def main():
             shutil.copy(path, output / path.name)
             print(f"{path.name}: clock pin {pin_capacitance:.1f} fF, tree built, copied")
             continue
+        # The budget is for SS, scaled to the other corners by the root buffer.
         capacitance, delay = buffer_figures(platform, corner)
         corner_insertion = float(insertion) * delay / slow_delay
         (output / path.name).write_text(budgeted(text, corner_insertion, capacitance))

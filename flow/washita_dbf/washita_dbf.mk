@@ -18,7 +18,7 @@ export PARTITION_LEF ?= $(PARTITION_VIEWS)/dbf_partition.lef
 TOP_ORFS_ARGS ?=
 top_orfs = $(call orfs,$(TOP_CONFIG),$(TOP_WORK),FLOW_VARIANT=$(TOP_VARIANT) $(TOP_ORFS_ARGS) $(1))
 
-.PHONY: top-synth top-floorplan top-place top-place-repair top-clock-views top-cts top-grt top-clock-report top-reports top-ir top-picture top-early top-clean
+.PHONY: top-synth top-floorplan top-place top-place-repair top-clock-views top-cts top-grt top-route top-clock-report top-reports top-ir top-picture top-early top-clean
 
 # Stages. Each after synthesis runs on the database of the one before, so that
 # an RTL commit during a run never restarts synthesis halfway.
@@ -55,6 +55,9 @@ top-cts: top-clock-views
 
 top-grt:
 	$(call top_orfs,PARTITION_VIEWS=$(TOP_CLOCK_VIEWS) do-grt)
+
+top-route:
+	$(call top_orfs,PARTITION_VIEWS=$(TOP_CLOCK_VIEWS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Clock arrivals at SS and FF in the functional and shift modes
 top-clock-report:
