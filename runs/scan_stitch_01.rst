@@ -7,8 +7,9 @@ with ``flow/common/scan_check.py`` and flushed the partition's chains with
 ``scripts/scan_shift.py``. The databases were the partition's ``3_place.odb`` of the TAPS 3
 placement (2,539 scan flops, 15 clock gates) and the top's ``3_place.odb`` of its fourth
 placement (5,225 SDFH cells, 172 of them in ``u_tap``, 48 clock gates and the test clock
-mux). Neither level's flow ran the stitch itself, and the routed databases were not
-stitched.
+mux). The partition was also stitched by its own flow: ORFS ran global placement,
+resizing and detailed placement on the copied floorplan in a variant of its own, with
+``POST_GLOBAL_PLACE_TCL`` set to the stitch. No routed database was stitched.
 
 Chains
 ------
@@ -42,6 +43,13 @@ penalty of 3 um on a change of clock branch.
      - 5,403 um
      - 137,653 um
      - 3.93%
+   * - partition, stitched by ORFS after global placement, at ``3_5_place_dp.odb``
+     - 8
+     - 317 to 318
+     - 83
+     - 4,858 um
+     - 132,094 um
+     - 3.68%
    * - top, stitched on ``3_place.odb``, ``u_tap`` left out
      - 8
      - 631 to 632
@@ -120,6 +128,9 @@ inversion::
     chain 3: 200 bits through 318 flops, inversion 0
     SCAN SHIFT PASS: 8 chains
 
+The partition stitched by its own flow passed the same run at ``3_5_place_dp.odb``, with
+repair's buffers in the chains.
+
 The stitched top, with the stitched partition netlist in each partition instance, passed
 the same run on its own eight chains (631 and 632 flops, through the 885 latches and the
 test clock mux)::
@@ -165,5 +176,4 @@ Not checked
 
 Shift-mode timing through the latches, the partitions' chains at the top from RTL (the top
 RTL leaves the partitions' scan outputs open), chains after clock tree synthesis and
-routing, and the stitch inside either level's ORFS run (it was run on copies, once inside
-a procedure as ORFS sources its hooks, with detailed placement after it).
+routing, and the stitch inside the top's ORFS run.
