@@ -128,8 +128,8 @@ inversion::
     chain 3: 200 bits through 318 flops, inversion 0
     SCAN SHIFT PASS: 8 chains
 
-The partition stitched by its own flow passed the same run at ``3_5_place_dp.odb``, with
-repair's buffers in the chains.
+The partition stitched by its own flow passed the same run at ``3_5_place_dp.odb``, after
+resizing and detailed placement.
 
 The stitched top, with the stitched partition netlist in each partition instance, passed
 the same run on its own eight chains (631 and 632 flops, through the 885 latches and the
