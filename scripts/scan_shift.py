@@ -3,11 +3,7 @@
 
     scan_shift.py DATABASE.odb CHAINS.json WORK_DIR [--models FILE ...]
 
-Writes the netlist, builds it in Verilator with cell models from the kit's
-Liberty files, shifts a random stream through every chain at once with
-test_mode and scan_en high, and compares each scan output with its input
-stream, delayed by the chain's length and inverted by its parity. Prints
-SCAN SHIFT PASS, or SCAN SHIFT FAIL with the first mismatch of each chain.
+Prints SCAN SHIFT PASS, or SCAN SHIFT FAIL with the first mismatch of each chain.
 """
 
 import argparse

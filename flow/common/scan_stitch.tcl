@@ -1,12 +1,9 @@
-# Scan chains in placement order, with lockup latches
+# Scan chains in placement order, with lockup latches at clock-branch changes
 #
-# Runs on a placed database, after global placement (POST_GLOBAL_PLACE_TCL).
-# Every cell with an SI pin is a scan flop unless SCAN_EXCLUDE names it. The
-# flops are cut into SCAN_CHAINS sectors of equal flop count around the scan
-# ports, and each sector is walked from its scan input to its scan output. A
-# DLLx1 latch clocked by the launching flop is put wherever the chain changes
-# clock branch, and after the last flop when SCAN_END_LOCKUP is 1.
+# Sourced after global placement (POST_GLOBAL_PLACE_TCL). It joins the new
+# latches to the supplies itself, so it can take supply_connect.tcl's place.
 
+# Settings: chains, ports, flops left out, synchronizer first stages
 namespace eval scan {
   variable block [ord::get_db_block]
   variable db [ord::get_db]
