@@ -208,6 +208,47 @@ Open
 
 - The cell count, 1,869 over the limit of 38,000, and most of the hold buffers,
   follow from the late west-edge leaves of the element flops.
+- The spread is not the element flops' alone. Arrivals at SS on the global-route
+  database, by module (ps):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Module
+       - Registers
+       - Min
+       - Mean
+       - Max
+     * - ``u_beam_synth/u_filter``
+       - 465
+       - 483.9
+       - 523.5
+       - 570.5
+     * - ``u_beam_synth/u_adder_tree``
+       - 636
+       - 498.2
+       - 510.5
+       - 549.8
+     * - ``u_beam_synth/u_ifft``
+       - 1,149
+       - 498.4
+       - 517.2
+       - 596.6
+     * - ``u_beam_synth/u_reorder``
+       - 1,099
+       - 514.1
+       - 540.9
+       - 593.7
+     * - ``u_beam_synth/u_history``
+       - 332
+       - 520.2
+       - 557.3
+       - 581.7
+     * - ``u_elem_input``
+       - 98
+       - 523.6
+       - 569.5
+       - 581.2
 - Flat insertion (596.6 ps at SS) and spread (112.7 ps) are just over the
   specification's 595 ps and 100 ps, and the levels' means are 32 ps apart against
   the plan's 30 ps, all on the partition budget rather than a partition tree.
