@@ -51,10 +51,11 @@ ci-rtl:
 
 # The top is synthesized against views of CI's own placed partition
 CI_VIEWS = $(abspath build/dbf_partition/views_ci)
+# ORFS's own make breaks under a parallel parent, so the flows run with -j1.
 ci-flow:
-	$(MAKE) partition-ci
-	$(MAKE) PARTITION_VARIANT=ci PARTITION_VIEWS=$(CI_VIEWS) partition-lef partition-views
-	$(MAKE) TOP_VARIANT=ci PARTITION_VIEWS=$(CI_VIEWS) top-synth
+	$(MAKE) -j1 partition-ci
+	$(MAKE) -j1 PARTITION_VARIANT=ci PARTITION_VIEWS=$(CI_VIEWS) partition-lef partition-views
+	$(MAKE) -j1 TOP_VARIANT=ci PARTITION_VIEWS=$(CI_VIEWS) top-synth
 	signoff run signoff/washita_dbf.toml --early build/washita_dbf/results/asap7/washita_dbf/ci/1_2_yosys.v \
 	  -D partition=build/dbf_partition/views_ci --out build/signoff/ci_washita_dbf_early -j $(ORFS_THREADS)
 
