@@ -26,3 +26,5 @@ top_cts_01,washita_dbf,clock tree with the partition view as written (top regist
 top_cts_01,washita_dbf,clock tree before repair (SS; placement parasitics),-117,-3998,-121,,,,38282,top_cts_01.rst
 top_cts_01,washita_dbf,clock tree after repair (SS and FF; placement parasitics),0,0,9,,,5501,39626,top_cts_01.rst
 top_cts_01,washita_dbf,global route after repair (SS and FF),0,0,10,0,,5522,39869,top_cts_01.rst
+dbf_partition_route,dbf_partition,clock tree and repair (SS setup; FF hold),-1,-1,10,,,5516,41366,dbf_partition_route.rst
+dbf_partition_route,dbf_partition,global route and repair (SS setup; FF hold),-1,-1,11,0,,5522,41436,dbf_partition_route.rst
