@@ -55,7 +55,7 @@ CI_VIEWS = $(abspath build/dbf_partition/views_ci)
 ci-flow:
 	$(MAKE) -j1 partition-ci
 	$(MAKE) -j1 PARTITION_VARIANT=ci PARTITION_VIEWS=$(CI_VIEWS) partition-lef partition-views
-	$(MAKE) -j1 TOP_VARIANT=ci PARTITION_VIEWS=$(CI_VIEWS) top-synth
+	$(MAKE) -j1 TOP_VARIANT=ci PARTITION_VIEWS=$(CI_VIEWS) PARTITION_LEF=$(CI_VIEWS)/dbf_partition.lef top-synth
 	signoff run signoff/washita_dbf.toml --early build/washita_dbf/results/asap7/washita_dbf/ci/1_2_yosys.v \
 	  -D partition=build/dbf_partition/views_ci --out build/signoff/ci_washita_dbf_early -j $(ORFS_THREADS)
 
