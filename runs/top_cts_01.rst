@@ -125,6 +125,13 @@ tree builder::
 
     [WARNING CTS-0132] -balance_levels is obsolete.
 
+The 47 clock gates sit on the macro tree with the partitions, clustered four at a
+time within 258 um. Clusters of one sink within 30 um (``-macro_clustering_size 1
+-macro_clustering_max_diameter 30``) crashed the tree builder::
+
+    5# cts::TritonCTS::writeClockNetsToDb(cts::TreeBuilder*, ...)
+    Command terminated by signal 11
+
 Repair
 ------
 
@@ -201,7 +208,12 @@ the multipliers of the synthesis filter up to 28 ps (98 endpoints in
      - 39,869
      - 560 (1.4%)
 
-Detailed routing was started on this database (run table).
+Detailed routing (``make top-route``) was started on this database at 4 threads.
+Its first pass reached 70% after 43 minutes, with 8,297 violations open and 15 GB
+of memory, and was stopped there::
+
+    Completing 70% with 8297 violations.
+    elapsed time = 00:42:47, memory = 15045.66 (MB).
 
 Open
 ----

@@ -56,6 +56,7 @@ top-cts: top-clock-views
 top-grt:
 	$(call top_orfs,PARTITION_VIEWS=$(TOP_CLOCK_VIEWS) do-grt)
 
+# Detailed routing from the global route, without routing globally again
 top-route:
 	$(call top_orfs,PARTITION_VIEWS=$(TOP_CLOCK_VIEWS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
