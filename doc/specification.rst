@@ -324,6 +324,64 @@ differ by 30 ps, so the top needs at most 380 ps and gets 400 ps. The partition 
 register inside the partition would shorten this path but would release the
 partitions one cycle after the top's own logic, so the reset is budgeted instead.
 
+Floorplan
+---------
+
+The partition outline is sized from its synthesized netlist, because the 54% target
+holds for the routed partition. For the current RTL (run ``dbf_partition_pipeline``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - um²
+   * - standard cells at synthesis
+     - 5,072
+   * - scan flip-flops in place of plain ones (3,962)
+     - 289
+   * - growth to routing, allowed 20%
+     - 1,072
+   * - taps and macros
+     - 2,122
+   * - total, at 54% of the core
+     - 8,555 of 15,843
+
+That gives a die of 140.280 x 116.904 um (1.2:1) with a core of 138.078 x 114.48 um.
+Both sides are 0.024 um over a multiple of 0.048 um, so the pins stay on their tracks in
+all four orientations at the top. The measured growth to global routing was 3% rather
+than 20%, which leaves the routed partition at 48.5%, so the next outline is
+132.936 x 110.760 um. The history macros stand at the west edge next to the analysis
+filter, the weight banks at the north-east corner and the sum macros at the south-east
+corner beside the east pins, every macro with its pins towards the logic. Signals route
+on M2 to M6, and the supply pins are on M6.
+
+The top's die is two partition heights, the 10 um middle channel and two 4.32 um
+margins high, and 1.5 times that wide. What is left between the partitions, after two
+10 um channels and the margins, is the centre column with ``lib0`` at the north,
+``lib1`` at the south and the adder-tree and broadcast registers in the middle row.
+With the 132.168 x 110.136 um partition of run ``top_floorplan_01`` the die was
+358.452 x 238.950 um and the column 65.5 um wide, with 9,000 um² of rows for about
+8,850 um² of the top's placed logic at 65% density, so the channels and margins take
+the rest. Signals route on M2 to M7. M7, M8 and M9 carry the grid, fed from a 50 um bump
+array for each rail.
+
+Clocking
+--------
+
+``core_clk`` enters at the south edge and is balanced in two steps. Inside a partition
+the tree may take 280 ps at SS, and the top's tree reaches the partition clock pins
+within 250 ps. The top's own registers are balanced to the partitions' registers (about
+530 ps at SS), not to the partition pins, because the sum and broadcast paths between
+the levels hold only a wire. Every memory's clock pin is tapped about 40 ps ahead of its
+input registers, which gives the memories their 50 ps of input hold at FF. In test mode
+the AHB half is clocked from ``core_clk`` through the test clock mux, and that branch is
+tapped so that its registers arrive with the core registers.
+
+The first trees (runs ``dbf_partition_cts`` and ``top_cts_01``) put the partition
+registers at 230 to 288 ps, the partition pins at 213 to 223 ps and the top's registers
+at a mean of 530 ps at SS. The flat insertion reached 596.6 ps and the flat spread
+112.7 ps, against 595 ps and 100 ps, so the balance is open work.
+
 Test
 ----
 
