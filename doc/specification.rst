@@ -377,7 +377,7 @@ input registers, which gives the memories their 50 ps of input hold at FF. In te
 the AHB half is clocked from ``core_clk`` through the test clock mux, and that branch is
 tapped so that its registers arrive with the core registers.
 
-The first trees (runs ``dbf_partition_cts`` and ``top_cts_01``) put the partition
+The first trees (runs ``dbf_partition_route`` and ``top_cts_01``) put the partition
 registers at 230 to 288 ps, the partition pins at 213 to 223 ps and the top's registers
 at a mean of 530 ps at SS. The flat insertion reached 596.6 ps and the flat spread
 112.7 ps, against 595 ps and 100 ps, so the balance is open work.
