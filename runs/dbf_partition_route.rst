@@ -152,12 +152,52 @@ placement on, where the outline had allowed 20%. With the measured growth,
 54% needs a core of 14,190 um2, which is a die of 132.936 x 110.760 um and a
 core of 130.734 x 108.54 um (402 rows).
 
+The flow was then run again through global route on that outline, from the
+same netlist, with ``config.mk`` copied and only ``DIE_AREA`` and
+``CORE_AREA`` changed. ``config.mk`` now holds this outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline (die, um)
+     - Utilization at global route
+     - Cells
+     - Registers at SS (ps)
+     - Hold buffers
+     - Tracks used
+     - Setup WNS at SS (ps)
+     - Hold WNS at FF (ps)
+   * - 140.280 x 116.904
+     - 48.5%
+     - 41,436
+     - 230.2 to 288.1
+     - 1,152
+     - 14.3%
+     - -1.1
+     - +10.6
+   * - 132.936 x 110.760
+     - 53.9%
+     - 41,286
+     - 233.9 to 282.3
+     - 1,083
+     - 16.1%
+     - +6.9
+     - +10.4
+
+On the smaller outline the detailed placement was at -8.2 ps on one
+endpoint (``u_multiply.g_beam[].u_multiply_ir.low_product``), which the
+placement repair fixed, and the tree's registers spread over 48 ps with a
+mean of 248.9 ps. Global route has no overflow (M2 33.4%, M3 27.8%, M4 8.0%,
+M5 2.8%, M6 1.7%), and the floorplan check passes at the routed stage. The
+macro clocks lead their input registers by 26 to 29 ps. Detailed routing has
+not been run on this outline.
+
 Detailed route
 --------------
 
-``make partition-route`` on four threads took 32 minutes for its first pass,
-which ended with 12,174 violations, mostly end-of-line keep-out and spacing
-on M2 and M3::
+Detailed routing was run on the first outline only. ``make partition-route``
+on four threads took 32 minutes for its first pass, which ended with 12,174
+violations, mostly end-of-line keep-out and spacing on M2 and M3::
 
     Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5
     CutSpcTbl            0      0      0      0      0     38      0     13      0
@@ -167,4 +207,7 @@ on M2 and M3::
     Short                0      3    874     27    119      2      9      1      9
     eolKeepOut           0      0   4953      0    290      0     43      0      0
 
-The second pass was at 8,998 violations at 40% after 12 minutes.
+The second pass, 30 minutes long, left 1,730 violations, and the router was
+in its third pass when this record was written. The router's own checker,
+fill, GDS and the sign-off run have not been run on a routed partition yet,
+and no LEF or Liberty view has been written from a routed database.

@@ -26,11 +26,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 941.18
 # Floorplan. The outline is 1.2:1, and both sides are 0.024 um more than a
 # multiple of the M4 and M5 pitch (0.048 um), so that pins stay on track when
 # the top mirrors the partition. The core keeps a margin of four rows.
-# Size (TAPS 3, two-stage multipliers): the synthesized cells (5,072 um2) plus
-# scan (289 um2, 3,962 flops) and 20% of growth to routing, with taps and
-# macros (2,122 um2), are 54% of the core.
-export DIE_AREA = 0 0 140.28 116.904
-export CORE_AREA = 1.08 1.08 139.158 115.56
+# Size (TAPS 3, two-stage multipliers): the cells at global route (5,522 um2,
+# 3% over the scan netlist, since timing is met from placement on), with taps
+# and macros (2,143 um2), are 54% of the core.
+export DIE_AREA = 0 0 132.936 110.76
+export CORE_AREA = 1.08 1.08 131.814 109.62
 export FOOTPRINT_TCL = $(PARTITION_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PARTITION_FLOW_DIR)/macros.tcl
