@@ -75,7 +75,7 @@ reason = "scan flops are swapped in after floorplanning and stitched after place
 # of clock-to-output, the rest wire and buffers over 100 to 150 um). With 30
 # ps between the levels' mean arrivals that is at most 380 ps, so the top gets
 # 400 ps and the partition 513 ps, enough for its reset tree to all its flops
-# (about 2,900, the farthest 110 um from the pin). The 550 ps of the data
+# (about 4,000, the farthest 110 um from the pin). The 550 ps of the data
 # ports left the partition 363 ps, 38 ps short at placement. 400 ps is also
 # above the 40% (376 ps) that every port takes at least.
 [[timing.port]]
