@@ -346,11 +346,12 @@ holds for the routed partition. For the current RTL (run ``dbf_partition_pipelin
    * - total, at 54% of the core
      - 8,555 of 15,843
 
-That gives a die of 140.280 x 116.904 um (1.2:1) with a core of 138.078 x 114.48 um.
-Both sides are 0.024 um over a multiple of 0.048 um, so the pins stay on their tracks in
-all four orientations at the top. The measured growth to global routing was 3% rather
-than 20%, which leaves the routed partition at 48.5%, so the next outline is
-132.936 x 110.760 um. The history macros stand at the west edge next to the analysis
+That gave a die of 140.280 x 116.904 um (1.2:1). The measured growth from the scan
+netlist to global routing was 3% rather than 20%, which left that partition at 48.5%, so
+the outline is now sized from the measured growth: 14,190 um² of core, a die of
+132.936 x 110.760 um, and 53.9% at global routing (run ``dbf_partition_route``). Both
+sides are 0.024 um over a multiple of 0.048 um, so the pins stay on their tracks in all
+four orientations at the top. The history macros stand at the west edge next to the analysis
 filter, the weight banks at the north-east corner and the sum macros at the south-east
 corner beside the east pins, every macro with its pins towards the logic. Signals route
 on M2 to M6, and the supply pins are on M6.
