@@ -207,7 +207,8 @@ violations, mostly end-of-line keep-out and spacing on M2 and M3::
     Short                0      3    874     27    119      2      9      1      9
     eolKeepOut           0      0   4953      0    290      0     43      0      0
 
-The second pass, 30 minutes long, left 1,730 violations, and the router was
-in its third pass when this record was written. The router's own checker,
+The second pass, 30 minutes long, left 1,730 violations and the third 1,164.
+The run was stopped six minutes into the fourth pass, since the outline it
+routes had been replaced. The router's own checker,
 fill, GDS and the sign-off run have not been run on a routed partition yet,
 and no LEF or Liberty view has been written from a routed database.

@@ -29,5 +29,5 @@ top_cts_01,washita_dbf,global route after repair (SS and FF),0,0,10,0,,5522,3986
 dbf_partition_route,dbf_partition,clock tree and repair (SS setup; FF hold),-1,-1,10,,,5516,41366,dbf_partition_route.rst
 dbf_partition_route,dbf_partition,global route and repair (SS setup; FF hold),-1,-1,11,0,,5522,41436,dbf_partition_route.rst
 top_cts_01,washita_dbf,detailed route stopped at 70% of its first pass (8297 violations open),,,,,,,,top_cts_01.rst
-dbf_partition_route,dbf_partition,detailed route pass 2 of the 140.280 x 116.904 um outline (stopped),,,,,1730,5522,41436,dbf_partition_route.rst
+dbf_partition_route,dbf_partition,detailed route pass 3 of the 140.280 x 116.904 um outline (stopped),,,,,1164,5522,41436,dbf_partition_route.rst
 dbf_partition_outline,dbf_partition,global route on 132.936 x 110.760 um (SS setup; FF hold),7,0,10,0,,5511,41286,dbf_partition_route.rst
