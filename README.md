@@ -8,9 +8,9 @@ with one time-shared IFFT and synthesis filter, and sends one 16-bit I/Q beam sa
 other cycle. It runs at 1.0625 GHz in ASAP7 with 28 SRAM macros, AHB-Lite configuration
 on `hclk` and an IEEE 1149.1 TAP for March C- BIST.
 
-![Placed top level](runs/top_place_04.png)
+![Placed top level](runs/top_place_05.png)
 
-The picture is the top's placement (run `top_place_04`): the four partitions at the
+The picture is the top's placement (run `top_place_05`): the four partitions at the
 corners, the band library and synthesis history macros in the centre column, the top's
 logic around them.
 
@@ -22,29 +22,40 @@ plan is [doc/design_review.rst](doc/design_review.rst), the test plan is
 
 ## Status
 
-The design is not signed off. Both levels have their full RTL, the bit-exact model, the
-testbench, constraints in every mode and a placed trial netlist. Clock trees, scan
-stitching in the flow, routing and the whole `signoff` run are the next work. Figures
-below come from the commit that carries this README unless a run is named.
+The design is not signed off. Both levels have their full RTL, the bit-exact model, two
+testbenches, constraints in every mode, and a placed design with its first clock tree and
+a global route without overflow. Detailed routing, GDS, scan stitching inside the flow
+and the whole `signoff` run are the next work, so `signoff/pending` has no rows yet: no
+whole run has produced items for it. The figures below come from commit `e032f02` and the
+runs it records (`runs/runs.csv`); each names its run.
 
-| Target | Specification | Measured | Source |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, OCV | 941 ps | partition -96 ps WNS placed (before the deeper pipeline); top -10 ps placed (`TAPS` 4) | `dbf_partition_placement_taps3`, `top_place_04` |
+| Core clock at SS with OCV | 941 ps | partition +6.9 ps after global route; top +0.01 ps after global route (placement parasitics) | `dbf_partition_route`, `top_cts_01` |
+| Hold at FF | met | partition +10.4 ps, top +10 ps (placement parasitics) | as above |
 | Throughput | 500 samples per 1,000 cycles | 500 | bench `test=workload` |
 | Band switch | within 330 cycles | at most 321 in simulation, 328 by design | bench `test=band_switch` |
 | BIST of all 28 macros | under 40,000 cycles | 2,644 | bench `test=bist` |
-| Cells (synthesis, `TAPS` 3) | partition 29,000, top 19,000 | partition 33,719; top 33,771 (`TAPS` 4) | `dbf_partition_synthesis`, `top_place_04` |
-| SLVT share | at most 28% | partition 23.6% placed; top 28.4% at synthesis | as above |
-| Partition floorplan | 1.2:1 at 54% routed | 1.2:1, 51.8% placed | `dbf_partition_placement_taps3` |
-| Top floorplan | 1.5:1, channels under 12 um | 1.5:1, 10 um channels | `top_floorplan_01` |
-| IR drop | top 1.9%, partition 0.5% | top 1.25% VDD, 1.44% VSS (vectorless estimate) | `top_place_04` |
-| Clock insertion and skew | 595 ps, 100 ps | not built | |
-| Scan chains | 8 per level, at most 1,000 flops, within 5% | stitching script exists, not in the flow | |
-| Hold at FF | met | not timed with a tree | |
+| Cells at `TAPS` 3 | partition 29,000, top 19,000 (estimates) | partition 40,904 synthesized, top 37,130 synthesized and 39,869 after global route | `dbf_partition_pipeline`, `top_place_05`, `top_cts_01` |
+| SLVT share | at most 28% | partition 15.9% placed; top 1.4% after global route | `dbf_partition_pipeline`, `top_cts_01` |
+| Partition floorplan | 1.2:1 at 54% routed | 132.936 x 110.760 um, 53.9% at global route | `dbf_partition_route` |
+| Top floorplan | 1.5:1, channels under 12 um, M7 | 1.5:1, 10 um channels, signals to M7 | `top_floorplan_01` |
+| Clock insertion, flat | 595 ps | 596.6 ps at SS (miss), resting on a 280 ps partition budget | `top_cts_01` |
+| Clock skew, flat | 100 ps | 112.7 ps at SS (miss) | `top_cts_01` |
+| IR drop | top 1.9%, partition 0.5% | top 1.47% VDD, 1.43% VSS (vectorless estimate) | `top_place_05` |
+| Scan chains | 8 a level, at most 1,000 flops, within 5% | 8 chains of 317 to 318 (partition) and 631 to 632 (top), shift simulation passes on all 40 | `scan_stitch_01` (copies of placed databases) |
+| Scan wiring | under 3% of signal wire | 3.68% partition, 4.47% top (miss) | `scan_stitch_01` |
 | Mutants | 85% of 30, 70% of 20 control | partition 27/30 and 19/20, top 29/30 and 17/20 | `make ci` |
-| Coverage | 90% lines and branches | partition 99.5% and 99.4%, top 99.4% and 99.3% | `signoff --only coverage` |
+| Coverage | 90% of lines and branches | partition 99.5% and 99.4%, top 99.4% and 99.3% | `signoff --only coverage` |
 
-Open items stand in `signoff/pending` once the whole sign-off has run at each level.
+Every timing figure uses the memories' typical-only views with a 10% derate, and the
+top's figures use a partition view from placement with a 280 ps clock budget in place of
+its tree, so they are estimates. Known misses besides those in the table: the partition tree is 282 ps deep and skews 48
+ps against the plan's 280 ps and 35 ps, shift-mode hold at the top misses by 23 ps at
+SS on `hwdata` into the bridge, and detailed routing of both levels was stopped before it
+finished (`dbf_partition_route`, `top_cts_01`). The cell estimates of the plan are far
+below the design at the smallest allowed `TAPS`; the counts for each `TAPS` tried are in
+`dbf_partition_synthesis`.
 
 ## Tools
 
