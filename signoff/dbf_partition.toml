@@ -46,6 +46,12 @@ files = ["tb/dbf_partition_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=stream", "+test=switch", "+test=dropped", "+test=bist", "+test=cut"]
 
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches of the scan chains, at each change of clock branch and at the end of every chain, so that the next stage, inside the top, samples on the same edge"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -54,6 +54,12 @@ lib = { slow = "$partition/dbf_partition_slow.lib", typical = "$partition/dbf_pa
 
 # Clock-domain crossings
 
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches of the scan chains, at each change of clock branch in the top's own chains"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]

@@ -57,13 +57,13 @@ def on_track(value):
 
 
 def through_buffers(net):
-    """The net that drives this one through any chain of buffers"""
+    """The net that drives this one through any chain of buffers and lockup latches"""
     for _ in range(50):
         drivers = [it for it in net.getITerms() if it.isOutputSignal()]
-        if not drivers or not drivers[0].getInst().getMaster().getName().startswith(("BUF", "HB")):
+        if not drivers or not drivers[0].getInst().getMaster().getName().startswith(("BUF", "HB", "DLL")):
             return net
         buffer = drivers[0].getInst()
-        net = next(it.getNet() for it in buffer.getITerms() if it.isInputSignal())
+        net = next(it.getNet() for it in buffer.getITerms() if it.isInputSignal() and it.getMTerm().getName() in ("A", "D"))
     return net
 
 

@@ -41,7 +41,11 @@ export PDN_TCL = $(PARTITION_FLOW_DIR)/pdn.tcl
 
 # Placement. Buffers and ties that a step adds join the supplies at once.
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW_DIR)/supply_connect.tcl
+# Scan: 8 chains stitched in placement order, each ending on a lockup latch
+# since the top's first flop may sit on another branch
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 8
+export SCAN_END_LOCKUP = 1
 export POST_RESIZE_TCL = $(COMMON_FLOW_DIR)/supply_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/supply_connect.tcl
 export MIN_ROUTING_LAYER = M2

@@ -62,6 +62,13 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 # Congestion is judged by global routing instead.
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# Scan: the top's own flops in 8 chains on scan_in and scan_out[7:0]. They end
+# at ports, so no end latch; the partitions' chains take scan_out[39:8].
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 8
+export SCAN_FIRST_BIT = 0
+export SCAN_END_LOCKUP = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -76,3 +83,11 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Final
+# The partitions' layout comes from their own GDS. The stock drop analysis
+# stops on M8 and M9, which have no resistance in the platform, and drop is
+# analysed from the bumps by ir.tcl instead.
+export ADDITIONAL_GDS = $(PARTITION_VIEWS)/dbf_partition.gds
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
