@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Scan shift simulation of a stitched database against its chain description.
 
-    scan_shift.py DATABASE.odb CHAINS.json WORK_DIR [--models FILE ...]
+    scan_shift.py DATABASE.odb CHAINS.json WORK_DIR [--netlist FILE] [--models FILE ...]
 
 Prints SCAN SHIFT PASS, or SCAN SHIFT FAIL with the first mismatch of each chain.
 """
@@ -66,7 +66,7 @@ def ports_of(path):
     return found
 
 
-def cell_models(netlist, work):
+def cell_models(netlists, work):
     """Liberty models of the kit's cells, with clock gates written here"""
     libraries = []
     for kind in LIBRARY_KINDS:
@@ -83,7 +83,9 @@ def cell_models(netlist, work):
 
     text = open(os.path.join(work, "liberty_cells.v")).read()
     modules = re.findall(r"^module .*?^endmodule\n", text, flags=re.S | re.M)
-    used = set(re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s", open(netlist).read(), flags=re.M))
+    used = set()
+    for netlist in netlists:
+        used |= set(re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s", open(netlist).read(), flags=re.M))
     kept = [m for m in modules if not m.startswith("module ICG")]
     gates = sorted(name for name in used if name.startswith("ICG"))
     path = os.path.join(work, "cells.v")
@@ -170,26 +172,30 @@ def main():
     parser.add_argument("database")
     parser.add_argument("description")
     parser.add_argument("work")
-    parser.add_argument("--models", nargs="*", default=[], help="macro models")
+    parser.add_argument("--netlist", help="the level's netlist (6_final.v); written from the database if left out")
+    parser.add_argument("--models", nargs="*", default=[], help="macro models and hardened blocks' netlists")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
     work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
     description = json.load(open(args.description))
 
-    # Netlist and ports of the stitched database
-    netlist = os.path.join(work, "netlist.v")
+    # Ports of the stitched database, and its netlist unless one is given
+    written = os.path.join(work, "netlist.v")
     ports_file = os.path.join(work, "ports.txt")
     with open(os.path.join(work, "netlist.tcl"), "w") as stream:
-        stream.write(NETLIST_TCL.format(database=os.path.abspath(args.database), netlist=netlist, ports=ports_file))
+        stream.write(NETLIST_TCL.format(database=os.path.abspath(args.database), netlist=written, ports=ports_file))
     run(["openroad", "-no_init", "-no_splash", "-exit", os.path.join(work, "netlist.tcl")], os.path.join(work, "netlist.log"))
     ports = ports_of(ports_file)
+    netlist = os.path.abspath(args.netlist) if args.netlist else written
+    if not os.path.isfile(netlist):
+        sys.exit(f"scan_shift.py: no netlist {netlist}")
 
-    cells = cell_models(netlist, work)
+    models = [os.path.abspath(m) for m in args.models]
+    cells = cell_models([netlist] + models, work)
     bench = testbench(description, ports, description["design"], work)
 
     # Build and run
-    models = [os.path.abspath(m) for m in args.models]
     build = os.path.join(work, "obj")
     run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
          "--top-module", "scan_shift_tb", "-j", str(args.threads), "--Mdir", build,

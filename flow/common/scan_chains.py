@@ -199,9 +199,11 @@ def main():
     args = parser.parse_args()
     database, output = args.database, args.output
     blocks = {}
+    sources = {}
     for entry in args.block:
         master, path = entry.split("=", 1)
         blocks[master] = json.load(open(path))
+        sources[master] = {"description": path, "database": blocks[master].get("database")}
     tech = openroad.Tech()
     design = openroad.Design(tech)
     design.readDb(database)
@@ -214,6 +216,7 @@ def main():
         "generator": "flow/common/scan_chains.py",
         "database": database,
         "design": block.getName(),
+        "blocks": sources,
         "shift": {"test_mode": 1, "scan_en": 1, "clock": "core_clk"},
         "notes": "Position 1 is next to the scan input. A cell's inversion is the parity from the "
                  "scan input to its QN pin; a chain's inversion is the parity from its scan input "

@@ -12,10 +12,10 @@ import os
 import sys
 
 import odb
-import openroad
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from scan_chains import ChainError, PASS_THROUGH, escaped, master_name, plain, trace  # noqa: E402
+from scan_wire import enable_wire as scan_enable_wire, measure  # noqa: E402
 
 failures = []
 
@@ -35,30 +35,6 @@ def driver_through_buffers(net):
     return None
 
 
-def is_clock_net(net):
-    if net.getSigType() == "CLOCK":
-        return True
-    return any(i.getMTerm().getName() in ("CLK", "clk") and not i.isOutputSignal() for i in net.getITerms())
-
-
-def steiner_length(net, builder, dbu):
-    xs, ys = [], []
-    for iterm in net.getITerms():
-        found, x, y = iterm.getAvgXY()
-        if found:
-            xs.append(x)
-            ys.append(y)
-    for bterm in net.getBTerms():
-        box = bterm.getBBox()
-        xs.append(box.xCenter())
-        ys.append(box.yCenter())
-    if len(xs) < 2:
-        return 0.0
-    if len(xs) <= 3:
-        return (max(xs) - min(xs) + max(ys) - min(ys)) / dbu
-    return builder.makeSteinerTree(xs, ys, 0).length / dbu
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("database")
@@ -73,11 +49,13 @@ def main():
     parser.add_argument("--scan-enable", default="scan_en")
     args = parser.parse_args()
 
-    tech = openroad.Tech()
-    design = openroad.Design(tech)
-    design.readDb(args.database)
-    block = design.getBlock()
-    dbu = block.getDbUnitsPerMicron()
+    if not os.path.isfile(args.database):
+        report(False, "database", f"no file {args.database}")
+        print("SCAN CHECK FAILED: no database")
+        sys.exit(1)
+    database = odb.dbDatabase.create()
+    odb.read_db(database, args.database)
+    block = database.getChip().getBlock()
 
     # Chains, traced from the ports
     try:
@@ -152,24 +130,18 @@ def main():
            if enable is None or driver_through_buffers(block.findInst(escaped(cell["name"])).findITerm("SE").getNet()) != enable]
     report(not off, "scan enable", f"every SE on {args.scan_enable}" if not off else f"{len(off)} SE pins elsewhere, e.g. {off[:3]}")
 
-    # Scan wiring against signal wiring, both estimated from placement
-    builder = design.getSteinerTreeBuilder()
-    builder.setAlpha(0.0)
-    signal = 0.0
-    enable_wire = 0.0
-    for net in block.getNets():
-        if net.getSigType() != "SIGNAL" or is_clock_net(net):
-            continue
-        length = steiner_length(net, builder, dbu)
-        signal += length
-        if enable is not None and driver_through_buffers(net) == enable:
-            enable_wire += length
-    scan_wire = sum(chain["wire_um"] for chain in chains)
-    share = 100.0 * scan_wire / signal if signal else 100.0
-    report(share < args.wire_share, "scan wiring",
-           f"{scan_wire:.0f} um of chain links is {share:.2f}% of {signal:.0f} um of signal wire "
-           f"(Steiner estimate, clocks out; under {args.wire_share}%)")
-    print(f"note  scan enable tree {enable_wire:.0f} um ({100.0 * enable_wire / signal:.2f}%), counted as signal wire")
+    # Scan wiring against signal wiring, routed where the database is
+    figures = measure(block)
+    signal = figures["signal_um"]
+    share = 100.0 * figures["scan_um"] / signal if signal else 100.0
+    how = {"routed": "routed", "hpwl": "HPWL before routing"}.get(figures["method"], "partly routed")
+    report(figures["method"] != "mixed" and share < args.wire_share, "scan wiring",
+           f"{figures['scan_um']:.0f} um ({figures['scan_only_um']:.0f} um on scan-only nets, "
+           f"{figures['scan_shared_um']:.0f} um of scan branches of shared nets) is {share:.2f}% of "
+           f"{signal:.0f} um of signal wire, {how} (under {args.wire_share}%)")
+    enable_wire = scan_enable_wire(block, figures["method"], args.scan_enable)
+    print(f"note  scan enable tree {enable_wire:.0f} um ({100.0 * enable_wire / signal if signal else 0:.2f}%), "
+          f"counted as signal wire")
 
     print(f"{'SCAN CHECK FAILED' if failures else 'SCAN CHECK PASSED'}: {len(failures)} failed on {args.database}")
     sys.exit(1 if failures else 0)

@@ -1,11 +1,4 @@
-"""Scan wiring against signal wiring, from the routing where a database has it.
-
-A net that only scan uses (a lockup latch's output, a scan port's net, a hold
-buffer's net on a shift path) counts whole. Most scan links share the launching
-flop's QN net with its functional loads, and such a net counts with the wire
-that its scan loads alone need: on a routed net the branches that serve only
-those loads, before routing the half-perimeter that they add.
-"""
+"""Scan wiring against signal wiring, from the routing where a database has it."""
 
 import re
 from collections import defaultdict
@@ -82,14 +75,9 @@ def pin_boxes(term):
             for box in bpin.getBoxes():
                 boxes.append((box.getTechLayer().getName(), box))
         return boxes
-    transform = term.getInst().getTransform()
-    for mpin in term.getMTerm().getMPins():
-        for box in mpin.getGeometry():
-            if box.getTechLayer() is None:
-                continue
-            rect = box.getBox()
-            transform.apply(rect)
-            boxes.append((box.getTechLayer().getName(), rect))
+    for layer, rect in term.getGeometries():
+        if layer is not None:
+            boxes.append((layer.getName(), rect))
     return boxes
 
 
@@ -114,6 +102,7 @@ class RoutedTree:
 
     def __init__(self, wire):
         self.edges = defaultdict(dict)
+        segments = []
         decoder = odb.dbWireDecoder()
         decoder.begin(wire)
         by_id = {}
@@ -136,9 +125,9 @@ class RoutedTree:
             elif op in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
                 x, y = decoder.getPoint()[:2] if op == odb.dbWireDecoder.POINT else decoder.getPoint_ext()[:2]
                 node = (x, y, layer)
-                if previous is not None and previous != node:
-                    self.join(previous, node, abs(x - previous[0]) + abs(y - previous[1]))
                 self.edges[node]
+                if previous is not None and previous != node:
+                    segments.append((previous, node))
                 by_id[decoder.getJunctionId()] = node
                 previous = node
             elif op in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
@@ -150,6 +139,23 @@ class RoutedTree:
                     self.join(previous, node, 0)
                     previous = node
                     by_id[decoder.getJunctionId()] = node
+
+        # The router joins a path to the middle of another, or drops a via onto
+        # it, without a point there, so each segment is cut at every node on it.
+        on_layer = defaultdict(list)
+        for node in self.edges:
+            on_layer[node[2]].append(node)
+        for a, b in segments:
+            if a[0] == b[0]:
+                low, high = sorted((a[1], b[1]))
+                inside = [n for n in on_layer[a[2]] if n[0] == a[0] and low < n[1] < high]
+                points = sorted([a, b] + inside, key=lambda n: n[1])
+            else:
+                low, high = sorted((a[0], b[0]))
+                inside = [n for n in on_layer[a[2]] if n[1] == a[1] and low < n[0] < high]
+                points = sorted([a, b] + inside, key=lambda n: n[0])
+            for u, v in zip(points, points[1:]):
+                self.join(u, v, abs(u[0] - v[0]) + abs(u[1] - v[1]))
 
     def join(self, a, b, length):
         self.edges[a][b] = length
@@ -199,6 +205,12 @@ class RoutedTree:
 
 def measure(block, out_stem="scan_out"):
     """Scan and signal wirelength in um, the method, and counts of the nets.
+
+    A net that only scan uses (a lockup latch's output, a scan port's net, a
+    hold buffer on a shift path) counts whole. Most links share the launching
+    flop's QN net with its functional loads, and there only the wire that the
+    scan loads alone need is counted: on a routed net the branches that serve
+    nothing else, before routing the half-perimeter that they add.
 
     The method is 'routed' when every signal net with two or more pins has
     routing, 'hpwl' when none has, and 'mixed' otherwise (which the checks
