@@ -8,11 +8,12 @@ SIGNOFF_THREADS ?= 8
 
 include flow/dbf_partition/dbf_partition.mk
 include flow/washita_dbf/washita_dbf.mk
+include flow/common/scan.mk
 
 # Partition views by absolute path, because ORFS runs in its own folder
 PARTITION_VIEWS = $(abspath build/dbf_partition/views)
 
-.PHONY: ci ci-rtl ci-flow model-test fourstate partition-scan top-scan bench-partition bench-top signoff signoff-partition signoff-top
+.PHONY: ci ci-rtl ci-flow model-test fourstate bench-partition bench-top signoff signoff-partition signoff-top
 
 # Reference model against floating-point math
 model-test:
@@ -32,12 +33,12 @@ fourstate:
 	grep -q "^FOURSTATE FAIL" build/fourstate/bad.log
 	@echo "four-state check passed, and failed without trst_n as it must"
 
-# Bench, mutants and the lock at each level, on RTL alone
+# Bench, coverage, mutants and the lock at each level, on RTL alone
 bench-partition:
-	signoff run signoff/dbf_partition.toml --only lock,design,bench,mutants --out build/signoff/ci_dbf_partition -j $(SIGNOFF_THREADS)
+	signoff run signoff/dbf_partition.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_dbf_partition -j $(SIGNOFF_THREADS)
 
 bench-top:
-	signoff run signoff/washita_dbf.toml --only lock,design,bench,mutants --out build/signoff/ci_washita_dbf -j $(SIGNOFF_THREADS)
+	signoff run signoff/washita_dbf.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_washita_dbf -j $(SIGNOFF_THREADS)
 
 # Everything that CI holds each landing to: the RTL checks and the flows side by side
 ci:
@@ -68,23 +69,3 @@ signoff-partition:
 
 signoff-top:
 	signoff run signoff/washita_dbf.toml -j $(SIGNOFF_THREADS)
-
-# Scan chains of a stitched database: description, targets and shift simulation
-PARTITION_SCAN = $(PARTITION_WORK)/scan
-PARTITION_SCAN_DB ?= $(PARTITION_RESULTS)/3_place.odb
-partition-scan:
-	@mkdir -p $(PARTITION_SCAN)
-	$(PARTITION_OPENROAD) -python flow/common/scan_chains.py $(PARTITION_SCAN_DB) $(PARTITION_SCAN)/chains.json
-	$(PARTITION_OPENROAD) -python flow/common/scan_check.py $(PARTITION_SCAN_DB)
-	$(PYTHON) scripts/scan_shift.py $(PARTITION_SCAN_DB) $(PARTITION_SCAN)/chains.json $(PARTITION_SCAN)/shift \
-	  --models tb/models/fakeram_256x64.sv tb/models/fakeregfile_64x64.sv tb/models/fakeregfile_32x46.sv --threads $(ORFS_THREADS)
-
-TOP_SCAN = $(TOP_WORK)/scan
-TOP_SCAN_DB ?= $(TOP_RESULTS)/3_place.odb
-top-scan:
-	@mkdir -p $(TOP_SCAN)
-	$(TOP_OPENROAD) -python flow/common/scan_chains.py $(TOP_SCAN_DB) $(TOP_SCAN)/chains.json --chains 40 \
-	  --block dbf_partition=$(PARTITION_SCAN)/chains.json
-	$(TOP_OPENROAD) -python flow/common/scan_check.py $(TOP_SCAN_DB) --end-lockup 0
-	$(PYTHON) scripts/scan_shift.py $(TOP_SCAN_DB) $(TOP_SCAN)/chains.json $(TOP_SCAN)/shift \
-	  --models tb/models/*.sv $(PARTITION_SCAN)/shift/netlist.v --threads $(ORFS_THREADS)

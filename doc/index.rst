@@ -9,3 +9,4 @@ Washita-DBF
    integration
    design_review
    verification
+   production_test

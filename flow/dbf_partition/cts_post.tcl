@@ -126,6 +126,52 @@ dict for {macro_name pins} $tapped {
   puts [format "Macro clock %-36s on %-36s %6.1f ps at %5.1f um, its input registers %6.1f ps (%d)" \
     $macro_name [$best getName] $best_arrival $best_distance $register_arrival [llength $arrivals]]
 }
+
+# Chain end latches. Each scan_out port is timed in the functional mode too,
+# where the latch opens half a period after its last flop and the port keeps
+# only 60% of the period: 65 ps short on the register tree. The latch moves
+# beside its port and is clocked about 100 ps ahead of the registers, which
+# is safe because it closes on the same edge that launches its data.
+set end_lead 100.0
+set register_arrivals {}
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm CLK]
+  if {$pin ne "NULL" && [$inst findITerm SI] ne "NULL"} {
+    lappend register_arrivals [clock_arrival [$inst getName]/CLK]
+  }
+}
+set end_target [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals] - $end_lead}]
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_out*} [$bterm getName]]} {
+    continue
+  }
+  set driver [net_driver [$bterm getNet]]
+  if {$driver eq "NULL" || ![string match DLL* [[[$driver getInst] getMaster] getName]]} {
+    error "cts_post.tcl: [$bterm getName] is not driven by a lockup latch"
+  }
+  set latch [$driver getInst]
+  set port_box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set latch_x [expr {max([$core xMin], min([$core xMax] - 2000, [$port_box xCenter]))}]
+  set latch_y [expr {max([$core yMin], min([$core yMax] - 2000, [$port_box yCenter]))}]
+  $latch setLocation $latch_x $latch_y
+  set best ""
+  set best_error 1e9
+  foreach candidate $tree_nets {
+    lassign $candidate net arrival x y
+    set distance [expr {abs($x - double($latch_x) / $dbu) + abs($y - double($latch_y) / $dbu)}]
+    set error [expr {abs($arrival - $end_target) + 0.5 * $distance}]
+    if {$error < $best_error} {
+      set best $net
+      set best_arrival $arrival
+      set best_distance $distance
+      set best_error $error
+    }
+  }
+  [$latch findITerm CLK] connect $best
+  puts [format "Chain end %-14s %-18s on %-36s %6.1f ps at %5.1f um, target %6.1f ps" \
+    [$bterm getName] [$latch getName] [$best getName] $best_arrival $best_distance $end_target]
+}
 estimate_parasitics -placement
 
 # Setup and hold repair with the tree

@@ -22,7 +22,7 @@ PARTITION_CHECK_STAGE ?= placed
 .PHONY: partition-synth partition-floorplan partition-place-gp partition-place partition-place-repair \
 	partition-cts partition-grt partition-route partition-final \
 	partition-flow-checks partition-floorplan-check partition-early partition-ci \
-	partition-lef partition-views partition-report partition-image partition-clean
+	partition-lef partition-views partition-handoff partition-report partition-image partition-clean
 
 # Stages; each saves its database, and make restarts from the one that changed
 partition-synth:
@@ -110,6 +110,17 @@ partition-views: $(PARTITION_WORK)/libs_WC.txt $(PARTITION_WORK)/libs_BC.txt $(P
 	    $(PARTITION_OPENROAD) flow/dbf_partition/views.tcl > $(PARTITION_LOGS)/views_$$name.log 2>&1 || exit 1; \
 	  echo "$(PARTITION_VIEWS)/dbf_partition_$$name.lib"; \
 	done
+
+# Hand-off views of the routed partition: LEF, Liberty a corner each, GDS,
+# netlist, SPEF and SDC, as the top and its sign-off read them
+PARTITION_FINAL = $(PARTITION_RESULTS)/6_final
+partition-handoff:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) PARTITION_ABSTRACT_DB=$(PARTITION_FINAL).odb partition-lef
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) PARTITION_CHECK_DB=$(PARTITION_FINAL).odb partition-views
+	cp $(PARTITION_FINAL).gds $(PARTITION_VIEWS)/dbf_partition.gds
+	cp $(PARTITION_FINAL).v $(PARTITION_VIEWS)/dbf_partition.v
+	cp $(PARTITION_FINAL).spef $(PARTITION_VIEWS)/dbf_partition.spef
+	cp $(PARTITION_FINAL).sdc $(PARTITION_VIEWS)/dbf_partition.sdc
 
 # Cells, flops, area and worst paths of the checked database, functional mode at SS
 partition-report: $(PARTITION_WORK)/libs_WC.txt

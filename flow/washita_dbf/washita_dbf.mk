@@ -18,7 +18,7 @@ export PARTITION_LEF ?= $(PARTITION_VIEWS)/dbf_partition.lef
 TOP_ORFS_ARGS ?=
 top_orfs = $(call orfs,$(TOP_CONFIG),$(TOP_WORK),FLOW_VARIANT=$(TOP_VARIANT) $(TOP_ORFS_ARGS) $(1))
 
-.PHONY: top-synth top-floorplan top-place top-place-repair top-clock-views top-cts top-grt top-route top-clock-report top-reports top-ir top-picture top-early top-clean
+.PHONY: top-synth top-floorplan top-place top-place-repair top-clock-views top-cts top-grt top-route top-final top-clock-report top-reports top-ir top-picture top-early top-clean
 
 # Stages. Each after synthesis runs on the database of the one before, so that
 # an RTL commit during a run never restarts synthesis halfway.
@@ -59,6 +59,10 @@ top-grt:
 # Detailed routing from the global route, without routing globally again
 top-route:
 	$(call top_orfs,PARTITION_VIEWS=$(TOP_CLOCK_VIEWS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# Fill, final report and GDS with the partitions' layout merged
+top-final:
+	$(call top_orfs,PARTITION_VIEWS=$(TOP_CLOCK_VIEWS) ADDITIONAL_GDS=$(PARTITION_VIEWS)/dbf_partition.gds do-finish do-gds)
 
 # Clock arrivals at SS and FF in the functional and shift modes
 top-clock-report:
