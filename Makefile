@@ -8,6 +8,7 @@ SIGNOFF_THREADS ?= 8
 
 include flow/dbf_partition/dbf_partition.mk
 include flow/washita_dbf/washita_dbf.mk
+include flow/washita_dbf/flat_timing.mk
 include flow/common/scan.mk
 
 # Partition views by absolute path, because ORFS runs in its own folder
@@ -61,11 +62,36 @@ ci-flow:
 	signoff run signoff/washita_dbf.toml --early build/washita_dbf/results/asap7/washita_dbf/ci/1_2_yosys.v \
 	  -D partition=build/dbf_partition/views_ci --out build/signoff/ci_washita_dbf_early -j $(ORFS_THREADS)
 
-# Whole sign-off, from a clean checkout to GDS at both levels
-signoff: signoff-partition signoff-top
+# Whole sign-off, from a clean checkout to GDS at both levels. The flows run
+# at a pinned thread count, since their results repeat only at a fixed one.
+FLOW_THREADS ?= 8
+PARTITION_STAGES = partition-synth partition-floorplan partition-place partition-place-repair \
+	partition-cts partition-grt partition-route partition-final
+TOP_STAGES = top-synth top-floorplan top-place top-place-repair top-cts top-grt top-route top-final
+
+signoff:
+	$(MAKE) -j1 ORFS_THREADS=$(FLOW_THREADS) $(PARTITION_STAGES)
+	$(MAKE) -j1 partition-handoff
+	$(MAKE) -j1 ORFS_THREADS=$(FLOW_THREADS) $(TOP_STAGES)
+	$(MAKE) -j1 signoff-checks
+
+# Sign-off of each level, then the project's own checks. Every step runs, and
+# the summary fails if any did.
+SIGNOFF_CHECKS = signoff-partition signoff-top flat-timing scan-partition scan-top targets-top \
+	partition-targets fourstate
+signoff-checks:
+	@mkdir -p build/signoff; rm -f build/signoff/summary.txt
+	@status=0; for check in $(SIGNOFF_CHECKS); do \
+	  if $(MAKE) -j1 $$check > build/signoff/$$check.log 2>&1; then result=passed; else result=FAILED; status=1; fi; \
+	  printf '%-20s %s (build/signoff/%s.log)\n' $$check $$result $$check | tee -a build/signoff/summary.txt; \
+	done; exit $$status
 
 signoff-partition:
 	signoff run signoff/dbf_partition.toml -j $(SIGNOFF_THREADS)
 
 signoff-top:
 	signoff run signoff/washita_dbf.toml -j $(SIGNOFF_THREADS)
+
+# Floorplan and scan targets of the routed partition
+partition-targets:
+	$(MAKE) -j1 PARTITION_CHECK_DB=$(PARTITION_RESULTS)/6_final.odb PARTITION_CHECK_STAGE=routed partition-floorplan-check

@@ -44,7 +44,7 @@ partition-place-repair:
 
 # Clock tree from the repaired placement, then routing and the final database
 partition-cts:
-	cp $(PARTITION_RESULTS)/3_6_place_repair_timing.odb $(PARTITION_RESULTS)/3_place.odb
+	cp -p $(PARTITION_RESULTS)/3_6_place_repair_timing.odb $(PARTITION_RESULTS)/3_place.odb
 	$(call partition_orfs,cts)
 
 partition-grt:

@@ -55,6 +55,13 @@ set sta_gated_clock_checks_enabled 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# With SE held at 1 OpenSTA passes no edge through an ICG, which would leave
+# every gated register of the shift mode unclocked. The enable is left free
+# here instead, so shift paths are timed together with the capture paths.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+
 # The top's SDC gives its own memories the 10% derate of a typical-only view.
 # The partition memories have such views too, so they get it here as well.
 set partition_macros [get_lib_cells {*/fakeram_256x64 */fakeregfile_32x46}]
