@@ -118,5 +118,5 @@ reason = "scan flops are swapped in at the floorplan and stitched in placement o
 # (written by flow/washita_dbf/bump_sources.tcl)
 
 [power]
-sources.VDD = [["M9", 11.440, 13.440], ["M9", 11.440, 19.440], ["M9", 11.440, 25.440], ["M9", 14.080, 13.440], ["M9", 14.080, 19.440], ["M9", 14.080, 25.440], ["M9", 16.720, 13.440], ["M9", 16.720, 19.440], ["M9", 16.720, 25.440], ["M9", 19.360, 13.440], ["M9", 19.360, 19.440], ["M9", 19.360, 25.440], ["M9", 22.000, 13.440], ["M9", 22.000, 19.440], ["M9", 22.000, 25.440], ["M9", 11.440, 63.440], ["M9", 11.440, 69.440], ["M9", 11.440, 75.440], ["M9", 14.080, 63.440], ["M9", 14.080, 69.440], ["M9", 14.080, 75.440], ["M9", 16.720, 63.440], ["M9", 16.720, 69.440], ["M9", 16.720, 75.440], ["M9", 19.360, 63.440], ["M9", 19.360, 69.440], ["M9", 19.360, 75.440], ["M9", 22.000, 63.440], ["M9", 22.000, 69.440], ["M9", 22.000, 75.440], ["M9", 11.440, 113.440], ["M9", 11.440, 119.440], ["M9", 11.440, 125.440], ["M9", 14.080, 113.440], ["M9", 14.080, 119.440], ["M9", 14.080, 125.440], ["M9", 16.720, 113.440], ["M9", 16.720, 119.440], ["M9", 16.720, 125.440], ["M9", 19.360, 113.440], ["M9", 19.360, 119.440], ["M9", 19.360, 125.440], ["M9", 22.000, 113.440], ["M9", 22.000, 119.440], ["M9", 22.000, 125.440], ["M9", 11.440, 163.440], ["M9", 11.440, 169.440], ["M9", 11.440, 175.440], ["M9", 14.080, 163.440], ["M9", 14.080, 169.440], ["M9", 14.080, 175.440], ["M9", 16.720, 163.440], ["M9", 16.720, 169.440], ["M9", 16.720, 175.440], ["M9", 19.360, 163.440], ["M9", 19.360, 169.440], ["M9", 19.360, 175.440], ["M9", 22.000, 163.440], ["M9", 22.000, 169.440], ["M9", 22.000, 175.440], ["M9", 11.440, 213.440], ["M9", 11.440, 219.440], ["M9", 11.440, 225.440], ["M9", 14.080, 213.440], ["M9", 14.080, 219.440], ["M9", 14.080, 225.440], ["M9", 16.720, 213.440], ["M9", 16.720, 219.440], ["M9", 16.720, 225.440], ["M9", 19.360, 213.440], ["M9", 19.360, 219.440], ["M9", 19.360, 225.440], ["M9", 22.000, 213.440], ["M9", 22.000, 219.440], ["M9", 22.000, 225.440], ["M9", 61.440, 13.440], ["M9", 61.440, 19.440], ["M9", 61.440, 25.440], ["M9", 64.080, 13.440], ["M9", 64.080, 19.440], ["M9", 64.080, 25.440], ["M9", 66.720, 13.440], ["M9", 66.720, 19.440], ["M9", 66.720, 25.440], ["M9", 69.360, 13.440], ["M9", 69.360, 19.440], ["M9", 69.360, 25.440], ["M9", 72.000, 13.440], ["M9", 72.000, 19.440], ["M9", 72.000, 25.440], ["M9", 61.440, 63.440], ["M9", 61.440, 69.440], ["M9", 61.440, 75.440], ["M9", 64.080, 63.440], ["M9", 64.080, 69.440], ["M9", 64.080, 75.440], ["M9", 66.720, 63.440], ["M9", 66.720, 69.440], ["M9", 66.720, 75.440], ["M9", 69.360, 63.440], ["M9", 69.360, 69.440], ["M9", 69.360, 75.440], ["M9", 72.000, 63.440], ["M9", 72.000, 69.440], ["M9", 72.000, 75.440], ["M9", 61.440, 113.440], ["M9", 61.440, 119.440], ["M9", 61.440, 125.440], ["M9", 64.080, 113.440], ["M9", 64.080, 119.440], ["M9", 64.080, 125.440], ["M9", 66.720, 113.440], ["M9", 66.720, 119.440], ["M9", 66.720, 125.440], ["M9", 69.360, 113.440], ["M9", 69.360, 119.440], ["M9", 69.360, 125.440], ["M9", 72.000, 113.440], ["M9", 72.000, 119.440], ["M9", 72.000, 125.440], ["M9", 61.440, 163.440], ["M9", 61.440, 169.440], ["M9", 61.440, 175.440], ["M9", 64.080, 163.440], ["M9", 64.080, 169.440], ["M9", 64.080, 175.440], ["M9", 66.720, 163.440], ["M9", 66.720, 169.440], ["M9", 66.720, 175.440], ["M9", 69.360, 163.440], ["M9", 69.360, 169.440], ["M9", 69.360, 175.440], ["M9", 72.000, 163.440], ["M9", 72.000, 169.440], ["M9", 72.000, 175.440], ["M9", 61.440, 213.440], ["M9", 61.440, 219.440], ["M9", 61.440, 225.440], ["M9", 64.080, 213.440], ["M9", 64.080, 219.440], ["M9", 64.080, 225.440], ["M9", 66.720, 213.440], ["M9", 66.720, 219.440], ["M9", 66.720, 225.440], ["M9", 69.360, 213.440], ["M9", 69.360, 219.440], ["M9", 69.360, 225.440], ["M9", 72.000, 213.440], ["M9", 72.000, 219.440], ["M9", 72.000, 225.440], ["M9", 111.440, 13.440], ["M9", 111.440, 19.440], ["M9", 111.440, 25.440], ["M9", 114.080, 13.440], ["M9", 114.080, 19.440], ["M9", 114.080, 25.440], ["M9", 116.720, 13.440], ["M9", 116.720, 19.440], ["M9", 116.720, 25.440], ["M9", 119.360, 13.440], ["M9", 119.360, 19.440], ["M9", 119.360, 25.440], ["M9", 122.000, 13.440], ["M9", 122.000, 19.440], ["M9", 122.000, 25.440], ["M9", 111.440, 63.440], ["M9", 111.440, 69.440], ["M9", 111.440, 75.440], ["M9", 114.080, 63.440], ["M9", 114.080, 69.440], ["M9", 114.080, 75.440], ["M9", 116.720, 63.440], ["M9", 116.720, 69.440], ["M9", 116.720, 75.440], ["M9", 119.360, 63.440], ["M9", 119.360, 69.440], ["M9", 119.360, 75.440], ["M9", 122.000, 63.440], ["M9", 122.000, 69.440], ["M9", 122.000, 75.440], ["M9", 111.440, 113.440], ["M9", 111.440, 119.440], ["M9", 111.440, 125.440], ["M9", 114.080, 113.440], ["M9", 114.080, 119.440], ["M9", 114.080, 125.440], ["M9", 116.720, 113.440], ["M9", 116.720, 119.440], ["M9", 116.720, 125.440], ["M9", 119.360, 113.440], ["M9", 119.360, 119.440], ["M9", 119.360, 125.440], ["M9", 122.000, 113.440], ["M9", 122.000, 119.440], ["M9", 122.000, 125.440], ["M9", 111.440, 163.440], ["M9", 111.440, 169.440], ["M9", 111.440, 175.440], ["M9", 114.080, 163.440], ["M9", 114.080, 169.440], ["M9", 114.080, 175.440], ["M9", 116.720, 163.440], ["M9", 116.720, 169.440], ["M9", 116.720, 175.440], ["M9", 119.360, 163.440], ["M9", 119.360, 169.440], ["M9", 119.360, 175.440], ["M9", 122.000, 163.440], ["M9", 122.000, 169.440], ["M9", 122.000, 175.440], ["M9", 111.440, 213.440], ["M9", 111.440, 219.440], ["M9", 111.440, 225.440], ["M9", 114.080, 213.440], ["M9", 114.080, 219.440], ["M9", 114.080, 225.440], ["M9", 116.720, 213.440], ["M9", 116.720, 219.440], ["M9", 116.720, 225.440], ["M9", 119.360, 213.440], ["M9", 119.360, 219.440], ["M9", 119.360, 225.440], ["M9", 122.000, 213.440], ["M9", 122.000, 219.440], ["M9", 122.000, 225.440], ["M9", 161.440, 13.440], ["M9", 161.440, 19.440], ["M9", 161.440, 25.440], ["M9", 164.080, 13.440], ["M9", 164.080, 19.440], ["M9", 164.080, 25.440], ["M9", 166.720, 13.440], ["M9", 166.720, 19.440], ["M9", 166.720, 25.440], ["M9", 169.360, 13.440], ["M9", 169.360, 19.440], ["M9", 169.360, 25.440], ["M9", 172.000, 13.440], ["M9", 172.000, 19.440], ["M9", 172.000, 25.440], ["M9", 161.440, 63.440], ["M9", 161.440, 69.440], ["M9", 161.440, 75.440], ["M9", 164.080, 63.440], ["M9", 164.080, 69.440], ["M9", 164.080, 75.440], ["M9", 166.720, 63.440], ["M9", 166.720, 69.440], ["M9", 166.720, 75.440], ["M9", 169.360, 63.440], ["M9", 169.360, 69.440], ["M9", 169.360, 75.440], ["M9", 172.000, 63.440], ["M9", 172.000, 69.440], ["M9", 172.000, 75.440], ["M9", 161.440, 113.440], ["M9", 161.440, 119.440], ["M9", 161.440, 125.440], ["M9", 164.080, 113.440], ["M9", 164.080, 119.440], ["M9", 164.080, 125.440], ["M9", 166.720, 113.440], ["M9", 166.720, 119.440], ["M9", 166.720, 125.440], ["M9", 169.360, 113.440], ["M9", 169.360, 119.440], ["M9", 169.360, 125.440], ["M9", 172.000, 113.440], ["M9", 172.000, 119.440], ["M9", 172.000, 125.440], ["M9", 161.440, 163.440], ["M9", 161.440, 169.440], ["M9", 161.440, 175.440], ["M9", 164.080, 163.440], ["M9", 164.080, 169.440], ["M9", 164.080, 175.440], ["M9", 166.720, 163.440], ["M9", 166.720, 169.440], ["M9", 166.720, 175.440], ["M9", 169.360, 163.440], ["M9", 169.360, 169.440], ["M9", 169.360, 175.440], ["M9", 172.000, 163.440], ["M9", 172.000, 169.440], ["M9", 172.000, 175.440], ["M9", 161.440, 213.440], ["M9", 161.440, 219.440], ["M9", 161.440, 225.440], ["M9", 164.080, 213.440], ["M9", 164.080, 219.440], ["M9", 164.080, 225.440], ["M9", 166.720, 213.440], ["M9", 166.720, 219.440], ["M9", 166.720, 225.440], ["M9", 169.360, 213.440], ["M9", 169.360, 219.440], ["M9", 169.360, 225.440], ["M9", 172.000, 213.440], ["M9", 172.000, 219.440], ["M9", 172.000, 225.440], ["M9", 211.440, 13.440], ["M9", 211.440, 19.440], ["M9", 211.440, 25.440], ["M9", 214.080, 13.440], ["M9", 214.080, 19.440], ["M9", 214.080, 25.440], ["M9", 216.720, 13.440], ["M9", 216.720, 19.440], ["M9", 216.720, 25.440], ["M9", 219.360, 13.440], ["M9", 219.360, 19.440], ["M9", 219.360, 25.440], ["M9", 222.000, 13.440], ["M9", 222.000, 19.440], ["M9", 222.000, 25.440], ["M9", 211.440, 63.440], ["M9", 211.440, 69.440], ["M9", 211.440, 75.440], ["M9", 214.080, 63.440], ["M9", 214.080, 69.440], ["M9", 214.080, 75.440], ["M9", 216.720, 63.440], ["M9", 216.720, 69.440], ["M9", 216.720, 75.440], ["M9", 219.360, 63.440], ["M9", 219.360, 69.440], ["M9", 219.360, 75.440], ["M9", 222.000, 63.440], ["M9", 222.000, 69.440], ["M9", 222.000, 75.440], ["M9", 211.440, 113.440], ["M9", 211.440, 119.440], ["M9", 211.440, 125.440], ["M9", 214.080, 113.440], ["M9", 214.080, 119.440], ["M9", 214.080, 125.440], ["M9", 216.720, 113.440], ["M9", 216.720, 119.440], ["M9", 216.720, 125.440], ["M9", 219.360, 113.440], ["M9", 219.360, 119.440], ["M9", 219.360, 125.440], ["M9", 222.000, 113.440], ["M9", 222.000, 119.440], ["M9", 222.000, 125.440], ["M9", 211.440, 163.440], ["M9", 211.440, 169.440], ["M9", 211.440, 175.440], ["M9", 214.080, 163.440], ["M9", 214.080, 169.440], ["M9", 214.080, 175.440], ["M9", 216.720, 163.440], ["M9", 216.720, 169.440], ["M9", 216.720, 175.440], ["M9", 219.360, 163.440], ["M9", 219.360, 169.440], ["M9", 219.360, 175.440], ["M9", 222.000, 163.440], ["M9", 222.000, 169.440], ["M9", 222.000, 175.440], ["M9", 211.440, 213.440], ["M9", 211.440, 219.440], ["M9", 211.440, 225.440], ["M9", 214.080, 213.440], ["M9", 214.080, 219.440], ["M9", 214.080, 225.440], ["M9", 216.720, 213.440], ["M9", 216.720, 219.440], ["M9", 216.720, 225.440], ["M9", 219.360, 213.440], ["M9", 219.360, 219.440], ["M9", 219.360, 225.440], ["M9", 222.000, 213.440], ["M9", 222.000, 219.440], ["M9", 222.000, 225.440], ["M9", 261.440, 13.440], ["M9", 261.440, 19.440], ["M9", 261.440, 25.440], ["M9", 264.080, 13.440], ["M9", 264.080, 19.440], ["M9", 264.080, 25.440], ["M9", 266.720, 13.440], ["M9", 266.720, 19.440], ["M9", 266.720, 25.440], ["M9", 269.360, 13.440], ["M9", 269.360, 19.440], ["M9", 269.360, 25.440], ["M9", 272.000, 13.440], ["M9", 272.000, 19.440], ["M9", 272.000, 25.440], ["M9", 261.440, 63.440], ["M9", 261.440, 69.440], ["M9", 261.440, 75.440], ["M9", 264.080, 63.440], ["M9", 264.080, 69.440], ["M9", 264.080, 75.440], ["M9", 266.720, 63.440], ["M9", 266.720, 69.440], ["M9", 266.720, 75.440], ["M9", 269.360, 63.440], ["M9", 269.360, 69.440], ["M9", 269.360, 75.440], ["M9", 272.000, 63.440], ["M9", 272.000, 69.440], ["M9", 272.000, 75.440], ["M9", 261.440, 113.440], ["M9", 261.440, 119.440], ["M9", 261.440, 125.440], ["M9", 264.080, 113.440], ["M9", 264.080, 119.440], ["M9", 264.080, 125.440], ["M9", 266.720, 113.440], ["M9", 266.720, 119.440], ["M9", 266.720, 125.440], ["M9", 269.360, 113.440], ["M9", 269.360, 119.440], ["M9", 269.360, 125.440], ["M9", 272.000, 113.440], ["M9", 272.000, 119.440], ["M9", 272.000, 125.440], ["M9", 261.440, 163.440], ["M9", 261.440, 169.440], ["M9", 261.440, 175.440], ["M9", 264.080, 163.440], ["M9", 264.080, 169.440], ["M9", 264.080, 175.440], ["M9", 266.720, 163.440], ["M9", 266.720, 169.440], ["M9", 266.720, 175.440], ["M9", 269.360, 163.440], ["M9", 269.360, 169.440], ["M9", 269.360, 175.440], ["M9", 272.000, 163.440], ["M9", 272.000, 169.440], ["M9", 272.000, 175.440], ["M9", 261.440, 213.440], ["M9", 261.440, 219.440], ["M9", 261.440, 225.440], ["M9", 264.080, 213.440], ["M9", 264.080, 219.440], ["M9", 264.080, 225.440], ["M9", 266.720, 213.440], ["M9", 266.720, 219.440], ["M9", 266.720, 225.440], ["M9", 269.360, 213.440], ["M9", 269.360, 219.440], ["M9", 269.360, 225.440], ["M9", 272.000, 213.440], ["M9", 272.000, 219.440], ["M9", 272.000, 225.440], ["M9", 311.440, 13.440], ["M9", 311.440, 19.440], ["M9", 311.440, 25.440], ["M9", 314.080, 13.440], ["M9", 314.080, 19.440], ["M9", 314.080, 25.440], ["M9", 316.720, 13.440], ["M9", 316.720, 19.440], ["M9", 316.720, 25.440], ["M9", 319.360, 13.440], ["M9", 319.360, 19.440], ["M9", 319.360, 25.440], ["M9", 322.000, 13.440], ["M9", 322.000, 19.440], ["M9", 322.000, 25.440], ["M9", 311.440, 63.440], ["M9", 311.440, 69.440], ["M9", 311.440, 75.440], ["M9", 314.080, 63.440], ["M9", 314.080, 69.440], ["M9", 314.080, 75.440], ["M9", 316.720, 63.440], ["M9", 316.720, 69.440], ["M9", 316.720, 75.440], ["M9", 319.360, 63.440], ["M9", 319.360, 69.440], ["M9", 319.360, 75.440], ["M9", 322.000, 63.440], ["M9", 322.000, 69.440], ["M9", 322.000, 75.440], ["M9", 311.440, 113.440], ["M9", 311.440, 119.440], ["M9", 311.440, 125.440], ["M9", 314.080, 113.440], ["M9", 314.080, 119.440], ["M9", 314.080, 125.440], ["M9", 316.720, 113.440], ["M9", 316.720, 119.440], ["M9", 316.720, 125.440], ["M9", 319.360, 113.440], ["M9", 319.360, 119.440], ["M9", 319.360, 125.440], ["M9", 322.000, 113.440], ["M9", 322.000, 119.440], ["M9", 322.000, 125.440], ["M9", 311.440, 163.440], ["M9", 311.440, 169.440], ["M9", 311.440, 175.440], ["M9", 314.080, 163.440], ["M9", 314.080, 169.440], ["M9", 314.080, 175.440], ["M9", 316.720, 163.440], ["M9", 316.720, 169.440], ["M9", 316.720, 175.440], ["M9", 319.360, 163.440], ["M9", 319.360, 169.440], ["M9", 319.360, 175.440], ["M9", 322.000, 163.440], ["M9", 322.000, 169.440], ["M9", 322.000, 175.440], ["M9", 311.440, 213.440], ["M9", 311.440, 219.440], ["M9", 311.440, 225.440], ["M9", 314.080, 213.440], ["M9", 314.080, 219.440], ["M9", 314.080, 225.440], ["M9", 316.720, 213.440], ["M9", 316.720, 219.440], ["M9", 316.720, 225.440], ["M9", 319.360, 213.440], ["M9", 319.360, 219.440], ["M9", 319.360, 225.440], ["M9", 322.000, 213.440], ["M9", 322.000, 219.440], ["M9", 322.000, 225.440]]
-sources.VSS = [["M9", 36.440, 38.440], ["M9", 36.440, 44.440], ["M9", 36.440, 50.440], ["M9", 39.080, 38.440], ["M9", 39.080, 44.440], ["M9", 39.080, 50.440], ["M9", 41.720, 38.440], ["M9", 41.720, 44.440], ["M9", 41.720, 50.440], ["M9", 44.360, 38.440], ["M9", 44.360, 44.440], ["M9", 44.360, 50.440], ["M9", 47.000, 38.440], ["M9", 47.000, 44.440], ["M9", 47.000, 50.440], ["M9", 36.440, 88.440], ["M9", 36.440, 94.440], ["M9", 36.440, 100.440], ["M9", 39.080, 88.440], ["M9", 39.080, 94.440], ["M9", 39.080, 100.440], ["M9", 41.720, 88.440], ["M9", 41.720, 94.440], ["M9", 41.720, 100.440], ["M9", 44.360, 88.440], ["M9", 44.360, 94.440], ["M9", 44.360, 100.440], ["M9", 47.000, 88.440], ["M9", 47.000, 94.440], ["M9", 47.000, 100.440], ["M9", 36.440, 138.440], ["M9", 36.440, 144.440], ["M9", 36.440, 150.440], ["M9", 39.080, 138.440], ["M9", 39.080, 144.440], ["M9", 39.080, 150.440], ["M9", 41.720, 138.440], ["M9", 41.720, 144.440], ["M9", 41.720, 150.440], ["M9", 44.360, 138.440], ["M9", 44.360, 144.440], ["M9", 44.360, 150.440], ["M9", 47.000, 138.440], ["M9", 47.000, 144.440], ["M9", 47.000, 150.440], ["M9", 36.440, 188.440], ["M9", 36.440, 194.440], ["M9", 36.440, 200.440], ["M9", 39.080, 188.440], ["M9", 39.080, 194.440], ["M9", 39.080, 200.440], ["M9", 41.720, 188.440], ["M9", 41.720, 194.440], ["M9", 41.720, 200.440], ["M9", 44.360, 188.440], ["M9", 44.360, 194.440], ["M9", 44.360, 200.440], ["M9", 47.000, 188.440], ["M9", 47.000, 194.440], ["M9", 47.000, 200.440], ["M9", 86.440, 38.440], ["M9", 86.440, 44.440], ["M9", 86.440, 50.440], ["M9", 89.080, 38.440], ["M9", 89.080, 44.440], ["M9", 89.080, 50.440], ["M9", 91.720, 38.440], ["M9", 91.720, 44.440], ["M9", 91.720, 50.440], ["M9", 94.360, 38.440], ["M9", 94.360, 44.440], ["M9", 94.360, 50.440], ["M9", 97.000, 38.440], ["M9", 97.000, 44.440], ["M9", 97.000, 50.440], ["M9", 86.440, 88.440], ["M9", 86.440, 94.440], ["M9", 86.440, 100.440], ["M9", 89.080, 88.440], ["M9", 89.080, 94.440], ["M9", 89.080, 100.440], ["M9", 91.720, 88.440], ["M9", 91.720, 94.440], ["M9", 91.720, 100.440], ["M9", 94.360, 88.440], ["M9", 94.360, 94.440], ["M9", 94.360, 100.440], ["M9", 97.000, 88.440], ["M9", 97.000, 94.440], ["M9", 97.000, 100.440], ["M9", 86.440, 138.440], ["M9", 86.440, 144.440], ["M9", 86.440, 150.440], ["M9", 89.080, 138.440], ["M9", 89.080, 144.440], ["M9", 89.080, 150.440], ["M9", 91.720, 138.440], ["M9", 91.720, 144.440], ["M9", 91.720, 150.440], ["M9", 94.360, 138.440], ["M9", 94.360, 144.440], ["M9", 94.360, 150.440], ["M9", 97.000, 138.440], ["M9", 97.000, 144.440], ["M9", 97.000, 150.440], ["M9", 86.440, 188.440], ["M9", 86.440, 194.440], ["M9", 86.440, 200.440], ["M9", 89.080, 188.440], ["M9", 89.080, 194.440], ["M9", 89.080, 200.440], ["M9", 91.720, 188.440], ["M9", 91.720, 194.440], ["M9", 91.720, 200.440], ["M9", 94.360, 188.440], ["M9", 94.360, 194.440], ["M9", 94.360, 200.440], ["M9", 97.000, 188.440], ["M9", 97.000, 194.440], ["M9", 97.000, 200.440], ["M9", 136.440, 38.440], ["M9", 136.440, 44.440], ["M9", 136.440, 50.440], ["M9", 139.080, 38.440], ["M9", 139.080, 44.440], ["M9", 139.080, 50.440], ["M9", 141.720, 38.440], ["M9", 141.720, 44.440], ["M9", 141.720, 50.440], ["M9", 144.360, 38.440], ["M9", 144.360, 44.440], ["M9", 144.360, 50.440], ["M9", 147.000, 38.440], ["M9", 147.000, 44.440], ["M9", 147.000, 50.440], ["M9", 136.440, 88.440], ["M9", 136.440, 94.440], ["M9", 136.440, 100.440], ["M9", 139.080, 88.440], ["M9", 139.080, 94.440], ["M9", 139.080, 100.440], ["M9", 141.720, 88.440], ["M9", 141.720, 94.440], ["M9", 141.720, 100.440], ["M9", 144.360, 88.440], ["M9", 144.360, 94.440], ["M9", 144.360, 100.440], ["M9", 147.000, 88.440], ["M9", 147.000, 94.440], ["M9", 147.000, 100.440], ["M9", 136.440, 138.440], ["M9", 136.440, 144.440], ["M9", 136.440, 150.440], ["M9", 139.080, 138.440], ["M9", 139.080, 144.440], ["M9", 139.080, 150.440], ["M9", 141.720, 138.440], ["M9", 141.720, 144.440], ["M9", 141.720, 150.440], ["M9", 144.360, 138.440], ["M9", 144.360, 144.440], ["M9", 144.360, 150.440], ["M9", 147.000, 138.440], ["M9", 147.000, 144.440], ["M9", 147.000, 150.440], ["M9", 136.440, 188.440], ["M9", 136.440, 194.440], ["M9", 136.440, 200.440], ["M9", 139.080, 188.440], ["M9", 139.080, 194.440], ["M9", 139.080, 200.440], ["M9", 141.720, 188.440], ["M9", 141.720, 194.440], ["M9", 141.720, 200.440], ["M9", 144.360, 188.440], ["M9", 144.360, 194.440], ["M9", 144.360, 200.440], ["M9", 147.000, 188.440], ["M9", 147.000, 194.440], ["M9", 147.000, 200.440], ["M9", 186.440, 38.440], ["M9", 186.440, 44.440], ["M9", 186.440, 50.440], ["M9", 189.080, 38.440], ["M9", 189.080, 44.440], ["M9", 189.080, 50.440], ["M9", 191.720, 38.440], ["M9", 191.720, 44.440], ["M9", 191.720, 50.440], ["M9", 194.360, 38.440], ["M9", 194.360, 44.440], ["M9", 194.360, 50.440], ["M9", 197.000, 38.440], ["M9", 197.000, 44.440], ["M9", 197.000, 50.440], ["M9", 186.440, 88.440], ["M9", 186.440, 94.440], ["M9", 186.440, 100.440], ["M9", 189.080, 88.440], ["M9", 189.080, 94.440], ["M9", 189.080, 100.440], ["M9", 191.720, 88.440], ["M9", 191.720, 94.440], ["M9", 191.720, 100.440], ["M9", 194.360, 88.440], ["M9", 194.360, 94.440], ["M9", 194.360, 100.440], ["M9", 197.000, 88.440], ["M9", 197.000, 94.440], ["M9", 197.000, 100.440], ["M9", 186.440, 138.440], ["M9", 186.440, 144.440], ["M9", 186.440, 150.440], ["M9", 189.080, 138.440], ["M9", 189.080, 144.440], ["M9", 189.080, 150.440], ["M9", 191.720, 138.440], ["M9", 191.720, 144.440], ["M9", 191.720, 150.440], ["M9", 194.360, 138.440], ["M9", 194.360, 144.440], ["M9", 194.360, 150.440], ["M9", 197.000, 138.440], ["M9", 197.000, 144.440], ["M9", 197.000, 150.440], ["M9", 186.440, 188.440], ["M9", 186.440, 194.440], ["M9", 186.440, 200.440], ["M9", 189.080, 188.440], ["M9", 189.080, 194.440], ["M9", 189.080, 200.440], ["M9", 191.720, 188.440], ["M9", 191.720, 194.440], ["M9", 191.720, 200.440], ["M9", 194.360, 188.440], ["M9", 194.360, 194.440], ["M9", 194.360, 200.440], ["M9", 197.000, 188.440], ["M9", 197.000, 194.440], ["M9", 197.000, 200.440], ["M9", 236.440, 38.440], ["M9", 236.440, 44.440], ["M9", 236.440, 50.440], ["M9", 239.080, 38.440], ["M9", 239.080, 44.440], ["M9", 239.080, 50.440], ["M9", 241.720, 38.440], ["M9", 241.720, 44.440], ["M9", 241.720, 50.440], ["M9", 244.360, 38.440], ["M9", 244.360, 44.440], ["M9", 244.360, 50.440], ["M9", 247.000, 38.440], ["M9", 247.000, 44.440], ["M9", 247.000, 50.440], ["M9", 236.440, 88.440], ["M9", 236.440, 94.440], ["M9", 236.440, 100.440], ["M9", 239.080, 88.440], ["M9", 239.080, 94.440], ["M9", 239.080, 100.440], ["M9", 241.720, 88.440], ["M9", 241.720, 94.440], ["M9", 241.720, 100.440], ["M9", 244.360, 88.440], ["M9", 244.360, 94.440], ["M9", 244.360, 100.440], ["M9", 247.000, 88.440], ["M9", 247.000, 94.440], ["M9", 247.000, 100.440], ["M9", 236.440, 138.440], ["M9", 236.440, 144.440], ["M9", 236.440, 150.440], ["M9", 239.080, 138.440], ["M9", 239.080, 144.440], ["M9", 239.080, 150.440], ["M9", 241.720, 138.440], ["M9", 241.720, 144.440], ["M9", 241.720, 150.440], ["M9", 244.360, 138.440], ["M9", 244.360, 144.440], ["M9", 244.360, 150.440], ["M9", 247.000, 138.440], ["M9", 247.000, 144.440], ["M9", 247.000, 150.440], ["M9", 236.440, 188.440], ["M9", 236.440, 194.440], ["M9", 236.440, 200.440], ["M9", 239.080, 188.440], ["M9", 239.080, 194.440], ["M9", 239.080, 200.440], ["M9", 241.720, 188.440], ["M9", 241.720, 194.440], ["M9", 241.720, 200.440], ["M9", 244.360, 188.440], ["M9", 244.360, 194.440], ["M9", 244.360, 200.440], ["M9", 247.000, 188.440], ["M9", 247.000, 194.440], ["M9", 247.000, 200.440], ["M9", 286.440, 38.440], ["M9", 286.440, 44.440], ["M9", 286.440, 50.440], ["M9", 289.080, 38.440], ["M9", 289.080, 44.440], ["M9", 289.080, 50.440], ["M9", 291.720, 38.440], ["M9", 291.720, 44.440], ["M9", 291.720, 50.440], ["M9", 294.360, 38.440], ["M9", 294.360, 44.440], ["M9", 294.360, 50.440], ["M9", 297.000, 38.440], ["M9", 297.000, 44.440], ["M9", 297.000, 50.440], ["M9", 286.440, 88.440], ["M9", 286.440, 94.440], ["M9", 286.440, 100.440], ["M9", 289.080, 88.440], ["M9", 289.080, 94.440], ["M9", 289.080, 100.440], ["M9", 291.720, 88.440], ["M9", 291.720, 94.440], ["M9", 291.720, 100.440], ["M9", 294.360, 88.440], ["M9", 294.360, 94.440], ["M9", 294.360, 100.440], ["M9", 297.000, 88.440], ["M9", 297.000, 94.440], ["M9", 297.000, 100.440], ["M9", 286.440, 138.440], ["M9", 286.440, 144.440], ["M9", 286.440, 150.440], ["M9", 289.080, 138.440], ["M9", 289.080, 144.440], ["M9", 289.080, 150.440], ["M9", 291.720, 138.440], ["M9", 291.720, 144.440], ["M9", 291.720, 150.440], ["M9", 294.360, 138.440], ["M9", 294.360, 144.440], ["M9", 294.360, 150.440], ["M9", 297.000, 138.440], ["M9", 297.000, 144.440], ["M9", 297.000, 150.440], ["M9", 286.440, 188.440], ["M9", 286.440, 194.440], ["M9", 286.440, 200.440], ["M9", 289.080, 188.440], ["M9", 289.080, 194.440], ["M9", 289.080, 200.440], ["M9", 291.720, 188.440], ["M9", 291.720, 194.440], ["M9", 291.720, 200.440], ["M9", 294.360, 188.440], ["M9", 294.360, 194.440], ["M9", 294.360, 200.440], ["M9", 297.000, 188.440], ["M9", 297.000, 194.440], ["M9", 297.000, 200.440], ["M9", 336.440, 38.440], ["M9", 336.440, 44.440], ["M9", 336.440, 50.440], ["M9", 339.080, 38.440], ["M9", 339.080, 44.440], ["M9", 339.080, 50.440], ["M9", 341.720, 38.440], ["M9", 341.720, 44.440], ["M9", 341.720, 50.440], ["M9", 344.360, 38.440], ["M9", 344.360, 44.440], ["M9", 344.360, 50.440], ["M9", 347.000, 38.440], ["M9", 347.000, 44.440], ["M9", 347.000, 50.440], ["M9", 336.440, 88.440], ["M9", 336.440, 94.440], ["M9", 336.440, 100.440], ["M9", 339.080, 88.440], ["M9", 339.080, 94.440], ["M9", 339.080, 100.440], ["M9", 341.720, 88.440], ["M9", 341.720, 94.440], ["M9", 341.720, 100.440], ["M9", 344.360, 88.440], ["M9", 344.360, 94.440], ["M9", 344.360, 100.440], ["M9", 347.000, 88.440], ["M9", 347.000, 94.440], ["M9", 347.000, 100.440], ["M9", 336.440, 138.440], ["M9", 336.440, 144.440], ["M9", 336.440, 150.440], ["M9", 339.080, 138.440], ["M9", 339.080, 144.440], ["M9", 339.080, 150.440], ["M9", 341.720, 138.440], ["M9", 341.720, 144.440], ["M9", 341.720, 150.440], ["M9", 344.360, 138.440], ["M9", 344.360, 144.440], ["M9", 344.360, 150.440], ["M9", 347.000, 138.440], ["M9", 347.000, 144.440], ["M9", 347.000, 150.440], ["M9", 336.440, 188.440], ["M9", 336.440, 194.440], ["M9", 336.440, 200.440], ["M9", 339.080, 188.440], ["M9", 339.080, 194.440], ["M9", 339.080, 200.440], ["M9", 341.720, 188.440], ["M9", 341.720, 194.440], ["M9", 341.720, 200.440], ["M9", 344.360, 188.440], ["M9", 344.360, 194.440], ["M9", 344.360, 200.440], ["M9", 347.000, 188.440], ["M9", 347.000, 194.440], ["M9", 347.000, 200.440]]
+sources.VDD = [["M9", 12.240, 14.000], ["M9", 12.240, 20.000], ["M9", 12.240, 26.000], ["M9", 14.880, 14.000], ["M9", 14.880, 20.000], ["M9", 14.880, 26.000], ["M9", 17.520, 14.000], ["M9", 17.520, 20.000], ["M9", 17.520, 26.000], ["M9", 20.160, 14.000], ["M9", 20.160, 20.000], ["M9", 20.160, 26.000], ["M9", 22.800, 14.000], ["M9", 22.800, 20.000], ["M9", 22.800, 26.000], ["M9", 12.240, 64.000], ["M9", 12.240, 70.000], ["M9", 12.240, 76.000], ["M9", 14.880, 64.000], ["M9", 14.880, 70.000], ["M9", 14.880, 76.000], ["M9", 17.520, 64.000], ["M9", 17.520, 70.000], ["M9", 17.520, 76.000], ["M9", 20.160, 64.000], ["M9", 20.160, 70.000], ["M9", 20.160, 76.000], ["M9", 22.800, 64.000], ["M9", 22.800, 70.000], ["M9", 22.800, 76.000], ["M9", 12.240, 114.000], ["M9", 12.240, 120.000], ["M9", 12.240, 126.000], ["M9", 14.880, 114.000], ["M9", 14.880, 120.000], ["M9", 14.880, 126.000], ["M9", 17.520, 114.000], ["M9", 17.520, 120.000], ["M9", 17.520, 126.000], ["M9", 20.160, 114.000], ["M9", 20.160, 120.000], ["M9", 20.160, 126.000], ["M9", 22.800, 114.000], ["M9", 22.800, 120.000], ["M9", 22.800, 126.000], ["M9", 12.240, 164.000], ["M9", 12.240, 170.000], ["M9", 12.240, 176.000], ["M9", 14.880, 164.000], ["M9", 14.880, 170.000], ["M9", 14.880, 176.000], ["M9", 17.520, 164.000], ["M9", 17.520, 170.000], ["M9", 17.520, 176.000], ["M9", 20.160, 164.000], ["M9", 20.160, 170.000], ["M9", 20.160, 176.000], ["M9", 22.800, 164.000], ["M9", 22.800, 170.000], ["M9", 22.800, 176.000], ["M9", 12.240, 214.000], ["M9", 12.240, 220.000], ["M9", 12.240, 226.000], ["M9", 14.880, 214.000], ["M9", 14.880, 220.000], ["M9", 14.880, 226.000], ["M9", 17.520, 214.000], ["M9", 17.520, 220.000], ["M9", 17.520, 226.000], ["M9", 20.160, 214.000], ["M9", 20.160, 220.000], ["M9", 20.160, 226.000], ["M9", 22.800, 214.000], ["M9", 22.800, 220.000], ["M9", 22.800, 226.000], ["M9", 62.240, 14.000], ["M9", 62.240, 20.000], ["M9", 62.240, 26.000], ["M9", 64.880, 14.000], ["M9", 64.880, 20.000], ["M9", 64.880, 26.000], ["M9", 67.520, 14.000], ["M9", 67.520, 20.000], ["M9", 67.520, 26.000], ["M9", 70.160, 14.000], ["M9", 70.160, 20.000], ["M9", 70.160, 26.000], ["M9", 72.800, 14.000], ["M9", 72.800, 20.000], ["M9", 72.800, 26.000], ["M9", 62.240, 64.000], ["M9", 62.240, 70.000], ["M9", 62.240, 76.000], ["M9", 64.880, 64.000], ["M9", 64.880, 70.000], ["M9", 64.880, 76.000], ["M9", 67.520, 64.000], ["M9", 67.520, 70.000], ["M9", 67.520, 76.000], ["M9", 70.160, 64.000], ["M9", 70.160, 70.000], ["M9", 70.160, 76.000], ["M9", 72.800, 64.000], ["M9", 72.800, 70.000], ["M9", 72.800, 76.000], ["M9", 62.240, 114.000], ["M9", 62.240, 120.000], ["M9", 62.240, 126.000], ["M9", 64.880, 114.000], ["M9", 64.880, 120.000], ["M9", 64.880, 126.000], ["M9", 67.520, 114.000], ["M9", 67.520, 120.000], ["M9", 67.520, 126.000], ["M9", 70.160, 114.000], ["M9", 70.160, 120.000], ["M9", 70.160, 126.000], ["M9", 72.800, 114.000], ["M9", 72.800, 120.000], ["M9", 72.800, 126.000], ["M9", 62.240, 164.000], ["M9", 62.240, 170.000], ["M9", 62.240, 176.000], ["M9", 64.880, 164.000], ["M9", 64.880, 170.000], ["M9", 64.880, 176.000], ["M9", 67.520, 164.000], ["M9", 67.520, 170.000], ["M9", 67.520, 176.000], ["M9", 70.160, 164.000], ["M9", 70.160, 170.000], ["M9", 70.160, 176.000], ["M9", 72.800, 164.000], ["M9", 72.800, 170.000], ["M9", 72.800, 176.000], ["M9", 62.240, 214.000], ["M9", 62.240, 220.000], ["M9", 62.240, 226.000], ["M9", 64.880, 214.000], ["M9", 64.880, 220.000], ["M9", 64.880, 226.000], ["M9", 67.520, 214.000], ["M9", 67.520, 220.000], ["M9", 67.520, 226.000], ["M9", 70.160, 214.000], ["M9", 70.160, 220.000], ["M9", 70.160, 226.000], ["M9", 72.800, 214.000], ["M9", 72.800, 220.000], ["M9", 72.800, 226.000], ["M9", 112.240, 14.000], ["M9", 112.240, 20.000], ["M9", 112.240, 26.000], ["M9", 114.880, 14.000], ["M9", 114.880, 20.000], ["M9", 114.880, 26.000], ["M9", 117.520, 14.000], ["M9", 117.520, 20.000], ["M9", 117.520, 26.000], ["M9", 120.160, 14.000], ["M9", 120.160, 20.000], ["M9", 120.160, 26.000], ["M9", 122.800, 14.000], ["M9", 122.800, 20.000], ["M9", 122.800, 26.000], ["M9", 112.240, 64.000], ["M9", 112.240, 70.000], ["M9", 112.240, 76.000], ["M9", 114.880, 64.000], ["M9", 114.880, 70.000], ["M9", 114.880, 76.000], ["M9", 117.520, 64.000], ["M9", 117.520, 70.000], ["M9", 117.520, 76.000], ["M9", 120.160, 64.000], ["M9", 120.160, 70.000], ["M9", 120.160, 76.000], ["M9", 122.800, 64.000], ["M9", 122.800, 70.000], ["M9", 122.800, 76.000], ["M9", 112.240, 114.000], ["M9", 112.240, 120.000], ["M9", 112.240, 126.000], ["M9", 114.880, 114.000], ["M9", 114.880, 120.000], ["M9", 114.880, 126.000], ["M9", 117.520, 114.000], ["M9", 117.520, 120.000], ["M9", 117.520, 126.000], ["M9", 120.160, 114.000], ["M9", 120.160, 120.000], ["M9", 120.160, 126.000], ["M9", 122.800, 114.000], ["M9", 122.800, 120.000], ["M9", 122.800, 126.000], ["M9", 112.240, 164.000], ["M9", 112.240, 170.000], ["M9", 112.240, 176.000], ["M9", 114.880, 164.000], ["M9", 114.880, 170.000], ["M9", 114.880, 176.000], ["M9", 117.520, 164.000], ["M9", 117.520, 170.000], ["M9", 117.520, 176.000], ["M9", 120.160, 164.000], ["M9", 120.160, 170.000], ["M9", 120.160, 176.000], ["M9", 122.800, 164.000], ["M9", 122.800, 170.000], ["M9", 122.800, 176.000], ["M9", 112.240, 214.000], ["M9", 112.240, 220.000], ["M9", 112.240, 226.000], ["M9", 114.880, 214.000], ["M9", 114.880, 220.000], ["M9", 114.880, 226.000], ["M9", 117.520, 214.000], ["M9", 117.520, 220.000], ["M9", 117.520, 226.000], ["M9", 120.160, 214.000], ["M9", 120.160, 220.000], ["M9", 120.160, 226.000], ["M9", 122.800, 214.000], ["M9", 122.800, 220.000], ["M9", 122.800, 226.000], ["M9", 162.240, 14.000], ["M9", 162.240, 20.000], ["M9", 162.240, 26.000], ["M9", 164.880, 14.000], ["M9", 164.880, 20.000], ["M9", 164.880, 26.000], ["M9", 167.520, 14.000], ["M9", 167.520, 20.000], ["M9", 167.520, 26.000], ["M9", 170.160, 14.000], ["M9", 170.160, 20.000], ["M9", 170.160, 26.000], ["M9", 172.800, 14.000], ["M9", 172.800, 20.000], ["M9", 172.800, 26.000], ["M9", 162.240, 64.000], ["M9", 162.240, 70.000], ["M9", 162.240, 76.000], ["M9", 164.880, 64.000], ["M9", 164.880, 70.000], ["M9", 164.880, 76.000], ["M9", 167.520, 64.000], ["M9", 167.520, 70.000], ["M9", 167.520, 76.000], ["M9", 170.160, 64.000], ["M9", 170.160, 70.000], ["M9", 170.160, 76.000], ["M9", 172.800, 64.000], ["M9", 172.800, 70.000], ["M9", 172.800, 76.000], ["M9", 162.240, 114.000], ["M9", 162.240, 120.000], ["M9", 162.240, 126.000], ["M9", 164.880, 114.000], ["M9", 164.880, 120.000], ["M9", 164.880, 126.000], ["M9", 167.520, 114.000], ["M9", 167.520, 120.000], ["M9", 167.520, 126.000], ["M9", 170.160, 114.000], ["M9", 170.160, 120.000], ["M9", 170.160, 126.000], ["M9", 172.800, 114.000], ["M9", 172.800, 120.000], ["M9", 172.800, 126.000], ["M9", 162.240, 164.000], ["M9", 162.240, 170.000], ["M9", 162.240, 176.000], ["M9", 164.880, 164.000], ["M9", 164.880, 170.000], ["M9", 164.880, 176.000], ["M9", 167.520, 164.000], ["M9", 167.520, 170.000], ["M9", 167.520, 176.000], ["M9", 170.160, 164.000], ["M9", 170.160, 170.000], ["M9", 170.160, 176.000], ["M9", 172.800, 164.000], ["M9", 172.800, 170.000], ["M9", 172.800, 176.000], ["M9", 162.240, 214.000], ["M9", 162.240, 220.000], ["M9", 162.240, 226.000], ["M9", 164.880, 214.000], ["M9", 164.880, 220.000], ["M9", 164.880, 226.000], ["M9", 167.520, 214.000], ["M9", 167.520, 220.000], ["M9", 167.520, 226.000], ["M9", 170.160, 214.000], ["M9", 170.160, 220.000], ["M9", 170.160, 226.000], ["M9", 172.800, 214.000], ["M9", 172.800, 220.000], ["M9", 172.800, 226.000], ["M9", 212.240, 14.000], ["M9", 212.240, 20.000], ["M9", 212.240, 26.000], ["M9", 214.880, 14.000], ["M9", 214.880, 20.000], ["M9", 214.880, 26.000], ["M9", 217.520, 14.000], ["M9", 217.520, 20.000], ["M9", 217.520, 26.000], ["M9", 220.160, 14.000], ["M9", 220.160, 20.000], ["M9", 220.160, 26.000], ["M9", 222.800, 14.000], ["M9", 222.800, 20.000], ["M9", 222.800, 26.000], ["M9", 212.240, 64.000], ["M9", 212.240, 70.000], ["M9", 212.240, 76.000], ["M9", 214.880, 64.000], ["M9", 214.880, 70.000], ["M9", 214.880, 76.000], ["M9", 217.520, 64.000], ["M9", 217.520, 70.000], ["M9", 217.520, 76.000], ["M9", 220.160, 64.000], ["M9", 220.160, 70.000], ["M9", 220.160, 76.000], ["M9", 222.800, 64.000], ["M9", 222.800, 70.000], ["M9", 222.800, 76.000], ["M9", 212.240, 114.000], ["M9", 212.240, 120.000], ["M9", 212.240, 126.000], ["M9", 214.880, 114.000], ["M9", 214.880, 120.000], ["M9", 214.880, 126.000], ["M9", 217.520, 114.000], ["M9", 217.520, 120.000], ["M9", 217.520, 126.000], ["M9", 220.160, 114.000], ["M9", 220.160, 120.000], ["M9", 220.160, 126.000], ["M9", 222.800, 114.000], ["M9", 222.800, 120.000], ["M9", 222.800, 126.000], ["M9", 212.240, 164.000], ["M9", 212.240, 170.000], ["M9", 212.240, 176.000], ["M9", 214.880, 164.000], ["M9", 214.880, 170.000], ["M9", 214.880, 176.000], ["M9", 217.520, 164.000], ["M9", 217.520, 170.000], ["M9", 217.520, 176.000], ["M9", 220.160, 164.000], ["M9", 220.160, 170.000], ["M9", 220.160, 176.000], ["M9", 222.800, 164.000], ["M9", 222.800, 170.000], ["M9", 222.800, 176.000], ["M9", 212.240, 214.000], ["M9", 212.240, 220.000], ["M9", 212.240, 226.000], ["M9", 214.880, 214.000], ["M9", 214.880, 220.000], ["M9", 214.880, 226.000], ["M9", 217.520, 214.000], ["M9", 217.520, 220.000], ["M9", 217.520, 226.000], ["M9", 220.160, 214.000], ["M9", 220.160, 220.000], ["M9", 220.160, 226.000], ["M9", 222.800, 214.000], ["M9", 222.800, 220.000], ["M9", 222.800, 226.000], ["M9", 262.240, 14.000], ["M9", 262.240, 20.000], ["M9", 262.240, 26.000], ["M9", 264.880, 14.000], ["M9", 264.880, 20.000], ["M9", 264.880, 26.000], ["M9", 267.520, 14.000], ["M9", 267.520, 20.000], ["M9", 267.520, 26.000], ["M9", 270.160, 14.000], ["M9", 270.160, 20.000], ["M9", 270.160, 26.000], ["M9", 272.800, 14.000], ["M9", 272.800, 20.000], ["M9", 272.800, 26.000], ["M9", 262.240, 64.000], ["M9", 262.240, 70.000], ["M9", 262.240, 76.000], ["M9", 264.880, 64.000], ["M9", 264.880, 70.000], ["M9", 264.880, 76.000], ["M9", 267.520, 64.000], ["M9", 267.520, 70.000], ["M9", 267.520, 76.000], ["M9", 270.160, 64.000], ["M9", 270.160, 70.000], ["M9", 270.160, 76.000], ["M9", 272.800, 64.000], ["M9", 272.800, 70.000], ["M9", 272.800, 76.000], ["M9", 262.240, 114.000], ["M9", 262.240, 120.000], ["M9", 262.240, 126.000], ["M9", 264.880, 114.000], ["M9", 264.880, 120.000], ["M9", 264.880, 126.000], ["M9", 267.520, 114.000], ["M9", 267.520, 120.000], ["M9", 267.520, 126.000], ["M9", 270.160, 114.000], ["M9", 270.160, 120.000], ["M9", 270.160, 126.000], ["M9", 272.800, 114.000], ["M9", 272.800, 120.000], ["M9", 272.800, 126.000], ["M9", 262.240, 164.000], ["M9", 262.240, 170.000], ["M9", 262.240, 176.000], ["M9", 264.880, 164.000], ["M9", 264.880, 170.000], ["M9", 264.880, 176.000], ["M9", 267.520, 164.000], ["M9", 267.520, 170.000], ["M9", 267.520, 176.000], ["M9", 270.160, 164.000], ["M9", 270.160, 170.000], ["M9", 270.160, 176.000], ["M9", 272.800, 164.000], ["M9", 272.800, 170.000], ["M9", 272.800, 176.000], ["M9", 262.240, 214.000], ["M9", 262.240, 220.000], ["M9", 262.240, 226.000], ["M9", 264.880, 214.000], ["M9", 264.880, 220.000], ["M9", 264.880, 226.000], ["M9", 267.520, 214.000], ["M9", 267.520, 220.000], ["M9", 267.520, 226.000], ["M9", 270.160, 214.000], ["M9", 270.160, 220.000], ["M9", 270.160, 226.000], ["M9", 272.800, 214.000], ["M9", 272.800, 220.000], ["M9", 272.800, 226.000], ["M9", 312.240, 14.000], ["M9", 312.240, 20.000], ["M9", 312.240, 26.000], ["M9", 314.880, 14.000], ["M9", 314.880, 20.000], ["M9", 314.880, 26.000], ["M9", 317.520, 14.000], ["M9", 317.520, 20.000], ["M9", 317.520, 26.000], ["M9", 320.160, 14.000], ["M9", 320.160, 20.000], ["M9", 320.160, 26.000], ["M9", 322.800, 14.000], ["M9", 322.800, 20.000], ["M9", 322.800, 26.000], ["M9", 312.240, 64.000], ["M9", 312.240, 70.000], ["M9", 312.240, 76.000], ["M9", 314.880, 64.000], ["M9", 314.880, 70.000], ["M9", 314.880, 76.000], ["M9", 317.520, 64.000], ["M9", 317.520, 70.000], ["M9", 317.520, 76.000], ["M9", 320.160, 64.000], ["M9", 320.160, 70.000], ["M9", 320.160, 76.000], ["M9", 322.800, 64.000], ["M9", 322.800, 70.000], ["M9", 322.800, 76.000], ["M9", 312.240, 114.000], ["M9", 312.240, 120.000], ["M9", 312.240, 126.000], ["M9", 314.880, 114.000], ["M9", 314.880, 120.000], ["M9", 314.880, 126.000], ["M9", 317.520, 114.000], ["M9", 317.520, 120.000], ["M9", 317.520, 126.000], ["M9", 320.160, 114.000], ["M9", 320.160, 120.000], ["M9", 320.160, 126.000], ["M9", 322.800, 114.000], ["M9", 322.800, 120.000], ["M9", 322.800, 126.000], ["M9", 312.240, 164.000], ["M9", 312.240, 170.000], ["M9", 312.240, 176.000], ["M9", 314.880, 164.000], ["M9", 314.880, 170.000], ["M9", 314.880, 176.000], ["M9", 317.520, 164.000], ["M9", 317.520, 170.000], ["M9", 317.520, 176.000], ["M9", 320.160, 164.000], ["M9", 320.160, 170.000], ["M9", 320.160, 176.000], ["M9", 322.800, 164.000], ["M9", 322.800, 170.000], ["M9", 322.800, 176.000], ["M9", 312.240, 214.000], ["M9", 312.240, 220.000], ["M9", 312.240, 226.000], ["M9", 314.880, 214.000], ["M9", 314.880, 220.000], ["M9", 314.880, 226.000], ["M9", 317.520, 214.000], ["M9", 317.520, 220.000], ["M9", 317.520, 226.000], ["M9", 320.160, 214.000], ["M9", 320.160, 220.000], ["M9", 320.160, 226.000], ["M9", 322.800, 214.000], ["M9", 322.800, 220.000], ["M9", 322.800, 226.000]]
+sources.VSS = [["M9", 37.240, 39.000], ["M9", 37.240, 45.000], ["M9", 37.240, 51.000], ["M9", 39.880, 39.000], ["M9", 39.880, 45.000], ["M9", 39.880, 51.000], ["M9", 42.520, 39.000], ["M9", 42.520, 45.000], ["M9", 42.520, 51.000], ["M9", 45.160, 39.000], ["M9", 45.160, 45.000], ["M9", 45.160, 51.000], ["M9", 47.800, 39.000], ["M9", 47.800, 45.000], ["M9", 47.800, 51.000], ["M9", 37.240, 89.000], ["M9", 37.240, 95.000], ["M9", 37.240, 101.000], ["M9", 39.880, 89.000], ["M9", 39.880, 95.000], ["M9", 39.880, 101.000], ["M9", 42.520, 89.000], ["M9", 42.520, 95.000], ["M9", 42.520, 101.000], ["M9", 45.160, 89.000], ["M9", 45.160, 95.000], ["M9", 45.160, 101.000], ["M9", 47.800, 89.000], ["M9", 47.800, 95.000], ["M9", 47.800, 101.000], ["M9", 37.240, 139.000], ["M9", 37.240, 145.000], ["M9", 37.240, 151.000], ["M9", 39.880, 139.000], ["M9", 39.880, 145.000], ["M9", 39.880, 151.000], ["M9", 42.520, 139.000], ["M9", 42.520, 145.000], ["M9", 42.520, 151.000], ["M9", 45.160, 139.000], ["M9", 45.160, 145.000], ["M9", 45.160, 151.000], ["M9", 47.800, 139.000], ["M9", 47.800, 145.000], ["M9", 47.800, 151.000], ["M9", 37.240, 189.000], ["M9", 37.240, 195.000], ["M9", 37.240, 201.000], ["M9", 39.880, 189.000], ["M9", 39.880, 195.000], ["M9", 39.880, 201.000], ["M9", 42.520, 189.000], ["M9", 42.520, 195.000], ["M9", 42.520, 201.000], ["M9", 45.160, 189.000], ["M9", 45.160, 195.000], ["M9", 45.160, 201.000], ["M9", 47.800, 189.000], ["M9", 47.800, 195.000], ["M9", 47.800, 201.000], ["M9", 87.240, 39.000], ["M9", 87.240, 45.000], ["M9", 87.240, 51.000], ["M9", 89.880, 39.000], ["M9", 89.880, 45.000], ["M9", 89.880, 51.000], ["M9", 92.520, 39.000], ["M9", 92.520, 45.000], ["M9", 92.520, 51.000], ["M9", 95.160, 39.000], ["M9", 95.160, 45.000], ["M9", 95.160, 51.000], ["M9", 97.800, 39.000], ["M9", 97.800, 45.000], ["M9", 97.800, 51.000], ["M9", 87.240, 89.000], ["M9", 87.240, 95.000], ["M9", 87.240, 101.000], ["M9", 89.880, 89.000], ["M9", 89.880, 95.000], ["M9", 89.880, 101.000], ["M9", 92.520, 89.000], ["M9", 92.520, 95.000], ["M9", 92.520, 101.000], ["M9", 95.160, 89.000], ["M9", 95.160, 95.000], ["M9", 95.160, 101.000], ["M9", 97.800, 89.000], ["M9", 97.800, 95.000], ["M9", 97.800, 101.000], ["M9", 87.240, 139.000], ["M9", 87.240, 145.000], ["M9", 87.240, 151.000], ["M9", 89.880, 139.000], ["M9", 89.880, 145.000], ["M9", 89.880, 151.000], ["M9", 92.520, 139.000], ["M9", 92.520, 145.000], ["M9", 92.520, 151.000], ["M9", 95.160, 139.000], ["M9", 95.160, 145.000], ["M9", 95.160, 151.000], ["M9", 97.800, 139.000], ["M9", 97.800, 145.000], ["M9", 97.800, 151.000], ["M9", 87.240, 189.000], ["M9", 87.240, 195.000], ["M9", 87.240, 201.000], ["M9", 89.880, 189.000], ["M9", 89.880, 195.000], ["M9", 89.880, 201.000], ["M9", 92.520, 189.000], ["M9", 92.520, 195.000], ["M9", 92.520, 201.000], ["M9", 95.160, 189.000], ["M9", 95.160, 195.000], ["M9", 95.160, 201.000], ["M9", 97.800, 189.000], ["M9", 97.800, 195.000], ["M9", 97.800, 201.000], ["M9", 137.240, 39.000], ["M9", 137.240, 45.000], ["M9", 137.240, 51.000], ["M9", 139.880, 39.000], ["M9", 139.880, 45.000], ["M9", 139.880, 51.000], ["M9", 142.520, 39.000], ["M9", 142.520, 45.000], ["M9", 142.520, 51.000], ["M9", 145.160, 39.000], ["M9", 145.160, 45.000], ["M9", 145.160, 51.000], ["M9", 147.800, 39.000], ["M9", 147.800, 45.000], ["M9", 147.800, 51.000], ["M9", 137.240, 89.000], ["M9", 137.240, 95.000], ["M9", 137.240, 101.000], ["M9", 139.880, 89.000], ["M9", 139.880, 95.000], ["M9", 139.880, 101.000], ["M9", 142.520, 89.000], ["M9", 142.520, 95.000], ["M9", 142.520, 101.000], ["M9", 145.160, 89.000], ["M9", 145.160, 95.000], ["M9", 145.160, 101.000], ["M9", 147.800, 89.000], ["M9", 147.800, 95.000], ["M9", 147.800, 101.000], ["M9", 137.240, 139.000], ["M9", 137.240, 145.000], ["M9", 137.240, 151.000], ["M9", 139.880, 139.000], ["M9", 139.880, 145.000], ["M9", 139.880, 151.000], ["M9", 142.520, 139.000], ["M9", 142.520, 145.000], ["M9", 142.520, 151.000], ["M9", 145.160, 139.000], ["M9", 145.160, 145.000], ["M9", 145.160, 151.000], ["M9", 147.800, 139.000], ["M9", 147.800, 145.000], ["M9", 147.800, 151.000], ["M9", 137.240, 189.000], ["M9", 137.240, 195.000], ["M9", 137.240, 201.000], ["M9", 139.880, 189.000], ["M9", 139.880, 195.000], ["M9", 139.880, 201.000], ["M9", 142.520, 189.000], ["M9", 142.520, 195.000], ["M9", 142.520, 201.000], ["M9", 145.160, 189.000], ["M9", 145.160, 195.000], ["M9", 145.160, 201.000], ["M9", 147.800, 189.000], ["M9", 147.800, 195.000], ["M9", 147.800, 201.000], ["M9", 187.240, 39.000], ["M9", 187.240, 45.000], ["M9", 187.240, 51.000], ["M9", 189.880, 39.000], ["M9", 189.880, 45.000], ["M9", 189.880, 51.000], ["M9", 192.520, 39.000], ["M9", 192.520, 45.000], ["M9", 192.520, 51.000], ["M9", 195.160, 39.000], ["M9", 195.160, 45.000], ["M9", 195.160, 51.000], ["M9", 197.800, 39.000], ["M9", 197.800, 45.000], ["M9", 197.800, 51.000], ["M9", 187.240, 89.000], ["M9", 187.240, 95.000], ["M9", 187.240, 101.000], ["M9", 189.880, 89.000], ["M9", 189.880, 95.000], ["M9", 189.880, 101.000], ["M9", 192.520, 89.000], ["M9", 192.520, 95.000], ["M9", 192.520, 101.000], ["M9", 195.160, 89.000], ["M9", 195.160, 95.000], ["M9", 195.160, 101.000], ["M9", 197.800, 89.000], ["M9", 197.800, 95.000], ["M9", 197.800, 101.000], ["M9", 187.240, 139.000], ["M9", 187.240, 145.000], ["M9", 187.240, 151.000], ["M9", 189.880, 139.000], ["M9", 189.880, 145.000], ["M9", 189.880, 151.000], ["M9", 192.520, 139.000], ["M9", 192.520, 145.000], ["M9", 192.520, 151.000], ["M9", 195.160, 139.000], ["M9", 195.160, 145.000], ["M9", 195.160, 151.000], ["M9", 197.800, 139.000], ["M9", 197.800, 145.000], ["M9", 197.800, 151.000], ["M9", 187.240, 189.000], ["M9", 187.240, 195.000], ["M9", 187.240, 201.000], ["M9", 189.880, 189.000], ["M9", 189.880, 195.000], ["M9", 189.880, 201.000], ["M9", 192.520, 189.000], ["M9", 192.520, 195.000], ["M9", 192.520, 201.000], ["M9", 195.160, 189.000], ["M9", 195.160, 195.000], ["M9", 195.160, 201.000], ["M9", 197.800, 189.000], ["M9", 197.800, 195.000], ["M9", 197.800, 201.000], ["M9", 237.240, 39.000], ["M9", 237.240, 45.000], ["M9", 237.240, 51.000], ["M9", 239.880, 39.000], ["M9", 239.880, 45.000], ["M9", 239.880, 51.000], ["M9", 242.520, 39.000], ["M9", 242.520, 45.000], ["M9", 242.520, 51.000], ["M9", 245.160, 39.000], ["M9", 245.160, 45.000], ["M9", 245.160, 51.000], ["M9", 247.800, 39.000], ["M9", 247.800, 45.000], ["M9", 247.800, 51.000], ["M9", 237.240, 89.000], ["M9", 237.240, 95.000], ["M9", 237.240, 101.000], ["M9", 239.880, 89.000], ["M9", 239.880, 95.000], ["M9", 239.880, 101.000], ["M9", 242.520, 89.000], ["M9", 242.520, 95.000], ["M9", 242.520, 101.000], ["M9", 245.160, 89.000], ["M9", 245.160, 95.000], ["M9", 245.160, 101.000], ["M9", 247.800, 89.000], ["M9", 247.800, 95.000], ["M9", 247.800, 101.000], ["M9", 237.240, 139.000], ["M9", 237.240, 145.000], ["M9", 237.240, 151.000], ["M9", 239.880, 139.000], ["M9", 239.880, 145.000], ["M9", 239.880, 151.000], ["M9", 242.520, 139.000], ["M9", 242.520, 145.000], ["M9", 242.520, 151.000], ["M9", 245.160, 139.000], ["M9", 245.160, 145.000], ["M9", 245.160, 151.000], ["M9", 247.800, 139.000], ["M9", 247.800, 145.000], ["M9", 247.800, 151.000], ["M9", 237.240, 189.000], ["M9", 237.240, 195.000], ["M9", 237.240, 201.000], ["M9", 239.880, 189.000], ["M9", 239.880, 195.000], ["M9", 239.880, 201.000], ["M9", 242.520, 189.000], ["M9", 242.520, 195.000], ["M9", 242.520, 201.000], ["M9", 245.160, 189.000], ["M9", 245.160, 195.000], ["M9", 245.160, 201.000], ["M9", 247.800, 189.000], ["M9", 247.800, 195.000], ["M9", 247.800, 201.000], ["M9", 287.240, 39.000], ["M9", 287.240, 45.000], ["M9", 287.240, 51.000], ["M9", 289.880, 39.000], ["M9", 289.880, 45.000], ["M9", 289.880, 51.000], ["M9", 292.520, 39.000], ["M9", 292.520, 45.000], ["M9", 292.520, 51.000], ["M9", 295.160, 39.000], ["M9", 295.160, 45.000], ["M9", 295.160, 51.000], ["M9", 297.800, 39.000], ["M9", 297.800, 45.000], ["M9", 297.800, 51.000], ["M9", 287.240, 89.000], ["M9", 287.240, 95.000], ["M9", 287.240, 101.000], ["M9", 289.880, 89.000], ["M9", 289.880, 95.000], ["M9", 289.880, 101.000], ["M9", 292.520, 89.000], ["M9", 292.520, 95.000], ["M9", 292.520, 101.000], ["M9", 295.160, 89.000], ["M9", 295.160, 95.000], ["M9", 295.160, 101.000], ["M9", 297.800, 89.000], ["M9", 297.800, 95.000], ["M9", 297.800, 101.000], ["M9", 287.240, 139.000], ["M9", 287.240, 145.000], ["M9", 287.240, 151.000], ["M9", 289.880, 139.000], ["M9", 289.880, 145.000], ["M9", 289.880, 151.000], ["M9", 292.520, 139.000], ["M9", 292.520, 145.000], ["M9", 292.520, 151.000], ["M9", 295.160, 139.000], ["M9", 295.160, 145.000], ["M9", 295.160, 151.000], ["M9", 297.800, 139.000], ["M9", 297.800, 145.000], ["M9", 297.800, 151.000], ["M9", 287.240, 189.000], ["M9", 287.240, 195.000], ["M9", 287.240, 201.000], ["M9", 289.880, 189.000], ["M9", 289.880, 195.000], ["M9", 289.880, 201.000], ["M9", 292.520, 189.000], ["M9", 292.520, 195.000], ["M9", 292.520, 201.000], ["M9", 295.160, 189.000], ["M9", 295.160, 195.000], ["M9", 295.160, 201.000], ["M9", 297.800, 189.000], ["M9", 297.800, 195.000], ["M9", 297.800, 201.000], ["M9", 337.240, 39.000], ["M9", 337.240, 45.000], ["M9", 337.240, 51.000], ["M9", 339.880, 39.000], ["M9", 339.880, 45.000], ["M9", 339.880, 51.000], ["M9", 342.520, 39.000], ["M9", 342.520, 45.000], ["M9", 342.520, 51.000], ["M9", 345.160, 39.000], ["M9", 345.160, 45.000], ["M9", 345.160, 51.000], ["M9", 347.800, 39.000], ["M9", 347.800, 45.000], ["M9", 347.800, 51.000], ["M9", 337.240, 89.000], ["M9", 337.240, 95.000], ["M9", 337.240, 101.000], ["M9", 339.880, 89.000], ["M9", 339.880, 95.000], ["M9", 339.880, 101.000], ["M9", 342.520, 89.000], ["M9", 342.520, 95.000], ["M9", 342.520, 101.000], ["M9", 345.160, 89.000], ["M9", 345.160, 95.000], ["M9", 345.160, 101.000], ["M9", 347.800, 89.000], ["M9", 347.800, 95.000], ["M9", 347.800, 101.000], ["M9", 337.240, 139.000], ["M9", 337.240, 145.000], ["M9", 337.240, 151.000], ["M9", 339.880, 139.000], ["M9", 339.880, 145.000], ["M9", 339.880, 151.000], ["M9", 342.520, 139.000], ["M9", 342.520, 145.000], ["M9", 342.520, 151.000], ["M9", 345.160, 139.000], ["M9", 345.160, 145.000], ["M9", 345.160, 151.000], ["M9", 347.800, 139.000], ["M9", 347.800, 145.000], ["M9", 347.800, 151.000], ["M9", 337.240, 189.000], ["M9", 337.240, 195.000], ["M9", 337.240, 201.000], ["M9", 339.880, 189.000], ["M9", 339.880, 195.000], ["M9", 339.880, 201.000], ["M9", 342.520, 189.000], ["M9", 342.520, 195.000], ["M9", 342.520, 201.000], ["M9", 345.160, 189.000], ["M9", 345.160, 195.000], ["M9", 345.160, 201.000], ["M9", 347.800, 189.000], ["M9", 347.800, 195.000], ["M9", 347.800, 201.000]]
