@@ -22,7 +22,7 @@ PARTITION_CHECK_STAGE ?= placed
 .PHONY: partition-synth partition-floorplan partition-place-gp partition-place partition-place-repair \
 	partition-cts partition-grt partition-route partition-final \
 	partition-flow-checks partition-floorplan-check partition-early partition-ci \
-	partition-lef partition-views partition-handoff partition-report partition-image partition-clean
+	partition-lef partition-views partition-handoff partition-report partition-image partition-picture partition-clean
 
 # Stages; each saves its database, and make restarts from the one that changed
 partition-synth:
@@ -132,6 +132,12 @@ partition-report: $(PARTITION_WORK)/libs_WC.txt
 partition-image:
 	$(PARTITION_OPENROAD) -python flow/common/layout_image.py dump $(PARTITION_CHECK_DB) $(PARTITION_WORK)/layout.json
 	$(PYTHON_EXE) flow/common/layout_image.py draw $(PARTITION_WORK)/layout.json $(PARTITION_WORK)/layout.png
+
+# Routed layout picture of the final database
+PARTITION_PICTURE ?= $(PARTITION_WORK)/layout_final.png
+partition-picture:
+	QT_QPA_PLATFORM=offscreen DATABASE=$(PARTITION_FINAL).odb PICTURE=$(PARTITION_PICTURE) \
+	  openroad -no_init -no_splash -exit flow/common/layout_picture.tcl
 
 partition-clean:
 	rm -rf $(PARTITION_WORK)/results $(PARTITION_WORK)/logs $(PARTITION_WORK)/reports $(PARTITION_WORK)/objects

@@ -18,7 +18,7 @@ export PARTITION_LEF ?= $(PARTITION_VIEWS)/dbf_partition.lef
 TOP_ORFS_ARGS ?=
 top_orfs = $(call orfs,$(TOP_CONFIG),$(TOP_WORK),FLOW_VARIANT=$(TOP_VARIANT) $(TOP_ORFS_ARGS) $(1))
 
-.PHONY: top-synth top-floorplan top-place top-place-repair top-clock-views top-cts top-grt top-route top-final top-clock-report top-reports top-ir top-picture top-early top-clean
+.PHONY: top-synth top-floorplan top-place top-place-repair top-clock-views top-cts top-grt top-route top-final top-clock-report top-reports top-ir top-picture top-early top-final-picture top-clean
 
 # Stages. Each after synthesis runs on the database of the one before, so that
 # an RTL commit during a run never restarts synthesis halfway.
@@ -92,6 +92,12 @@ top-picture:
 TOP_EARLY_INPUT ?= $(TOP_RESULTS)/1_2_yosys.v
 top-early:
 	signoff run signoff/washita_dbf.toml --early $(TOP_EARLY_INPUT) -D partition=$(PARTITION_VIEWS) -j $(ORFS_THREADS)
+
+# Routed layout picture of the final database
+TOP_FINAL_PICTURE ?= $(TOP_WORK)/layout_final.png
+top-final-picture:
+	QT_QPA_PLATFORM=offscreen DATABASE=$(TOP_RESULTS)/6_final.odb PICTURE=$(TOP_FINAL_PICTURE) \
+	  openroad -no_init -no_splash -exit flow/common/layout_picture.tcl
 
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
