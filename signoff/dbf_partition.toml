@@ -52,6 +52,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches of the scan chains, at each change of clock branch and at the end of every chain, so that the next stage, inside the top, samples on the same edge"
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode is in the partition's port list with the other test pins; the partition has no test clock mux or reset bypass and its clock gates are enabled by scan_en, so nothing inside reads it"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
