@@ -1,0 +1,52 @@
+# ECO rounds on the routed database of each level, included by the project's Makefile
+
+# The round writes 6_1_fill.odb and its SDC into an ORFS variant of its own,
+# so that the stock final stage makes the final database, report, netlist,
+# SPEF and GDS of that variant as it does for the base.
+ECO_VARIANT ?= eco
+ECO_HOLD_MARGIN ?= 10
+ECO_SETUP_MARGIN ?= 0
+ECO_FLOW_DIR = $(abspath flow/common)
+
+# Routed input: ECO_INPUT, else the base variant's 6_final.odb, else its 5_route.odb
+eco_input = $(abspath $(or $(ECO_INPUT),$(firstword $(wildcard $(1)/6_final.odb $(1)/5_route.odb) $(1)/6_final.odb)))
+
+# $(call eco_round,CONFIG,WORK,NICKNAME,BASE_RESULTS,SDC,SIGNOFF_NAME,ORFS_ARGS)
+# Sign-off's SPEF of each corner serves when it is newer than the input.
+# Otherwise the input is extracted with the platform's rules in a session
+# of its own. Only do- targets of ORFS run in the variant: the others would
+# rebuild it from synthesis.
+define eco_round
+	@set -e; \
+	input=$(call eco_input,$(4)); \
+	results=$(abspath $(2))/results/asap7/$(3)/$(ECO_VARIANT); \
+	test -f $$input || { echo "eco: no routed database at $$input" >&2; exit 1; }; \
+	test -f $(5) || { echo "eco: no SDC at $(5)" >&2; exit 1; }; \
+	mkdir -p $$results; \
+	rm -f $$results/6_*; \
+	slow=$(abspath build/signoff/$(6)/parasitics/SS.spef); \
+	fast=$(abspath build/signoff/$(6)/parasitics/FF.spef); \
+	if [ $$slow -nt $$input ] && [ $$fast -nt $$input ]; then \
+	  echo "eco: parasitics of sign-off, $$slow and $$fast"; \
+	else \
+	  slow=$$results/6_eco_input.spef; \
+	  fast=$$slow; \
+	  echo "eco: extracting $$input"; \
+	  $(call orfs,$(1),$(2),FLOW_VARIANT=$(ECO_VARIANT) $(7) ECO_INPUT=$$input ECO_SPEF=$$slow \
+	    RUN_SCRIPT=$(ECO_FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_extract run) > /dev/null; \
+	fi; \
+	$(call orfs,$(1),$(2),FLOW_VARIANT=$(ECO_VARIANT) $(7) ECO_INPUT=$$input ECO_SDC=$(abspath $(5)) \
+	  ECO_SPEF_WC=$$slow ECO_SPEF_BC=$$fast ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  RUN_SCRIPT=$(ECO_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco run); \
+	cp $$results/6_1_fill.sdc $$results/6_final.sdc; \
+	$(call orfs,$(1),$(2),FLOW_VARIANT=$(ECO_VARIANT) $(7) do-6_report do-gds)
+endef
+
+.PHONY: partition-eco top-eco
+
+partition-eco:
+	$(call eco_round,$(PARTITION_CONFIG),$(PARTITION_WORK),dbf_partition,$(PARTITION_RESULTS),$(or $(ECO_SDC),constraints/dbf_partition/flow.sdc),dbf_partition,$(PARTITION_ORFS_ARGS))
+
+# The top is timed and its GDS merged with the partition views of its route
+top-eco:
+	$(call eco_round,$(TOP_CONFIG),$(TOP_WORK),washita_dbf,$(TOP_RESULTS),$(or $(ECO_SDC),constraints/washita_dbf/flow.sdc),washita_dbf,PARTITION_VIEWS=$(TOP_CLOCK_VIEWS) ADDITIONAL_GDS=$(PARTITION_VIEWS)/dbf_partition.gds $(TOP_ORFS_ARGS))

@@ -1,0 +1,232 @@
+# ECO round on a routed database: timing repair, incremental placement and routing
+
+set start_time [clock seconds]
+proc step {name} {
+  puts [format "\n== %s (%d s)" $name [expr {[clock seconds] - $::start_time}]]
+}
+
+# Setup at the slow corner and hold at the fast one, one table row a stage
+set summary_rows {}
+proc timing_summary {stage} {
+  set row [list $stage]
+  foreach {check corner} {max WC min BC} {
+    set worst [get_property [lindex [find_timing_paths -path_delay $check -scenes $corner -sort_by_slack] 0] slack]
+    set total 0.0
+    set count 0
+    foreach path [find_timing_paths -path_delay $check -scenes $corner -slack_max 0 \
+                    -group_path_count 1000000 -endpoint_path_count 1] {
+      set total [expr {$total + [get_property $path slack]}]
+      incr count
+    }
+    lappend row [format %.1f $worst] [format %.1f $total] $count
+  }
+  lappend row [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
+  lappend ::summary_rows $row
+  puts [format "%-8s setup WC: WNS %s ps, TNS %s ps, %s endpoints; hold BC: WNS %s ps, TNS %s ps, %s endpoints; slew %s, cap %s" {*}$row]
+}
+
+# Pins of a net, to tell which nets the repair changed
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+step "libraries and database"
+define_corners WC BC
+foreach library $::env(WC_LIB_FILES) {
+  read_liberty -corner WC $library
+}
+foreach library $::env(BC_LIB_FILES) {
+  read_liberty -corner BC $library
+}
+read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
+source $::env(LAYER_PARASITICS_FILE)
+
+step "parasitics and constraints"
+read_spef -corner WC $::env(ECO_SPEF_WC)
+read_spef -corner BC $::env(ECO_SPEF_BC)
+
+# The tree is built, so the SDC propagates the clocks and counts the port
+# budgets from the registers' mean arrival. Its port loads are timed right
+# only once the SPEF is read again.
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+read_spef -corner WC $::env(ECO_SPEF_WC)
+read_spef -corner BC $::env(ECO_SPEF_BC)
+timing_summary input
+
+step "repair"
+remove_fillers
+source $::env(FASTROUTE_TCL)
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+# Buffers are kept, so that the round only adds and resizes cells, which the
+# frozen check then lists. Rebuffering for setup builds its trees from the
+# global routes as the database holds them, and stopped there with RSZ-0074,
+# so setup repair works on placement estimates.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal -verbose
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
+timing_summary repaired
+
+step "placement of new and resized cells"
+# Every cell that the repair left alone is locked, so that the legalizer
+# moves only new and resized cells. Statuses are restored afterwards.
+set statuses [dict create]
+set unchanged 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set statuses $name [$inst getPlacementStatus]
+  if {[dict exists $cells_before $name]
+      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+    incr unchanged
+  } else {
+    $inst setPlacementStatus PLACED
+    dict set statuses $name PLACED
+  }
+}
+puts "Cells unchanged $unchanged, new or resized [expr {[llength [$block getInsts]] - $unchanged}]"
+if {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)]} {
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  $inst setPlacementStatus [dict get $statuses [$inst getName]]
+}
+check_placement -verbose
+
+step "incremental global route"
+# Wires of every net whose pins changed or moved are taken out, so that the
+# router connects them afresh
+set moved [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]
+      || [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    dict set moved $name 1
+  }
+}
+set rerouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $moved [[$iterm getInst] getName]]} {
+      set changed 1
+    }
+  }
+  if {$changed} {
+    lappend rerouted $net
+  }
+}
+foreach net $rerouted {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "Cells new, resized or moved: [dict size $moved], nets rerouted: [llength $rerouted]"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
+
+step "detailed route"
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
+foreach {variable option} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer
+                           REPAIR_PDN_VIA_LAYER -repair_pdn_vias} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    lappend route_args $option $::env($variable)
+  }
+}
+# On a routed block the router can stop with DRT-1231 (a pin without access
+# point) on a net that the repair never touched. Its wires are then taken
+# out too, and the route is run once more.
+if {[catch {detailed_route {*}$route_args} message]} {
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set blocked {}
+  foreach word [regexp -all -inline {[^\s(),:]+} $message] {
+    set net [$block findNet $word]
+    set iterm [$block findITerm $word]
+    if {$iterm ne "NULL"} {
+      set net [$iterm getNet]
+    }
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend blocked [$net getName]
+    }
+  }
+  if {![llength $blocked]} {
+    error "eco: DRT-1231 named no routed net: $message"
+  }
+  puts "DRT-1231 on [join $blocked {, }]: wires taken out, routing again"
+  detailed_route {*}$route_args
+}
+
+# Rerouted long nets can break the antenna rule again
+for {set round 1} {[check_antennas] && $round <= 3} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+
+step "checks of the route"
+set violations [drt::detailed_route_num_drvs]
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.rpt]
+set routed [design_is_routed -verbose]
+puts "Routing violations $violations, antenna violations $antennas, all nets routed: $routed"
+if {$violations > 0 || $antennas > 0 || !$routed} {
+  write_db $::env(RESULTS_DIR)/6_eco-failed.odb
+  error "eco: the route has $violations violations and $antennas antenna violations, all nets routed: $routed"
+}
+
+step "fill and supplies"
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+step "write"
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# Extraction drops the router's patches, so it comes after the database is written
+step "timing of the routed result"
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_eco.spef
+read_spef $::env(RESULTS_DIR)/6_eco.spef
+timing_summary routed
+
+set report [open $::env(REPORTS_DIR)/6_eco_timing.rpt w]
+puts $report "ECO of [file normalize $::env(ECO_INPUT)], hold margin $::env(ECO_HOLD_MARGIN) ps, setup margin $::env(ECO_SETUP_MARGIN) ps"
+puts $report "Input timed with its SPEF, repaired with placement estimates, routed with a fresh extraction (ps)"
+puts $report [format "%-9s %10s %12s %6s %10s %12s %6s %6s %6s" stage "setup WNS" "setup TNS" count "hold WNS" "hold TNS" count slew cap]
+foreach row $summary_rows {
+  puts $report [format "%-9s %10s %12s %6s %10s %12s %6s %6s %6s" {*}$row]
+}
+puts $report "Routing violations $violations, antenna violations $antennas, all nets routed, run time [expr {[clock seconds] - $start_time}] s"
+close $report
+puts [exec cat $::env(REPORTS_DIR)/6_eco_timing.rpt]
+
