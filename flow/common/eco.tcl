@@ -78,6 +78,40 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Output ports that the scan stitch joined to a flop after the flow had
+# buffered the ports get a buffer beside the pin
+set core [$block getCoreArea]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL" || [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  regexp {_ASAP7_75t_(\w+)$} [[[$driver getInst] getMaster] getName] -> vt
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_$vt] eco_port_buffer_$port_buffers]
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {max([$core xMin], min([$core xMax] - 2000, [$box xCenter]))}] \
+    [expr {max([$core yMin], min([$core yMax] - 2000, [$box yCenter]))}]
+  $buffer setPlacementStatus PLACED
+  set port_net [odb::dbNet_create $block eco_port_net_$port_buffers]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  incr port_buffers
+}
+global_connect
+puts "ECO port buffers: $port_buffers"
 # Buffers are kept, so that the round only adds and resizes cells, which the
 # frozen check then lists. Rebuffering for setup builds its trees from the
 # global routes as the database holds them, and stopped there with RSZ-0074,

@@ -333,21 +333,29 @@ for {set k 0} {$k < $scan::chains} {incr k} {
       odb::dbInst_destroy $inst
     }
   }
-  if {$scan::end_lockup} {
-    if {$out_net eq "NULL"} {
-      set out_net [odb::dbNet_create $scan::block [$scan::port(out$k) getName]]
-      $scan::port(out$k) connect $out_net
-    }
-    set latch [scan::lockup scan_lockup_${k}_$chain_lockups $previous $data]
-    [$latch findITerm Q] connect $out_net
-    incr chain_lockups
-  } else {
-    $scan::port(out$k) disconnect
-    if {$out_net ne "NULL"} {
-      odb::dbNet_destroy $out_net
-    }
-    $scan::port(out$k) connect $data
+  if {$out_net eq "NULL"} {
+    set out_net [odb::dbNet_create $scan::block [$scan::port(out$k) getName]]
+    $scan::port(out$k) connect $out_net
   }
+  if {$scan::end_lockup} {
+    set net [odb::dbNet_create $scan::block scan_lockup_${k}_${chain_lockups}_q]
+    set latch [scan::lockup scan_lockup_${k}_$chain_lockups $previous $data]
+    [$latch findITerm Q] connect $net
+    set data $net
+    incr chain_lockups
+  }
+
+  # Port buffer beside the pin, since the flow buffered the ports while a tie
+  # cell still drove this one
+  regexp {_ASAP7_75t_(\w+)$} [[$previous getMaster] getName] -> vt
+  set buffer [odb::dbInst_create $scan::block [$scan::db findMaster BUFx4_ASAP7_75t_$vt] scan_out_buffer_$k]
+  set box [$scan::port(out$k) getBBox]
+  set core [$scan::block getCoreArea]
+  $buffer setLocation [expr {max([$core xMin], min([$core xMax] - 2000, [$box xCenter]))}] \
+    [expr {max([$core yMin], min([$core yMax] - 2000, [$box yCenter]))}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $data
+  [$buffer findITerm Y] connect $out_net
 
   set wire 0.0
   foreach a [lrange $order 0 end-1] b [lrange $order 1 end] {

@@ -127,25 +127,89 @@ dict for {macro_name pins} $tapped {
     $macro_name [$best getName] $best_arrival $best_distance $register_arrival [llength $arrivals]]
 }
 
-# Chain end latches. Each scan_out port is timed in the functional mode too,
-# where the latch opens half a period after its last flop and the port keeps
-# only 60% of the period: 65 ps short on the register tree. The latch moves
-# beside its port and is clocked about 100 ps ahead of the registers, which
-# is safe because it closes on the same edge that launches its data.
-set end_lead 100.0
-set register_arrivals {}
-foreach inst [$block getInsts] {
-  set pin [$inst findITerm CLK]
-  if {$pin ne "NULL" && [$inst findITerm SI] ne "NULL"} {
-    lappend register_arrivals [clock_arrival [$inst getName]/CLK]
+# Port registers near the mean. Registers on port paths must arrive within 5%
+# of the period of the mean, and the tree leaves a few on late leaves 50 to
+# 70 ps after it. Those on the free-running tree move to the tree net nearest
+# the mean, counting half a picosecond per micron from its driver.
+estimate_parasitics -placement
+set port_window 25.0
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![regexp {^(rst_n|scan_|test_mode)} [get_name $port]]} {
+    lappend data_inputs $port
   }
 }
-set end_target [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals] - $end_lead}]
+set data_outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_out* [get_name $port]]} {
+    lappend data_outputs $port
+  }
+}
+set port_registers [dict create]
+foreach cell [concat [all_fanout -from $data_inputs -endpoints_only -only_cells -flat] \
+                     [all_fanin -to $data_outputs -startpoints_only -only_cells -flat]] {
+  set inst [$block findInst [get_full_name $cell]]
+  if {$inst ne "NULL" && [$inst findITerm SI] ne "NULL"} {
+    dict set port_registers [$inst getName] $inst
+  }
+}
+set arrivals {}
+dict for {name inst} $port_registers {
+  lappend arrivals [clock_arrival $name/CLK]
+}
+set port_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set free_nets [dict create]
+foreach candidate $tree_nets {
+  dict set free_nets [[lindex $candidate 0] getName] 1
+}
+set moved 0
+set left {}
+dict for {name inst} $port_registers {
+  set arrival [clock_arrival $name/CLK]
+  if {abs($arrival - $port_mean) <= $port_window} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {![dict exists $free_nets [[$clock_pin getNet] getName]]} {
+    lappend left [format "%s %.1f" $name $arrival]
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set x [expr {double($x) / $dbu}]
+  set y [expr {double($y) / $dbu}]
+  set best ""
+  set best_error 1e9
+  foreach candidate $tree_nets {
+    lassign $candidate net net_arrival net_x net_y
+    set error [expr {abs($net_arrival + 0.5 * (abs($net_x - $x) + abs($net_y - $y)) - $port_mean)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  $clock_pin connect $best
+  incr moved
+  puts [format "Port register %-48s %6.1f ps, mean %6.1f ps, moved to %s" $name $arrival $port_mean [$best getName]]
+}
+puts [format "Port registers: %d, mean %.1f ps, %d moved, %d gated ones left out of the window: %s" \
+  [dict size $port_registers] $port_mean $moved [llength $left] [join $left ", "]]
+
+# Chain end latches. Each scan_out port is timed in the functional mode too,
+# where the latch opens half a period after its last flop and the port keeps
+# only 60% of the period: 19 ps short on the register tree. The latch moves
+# beside its port buffer and is clocked 35 ps ahead of the registers, which is
+# safe because it closes on the same edge that launches its data. More lead
+# would take it out of the 47 ps that port registers may stray from the mean.
+set end_lead 35.0
+set end_target [expr {$port_mean - $end_lead}]
 foreach bterm [$block getBTerms] {
   if {![string match {scan_out*} [$bterm getName]]} {
     continue
   }
   set driver [net_driver [$bterm getNet]]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set driver [net_driver [[[$driver getInst] findITerm A] getNet]]
+  }
   if {$driver eq "NULL" || ![string match DLL* [[[$driver getInst] getMaster] getName]]} {
     error "cts_post.tcl: [$bterm getName] is not driven by a lockup latch"
   }
@@ -172,6 +236,7 @@ foreach bterm [$block getBTerms] {
   puts [format "Chain end %-14s %-18s on %-36s %6.1f ps at %5.1f um, target %6.1f ps" \
     [$bterm getName] [$latch getName] [$best getName] $best_arrival $best_distance $end_target]
 }
+
 estimate_parasitics -placement
 
 # Setup and hold repair with the tree
