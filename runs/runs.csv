@@ -31,3 +31,8 @@ dbf_partition_route,dbf_partition,global route and repair (SS setup; FF hold),-1
 top_cts_01,washita_dbf,detailed route stopped at 70% of its first pass (8297 violations open),,,,,,,,top_cts_01.rst
 dbf_partition_route,dbf_partition,detailed route pass 3 of the 140.280 x 116.904 um outline (stopped),,,,,1164,5522,41436,dbf_partition_route.rst
 dbf_partition_outline,dbf_partition,global route on 132.936 x 110.760 um (SS setup; FF hold),7,0,10,0,,5511,41286,dbf_partition_route.rst
+dbf_partition_route_02,dbf_partition,placement after repair with scan stitched (flow SDC),-14,-411,,,,,,dbf_partition_route_02.rst
+dbf_partition_route_02,dbf_partition,clock tree and repair (flow SDC),0,0,10,,,,,dbf_partition_route_02.rst
+dbf_partition_route_02,dbf_partition,global route and repair (flow SDC),0,0,10,0,,,,dbf_partition_route_02.rst
+dbf_partition_route_02,dbf_partition,detailed route,,,,,0,,,dbf_partition_route_02.rst
+dbf_partition_route_02,dbf_partition,sign-off (SIGNOFF FAIL; structure electrical clocks ir record),8.5,0,5.8,,0,5569,,dbf_partition_route_02.rst
