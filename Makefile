@@ -74,6 +74,7 @@ signoff:
 	$(MAKE) -j1 ORFS_THREADS=$(FLOW_THREADS) $(PARTITION_STAGES)
 	$(MAKE) -j1 partition-handoff
 	$(MAKE) -j1 ORFS_THREADS=$(FLOW_THREADS) $(TOP_STAGES)
+	$(MAKE) -j1 top-handoff
 	$(MAKE) -j1 signoff-checks
 
 # Sign-off of each level, then the project's own checks. Every step runs, and

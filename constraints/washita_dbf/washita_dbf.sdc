@@ -30,8 +30,10 @@ if {$scan_enable ne "free"} {
     set_case_analysis $scan_enable [get_ports scan_en]
 }
 
-# outside drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# outside drivers and loads; the timing views leave the drivers out
+if {![info exists top_drivers] || $top_drivers} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # derates

@@ -133,26 +133,59 @@ dict for {macro_name pins} $tapped {
 # the mean, counting half a picosecond per micron from its driver.
 estimate_parasitics -placement
 set port_window 25.0
+# First registers behind the data inputs (forward) or ahead of the data
+# outputs (backward), through combinational cells
+proc port_registers {port_names forward} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  set seen [dict create]
+  set nets {}
+  foreach name $port_names {
+    lappend nets [[$block findBTerm $name] getNet]
+  }
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] == $forward} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[$inst findITerm CLK] ne "NULL"} {
+        if {[$inst findITerm SI] ne "NULL" && [[$iterm getMTerm] getName] ne "CLK"} {
+          dict set found [$inst getName] $inst
+        }
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] == $forward} {
+          lappend nets [$other getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
 set data_inputs {}
-foreach port [all_inputs -no_clocks] {
-  if {![regexp {^(rst_n|scan_|test_mode)} [get_name $port]]} {
-    lappend data_inputs $port
-  }
-}
 set data_outputs {}
-foreach port [all_outputs] {
-  if {![string match scan_out* [get_name $port]]} {
-    lappend data_outputs $port
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] ne "SIGNAL" || [regexp {^(core_clk|rst_n|scan_|test_mode)} $name]} {
+    continue
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    lappend data_inputs $name
+  } else {
+    lappend data_outputs $name
   }
 }
-set port_registers [dict create]
-foreach cell [concat [all_fanout -from $data_inputs -endpoints_only -only_cells -flat] \
-                     [all_fanin -to $data_outputs -startpoints_only -only_cells -flat]] {
-  set inst [$block findInst [get_full_name $cell]]
-  if {$inst ne "NULL" && [$inst findITerm SI] ne "NULL"} {
-    dict set port_registers [$inst getName] $inst
-  }
-}
+set port_registers [dict merge [port_registers $data_inputs 1] [port_registers $data_outputs 0]]
 set arrivals {}
 dict for {name inst} $port_registers {
   lappend arrivals [clock_arrival $name/CLK]

@@ -22,4 +22,5 @@ if {[file exists $::env(SPEF)]} {
 
 # The model takes the tree's insertion delay as its own, not a source latency
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name [file rootname [file tail $::env(LIB)]] -cell_name dbf_partition $::env(LIB)
+set cell_name [expr {[info exists ::env(CELL_NAME)] ? $::env(CELL_NAME) : "dbf_partition"}]
+write_timing_model -library_name [file rootname [file tail $::env(LIB)]] -cell_name $cell_name $::env(LIB)

@@ -18,7 +18,7 @@ export PARTITION_LEF ?= $(PARTITION_VIEWS)/dbf_partition.lef
 TOP_ORFS_ARGS ?=
 top_orfs = $(call orfs,$(TOP_CONFIG),$(TOP_WORK),FLOW_VARIANT=$(TOP_VARIANT) $(TOP_ORFS_ARGS) $(1))
 
-.PHONY: top-synth top-floorplan top-place top-place-repair top-clock-views top-cts top-grt top-route top-final top-clock-report top-reports top-ir top-picture top-early top-final-picture top-clean
+.PHONY: top-synth top-floorplan top-place top-place-repair top-clock-views top-cts top-grt top-route top-final top-clock-report top-reports top-ir top-picture top-early top-handoff top-final-picture top-clean
 
 # Stages. Each after synthesis runs on the database of the one before, so that
 # an RTL commit during a run never restarts synthesis halfway.
@@ -92,6 +92,23 @@ top-picture:
 TOP_EARLY_INPUT ?= $(TOP_RESULTS)/1_2_yosys.v
 top-early:
 	signoff run signoff/washita_dbf.toml --early $(TOP_EARLY_INPUT) -D partition=$(PARTITION_VIEWS) -j $(ORFS_THREADS)
+
+# Hand-off views of the routed top for the chip: LEF, Liberty a corner each
+# (with the partition's view of that corner), GDS, netlist, SPEF and SDC
+TOP_VIEWS ?= $(TOP_WORK)/views
+TOP_FINAL = $(TOP_RESULTS)/6_final
+top-handoff: $(PARTITION_WORK)/libs_WC.txt $(PARTITION_WORK)/libs_BC.txt $(PARTITION_WORK)/libs_TC.txt
+	@mkdir -p $(TOP_VIEWS)
+	DATABASE=$(TOP_FINAL).odb LEF=$(TOP_VIEWS)/washita_dbf.lef $(TOP_OPENROAD) flow/dbf_partition/abstract.tcl
+	@for view in slow:WC fast:BC typ:TC; do \
+	  name=$${view%%:*}; \
+	  VIEW_LIBS="$$(cat $(PARTITION_WORK)/libs_$${view#*:}.txt) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib $(PARTITION_VIEWS)/dbf_partition_$$name.lib" \
+	  DATABASE=$(TOP_FINAL).odb SDC=constraints/washita_dbf/views.sdc SPEF=$(TOP_FINAL).spef CELL_NAME=washita_dbf \
+	  LIB=$(TOP_VIEWS)/washita_dbf_$$name.lib PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    $(TOP_OPENROAD) flow/dbf_partition/views.tcl > $(TOP_VIEWS)/views_$$name.log 2>&1 || exit 1; \
+	  echo "$(TOP_VIEWS)/washita_dbf_$$name.lib"; \
+	done
+	cp $(TOP_FINAL).gds $(TOP_FINAL).v $(TOP_FINAL).spef $(TOP_FINAL).sdc $(TOP_VIEWS)/
 
 # Routed layout picture of the final database
 TOP_FINAL_PICTURE ?= $(TOP_WORK)/layout_final.png
