@@ -12,8 +12,12 @@ The element inputs are on the west edge, the beam output on the east edge, AHB-L
 the north edge, and ``core_clk``, ``core_rst_n``, the TAP, the BIST status and the scan
 pins on the south edge. Signals are routed up to M7 inside the block. M8 and M9 carry
 power only, and the block expects its supplies from a bump array of 50 um pitch for each
-rail (VDD and VSS offset by 25 um). The views for the die are built by ``make`` (LEF,
-Liberty per corner, netlist, SPEF, SDC and GDS).
+rail (VDD and VSS offset by 25 um). The views for the die are built by ``make
+top-handoff`` into ``build/washita_dbf/views``: the LEF abstract, one Liberty file per
+corner (slow, fast and typical, each written in a session of its own and without driving
+cells on the inputs), and the final GDS, netlist, SPEF and SDC. ``make partition-handoff``
+writes the same set for ``dbf_partition`` into ``build/dbf_partition/views``, which the
+top's flow and sign-off read.
 
 Clocks
 ------

@@ -275,6 +275,9 @@ mutants::
     signoff run signoff/dbf_partition.toml --only lock,design,bench,coverage,mutants --out build/vf/part -j 6
     signoff run signoff/washita_dbf.toml --only lock,design,bench,coverage,mutants --out build/vf/top -j 6
 
+CI runs the same checks at both levels on every landing (``make bench-partition
+bench-top``), so coverage below 90% of lines or branches fails CI.
+
 Every run of both benches passes. ``T_OUT`` is 150 cycles and the partition's sum latency
 97 cycles in every run. The top-level bench's eleven runs take 10.7 s of simulation and
 the partition bench's five under a second.
