@@ -40,3 +40,7 @@ top_route_01,washita_dbf,placement after repair with scan stitched (flow SDC),1,
 top_route_01,washita_dbf,clock tree after repair (flow SDC),-1,0,9,,,,,top_route_01.rst
 top_route_01,washita_dbf,global route after repair (flow SDC),0,0,10,0,,,,top_route_01.rst
 top_route_01,washita_dbf,detailed route killed out of memory in pass 4 (1735 violations open),,,,,1735,,,top_route_01.rst
+dbf_partition_route_03,dbf_partition,clock tree and repair (flow SDC; 17 port registers moved),-5,0,10,,,,,dbf_partition_route_03.rst
+dbf_partition_route_03,dbf_partition,global route and repair (flow SDC),-7,-671,10,0,,,,dbf_partition_route_03.rst
+dbf_partition_route_03,dbf_partition,detailed route,,,,,0,,,dbf_partition_route_03.rst
+dbf_partition_route_03,dbf_partition,sign-off (SIGNOFF FAIL; ir slack clocks),-2.2,-5.3,-7.6,,0,5557,41760,dbf_partition_route_03.rst
