@@ -8,54 +8,58 @@ with one time-shared IFFT and synthesis filter, and sends one 16-bit I/Q beam sa
 other cycle. It runs at 1.0625 GHz in ASAP7 with 28 SRAM macros, AHB-Lite configuration
 on `hclk` and an IEEE 1149.1 TAP for March C- BIST.
 
-![Placed top level](runs/top_place_05.png)
+![Routed partition](runs/dbf_partition_route_03.png)
 
-The picture is the top's placement (run `top_place_05`): the four partitions at the
-corners, the band library and synthesis history macros in the centre column, the top's
-logic around them.
+The picture is the routed `dbf_partition` (run `dbf_partition_route_03`, 132.936 x
+110.760 um): the analysis history macros on the west edge, the weight banks in the
+north-east corner and the sum memories on the south edge, with the filters, FFT and
+multipliers between them. The top's placement is in `runs/top_place_05.png`.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports,
 registers and latencies are in [doc/interface.rst](doc/interface.rst), the review of the
 plan is [doc/design_review.rst](doc/design_review.rst), the test plan is
-[doc/verification.rst](doc/verification.rst) and the integration notes are
-[doc/integration.rst](doc/integration.rst). Runs are recorded in [runs/](runs/).
+[doc/verification.rst](doc/verification.rst), the scan and BIST procedures for the
+tester are in [doc/production_test.rst](doc/production_test.rst) and the integration
+notes are in [doc/integration.rst](doc/integration.rst). Runs are recorded in
+[runs/](runs/).
 
 ## Status
 
-The design is not signed off. Both levels have their full RTL, the bit-exact model, two
-testbenches, constraints in every mode, and a placed design with its first clock tree and
-a global route without overflow. Detailed routing, GDS, scan stitching inside the flow
-and the whole `signoff` run are the next work, so `signoff/pending` has no rows yet: no
-whole run has produced items for it. The figures below come from commit `e032f02` and the
-runs it records (`runs/runs.csv`); each names its run.
+The design is not signed off. The partition has been routed to GDS and taken through
+the whole `signoff` run twice. The top has been placed with its scan chains, given its
+clock tree and routed globally, and its detailed route is running again after the first
+one ran out of memory, so the top has no GDS or sign-off run yet. The misses of the last
+runs stand in `signoff/pending` with their figures.
+
+The RTL is frozen at commit `b177200`. A later RTL change needs a reason from a report, a
+review or a failing test, and CI holds line and branch coverage at 90% at both levels.
+
+The figures come from the runs named in the last column (`runs/runs.csv`), on the flow scripts of commit `cf45990` (partition) and `029022e` (top, through global route).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with OCV | 941 ps | partition +6.9 ps after global route; top +0.01 ps after global route (placement parasitics) | `dbf_partition_route`, `top_cts_01` |
-| Hold at FF | met | partition +10.4 ps, top +10 ps (placement parasitics) | as above |
+| Core clock at SS with OCV | 941 ps | partition: every mode and corner met but 3 `scan_out` ports in the functional mode (-2.2 ps); top: +0.07 ps after global route (flow SDC) | `dbf_partition_route_03` sign-off, `top_route_01` |
+| Hold at FF | met | partition: -7.6 ps on 10 element-input paths (miss); top: +10 ps after global route (flow SDC) | `dbf_partition_route_03` sign-off, `top_route_01` |
 | Throughput | 500 samples per 1,000 cycles | 500 | bench `test=workload` |
-| Band switch | within 330 cycles | at most 321 in simulation, 328 by design | bench `test=band_switch` |
+| Band switch | within 330 cycles | at most 303 in simulation, 328 by design | bench `test=band_switch` |
 | BIST of all 28 macros | under 40,000 cycles | 2,644 | bench `test=bist` |
-| Cells at `TAPS` 3 | partition 29,000, top 19,000 (estimates) | partition 40,904 synthesized, top 37,130 synthesized and 39,869 after global route | `dbf_partition_pipeline`, `top_place_05`, `top_cts_01` |
-| SLVT share | at most 28% | partition 15.9% placed; top 1.4% after global route | `dbf_partition_pipeline`, `top_cts_01` |
-| Partition floorplan | 1.2:1 at 54% routed | 132.936 x 110.760 um, 53.9% at global route | `dbf_partition_route` |
-| Top floorplan | 1.5:1, channels under 12 um, M7 | 1.5:1, 10 um channels, signals to M7 | `top_floorplan_01` |
-| Clock insertion, flat | 595 ps | 596.6 ps at SS (miss), resting on a 280 ps partition budget | `top_cts_01` |
-| Clock skew, flat | 100 ps | 112.7 ps at SS (miss) | `top_cts_01` |
-| IR drop | top 1.9%, partition 0.5% | top 1.47% VDD, 1.43% VSS (vectorless estimate) | `top_place_05` |
-| Scan chains | 8 a level, at most 1,000 flops, within 5% | 8 chains of 317 to 318 (partition) and 631 to 632 (top), shift simulation passes on all 40 | `scan_stitch_01` (copies of placed databases) |
-| Scan wiring | under 3% of signal wire | 3.68% partition, 4.47% top (miss) | `scan_stitch_01` |
+| Gate-level simulation | every bench run on the final netlist | partition: 22 of 22 items, BIST included | `dbf_partition_route_03` sign-off |
+| Cells at `TAPS` 3 | partition 29,000, top 19,000 (estimates) | partition 40,904 synthesized, 41,760 routed; top 37,130 synthesized | `dbf_partition_pipeline`, `dbf_partition_route_03`, `top_place_05` |
+| SLVT share | at most 28% | partition 16.5% routed | `dbf_partition_route_03` |
+| Partition floorplan | 1.2:1 at 54% routed | 132.936 x 110.760 um, 54.2% routed | `dbf_partition_route_03` |
+| Top floorplan | 1.5:1, channels under 12 um, M7 | 360.072 x 240.030 um, 10 um channels, signals to M7 | `top_route_01` |
+| Clock insertion, flat | 595 ps | not measured on a routed top | |
+| Clock skew, flat | 100 ps | not measured on a routed top | |
+| IR drop | top 1.9%, partition 0.5% | partition 2.70% VDD, 2.76% VSS (miss) | `dbf_partition_route_03` sign-off |
+| Scan chains | 8 a level, at most 1,000 flops, within 5% | partition 8 of 495 and 496, shift simulation of the final netlist passes; top 8 of 651 and 652 (placed) | `dbf_partition_route_03`, `top_route_01` |
+| Scan wiring | under 3% of signal wire | partition 3.38% routed (miss) | `dbf_partition_route_03` |
+| Clock tree of the partition | port registers within 47 ps of their mean, clock slew 60 ps at TT | port skew met; slew 127 ps on 15 clock pins (miss) | `dbf_partition_route_03` sign-off |
 | Mutants | 85% of 30, 70% of 20 control | partition 27/30 and 19/20, top 29/30 and 17/20 | `make ci` |
-| Coverage | 90% of lines and branches | partition 99.5% and 99.4%, top 99.4% and 99.3% | `signoff --only coverage` |
+| Coverage | 90% of lines and branches | partition 99.5% and 99.4%, top 99.4% and 99.3% | `make ci` |
 
-Every timing figure uses the memories' typical-only views with a 10% derate, and the
-top's figures use a partition view from placement with a 280 ps clock budget in place of
-its tree, so they are estimates. Known misses besides those in the table: the partition tree is 282 ps deep and skews 48
-ps against the plan's 280 ps and 35 ps, shift-mode hold at the top misses by 23 ps at
-SS on `hwdata` into the bridge, and detailed routing of both levels was stopped before it
-finished (`dbf_partition_route`, `top_cts_01`). The cell estimates of the plan are far
-below the design at the smallest allowed `TAPS`; the counts for each `TAPS` tried are in
-`dbf_partition_synthesis`.
+Every timing figure uses the memories' typical-only views with a 10% derate. The cell
+estimates of the plan are far below the design at the smallest allowed `TAPS`; the
+counts for each `TAPS` tried are in `dbf_partition_synthesis`.
 
 ## Tools
 
@@ -73,10 +77,19 @@ below the design at the smallest allowed `TAPS`; the counts for each `TAPS` trie
 make ci
 ```
 
-`.ci/run` installs the Debian packages and calls it. It runs the model tests, `signoff
-run --only lock,design,bench,mutants` at both levels, the partition flow through global
-placement with its flow, floorplan and early sign-off checks, and the top's synthesis
-with its early sign-off. `make signoff` runs the whole sign-off at both levels.
+`.ci/run` installs the Debian packages and calls it. It runs the model tests, the
+four-state reset check, `signoff run --only lock,design,bench,coverage,mutants` at both
+levels, the partition flow through global placement with scan stitched and its flow,
+floorplan and early sign-off checks, and the top's synthesis with its early sign-off.
+
+`make signoff` builds both levels from a clean checkout to GDS at 8 threads, writes the
+partition's and the top's hand-off views, and then runs `signoff run` on the partition
+and the top together with the project's own checks: flat timing of the whole die in
+`sta` (`make flat-timing`), the scan checks and shift simulation of each level's final
+netlist (`make scan-partition scan-top`), the top's target check (`make targets-top`),
+the partition's floorplan and scan targets and the four-state check. The summary is in
+`build/signoff/summary.txt`. `make partition-eco` and `make top-eco` repair timing on a
+routed database as a stage of its own.
 
 ## Layout
 
