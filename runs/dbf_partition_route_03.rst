@@ -78,3 +78,13 @@ A macro grid with M5 straps every 1.08 um over the macros builds with
 drop has not been measured, since rebuilding the grid on the routed database
 for OpenROAD's own analysis had not finished when the top's route needed the
 memory, and it has not been run through the flow.
+
+ECO round
+---------
+
+``make partition-eco`` was run on this database with sign-off's parasitics. It
+read the same misses as sign-off (setup -2.1 ps on 3 endpoints at SS, hold
+-7.6 ps on 10 at FF) and added 75 hold buffers for the 88 endpoints that miss
+the 10 ps margin. Setup repair made no move on ``scan_out[6]`` (-0.4 ps on its
+estimates). The round was stopped 20 minutes into its detailed route, to give
+the top's route the memory, so it has no routed result or sign-off run.
