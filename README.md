@@ -13,7 +13,8 @@ on `hclk` and an IEEE 1149.1 TAP for March C- BIST.
 The picture is the routed `dbf_partition` (run `dbf_partition_route_03`, 132.936 x
 110.760 um): the analysis history macros on the west edge, the weight banks in the
 north-east corner and the sum memories on the south edge, with the filters, FFT and
-multipliers between them. The top's placement is in `runs/top_place_05.png`.
+multipliers between them. The top at global route on the same outline is in
+`runs/top_route_01.png`.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports,
 registers and latencies are in [doc/interface.rst](doc/interface.rst), the review of the
