@@ -72,7 +72,6 @@ It was started again from the same global route. The top's GDS, its sign-off
 run, flat timing and the scan checks on its final netlist wait on that route.
 
 The picture ``runs/top_route_01.png`` (``make top-picture
-TOP_PICTURE_STAGE=5_1_grt``) shows the top at global route: the four partitions,
-the band library macros in the centre column above the synthesis history, the
-adder tree and synthesis filter between them, and the element input registers
-along the west channel.
+TOP_PICTURE_STAGE=5_1_grt``) shows the top at global route: the four partitions
+at the corners, the top's memories in the centre column, and the top's logic
+around them, coloured by module.
