@@ -75,3 +75,9 @@ The picture ``runs/top_route_01.png`` (``make top-picture
 TOP_PICTURE_STAGE=5_1_grt``) shows the top at global route: the four partitions
 at the corners, the top's memories in the centre column, and the top's logic
 around them, coloured by module.
+
+``signoff run signoff/washita_dbf.toml --early
+build/washita_dbf/results/asap7/washita_dbf/base/5_1_grt.odb``, with the views of
+the routed partition (``dbf_partition_route_03``), passes every check that an
+early run makes: taps on all 42,091 cells, sdc (40 items), constrained (33) and
+exceptions (3), over 52,020 timed endpoints.
