@@ -130,7 +130,9 @@ dict for {macro_name pins} $tapped {
 # Port registers near the mean. Registers on port paths must arrive within 5%
 # of the period of the mean, and the tree leaves a few on late leaves 50 to
 # 70 ps after it. Those on the free-running tree move to the tree net nearest
-# the mean, counting half a picosecond per micron from its driver.
+# the mean, counting half a picosecond per micron from its driver and 25 ps for
+# a leaf buffer of their own beside them. Hung on the mid-tree net directly,
+# their clock pins saw 127 ps of slew at sign-off.
 estimate_parasitics -placement
 set port_window 25.0
 # First registers behind the data inputs (forward) or ahead of the data
@@ -197,6 +199,7 @@ foreach candidate $tree_nets {
 }
 set moved 0
 set left {}
+set groups [dict create]
 dict for {name inst} $port_registers {
   set arrival [clock_arrival $name/CLK]
   if {abs($arrival - $port_mean) <= $port_window} {
@@ -214,26 +217,51 @@ dict for {name inst} $port_registers {
   set best_error 1e9
   foreach candidate $tree_nets {
     lassign $candidate net net_arrival net_x net_y
-    set error [expr {abs($net_arrival + 0.5 * (abs($net_x - $x) + abs($net_y - $y)) - $port_mean)}]
+    set error [expr {abs($net_arrival + 0.5 * (abs($net_x - $x) + abs($net_y - $y)) + 25.0 - $port_mean)}]
     if {$error < $best_error} {
       set best $net
       set best_error $error
     }
   }
-  $clock_pin connect $best
+  dict lappend groups [$best getName] $inst
   incr moved
-  puts [format "Port register %-48s %6.1f ps, mean %6.1f ps, moved to %s" $name $arrival $port_mean [$best getName]]
+  puts [format "Port register %-48s %6.1f ps, mean %6.1f ps, moved below %s" $name $arrival $port_mean [$best getName]]
 }
+
+# One leaf buffer for the moved registers of each tree net, at their centre
+set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set leaf 0
+dict for {net_name insts} $groups {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set buffer [odb::dbInst_create $block $leaf_master port_clock_buffer_$leaf]
+  $buffer setLocation [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
+  $buffer setPlacementStatus PLACED
+  set leaf_net [odb::dbNet_create $block port_clock_net_$leaf]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect [$block findNet $net_name]
+  [$buffer findITerm Y] connect $leaf_net
+  foreach inst $insts {
+    [$inst findITerm CLK] connect $leaf_net
+  }
+  incr leaf
+}
+global_connect
 puts [format "Port registers: %d, mean %.1f ps, %d moved, %d gated ones left out of the window: %s" \
   [dict size $port_registers] $port_mean $moved [llength $left] [join $left ", "]]
 
 # Chain end latches. Each scan_out port is timed in the functional mode too,
 # where the latch opens half a period after its last flop and the port keeps
 # only 60% of the period: 19 ps short on the register tree. The latch moves
-# beside its port buffer and is clocked 35 ps ahead of the registers, which is
+# beside its port buffer and is clocked 42 ps ahead of the registers, which is
 # safe because it closes on the same edge that launches its data. More lead
 # would take it out of the 47 ps that port registers may stray from the mean.
-set end_lead 35.0
+set end_lead 42.0
 set end_target [expr {$port_mean - $end_lead}]
 foreach bterm [$block getBTerms] {
   if {![string match {scan_out*} [$bterm getName]]} {
