@@ -44,3 +44,7 @@ dbf_partition_route_03,dbf_partition,clock tree and repair (flow SDC; 17 port re
 dbf_partition_route_03,dbf_partition,global route and repair (flow SDC),-7,-671,10,0,,,,dbf_partition_route_03.rst
 dbf_partition_route_03,dbf_partition,detailed route,,,,,0,,,dbf_partition_route_03.rst
 dbf_partition_route_03,dbf_partition,sign-off (SIGNOFF FAIL; ir slack clocks),-2.2,-5.3,-7.6,,0,5557,41760,dbf_partition_route_03.rst
+dbf_partition_route_04,dbf_partition,clock tree and repair (flow SDC; 18 port registers on leaf buffers),1,0,10,,,,,dbf_partition_route_04.rst
+dbf_partition_route_04,dbf_partition,global route and repair (flow SDC),-2,-642,10,0,,,,dbf_partition_route_04.rst
+dbf_partition_route_04,dbf_partition,detailed route,,,,,0,,41636,dbf_partition_route_04.rst
+dbf_partition_route_04,dbf_partition,sign-off of slack ir clocks electrical structure (IR 0.67%; hold met),-2.4,-5.3,,,,,41636,dbf_partition_route_04.rst

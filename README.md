@@ -8,9 +8,9 @@ with one time-shared IFFT and synthesis filter, and sends one 16-bit I/Q beam sa
 other cycle. It runs at 1.0625 GHz in ASAP7 with 28 SRAM macros, AHB-Lite configuration
 on `hclk` and an IEEE 1149.1 TAP for March C- BIST.
 
-![Routed partition](runs/dbf_partition_route_03.png)
+![Routed partition](runs/dbf_partition_route_04.png)
 
-The picture is the routed `dbf_partition` (run `dbf_partition_route_03`, 132.936 x
+The picture is the routed `dbf_partition` (run `dbf_partition_route_04`, 132.936 x
 110.760 um): the analysis history macros on the west edge, the weight banks in the
 north-east corner and the sum memories on the south edge, with the filters, FFT and
 multipliers between them. The top at global route on the same outline is in
@@ -26,8 +26,9 @@ notes are in [doc/integration.rst](doc/integration.rst). Runs are recorded in
 
 ## Status
 
-The design is not signed off. The partition has been routed to GDS and taken through
-the whole `signoff` run twice. The top has been placed with its scan chains, given its
+The design is not signed off. The partition has been routed to GDS three times, taken
+through the whole `signoff` run twice, and its last layout through the checks that had
+failed. The top has been placed with its scan chains, given its
 clock tree and routed globally, and its detailed route is running again after the first
 one ran out of memory, so the top has no GDS or sign-off run yet. The misses of the last
 runs stand in `signoff/pending` with their figures.
@@ -35,26 +36,26 @@ runs stand in `signoff/pending` with their figures.
 The RTL is frozen at commit `b177200`. A later RTL change needs a reason from a report, a
 review or a failing test, and CI holds line and branch coverage at 90% at both levels.
 
-The figures come from the runs named in the last column (`runs/runs.csv`), on the flow scripts of commit `cf45990` (partition) and `029022e` (top, through global route).
+The figures come from the runs named in the last column (`runs/runs.csv`), on the flow scripts of commit `5bad725` (partition, `dbf_partition_route_04`), `cf45990` (partition, earlier runs) and `029022e` (top, through global route).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with OCV | 941 ps | partition: every mode and corner met but 3 `scan_out` ports in the functional mode (-2.2 ps); top: +0.07 ps after global route (flow SDC) | `dbf_partition_route_03` sign-off, `top_route_01` |
-| Hold at FF | met | partition: -7.6 ps on 10 element-input paths (miss); top: +10 ps after global route (flow SDC) | `dbf_partition_route_03` sign-off, `top_route_01` |
+| Core clock at SS with OCV | 941 ps | partition: every mode and corner met but 4 `scan_out` ports in the functional and BIST modes (-2.4 ps); top: +0.07 ps after global route (flow SDC) | `dbf_partition_route_04` checks, `top_route_01` |
+| Hold at FF | met | partition met; top +10 ps after global route (flow SDC) | `dbf_partition_route_04` checks, `top_route_01` |
 | Throughput | 500 samples per 1,000 cycles | 500 | bench `test=workload` |
 | Band switch | within 330 cycles | at most 303 in simulation, 328 by design | bench `test=band_switch` |
 | BIST of all 28 macros | under 40,000 cycles | 2,644 | bench `test=bist` |
 | Gate-level simulation | every bench run on the final netlist | partition: 22 of 22 items, BIST included | `dbf_partition_route_03` sign-off |
-| Cells at `TAPS` 3 | partition 29,000, top 19,000 (estimates) | partition 40,904 synthesized, 41,760 routed; top 37,130 synthesized | `dbf_partition_pipeline`, `dbf_partition_route_03`, `top_place_05` |
-| SLVT share | at most 28% | partition 16.5% routed | `dbf_partition_route_03` |
-| Partition floorplan | 1.2:1 at 54% routed | 132.936 x 110.760 um, 54.2% routed | `dbf_partition_route_03` |
+| Cells at `TAPS` 3 | partition 29,000, top 19,000 (estimates) | partition 40,904 synthesized, 41,636 routed; top 37,130 synthesized | `dbf_partition_pipeline`, `dbf_partition_route_04`, `top_place_05` |
+| SLVT share | at most 28% | partition 16.5% routed | `dbf_partition_route_04` |
+| Partition floorplan | 1.2:1 at 54% routed | 132.936 x 110.760 um, 54.1% routed | `dbf_partition_route_04` |
 | Top floorplan | 1.5:1, channels under 12 um, M7 | 360.072 x 240.030 um, 10 um channels, signals to M7 | `top_route_01` |
 | Clock insertion, flat | 595 ps | not measured on a routed top | |
 | Clock skew, flat | 100 ps | not measured on a routed top | |
-| IR drop | top 1.9%, partition 0.5% | partition 2.70% VDD, 2.76% VSS (miss) | `dbf_partition_route_03` sign-off |
-| Scan chains | 8 a level, at most 1,000 flops, within 5% | partition 8 of 495 and 496, shift simulation of the final netlist passes; top 8 of 651 and 652 (placed) | `dbf_partition_route_03`, `top_route_01` |
-| Scan wiring | under 3% of signal wire | partition 3.38% routed (miss) | `dbf_partition_route_03` |
-| Clock tree of the partition | port registers within 47 ps of their mean, clock slew 60 ps at TT | port skew met; slew 127 ps on 15 clock pins (miss) | `dbf_partition_route_03` sign-off |
+| IR drop | top 1.9%, partition 0.5% | partition 0.67% on both rails (miss; 2.70% before the denser M5 grid) | `dbf_partition_route_04` checks |
+| Scan chains | 8 a level, at most 1,000 flops, within 5% | partition 8 of 495 and 496, shift simulation of the final netlist passes; top 8 of 651 and 652 (placed) | `dbf_partition_route_04`, `top_route_01` |
+| Scan wiring | under 3% of signal wire | partition 3.46% routed (miss) | `dbf_partition_route_04` |
+| Clock tree of the partition | port registers within 47 ps of their mean, clock slew 60 ps at TT | met | `dbf_partition_route_04` checks |
 | Mutants | 85% of 30, 70% of 20 control | partition 27/30 and 19/20, top 29/30 and 17/20 | `make ci` |
 | Coverage | 90% of lines and branches | partition 99.5% and 99.4%, top 99.4% and 99.3% | `make ci` |
 
