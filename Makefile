@@ -66,9 +66,11 @@ ci-flow:
 # Whole sign-off, from a clean checkout to GDS at both levels. The flows run
 # at a pinned thread count, since their results repeat only at a fixed one.
 FLOW_THREADS ?= 8
+# The ECO round closes each level on its routed database and writes the
+# final database, report and GDS
 PARTITION_STAGES = partition-synth partition-floorplan partition-place partition-place-repair \
-	partition-cts partition-grt partition-route partition-final
-TOP_STAGES = top-synth top-floorplan top-place top-place-repair top-cts top-grt top-route top-final
+	partition-cts partition-grt partition-route partition-eco
+TOP_STAGES = top-synth top-floorplan top-place top-place-repair top-cts top-grt top-route top-eco
 
 signoff:
 	$(MAKE) -j1 ORFS_THREADS=$(FLOW_THREADS) $(PARTITION_STAGES)
@@ -96,4 +98,4 @@ signoff-top:
 
 # Floorplan and scan targets of the routed partition
 partition-targets:
-	$(MAKE) -j1 PARTITION_CHECK_DB=$(PARTITION_RESULTS)/6_final.odb PARTITION_CHECK_STAGE=routed partition-floorplan-check
+	$(MAKE) -j1 PARTITION_CHECK_DB=$(PARTITION_FINAL).odb PARTITION_CHECK_STAGE=routed partition-floorplan-check

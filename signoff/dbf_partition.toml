@@ -3,11 +3,13 @@ design = "designs/dbf_partition.json"
 
 [vars]
 results = "build/dbf_partition/results/asap7/dbf_partition/base"
+final = "build/dbf_partition/results/asap7/dbf_partition/eco"
 
+# Layout of the closing ECO round (make partition-eco)
 [files]
 synth = "$results/1_2_yosys.v"
-odb = "$results/6_final.odb"
-gds = "$results/6_final.gds"
+odb = "$final/6_final.odb"
+gds = "$final/6_final.gds"
 
 [[mode]]
 name = "func"

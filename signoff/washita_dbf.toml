@@ -4,14 +4,16 @@ design = "$design"
 [vars]
 design = "design.json"
 top = "build/washita_dbf/results/asap7/washita_dbf/base"
+final = "build/washita_dbf/results/asap7/washita_dbf/eco"
 partition = "build/dbf_partition/views"
 
 stage = "6_final"
 
+# Layout of the closing ECO round (make top-eco)
 [files]
 synth = "$top/1_2_yosys.v"
-odb = "$top/$stage.odb"
-gds = "$top/6_final.gds"
+odb = "$final/$stage.odb"
+gds = "$final/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -6,6 +6,8 @@
 ECO_VARIANT ?= eco
 ECO_HOLD_MARGIN ?= 10
 ECO_SETUP_MARGIN ?= 0
+# Lead of the chain end latches on the registers' mean arrival (ps); empty: left alone
+ECO_END_LEAD ?=
 ECO_FLOW_DIR = $(abspath flow/common)
 
 # Routed input: ECO_INPUT, else the base variant's 6_final.odb, else its 5_route.odb
@@ -36,7 +38,7 @@ define eco_round
 	    RUN_SCRIPT=$(ECO_FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_extract run) > /dev/null; \
 	fi; \
 	$(call orfs,$(1),$(2),FLOW_VARIANT=$(ECO_VARIANT) $(7) ECO_INPUT=$$input ECO_SDC=$(abspath $(5)) \
-	  ECO_SPEF_WC=$$slow ECO_SPEF_BC=$$fast ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_SPEF_WC=$$slow ECO_SPEF_BC=$$fast ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_END_LEAD=$(ECO_END_LEAD) \
 	  RUN_SCRIPT=$(ECO_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco run); \
 	cp $$results/6_1_fill.sdc $$results/6_final.sdc; \
 	$(call orfs,$(1),$(2),FLOW_VARIANT=$(ECO_VARIANT) $(7) do-6_report do-gds)
@@ -44,6 +46,10 @@ endef
 
 .PHONY: partition-eco top-eco
 
+# The partition's scan_out ports keep 60% of the period in the functional
+# mode, and their end latches open half a period after the last flop: 30 ps
+# of lead, within the 47 ps of port skew, is their slack
+partition-eco: ECO_END_LEAD = 30
 partition-eco:
 	$(call eco_round,$(PARTITION_CONFIG),$(PARTITION_WORK),dbf_partition,$(PARTITION_RESULTS),$(or $(ECO_SDC),constraints/dbf_partition/flow.sdc),dbf_partition,$(PARTITION_ORFS_ARGS))
 

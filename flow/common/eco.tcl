@@ -79,6 +79,94 @@ foreach net [$block getNets] {
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Chain end latches: each scan_out latch moves to the free-running tree net
+# whose arrival, plus 0.4 ps a micron to the latch, comes nearest to the
+# registers' mean arrival less ECO_END_LEAD. The latch opens half a period
+# after its last flop, so its lead is the scan_out port's only slack; port
+# skew allows up to 5% of the period from the mean.
+if {[info exists ::env(ECO_END_LEAD)] && $::env(ECO_END_LEAD) ne ""} {
+  source /opt/signoff/sdc.tcl
+  set dbu [$block getDbUnitsPerMicron]
+  set mean [mean_clock_arrival core_clk WC]
+  set end_target [expr {$mean - $::env(ECO_END_LEAD)}]
+  # latencies of the falling edge, on which the latches open
+  set fall_edge [sta::time_sta_ui [[sta::find_clock core_clk] time fall]]
+  set tree_nets {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    # free-running: buffers only up to the clock port
+    set above [[$inst findITerm A] getNet]
+    set free 1
+    while {$above ne "NULL" && ![llength [$above getBTerms]]} {
+      set driver NULL
+      foreach iterm [$above getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set free 0
+        break
+      }
+      set above [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$free} {
+      lassign [$inst getLocation] x y
+      lappend tree_nets [list $net [expr {[get_property [get_pins [$inst getName]/Y] arrival_max_fall] - $fall_edge}] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+  }
+  set end_latches 0
+  foreach bterm [$block getBTerms] {
+    if {![string match {scan_out*} [$bterm getName]]} {
+      continue
+    }
+    set latch ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set latch [$iterm getInst]
+      }
+    }
+    if {$latch ne "" && [string match BUF* [[$latch getMaster] getName]]} {
+      foreach iterm [[[$latch findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set latch [$iterm getInst]
+        }
+      }
+    }
+    if {$latch eq "" || ![string match DLL* [[$latch getMaster] getName]]} {
+      error "eco: [$bterm getName] is not driven by a lockup latch"
+    }
+    set before [expr {[get_property [get_pins [$latch getName]/CLK] arrival_max_fall] - $fall_edge}]
+    lassign [$latch getLocation] latch_x latch_y
+    set best ""
+    set best_error 1e9
+    foreach candidate $tree_nets {
+      lassign $candidate net arrival x y
+      set estimate [expr {$arrival + 0.4 * (abs($x - double($latch_x) / $dbu) + abs($y - double($latch_y) / $dbu))}]
+      if {abs($estimate - $end_target) < $best_error} {
+        set best $net
+        set best_estimate $estimate
+        set best_error [expr {abs($estimate - $end_target)}]
+      }
+    }
+    [$latch findITerm CLK] disconnect
+    [$latch findITerm CLK] connect $best
+    incr end_latches
+    puts [format "Chain end %-14s %-18s %6.1f ps, now on %-36s about %6.1f ps, mean %6.1f ps, target %6.1f ps" \
+      [$bterm getName] [$latch getName] $before [$best getName] $best_estimate $mean $end_target]
+  }
+  if {!$end_latches} {
+    error "eco: ECO_END_LEAD is set and no scan_out port has an end latch"
+  }
+}
+
 # Output ports that the scan stitch joined to a flop after the flow had
 # buffered the ports get a buffer beside the pin
 set core [$block getCoreArea]

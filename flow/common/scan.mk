@@ -2,10 +2,10 @@
 # the top's target check. Included by the project's Makefile after both levels'
 # fragments, whose results folders it reads.
 
-SCAN_PARTITION_DB ?= $(PARTITION_RESULTS)/6_final.odb
-SCAN_PARTITION_NETLIST ?= $(PARTITION_RESULTS)/6_final.v
-SCAN_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
-SCAN_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+SCAN_PARTITION_DB ?= $(PARTITION_FINAL).odb
+SCAN_PARTITION_NETLIST ?= $(PARTITION_FINAL).v
+SCAN_TOP_DB ?= $(TOP_FINAL).odb
+SCAN_TOP_NETLIST ?= $(TOP_FINAL).v
 SCAN_PARTITION_WORK ?= $(PARTITION_WORK)/scan
 SCAN_TOP_WORK ?= $(TOP_WORK)/scan
 SCAN_DESCRIPTION ?= doc/generated/scan_chains.txt

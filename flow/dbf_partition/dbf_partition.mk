@@ -113,7 +113,8 @@ partition-views: $(PARTITION_WORK)/libs_WC.txt $(PARTITION_WORK)/libs_BC.txt $(P
 
 # Hand-off views of the routed partition: LEF, Liberty a corner each, GDS,
 # netlist, SPEF and SDC, as the top and its sign-off read them
-PARTITION_FINAL = $(PARTITION_RESULTS)/6_final
+# The signed-off database is the closing ECO round's (make partition-eco)
+PARTITION_FINAL = $(PARTITION_WORK)/results/asap7/dbf_partition/$(ECO_VARIANT)/6_final
 partition-handoff:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) PARTITION_ABSTRACT_DB=$(PARTITION_FINAL).odb partition-lef
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) PARTITION_CHECK_DB=$(PARTITION_FINAL).odb partition-views

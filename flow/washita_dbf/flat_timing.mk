@@ -4,12 +4,12 @@ PYTHON ?= /usr/bin/python3
 FLOW_HOME ?= /opt/orfs/flow
 
 # Final netlists and SPEF of both levels
-TOP_RESULTS ?= build/washita_dbf/results/asap7/washita_dbf/base
-PARTITION_RESULTS ?= build/dbf_partition/results/asap7/dbf_partition/base
-FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
-FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
-FLAT_PARTITION_NETLIST ?= $(PARTITION_RESULTS)/6_final.v
-FLAT_PARTITION_SPEF ?= $(PARTITION_RESULTS)/6_final.spef
+TOP_FINAL ?= build/washita_dbf/results/asap7/washita_dbf/eco/6_final
+PARTITION_FINAL ?= build/dbf_partition/results/asap7/dbf_partition/eco/6_final
+FLAT_TOP_NETLIST ?= $(TOP_FINAL).v
+FLAT_TOP_SPEF ?= $(TOP_FINAL).spef
+FLAT_PARTITION_NETLIST ?= $(PARTITION_FINAL).v
+FLAT_PARTITION_SPEF ?= $(PARTITION_FINAL).spef
 
 FLAT_WORK ?= build/flat_timing
 FLAT_SDC_DIR ?= constraints/washita_dbf

@@ -96,7 +96,8 @@ top-early:
 # Hand-off views of the routed top for the chip: LEF, Liberty a corner each
 # (with the partition's view of that corner), GDS, netlist, SPEF and SDC
 TOP_VIEWS ?= $(TOP_WORK)/views
-TOP_FINAL = $(TOP_RESULTS)/6_final
+# The signed-off database is the closing ECO round's (make top-eco)
+TOP_FINAL = $(TOP_WORK)/results/asap7/washita_dbf/$(ECO_VARIANT)/6_final
 top-handoff: $(PARTITION_WORK)/libs_WC.txt $(PARTITION_WORK)/libs_BC.txt $(PARTITION_WORK)/libs_TC.txt
 	@mkdir -p $(TOP_VIEWS)
 	DATABASE=$(TOP_FINAL).odb LEF=$(TOP_VIEWS)/washita_dbf.lef $(TOP_OPENROAD) flow/dbf_partition/abstract.tcl
@@ -113,7 +114,7 @@ top-handoff: $(PARTITION_WORK)/libs_WC.txt $(PARTITION_WORK)/libs_BC.txt $(PARTI
 # Routed layout picture of the final database
 TOP_FINAL_PICTURE ?= $(TOP_WORK)/layout_final.png
 top-final-picture:
-	QT_QPA_PLATFORM=offscreen DATABASE=$(TOP_RESULTS)/6_final.odb PICTURE=$(TOP_FINAL_PICTURE) \
+	QT_QPA_PLATFORM=offscreen DATABASE=$(TOP_FINAL).odb PICTURE=$(TOP_FINAL_PICTURE) \
 	  openroad -no_init -no_splash -exit flow/common/layout_picture.tcl
 
 top-clean:
