@@ -50,6 +50,9 @@ endef
 # mode, and their end latches open half a period after the last flop: 30 ps
 # of lead, within the 47 ps of port skew, is their slack
 partition-eco: ECO_END_LEAD = 30
+# The round's extraction and sign-off's agreed within 0.1 ps on its input;
+# 5 ps covers the wires of the cells that it adds or resizes
+partition-eco: ECO_SETUP_MARGIN = 5
 partition-eco:
 	$(call eco_round,$(PARTITION_CONFIG),$(PARTITION_WORK),dbf_partition,$(PARTITION_RESULTS),$(or $(ECO_SDC),constraints/dbf_partition/flow.sdc),dbf_partition,$(PARTITION_ORFS_ARGS))
 

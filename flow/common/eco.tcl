@@ -201,9 +201,14 @@ foreach bterm [$block getBTerms] {
 global_connect
 puts "ECO port buffers: $port_buffers"
 # Buffers are kept, so that the round only adds and resizes cells, which the
-# frozen check then lists. Rebuffering for setup builds its trees from the
-# global routes as the database holds them, and stopped there with RSZ-0074,
-# so setup repair works on placement estimates.
+# frozen check then lists. Setup is repaired first on the routed parasitics,
+# by sizing and Vt only: rebuffering builds its trees from the global routes as
+# the database holds them, and stopped there with RSZ-0074. A second setup pass
+# on placement estimates may buffer. On placement estimates alone, a routed
+# -11.7 ps path read +6.5 ps and was left as it was (dbf_partition_route_05).
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -verbose
+timing_summary sized
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal -verbose
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
