@@ -8,9 +8,9 @@ SIGNOFF_THREADS ?= 8
 
 include flow/dbf_partition/dbf_partition.mk
 include flow/washita_dbf/washita_dbf.mk
+include flow/common/eco.mk
 include flow/washita_dbf/flat_timing.mk
 include flow/common/scan.mk
-include flow/common/eco.mk
 
 # Partition views by absolute path, because ORFS runs in its own folder
 PARTITION_VIEWS = $(abspath build/dbf_partition/views)
