@@ -14,9 +14,8 @@ ECO_FLOW_DIR = $(abspath flow/common)
 eco_input = $(abspath $(or $(ECO_INPUT),$(firstword $(wildcard $(1)/6_final.odb $(1)/5_route.odb) $(1)/6_final.odb)))
 
 # $(call eco_round,CONFIG,WORK,NICKNAME,BASE_RESULTS,SDC,SIGNOFF_NAME,ORFS_ARGS)
-# Sign-off's SPEF of each corner serves when it is newer than the input.
-# Otherwise the input is extracted with the platform's rules in a session
-# of its own. Only do- targets of ORFS run in the variant: the others would
+# The input is extracted with the platform's rules in a session of its own;
+# sign-off's SPEF may be of another layout, such as the round's last output. Only do- targets of ORFS run in the variant: the others would
 # rebuild it from synthesis.
 define eco_round
 	@set -e; \
@@ -26,17 +25,11 @@ define eco_round
 	test -f $(5) || { echo "eco: no SDC at $(5)" >&2; exit 1; }; \
 	mkdir -p $$results; \
 	rm -f $$results/6_*; \
-	slow=$(abspath build/signoff/$(6)/parasitics/SS.spef); \
-	fast=$(abspath build/signoff/$(6)/parasitics/FF.spef); \
-	if [ $$slow -nt $$input ] && [ $$fast -nt $$input ]; then \
-	  echo "eco: parasitics of sign-off, $$slow and $$fast"; \
-	else \
-	  slow=$$results/6_eco_input.spef; \
-	  fast=$$slow; \
-	  echo "eco: extracting $$input"; \
-	  $(call orfs,$(1),$(2),FLOW_VARIANT=$(ECO_VARIANT) $(7) ECO_INPUT=$$input ECO_SPEF=$$slow \
-	    RUN_SCRIPT=$(ECO_FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_extract run) > /dev/null; \
-	fi; \
+	slow=$$results/6_eco_input.spef; \
+	fast=$$slow; \
+	echo "eco: extracting $$input"; \
+	$(call orfs,$(1),$(2),FLOW_VARIANT=$(ECO_VARIANT) $(7) ECO_INPUT=$$input ECO_SPEF=$$slow \
+	  RUN_SCRIPT=$(ECO_FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_extract run) > /dev/null; \
 	$(call orfs,$(1),$(2),FLOW_VARIANT=$(ECO_VARIANT) $(7) ECO_INPUT=$$input ECO_SDC=$(abspath $(5)) \
 	  ECO_SPEF_WC=$$slow ECO_SPEF_BC=$$fast ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_END_LEAD=$(ECO_END_LEAD) \
 	  RUN_SCRIPT=$(ECO_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco run); \
@@ -46,10 +39,10 @@ endef
 
 .PHONY: partition-eco top-eco
 
-# The partition's scan_out ports keep 60% of the period in the functional
-# mode, and their end latches open half a period after the last flop: 30 ps
-# of lead, within the 47 ps of port skew, is their slack
-partition-eco: ECO_END_LEAD = 30
+# The partition's end latches stay on their leaves. Moved 30 ps ahead by
+# ECO_END_LEAD, they landed 60 ps ahead, beyond port skew's 47 ps, with 68 ps
+# of clock slew (dbf_partition_route_05), while setup sizing alone gives
+# their scan_out paths a margin.
 # The round's extraction and sign-off's agreed within 0.1 ps on its input;
 # 5 ps covers the wires of the cells that it adds or resizes
 partition-eco: ECO_SETUP_MARGIN = 5

@@ -18,7 +18,7 @@ export PARTITION_LEF ?= $(PARTITION_VIEWS)/dbf_partition.lef
 TOP_ORFS_ARGS ?=
 top_orfs = $(call orfs,$(TOP_CONFIG),$(TOP_WORK),FLOW_VARIANT=$(TOP_VARIANT) $(TOP_ORFS_ARGS) $(1))
 
-.PHONY: top-synth top-floorplan top-place top-place-repair top-clock-views top-cts top-grt top-route top-final top-clock-report top-reports top-ir top-picture top-early top-handoff top-final-picture top-clean
+.PHONY: top-synth top-floorplan top-place top-place-repair top-clock-views top-cts top-grt top-route top-final top-clock-report top-reports top-ir top-picture top-early top-handoff top-final-picture top-gds-picture top-clean
 
 # Stages. Each after synthesis runs on the database of the one before, so that
 # an RTL commit during a run never restarts synthesis halfway.
@@ -116,6 +116,11 @@ TOP_FINAL_PICTURE ?= $(TOP_WORK)/layout_final.png
 top-final-picture:
 	QT_QPA_PLATFORM=offscreen DATABASE=$(TOP_FINAL).odb PICTURE=$(TOP_FINAL_PICTURE) \
 	  openroad -no_init -no_splash -exit flow/common/layout_picture.tcl
+
+# Picture of the merged GDS, partitions included
+TOP_GDS_PICTURE ?= $(TOP_WORK)/layout_gds.png
+top-gds-picture:
+	$(PYTHON_EXE) flow/common/gds_picture.py $(TOP_FINAL).gds $(TOP_GDS_PICTURE)
 
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
