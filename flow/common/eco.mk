@@ -8,6 +8,8 @@ ECO_HOLD_MARGIN ?= 10
 ECO_SETUP_MARGIN ?= 0
 # Lead of the chain end latches on the registers' mean arrival (ps); empty: left alone
 ECO_END_LEAD ?=
+# 1: repair_design ahead of timing repair
+ECO_REPAIR_DESIGN ?= 0
 ECO_FLOW_DIR = $(abspath flow/common)
 
 # Routed input: ECO_INPUT, else the base variant's 6_final.odb, else its 5_route.odb
@@ -31,7 +33,7 @@ define eco_round
 	$(call orfs,$(1),$(2),FLOW_VARIANT=$(ECO_VARIANT) $(7) ECO_INPUT=$$input ECO_SPEF=$$slow \
 	  RUN_SCRIPT=$(ECO_FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_extract run) > /dev/null; \
 	$(call orfs,$(1),$(2),FLOW_VARIANT=$(ECO_VARIANT) $(7) ECO_INPUT=$$input ECO_SDC=$(abspath $(5)) \
-	  ECO_SPEF_WC=$$slow ECO_SPEF_BC=$$fast ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_END_LEAD=$(ECO_END_LEAD) \
+	  ECO_SPEF_WC=$$slow ECO_SPEF_BC=$$fast ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_END_LEAD=$(ECO_END_LEAD) ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) \
 	  RUN_SCRIPT=$(ECO_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco run); \
 	cp $$results/6_1_fill.sdc $$results/6_final.sdc; \
 	$(call orfs,$(1),$(2),FLOW_VARIANT=$(ECO_VARIANT) $(7) do-6_report do-gds)
@@ -49,6 +51,9 @@ partition-eco: ECO_SETUP_MARGIN = 5
 partition-eco:
 	$(call eco_round,$(PARTITION_CONFIG),$(PARTITION_WORK),dbf_partition,$(PARTITION_RESULTS),$(or $(ECO_SDC),constraints/dbf_partition/flow.sdc),dbf_partition,$(PARTITION_ORFS_ARGS))
 
+# The top's first sign-off found 31 pins over the slew limit, the worst at
+# 0.72 ns at SS (top_route_02)
+top-eco: ECO_REPAIR_DESIGN = 1
 # The top is timed by the routed partition's own views, which replace the
 # clock budget views of its tree, and its GDS is merged with the partition's
 top-eco:

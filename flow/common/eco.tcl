@@ -206,6 +206,11 @@ puts "ECO port buffers: $port_buffers"
 # the database holds them, and stopped there with RSZ-0074. A second setup pass
 # on placement estimates may buffer. On placement estimates alone, a routed
 # -11.7 ps path read +6.5 ps and was left as it was (dbf_partition_route_05).
+# Slew and capacitance first where the level asks for it
+if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
+  repair_design -verbose
+  timing_summary design
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -verbose
 timing_summary sized
