@@ -77,8 +77,8 @@ Bench runs are named by their plusargs (see :doc:`verification`).
      - serious
      - The top's registers are balanced to the partitions' registers, 35 ps skew per
        level and 30 ps between levels.
-     - flat timing in every mode at SS and FF, and the insertion and skew script (clock
-       tree work, not yet run)
+     - flat timing in every mode at SS and FF, with insertion and skew (``make
+       flat-timing``, run ``top_route_02``)
    * - R9
      - A second command between the first switch's last write and its swap wrote the
        same shadow bank, and the swap mixed two bands.
@@ -102,13 +102,15 @@ Bench runs are named by their plusargs (see :doc:`verification`).
      - minor
      - Lockup latches where chains enter or leave that branch, and a test-mode arrival
        target.
-     - scan shift simulation and shift-mode hold (scan work, not yet run)
+     - scan shift simulation of the final netlists, all 40 chains (``make scan-top``,
+       run ``top_route_02``), and shift-mode hold in the top's sign-off
    * - R13
      - Every macro input missed the macros' 50 ps hold at FF.
      - minor
      - Macro clock pins are tapped about 40 ps ahead of their input registers, and the
        remaining hold buffers are counted.
-     - hold at FF in sign-off (clock tree work, not yet run)
+     - hold at FF in the partition's sign-off, met with 1,311 hold buffers from the
+       flow and 17 from the ECO round (run ``dbf_partition_route_05``)
    * - R14
      - Partitions sized at 54% from synthesis ended at 58 to 64% when routed.
      - minor

@@ -48,3 +48,10 @@ dbf_partition_route_04,dbf_partition,clock tree and repair (flow SDC; 18 port re
 dbf_partition_route_04,dbf_partition,global route and repair (flow SDC),-2,-642,10,0,,,,dbf_partition_route_04.rst
 dbf_partition_route_04,dbf_partition,detailed route,,,,,0,,41636,dbf_partition_route_04.rst
 dbf_partition_route_04,dbf_partition,sign-off of slack ir clocks electrical structure (IR 0.67%; hold met),-2.4,-5.3,,,,,41636,dbf_partition_route_04.rst
+dbf_partition_route_05,dbf_partition,global route and repair (flow SDC; M6 every 2.7 um),-30,,10,0,,,,dbf_partition_route_05.rst
+dbf_partition_route_05,dbf_partition,detailed route,,,,,0,,41668,dbf_partition_route_05.rst
+dbf_partition_route_05,dbf_partition,sign-off of ir and slack before the ECO round (IR 0.38%),-11.6,-19.5,5.0,,,,,dbf_partition_route_05.rst
+dbf_partition_route_05,dbf_partition,ECO round 2 (end latches moved; sign-off FAIL on clocks),12.7,0,7.9,,0,5550,,dbf_partition_route_05.rst
+dbf_partition_route_05,dbf_partition,ECO round 3 (sizing and hold; routed own extraction),1.6,0,6.8,,0,,,dbf_partition_route_05.rst
+top_route_02,washita_dbf,detailed route and GDS,,,,,0,,42091,top_route_02.rst
+top_route_02,washita_dbf,sign-off and flat timing of the base variant (FAIL; skew 204.3 ps),-236.7,,-74.0,,,,42091,top_route_02.rst

@@ -4,15 +4,33 @@ dbf_partition,bench_beam_samples_per_kcycle,500
 dbf_partition,bench_bist_cycles,2644
 dbf_partition,bench_workload_end_ns,42127
 dbf_partition,bench_workload_start_ns,38024
-dbf_partition,cell_area_um2,5557.04
+dbf_partition,cell_area_um2,5549.95
 dbf_partition,core_area_um2,14189.9
 dbf_partition,die_area_um2,14724
 dbf_partition,excepted_endpoints,0
 dbf_partition,exceptions,12
-dbf_partition,hold_slack_ns,-0.007598
+dbf_partition,hold_slack_ns,0.010035
 dbf_partition,period_ns,0.94118
-dbf_partition,power_mw,47.7888
-dbf_partition,setup_slack_ns,-0.00216
+dbf_partition,power_mw,47.841
+dbf_partition,setup_slack_ns,0.001762
 dbf_partition,synth_cells,40904
-dbf_partition,timed_endpoints,34177
-dbf_partition,wire_length_um,161458
+dbf_partition,timed_endpoints,34193
+dbf_partition,wire_length_um,162901
+washita_dbf,bench_band_switch_cycles,303
+washita_dbf,bench_beam_samples_per_kcycle,500
+washita_dbf,bench_bist_cycles,2644
+washita_dbf,bench_workload_end_ns,42127
+washita_dbf,bench_workload_start_ns,38024
+washita_dbf,cell_area_um2,5849.92
+washita_dbf,core_area_um2,85136.5
+washita_dbf,die_area_um2,86428.1
+washita_dbf,excepted_endpoints,1500
+washita_dbf,exceptions,12
+washita_dbf,hold_slack_ns,-0.063576
+washita_dbf,max_delays_ns,10.9412
+washita_dbf,period_ns,0.94118
+washita_dbf,power_mw,36.4084
+washita_dbf,setup_slack_ns,-0.165057
+washita_dbf,synth_cells,37049
+washita_dbf,timed_endpoints,52020
+washita_dbf,wire_length_um,359474

@@ -54,6 +54,11 @@ lef = "$partition/dbf_partition.lef"
 gds = "$partition/dbf_partition.gds"
 lib = { slow = "$partition/dbf_partition_slow.lib", typical = "$partition/dbf_partition_typ.lib", fast = "$partition/dbf_partition_fast.lib" }
 
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "an AHB-Lite slave with no wait states answers BUSY as IDLE and SEQ as NONSEQ, so only htrans[1] tells a transfer"
+
 # Clock-domain crossings
 
 # Scan lockup latches
