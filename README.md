@@ -8,13 +8,13 @@ with one time-shared IFFT and synthesis filter, and sends one 16-bit I/Q beam sa
 other cycle. It runs at 1.0625 GHz in ASAP7 with 28 SRAM macros, AHB-Lite configuration
 on `hclk` and an IEEE 1149.1 TAP for March C- BIST.
 
-![Routed partition](runs/dbf_partition_route_04.png)
+![Routed top with the partitions merged](runs/top_route_02.png)
 
-The picture is the routed `dbf_partition` (run `dbf_partition_route_04`, 132.936 x
-110.760 um): the analysis history macros on the west edge, the weight banks in the
-north-east corner and the sum memories on the south edge, with the filters, FFT and
-multipliers between them. The top at global route on the same outline is in
-`runs/top_route_01.png`.
+The picture is the routed top's merged GDS up to M7 (run `top_route_02`, 360.072 x
+240.030 um): the four partitions at the corners with their macros, the centre column
+with the band library and the synthesis memories, and the library broadcast on M7
+running north to south through it. The routed partition alone (132.936 x 110.760 um)
+is in `runs/dbf_partition_route_05.png`.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports,
 registers and latencies are in [doc/interface.rst](doc/interface.rst), the review of the
@@ -26,36 +26,41 @@ notes are in [doc/integration.rst](doc/integration.rst). Runs are recorded in
 
 ## Status
 
-The design is not signed off. The partition has been routed to GDS three times, taken
-through the whole `signoff` run twice, and its last layout through the checks that had
-failed. The top has been placed with its scan chains, given its
-clock tree and routed globally, and its detailed route is running again after the first
-one ran out of memory, so the top has no GDS or sign-off run yet. The misses of the last
-runs stand in `signoff/pending` with their figures.
+The design is not signed off. Both levels have been routed to GDS with no routing
+violations. The partition's last layout went through its closing ECO round and the whole
+`signoff` run; that run's verdict line was lost with its build machine and is being
+repeated on a clean rebuild. The top went through one sign-off run, flat timing and the
+scan checks on its routed database before its own ECO round, and fails them on the
+items in the table. `make signoff` has not yet run through in one piece. Every miss
+stands in `signoff/pending` with its figure.
 
 The RTL is frozen at commit `b177200`. A later RTL change needs a reason from a report, a
 review or a failing test, and CI holds line and branch coverage at 90% at both levels.
 
-The figures come from the runs named in the last column (`runs/runs.csv`), on the flow scripts of commit `5bad725` (partition, `dbf_partition_route_04`), `cf45990` (partition, earlier runs) and `029022e` (top, through global route).
+The figures come from the runs named in the last column (`runs/runs.csv`): the
+partition on the flow scripts of commit `ddbc108` (`dbf_partition_route_05` and its
+third ECO round), the top on those of commit `029022e` with that partition merged
+(`top_route_02`, before the top's ECO round).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with OCV | 941 ps | partition: every mode and corner met but 4 `scan_out` ports in the functional and BIST modes (-2.4 ps); top: +0.07 ps after global route (flow SDC) | `dbf_partition_route_04` checks, `top_route_01` |
-| Hold at FF | met | partition met; top +10 ps after global route (flow SDC) | `dbf_partition_route_04` checks, `top_route_01` |
+| Core clock at SS with OCV | 941 ps | partition +1.8 ps in every mode; top -6.9 ps on 7 IFFT endpoints and -140 ps on 32 `scan_out` ports in `func` and `bist` (miss) | `dbf_partition_route_05`, `top_route_02` sign-off |
+| Hold at SS and FF | met | partition +10.0 ps; top -63.6 ps at SS, -44 ps at FF on partition `sum_data` into the adder tree (miss) | same |
+| Slew, capacitance, fanout | met | partition met; top 31 pins over the slew limit, worst 0.72 ns (miss) | same |
 | Throughput | 500 samples per 1,000 cycles | 500 | bench `test=workload` |
 | Band switch | within 330 cycles | at most 303 in simulation, 328 by design | bench `test=band_switch` |
 | BIST of all 28 macros | under 40,000 cycles | 2,644 | bench `test=bist` |
-| Gate-level simulation | every bench run on the final netlist | partition: 22 of 22 items, BIST included | `dbf_partition_route_03` sign-off |
-| Cells at `TAPS` 3 | partition 29,000, top 19,000 (estimates) | partition 40,904 synthesized, 41,636 routed; top 37,130 synthesized | `dbf_partition_pipeline`, `dbf_partition_route_04`, `top_place_05` |
-| SLVT share | at most 28% | partition 16.5% routed | `dbf_partition_route_04` |
-| Partition floorplan | 1.2:1 at 54% routed | 132.936 x 110.760 um, 54.1% routed | `dbf_partition_route_04` |
-| Top floorplan | 1.5:1, channels under 12 um, M7 | 360.072 x 240.030 um, 10 um channels, signals to M7 | `top_route_01` |
-| Clock insertion, flat | 595 ps | not measured on a routed top | |
-| Clock skew, flat | 100 ps | not measured on a routed top | |
-| IR drop | top 1.9%, partition 0.5% | partition 0.67% on both rails (miss; 2.70% before the denser M5 grid) | `dbf_partition_route_04` checks |
-| Scan chains | 8 a level, at most 1,000 flops, within 5% | partition 8 of 495 and 496, shift simulation of the final netlist passes; top 8 of 651 and 652 (placed) | `dbf_partition_route_04`, `top_route_01` |
-| Scan wiring | under 3% of signal wire | partition 3.46% routed (miss) | `dbf_partition_route_04` |
-| Clock tree of the partition | port registers within 47 ps of their mean, clock slew 60 ps at TT | met | `dbf_partition_route_04` checks |
+| Gate-level simulation | every bench run on the final netlist | 22 of 22 items at the top, BIST included | `top_route_02` sign-off |
+| Cells at `TAPS` 3 | partition 29,000, top 19,000 (estimates) | partition 40,904 synthesized, 41,668 routed; top 37,049 synthesized, 42,091 routed | `dbf_partition_route_05`, `top_route_02` |
+| SLVT share | at most 28% | partition 16.5%, top 1.6% | `make targets-top` on `top_route_02` |
+| Partition floorplan | 1.2:1 at 54% routed | 132.936 x 110.760 um, 54.2% routed | `make partition-targets` on `dbf_partition_route_05` |
+| Top floorplan | 1.5:1, channels under 12 um, M7 | 360.072 x 240.030 um, channels of 9.91 to 10 um, nothing routed above M7 | `make targets-top` on `top_route_02` |
+| Clock insertion, flat | 595 ps | 576.2 ps at the latest sink, SS | `make flat-timing` on `top_route_02` |
+| Clock skew, flat | 100 ps | 204.3 ps at SS, 123.9 ps at FF (miss): the top's tree was balanced to a 280 ps partition budget where the routed partition has about 206 ps | same |
+| IR drop | top 1.9%, partition 0.5% | partition 0.38% (VDD) and 0.32% (VSS); top not measured, the check stopped on its supply sources (miss) | `dbf_partition_route_05`, `top_route_02` sign-off |
+| Scan chains | 8 a level, at most 1,000 flops, within 5% | partition 8 of 495 and 496, top 8 of 651 and 652 with 982 lockup latches; shift simulation of the final netlists passes on all 40 chains | `make scan-partition scan-top` |
+| Scan wiring | under 3% of signal wire | partition 3.29%, top 6.64% (misses) | same |
+| Hold buffers | counted | partition 1,311 from the flow and 17 from the ECO round | `dbf_partition_route_05` |
 | Mutants | 85% of 30, 70% of 20 control | partition 27/30 and 19/20, top 29/30 and 17/20 | `make ci` |
 | Coverage | 90% of lines and branches | partition 99.5% and 99.4%, top 99.4% and 99.3% | `make ci` |
 
