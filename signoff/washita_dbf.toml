@@ -125,5 +125,5 @@ reason = "scan flops are swapped in at the floorplan and stitched in placement o
 # (written by flow/washita_dbf/bump_sources.tcl)
 
 [power]
-sources.VDD = [["M9", 12.240, 14.000], ["M9", 12.240, 20.000], ["M9", 12.240, 26.000], ["M9", 14.880, 14.000], ["M9", 14.880, 20.000], ["M9", 14.880, 26.000], ["M9", 17.520, 14.000], ["M9", 17.520, 20.000], ["M9", 17.520, 26.000], ["M9", 20.160, 14.000], ["M9", 20.160, 20.000], ["M9", 20.160, 26.000], ["M9", 22.800, 14.000], ["M9", 22.800, 20.000], ["M9", 22.800, 26.000], ["M9", 12.240, 64.000], ["M9", 12.240, 70.000], ["M9", 12.240, 76.000], ["M9", 14.880, 64.000], ["M9", 14.880, 70.000], ["M9", 14.880, 76.000], ["M9", 17.520, 64.000], ["M9", 17.520, 70.000], ["M9", 17.520, 76.000], ["M9", 20.160, 64.000], ["M9", 20.160, 70.000], ["M9", 20.160, 76.000], ["M9", 22.800, 64.000], ["M9", 22.800, 70.000], ["M9", 22.800, 76.000], ["M9", 12.240, 114.000], ["M9", 12.240, 120.000], ["M9", 12.240, 126.000], ["M9", 14.880, 114.000], ["M9", 14.880, 120.000], ["M9", 14.880, 126.000], ["M9", 17.520, 114.000], ["M9", 17.520, 120.000], ["M9", 17.520, 126.000], ["M9", 20.160, 114.000], ["M9", 20.160, 120.000], ["M9", 20.160, 126.000], ["M9", 22.800, 114.000], ["M9", 22.800, 120.000], ["M9", 22.800, 126.000], ["M9", 12.240, 164.000], ["M9", 12.240, 170.000], ["M9", 12.240, 176.000], ["M9", 14.880, 164.000], ["M9", 14.880, 170.000], ["M9", 14.880, 176.000], ["M9", 17.520, 164.000], ["M9", 17.520, 170.000], ["M9", 17.520, 176.000], ["M9", 20.160, 164.000], ["M9", 20.160, 170.000], ["M9", 20.160, 176.000], ["M9", 22.800, 164.000], ["M9", 22.800, 170.000], ["M9", 22.800, 176.000], ["M9", 12.240, 214.000], ["M9", 12.240, 220.000], ["M9", 12.240, 226.000], ["M9", 14.880, 214.000], ["M9", 14.880, 220.000], ["M9", 14.880, 226.000], ["M9", 17.520, 214.000], ["M9", 17.520, 220.000], ["M9", 17.520, 226.000], ["M9", 20.160, 214.000], ["M9", 20.160, 220.000], ["M9", 20.160, 226.000], ["M9", 22.800, 214.000], ["M9", 22.800, 220.000], ["M9", 22.800, 226.000], ["M9", 62.240, 14.000], ["M9", 62.240, 20.000], ["M9", 62.240, 26.000], ["M9", 64.880, 14.000], ["M9", 64.880, 20.000], ["M9", 64.880, 26.000], ["M9", 67.520, 14.000], ["M9", 67.520, 20.000], ["M9", 67.520, 26.000], ["M9", 70.160, 14.000], ["M9", 70.160, 20.000], ["M9", 70.160, 26.000], ["M9", 72.800, 14.000], ["M9", 72.800, 20.000], ["M9", 72.800, 26.000], ["M9", 62.240, 64.000], ["M9", 62.240, 70.000], ["M9", 62.240, 76.000], ["M9", 64.880, 64.000], ["M9", 64.880, 70.000], ["M9", 64.880, 76.000], ["M9", 67.520, 64.000], ["M9", 67.520, 70.000], ["M9", 67.520, 76.000], ["M9", 70.160, 64.000], ["M9", 70.160, 70.000], ["M9", 70.160, 76.000], ["M9", 72.800, 64.000], ["M9", 72.800, 70.000], ["M9", 72.800, 76.000], ["M9", 62.240, 114.000], ["M9", 62.240, 120.000], ["M9", 62.240, 126.000], ["M9", 64.880, 114.000], ["M9", 64.880, 120.000], ["M9", 64.880, 126.000], ["M9", 67.520, 114.000], ["M9", 67.520, 120.000], ["M9", 67.520, 126.000], ["M9", 70.160, 114.000], ["M9", 70.160, 120.000], ["M9", 70.160, 126.000], ["M9", 72.800, 114.000], ["M9", 72.800, 120.000], ["M9", 72.800, 126.000], ["M9", 62.240, 164.000], ["M9", 62.240, 170.000], ["M9", 62.240, 176.000], ["M9", 64.880, 164.000], ["M9", 64.880, 170.000], ["M9", 64.880, 176.000], ["M9", 67.520, 164.000], ["M9", 67.520, 170.000], ["M9", 67.520, 176.000], ["M9", 70.160, 164.000], ["M9", 70.160, 170.000], ["M9", 70.160, 176.000], ["M9", 72.800, 164.000], ["M9", 72.800, 170.000], ["M9", 72.800, 176.000], ["M9", 62.240, 214.000], ["M9", 62.240, 220.000], ["M9", 62.240, 226.000], ["M9", 64.880, 214.000], ["M9", 64.880, 220.000], ["M9", 64.880, 226.000], ["M9", 67.520, 214.000], ["M9", 67.520, 220.000], ["M9", 67.520, 226.000], ["M9", 70.160, 214.000], ["M9", 70.160, 220.000], ["M9", 70.160, 226.000], ["M9", 72.800, 214.000], ["M9", 72.800, 220.000], ["M9", 72.800, 226.000], ["M9", 112.240, 14.000], ["M9", 112.240, 20.000], ["M9", 112.240, 26.000], ["M9", 114.880, 14.000], ["M9", 114.880, 20.000], ["M9", 114.880, 26.000], ["M9", 117.520, 14.000], ["M9", 117.520, 20.000], ["M9", 117.520, 26.000], ["M9", 120.160, 14.000], ["M9", 120.160, 20.000], ["M9", 120.160, 26.000], ["M9", 122.800, 14.000], ["M9", 122.800, 20.000], ["M9", 122.800, 26.000], ["M9", 112.240, 64.000], ["M9", 112.240, 70.000], ["M9", 112.240, 76.000], ["M9", 114.880, 64.000], ["M9", 114.880, 70.000], ["M9", 114.880, 76.000], ["M9", 117.520, 64.000], ["M9", 117.520, 70.000], ["M9", 117.520, 76.000], ["M9", 120.160, 64.000], ["M9", 120.160, 70.000], ["M9", 120.160, 76.000], ["M9", 122.800, 64.000], ["M9", 122.800, 70.000], ["M9", 122.800, 76.000], ["M9", 112.240, 114.000], ["M9", 112.240, 120.000], ["M9", 112.240, 126.000], ["M9", 114.880, 114.000], ["M9", 114.880, 120.000], ["M9", 114.880, 126.000], ["M9", 117.520, 114.000], ["M9", 117.520, 120.000], ["M9", 117.520, 126.000], ["M9", 120.160, 114.000], ["M9", 120.160, 120.000], ["M9", 120.160, 126.000], ["M9", 122.800, 114.000], ["M9", 122.800, 120.000], ["M9", 122.800, 126.000], ["M9", 112.240, 164.000], ["M9", 112.240, 170.000], ["M9", 112.240, 176.000], ["M9", 114.880, 164.000], ["M9", 114.880, 170.000], ["M9", 114.880, 176.000], ["M9", 117.520, 164.000], ["M9", 117.520, 170.000], ["M9", 117.520, 176.000], ["M9", 120.160, 164.000], ["M9", 120.160, 170.000], ["M9", 120.160, 176.000], ["M9", 122.800, 164.000], ["M9", 122.800, 170.000], ["M9", 122.800, 176.000], ["M9", 112.240, 214.000], ["M9", 112.240, 220.000], ["M9", 112.240, 226.000], ["M9", 114.880, 214.000], ["M9", 114.880, 220.000], ["M9", 114.880, 226.000], ["M9", 117.520, 214.000], ["M9", 117.520, 220.000], ["M9", 117.520, 226.000], ["M9", 120.160, 214.000], ["M9", 120.160, 220.000], ["M9", 120.160, 226.000], ["M9", 122.800, 214.000], ["M9", 122.800, 220.000], ["M9", 122.800, 226.000], ["M9", 162.240, 14.000], ["M9", 162.240, 20.000], ["M9", 162.240, 26.000], ["M9", 164.880, 14.000], ["M9", 164.880, 20.000], ["M9", 164.880, 26.000], ["M9", 167.520, 14.000], ["M9", 167.520, 20.000], ["M9", 167.520, 26.000], ["M9", 170.160, 14.000], ["M9", 170.160, 20.000], ["M9", 170.160, 26.000], ["M9", 172.800, 14.000], ["M9", 172.800, 20.000], ["M9", 172.800, 26.000], ["M9", 162.240, 64.000], ["M9", 162.240, 70.000], ["M9", 162.240, 76.000], ["M9", 164.880, 64.000], ["M9", 164.880, 70.000], ["M9", 164.880, 76.000], ["M9", 167.520, 64.000], ["M9", 167.520, 70.000], ["M9", 167.520, 76.000], ["M9", 170.160, 64.000], ["M9", 170.160, 70.000], ["M9", 170.160, 76.000], ["M9", 172.800, 64.000], ["M9", 172.800, 70.000], ["M9", 172.800, 76.000], ["M9", 162.240, 114.000], ["M9", 162.240, 120.000], ["M9", 162.240, 126.000], ["M9", 164.880, 114.000], ["M9", 164.880, 120.000], ["M9", 164.880, 126.000], ["M9", 167.520, 114.000], ["M9", 167.520, 120.000], ["M9", 167.520, 126.000], ["M9", 170.160, 114.000], ["M9", 170.160, 120.000], ["M9", 170.160, 126.000], ["M9", 172.800, 114.000], ["M9", 172.800, 120.000], ["M9", 172.800, 126.000], ["M9", 162.240, 164.000], ["M9", 162.240, 170.000], ["M9", 162.240, 176.000], ["M9", 164.880, 164.000], ["M9", 164.880, 170.000], ["M9", 164.880, 176.000], ["M9", 167.520, 164.000], ["M9", 167.520, 170.000], ["M9", 167.520, 176.000], ["M9", 170.160, 164.000], ["M9", 170.160, 170.000], ["M9", 170.160, 176.000], ["M9", 172.800, 164.000], ["M9", 172.800, 170.000], ["M9", 172.800, 176.000], ["M9", 162.240, 214.000], ["M9", 162.240, 220.000], ["M9", 162.240, 226.000], ["M9", 164.880, 214.000], ["M9", 164.880, 220.000], ["M9", 164.880, 226.000], ["M9", 167.520, 214.000], ["M9", 167.520, 220.000], ["M9", 167.520, 226.000], ["M9", 170.160, 214.000], ["M9", 170.160, 220.000], ["M9", 170.160, 226.000], ["M9", 172.800, 214.000], ["M9", 172.800, 220.000], ["M9", 172.800, 226.000], ["M9", 212.240, 14.000], ["M9", 212.240, 20.000], ["M9", 212.240, 26.000], ["M9", 214.880, 14.000], ["M9", 214.880, 20.000], ["M9", 214.880, 26.000], ["M9", 217.520, 14.000], ["M9", 217.520, 20.000], ["M9", 217.520, 26.000], ["M9", 220.160, 14.000], ["M9", 220.160, 20.000], ["M9", 220.160, 26.000], ["M9", 222.800, 14.000], ["M9", 222.800, 20.000], ["M9", 222.800, 26.000], ["M9", 212.240, 64.000], ["M9", 212.240, 70.000], ["M9", 212.240, 76.000], ["M9", 214.880, 64.000], ["M9", 214.880, 70.000], ["M9", 214.880, 76.000], ["M9", 217.520, 64.000], ["M9", 217.520, 70.000], ["M9", 217.520, 76.000], ["M9", 220.160, 64.000], ["M9", 220.160, 70.000], ["M9", 220.160, 76.000], ["M9", 222.800, 64.000], ["M9", 222.800, 70.000], ["M9", 222.800, 76.000], ["M9", 212.240, 114.000], ["M9", 212.240, 120.000], ["M9", 212.240, 126.000], ["M9", 214.880, 114.000], ["M9", 214.880, 120.000], ["M9", 214.880, 126.000], ["M9", 217.520, 114.000], ["M9", 217.520, 120.000], ["M9", 217.520, 126.000], ["M9", 220.160, 114.000], ["M9", 220.160, 120.000], ["M9", 220.160, 126.000], ["M9", 222.800, 114.000], ["M9", 222.800, 120.000], ["M9", 222.800, 126.000], ["M9", 212.240, 164.000], ["M9", 212.240, 170.000], ["M9", 212.240, 176.000], ["M9", 214.880, 164.000], ["M9", 214.880, 170.000], ["M9", 214.880, 176.000], ["M9", 217.520, 164.000], ["M9", 217.520, 170.000], ["M9", 217.520, 176.000], ["M9", 220.160, 164.000], ["M9", 220.160, 170.000], ["M9", 220.160, 176.000], ["M9", 222.800, 164.000], ["M9", 222.800, 170.000], ["M9", 222.800, 176.000], ["M9", 212.240, 214.000], ["M9", 212.240, 220.000], ["M9", 212.240, 226.000], ["M9", 214.880, 214.000], ["M9", 214.880, 220.000], ["M9", 214.880, 226.000], ["M9", 217.520, 214.000], ["M9", 217.520, 220.000], ["M9", 217.520, 226.000], ["M9", 220.160, 214.000], ["M9", 220.160, 220.000], ["M9", 220.160, 226.000], ["M9", 222.800, 214.000], ["M9", 222.800, 220.000], ["M9", 222.800, 226.000], ["M9", 262.240, 14.000], ["M9", 262.240, 20.000], ["M9", 262.240, 26.000], ["M9", 264.880, 14.000], ["M9", 264.880, 20.000], ["M9", 264.880, 26.000], ["M9", 267.520, 14.000], ["M9", 267.520, 20.000], ["M9", 267.520, 26.000], ["M9", 270.160, 14.000], ["M9", 270.160, 20.000], ["M9", 270.160, 26.000], ["M9", 272.800, 14.000], ["M9", 272.800, 20.000], ["M9", 272.800, 26.000], ["M9", 262.240, 64.000], ["M9", 262.240, 70.000], ["M9", 262.240, 76.000], ["M9", 264.880, 64.000], ["M9", 264.880, 70.000], ["M9", 264.880, 76.000], ["M9", 267.520, 64.000], ["M9", 267.520, 70.000], ["M9", 267.520, 76.000], ["M9", 270.160, 64.000], ["M9", 270.160, 70.000], ["M9", 270.160, 76.000], ["M9", 272.800, 64.000], ["M9", 272.800, 70.000], ["M9", 272.800, 76.000], ["M9", 262.240, 114.000], ["M9", 262.240, 120.000], ["M9", 262.240, 126.000], ["M9", 264.880, 114.000], ["M9", 264.880, 120.000], ["M9", 264.880, 126.000], ["M9", 267.520, 114.000], ["M9", 267.520, 120.000], ["M9", 267.520, 126.000], ["M9", 270.160, 114.000], ["M9", 270.160, 120.000], ["M9", 270.160, 126.000], ["M9", 272.800, 114.000], ["M9", 272.800, 120.000], ["M9", 272.800, 126.000], ["M9", 262.240, 164.000], ["M9", 262.240, 170.000], ["M9", 262.240, 176.000], ["M9", 264.880, 164.000], ["M9", 264.880, 170.000], ["M9", 264.880, 176.000], ["M9", 267.520, 164.000], ["M9", 267.520, 170.000], ["M9", 267.520, 176.000], ["M9", 270.160, 164.000], ["M9", 270.160, 170.000], ["M9", 270.160, 176.000], ["M9", 272.800, 164.000], ["M9", 272.800, 170.000], ["M9", 272.800, 176.000], ["M9", 262.240, 214.000], ["M9", 262.240, 220.000], ["M9", 262.240, 226.000], ["M9", 264.880, 214.000], ["M9", 264.880, 220.000], ["M9", 264.880, 226.000], ["M9", 267.520, 214.000], ["M9", 267.520, 220.000], ["M9", 267.520, 226.000], ["M9", 270.160, 214.000], ["M9", 270.160, 220.000], ["M9", 270.160, 226.000], ["M9", 272.800, 214.000], ["M9", 272.800, 220.000], ["M9", 272.800, 226.000], ["M9", 312.240, 14.000], ["M9", 312.240, 20.000], ["M9", 312.240, 26.000], ["M9", 314.880, 14.000], ["M9", 314.880, 20.000], ["M9", 314.880, 26.000], ["M9", 317.520, 14.000], ["M9", 317.520, 20.000], ["M9", 317.520, 26.000], ["M9", 320.160, 14.000], ["M9", 320.160, 20.000], ["M9", 320.160, 26.000], ["M9", 322.800, 14.000], ["M9", 322.800, 20.000], ["M9", 322.800, 26.000], ["M9", 312.240, 64.000], ["M9", 312.240, 70.000], ["M9", 312.240, 76.000], ["M9", 314.880, 64.000], ["M9", 314.880, 70.000], ["M9", 314.880, 76.000], ["M9", 317.520, 64.000], ["M9", 317.520, 70.000], ["M9", 317.520, 76.000], ["M9", 320.160, 64.000], ["M9", 320.160, 70.000], ["M9", 320.160, 76.000], ["M9", 322.800, 64.000], ["M9", 322.800, 70.000], ["M9", 322.800, 76.000], ["M9", 312.240, 114.000], ["M9", 312.240, 120.000], ["M9", 312.240, 126.000], ["M9", 314.880, 114.000], ["M9", 314.880, 120.000], ["M9", 314.880, 126.000], ["M9", 317.520, 114.000], ["M9", 317.520, 120.000], ["M9", 317.520, 126.000], ["M9", 320.160, 114.000], ["M9", 320.160, 120.000], ["M9", 320.160, 126.000], ["M9", 322.800, 114.000], ["M9", 322.800, 120.000], ["M9", 322.800, 126.000], ["M9", 312.240, 164.000], ["M9", 312.240, 170.000], ["M9", 312.240, 176.000], ["M9", 314.880, 164.000], ["M9", 314.880, 170.000], ["M9", 314.880, 176.000], ["M9", 317.520, 164.000], ["M9", 317.520, 170.000], ["M9", 317.520, 176.000], ["M9", 320.160, 164.000], ["M9", 320.160, 170.000], ["M9", 320.160, 176.000], ["M9", 322.800, 164.000], ["M9", 322.800, 170.000], ["M9", 322.800, 176.000], ["M9", 312.240, 214.000], ["M9", 312.240, 220.000], ["M9", 312.240, 226.000], ["M9", 314.880, 214.000], ["M9", 314.880, 220.000], ["M9", 314.880, 226.000], ["M9", 317.520, 214.000], ["M9", 317.520, 220.000], ["M9", 317.520, 226.000], ["M9", 320.160, 214.000], ["M9", 320.160, 220.000], ["M9", 320.160, 226.000], ["M9", 322.800, 214.000], ["M9", 322.800, 220.000], ["M9", 322.800, 226.000]]
-sources.VSS = [["M9", 37.240, 39.000], ["M9", 37.240, 45.000], ["M9", 37.240, 51.000], ["M9", 39.880, 39.000], ["M9", 39.880, 45.000], ["M9", 39.880, 51.000], ["M9", 42.520, 39.000], ["M9", 42.520, 45.000], ["M9", 42.520, 51.000], ["M9", 45.160, 39.000], ["M9", 45.160, 45.000], ["M9", 45.160, 51.000], ["M9", 47.800, 39.000], ["M9", 47.800, 45.000], ["M9", 47.800, 51.000], ["M9", 37.240, 89.000], ["M9", 37.240, 95.000], ["M9", 37.240, 101.000], ["M9", 39.880, 89.000], ["M9", 39.880, 95.000], ["M9", 39.880, 101.000], ["M9", 42.520, 89.000], ["M9", 42.520, 95.000], ["M9", 42.520, 101.000], ["M9", 45.160, 89.000], ["M9", 45.160, 95.000], ["M9", 45.160, 101.000], ["M9", 47.800, 89.000], ["M9", 47.800, 95.000], ["M9", 47.800, 101.000], ["M9", 37.240, 139.000], ["M9", 37.240, 145.000], ["M9", 37.240, 151.000], ["M9", 39.880, 139.000], ["M9", 39.880, 145.000], ["M9", 39.880, 151.000], ["M9", 42.520, 139.000], ["M9", 42.520, 145.000], ["M9", 42.520, 151.000], ["M9", 45.160, 139.000], ["M9", 45.160, 145.000], ["M9", 45.160, 151.000], ["M9", 47.800, 139.000], ["M9", 47.800, 145.000], ["M9", 47.800, 151.000], ["M9", 37.240, 189.000], ["M9", 37.240, 195.000], ["M9", 37.240, 201.000], ["M9", 39.880, 189.000], ["M9", 39.880, 195.000], ["M9", 39.880, 201.000], ["M9", 42.520, 189.000], ["M9", 42.520, 195.000], ["M9", 42.520, 201.000], ["M9", 45.160, 189.000], ["M9", 45.160, 195.000], ["M9", 45.160, 201.000], ["M9", 47.800, 189.000], ["M9", 47.800, 195.000], ["M9", 47.800, 201.000], ["M9", 87.240, 39.000], ["M9", 87.240, 45.000], ["M9", 87.240, 51.000], ["M9", 89.880, 39.000], ["M9", 89.880, 45.000], ["M9", 89.880, 51.000], ["M9", 92.520, 39.000], ["M9", 92.520, 45.000], ["M9", 92.520, 51.000], ["M9", 95.160, 39.000], ["M9", 95.160, 45.000], ["M9", 95.160, 51.000], ["M9", 97.800, 39.000], ["M9", 97.800, 45.000], ["M9", 97.800, 51.000], ["M9", 87.240, 89.000], ["M9", 87.240, 95.000], ["M9", 87.240, 101.000], ["M9", 89.880, 89.000], ["M9", 89.880, 95.000], ["M9", 89.880, 101.000], ["M9", 92.520, 89.000], ["M9", 92.520, 95.000], ["M9", 92.520, 101.000], ["M9", 95.160, 89.000], ["M9", 95.160, 95.000], ["M9", 95.160, 101.000], ["M9", 97.800, 89.000], ["M9", 97.800, 95.000], ["M9", 97.800, 101.000], ["M9", 87.240, 139.000], ["M9", 87.240, 145.000], ["M9", 87.240, 151.000], ["M9", 89.880, 139.000], ["M9", 89.880, 145.000], ["M9", 89.880, 151.000], ["M9", 92.520, 139.000], ["M9", 92.520, 145.000], ["M9", 92.520, 151.000], ["M9", 95.160, 139.000], ["M9", 95.160, 145.000], ["M9", 95.160, 151.000], ["M9", 97.800, 139.000], ["M9", 97.800, 145.000], ["M9", 97.800, 151.000], ["M9", 87.240, 189.000], ["M9", 87.240, 195.000], ["M9", 87.240, 201.000], ["M9", 89.880, 189.000], ["M9", 89.880, 195.000], ["M9", 89.880, 201.000], ["M9", 92.520, 189.000], ["M9", 92.520, 195.000], ["M9", 92.520, 201.000], ["M9", 95.160, 189.000], ["M9", 95.160, 195.000], ["M9", 95.160, 201.000], ["M9", 97.800, 189.000], ["M9", 97.800, 195.000], ["M9", 97.800, 201.000], ["M9", 137.240, 39.000], ["M9", 137.240, 45.000], ["M9", 137.240, 51.000], ["M9", 139.880, 39.000], ["M9", 139.880, 45.000], ["M9", 139.880, 51.000], ["M9", 142.520, 39.000], ["M9", 142.520, 45.000], ["M9", 142.520, 51.000], ["M9", 145.160, 39.000], ["M9", 145.160, 45.000], ["M9", 145.160, 51.000], ["M9", 147.800, 39.000], ["M9", 147.800, 45.000], ["M9", 147.800, 51.000], ["M9", 137.240, 89.000], ["M9", 137.240, 95.000], ["M9", 137.240, 101.000], ["M9", 139.880, 89.000], ["M9", 139.880, 95.000], ["M9", 139.880, 101.000], ["M9", 142.520, 89.000], ["M9", 142.520, 95.000], ["M9", 142.520, 101.000], ["M9", 145.160, 89.000], ["M9", 145.160, 95.000], ["M9", 145.160, 101.000], ["M9", 147.800, 89.000], ["M9", 147.800, 95.000], ["M9", 147.800, 101.000], ["M9", 137.240, 139.000], ["M9", 137.240, 145.000], ["M9", 137.240, 151.000], ["M9", 139.880, 139.000], ["M9", 139.880, 145.000], ["M9", 139.880, 151.000], ["M9", 142.520, 139.000], ["M9", 142.520, 145.000], ["M9", 142.520, 151.000], ["M9", 145.160, 139.000], ["M9", 145.160, 145.000], ["M9", 145.160, 151.000], ["M9", 147.800, 139.000], ["M9", 147.800, 145.000], ["M9", 147.800, 151.000], ["M9", 137.240, 189.000], ["M9", 137.240, 195.000], ["M9", 137.240, 201.000], ["M9", 139.880, 189.000], ["M9", 139.880, 195.000], ["M9", 139.880, 201.000], ["M9", 142.520, 189.000], ["M9", 142.520, 195.000], ["M9", 142.520, 201.000], ["M9", 145.160, 189.000], ["M9", 145.160, 195.000], ["M9", 145.160, 201.000], ["M9", 147.800, 189.000], ["M9", 147.800, 195.000], ["M9", 147.800, 201.000], ["M9", 187.240, 39.000], ["M9", 187.240, 45.000], ["M9", 187.240, 51.000], ["M9", 189.880, 39.000], ["M9", 189.880, 45.000], ["M9", 189.880, 51.000], ["M9", 192.520, 39.000], ["M9", 192.520, 45.000], ["M9", 192.520, 51.000], ["M9", 195.160, 39.000], ["M9", 195.160, 45.000], ["M9", 195.160, 51.000], ["M9", 197.800, 39.000], ["M9", 197.800, 45.000], ["M9", 197.800, 51.000], ["M9", 187.240, 89.000], ["M9", 187.240, 95.000], ["M9", 187.240, 101.000], ["M9", 189.880, 89.000], ["M9", 189.880, 95.000], ["M9", 189.880, 101.000], ["M9", 192.520, 89.000], ["M9", 192.520, 95.000], ["M9", 192.520, 101.000], ["M9", 195.160, 89.000], ["M9", 195.160, 95.000], ["M9", 195.160, 101.000], ["M9", 197.800, 89.000], ["M9", 197.800, 95.000], ["M9", 197.800, 101.000], ["M9", 187.240, 139.000], ["M9", 187.240, 145.000], ["M9", 187.240, 151.000], ["M9", 189.880, 139.000], ["M9", 189.880, 145.000], ["M9", 189.880, 151.000], ["M9", 192.520, 139.000], ["M9", 192.520, 145.000], ["M9", 192.520, 151.000], ["M9", 195.160, 139.000], ["M9", 195.160, 145.000], ["M9", 195.160, 151.000], ["M9", 197.800, 139.000], ["M9", 197.800, 145.000], ["M9", 197.800, 151.000], ["M9", 187.240, 189.000], ["M9", 187.240, 195.000], ["M9", 187.240, 201.000], ["M9", 189.880, 189.000], ["M9", 189.880, 195.000], ["M9", 189.880, 201.000], ["M9", 192.520, 189.000], ["M9", 192.520, 195.000], ["M9", 192.520, 201.000], ["M9", 195.160, 189.000], ["M9", 195.160, 195.000], ["M9", 195.160, 201.000], ["M9", 197.800, 189.000], ["M9", 197.800, 195.000], ["M9", 197.800, 201.000], ["M9", 237.240, 39.000], ["M9", 237.240, 45.000], ["M9", 237.240, 51.000], ["M9", 239.880, 39.000], ["M9", 239.880, 45.000], ["M9", 239.880, 51.000], ["M9", 242.520, 39.000], ["M9", 242.520, 45.000], ["M9", 242.520, 51.000], ["M9", 245.160, 39.000], ["M9", 245.160, 45.000], ["M9", 245.160, 51.000], ["M9", 247.800, 39.000], ["M9", 247.800, 45.000], ["M9", 247.800, 51.000], ["M9", 237.240, 89.000], ["M9", 237.240, 95.000], ["M9", 237.240, 101.000], ["M9", 239.880, 89.000], ["M9", 239.880, 95.000], ["M9", 239.880, 101.000], ["M9", 242.520, 89.000], ["M9", 242.520, 95.000], ["M9", 242.520, 101.000], ["M9", 245.160, 89.000], ["M9", 245.160, 95.000], ["M9", 245.160, 101.000], ["M9", 247.800, 89.000], ["M9", 247.800, 95.000], ["M9", 247.800, 101.000], ["M9", 237.240, 139.000], ["M9", 237.240, 145.000], ["M9", 237.240, 151.000], ["M9", 239.880, 139.000], ["M9", 239.880, 145.000], ["M9", 239.880, 151.000], ["M9", 242.520, 139.000], ["M9", 242.520, 145.000], ["M9", 242.520, 151.000], ["M9", 245.160, 139.000], ["M9", 245.160, 145.000], ["M9", 245.160, 151.000], ["M9", 247.800, 139.000], ["M9", 247.800, 145.000], ["M9", 247.800, 151.000], ["M9", 237.240, 189.000], ["M9", 237.240, 195.000], ["M9", 237.240, 201.000], ["M9", 239.880, 189.000], ["M9", 239.880, 195.000], ["M9", 239.880, 201.000], ["M9", 242.520, 189.000], ["M9", 242.520, 195.000], ["M9", 242.520, 201.000], ["M9", 245.160, 189.000], ["M9", 245.160, 195.000], ["M9", 245.160, 201.000], ["M9", 247.800, 189.000], ["M9", 247.800, 195.000], ["M9", 247.800, 201.000], ["M9", 287.240, 39.000], ["M9", 287.240, 45.000], ["M9", 287.240, 51.000], ["M9", 289.880, 39.000], ["M9", 289.880, 45.000], ["M9", 289.880, 51.000], ["M9", 292.520, 39.000], ["M9", 292.520, 45.000], ["M9", 292.520, 51.000], ["M9", 295.160, 39.000], ["M9", 295.160, 45.000], ["M9", 295.160, 51.000], ["M9", 297.800, 39.000], ["M9", 297.800, 45.000], ["M9", 297.800, 51.000], ["M9", 287.240, 89.000], ["M9", 287.240, 95.000], ["M9", 287.240, 101.000], ["M9", 289.880, 89.000], ["M9", 289.880, 95.000], ["M9", 289.880, 101.000], ["M9", 292.520, 89.000], ["M9", 292.520, 95.000], ["M9", 292.520, 101.000], ["M9", 295.160, 89.000], ["M9", 295.160, 95.000], ["M9", 295.160, 101.000], ["M9", 297.800, 89.000], ["M9", 297.800, 95.000], ["M9", 297.800, 101.000], ["M9", 287.240, 139.000], ["M9", 287.240, 145.000], ["M9", 287.240, 151.000], ["M9", 289.880, 139.000], ["M9", 289.880, 145.000], ["M9", 289.880, 151.000], ["M9", 292.520, 139.000], ["M9", 292.520, 145.000], ["M9", 292.520, 151.000], ["M9", 295.160, 139.000], ["M9", 295.160, 145.000], ["M9", 295.160, 151.000], ["M9", 297.800, 139.000], ["M9", 297.800, 145.000], ["M9", 297.800, 151.000], ["M9", 287.240, 189.000], ["M9", 287.240, 195.000], ["M9", 287.240, 201.000], ["M9", 289.880, 189.000], ["M9", 289.880, 195.000], ["M9", 289.880, 201.000], ["M9", 292.520, 189.000], ["M9", 292.520, 195.000], ["M9", 292.520, 201.000], ["M9", 295.160, 189.000], ["M9", 295.160, 195.000], ["M9", 295.160, 201.000], ["M9", 297.800, 189.000], ["M9", 297.800, 195.000], ["M9", 297.800, 201.000], ["M9", 337.240, 39.000], ["M9", 337.240, 45.000], ["M9", 337.240, 51.000], ["M9", 339.880, 39.000], ["M9", 339.880, 45.000], ["M9", 339.880, 51.000], ["M9", 342.520, 39.000], ["M9", 342.520, 45.000], ["M9", 342.520, 51.000], ["M9", 345.160, 39.000], ["M9", 345.160, 45.000], ["M9", 345.160, 51.000], ["M9", 347.800, 39.000], ["M9", 347.800, 45.000], ["M9", 347.800, 51.000], ["M9", 337.240, 89.000], ["M9", 337.240, 95.000], ["M9", 337.240, 101.000], ["M9", 339.880, 89.000], ["M9", 339.880, 95.000], ["M9", 339.880, 101.000], ["M9", 342.520, 89.000], ["M9", 342.520, 95.000], ["M9", 342.520, 101.000], ["M9", 345.160, 89.000], ["M9", 345.160, 95.000], ["M9", 345.160, 101.000], ["M9", 347.800, 89.000], ["M9", 347.800, 95.000], ["M9", 347.800, 101.000], ["M9", 337.240, 139.000], ["M9", 337.240, 145.000], ["M9", 337.240, 151.000], ["M9", 339.880, 139.000], ["M9", 339.880, 145.000], ["M9", 339.880, 151.000], ["M9", 342.520, 139.000], ["M9", 342.520, 145.000], ["M9", 342.520, 151.000], ["M9", 345.160, 139.000], ["M9", 345.160, 145.000], ["M9", 345.160, 151.000], ["M9", 347.800, 139.000], ["M9", 347.800, 145.000], ["M9", 347.800, 151.000], ["M9", 337.240, 189.000], ["M9", 337.240, 195.000], ["M9", 337.240, 201.000], ["M9", 339.880, 189.000], ["M9", 339.880, 195.000], ["M9", 339.880, 201.000], ["M9", 342.520, 189.000], ["M9", 342.520, 195.000], ["M9", 342.520, 201.000], ["M9", 345.160, 189.000], ["M9", 345.160, 195.000], ["M9", 345.160, 201.000], ["M9", 347.800, 189.000], ["M9", 347.800, 195.000], ["M9", 347.800, 201.000]]
+sources.VDD = [["M9", 12.240, 14.000], ["M9", 12.240, 20.000], ["M9", 12.240, 26.000], ["M9", 17.520, 14.000], ["M9", 17.520, 20.000], ["M9", 17.520, 26.000], ["M9", 22.800, 14.000], ["M9", 22.800, 20.000], ["M9", 22.800, 26.000], ["M9", 12.240, 64.000], ["M9", 12.240, 70.000], ["M9", 12.240, 76.000], ["M9", 17.520, 64.000], ["M9", 17.520, 70.000], ["M9", 17.520, 76.000], ["M9", 22.800, 64.000], ["M9", 22.800, 70.000], ["M9", 22.800, 76.000], ["M9", 12.240, 114.000], ["M9", 12.240, 120.000], ["M9", 12.240, 126.000], ["M9", 17.520, 114.000], ["M9", 17.520, 120.000], ["M9", 17.520, 126.000], ["M9", 22.800, 114.000], ["M9", 22.800, 120.000], ["M9", 22.800, 126.000], ["M9", 12.240, 164.000], ["M9", 12.240, 170.000], ["M9", 12.240, 176.000], ["M9", 17.520, 164.000], ["M9", 17.520, 170.000], ["M9", 17.520, 176.000], ["M9", 22.800, 164.000], ["M9", 22.800, 170.000], ["M9", 22.800, 176.000], ["M9", 12.240, 214.000], ["M9", 12.240, 220.000], ["M9", 12.240, 226.000], ["M9", 17.520, 214.000], ["M9", 17.520, 220.000], ["M9", 17.520, 226.000], ["M9", 22.800, 214.000], ["M9", 22.800, 220.000], ["M9", 22.800, 226.000], ["M9", 62.240, 14.000], ["M9", 62.240, 20.000], ["M9", 62.240, 26.000], ["M9", 67.520, 14.000], ["M9", 67.520, 20.000], ["M9", 67.520, 26.000], ["M9", 72.800, 14.000], ["M9", 72.800, 20.000], ["M9", 72.800, 26.000], ["M9", 62.240, 64.000], ["M9", 62.240, 70.000], ["M9", 62.240, 76.000], ["M9", 67.520, 64.000], ["M9", 67.520, 70.000], ["M9", 67.520, 76.000], ["M9", 72.800, 64.000], ["M9", 72.800, 70.000], ["M9", 72.800, 76.000], ["M9", 62.240, 114.000], ["M9", 62.240, 120.000], ["M9", 62.240, 126.000], ["M9", 67.520, 114.000], ["M9", 67.520, 120.000], ["M9", 67.520, 126.000], ["M9", 72.800, 114.000], ["M9", 72.800, 120.000], ["M9", 72.800, 126.000], ["M9", 62.240, 164.000], ["M9", 62.240, 170.000], ["M9", 62.240, 176.000], ["M9", 67.520, 164.000], ["M9", 67.520, 170.000], ["M9", 67.520, 176.000], ["M9", 72.800, 164.000], ["M9", 72.800, 170.000], ["M9", 72.800, 176.000], ["M9", 62.240, 214.000], ["M9", 62.240, 220.000], ["M9", 62.240, 226.000], ["M9", 67.520, 214.000], ["M9", 67.520, 220.000], ["M9", 67.520, 226.000], ["M9", 72.800, 214.000], ["M9", 72.800, 220.000], ["M9", 72.800, 226.000], ["M9", 112.240, 14.000], ["M9", 112.240, 20.000], ["M9", 112.240, 26.000], ["M9", 117.520, 14.000], ["M9", 117.520, 20.000], ["M9", 117.520, 26.000], ["M9", 122.800, 14.000], ["M9", 122.800, 20.000], ["M9", 122.800, 26.000], ["M9", 112.240, 64.000], ["M9", 112.240, 70.000], ["M9", 112.240, 76.000], ["M9", 117.520, 64.000], ["M9", 117.520, 70.000], ["M9", 117.520, 76.000], ["M9", 122.800, 64.000], ["M9", 122.800, 70.000], ["M9", 122.800, 76.000], ["M9", 112.240, 114.000], ["M9", 112.240, 120.000], ["M9", 112.240, 126.000], ["M9", 117.520, 114.000], ["M9", 117.520, 120.000], ["M9", 117.520, 126.000], ["M9", 122.800, 114.000], ["M9", 122.800, 120.000], ["M9", 122.800, 126.000], ["M9", 112.240, 164.000], ["M9", 112.240, 170.000], ["M9", 112.240, 176.000], ["M9", 117.520, 164.000], ["M9", 117.520, 170.000], ["M9", 117.520, 176.000], ["M9", 122.800, 164.000], ["M9", 122.800, 170.000], ["M9", 122.800, 176.000], ["M9", 112.240, 214.000], ["M9", 112.240, 220.000], ["M9", 112.240, 226.000], ["M9", 117.520, 214.000], ["M9", 117.520, 220.000], ["M9", 117.520, 226.000], ["M9", 122.800, 214.000], ["M9", 122.800, 220.000], ["M9", 122.800, 226.000], ["M9", 162.240, 14.000], ["M9", 162.240, 20.000], ["M9", 162.240, 26.000], ["M9", 167.520, 14.000], ["M9", 167.520, 20.000], ["M9", 167.520, 26.000], ["M9", 172.800, 14.000], ["M9", 172.800, 20.000], ["M9", 172.800, 26.000], ["M9", 162.240, 64.000], ["M9", 162.240, 70.000], ["M9", 162.240, 76.000], ["M9", 167.520, 64.000], ["M9", 167.520, 70.000], ["M9", 167.520, 76.000], ["M9", 172.800, 64.000], ["M9", 172.800, 70.000], ["M9", 172.800, 76.000], ["M9", 162.240, 114.000], ["M9", 162.240, 120.000], ["M9", 162.240, 126.000], ["M9", 167.520, 114.000], ["M9", 167.520, 120.000], ["M9", 167.520, 126.000], ["M9", 172.800, 114.000], ["M9", 172.800, 120.000], ["M9", 172.800, 126.000], ["M9", 162.240, 164.000], ["M9", 162.240, 170.000], ["M9", 162.240, 176.000], ["M9", 167.520, 164.000], ["M9", 167.520, 170.000], ["M9", 167.520, 176.000], ["M9", 172.800, 164.000], ["M9", 172.800, 170.000], ["M9", 172.800, 176.000], ["M9", 162.240, 214.000], ["M9", 162.240, 220.000], ["M9", 162.240, 226.000], ["M9", 167.520, 214.000], ["M9", 167.520, 220.000], ["M9", 167.520, 226.000], ["M9", 172.800, 214.000], ["M9", 172.800, 220.000], ["M9", 172.800, 226.000], ["M9", 212.240, 14.000], ["M9", 212.240, 20.000], ["M9", 212.240, 26.000], ["M9", 217.520, 14.000], ["M9", 217.520, 20.000], ["M9", 217.520, 26.000], ["M9", 222.800, 14.000], ["M9", 222.800, 20.000], ["M9", 222.800, 26.000], ["M9", 212.240, 64.000], ["M9", 212.240, 70.000], ["M9", 212.240, 76.000], ["M9", 217.520, 64.000], ["M9", 217.520, 70.000], ["M9", 217.520, 76.000], ["M9", 222.800, 64.000], ["M9", 222.800, 70.000], ["M9", 222.800, 76.000], ["M9", 212.240, 114.000], ["M9", 212.240, 120.000], ["M9", 212.240, 126.000], ["M9", 217.520, 114.000], ["M9", 217.520, 120.000], ["M9", 217.520, 126.000], ["M9", 222.800, 114.000], ["M9", 222.800, 120.000], ["M9", 222.800, 126.000], ["M9", 212.240, 164.000], ["M9", 212.240, 170.000], ["M9", 212.240, 176.000], ["M9", 217.520, 164.000], ["M9", 217.520, 170.000], ["M9", 217.520, 176.000], ["M9", 222.800, 164.000], ["M9", 222.800, 170.000], ["M9", 222.800, 176.000], ["M9", 212.240, 214.000], ["M9", 212.240, 220.000], ["M9", 212.240, 226.000], ["M9", 217.520, 214.000], ["M9", 217.520, 220.000], ["M9", 217.520, 226.000], ["M9", 222.800, 214.000], ["M9", 222.800, 220.000], ["M9", 222.800, 226.000], ["M9", 262.240, 14.000], ["M9", 262.240, 20.000], ["M9", 262.240, 26.000], ["M9", 267.520, 14.000], ["M9", 267.520, 20.000], ["M9", 267.520, 26.000], ["M9", 272.800, 14.000], ["M9", 272.800, 20.000], ["M9", 272.800, 26.000], ["M9", 262.240, 64.000], ["M9", 262.240, 70.000], ["M9", 262.240, 76.000], ["M9", 267.520, 64.000], ["M9", 267.520, 70.000], ["M9", 267.520, 76.000], ["M9", 272.800, 64.000], ["M9", 272.800, 70.000], ["M9", 272.800, 76.000], ["M9", 262.240, 114.000], ["M9", 262.240, 120.000], ["M9", 262.240, 126.000], ["M9", 267.520, 114.000], ["M9", 267.520, 120.000], ["M9", 267.520, 126.000], ["M9", 272.800, 114.000], ["M9", 272.800, 120.000], ["M9", 272.800, 126.000], ["M9", 262.240, 164.000], ["M9", 262.240, 170.000], ["M9", 262.240, 176.000], ["M9", 267.520, 164.000], ["M9", 267.520, 170.000], ["M9", 267.520, 176.000], ["M9", 272.800, 164.000], ["M9", 272.800, 170.000], ["M9", 272.800, 176.000], ["M9", 262.240, 214.000], ["M9", 262.240, 220.000], ["M9", 262.240, 226.000], ["M9", 267.520, 214.000], ["M9", 267.520, 220.000], ["M9", 267.520, 226.000], ["M9", 272.800, 214.000], ["M9", 272.800, 220.000], ["M9", 272.800, 226.000], ["M9", 312.240, 14.000], ["M9", 312.240, 20.000], ["M9", 312.240, 26.000], ["M9", 317.520, 14.000], ["M9", 317.520, 20.000], ["M9", 317.520, 26.000], ["M9", 322.800, 14.000], ["M9", 322.800, 20.000], ["M9", 322.800, 26.000], ["M9", 312.240, 64.000], ["M9", 312.240, 70.000], ["M9", 312.240, 76.000], ["M9", 317.520, 64.000], ["M9", 317.520, 70.000], ["M9", 317.520, 76.000], ["M9", 322.800, 64.000], ["M9", 322.800, 70.000], ["M9", 322.800, 76.000], ["M9", 312.240, 114.000], ["M9", 312.240, 120.000], ["M9", 312.240, 126.000], ["M9", 317.520, 114.000], ["M9", 317.520, 120.000], ["M9", 317.520, 126.000], ["M9", 322.800, 114.000], ["M9", 322.800, 120.000], ["M9", 322.800, 126.000], ["M9", 312.240, 164.000], ["M9", 312.240, 170.000], ["M9", 312.240, 176.000], ["M9", 317.520, 164.000], ["M9", 317.520, 170.000], ["M9", 317.520, 176.000], ["M9", 322.800, 164.000], ["M9", 322.800, 170.000], ["M9", 322.800, 176.000], ["M9", 312.240, 214.000], ["M9", 312.240, 220.000], ["M9", 312.240, 226.000], ["M9", 317.520, 214.000], ["M9", 317.520, 220.000], ["M9", 317.520, 226.000], ["M9", 322.800, 214.000], ["M9", 322.800, 220.000], ["M9", 322.800, 226.000]]
+sources.VSS = [["M9", 37.240, 39.000], ["M9", 37.240, 45.000], ["M9", 37.240, 51.000], ["M9", 42.520, 39.000], ["M9", 42.520, 45.000], ["M9", 42.520, 51.000], ["M9", 47.800, 39.000], ["M9", 47.800, 45.000], ["M9", 47.800, 51.000], ["M9", 37.240, 89.000], ["M9", 37.240, 95.000], ["M9", 37.240, 101.000], ["M9", 42.520, 89.000], ["M9", 42.520, 95.000], ["M9", 42.520, 101.000], ["M9", 47.800, 89.000], ["M9", 47.800, 95.000], ["M9", 47.800, 101.000], ["M9", 37.240, 139.000], ["M9", 37.240, 145.000], ["M9", 37.240, 151.000], ["M9", 42.520, 139.000], ["M9", 42.520, 145.000], ["M9", 42.520, 151.000], ["M9", 47.800, 139.000], ["M9", 47.800, 145.000], ["M9", 47.800, 151.000], ["M9", 37.240, 189.000], ["M9", 37.240, 195.000], ["M9", 37.240, 201.000], ["M9", 42.520, 189.000], ["M9", 42.520, 195.000], ["M9", 42.520, 201.000], ["M9", 47.800, 189.000], ["M9", 47.800, 195.000], ["M9", 47.800, 201.000], ["M9", 87.240, 39.000], ["M9", 87.240, 45.000], ["M9", 87.240, 51.000], ["M9", 92.520, 39.000], ["M9", 92.520, 45.000], ["M9", 92.520, 51.000], ["M9", 97.800, 39.000], ["M9", 97.800, 45.000], ["M9", 97.800, 51.000], ["M9", 87.240, 89.000], ["M9", 87.240, 95.000], ["M9", 87.240, 101.000], ["M9", 92.520, 89.000], ["M9", 92.520, 95.000], ["M9", 92.520, 101.000], ["M9", 97.800, 89.000], ["M9", 97.800, 95.000], ["M9", 97.800, 101.000], ["M9", 87.240, 139.000], ["M9", 87.240, 145.000], ["M9", 87.240, 151.000], ["M9", 92.520, 139.000], ["M9", 92.520, 145.000], ["M9", 92.520, 151.000], ["M9", 97.800, 139.000], ["M9", 97.800, 145.000], ["M9", 97.800, 151.000], ["M9", 87.240, 189.000], ["M9", 87.240, 195.000], ["M9", 87.240, 201.000], ["M9", 92.520, 189.000], ["M9", 92.520, 195.000], ["M9", 92.520, 201.000], ["M9", 97.800, 189.000], ["M9", 97.800, 195.000], ["M9", 97.800, 201.000], ["M9", 137.240, 39.000], ["M9", 137.240, 45.000], ["M9", 137.240, 51.000], ["M9", 142.520, 39.000], ["M9", 142.520, 45.000], ["M9", 142.520, 51.000], ["M9", 147.800, 39.000], ["M9", 147.800, 45.000], ["M9", 147.800, 51.000], ["M9", 137.240, 89.000], ["M9", 137.240, 95.000], ["M9", 137.240, 101.000], ["M9", 142.520, 89.000], ["M9", 142.520, 95.000], ["M9", 142.520, 101.000], ["M9", 147.800, 89.000], ["M9", 147.800, 95.000], ["M9", 147.800, 101.000], ["M9", 137.240, 139.000], ["M9", 137.240, 145.000], ["M9", 137.240, 151.000], ["M9", 142.520, 139.000], ["M9", 142.520, 145.000], ["M9", 142.520, 151.000], ["M9", 147.800, 139.000], ["M9", 147.800, 145.000], ["M9", 147.800, 151.000], ["M9", 137.240, 189.000], ["M9", 137.240, 195.000], ["M9", 137.240, 201.000], ["M9", 142.520, 189.000], ["M9", 142.520, 195.000], ["M9", 142.520, 201.000], ["M9", 147.800, 189.000], ["M9", 147.800, 195.000], ["M9", 147.800, 201.000], ["M9", 187.240, 39.000], ["M9", 187.240, 45.000], ["M9", 187.240, 51.000], ["M9", 192.520, 39.000], ["M9", 192.520, 45.000], ["M9", 192.520, 51.000], ["M9", 197.800, 39.000], ["M9", 197.800, 45.000], ["M9", 197.800, 51.000], ["M9", 187.240, 89.000], ["M9", 187.240, 95.000], ["M9", 187.240, 101.000], ["M9", 192.520, 89.000], ["M9", 192.520, 95.000], ["M9", 192.520, 101.000], ["M9", 197.800, 89.000], ["M9", 197.800, 95.000], ["M9", 197.800, 101.000], ["M9", 187.240, 139.000], ["M9", 187.240, 145.000], ["M9", 187.240, 151.000], ["M9", 192.520, 139.000], ["M9", 192.520, 145.000], ["M9", 192.520, 151.000], ["M9", 197.800, 139.000], ["M9", 197.800, 145.000], ["M9", 197.800, 151.000], ["M9", 187.240, 189.000], ["M9", 187.240, 195.000], ["M9", 187.240, 201.000], ["M9", 192.520, 189.000], ["M9", 192.520, 195.000], ["M9", 192.520, 201.000], ["M9", 197.800, 189.000], ["M9", 197.800, 195.000], ["M9", 197.800, 201.000], ["M9", 237.240, 39.000], ["M9", 237.240, 45.000], ["M9", 237.240, 51.000], ["M9", 242.520, 39.000], ["M9", 242.520, 45.000], ["M9", 242.520, 51.000], ["M9", 247.800, 39.000], ["M9", 247.800, 45.000], ["M9", 247.800, 51.000], ["M9", 237.240, 89.000], ["M9", 237.240, 95.000], ["M9", 237.240, 101.000], ["M9", 242.520, 89.000], ["M9", 242.520, 95.000], ["M9", 242.520, 101.000], ["M9", 247.800, 89.000], ["M9", 247.800, 95.000], ["M9", 247.800, 101.000], ["M9", 237.240, 139.000], ["M9", 237.240, 145.000], ["M9", 237.240, 151.000], ["M9", 242.520, 139.000], ["M9", 242.520, 145.000], ["M9", 242.520, 151.000], ["M9", 247.800, 139.000], ["M9", 247.800, 145.000], ["M9", 247.800, 151.000], ["M9", 237.240, 189.000], ["M9", 237.240, 195.000], ["M9", 237.240, 201.000], ["M9", 242.520, 189.000], ["M9", 242.520, 195.000], ["M9", 242.520, 201.000], ["M9", 247.800, 189.000], ["M9", 247.800, 195.000], ["M9", 247.800, 201.000], ["M9", 287.240, 39.000], ["M9", 287.240, 45.000], ["M9", 287.240, 51.000], ["M9", 292.520, 39.000], ["M9", 292.520, 45.000], ["M9", 292.520, 51.000], ["M9", 297.800, 39.000], ["M9", 297.800, 45.000], ["M9", 297.800, 51.000], ["M9", 287.240, 89.000], ["M9", 287.240, 95.000], ["M9", 287.240, 101.000], ["M9", 292.520, 89.000], ["M9", 292.520, 95.000], ["M9", 292.520, 101.000], ["M9", 297.800, 89.000], ["M9", 297.800, 95.000], ["M9", 297.800, 101.000], ["M9", 287.240, 139.000], ["M9", 287.240, 145.000], ["M9", 287.240, 151.000], ["M9", 292.520, 139.000], ["M9", 292.520, 145.000], ["M9", 292.520, 151.000], ["M9", 297.800, 139.000], ["M9", 297.800, 145.000], ["M9", 297.800, 151.000], ["M9", 287.240, 189.000], ["M9", 287.240, 195.000], ["M9", 287.240, 201.000], ["M9", 292.520, 189.000], ["M9", 292.520, 195.000], ["M9", 292.520, 201.000], ["M9", 297.800, 189.000], ["M9", 297.800, 195.000], ["M9", 297.800, 201.000], ["M9", 337.240, 39.000], ["M9", 337.240, 45.000], ["M9", 337.240, 51.000], ["M9", 342.520, 39.000], ["M9", 342.520, 45.000], ["M9", 342.520, 51.000], ["M9", 347.800, 39.000], ["M9", 347.800, 45.000], ["M9", 347.800, 51.000], ["M9", 337.240, 89.000], ["M9", 337.240, 95.000], ["M9", 337.240, 101.000], ["M9", 342.520, 89.000], ["M9", 342.520, 95.000], ["M9", 342.520, 101.000], ["M9", 347.800, 89.000], ["M9", 347.800, 95.000], ["M9", 347.800, 101.000], ["M9", 337.240, 139.000], ["M9", 337.240, 145.000], ["M9", 337.240, 151.000], ["M9", 342.520, 139.000], ["M9", 342.520, 145.000], ["M9", 342.520, 151.000], ["M9", 347.800, 139.000], ["M9", 347.800, 145.000], ["M9", 347.800, 151.000], ["M9", 337.240, 189.000], ["M9", 337.240, 195.000], ["M9", 337.240, 201.000], ["M9", 342.520, 189.000], ["M9", 342.520, 195.000], ["M9", 342.520, 201.000], ["M9", 347.800, 189.000], ["M9", 347.800, 195.000], ["M9", 347.800, 201.000]]

@@ -28,11 +28,12 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offs
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.96 -pitch 5.12 -offset 1.0 -extend_to_boundary
 
 # M9, a group of straps under every bump column, each column of one rail
+# (the offset is to the strap centre line)
 set core_x0 [lindex $::env(CORE_AREA) 0]
 foreach net {VDD VSS} column_x [list $bump_x0 [expr {$bump_x0 + $bump_pitch / 2}]] {
     foreach x [pad_straps $column_x] {
         add_pdn_stripe -grid top -layer M9 -nets $net -width $m9_width -pitch $bump_pitch \
-            -offset [expr {$x - $m9_width / 2 - $core_x0}] -extend_to_boundary
+            -offset [expr {$x - $core_x0}] -extend_to_boundary
     }
 }
 

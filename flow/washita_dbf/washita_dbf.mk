@@ -18,7 +18,7 @@ export PARTITION_LEF ?= $(PARTITION_VIEWS)/dbf_partition.lef
 TOP_ORFS_ARGS ?=
 top_orfs = $(call orfs,$(TOP_CONFIG),$(TOP_WORK),FLOW_VARIANT=$(TOP_VARIANT) $(TOP_ORFS_ARGS) $(1))
 
-.PHONY: top-synth top-floorplan top-place top-place-repair top-clock-views top-cts top-grt top-route top-final top-clock-report top-reports top-ir top-picture top-early top-handoff top-final-picture top-gds-picture top-clean
+.PHONY: top-sources-check top-synth top-floorplan top-place top-place-repair top-clock-views top-cts top-grt top-route top-final top-clock-report top-reports top-ir top-picture top-early top-handoff top-final-picture top-gds-picture top-clean
 
 # Stages. Each after synthesis runs on the database of the one before, so that
 # an RTL commit during a run never restarts synthesis halfway.
@@ -71,6 +71,11 @@ top-clock-report:
 	    $(TOP_OPENROAD) flow/washita_dbf/clock_report.tcl > $(TOP_WORK)/clock_report_$${run%%:*}_$${run#*:}.log 2>&1 || exit 1; \
 	  sed -n '/^== clock arrivals/,$$p' $(TOP_WORK)/clock_report_$${run%%:*}_$${run#*:}.log; \
 	done
+
+# Supply sources of the sign-off configuration on the grid's M9 wires
+TOP_SOURCES_DB ?= $(TOP_RESULTS)/2_floorplan.odb
+top-sources-check:
+	DATABASE=$(TOP_SOURCES_DB) CONFIG=signoff/washita_dbf.toml $(TOP_OPENROAD) flow/washita_dbf/check_sources.tcl
 
 # Placed timing at SS, region density and congestion
 top-reports:
