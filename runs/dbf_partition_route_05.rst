@@ -101,8 +101,24 @@ at FF on its own extraction. That round's database is the partition's final.
 Sign-off
 --------
 
-``signoff run signoff/dbf_partition.toml -j 5 --record`` on the third round ran
-for 46 minutes and recorded setup +1.8 ps, hold +10.0 ps, 47.8 mW and 162,901 um
-of wire in ``runs/signoff.csv``. Its log was on the build machine, which was
-replaced before the verdict line was read, so this record claims no verdict;
-the run is to be repeated on a rebuild.
+A first ``signoff run signoff/dbf_partition.toml -j 5 --record`` on the third
+round ran for 46 minutes and recorded setup +1.8 ps, hold +10.0 ps, 47.8 mW and
+162,901 um of wire in ``runs/signoff.csv``, but its log was lost with its build
+machine before the verdict line was read.
+
+The partition was then rebuilt from a clean checkout on a new machine (commit
+``43f770d``, flow scripts unchanged since ``ddbc108``), stage by stage as ``make
+signoff`` runs them, at 8 threads: synthesis to the ECO round in 1 hour 47
+minutes, with the detailed route alone on the machine in 23 minutes. The rebuild
+repeated this run: the same violation counts in every detailed-route pass, the
+same ECO round (setup +1.6 ps, hold +6.8 ps on its own extraction) and the same
+sign-off figures. ``make partition-handoff`` wrote the views, and ``signoff run
+signoff/dbf_partition.toml -j 6 --record`` (23 minutes) ended::
+
+    SIGNOFF PASS dbf_partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its check lines are in ``runs/excerpts/dbf_partition_route_05_signoff.txt`` and
+the worst path of every mode and corner in
+``runs/excerpts/dbf_partition_route_05_worst_paths.txt``
+(``flow/common/worst_paths.py``). The worst setup path in ``func`` and ``bist`` is
+the chain end latch into ``scan_out[0]``, +1.8 ps at SS.

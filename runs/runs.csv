@@ -55,3 +55,4 @@ dbf_partition_route_05,dbf_partition,ECO round 2 (end latches moved; sign-off FA
 dbf_partition_route_05,dbf_partition,ECO round 3 (sizing and hold; routed own extraction),1.6,0,6.8,,0,,,dbf_partition_route_05.rst
 top_route_02,washita_dbf,detailed route and GDS,,,,,0,,42091,top_route_02.rst
 top_route_02,washita_dbf,sign-off and flat timing of the base variant (FAIL; skew 204.3 ps),-236.7,,-74.0,,,,42091,top_route_02.rst
+dbf_partition_route_05,dbf_partition,clean rebuild and whole sign-off (SIGNOFF PASS),1.8,0,10.0,,0,5550,41668,dbf_partition_route_05.rst
