@@ -113,7 +113,7 @@ minutes, with the detailed route alone on the machine in 23 minutes. The rebuild
 repeated this run: the same violation counts in every detailed-route pass, the
 same ECO round (setup +1.6 ps, hold +6.8 ps on its own extraction) and the same
 sign-off figures. ``make partition-handoff`` wrote the views, and ``signoff run
-signoff/dbf_partition.toml -j 6 --record`` (23 minutes) ended::
+signoff/dbf_partition.toml -j 6 --record`` (14 minutes) ended::
 
     SIGNOFF PASS dbf_partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 

@@ -26,13 +26,13 @@ notes are in [doc/integration.rst](doc/integration.rst). Runs are recorded in
 
 ## Status
 
-The design is not signed off. Both levels have been routed to GDS with no routing
-violations. The partition's last layout went through its closing ECO round and the whole
-`signoff` run; that run's verdict line was lost with its build machine and is being
-repeated on a clean rebuild. The top went through one sign-off run, flat timing and the
-scan checks on its routed database before its own ECO round, and fails them on the
-items in the table. `make signoff` has not yet run through in one piece. Every miss
-stands in `signoff/pending` with its figure.
+The design is not signed off. The partition is: its fifth layout, rebuilt from a clean
+checkout stage by stage as `make signoff` runs them, ends its whole `signoff` run with
+`SIGNOFF PASS dbf_partition` (run `dbf_partition_route_05`), though its scan wiring
+misses our own 3% target. The top has been routed to GDS once with that partition
+merged, and went through one sign-off run, flat timing and the scan checks before its
+own ECO round; it fails them on the items in the table. `make signoff` has not yet run
+through in one piece. Every miss stands in `signoff/pending` with its figure.
 
 The RTL is frozen at commit `b177200`. A later RTL change needs a reason from a report, a
 review or a failing test, and CI holds line and branch coverage at 90% at both levels.
