@@ -1,0 +1,53 @@
+Top: rebuilt on the signed-off partition's views
+================================================
+
+This run takes the top from synthesis again, on a clean checkout (commit
+``9272f88``) and the hand-off views of the partition's fifth layout, stage by
+stage as ``make signoff`` runs them, at 8 threads. Against ``top_route_02`` it
+changes two things:
+
+- The top's clock tree is balanced to the partition's routed view, whose
+  ``max_clock_tree_path`` is 143.4 ps at SS, instead of the 280 ps budget view
+  that ``top_route_02`` was built on before the partition had a tree (review
+  finding R8).
+- The M9 straps are centred on their offsets and spaced 5.28 um, as the grid
+  generator kept them, and the sign-off's bump sources were regenerated to
+  match. ``make top-sources-check`` finds all 567 points on M9 wires of their
+  net; on the old sources it found 210 VDD and 168 VSS points off them, which
+  is why the first sign-off's ``ir`` check stopped.
+
+Clock tree
+----------
+
+``make top-clock-report`` after the tree, functional mode at SS (placement
+parasitics)::
+
+    partition insertion from dbf_partition_slow.lib: 143.4 ps
+    core_clk: top registers           6097  min  362.5  max  486.4  mean  405.5  spread  124.0
+    core_clk: partition clock pins       4  min  219.4  max  242.3  mean  231.3  spread   22.9
+    partition registers' mean 374.8, top registers' mean 405.5, difference +30.7
+
+In ``top_route_02`` the two means were 94.5 ps apart in flat timing. Two
+weaknesses stand: the top's own registers spread over 124 ps, more than the
+100 ps flat skew allowed, and the partition view's 143.4 ps is about 60 ps
+under the partition's register latency seen in the flat timing of
+``top_route_02`` (about 200 ps behind its clock pin), so the view, not only the
+tree, needs checking against flat timing.
+
+The flow added 508 hold buffers at placement, 1,587 after the tree and 696 at
+global route.
+
+Global route
+------------
+
+No overflow, 424,430 um of wire. Setup after repair at global route is
+-70.7 ps on 29 endpoints, led by ``scan_out[21]``: the partitions' chain end
+latches open half a period late, and their ``scan_out`` paths cross the
+channel to the south edge, where the specification gives the port 40% of the
+period in every mode. This is the ``output_setup`` miss of ``top_route_02``;
+routing does not close it, and the fix is a retiming flop for each partition
+chain at the top, near its port. Hold is met at global route with a 10 ps
+margin.
+
+Detailed routing was started from this global route; the session ended
+before it could be judged.
