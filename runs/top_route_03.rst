@@ -49,5 +49,5 @@ routing does not close it, and the fix is a retiming flop for each partition
 chain at the top, near its port. Hold is met at global route with a 10 ps
 margin.
 
-Detailed routing was started from this global route; the session ended
-before it could be judged.
+Detailed routing runs from this global route; its result is not part of
+this record.
