@@ -94,7 +94,7 @@ partition's and the top's hand-off views, and then runs `signoff run` on the par
 and the top together with the project's own checks: flat timing of the whole die in
 `sta` (`make flat-timing`), the scan checks and shift simulation of each level's final
 netlist (`make scan-partition scan-top`), the top's target check (`make targets-top`),
-the partition's floorplan and scan targets and the four-state check. The summary is in
+the top's supply sources on its M9 straps (`make top-sources-check`), the partition's floorplan and scan targets and the four-state check. The summary is in
 `build/signoff/summary.txt`. `make partition-eco` and `make top-eco` repair timing on a
 routed database as a stage of its own.
 
