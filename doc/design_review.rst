@@ -78,7 +78,9 @@ Bench runs are named by their plusargs (see :doc:`verification`).
      - The top's registers are balanced to the partitions' registers, 35 ps skew per
        level and 30 ps between levels.
      - flat timing in every mode at SS and FF, with insertion and skew (``make
-       flat-timing``, run ``top_route_02``)
+       flat-timing``, run ``top_route_02``: skew 204.3 ps, a miss), and the clock
+       report of the tree built on the routed partition's view (``make
+       top-clock-report``, run ``top_route_03``: means 30.7 ps apart)
    * - R9
      - A second command between the first switch's last write and its swap wrote the
        same shadow bank, and the swap mixed two bands.
