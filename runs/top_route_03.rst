@@ -31,8 +31,14 @@ In ``top_route_02`` the two means were 94.5 ps apart in flat timing. Two
 weaknesses stand: the top's own registers spread over 124 ps, more than the
 100 ps flat skew allowed, and the partition view's 143.4 ps is about 60 ps
 under the partition's register latency seen in the flat timing of
-``top_route_02`` (about 200 ps behind its clock pin), so the view, not only the
-tree, needs checking against flat timing.
+``top_route_02`` (about 200 ps behind its clock pin). Read in one ``openroad``
+session as ``views.tcl`` sets it up (SS libraries, ``views.sdc``, the final
+SPEF), the partition's 4,043 register clock pins arrive at 152.6 to 231.0 ps,
+mean 189.6 ps, where the view written from that session states 68.2 ps
+(``min_clock_tree_path``) and 143.4 ps (``max_clock_tree_path``). The tree is
+balanced to the view's figure, so the top's registers sit about 15 ps ahead of
+the partitions' real mean, not 30.7 ps behind it; the view's clock-tree figure
+should be set to the measured register mean before the top's tree is built.
 
 The flow added 508 hold buffers at placement, 1,587 after the tree and 696 at
 global route.
