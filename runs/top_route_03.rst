@@ -55,5 +55,44 @@ routing does not close it, and the fix is a retiming flop for each partition
 chain at the top, near its port. Hold is met at global route with a 10 ps
 margin.
 
-Detailed routing runs from this global route; its result is not part of
-this record.
+Detailed route and flat timing
+------------------------------
+
+Detailed routing ran alone on the machine in about 1 hour 35 minutes (19,654,
+3,455, 2,414, 297, 90, 26, 3, 2 violations) and then stopped at 1 violation for
+the rest of its passes: an M2 spacing fault between ``net536`` and the
+obstruction of ``u_part2`` at its west edge (x = 5.39 um), moving along the
+edge from pass to pass. ``make top-final`` merged the partition's GDS.
+
+``make flat-timing`` on this ``base`` database (excerpt in
+``runs/excerpts/top_route_03_flat_timing.txt``), against ``top_route_02``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``top_route_02``
+     - This run
+   * - insertion, latest sink, SS
+     - 576.2 ps
+     - 472.3 ps
+   * - skew, SS and FF
+     - 204.3 and 123.9 ps
+     - 139.4 and 134.5 ps (limit 100)
+   * - register means at SS, top and partitions
+     - 514.0 and 419.5 ps
+     - 387.2 and 422.2 ps
+   * - hold, SS
+     - -74.0 ps
+     - +7.0 ps
+   * - hold, FF
+     - -51.0 ps (``sum_data`` into the adder tree)
+     - -12.1 ps on 32 ``beam_data`` ports (-17.3 ps in ``shift``)
+   * - setup, ``func`` and ``bist`` at SS
+     - -236.7 ps
+     - -217.1 ps on 35 endpoints, ``scan_out`` ports
+
+The top's registers now sit 35 ps ahead of the partitions' instead of 94.5 ps
+behind, as the view's clock-tree figure predicted. Skew is still over the
+limit, from the top's own spread (113.3 ps at SS) and that offset. The top's
+ECO round, its sign-off and the scan checks on this layout were not run.

@@ -55,8 +55,8 @@ third ECO round), the top on those of commit `029022e` with that partition merge
 | SLVT share | at most 28% | partition 16.5%, top 1.6% | `make targets-top` on `top_route_02` |
 | Partition floorplan | 1.2:1 at 54% routed | 132.936 x 110.760 um, 54.2% routed | `make partition-targets` on `dbf_partition_route_05` |
 | Top floorplan | 1.5:1, channels under 12 um, M7 | 360.072 x 240.030 um, channels of 9.91 to 10 um, nothing routed above M7 | `make targets-top` on `top_route_02` |
-| Clock insertion, flat | 595 ps | 576.2 ps at the latest sink, SS | `make flat-timing` on `top_route_02` |
-| Clock skew, flat | 100 ps | 204.3 ps at SS, 123.9 ps at FF (miss): the top's tree was balanced to a 280 ps partition budget where the routed partition has about 206 ps | same |
+| Clock insertion, flat | 595 ps | 472.3 ps at the latest sink, SS | `make flat-timing` on `top_route_03` |
+| Clock skew, flat | 100 ps | 139.4 ps at SS, 134.5 ps at FF (miss): the top's own registers spread 113.3 ps and sit 35 ps ahead of the partitions' (204.3 ps in `top_route_02`, on a 280 ps budget view) | same |
 | IR drop | top 1.9%, partition 0.5% | partition 0.38% (VDD) and 0.32% (VSS); top not measured, the check stopped on its supply sources (miss) | `dbf_partition_route_05`, `top_route_02` sign-off |
 | Scan chains | 8 a level, at most 1,000 flops, within 5% | partition 8 of 495 and 496, top 8 of 651 and 652 with 982 lockup latches; shift simulation of the final netlists passes on all 40 chains | `make scan-partition scan-top` |
 | Scan wiring | under 3% of signal wire | partition 3.29%, top 6.64% (misses) | same |
