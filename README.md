@@ -40,7 +40,7 @@ review or a failing test, and CI holds line and branch coverage at 90% at both l
 The figures come from the runs named in the last column (`runs/runs.csv`): the
 partition on the flow scripts of commit `ddbc108` (`dbf_partition_route_05` and its
 third ECO round), the top on those of commit `029022e` with that partition merged
-(`top_route_02`, before the top's ECO round).
+(`top_route_02`, before the top's ECO round), and the flat clock figures from the top's rebuild on the signed-off partition's views (`top_route_03`, commit `9272f88`, also before its ECO round).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
