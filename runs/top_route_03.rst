@@ -94,5 +94,16 @@ edge from pass to pass. ``make top-final`` merged the partition's GDS.
 
 The top's registers now sit 35 ps ahead of the partitions' instead of 94.5 ps
 behind, as the view's clock-tree figure predicted. Skew is still over the
-limit, from the top's own spread (113.3 ps at SS) and that offset. The top's
-ECO round, its sign-off and the scan checks on this layout were not run.
+limit, from the top's own spread (113.3 ps at SS) and that offset.
+
+ECO round
+---------
+
+``make top-eco`` (``repair_design`` first, then setup and hold on the routed
+parasitics) stopped in its incremental detailed route, 12 minutes into the
+first pass at 1,213 violations, with ``DRT-1231``: the ``SE`` pin of
+``u_beam_synth/u_adder_tree/beam1_im[3]`` had no access point. The round's
+handler for that error takes out the wires of the net that the message names,
+but this pin's net had no wire to take out, since the pin is blocked by its
+neighbours after the round's repairs, not by its own net. So the top has no
+ECO database, hand-off views or sign-off run on this layout.
