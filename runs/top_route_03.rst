@@ -96,6 +96,14 @@ The top's registers now sit 35 ps ahead of the partitions' instead of 94.5 ps
 behind, as the view's clock-tree figure predicted. Skew is still over the
 limit, from the top's own spread (113.3 ps at SS) and that offset.
 
+Scan
+----
+
+``make scan-top`` on this ``base`` database: 8 chains of 651 and 652 flops,
+985 lockup latches, every branch change covered, and the shift simulation of
+the final netlists passes on all 40 chains. Scan wiring is 6.55% of the routed
+signal wire (22,174 of 338,595 um), against 3%.
+
 ECO round
 ---------
 

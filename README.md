@@ -59,7 +59,7 @@ third ECO round), the top on those of commit `029022e` with that partition merge
 | Clock skew, flat | 100 ps | 139.4 ps at SS, 134.5 ps at FF (miss): the top's own registers spread 113.3 ps and sit 35 ps ahead of the partitions' (204.3 ps in `top_route_02`, on a 280 ps budget view) | same |
 | IR drop | top 1.9%, partition 0.5% | partition 0.38% (VDD) and 0.32% (VSS); top not measured, the check stopped on its supply sources (miss) | `dbf_partition_route_05`, `top_route_02` sign-off |
 | Scan chains | 8 a level, at most 1,000 flops, within 5% | partition 8 of 495 and 496, top 8 of 651 and 652 with 982 lockup latches; shift simulation of the final netlists passes on all 40 chains | `make scan-partition scan-top` |
-| Scan wiring | under 3% of signal wire | partition 3.29%, top 6.64% (misses) | same |
+| Scan wiring | under 3% of signal wire | partition 3.29%, top 6.55% (misses) | `make scan-partition` on `dbf_partition_route_05`, `make scan-top` on `top_route_03` |
 | Hold buffers | counted | partition 1,311 from the flow and 17 from the ECO round | `dbf_partition_route_05` |
 | Mutants | 85% of 30, 70% of 20 control | partition 27/30 and 19/20, top 29/30 and 17/20 | `make ci` |
 | Coverage | 90% of lines and branches | partition 99.5% and 99.4%, top 99.4% and 99.3% | `make ci` |
