@@ -11,15 +11,18 @@ Scan chains
 
 Each partition has eight chains stitched in placement order, and the top has eight more
 for its own flip-flops. At the top ports, chain ``k`` runs from ``scan_in[k]`` to
-``scan_out[k]``, and chains 8 to 39 pass straight through the partition chains without a
-top flip-flop of their own. The TAP flip-flops run on ``tck`` and are not scanned.
+``scan_out[k]``, and chains 8 to 39 pass through a partition chain and then one top
+flip-flop beside their scan output (``scan_retime_u_partP_I``), which takes the bit from
+the partition's end latch on the next rising edge. That flip-flop is the chain's last
+position. The TAP flip-flops run on ``tck`` and are not scanned.
 
 A shift needs ``test_mode`` and ``scan_en`` high, and moves every chain by one bit on each
 rising ``core_clk`` edge. The flip-flops are ``SDFH`` cells, which have only a QN output,
 so every flip-flop inverts the bit that passes through it. The polarity of each cell and of
 each chain is therefore listed rather than assumed. A ``DLLx1`` lockup latch is placed
 wherever a chain changes clock branch, and at the end of every partition chain so that
-the partition boundary is crossed on a held value. A latch holds the bit for the low
+the partition boundary is crossed on a held value and the top's retiming flip-flop takes
+it half a period later. A latch holds the bit for the low
 phase of the clock and adds no shift cycle.
 
 Chain description

@@ -37,10 +37,12 @@ scan-partition: $(SCAN_PARTITION_WORK)/chains.json
 	  --netlist $(SCAN_PARTITION_NETLIST) --models $(SCAN_PARTITION_MODELS) --threads $(ORFS_THREADS) || status=1; \
 	exit $$status
 
-# The top's own eight chains end on their ports without a latch
+# The top's own eight chains end on their ports without a latch. The
+# partition chains' retiming flops are left out here; targets-top and the
+# shift trace them in all 40 chains.
 scan-top: $(SCAN_TOP_WORK)/chains.json
 	@status=0; \
-	$(SCAN_OPENROAD) -python flow/common/scan_check.py $(SCAN_TOP_DB) --end-lockup 0 || status=1; \
+	$(SCAN_OPENROAD) -python flow/common/scan_check.py $(SCAN_TOP_DB) --end-lockup 0 --exclude 'scan_retime_*' || status=1; \
 	$(PYTHON) scripts/scan_shift.py $(SCAN_TOP_DB) $< $(SCAN_TOP_WORK)/shift \
 	  --netlist $(SCAN_TOP_NETLIST) --models $(SCAN_TOP_MODELS) $(SCAN_PARTITION_NETLIST) --threads $(ORFS_THREADS) || status=1; \
 	exit $$status

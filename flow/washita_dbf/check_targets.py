@@ -266,7 +266,7 @@ def main():
                 instances[int(match.group(1))] = inst.getName()
         wrong = []
         own = outer[:args.chains]
-        faults, flops = coverage(top, own, total)
+        faults, flops = coverage(top, outer, total)
         wrong += faults
         for chain in own:
             if any("/" in cell["name"] and cell["name"].split("/")[0] in instances.values() for cell in chain["cells"]):
@@ -274,12 +274,14 @@ def main():
         for p in range(args.partitions):
             for i in range(args.partition_chains):
                 chain = outer[args.chains + p * args.partition_chains + i]
+                # the partition's chain, then its retiming flop at the top
                 expected = [f"{instances.get(p, f'partition {p}')}/{cell['name']}" for cell in inner[i]["cells"]]
+                expected.append(f"scan_retime_{instances.get(p, f'partition {p}')}_{i}")
                 if [cell["name"] for cell in chain["cells"]] != expected:
                     wrong.append(f"{chain['scan_in']} does not run through chain {i} of {instances.get(p, f'partition {p}')} alone")
         report(len(instances) == args.partitions and not wrong, "chains (top ports)",
-               f"{len(outer)} traced, {args.chains} own through all {flops} of the top's scan flops and "
-               f"{args.partition_chains} through each of {len(instances)} partitions" if not wrong and len(instances) == args.partitions
+               f"{len(outer)} traced, through all {flops} of the top's scan flops, {args.chains} own and "
+               f"{args.partition_chains} through each of {len(instances)} partitions to a retiming flop" if not wrong and len(instances) == args.partitions
                else f"{len(instances)} partitions found; " + "; ".join(wrong[:3]))
 
         longest = max(c["length"] for c in outer)

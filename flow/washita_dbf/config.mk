@@ -64,8 +64,9 @@ export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
 
 # Scan: the top's own flops in 8 chains on scan_in and scan_out[7:0]. They end
-# at ports, so no end latch; the partitions' chains take scan_out[39:8].
-export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
+# at ports, so no end latch; the partitions' chains take scan_out[39:8], each
+# through a retiming flop beside its port.
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_place.tcl
 export SCAN_CHAINS = 8
 export SCAN_FIRST_BIT = 0
 export SCAN_END_LOCKUP = 0
@@ -79,7 +80,13 @@ export HOLD_SLACK_MARGIN = 10
 # Clock tree
 # The memories and the test clock mux are tapped from the register tree after
 # it is built, and repair follows the constraints read again with the tree.
+# SLVT BUFx12f in clusters of at most 12 sinks within 40 um, as in the
+# partition, where they took the registers' spread from 72 to 58 ps; the
+# builder's own clusters spread the top's registers over 113 to 124 ps
+# (top_route_03).
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size 12 -sink_clustering_max_diameter 40 -buf_list BUFx12f_ASAP7_75t_SL
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
