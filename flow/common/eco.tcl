@@ -293,29 +293,74 @@ foreach {variable option} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_
   }
 }
 # On a routed block the router can stop with DRT-1231 (a pin without access
-# point) on a net that the repair never touched. Its wires are then taken
-# out too, and the route is run once more.
-if {[catch {detailed_route {*}$route_args} message]} {
-  if {![string match *DRT-1231* $message]} {
-    error $message
-  }
-  set blocked {}
+# point). Where the message names a routed net, its wires are taken out. Where
+# it names a pin whose net has no wire, the pin is blocked by the cells that
+# the round placed beside it (top_route_03: the SE pin of an adder-tree flop):
+# that instance is moved by the legalizer with a site of padding on each
+# side (one more each try), its nets are routed afresh, and the route runs again. At most four
+# tries.
+proc eco_unblock {message padding} {
+  set block [ord::get_db_block]
+  set wires {}
+  set insts {}
   foreach word [regexp -all -inline {[^\s(),:]+} $message] {
     set net [$block findNet $word]
     set iterm [$block findITerm $word]
     if {$iterm ne "NULL"} {
       set net [$iterm getNet]
+      lappend insts [$iterm getInst]
     }
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      lappend blocked [$net getName]
+      lappend wires $net
     }
   }
-  if {![llength $blocked]} {
-    error "eco: DRT-1231 named no routed net: $message"
+  if {![llength $wires] && ![llength $insts]} {
+    error "eco: DRT-1231 named no net or pin: $message"
   }
-  puts "DRT-1231 on [join $blocked {, }]: wires taken out, routing again"
-  detailed_route {*}$route_args
+  global_route -start_incremental
+  if {[llength $insts]} {
+    set statuses [dict create]
+    foreach inst [$block getInsts] {
+      dict set statuses [$inst getName] [$inst getPlacementStatus]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    }
+    foreach inst $insts {
+      $inst setPlacementStatus PLACED
+      set cells [get_cells -quiet [$inst getName]]
+      if {[llength $cells] != 1} {
+        error "eco: DRT-1231 names [$inst getName], which the timer does not find"
+      }
+      set_placement_padding -instances $cells -left $padding -right $padding
+      puts "DRT-1231: [$inst getName] at [$inst getLocation] moved by the legalizer"
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+      $inst setPlacementStatus [dict get $statuses [$inst getName]]
+    }
+    foreach inst $insts {
+      puts "DRT-1231: [$inst getName] now at [$inst getLocation]"
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" && $net ni $wires} {
+          lappend wires $net
+        }
+      }
+    }
+  }
+  foreach net $wires {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  puts "DRT-1231: [llength $insts] cells moved, wires of [llength $wires] nets taken out, routing again"
+}
+set tries 0
+while {[catch {detailed_route {*}$route_args} message]} {
+  if {![string match *DRT-1231* $message] || [incr tries] > 4} {
+    error $message
+  }
+  eco_unblock $message $tries
 }
 
 # Rerouted long nets can break the antenna rule again

@@ -24,3 +24,23 @@ if {[file exists $::env(SPEF)]} {
 set_clock_latency -source 0 [all_clocks]
 set cell_name [expr {[info exists ::env(CELL_NAME)] ? $::env(CELL_NAME) : "dbf_partition"}]
 write_timing_model -library_name [file rootname [file tail $::env(LIB)]] -cell_name $cell_name $::env(LIB)
+
+# Register clock arrivals behind the clock pin, for the top's clock tree
+# (partition_clock_view.py). The model's max_clock_tree_path is the latest
+# path only, where the top is to be balanced to the registers' mean.
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  set time [get_property $pin arrival_max_rise]
+  if {[string is double -strict $time] && $time > -1e20} {
+    lappend arrivals $time
+  }
+}
+if {![llength $arrivals]} {
+  error "views.tcl: no register clock arrival"
+}
+set sum 0.0
+foreach time $arrivals { set sum [expr {$sum + $time}] }
+set stream [open [file rootname $::env(LIB)].clock w]
+puts $stream [format "registers %d min %.2f max %.2f mean %.2f" [llength $arrivals] \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [expr {$sum / [llength $arrivals]}]]
+close $stream

@@ -90,6 +90,27 @@ def budgeted(text, insertion, capacitance):
     return text[:start] + pin + text[end:]
 
 
+# A view written from the routed partition states its latest clock path as
+# max_clock_tree_path, which the tree builder reads as the partition's
+# insertion. The top's registers are balanced to the partition's registers
+# (review finding R8), so the view gets their mean arrival instead, as
+# views.tcl measured it in the view's own session (run top_route_03: 143.4 ps
+# stated, 189.6 ps mean at SS).
+def register_mean(text, mean):
+    start, end = blocks(text, f'pin("{CLOCK_PIN}") {{')[0]
+    pin = text[start:end]
+    groups = [(a, b) for a, b in blocks(pin, "timing() {") if "max_clock_tree_path" in pin[a:b]]
+    if len(groups) != 1:
+        sys.exit(f"partition_clock_view.py: {len(groups)} max_clock_tree_path groups on {CLOCK_PIN}")
+    a, b = groups[0]
+    group = re.sub(r'(cell_(?:rise|fall)\(scalar\)\s*\{\s*values\(")[^"]+',
+                   lambda m: m.group(1) + f"{mean:.5f}", pin[a:b], flags=re.S)
+    if group.count(f"{mean:.5f}") != 2:
+        sys.exit("partition_clock_view.py: max_clock_tree_path without scalar rise and fall")
+    pin = pin[:a] + group + pin[b:]
+    return text[:start] + pin + text[end:]
+
+
 def main():
     source, output, insertion, platform = sys.argv[1:5]
     source = pathlib.Path(source)
@@ -103,8 +124,17 @@ def main():
         start, end = blocks(text, f'pin("{CLOCK_PIN}") {{')[0]
         pin_capacitance = float(re.search(r"capacitance : ([\d.]+);", text[start:end]).group(1))
         if pin_capacitance <= LIGHT_PIN_FF:
-            shutil.copy(path, output / path.name)
-            print(f"{path.name}: clock pin {pin_capacitance:.1f} fF, tree built, copied")
+            figures = path.with_suffix(".clock")
+            if not figures.is_file():
+                sys.exit(f"partition_clock_view.py: no register arrivals {figures}")
+            match = re.fullmatch(r"registers (\d+) min ([\d.]+) max ([\d.]+) mean ([\d.]+)\s*", figures.read_text())
+            if not match:
+                sys.exit(f"partition_clock_view.py: unparsed {figures}")
+            mean = float(match.group(4))
+            (output / path.name).write_text(register_mean(text, mean))
+            print(f"{path.name}: clock pin {pin_capacitance:.1f} fF, tree built; max_clock_tree_path set to "
+                  f"the mean of {match.group(1)} register clock arrivals, {mean:.1f} ps "
+                  f"(min {float(match.group(2)):.1f}, max {float(match.group(3)):.1f})")
             continue
         # The budget is for SS, scaled to the other corners by the root buffer.
         capacitance, delay = buffer_figures(platform, corner)
