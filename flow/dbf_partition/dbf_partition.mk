@@ -98,8 +98,9 @@ partition-lef:
 	@mkdir -p $(PARTITION_VIEWS)
 	DATABASE=$(PARTITION_ABSTRACT_DB) LEF=$(PARTITION_VIEWS)/dbf_partition.lef $(PARTITION_OPENROAD) flow/dbf_partition/abstract.tcl
 
-# Liberty views, one corner a session, from the checked database
-PARTITION_VIEW_SPEF ?= $(PARTITION_RESULTS)/6_final.spef
+# Liberty views, one corner a session, from the checked database: on its
+# routed SPEF where one is named, else on placement estimates with an ideal clock
+PARTITION_VIEW_SPEF ?=
 partition-views: $(PARTITION_WORK)/libs_WC.txt $(PARTITION_WORK)/libs_BC.txt $(PARTITION_WORK)/libs_TC.txt
 	@mkdir -p $(PARTITION_VIEWS)
 	@for view in slow:WC fast:BC typ:TC; do \
@@ -117,7 +118,7 @@ partition-views: $(PARTITION_WORK)/libs_WC.txt $(PARTITION_WORK)/libs_BC.txt $(P
 PARTITION_FINAL = $(PARTITION_WORK)/results/asap7/dbf_partition/$(ECO_VARIANT)/6_final
 partition-handoff:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) PARTITION_ABSTRACT_DB=$(PARTITION_FINAL).odb partition-lef
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) PARTITION_CHECK_DB=$(PARTITION_FINAL).odb partition-views
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) PARTITION_CHECK_DB=$(PARTITION_FINAL).odb PARTITION_VIEW_SPEF=$(abspath $(PARTITION_FINAL)).spef partition-views
 	cp $(PARTITION_FINAL).gds $(PARTITION_VIEWS)/dbf_partition.gds
 	cp $(PARTITION_FINAL).v $(PARTITION_VIEWS)/dbf_partition.v
 	cp $(PARTITION_FINAL).spef $(PARTITION_VIEWS)/dbf_partition.spef

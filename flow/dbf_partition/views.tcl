@@ -9,16 +9,24 @@ foreach library $::env(VIEW_LIBS) {
 }
 read_db $::env(DATABASE)
 
-# A routed database carries its tree, so the clock is propagated
-set ::clock_tree_built [file exists $::env(SPEF)]
+# A routed database carries its tree, so the clock is propagated. A named
+# SPEF must exist: the hand-off views of top_route_03 fell back to placement
+# estimates unseen, 61 ps early at the registers.
+set routed [expr {[info exists ::env(SPEF)] && $::env(SPEF) ne ""}]
+if {$routed && ![file exists $::env(SPEF)]} {
+  error "views.tcl: no SPEF $::env(SPEF)"
+}
+set ::clock_tree_built $routed
 read_sdc $::env(SDC)
 source [file join [file dirname [info script]] .. common parasitics.tcl]
 
-if {[file exists $::env(SPEF)]} {
+if {$routed} {
   read_spef $::env(SPEF)
 } else {
   estimate_parasitics -placement
 }
+puts "views.tcl: [expr {$routed ? "routed parasitics $::env(SPEF)" : "placement estimates"}]"
+
 
 # The model takes the tree's insertion delay as its own, not a source latency
 set_clock_latency -source 0 [all_clocks]
