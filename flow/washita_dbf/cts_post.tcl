@@ -218,6 +218,9 @@ lappend taps [list [$block findInst $mux_name] A1 [expr {$core_mean - $ahb_branc
 
 place_taps $taps tap
 
+# element registers' own branch
+source [file join [file dirname [info script]] cts_edge.tcl]
+
 # setup and hold repair with the tree
 puts "cts_post.tcl: before repair"
 report_worst_slack -max
