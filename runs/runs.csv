@@ -59,3 +59,4 @@ dbf_partition_route_05,dbf_partition,clean rebuild and whole sign-off (SIGNOFF P
 top_route_03,washita_dbf,clock tree and global route on the routed partition views (no overflow; scan_out -70.7 ps),-70.7,-2993.6,10.0,0,,,42931,top_route_03.rst
 top_route_03,washita_dbf,detailed route (1 violation left) and flat timing of the base variant (skew 139.4 ps),-217.1,,-12.1,,1,,,top_route_03.rst
 top_route_04,washita_dbf,clock tree and global route on routed partition views with retimed scan outputs (no overflow),0.04,0,10.0,0,,,41231,top_route_04.rst
+top_route_04,washita_dbf,detailed route (0 violations),,,,,0,,,top_route_04.rst

@@ -120,3 +120,14 @@ hold +10.0 ps (98 setup endpoints before it, worst -40.5 ps in the IFFT
 twiddle multiplier and the synthesis filter). The ``scan_out`` miss of
 ``top_route_03`` (-70.7 ps) is gone. 41,231 cells, SLVT 3.01%, scan wiring
 4.90% of signal wire by HPWL (a miss).
+
+Detailed route
+--------------
+
+``make top-route`` in 1 h 59 min at 8 threads, shared for its first hour
+with a second build of both levels that was then stopped. Violations by
+pass: 17,495, 3,028, 2,317, 193, 30, 7, 7, 0. The last seven were shorts
+and spacing faults on M2 and M3 at x = 199 um, y = 15 to 29 um, among the
+write-data nets of the first history memory and their hold buffers; the
+seventh pass cleared them. The M2 fault at ``u_part2``'s west edge of
+``top_route_03`` did not come back.
