@@ -355,12 +355,22 @@ proc eco_unblock {message padding} {
   global_route -end_incremental
   puts "DRT-1231: [llength $insts] cells moved, wires of [llength $wires] nets taken out, routing again"
 }
+# The error itself reads only "DRT-1231": the pin is in the router's log,
+# which is taken as it runs.
 set tries 0
-while {[catch {detailed_route {*}$route_args} message]} {
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} break
   if {![string match *DRT-1231* $message] || [incr tries] > 4} {
     error $message
   }
-  eco_unblock $message $tries
+  set named [regexp -all -inline {Pin \S+ does not have access point} $route_log]
+  if {![llength $named]} {
+    error "eco: DRT-1231 without a pin in the router's log: $message"
+  }
+  eco_unblock [join $named "\n"] $tries
 }
 
 # Rerouted long nets can break the antenna rule again
