@@ -60,3 +60,4 @@ top_route_03,washita_dbf,clock tree and global route on the routed partition vie
 top_route_03,washita_dbf,detailed route (1 violation left) and flat timing of the base variant (skew 139.4 ps),-217.1,,-12.1,,1,,,top_route_03.rst
 top_route_04,washita_dbf,clock tree and global route on routed partition views with retimed scan outputs (no overflow),0.04,0,10.0,0,,,41231,top_route_04.rst
 top_route_04,washita_dbf,detailed route (0 violations),,,,,0,,,top_route_04.rst
+top_route_04,washita_dbf,sign-off and flat timing of the base variant (FAIL; skew 120.1 ps at SS),5.6,0,-11.3,,2956,5815,41231,top_route_04.rst

@@ -131,3 +131,99 @@ and spacing faults on M2 and M3 at x = 199 um, y = 15 to 29 um, among the
 write-data nets of the first history memory and their hold buffers; the
 seventh pass cleared them. The M2 fault at ``u_part2``'s west edge of
 ``top_route_03`` did not come back.
+
+Sign-off and flat timing of the routed top
+------------------------------------------
+
+``make top-final`` on this base database, then ``signoff run
+signoff/washita_dbf.toml -D final=build/washita_dbf/results/asap7/washita_dbf/base
+--out build/signoff/washita_dbf_base -j 6`` (excerpt in
+``runs/excerpts/top_route_04_signoff.txt``, worst paths of each mode and corner
+in ``runs/excerpts/top_route_04_worst_paths.txt``): ``SIGNOFF FAIL``, 23
+passed. Against ``top_route_02``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``top_route_02``
+     - This run
+   * - slack
+     - setup -6.9 ps; ``scan_out`` -140 ps; hold -63.6 ps SS, -44 ps FF
+     - setup met everywhere (+5.6 ps); hold met at SS; -11.3 ps at FF in
+       ``shift`` and ``capture`` on 4 endpoints, ``u_ahb_bridge/request`` into
+       the bridge's request synchronizer
+   * - electrical
+     - 31 slews, worst 0.72 ns
+     - 34 slews at SS, worst 0.90 ns at the test clock mux inputs
+   * - clocks
+     - port skew 56 ps (``u_elem_input``)
+     - port skew 47.25 ps against 47.06 ps, 5 ``beam_data`` registers in ``bist`` at SS
+   * - ir
+     - stopped on its sources
+     - passes (only the stale pending row failed)
+   * - macros
+     - old partition LEF
+     - passes (only the stale pending row failed)
+   * - drc
+     - not reached
+     - 2,956 ``M4.W.3`` markers, all inside partition footprints (see below)
+
+Every ``M4.W.3`` marker lies inside a partition's footprint. The one traced
+(5.592, 7.368 um, in ``u_part2``) is the M4 pad of a ``via4_5`` array that
+joins the partition's M5 straps to the M4 supply pin of
+``u_analysis.g_history[0].u_macro``. The partition's own run takes its
+memories as black boxes with their LEF pins, which widen those pads, and
+passes drc; the top's run names only its own memories so, and the
+partition's memories have no layout in its GDS. This stands as a ``tool:``
+row in ``signoff/pending``. The ``record`` check failed because this run,
+without ``--record``, was compared with ``top_route_02``'s figures.
+
+``make flat-timing`` on the same database (excerpt in
+``runs/excerpts/top_route_04_flat_timing.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``top_route_03``
+     - This run
+   * - insertion, latest sink, SS
+     - 472.3 ps
+     - 498.6 ps (limit 595)
+   * - skew, SS and FF
+     - 139.4 and 134.5 ps
+     - 120.1 and 88.7 ps (limit 100)
+   * - register means at SS, top and partitions
+     - 387.2 and 422.2 ps
+     - 459.7 and 418.1 ps
+   * - setup, ``func`` and ``bist``
+     - -217.1 ps (``scan_out``)
+     - +5.6 ps at SS
+   * - hold, ``func`` and ``bist``
+     - +7.0 ps SS, -12.1 ps FF
+     - +7.9 ps SS, +0.1 ps FF
+   * - hold, ``shift`` and ``capture``
+     - -17.3 ps FF
+     - -20.0 ps SS, -11.3 ps FF (AHB ``hwdata`` inputs, the request synchronizer)
+
+At SS the top's registers sit 41.6 ps after the partitions', where the clock
+report at the tree predicted 39.9 ps. The test modes' hold misses are on the
+AHB half, which the flow repairs only in the functional mode.
+
+``make scan-top`` on it: 8 chains of 651 and 652 flops, 984 lockup latches,
+every branch change covered, the shift simulation of its final netlists
+passes on all 40 chains, and scan wiring is 5.03% of the routed signal wire
+(16,537 of 328,455 um), against 3%. ``make targets-top``: all targets pass
+but the scan wiring of both levels.
+
+ECO round
+---------
+
+``make top-eco`` stopped once more on ``DRT-1231`` (``SE`` of
+``u_band_library/port_wdata[135]``), and its handler found no pin, since the
+error carries only its code. The handler now reads the pin from the router's
+log. On the second try it moved that flop by one row, took out the wires of
+its 5 nets and routed again, but the failed route had left the database
+without wires, so the router began from scratch (17,728 violations after its
+first pass).
