@@ -161,7 +161,7 @@ passed. Against ``top_route_02``:
      - port skew 47.25 ps against 47.06 ps, 5 ``beam_data`` registers in ``bist`` at SS
    * - ir
      - stopped on its sources
-     - passes (only the stale pending row failed)
+     - 1.23% (VDD) and 1.67% (VSS) against 1.9%; only the stale pending row failed
    * - macros
      - old partition LEF
      - passes (only the stale pending row failed)

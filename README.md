@@ -8,9 +8,9 @@ with one time-shared IFFT and synthesis filter, and sends one 16-bit I/Q beam sa
 other cycle. It runs at 1.0625 GHz in ASAP7 with 28 SRAM macros, AHB-Lite configuration
 on `hclk` and an IEEE 1149.1 TAP for March C- BIST.
 
-![Routed top with the partitions merged](runs/top_route_02.png)
+![Routed top with the partitions merged](runs/top_route_04.png)
 
-The picture is the routed top's merged GDS up to M7 (run `top_route_02`, 360.072 x
+The picture is the routed top's merged GDS (run `top_route_04`, base variant, 360.072 x
 240.030 um): the four partitions at the corners with their macros, the centre column
 with the band library and the synthesis memories, and the library broadcast on M7
 running north to south through it. The routed partition alone (132.936 x 110.760 um)
@@ -26,41 +26,51 @@ notes are in [doc/integration.rst](doc/integration.rst). Runs are recorded in
 
 ## Status
 
-The design is not signed off. The partition is: its fifth layout, rebuilt from a clean
-checkout stage by stage as `make signoff` runs them, ends its whole `signoff` run with
-`SIGNOFF PASS dbf_partition` (run `dbf_partition_route_05`), though its scan wiring
-misses our own 3% target. The top has been routed to GDS once with that partition
-merged, and went through one sign-off run, flat timing and the scan checks before its
-own ECO round; it fails them on the items in the table. `make signoff` has not yet run
-through in one piece. Every miss stands in `signoff/pending` with its figure.
+The design is not signed off. The partition is: rebuilt from an empty build folder
+stage by stage as `make signoff` runs them, its whole `signoff` run ends with
+`SIGNOFF PASS dbf_partition` (run `dbf_partition_route_05`, repeated exactly in
+`top_route_04`), though its scan wiring misses our own 3% target. The top has been
+rebuilt on the partition's routed views (`top_route_04`) and routed with no violation;
+its sign-off on the layout before its ECO round fails on slews at the test clock mux,
+hold at FF in the test modes, port skew by 0.2 ps and drc markers that the command
+reads on the partition's memory vias (a `tool:` row, below). Its ECO round has not yet
+given a database. `make signoff` has not yet run through in one piece. Every miss
+stands in `signoff/pending` with its figure.
+
+The `drc` item of the top stays open as a `tool:` row: the command takes the top's own
+memories as black boxes with their LEF pins, but not the memories inside the
+partition's GDS, so the partition's supply vias over their M4 pins read as lone M4
+pads (`M4.W.3`). The partition's own `signoff` run, which gives them their pins,
+passes drc; no own check stands in for it yet.
 
 The RTL is frozen at commit `b177200`. A later RTL change needs a reason from a report, a
 review or a failing test, and CI holds line and branch coverage at 90% at both levels.
+The retiming flops at the scan outputs are inserted by the flow, not the RTL.
 
 The figures come from the runs named in the last column (`runs/runs.csv`): the
-partition on the flow scripts of commit `ddbc108` (`dbf_partition_route_05` and its
-third ECO round), the top on those of commit `029022e` with that partition merged
-(`top_route_02`, before the top's ECO round), and the flat clock figures from the top's rebuild on the signed-off partition's views (`top_route_03`, commit `9272f88`, also before its ECO round).
+partition's from `dbf_partition_route_05` and its third ECO round (flow scripts of
+commit `ddbc108`, repeated on those of `2c799b3`), the top's from `top_route_04`
+(commit `2c799b3`, base variant, before the top's ECO round).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with OCV | 941 ps | partition +1.8 ps in every mode; top -6.9 ps on 7 IFFT endpoints and -140 ps on 32 `scan_out` ports in `func` and `bist` (miss) | `dbf_partition_route_05`, `top_route_02` sign-off |
-| Hold at SS and FF | met | partition +10.0 ps; top -63.6 ps at SS, -44 ps at FF on partition `sum_data` into the adder tree (miss) | same |
-| Slew, capacitance, fanout | met | partition met; top 31 pins over the slew limit, worst 0.72 ns (miss) | same |
+| Core clock at SS with OCV | 941 ps | partition +1.8 ps in every mode; top +5.6 ps in every mode | `dbf_partition_route_05`, `top_route_04` sign-off |
+| Hold at SS and FF | met | partition +10.0 ps; top met at SS, -11.3 ps at FF in `shift` and `capture` on 4 endpoints of the AHB bridge's request (miss) | same |
+| Slew, capacitance, fanout | met | partition met; top 34 pins over the slew limit at SS, worst 0.90 ns at the test clock mux inputs (miss) | same |
 | Throughput | 500 samples per 1,000 cycles | 500 | bench `test=workload` |
 | Band switch | within 330 cycles | at most 303 in simulation, 328 by design | bench `test=band_switch` |
 | BIST of all 28 macros | under 40,000 cycles | 2,644 | bench `test=bist` |
-| Gate-level simulation | every bench run on the final netlist | 22 of 22 items at the top, BIST included | `top_route_02` sign-off |
-| Cells at `TAPS` 3 | partition 29,000, top 19,000 (estimates) | partition 40,904 synthesized, 41,668 routed; top 37,049 synthesized, 42,091 routed | `dbf_partition_route_05`, `top_route_02` |
-| SLVT share | at most 28% | partition 16.5%, top 1.6% | `make targets-top` on `top_route_02` |
+| Gate-level simulation | every bench run on the final netlist | 22 of 22 items at the top, BIST included | `top_route_04` sign-off |
+| Cells at `TAPS` 3 | partition 29,000, top 19,000 (estimates) | partition 40,904 synthesized, 41,668 routed; top 37,049 synthesized, 41,231 routed | `dbf_partition_route_05`, `top_route_04` |
+| SLVT share | at most 28% | partition 16.5%, top 3.0% | `make targets-top` on `top_route_04` |
 | Partition floorplan | 1.2:1 at 54% routed | 132.936 x 110.760 um, 54.2% routed | `make partition-targets` on `dbf_partition_route_05` |
-| Top floorplan | 1.5:1, channels under 12 um, M7 | 360.072 x 240.030 um, channels of 9.91 to 10 um, nothing routed above M7 | `make targets-top` on `top_route_02` |
-| Clock insertion, flat | 595 ps | 472.3 ps at the latest sink, SS | `make flat-timing` on `top_route_03` |
-| Clock skew, flat | 100 ps | 139.4 ps at SS, 134.5 ps at FF (miss): the top's own registers spread 113.3 ps and sit 35 ps ahead of the partitions' (204.3 ps in `top_route_02`, on a 280 ps budget view) | same |
-| IR drop | top 1.9%, partition 0.5% | partition 0.38% (VDD) and 0.32% (VSS); top not measured, the check stopped on its supply sources (miss) | `dbf_partition_route_05`, `top_route_02` sign-off |
-| Scan chains | 8 a level, at most 1,000 flops, within 5% | partition 8 of 495 and 496, top 8 of 651 and 652 with 982 lockup latches; shift simulation of the final netlists passes on all 40 chains | `make scan-partition scan-top` |
-| Scan wiring | under 3% of signal wire | partition 3.29%, top 6.55% (misses) | `make scan-partition` on `dbf_partition_route_05`, `make scan-top` on `top_route_03` |
-| Hold buffers | counted | partition 1,311 from the flow and 17 from the ECO round | `dbf_partition_route_05` |
+| Top floorplan | 1.5:1, channels under 12 um, M7 | 360.072 x 240.030 um, channels of 9.91 to 10 um, nothing routed above M7 | `make targets-top` on `top_route_04` |
+| Clock insertion, flat | 595 ps | 498.6 ps at the latest sink, SS | `make flat-timing` on `top_route_04` |
+| Clock skew, flat | 100 ps | 120.1 ps at SS (miss), 88.7 ps at FF: the top's registers spread 97.9 ps and sit 41.6 ps after the partitions' at SS | same |
+| IR drop | top 1.9%, partition 0.5% | partition 0.38% (VDD) and 0.32% (VSS); top 1.23% (VDD) and 1.67% (VSS) | `dbf_partition_route_05`, `top_route_04` sign-off |
+| Scan chains | 8 a level, at most 1,000 flops, within 5% | partition 8 of 495 and 496, top 8 of 651 and 652 with 984 lockup latches, and a retiming flop at each partition chain's output; shift simulation of the final netlists passes on all 40 chains | `make scan-partition scan-top` on `top_route_04` |
+| Scan wiring | under 3% of signal wire | partition 3.29%, top 5.03% (misses) | `make scan-partition` on `dbf_partition_route_05`, `make scan-top` on `top_route_04` |
+| Hold buffers | counted | partition 1,311 from the flow and 17 from the ECO round; top 162 at placement, 1,018 after the tree, 76 at global route | `dbf_partition_route_05`, `top_route_04` |
 | Mutants | 85% of 30, 70% of 20 control | partition 27/30 and 19/20, top 29/30 and 17/20 | `make ci` |
 | Coverage | 90% of lines and branches | partition 99.5% and 99.4%, top 99.4% and 99.3% | `make ci` |
 
