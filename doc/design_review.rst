@@ -80,7 +80,10 @@ Bench runs are named by their plusargs (see :doc:`verification`).
      - flat timing in every mode at SS and FF, with insertion and skew (``make
        flat-timing``, run ``top_route_02``: skew 204.3 ps, a miss), and the clock
        report of the tree built on the routed partition's view (``make
-       top-clock-report``, run ``top_route_03``: means 30.7 ps apart)
+       top-clock-report``, run ``top_route_03``: means 30.7 ps apart, on a view
+       whose parasitics were placement estimates); on views written from the
+       routed SPEF, run ``top_route_04``: flat skew 120.1 ps at SS (a miss) and
+       88.7 ps at FF, top registers 41.6 ps after the partitions' at SS
    * - R9
      - A second command between the first switch's last write and its swap wrote the
        same shadow bank, and the swap mixed two bands.
