@@ -178,9 +178,10 @@ passes drc; the top's run names only its own memories so, and the
 partition's memories have no layout in its GDS. This stands as a ``tool:``
 row in ``signoff/pending``. The worst slews are on ``test_mode``, which runs
 unbuffered from its port at the south edge to the test clock mux, about
-200 um away: the flow buffers no port held by case analysis, and neither
-its repair nor the ECO round's ``repair_design`` (34 to 33 slews on the
-routed input) buffered the net. The ``record`` check failed because this run,
+200 um away: the flow buffers no port held by case analysis, and its repair
+left the net. The ECO round's ``repair_design`` took the routed input from
+34 to 33 slews by its own count, and its timing repairs to 3; that round has
+not yet given a routed database. The ``record`` check failed because this run,
 without ``--record``, was compared with ``top_route_02``'s figures.
 
 ``make flat-timing`` on the same database (excerpt in
