@@ -82,7 +82,7 @@ signoff:
 # Sign-off of each level, then the project's own checks. Every step runs, and
 # the summary fails if any did.
 SIGNOFF_CHECKS = signoff-partition signoff-top flat-timing scan-partition scan-top targets-top \
-	top-sources-check partition-targets fourstate
+	top-sources-check partition-targets partition-memory-vias fourstate
 signoff-checks: export TOP_SOURCES_DB = $(abspath $(TOP_FINAL)).odb
 signoff-checks:
 	@mkdir -p build/signoff; rm -f build/signoff/summary.txt

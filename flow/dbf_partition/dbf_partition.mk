@@ -143,3 +143,11 @@ partition-picture:
 
 partition-clean:
 	rm -rf $(PARTITION_WORK)/results $(PARTITION_WORK)/logs $(PARTITION_WORK)/reports $(PARTITION_WORK)/objects
+
+# Grid vias over the partition's memories sit on the memories' supply pins:
+# stands in for the top's drc, which sees those memories without pins
+partition-memory-vias:
+	@mkdir -p $(PARTITION_WORK)/memory_vias
+	DATABASE=$(PARTITION_FINAL).odb OUTPUT=$(PARTITION_WORK)/memory_vias/pins.txt \
+	  $(PARTITION_OPENROAD) flow/dbf_partition/memory_pins.tcl
+	$(PYTHON_EXE) flow/dbf_partition/memory_vias.py $(PARTITION_FINAL).gds $(PARTITION_WORK)/memory_vias/pins.txt

@@ -41,7 +41,9 @@ The `drc` item of the top stays open as a `tool:` row: the command takes the top
 memories as black boxes with their LEF pins, but not the memories inside the
 partition's GDS, so the partition's supply vias over their M4 pins read as lone M4
 pads (`M4.W.3`). The partition's own `signoff` run, which gives them their pins,
-passes drc; no own check stands in for it yet.
+passes drc. `make partition-memory-vias` stands in: it finds all 4,244 grid via M4 pads
+over the partition's memories inside a memory supply pin, and fails when the VSS pins are
+left out of its pin list.
 
 The RTL is frozen at commit `b177200`. A later RTL change needs a reason from a report, a
 review or a failing test, and CI holds line and branch coverage at 90% at both levels.
@@ -104,7 +106,7 @@ partition's and the top's hand-off views, and then runs `signoff run` on the par
 and the top together with the project's own checks: flat timing of the whole die in
 `sta` (`make flat-timing`), the scan checks and shift simulation of each level's final
 netlist (`make scan-partition scan-top`), the top's target check (`make targets-top`),
-the top's supply sources on its M9 straps (`make top-sources-check`), the partition's floorplan and scan targets and the four-state check. The summary is in
+the top's supply sources on its M9 straps (`make top-sources-check`), the partition's floorplan and scan targets, its grid vias on its memories' pins (`make partition-memory-vias`) and the four-state check. The summary is in
 `build/signoff/summary.txt`. `make partition-eco` and `make top-eco` repair timing on a
 routed database as a stage of its own.
 
