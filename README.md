@@ -51,7 +51,7 @@ The retiming flops at the scan outputs are inserted by the flow, not the RTL.
 
 The figures come from the runs named in the last column (`runs/runs.csv`): the
 partition's from `dbf_partition_route_05` and its third ECO round (flow scripts of
-commit `ddbc108`, repeated on those of `2c799b3`), the top's from `top_route_04`
+commit `ddbc108`, repeated on those of `48da4f1` with hand-off views written by those of `2c799b3`), the top's from `top_route_04`
 (commit `2c799b3`, base variant, before the top's ECO round).
 
 | Target | Specification | Measured | Run |
