@@ -232,3 +232,18 @@ log. On the second try it moved that flop by one row, took out the wires of
 its 5 nets and routed again, but the failed route had left the database
 without wires, so the router began from scratch (17,728 violations after its
 first pass).
+
+Its routing from scratch went 17,728, 2,946, 2,359, then down to 5 and 4
+violations by the sixth pass, and stayed at 4 through the stubborn-tile
+passes, each of which took 10 to 20 minutes. The round's detailed route runs
+with the router's default pass limit, so it had not ended when this record
+was written, two hours after the round began. The round's own figures before
+routing (its extraction of the routed input and the repairs on it): setup
++5.6 ps, hold +0.1 ps and 34 slews on the input; setup +19.5 ps, hold +9.5 ps
+and 3 slews after its repairs, with 106 cells new, resized or moved.
+
+Next: a failed detailed route must not leave the round without wires (write
+the database before routing and read it back for the retry, so that only the
+moved cell's nets are routed again); bound the round's passes; buffer
+``test_mode`` at its port; and bring the top's registers onto the
+partitions' at SS without losing FF.
