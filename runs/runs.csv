@@ -61,3 +61,4 @@ top_route_03,washita_dbf,detailed route (1 violation left) and flat timing of th
 top_route_04,washita_dbf,clock tree and global route on routed partition views with retimed scan outputs (no overflow),0.04,0,10.0,0,,,41231,top_route_04.rst
 top_route_04,washita_dbf,detailed route (0 violations),,,,,0,,,top_route_04.rst
 top_route_04,washita_dbf,sign-off and flat timing of the base variant (FAIL; skew 120.1 ps at SS),5.6,0,-11.3,,2956,5815,41231,top_route_04.rst
+top_route_04,washita_dbf,ECO round and whole sign-off (SIGNOFF OPEN; every failure pending),1.5,0,-10.2,,0,5823,,top_route_04.rst

@@ -247,3 +247,43 @@ the database before routing and read it back for the retry, so that only the
 moved cell's nets are routed again); bound the round's passes; buffer
 ``test_mode`` at its port; and bring the top's registers onto the
 partitions' at SS without losing FF.
+
+The round then ended: 0 violations after its stubborn-tile passes, 2 h 17 min
+in all (8,249 s). Its own routed figures: setup +1.5 ps, hold +0.3 ps, 34
+slews. ``make top-handoff`` wrote the views, and ``signoff run
+signoff/washita_dbf.toml -j 8 --record`` on the ECO database (excerpt in
+``runs/excerpts/top_route_04_eco_signoff.txt``, worst paths in
+``runs/excerpts/top_route_04_eco_worst_paths.txt``) ended ``SIGNOFF OPEN
+washita_dbf``: 25 passed, and every failure is on a pending row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Base layout
+     - After the ECO round
+   * - slack
+     - setup +5.6 ps; hold -11.3 ps at FF in ``shift`` and ``capture``, 4 endpoints
+     - setup +1.5 ps; hold -10.2 ps at FF in ``shift`` and ``capture``, 6 endpoints
+   * - electrical
+     - 34 slews at SS, worst 0.90 ns (``test_mode`` at the test clock mux)
+     - 34 slews at SS, worst 0.89 ns (the same net)
+   * - clocks
+     - port skew 47.25 ps, 5 of 181 port registers
+     - port skew 47.09 ps against 47.06 ps, 3 of 181 port registers
+   * - ir
+     - 1.23% VDD, 1.67% VSS
+     - the same
+   * - drc
+     - 2,956 ``M4.W.3`` markers in partition footprints
+     - the same rule, a ``tool:`` row
+
+``make flat-timing`` on it (excerpt in
+``runs/excerpts/top_route_04_eco_flat_timing.txt``): insertion 499.6 ps at
+SS, skew 119.4 ps at SS (miss) and 88.9 ps at FF, setup and hold met in
+``func`` and ``bist`` at both corners (setup +1.5 ps, hold +2.9 ps at FF),
+hold -20.1 ps at SS and -10.2 ps at FF in ``shift`` and ``capture``.
+``make scan-top``: all 40 chains shift in simulation of the final netlists,
+scan wiring 5.05%. ``make top-sources-check``: 0 of 567 sources off the M9
+wires. The round's hold repair works in the functional mode only, so the
+test modes' hold misses stay.
