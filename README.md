@@ -30,12 +30,13 @@ The design is not signed off. The partition is: rebuilt from an empty build fold
 stage by stage as `make signoff` runs them, its whole `signoff` run ends with
 `SIGNOFF PASS dbf_partition` (run `dbf_partition_route_05`, repeated exactly in
 `top_route_04`), though its scan wiring misses our own 3% target. The top has been
-rebuilt on the partition's routed views (`top_route_04`) and routed with no violation;
-its sign-off on the layout before its ECO round fails on slews at the test clock mux,
-hold at FF in the test modes, port skew by 0.2 ps and drc markers that the command
-reads on the partition's memory vias (a `tool:` row, below). Its ECO round has not yet
-given a database. `make signoff` has not yet run through in one piece. Every miss
-stands in `signoff/pending` with its figure.
+rebuilt on the partition's routed views, routed with no violation and closed by its ECO
+round (`top_route_04`); its whole `signoff` run ends with `SIGNOFF OPEN washita_dbf`,
+25 passed, every failure on a pending row: hold at FF in the test modes (-10.2 ps),
+port skew 0.03 ps over, slews on the unbuffered `test_mode` net, and drc markers that
+the command reads on the partition's memory vias (a `tool:` row, below). Flat skew at
+SS (119.4 ps) and scan wiring miss our own targets. `make signoff` has not yet run
+through in one piece. Every miss stands in `signoff/pending` with its figure.
 
 The `drc` item of the top stays open as a `tool:` row: the command takes the top's own
 memories as black boxes with their LEF pins, but not the memories inside the
@@ -52,13 +53,13 @@ The retiming flops at the scan outputs are inserted by the flow, not the RTL.
 The figures come from the runs named in the last column (`runs/runs.csv`): the
 partition's from `dbf_partition_route_05` and its third ECO round (flow scripts of
 commit `ddbc108`, repeated on those of `48da4f1` with hand-off views written by those of `2c799b3`), the top's from `top_route_04`
-(commit `2c799b3`, base variant, before the top's ECO round).
+(commit `2c799b3`; sign-off, flat timing and scan after its ECO round, whose script is that of commit `84db36e`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with OCV | 941 ps | partition +1.8 ps in every mode; top +5.6 ps in every mode | `dbf_partition_route_05`, `top_route_04` sign-off |
-| Hold at SS and FF | met | partition +10.0 ps; top met at SS, -11.3 ps at FF in `shift` and `capture` on 4 endpoints of the AHB bridge's request (miss) | same |
-| Slew, capacitance, fanout | met | partition met; top 34 pins over the slew limit at SS, worst 0.90 ns at the test clock mux inputs (miss) | same |
+| Core clock at SS with OCV | 941 ps | partition +1.8 ps in every mode; top +1.5 ps in every mode | `dbf_partition_route_05`, `top_route_04` sign-off |
+| Hold at SS and FF | met | partition +10.0 ps; top met at SS, -10.2 ps at FF in `shift` and `capture` on 6 endpoints of the AHB bridge's request (miss) | same |
+| Slew, capacitance, fanout | met | partition met; top 34 pins over the slew limit at SS, worst 0.89 ns on `test_mode` at the test clock mux (miss) | same |
 | Throughput | 500 samples per 1,000 cycles | 500 | bench `test=workload` |
 | Band switch | within 330 cycles | at most 303 in simulation, 328 by design | bench `test=band_switch` |
 | BIST of all 28 macros | under 40,000 cycles | 2,644 | bench `test=bist` |
@@ -67,11 +68,11 @@ commit `ddbc108`, repeated on those of `48da4f1` with hand-off views written by 
 | SLVT share | at most 28% | partition 16.5%, top 3.0% | `make targets-top` on `top_route_04` |
 | Partition floorplan | 1.2:1 at 54% routed | 132.936 x 110.760 um, 54.2% routed | `make partition-targets` on `dbf_partition_route_05` |
 | Top floorplan | 1.5:1, channels under 12 um, M7 | 360.072 x 240.030 um, channels of 9.91 to 10 um, nothing routed above M7 | `make targets-top` on `top_route_04` |
-| Clock insertion, flat | 595 ps | 498.6 ps at the latest sink, SS | `make flat-timing` on `top_route_04` |
-| Clock skew, flat | 100 ps | 120.1 ps at SS (miss), 88.7 ps at FF: the top's registers spread 97.9 ps and sit 41.6 ps after the partitions' at SS | same |
+| Clock insertion, flat | 595 ps | 499.6 ps at the latest sink, SS | `make flat-timing` on `top_route_04` |
+| Clock skew, flat | 100 ps | 119.4 ps at SS (miss), 88.9 ps at FF: the top's registers spread 98.5 ps and sit 40.6 ps after the partitions' at SS | same |
 | IR drop | top 1.9%, partition 0.5% | partition 0.38% (VDD) and 0.32% (VSS); top 1.23% (VDD) and 1.67% (VSS) | `dbf_partition_route_05`, `top_route_04` sign-off |
 | Scan chains | 8 a level, at most 1,000 flops, within 5% | partition 8 of 495 and 496, top 8 of 651 and 652 with 984 lockup latches, and a retiming flop at each partition chain's output; shift simulation of the final netlists passes on all 40 chains | `make scan-partition scan-top` on `top_route_04` |
-| Scan wiring | under 3% of signal wire | partition 3.29%, top 5.03% (misses) | `make scan-partition` on `dbf_partition_route_05`, `make scan-top` on `top_route_04` |
+| Scan wiring | under 3% of signal wire | partition 3.29%, top 5.05% (misses) | `make scan-partition` on `dbf_partition_route_05`, `make scan-top` on `top_route_04` |
 | Hold buffers | counted | partition 1,311 from the flow and 17 from the ECO round; top 162 at placement, 1,018 after the tree, 76 at global route | `dbf_partition_route_05`, `top_route_04` |
 | Mutants | 85% of 30, 70% of 20 control | partition 27/30 and 19/20, top 29/30 and 17/20 | `make ci` |
 | Coverage | 90% of lines and branches | partition 99.5% and 99.4%, top 99.4% and 99.3% | `make ci` |
