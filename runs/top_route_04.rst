@@ -287,3 +287,7 @@ hold -20.1 ps at SS and -10.2 ps at FF in ``shift`` and ``capture``.
 scan wiring 5.05%. ``make top-sources-check``: 0 of 567 sources off the M9
 wires. The round's hold repair works in the functional mode only, so the
 test modes' hold misses stay.
+
+Layout pictures: ``runs/top_route_04.png`` (merged GDS of the base layout)
+and ``runs/top_route_04_eco.png`` (after the ECO round), both from ``make
+top-gds-picture``.
