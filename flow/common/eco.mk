@@ -1,8 +1,10 @@
 # ECO rounds on the routed database of each level, included by the project's Makefile
 
-# The round writes 6_1_fill.odb and its SDC into an ORFS variant of its own,
-# so that the stock final stage makes the final database, report, netlist,
-# SPEF and GDS of that variant as it does for the base.
+# The round repairs and places in one session (eco.tcl) and routes in another
+# (eco_route.tcl), which runs again from the pre-route database after a
+# DRT-1231, up to five times. It writes 6_1_fill.odb and its SDC into an ORFS
+# variant of its own, so that the stock final stage makes the final database,
+# report, netlist, SPEF and GDS of that variant as it does for the base.
 ECO_VARIANT ?= eco
 ECO_HOLD_MARGIN ?= 10
 ECO_SETUP_MARGIN ?= 0
@@ -35,6 +37,15 @@ define eco_round
 	$(call orfs,$(1),$(2),FLOW_VARIANT=$(ECO_VARIANT) $(7) ECO_INPUT=$$input ECO_SDC=$(abspath $(5)) \
 	  ECO_SPEF_WC=$$slow ECO_SPEF_BC=$$fast ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_END_LEAD=$(ECO_END_LEAD) ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) \
 	  RUN_SCRIPT=$(ECO_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco run); \
+	try=1; \
+	while :; do \
+	  rm -f $$results/6_eco_retry; \
+	  if $(call orfs,$(1),$(2),FLOW_VARIANT=$(ECO_VARIANT) $(7) ECO_INPUT=$$input ECO_SDC=$(abspath $(5)) \
+	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_ROUTE_TRY=$$try \
+	    RUN_SCRIPT=$(ECO_FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$try run); then break; fi; \
+	  test -f $$results/6_eco_retry && test $$try -lt 5 || { echo "eco: route failed on try $$try" >&2; exit 1; }; \
+	  try=$$((try + 1)); \
+	done; \
 	cp $$results/6_1_fill.sdc $$results/6_final.sdc; \
 	$(call orfs,$(1),$(2),FLOW_VARIANT=$(ECO_VARIANT) $(7) do-6_report do-gds)
 endef

@@ -1,53 +1,11 @@
-# ECO round on a routed database: timing repair, incremental placement and routing
+# ECO round on a routed database: timing repair, incremental placement and
+# global route. eco_route.tcl routes the result in a session of its own.
 
-set start_time [clock seconds]
-proc step {name} {
-  puts [format "\n== %s (%d s)" $name [expr {[clock seconds] - $::start_time}]]
-}
-
-# Setup at the slow corner and hold at the fast one, one table row a stage
-set summary_rows {}
-proc timing_summary {stage} {
-  set row [list $stage]
-  foreach {check corner} {max WC min BC} {
-    set worst [get_property [lindex [find_timing_paths -path_delay $check -scenes $corner -sort_by_slack] 0] slack]
-    set total 0.0
-    set count 0
-    foreach path [find_timing_paths -path_delay $check -scenes $corner -slack_max 0 \
-                    -group_path_count 1000000 -endpoint_path_count 1] {
-      set total [expr {$total + [get_property $path slack]}]
-      incr count
-    }
-    lappend row [format %.1f $worst] [format %.1f $total] $count
-  }
-  lappend row [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
-  lappend ::summary_rows $row
-  puts [format "%-8s setup WC: WNS %s ps, TNS %s ps, %s endpoints; hold BC: WNS %s ps, TNS %s ps, %s endpoints; slew %s, cap %s" {*}$row]
-}
-
-# Pins of a net, to tell which nets the repair changed
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
+source [file join [file dirname [info script]] eco_procs.tcl]
 
 step "libraries and database"
-define_corners WC BC
-foreach library $::env(WC_LIB_FILES) {
-  read_liberty -corner WC $library
-}
-foreach library $::env(BC_LIB_FILES) {
-  read_liberty -corner BC $library
-}
-read_db $::env(ECO_INPUT)
+load_design $::env(ECO_INPUT)
 set block [ord::get_db_block]
-source $::env(LAYER_PARASITICS_FILE)
 
 step "parasitics and constraints"
 read_spef -corner WC $::env(ECO_SPEF_WC)
@@ -284,136 +242,14 @@ foreach net $rerouted {
 puts "Cells new, resized or moved: [dict size $moved], nets rerouted: [llength $rerouted]"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
 
-step "detailed route"
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
-foreach {variable option} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer
-                           REPAIR_PDN_VIA_LAYER -repair_pdn_vias} {
-  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
-    lappend route_args $option $::env($variable)
-  }
-}
-# On a routed block the router can stop with DRT-1231 (a pin without access
-# point). Where the message names a routed net, its wires are taken out. Where
-# it names a pin whose net has no wire, the pin is blocked by the cells that
-# the round placed beside it (top_route_03: the SE pin of an adder-tree flop):
-# that instance is moved by the legalizer with a site of padding on each
-# side (one more each try), its nets are routed afresh, and the route runs again. At most four
-# tries.
-proc eco_unblock {message padding} {
-  set block [ord::get_db_block]
-  set wires {}
-  set insts {}
-  foreach word [regexp -all -inline {[^\s(),:]+} $message] {
-    set net [$block findNet $word]
-    set iterm [$block findITerm $word]
-    if {$iterm ne "NULL"} {
-      set net [$iterm getNet]
-      lappend insts [$iterm getInst]
-    }
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      lappend wires $net
-    }
-  }
-  if {![llength $wires] && ![llength $insts]} {
-    error "eco: DRT-1231 named no net or pin: $message"
-  }
-  global_route -start_incremental
-  if {[llength $insts]} {
-    set statuses [dict create]
-    foreach inst [$block getInsts] {
-      dict set statuses [$inst getName] [$inst getPlacementStatus]
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-      }
-    }
-    foreach inst $insts {
-      $inst setPlacementStatus PLACED
-      set cells [get_cells -quiet [$inst getName]]
-      if {[llength $cells] != 1} {
-        error "eco: DRT-1231 names [$inst getName], which the timer does not find"
-      }
-      set_placement_padding -instances $cells -left $padding -right $padding
-      puts "DRT-1231: [$inst getName] at [$inst getLocation] moved by the legalizer"
-    }
-    detailed_placement
-    foreach inst [$block getInsts] {
-      $inst setPlacementStatus [dict get $statuses [$inst getName]]
-    }
-    foreach inst $insts {
-      puts "DRT-1231: [$inst getName] now at [$inst getLocation]"
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" && $net ni $wires} {
-          lappend wires $net
-        }
-      }
-    }
-  }
-  foreach net $wires {
-    odb::dbWire_destroy [$net getWire]
-  }
-  global_route -end_incremental
-  puts "DRT-1231: [llength $insts] cells moved, wires of [llength $wires] nets taken out, routing again"
-}
-# The error itself reads only "DRT-1231": the pin is in the router's log,
-# which is taken as it runs.
-set tries 0
-while 1 {
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_args} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} break
-  if {![string match *DRT-1231* $message] || [incr tries] > 4} {
-    error $message
-  }
-  set named [regexp -all -inline {Pin \S+ does not have access point} $route_log]
-  if {![llength $named]} {
-    error "eco: DRT-1231 without a pin in the router's log: $message"
-  }
-  eco_unblock [join $named "\n"] $tries
-}
-
-# Rerouted long nets can break the antenna rule again
-for {set round 1} {[check_antennas] && $round <= 3} {incr round} {
-  repair_antennas
-  detailed_route {*}$route_args
-}
-
-step "checks of the route"
-set violations [drt::detailed_route_num_drvs]
-set antennas [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.rpt]
-set routed [design_is_routed -verbose]
-puts "Routing violations $violations, antenna violations $antennas, all nets routed: $routed"
-if {$violations > 0 || $antennas > 0 || !$routed} {
-  write_db $::env(RESULTS_DIR)/6_eco-failed.odb
-  error "eco: the route has $violations violations and $antennas antenna violations, all nets routed: $routed"
-}
-
-step "fill and supplies"
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
 step "write"
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-
-# Extraction drops the router's patches, so it comes after the database is written
-step "timing of the routed result"
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_eco.spef
-read_spef $::env(RESULTS_DIR)/6_eco.spef
-timing_summary routed
-
-set report [open $::env(REPORTS_DIR)/6_eco_timing.rpt w]
-puts $report "ECO of [file normalize $::env(ECO_INPUT)], hold margin $::env(ECO_HOLD_MARGIN) ps, setup margin $::env(ECO_SETUP_MARGIN) ps"
-puts $report "Input timed with its SPEF, sized for setup and repaired for hold on it, setup then on placement estimates, routed with a fresh extraction (ps)"
-puts $report [format "%-9s %10s %12s %6s %10s %12s %6s %6s %6s" stage "setup WNS" "setup TNS" count "hold WNS" "hold TNS" count slew cap]
+# A detailed route that stops with DRT-1231 leaves the database in memory
+# without its wires (top_route_04: the retry then routed the whole top), so
+# routing starts from this file in a session of its own, and again from it on
+# each retry.
+write_db $::env(RESULTS_DIR)/6_eco_preroute.odb
+set rows [open $::env(RESULTS_DIR)/6_eco_rows.txt w]
 foreach row $summary_rows {
-  puts $report [format "%-9s %10s %12s %6s %10s %12s %6s %6s %6s" {*}$row]
+  puts $rows $row
 }
-puts $report "Routing violations $violations, antenna violations $antennas, all nets routed, run time [expr {[clock seconds] - $start_time}] s"
-close $report
-puts [exec cat $::env(REPORTS_DIR)/6_eco_timing.rpt]
-
+close $rows

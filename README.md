@@ -109,7 +109,9 @@ and the top together with the project's own checks: flat timing of the whole die
 netlist (`make scan-partition scan-top`), the top's target check (`make targets-top`),
 the top's supply sources on its M9 straps (`make top-sources-check`), the partition's floorplan and scan targets, its grid vias on its memories' pins (`make partition-memory-vias`) and the four-state check. The summary is in
 `build/signoff/summary.txt`. `make partition-eco` and `make top-eco` repair timing on a
-routed database as a stage of its own.
+routed database as a stage of its own. The round repairs and places in one session and
+routes in another, which starts again from the pre-route database when the router stops
+with DRT-1231 (a pin without access point), after moving the blocked cell.
 
 ## Layout
 
