@@ -62,3 +62,5 @@ top_route_04,washita_dbf,clock tree and global route on routed partition views w
 top_route_04,washita_dbf,detailed route (0 violations),,,,,0,,,top_route_04.rst
 top_route_04,washita_dbf,sign-off and flat timing of the base variant (FAIL; skew 120.1 ps at SS),5.6,0,-11.3,,2956,5815,41231,top_route_04.rst
 top_route_04,washita_dbf,ECO round and whole sign-off (SIGNOFF OPEN; every failure pending),1.5,0,-10.2,,0,5823,,top_route_04.rst
+top_eco_05,washita_dbf,ECO round in two sessions on top_route_04 (DRT-1231 retried from the pre-route database; sign-off slack clocks electrical),5.5,0,-11.2,,,,,top_eco_05.rst
+top_eco_05,washita_dbf,test-mode round with a slew step on top of it (taken out; new hold miss from the slew buffering),5.3,0,-27.6,,,,,top_eco_05.rst

@@ -69,3 +69,17 @@ top-eco: ECO_REPAIR_DESIGN = 1
 # clock budget views of its tree, and its GDS is merged with the partition's
 top-eco:
 	$(call eco_round,$(TOP_CONFIG),$(TOP_WORK),washita_dbf,$(TOP_RESULTS),$(or $(ECO_SDC),constraints/washita_dbf/flow.sdc),washita_dbf,PARTITION_VIEWS=$(PARTITION_VIEWS) ADDITIONAL_GDS=$(PARTITION_VIEWS)/dbf_partition.gds $(TOP_ORFS_ARGS))
+
+# Second round at the top in the test modes (constraints flow_test.sdc), on
+# the functional round's result. The functional flow times the bus crossings
+# between the test clock mux's halves as asynchronous, which in shift and
+# capture are core_clk paths with hold checks (top_route_04: -10.2 ps at FF
+# into the request synchronizer). Slews are left to the functional round,
+# since buffering for them on the input's SPEF hid a hold miss (top_eco_05).
+TOP_TEST_VARIANT ?= eco_test
+.PHONY: top-eco-test
+top-eco-test:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) ECO_VARIANT=$(TOP_TEST_VARIANT) ECO_REPAIR_DESIGN=0 \
+	  ECO_INPUT=$(TOP_WORK)/results/asap7/washita_dbf/$(ECO_VARIANT)/6_final.odb \
+	  ECO_SDC=constraints/washita_dbf/flow_test.sdc top-eco
+

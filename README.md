@@ -111,7 +111,10 @@ the top's supply sources on its M9 straps (`make top-sources-check`), the partit
 `build/signoff/summary.txt`. `make partition-eco` and `make top-eco` repair timing on a
 routed database as a stage of its own. The round repairs and places in one session and
 routes in another, which starts again from the pre-route database when the router stops
-with DRT-1231 (a pin without access point), after moving the blocked cell.
+with DRT-1231 (a pin without access point), after moving the blocked cell. `make
+top-eco-test` runs a second round at the top in the test modes (`flow_test.sdc`: test
+mode at 1, scan enable free) on the first round's result. It is not yet a stage of `make
+signoff` (run record `top_eco_05`).
 
 ## Layout
 
