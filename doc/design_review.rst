@@ -108,7 +108,10 @@ Bench runs are named by their plusargs (see :doc:`verification`).
      - Lockup latches where chains enter or leave that branch, and a test-mode arrival
        target.
      - scan shift simulation of the final netlists, all 40 chains (``make scan-top``,
-       run ``top_route_02``), and shift-mode hold in the top's sign-off
+       run ``top_route_02``), and shift-mode hold in the top's sign-off, missed by
+       -10.2 ps at FF on the request synchronizer (``top_route_04``); a second ECO
+       round in the test modes (``make top-eco-test``) met those endpoints in run
+       ``top_eco_05``, in a try that a slew step spoilt elsewhere
    * - R13
      - Every macro input missed the macros' 50 ps hold at FF.
      - minor
