@@ -123,8 +123,10 @@ builds and must come ahead of a hold repair on estimates, which was not run
 here.
 
 A second try of the test-mode round without the slew step (variant
-``eco6_test2``, 4 threads) was started on ``eco6`` and had not ended when
-this record was written.
+``eco6_test2``, 4 threads) was started on ``eco6`` and stopped in its second
+route pass (186 violations after the first), to leave the cores to the
+``make signoff`` run, so the round as it now stands has not been run to
+the end.
 
 drc with signoff 1.6d
 ---------------------
