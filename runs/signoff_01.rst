@@ -1,0 +1,55 @@
+make signoff from a clean checkout
+==================================
+
+``make signoff`` in a fresh clone of commit ``0ca722c``, with its own empty
+build folder, at 8 threads (``FLOW_THREADS``), started at 02:59. It runs
+each level's flow stage by stage, the hand-off views, and then the sign-off
+of both levels with the project's own checks (``make signoff-checks``, whose
+summary is ``build/signoff/summary.txt``). Other runs shared the machine
+until 08:00 (the ECO rounds of ``top_eco_05``, CI and sign-off runs).
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Finished
+     - Result
+   * - synthesis to global route
+     - 03:14
+     - no overflow, 226,724 um; hold buffers 331 at placement, 853 after the tree, 110 at global route
+   * - detailed route
+     - 03:43
+     - violations by pass 13,879, 2,155, 1,717, 84, 3, 3, 0 (26 min)
+   * - ECO round
+     - 04:04
+     - routed setup +3.4 ps and hold +6.8 ps (input -11.6 and +5.0 ps), 0 route violations, 991 s
+   * - hand-off views
+     - 04:05
+     - register clock means 189.61 ps SS, 151.20 ps TT, 131.53 ps FF
+
+The partition's flow repeats ``dbf_partition_route_05`` up to its ECO round,
+whose route now runs in a session of its own and ended 1.8 ps better in
+setup (+3.4 ps against +1.6 ps).
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Finished
+     - Result
+   * - synthesis to global route
+     - 04:28
+     - no overflow, 417,242 um; hold buffers 162, 1,018 and 76, as in ``top_route_04``
+   * - detailed route
+     - 06:47
+     - violations by pass 17,495, 3,028, 2,317, 193, 30, 7, 7, 0 (2 h 15 min)
+   * - ECO round
+     - running
+     - ``DRT-1231`` on its first route try, as in ``top_eco_05``; the second try
+       routes from the pre-route database

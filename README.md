@@ -35,8 +35,10 @@ round (`top_route_04`); its whole `signoff` run ends with `SIGNOFF OPEN washita_
 25 passed, every failure on a pending row: hold at FF in the test modes (-10.2 ps),
 port skew 0.03 ps over, slews on the unbuffered `test_mode` net, and drc markers that
 the command reads on the partition's memory vias (a `tool:` row, below). Flat skew at
-SS (119.4 ps) and scan wiring miss our own targets. `make signoff` has not yet run
-through in one piece. Every miss stands in `signoff/pending` with its figure.
+SS (119.4 ps) and scan wiring miss our own targets. Every miss stands in
+`signoff/pending` with its figure. A `make signoff` from a clean checkout of commit
+`0ca722c` has built both levels' flows up to the top's ECO round (record `signoff_01`);
+it had not ended when this was written.
 
 The `drc` item of the top stays open as a `tool:` row: the command takes the top's own
 memories as black boxes with their LEF pins, but not the memories inside the
