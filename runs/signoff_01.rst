@@ -50,6 +50,14 @@ Top
      - 06:47
      - violations by pass 17,495, 3,028, 2,317, 193, 30, 7, 7, 0 (2 h 15 min)
    * - ECO round
-     - running
+     - 08:19
      - ``DRT-1231`` on its first route try, as in ``top_eco_05``; the second try
-       routes from the pre-route database
+       routed from the pre-route database, violations by pass 442, 304, 310, 32,
+       4, 4, 0 (1 h 12 min); routed setup +5.5 ps, hold +0.7 ps, 33 slews, the
+       same figures as ``eco6`` in ``top_eco_05``
+   * - hand-off views
+     - 08:21
+     - LEF, Liberty a corner each, GDS, netlist, SPEF and SDC
+
+Both levels' flows thus ran from a clean checkout to GDS and hand-off views
+in one piece, in 5 h 22 min. ``make signoff-checks`` then began.

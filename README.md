@@ -37,8 +37,8 @@ port skew 0.03 ps over, slews on the unbuffered `test_mode` net, and drc markers
 the command reads on the partition's memory vias (a `tool:` row, below). Flat skew at
 SS (119.4 ps) and scan wiring miss our own targets. Every miss stands in
 `signoff/pending` with its figure. A `make signoff` from a clean checkout of commit
-`0ca722c` has built both levels' flows up to the top's ECO round (record `signoff_01`);
-it had not ended when this was written.
+`0ca722c` built both levels to GDS and hand-off views in one piece (record `signoff_01`);
+its sign-off checks had not ended when this was written.
 
 The `drc` item of the top stays open as a `tool:` row: the command takes the top's own
 memories as black boxes with their LEF pins, but not the memories inside the
