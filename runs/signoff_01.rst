@@ -61,3 +61,11 @@ Top
 
 Both levels' flows thus ran from a clean checkout to GDS and hand-off views
 in one piece, in 5 h 22 min. ``make signoff-checks`` then began.
+
+Sign-off
+--------
+
+``signoff run signoff/dbf_partition.toml -j 8`` (excerpt in
+``runs/excerpts/signoff_01_partition.txt``): ``SIGNOFF PASS dbf_partition``,
+28 passed, setup +1.8 ps and hold +10.0 ps in every mode, in 12 minutes.
+
