@@ -64,3 +64,5 @@ top_route_04,washita_dbf,sign-off and flat timing of the base variant (FAIL; ske
 top_route_04,washita_dbf,ECO round and whole sign-off (SIGNOFF OPEN; every failure pending),1.5,0,-10.2,,0,5823,,top_route_04.rst
 top_eco_05,washita_dbf,ECO round in two sessions on top_route_04 (DRT-1231 retried from the pre-route database; sign-off slack clocks electrical),5.5,0,-11.2,,,,,top_eco_05.rst
 top_eco_05,washita_dbf,test-mode round with a slew step on top of it (taken out; new hold miss from the slew buffering),5.3,0,-27.6,,,,,top_eco_05.rst
+signoff_01,dbf_partition,make signoff from a clean checkout of 0ca722c (SIGNOFF PASS),1.8,0,10.0,0,0,,41685,signoff_01.rst
+signoff_01,washita_dbf,make signoff from a clean checkout of 0ca722c (SIGNOFF OPEN; every failure pending),5.5,0,-11.2,0,2956,,41337,signoff_01.rst

@@ -69,3 +69,52 @@ Sign-off
 ``runs/excerpts/signoff_01_partition.txt``): ``SIGNOFF PASS dbf_partition``,
 28 passed, setup +1.8 ps and hold +10.0 ps in every mode, in 12 minutes.
 
+``signoff run signoff/washita_dbf.toml -j 8`` (excerpt in
+``runs/excerpts/signoff_01_top.txt``): ``SIGNOFF OPEN washita_dbf``, 26
+passed, every failure on a pending row, in 27 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - slack
+     - setup +5.5 ps in every mode; hold met at SS, -11.2 ps at FF in ``shift`` and
+       ``capture`` on 6 endpoints (request synchronizer)
+   * - electrical
+     - 33 slews at SS, worst 0.90 ns (``test_mode`` at the test clock mux)
+   * - clocks
+     - port skew 47.14 ps against 47.06 ps, 3 ``beam_data`` registers
+   * - drc
+     - 2,956 ``M4.W.3`` markers in the partition footprints (``tool:`` row)
+
+``gatesim`` (22 of 22), ``equiv``, ``lvs``, ``ir``, ``crossings``, ``mutants``,
+``coverage`` and the rest pass.
+
+The project's checks (summary in ``runs/excerpts/signoff_01_summary.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``flat-timing``
+     - failed: skew 119.9 ps at SS (top registers 400.8 to 498.4 ps, partitions
+       378.6 to 462.0 ps), 88.7 ps at FF; insertion 498.4 ps; setup and hold met in
+       ``func`` and ``bist``; hold -20.2 ps SS and -11.2 ps FF in ``shift``, -19.0
+       and -11.2 ps in ``capture`` (excerpt ``signoff_01_flat_timing.txt``)
+   * - ``scan-partition``
+     - failed on scan wiring only, 3.29%; shift simulation passes on 8 chains
+   * - ``scan-top``
+     - failed on scan wiring only, 5.05%; shift simulation passes on 40 chains
+   * - ``targets-top``
+     - failed on scan wiring of both levels; SLVT 3.00% top, 16.49% partition, chains
+       651 to 652 and 495 to 496
+   * - ``top-sources-check``, ``partition-targets``, ``partition-memory-vias``, ``fourstate``
+     - passed
+
+The run ended at 09:14, 6 h 15 min in all. Every failure stands on a row of
+``signoff/pending``, whose figures now come from this run. No layout picture
+was drawn from this run; the top's layout is that of ``top_route_04`` with
+the ECO round of ``top_eco_05`` (same hold buffer counts and ECO figures).
+

@@ -36,9 +36,11 @@ round (`top_route_04`); its whole `signoff` run ends with `SIGNOFF OPEN washita_
 port skew 0.03 ps over, slews on the unbuffered `test_mode` net, and drc markers that
 the command reads on the partition's memory vias (a `tool:` row, below). Flat skew at
 SS (119.4 ps) and scan wiring miss our own targets. Every miss stands in
-`signoff/pending` with its figure. A `make signoff` from a clean checkout of commit
-`0ca722c` built both levels to GDS and hand-off views in one piece (record `signoff_01`);
-its sign-off checks had not ended when this was written.
+`signoff/pending` with its figure. One `make signoff` from a clean checkout of commit
+`0ca722c` ran through at both levels in 6 h 15 min (record `signoff_01`): `SIGNOFF PASS
+dbf_partition` (28 passed), `SIGNOFF OPEN washita_dbf` (26 passed, hold -11.2 ps at FF
+in the test modes, port skew 47.14 ps, 33 slews, the drc `tool:` row), and the project's
+checks failing only on flat skew and test-mode hold and on scan wiring.
 
 The `drc` item of the top stays open as a `tool:` row: the command takes the top's own
 memories as black boxes with their LEF pins, but not the memories inside the
