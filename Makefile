@@ -11,11 +11,13 @@ include flow/washita_dbf/washita_dbf.mk
 include flow/common/eco.mk
 include flow/washita_dbf/flat_timing.mk
 include flow/common/scan.mk
+include flow/common/handoff.mk
 
 # Partition views by absolute path, because ORFS runs in its own folder
 PARTITION_VIEWS = $(abspath build/dbf_partition/views)
 
-.PHONY: ci ci-rtl ci-flow model-test fourstate bench-partition bench-top signoff signoff-partition signoff-top
+.PHONY: ci ci-rtl ci-flow model-test fourstate bist-description bist-sequence bench-partition bench-top signoff \
+	signoff-partition signoff-top
 
 # Reference model against floating-point math
 model-test:
@@ -34,6 +36,34 @@ fourstate:
 	! vvp -n build/fourstate/sim +no_tap_reset | tee build/fourstate/bad.log | grep -q "^FOURSTATE PASS"
 	grep -q "^FOURSTATE FAIL" build/fourstate/bad.log
 	@echo "four-state check passed, and failed without trst_n as it must"
+
+# BIST description for the test program, from the RTL, with every memory's
+# name found in the final netlists
+BIST_DESCRIPTION = doc/generated/bist_description.txt
+BIST_LIBERTY = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/, asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib \
+	asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz)
+bist-description:
+	$(PYTHON) scripts/bist_description.py $(BIST_DESCRIPTION) --liberty $(BIST_LIBERTY) --source "$(HANDOFF_SOURCE)" \
+	  --netlist $(TOP_FINAL).v $(PARTITION_FINAL).v
+
+# The testbench's BIST runs against the committed description, by default
+# those on the final netlist from sign-off's gatesim. The description must
+# still follow from the RTL, and a copy with macro 5's select code moved onto
+# macro 6's must fail.
+BIST_LOGS ?= $(wildcard build/signoff/washita_dbf/gatesim/final/run.test=bist.*.log)
+BIST_WORK ?= build/bist
+bist-sequence:
+	@mkdir -p $(BIST_WORK)
+	@test -n "$(BIST_LOGS)" || { echo "bist-sequence: no testbench log of test=bist" >&2; exit 1; }
+	$(PYTHON) scripts/bist_description.py $(BIST_WORK)/description.txt --liberty $(BIST_LIBERTY)
+	@diff <(grep -v '^#' $(BIST_DESCRIPTION)) <(grep -v '^#' $(BIST_WORK)/description.txt) \
+	  || { echo "bist-sequence: $(BIST_DESCRIPTION) no longer follows from the RTL; make bist-description" >&2; exit 1; }
+	$(PYTHON) scripts/bist_sequence_check.py $(BIST_DESCRIPTION) $(BIST_LOGS)
+	@awk 'NR == FNR { if ($$1 == "macro" && $$2 == 6) select = $$4; next } $$1 == "macro" && $$2 == 5 { $$4 = select } 1' \
+	  $(BIST_DESCRIPTION) $(BIST_DESCRIPTION) > $(BIST_WORK)/moved_select.txt
+	! $(PYTHON) scripts/bist_sequence_check.py $(BIST_WORK)/moved_select.txt $(firstword $(BIST_LOGS)) > $(BIST_WORK)/moved_select.log
+	grep -m1 "^FAIL" $(BIST_WORK)/moved_select.log
+	@echo "bist-sequence: the runs follow the description, and the moved select code failed as it must"
 
 # Bench, coverage, mutants and the lock at each level, on RTL alone
 bench-partition:
@@ -81,7 +111,7 @@ signoff:
 
 # Sign-off of each level, then the project's own checks. Every step runs, and
 # the summary fails if any did.
-SIGNOFF_CHECKS = signoff-partition signoff-top flat-timing scan-partition scan-top targets-top \
+SIGNOFF_CHECKS = signoff-partition signoff-top bist-sequence flat-timing scan-partition scan-top targets-top \
 	top-sources-check partition-targets partition-memory-vias fourstate
 signoff-checks: export TOP_SOURCES_DB = $(abspath $(TOP_FINAL)).odb
 signoff-checks:

@@ -12,12 +12,65 @@ The element inputs are on the west edge, the beam output on the east edge, AHB-L
 the north edge, and ``core_clk``, ``core_rst_n``, the TAP, the BIST status and the scan
 pins on the south edge. Signals are routed up to M7 inside the block. M8 and M9 carry
 power only, and the block expects its supplies from a bump array of 50 um pitch for each
-rail (VDD and VSS offset by 25 um). The views for the die are built by ``make
-top-handoff`` into ``build/washita_dbf/views``: the LEF abstract, one Liberty file per
-corner (slow, fast and typical, each written in a session of its own and without driving
-cells on the inputs), and the final GDS, netlist, SPEF and SDC. ``make partition-handoff``
-writes the same set for ``dbf_partition`` into ``build/dbf_partition/views``, which the
-top's flow and sign-off read.
+rail (VDD and VSS offset by 25 um).
+
+Hand-off views
+--------------
+
+``make top-handoff`` writes the views of the top into ``build/washita_dbf/views``, and
+``make partition-handoff`` writes the same set for ``dbf_partition`` into
+``build/dbf_partition/views``, which the top's flow and sign-off read. Both start from the
+final database of their level's ECO round (``6_final.odb``). In the table ``NAME`` is
+``washita_dbf`` or ``dbf_partition`` and ``LEVEL`` the folder of its constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Corner or mode
+     - Rests on
+   * - ``NAME.lef``
+     - all
+     - ``write_abstract_lef`` of the final database, with every layer the level uses as an
+       obstruction outside the pins
+   * - ``NAME.gds``, ``NAME.v``
+     - all
+     - the final GDS (the top's with the partition's merged in) and netlist
+   * - ``NAME_slow.lib``, ``NAME_typ.lib``, ``NAME_fast.lib``
+     - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
+     - ``write_timing_model`` in a session of its own for each corner, with that corner's
+       kit Liberty (memories by their typical view), its SPEF, and the functional mode
+       without driving cells (``constraints/LEVEL/views.sdc``). The top's view times the
+       partition by the partition's view of the same corner
+   * - ``NAME_slow.spef``, ``NAME_typ.spef``, ``NAME_fast.spef``
+     - SS, TT, FF
+     - ``extract_parasitics`` of the final database with the platform's
+       ``rcx_patterns.rules``, one session a corner
+   * - ``NAME_func.sdc``, ``NAME_shift.sdc``, ``NAME_capture.sdc``, ``NAME_bist.sdc``
+     - func, shift, capture, bist
+     - ``constraints/LEVEL/MODE.sdc`` as sign-off reads it, read by OpenROAD on the final
+       database with the SPEF of all three corners and written back by ``write_sdc``
+
+Every file names the database, the corner or mode and the commit that made it in its first
+lines (a Liberty file in its ``comment`` attribute). The ASAP7 extraction rules hold a single
+RC model, so the three SPEF files carry the same parasitics, equal to the final report's
+``6_final.spef``. The SDC files stand alone. They source no script and read no environment
+variable, port delays count from the clock pin of the register nearest the mean clock
+arrival at all three corners (``-reference_pin``), and ``set_units -time ps -capacitance
+fF`` checks the reader's units. ``write_sdc`` keeps no comments, so the written reason for
+each timing exception is found in ``constraints/LEVEL``. Both targets read every SDC back in ``sta`` against the
+hand-off netlist and the slow Liberty files, and every SPEF together with the functional
+SDC, and stop on any message of that reading. A copy of the functional SDC with one port
+renamed must fail the same reading.
+
+The LEF, GDS, netlist and Liberty views of both levels as handed over so far come from
+``signoff_01`` (``make signoff`` from a clean checkout of ``0ca722c``). Its register clock
+means behind the partition's clock pin, to which the top's tree is balanced, are 189.61 ps
+at SS, 151.20 ps at TT and 131.53 ps at FF. ``signoff_01`` still handed over a single SPEF
+and the flow's SDC. The SPEF of each corner and the SDC of each mode were first written from
+the final databases of ``dbf_partition_route_05`` and ``top_eco_05`` (variant ``eco6``), and
+``make signoff`` has not yet run with them. The netlists and Liberty views written there are
+identical to those of ``signoff_01``, apart from the Liberty comment.
 
 Clocks
 ------

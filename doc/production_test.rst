@@ -28,12 +28,15 @@ phase of the clock and adds no shift cycle.
 Chain description
 ~~~~~~~~~~~~~~~~~
 
-The chain description is ``doc/generated/scan_chains.txt``. ``make scan-description``
-traces it from the final databases of both levels (``6_final.odb``), following each chain
-from its scan input through buffers, inverters, lockup latches and the partition's own
-chains to its scan output, and writes it with a header that names the databases. Each
-chain has one ``chain`` line, one ``cell`` line a flip-flop in shift order from the scan
-input, and a ``lockup`` line after each cell whose output a latch holds.
+The test program takes the chains from ``doc/generated/scan_chains_washita_dbf.txt``, which
+holds all 40 chains at the top's ports with the partition chains in place. The partition's
+own eight chains at its pins are in ``doc/generated/scan_chains_dbf_partition.txt``.
+``make scan-description`` writes both from the final databases (``6_final.odb``),
+following each chain from its scan input through buffers, inverters, lockup latches and
+the partition's own chains to its scan output. The header of each file names the
+databases and the commit. Each chain has one ``chain`` line, one ``cell`` line a flip-flop
+in shift order from the scan input, and a ``lockup`` line after each cell whose output a
+latch holds.
 
 .. list-table::
    :header-rows: 1
@@ -41,11 +44,16 @@ input, and a ``lockup`` line after each cell whose output a latch holds.
    * - Line
      - Fields
    * - ``chain``
-     - index, scan input, scan output, length, inversion, lockup latch count
+     - index, scan input, scan output, length, inversion, lockup latch count, retiming
+       flip-flop count
    * - ``cell``
-     - chain, position (1 next to the scan input), inversion, clock branch, instance
+     - chain, position (1 next to the scan input), inversion, kind, clock branch, instance
    * - ``lockup``
      - chain, position of the cell it follows, clock branch, instance
+
+A cell's kind is ``scan`` for a flip-flop of the design and ``retime`` for a retiming
+flip-flop, whose D and SI pins share one net, so it holds no design state. The trace finds
+them by that connection, and they are the 32 ``scan_retime_u_partP_I`` cells of the top.
 
 A cell's inversion is 1 when the flip-flop holds the complement of the bit applied at the
 scan input, and a chain's inversion is 1 when the bit at the scan output is the complement
@@ -65,55 +73,74 @@ levels together with the top's floorplan targets.
 BIST
 ----
 
-All selected engines start together and each one runs March C- on its macro. A run is
-started and read out through the TAP as follows:
+All selected engines start together, and each one runs March C- on its macro, with reads
+on the read port and writes on the write port of a two-port macro. The BIST description
+``doc/generated/bist_description.txt`` lists each of the 28 macros with its select bit in
+``BIST_CTRL``, its done and fail bits in ``BIST_STATUS``, its size and ports, its engine's
+cycles and the register stages between the engine and the TAP, and the TAP steps of a run
+of each macro alone, of all 28 together and of the hand-back. ``make bist-description``
+writes it from the RTL. Yosys elaborates the design with the engines kept as cells, and
+each engine is traced back to ``BIST_CTRL``, forward to the ``BIST_STATUS`` shift register
+and forward to the memory pins that its requests reach. Only the instruction codes and
+data register lengths are read from the TAP's source. The memory names are checked against
+both final netlists.
+
+A run is started and read out through the TAP as follows, with the values of the
+description's steps for the macros chosen:
 
 1. Reset the TAP with ``trst_n``, or with five ``tck`` cycles with ``tms`` high.
-2. Load the instruction ``BIST_CTRL`` and shift in 30 bits with enable and start set and
-   the select bits of the macros to test. Enable and start may be set in the same update,
-   and a further run needs start written low first.
-3. Wait until ``bist_done`` is high. Without that pin, wait at least 2,700 core cycles and
-   then three ``tck`` cycles, so that the status has crossed into the ``tck`` domain.
-4. Load the instruction ``BIST_STATUS`` and shift out its 56 bits, bit 0 first.
-5. Load ``BIST_CTRL`` with enable low to hand the macros back to the data path.
+2. Load the instruction ``BIST_CTRL`` and shift in enable with the select bits (step 2),
+   then load it again and shift in the same value with start set (step 4). A run starts
+   on the rising edge of start, so start must be low before each run.
+3. Wait until ``bist_done`` is high, or for the core and ``tck`` cycles of step 5.
+4. Load the instruction ``BIST_STATUS`` and shift out its 56 bits, bit 0 first (steps 6
+   and 7).
+5. After the last run, load ``BIST_CTRL`` with enable low (the hand-back steps) to give the
+   macros back to the data path.
 
-The macros pass when every done bit equals its select bit and every fail bit is low. The
-status register shows only the selected macros, so unselected bits read 0. A macro that
-does not finish reads as done 0, and a fail bit names the macro directly. A run leaves
-every word of the tested macros at zero, so the bring-up sequence in :doc:`integration`
-must be repeated before frames are processed.
-
-Each engine takes ``10N + 4`` core cycles for a macro of ``N`` words, so the 256-word
-macros set the length of a run of all 28.
+The macros pass when the done bit of every selected macro is 1 and every fail bit is 0.
+``BIST_STATUS`` shows only the macros selected in ``BIST_CTRL`` when it is captured, so the
+bits of the others read 0. A macro that does not finish reads done 0, and a fail bit names
+its macro directly. A run leaves every word of the tested macros at zero, so the bring-up
+sequence in :doc:`integration` must be repeated before frames are processed. For example,
+a run of all 28 waits 2,570 core cycles for the 256-word engines of the partitions (five
+register stages, then ``10N + 4`` cycles and one for the asynchronous start), and the
+result shows three ``tck`` cycles later.
 
 .. list-table::
    :header-rows: 1
 
-   * - Macro
-     - Instance
-     - Words
-     - Engine cycles
-   * - ``6p``, ``6p+1``
-     - ``u_partP/u_weights.g_bank[0].u_macro``, ``g_bank[1]``
-     - 256
-     - 2,564
-   * - ``6p+2``, ``6p+3``
-     - ``u_partP/u_analysis.g_history[0].u_macro``, ``g_history[1]``
-     - 64
-     - 644
-   * - ``6p+4``, ``6p+5``
-     - ``u_partP/u_sums.g_sum[0].u_macro``, ``g_sum[1]``
-     - 32
-     - 324
-   * - 24, 25
-     - ``u_band_library/u_library_0``, ``u_library_1``
-     - 256
-     - 2,564
-   * - 26, 27
-     - ``u_beam_synth/u_history/g_macro[0].u_history``, ``g_macro[1]``
-     - 64
-     - 644
+   * - Line
+     - Fields
+   * - ``tap``
+     - instruction register length, ``tck`` and ``core_clk`` periods (ns)
+   * - ``instruction``
+     - name, code (most significant bit first), data register length
+   * - ``field``
+     - register, field, first bit, width
+   * - ``macro``
+     - index, select bit, done bit, fail bit, words, bits, ports, engine cycles, start
+       stages, status stages, memory cell, instance, and for a partition's macro its
+       ``bist_sel``, ``bist_done`` and ``bist_fail`` pins
+   * - ``port``
+     - macro, engine request, the memory pins that it reaches
+   * - ``step``
+     - sequence, number, and an instruction scan, a data register scan (length, value in,
+       value out) or a wait
 
-Partition ``p`` is the instance ``u_partP`` with ``P`` equal to ``p``. The measured time
-from the ``tck`` edge that loads ``BIST_CTRL`` to ``bist_done``, synchronizers included,
-is in the results of :doc:`verification`.
+The partition pins in the ``macro`` lines serve a test of the partition alone, which the
+partition testbench runs by driving them directly.
+
+``make bist-sequence`` compares the testbench's BIST runs with the committed description.
+The TAP driver prints every instruction and data register scan, and the check fails on a
+scan with an instruction or a length that the description does not list, a ``BIST_CTRL``
+value that does not decode into its fields, a run whose first four steps differ from the
+description's, a ``BIST_STATUS`` read after a run that differs from the done bits of the
+macros run, or a ``bist_done`` time outside the description's wait. The run of all 28 must
+appear step for step, and the check also regenerates the description and fails when the
+committed one no longer follows from the RTL. ``make signoff`` runs it on the four
+gate-level runs of ``test=bist`` on the final netlist that sign-off's ``gatesim`` leaves in
+``build/signoff/washita_dbf/gatesim/final``. ``test=bist`` runs all 28 macros step for
+step, and three subsets and five macros alone (7, 14, 23, 24 and 27) by the same rules. The
+other 23 single-macro sequences are therefore not run, although every select bit takes part
+in the runs of all 28 and of the subsets.

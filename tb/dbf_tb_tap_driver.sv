@@ -66,6 +66,18 @@ module dbf_tb_tap_driver (
     end
   end
 
+  // Each instruction and data register scan as it is clocked, for the comparison of the BIST
+  // runs with the generated description
+  function automatic void log_ir(input logic [3:0] code);
+    $display("TAP IR %b", code);
+  endfunction
+
+  function automatic void log_dr(input int n, input logic [63:0] data_in, input logic [63:0] data_out);
+    logic [63:0] mask;
+    mask = n < 64 ? (64'd1 << n) - 1 : '1;
+    $display("TAP DR %0d in %h out %h", n, data_in & mask, data_out);
+  endfunction
+
   task automatic clock_steps(input int n, input logic [STEPS-1:0] modes, input logic [STEPS-1:0] data,
                           input int update_step, output logic [STEPS-1:0] out);
     request_n = n;
@@ -88,6 +100,7 @@ module dbf_tb_tap_driver (
 
   task automatic test_logic_reset();
     steps(STEPS'(5'h1F), 5);
+    $display("TAP RESET");
   endtask
 
   task automatic idle(input int n);
@@ -96,6 +109,7 @@ module dbf_tb_tap_driver (
 
   task automatic random_walk(input int n);
     steps({$urandom, $urandom, $urandom, $urandom}, n);
+    $display("TAP WALK %0d", n);
   endtask
 
   // From Run-Test/Idle back to Run-Test/Idle
@@ -103,6 +117,7 @@ module dbf_tb_tap_driver (
     logic [STEPS-1:0] out;
     clock_steps(10, STEPS'(10'b01_1000_0011), STEPS'({code, 4'b0000}), -1, out);
     captured = out[7:4];
+    log_ir(code);
   endtask
 
   // Select-DR, Capture-DR, Shift-DR for n bits, Exit1-DR, Update-DR, Run-Test/Idle; the
@@ -120,6 +135,7 @@ module dbf_tb_tap_driver (
     data_out = 64'(out >> 3);
     if (n < 64)
       data_out = data_out & ((64'd1 << n) - 1);
+    log_dr(n, data_in, data_out);
   endtask
 
   // The same two scans with a stop in Pause-IR or Pause-DR halfway, so the scan passes
@@ -134,6 +150,7 @@ module dbf_tb_tap_driver (
     data[11] = code[3];
     clock_steps(14, STEPS'(14'b01_1001_0010_0011), STEPS'(data), -1, out);
     captured = {out[11], out[10], out[5], out[4]};
+    log_ir(code);
   endtask
 
   task automatic scan_dr_paused(input int n, input int first, input logic [63:0] data_in,
@@ -150,6 +167,7 @@ module dbf_tb_tap_driver (
     data_out = 64'((out >> 3) & ((STEPS'(1) << first) - 1)) | (64'(out >> (first + 7)) << first);
     if (n < 64)
       data_out = data_out & ((64'd1 << n) - 1);
+    log_dr(n, data_in, data_out);
   endtask
 
   // Scans that leave Pause through Exit2 straight to Update
@@ -157,6 +175,7 @@ module dbf_tb_tap_driver (
     logic [STEPS-1:0] out;
     clock_steps(12, STEPS'(12'b0110_1000_0011), STEPS'({code, 4'b0000}), -1, out);
     captured = out[7:4];
+    log_ir(code);
   endtask
 
   task automatic scan_dr_pause_update(input int n, input logic [63:0] data_in, output logic [63:0] data_out);
@@ -167,11 +186,13 @@ module dbf_tb_tap_driver (
     data_out = 64'(out >> 3);
     if (n < 64)
       data_out = data_out & ((64'd1 << n) - 1);
+    log_dr(n, data_in, data_out);
   endtask
 
   // Capture-IR straight to Exit1-IR and Update-IR, which loads the capture value 0001
   task automatic ir_capture_only();
     steps(STEPS'(6'b01_1011), 6);
+    log_ir(4'b0001);
   endtask
 
   // Stops TCK high after a rising edge

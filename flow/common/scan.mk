@@ -8,7 +8,7 @@ SCAN_TOP_DB ?= $(TOP_FINAL).odb
 SCAN_TOP_NETLIST ?= $(TOP_FINAL).v
 SCAN_PARTITION_WORK ?= $(PARTITION_WORK)/scan
 SCAN_TOP_WORK ?= $(TOP_WORK)/scan
-SCAN_DESCRIPTION ?= doc/generated/scan_chains.txt
+SCAN_DESCRIPTIONS ?= doc/generated
 SCAN_OPENROAD = openroad -no_init -no_splash -exit -threads $(ORFS_THREADS)
 SCAN_PARTITION_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeregfile_64x64.sv tb/models/fakeregfile_32x46.sv
 SCAN_TOP_MODELS = $(sort $(SCAN_PARTITION_MODELS) tb/models/fakeram7_256x256.sv)
@@ -47,8 +47,12 @@ scan-top: $(SCAN_TOP_WORK)/chains.json
 	  --netlist $(SCAN_TOP_NETLIST) --models $(SCAN_TOP_MODELS) $(SCAN_PARTITION_NETLIST) --threads $(ORFS_THREADS) || status=1; \
 	exit $$status
 
-scan-description: $(SCAN_TOP_WORK)/chains.json
-	$(PYTHON) flow/common/scan_description.py $< $(SCAN_DESCRIPTION)
+# The committed chain descriptions of both levels, for the test program
+scan-description: $(SCAN_PARTITION_WORK)/chains.json $(SCAN_TOP_WORK)/chains.json
+	$(PYTHON) flow/common/scan_description.py $(SCAN_PARTITION_WORK)/chains.json \
+	  $(SCAN_DESCRIPTIONS)/scan_chains_dbf_partition.txt --source "$(HANDOFF_SOURCE)"
+	$(PYTHON) flow/common/scan_description.py $(SCAN_TOP_WORK)/chains.json \
+	  $(SCAN_DESCRIPTIONS)/scan_chains_washita_dbf.txt --source "$(HANDOFF_SOURCE)"
 
 targets-top:
 	$(SCAN_OPENROAD) -python flow/washita_dbf/check_targets.py $(TOP_CONFIG) $(SCAN_TOP_DB) $(SCAN_PARTITION_DB) $(TARGETS_STAGE)

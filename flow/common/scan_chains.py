@@ -176,9 +176,12 @@ def trace(block, in_stem="scan_in", out_stem="scan_out", first_bit=0, chains=8, 
                 out = target.findITerm("Q")
             else:
                 inversion ^= 1
+                # A retiming flop takes its functional and its scan input from one net
+                data = target.findITerm("D").getNet()
+                retiming = data is not None and data == target.findITerm("SI").getNet()
                 chain["cells"].append({"position": len(chain["cells"]) + 1, "name": plain(target.getName()),
                                        "branch": plain(clock_branch(target.findITerm("CLK").getNet())),
-                                       "inversion": inversion})
+                                       "inversion": inversion, "retiming": retiming})
                 out = target.findITerm("QN")
             net = out.getNet()
             source = pin_xy(out, dbu)

@@ -99,30 +99,31 @@ partition-lef:
 	DATABASE=$(PARTITION_ABSTRACT_DB) LEF=$(PARTITION_VIEWS)/dbf_partition.lef $(PARTITION_OPENROAD) flow/dbf_partition/abstract.tcl
 
 # Liberty views, one corner a session, from the checked database: on its
-# routed SPEF where one is named, else on placement estimates with an ideal clock
+# routed SPEF where one is named (CORNER for the corner's name), else on
+# placement estimates with an ideal clock
 PARTITION_VIEW_SPEF ?=
 partition-views: $(PARTITION_WORK)/libs_WC.txt $(PARTITION_WORK)/libs_BC.txt $(PARTITION_WORK)/libs_TC.txt
 	@mkdir -p $(PARTITION_VIEWS)
 	@for view in slow:WC fast:BC typ:TC; do \
 	  name=$${view%%:*}; \
-	  VIEW_LIBS="$$(cat $(PARTITION_WORK)/libs_$${view#*:}.txt)" DATABASE=$(PARTITION_CHECK_DB) \
-	  SDC=constraints/dbf_partition/views.sdc SPEF=$(PARTITION_VIEW_SPEF) LIB=$(PARTITION_VIEWS)/dbf_partition_$$name.lib \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  VIEW_LIBS="$$(cat $(PARTITION_WORK)/libs_$${view#*:}.txt)" DATABASE=$(PARTITION_CHECK_DB) VIEW_CORNER=$$name \
+	  SDC=constraints/dbf_partition/views.sdc SPEF=$(subst CORNER,$$name,$(PARTITION_VIEW_SPEF)) \
+	  LIB=$(PARTITION_VIEWS)/dbf_partition_$$name.lib PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SOURCE="$(HANDOFF_SOURCE)" \
 	    $(PARTITION_OPENROAD) flow/dbf_partition/views.tcl > $(PARTITION_LOGS)/views_$$name.log 2>&1 || exit 1; \
 	  echo "$(PARTITION_VIEWS)/dbf_partition_$$name.lib"; \
 	done
 
-# Hand-off views of the routed partition: LEF, Liberty a corner each, GDS,
-# netlist, SPEF and SDC, as the top and its sign-off read them
+# Hand-off views of the routed partition: LEF, Liberty and SPEF a corner each,
+# GDS, netlist and SDC a mode, as the top and its sign-off read them
 # The signed-off database is the closing ECO round's (make partition-eco)
 PARTITION_FINAL = $(PARTITION_WORK)/results/asap7/dbf_partition/$(ECO_VARIANT)/6_final
-partition-handoff:
+partition-handoff: $(PARTITION_WORK)/libs_WC.txt $(PARTITION_WORK)/libs_BC.txt $(PARTITION_WORK)/libs_TC.txt
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) PARTITION_ABSTRACT_DB=$(PARTITION_FINAL).odb partition-lef
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) PARTITION_CHECK_DB=$(PARTITION_FINAL).odb PARTITION_VIEW_SPEF=$(abspath $(PARTITION_FINAL)).spef partition-views
+	$(call handoff_spef,$(PARTITION_FINAL).odb,$(PARTITION_VIEWS)/dbf_partition,$(PARTITION_LOGS))
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) PARTITION_CHECK_DB=$(PARTITION_FINAL).odb PARTITION_VIEW_SPEF=$(PARTITION_VIEWS)/dbf_partition_CORNER.spef partition-views
 	cp $(PARTITION_FINAL).gds $(PARTITION_VIEWS)/dbf_partition.gds
 	cp $(PARTITION_FINAL).v $(PARTITION_VIEWS)/dbf_partition.v
-	cp $(PARTITION_FINAL).spef $(PARTITION_VIEWS)/dbf_partition.spef
-	cp $(PARTITION_FINAL).sdc $(PARTITION_VIEWS)/dbf_partition.sdc
+	$(call handoff_sdc,$(PARTITION_FINAL).odb,$(PARTITION_VIEWS)/dbf_partition,$(PARTITION_LOGS),constraints/dbf_partition)
 
 # Cells, flops, area and worst paths of the checked database, functional mode at SS
 partition-report: $(PARTITION_WORK)/libs_WC.txt

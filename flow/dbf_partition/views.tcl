@@ -1,8 +1,9 @@
 # Liberty view of the partition at one corner, for the top
 #
 # openroad views.tcl with DATABASE, VIEW_LIBS (this corner's Liberty files),
-# SDC, PLATFORM_DIR and LIB in the environment. One corner a session: with
-# several loaded, every view gets the slow corner's clock-to-output.
+# VIEW_CORNER, SDC, PLATFORM_DIR, LIB and SOURCE (the commit that writes the
+# views) in the environment. One corner a session: with several loaded, every
+# view gets the slow corner's clock-to-output.
 
 foreach library $::env(VIEW_LIBS) {
   read_liberty $library
@@ -32,6 +33,19 @@ puts "views.tcl: [expr {$routed ? "routed parasitics $::env(SPEF)" : "placement 
 set_clock_latency -source 0 [all_clocks]
 set cell_name [expr {[info exists ::env(CELL_NAME)] ? $::env(CELL_NAME) : "dbf_partition"}]
 write_timing_model -library_name [file rootname [file tail $::env(LIB)]] -cell_name $cell_name $::env(LIB)
+
+# Run and corner in the library's comment
+set stream [open $::env(LIB)]
+set text [read $stream]
+close $stream
+set parasitics [expr {$routed ? $::env(SPEF) : "placement estimates"}]
+set origin "$cell_name, corner $::env(VIEW_CORNER): write_timing_model of $::env(DATABASE) with $parasitics at $::env(SOURCE)"
+if {![regexp -indices {comment\s*:\s*"";} $text span]} {
+  error "views.tcl: no empty comment attribute in $::env(LIB)"
+}
+set stream [open $::env(LIB) w]
+puts -nonewline $stream [string replace $text {*}$span "comment : \"$origin\";"]
+close $stream
 
 # Register clock arrivals behind the clock pin, for the top's clock tree
 # (partition_clock_view.py). The model's max_clock_tree_path is the latest

@@ -18,7 +18,7 @@ export PARTITION_LEF ?= $(PARTITION_VIEWS)/dbf_partition.lef
 TOP_ORFS_ARGS ?=
 top_orfs = $(call orfs,$(TOP_CONFIG),$(TOP_WORK),FLOW_VARIANT=$(TOP_VARIANT) $(TOP_ORFS_ARGS) $(1))
 
-.PHONY: top-sources-check top-synth top-floorplan top-place top-place-repair top-clock-views top-cts top-grt top-route top-final top-clock-report top-reports top-ir top-picture top-early top-handoff top-final-picture top-gds-picture top-clean
+.PHONY: top-sources-check top-synth top-floorplan top-place top-place-repair top-clock-views top-cts top-grt top-route top-final top-clock-report top-reports top-ir top-picture top-early top-handoff top-final-picture top-gds-picture top-drc-trace top-clean
 
 # Stages. Each after synthesis runs on the database of the one before, so that
 # an RTL commit during a run never restarts synthesis halfway.
@@ -98,23 +98,29 @@ TOP_EARLY_INPUT ?= $(TOP_RESULTS)/1_2_yosys.v
 top-early:
 	signoff run signoff/washita_dbf.toml --early $(TOP_EARLY_INPUT) -D partition=$(PARTITION_VIEWS) -j $(ORFS_THREADS)
 
-# Hand-off views of the routed top for the chip: LEF, Liberty a corner each
-# (with the partition's view of that corner), GDS, netlist, SPEF and SDC
+# Hand-off views of the routed top for the chip: LEF, Liberty and SPEF a corner
+# each (with the partition's view of that corner), GDS, netlist and SDC a mode
 TOP_VIEWS ?= $(TOP_WORK)/views
+TOP_HANDOFF_LOGS = $(TOP_VIEWS)/logs
+TOP_HANDOFF_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib $(PARTITION_VIEWS)/dbf_partition_CORNER.lib
 # The signed-off database is the closing ECO round's (make top-eco)
 TOP_FINAL = $(TOP_WORK)/results/asap7/washita_dbf/$(ECO_VARIANT)/6_final
 top-handoff: $(PARTITION_WORK)/libs_WC.txt $(PARTITION_WORK)/libs_BC.txt $(PARTITION_WORK)/libs_TC.txt
-	@mkdir -p $(TOP_VIEWS)
+	@mkdir -p $(TOP_VIEWS) $(TOP_HANDOFF_LOGS)
 	DATABASE=$(TOP_FINAL).odb LEF=$(TOP_VIEWS)/washita_dbf.lef $(TOP_OPENROAD) flow/dbf_partition/abstract.tcl
+	$(call handoff_spef,$(TOP_FINAL).odb,$(TOP_VIEWS)/washita_dbf,$(TOP_HANDOFF_LOGS))
 	@for view in slow:WC fast:BC typ:TC; do \
 	  name=$${view%%:*}; \
-	  VIEW_LIBS="$$(cat $(PARTITION_WORK)/libs_$${view#*:}.txt) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib $(PARTITION_VIEWS)/dbf_partition_$$name.lib" \
-	  DATABASE=$(TOP_FINAL).odb SDC=constraints/washita_dbf/views.sdc SPEF=$(TOP_FINAL).spef CELL_NAME=washita_dbf \
-	  LIB=$(TOP_VIEWS)/washita_dbf_$$name.lib PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	    $(TOP_OPENROAD) flow/dbf_partition/views.tcl > $(TOP_VIEWS)/views_$$name.log 2>&1 || exit 1; \
+	  more="$(TOP_HANDOFF_LIBS)"; \
+	  VIEW_LIBS="$$(cat $(PARTITION_WORK)/libs_$${view#*:}.txt) $${more//CORNER/$$name}" VIEW_CORNER=$$name \
+	  DATABASE=$(TOP_FINAL).odb SDC=constraints/washita_dbf/views.sdc SPEF=$(TOP_VIEWS)/washita_dbf_$$name.spef CELL_NAME=washita_dbf \
+	  LIB=$(TOP_VIEWS)/washita_dbf_$$name.lib PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SOURCE="$(HANDOFF_SOURCE)" \
+	    $(TOP_OPENROAD) flow/dbf_partition/views.tcl > $(TOP_HANDOFF_LOGS)/views_$$name.log 2>&1 || exit 1; \
 	  echo "$(TOP_VIEWS)/washita_dbf_$$name.lib"; \
 	done
-	cp $(TOP_FINAL).gds $(TOP_FINAL).v $(TOP_FINAL).spef $(TOP_FINAL).sdc $(TOP_VIEWS)/
+	cp $(TOP_FINAL).gds $(TOP_VIEWS)/washita_dbf.gds
+	cp $(TOP_FINAL).v $(TOP_VIEWS)/washita_dbf.v
+	$(call handoff_sdc,$(TOP_FINAL).odb,$(TOP_VIEWS)/washita_dbf,$(TOP_HANDOFF_LOGS),constraints/washita_dbf,$(TOP_HANDOFF_LIBS))
 
 # Routed layout picture of the final database
 TOP_FINAL_PICTURE ?= $(TOP_WORK)/layout_final.png
@@ -126,6 +132,14 @@ top-final-picture:
 TOP_GDS_PICTURE ?= $(TOP_WORK)/layout_gds.png
 top-gds-picture:
 	$(PYTHON_EXE) flow/common/gds_picture.py $(TOP_FINAL).gds $(TOP_GDS_PICTURE)
+
+# Trace the top's M4.W.3 drc markers to the supply via pads over the memories
+DRC_REPORT ?= build/signoff/washita_dbf/drc/violations.txt
+DRC_TOP ?= $(TOP_FINAL)
+DRC_PARTITION ?= $(PARTITION_FINAL)
+top-drc-trace:
+	openroad -python -no_init -no_splash -exit flow/washita_dbf/drc_trace.py \
+	  $(DRC_REPORT) $(DRC_TOP).odb $(DRC_PARTITION).odb $(DRC_TOP).gds
 
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects

@@ -111,7 +111,7 @@ partition's and the top's hand-off views, and then runs `signoff run` on the par
 and the top together with the project's own checks: flat timing of the whole die in
 `sta` (`make flat-timing`), the scan checks and shift simulation of each level's final
 netlist (`make scan-partition scan-top`), the top's target check (`make targets-top`),
-the top's supply sources on its M9 straps (`make top-sources-check`), the partition's floorplan and scan targets, its grid vias on its memories' pins (`make partition-memory-vias`) and the four-state check. The summary is in
+the top's supply sources on its M9 straps (`make top-sources-check`), the partition's floorplan and scan targets, its grid vias on its memories' pins (`make partition-memory-vias`), the four-state check, and the gate-level BIST runs against the BIST description (`make bist-sequence`). The summary is in
 `build/signoff/summary.txt`. `make partition-eco` and `make top-eco` repair timing on a
 routed database as a stage of its own. The round repairs and places in one session and
 routes in another, which starts again from the pre-route database when the router stops
@@ -130,5 +130,7 @@ signoff` (run record `top_eco_05`).
 | `constraints/` | SDC by level and mode |
 | `flow/` | Tcl and make fragments by level, ORFS as the stage runner |
 | `signoff/` | sign-off configuration of both levels and the specification's limits |
-| `doc/` | specification, interface, integration notes, design review, test plan |
+| `doc/` | specification, interface, integration notes, design review, test plan, production test |
+| `doc/generated/` | chain descriptions of both levels (`make scan-description`) and the BIST description (`make bist-description`) |
+| `scripts/` | scan shift simulation, BIST description and its check against the testbench |
 | `runs/` | run table and records |
