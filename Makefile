@@ -100,7 +100,7 @@ FLOW_THREADS ?= 8
 # final database, report and GDS
 PARTITION_STAGES = partition-synth partition-floorplan partition-place partition-place-repair \
 	partition-cts partition-grt partition-route partition-eco
-TOP_STAGES = top-synth top-floorplan top-place top-place-repair top-cts top-grt top-route top-eco
+TOP_STAGES = top-synth top-floorplan top-place top-place-repair top-cts top-grt top-route top-eco top-eco-test
 
 signoff:
 	$(MAKE) -j1 ORFS_THREADS=$(FLOW_THREADS) $(PARTITION_STAGES)

@@ -4,7 +4,7 @@ design = "$design"
 [vars]
 design = "design.json"
 top = "build/washita_dbf/results/asap7/washita_dbf/base"
-final = "build/washita_dbf/results/asap7/washita_dbf/eco"
+final = "build/washita_dbf/results/asap7/washita_dbf/eco_test"
 partition = "build/dbf_partition/views"
 
 stage = "6_final"

@@ -12,6 +12,8 @@ ECO_SETUP_MARGIN ?= 0
 ECO_END_LEAD ?=
 # 1: repair_design ahead of timing repair
 ECO_REPAIR_DESIGN ?= 0
+# SDC under which the routed result is timed again, and must pass
+ECO_CHECK_SDC ?=
 ECO_FLOW_DIR = $(abspath flow/common)
 
 # Routed input: ECO_INPUT, else the base variant's 6_final.odb, else its 5_route.odb
@@ -46,6 +48,8 @@ define eco_round
 	  test -f $$results/6_eco_retry && test $$try -lt 5 || { echo "eco: route failed on try $$try" >&2; exit 1; }; \
 	  try=$$((try + 1)); \
 	done; \
+	$(if $(ECO_CHECK_SDC),$(call orfs,$(1),$(2),FLOW_VARIANT=$(ECO_VARIANT) $(7) ECO_CHECK_SDC=$(abspath $(ECO_CHECK_SDC)) \
+	  RUN_SCRIPT=$(ECO_FLOW_DIR)/eco_check.tcl RUN_LOG_NAME_STEM=6_eco_check run);) \
 	cp $$results/6_1_fill.sdc $$results/6_final.sdc; \
 	$(call orfs,$(1),$(2),FLOW_VARIANT=$(ECO_VARIANT) $(7) do-6_report do-gds)
 endef
@@ -71,7 +75,8 @@ top-eco:
 	$(call eco_round,$(TOP_CONFIG),$(TOP_WORK),washita_dbf,$(TOP_RESULTS),$(or $(ECO_SDC),constraints/washita_dbf/flow.sdc),washita_dbf,PARTITION_VIEWS=$(PARTITION_VIEWS) ADDITIONAL_GDS=$(PARTITION_VIEWS)/dbf_partition.gds $(TOP_ORFS_ARGS))
 
 # Second round at the top in the test modes (constraints flow_test.sdc), on
-# the functional round's result. The functional flow times the bus crossings
+# the functional round's result, which make signoff takes as the top's final
+# database. Its routed result must still meet the functional constraints. The functional flow times the bus crossings
 # between the test clock mux's halves as asynchronous, which in shift and
 # capture are core_clk paths with hold checks (top_route_04: -10.2 ps at FF
 # into the request synchronizer). Slews are left to the functional round,
@@ -81,5 +86,5 @@ TOP_TEST_VARIANT ?= eco_test
 top-eco-test:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) ECO_VARIANT=$(TOP_TEST_VARIANT) ECO_REPAIR_DESIGN=0 \
 	  ECO_INPUT=$(TOP_WORK)/results/asap7/washita_dbf/$(ECO_VARIANT)/6_final.odb \
-	  ECO_SDC=constraints/washita_dbf/flow_test.sdc top-eco
+	  ECO_SDC=constraints/washita_dbf/flow_test.sdc ECO_CHECK_SDC=constraints/washita_dbf/flow.sdc top-eco
 

@@ -221,6 +221,52 @@ place_taps $taps tap
 # element registers' own branch
 source [file join [file dirname [info script]] cts_edge.tcl]
 
+# beam output registers
+# They sit behind the filter's result gate and arrived 47 ps ahead of the port
+# registers' mean at SS, over port skew's 5% (signoff_01), while the element
+# registers are tied to the mean by their own branch. Each of their leaf nets
+# gets one more clock buffer when their mean is over 15 ps ahead.
+set element_pins {}
+set beam_pins {}
+foreach pin [register_clock_pins core_clk] {
+    set name [get_full_name $pin]
+    if {[string match u_elem_input/part_* $name]} { lappend element_pins $pin }
+    if {[string match u_beam_synth/u_filter/beam_* $name]} { lappend beam_pins $pin }
+}
+if {![llength $element_pins] || ![llength $beam_pins]} { error "cts_post.tcl: no element or beam port registers" }
+set port_mean [mean [lmap pin [concat $element_pins $beam_pins] { arrival $pin }]]
+set beam_mean [mean [lmap pin $beam_pins { arrival $pin }]]
+if {$port_mean - $beam_mean > 15.0} {
+    set beam_leaves [dict create]
+    foreach pin $beam_pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        dict lappend beam_leaves [[$iterm getNet] getName] $iterm
+    }
+    set index 0
+    dict for {net_name iterms} $beam_leaves {
+        set buffer [odb::dbInst_create $block $tap_master beam_clock_$index]
+        set net [odb::dbNet_create $block beam_clock_net_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [$block findNet $net_name]
+        [$buffer findITerm Y] connect $net
+        set x 0
+        set y 0
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $net
+            lassign [$iterm getAvgXY] -> px py
+            incr x $px
+            incr y $py
+        }
+        $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+        $buffer setPlacementStatus PLACED
+        incr index
+    }
+    estimate_parasitics -placement
+}
+puts [format "cts_post.tcl: beam registers %.1f ps against the port registers' %.1f ps, now %.1f ps" \
+    $beam_mean $port_mean [mean [lmap pin $beam_pins { arrival $pin }]]]
+
 # setup and hold repair with the tree
 puts "cts_post.tcl: before repair"
 report_worst_slack -max

@@ -103,8 +103,9 @@ top-early:
 TOP_VIEWS ?= $(TOP_WORK)/views
 TOP_HANDOFF_LOGS = $(TOP_VIEWS)/logs
 TOP_HANDOFF_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib $(PARTITION_VIEWS)/dbf_partition_CORNER.lib
-# The signed-off database is the closing ECO round's (make top-eco)
-TOP_FINAL = $(TOP_WORK)/results/asap7/washita_dbf/$(ECO_VARIANT)/6_final
+# The signed-off database is the test-mode ECO round's (make top-eco-test)
+TOP_FINAL_VARIANT ?= $(TOP_TEST_VARIANT)
+TOP_FINAL = $(TOP_WORK)/results/asap7/washita_dbf/$(TOP_FINAL_VARIANT)/6_final
 top-handoff: $(PARTITION_WORK)/libs_WC.txt $(PARTITION_WORK)/libs_BC.txt $(PARTITION_WORK)/libs_TC.txt
 	@mkdir -p $(TOP_VIEWS) $(TOP_HANDOFF_LOGS)
 	DATABASE=$(TOP_FINAL).odb LEF=$(TOP_VIEWS)/washita_dbf.lef $(TOP_OPENROAD) flow/dbf_partition/abstract.tcl
