@@ -165,3 +165,41 @@ Bench runs are named by their plusargs (see :doc:`verification`).
      - ``trst_n`` drives the TAP's asynchronous resets directly; ``tms`` is high at
        release, as IEEE 1149.1 recommends.
      - bench ``test=tap``
+
+Findings from layout
+--------------------
+
+These came from the routed top, after the review, and are tracked the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The scan ports are on the die's south edge and the partitions' scan pins face the
+       middle channel, so each partition chain's link crosses a partition, about 120 um
+       with no room for a repeater. The partition scan outputs broke the slew limit
+       (0.32 to 0.41 ns at SS), and the links add to the top's scan wiring.
+     - minor
+     - Buffers beside the ports and the partition pins, and a double-width rule on the
+       64 crossing nets. The port sides stay as the plan gives them.
+     - sign-off ``electrical`` of the top (``top_place_06`` judged at global route,
+       routed result pending)
+   * - L2
+     - ``test_mode`` is held by case analysis, so no repair buffered it, and it ran about
+       200 um to the test clock mux (0.90 ns at SS).
+     - minor
+     - A buffer chain from the port to each load.
+     - same
+   * - L3
+     - The tree builder balances the top's registers against the partitions' at FF. The
+       top's path is buffers and clock gates, the partitions' is wire-heavy, so at SS the
+       top's registers arrive 38 to 42 ps later and flat skew reaches 119.9 ps.
+     - major
+     - Open. The top's tree must be balanced at SS and checked at FF.
+     - ``make flat-timing``
