@@ -79,7 +79,18 @@ registers 13 ps after the partitions' mean at SS. It moved 250 of 289 groups
 in one go, and each move changed the loads of the others: many leaves landed
 40 to 90 ps late (for example ``clkbuf_leaf_15_core_clk_regs`` from 463.1 to
 545.9 ps against an aim of 452.8 ps). It was taken out and is not in the
-flow. Flat skew stays open.
+flow.
+
+A second attempt (variant ``s7c``, the same placement) moved only the clock
+gates whose registers sat over 20 ps from the top's mean, one at a time and
+farthest first, estimating the parasitics again after each and undoing a move
+that left the gate farther off. It brought 12 of 14 gates within 6 ps of the
+mean (the reorder entries from +24 to +35 ps, the filter's coefficient gate
+from -50 ps); the beam output gates found no net within 60 um. The top's
+spread at 4_cts stayed where it was (88.7 ps SS and 64.9 ps FF, against 85.8
+and 62.9 ps without it), since its extremes are not behind those gates, and
+hold repair after the tree added 1,152 buffers against 538. It was taken out
+too. Flat skew stays open.
 
 Scan wiring. With a branch-change penalty of 10 um in the stitch (against 3),
 the top's lockup latches fell from 984 to 588, but the links' length grew
