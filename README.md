@@ -51,7 +51,10 @@ hold (pin buffers in placement, a clock leaf for the beam output registers, and 
 test-mode ECO round as the last stage of `make signoff`). These changes were judged at
 global route (`top_place_06`: the test clock mux's slew fell from 937 to 37 ps on
 placement estimates, the beam registers from 29 to 11 ps ahead of the port registers'
-mean), and have not yet been through a routed sign-off. Flat skew at SS is still
+mean), and have not yet been through a routed sign-off. The test-mode round, run to the
+end on the functional round's result of `top_eco_05` (`top_eco_06`), meets hold in
+every mode: `signoff run --only slack` passes (hold +9.2 ps, setup +5.3 ps) and flat
+timing meets hold at SS and FF. Flat skew at SS is still
 open: the tree builder balances the top's registers against the partitions' at FF.
 
 The `drc` item of the top stays open as a `tool:` row: the command takes the top's own
