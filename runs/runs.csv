@@ -66,5 +66,5 @@ top_eco_05,washita_dbf,ECO round in two sessions on top_route_04 (DRT-1231 retri
 top_eco_05,washita_dbf,test-mode round with a slew step on top of it (taken out; new hold miss from the slew buffering),5.3,0,-27.6,,,,,top_eco_05.rst
 signoff_01,dbf_partition,make signoff from a clean checkout of 0ca722c (SIGNOFF PASS),1.8,0,10.0,0,0,,41685,signoff_01.rst
 signoff_01,washita_dbf,make signoff from a clean checkout of 0ca722c (SIGNOFF OPEN; every failure pending),5.5,0,-11.2,0,2956,,41337,signoff_01.rst
-top_place_06,washita_dbf,placement to global route with pin buffers and the beam registers' leaf (variant s7),0.02,0,,0,,,,top_place_06.rst
+top_place_06,washita_dbf,placement to global route with pin buffers and the beam registers' leaf (variant s7); detailed route stopped unconverged at 240 violations,0.02,0,,0,240,,,top_place_06.rst
 top_eco_06,washita_dbf,test-mode ECO round on eco6 with the functional recheck (variant eco6_t3),5.3,0,1.0,,0,,,top_eco_06.rst

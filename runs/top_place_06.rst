@@ -96,8 +96,17 @@ Scan wiring. With a branch-change penalty of 10 um in the stitch (against 3),
 the top's lockup latches fell from 984 to 588, but the links' length grew
 from 11,511 to 13,619 um, so the change was not kept.
 
-Not run
--------
+Detailed routing
+----------------
 
-Detailed routing, the ECO rounds and sign-off of this variant were started
-after this record (see the run table).
+Detailed routing of ``s7`` at 10 threads did not converge. Violations by pass:
+21,631, 3,850, 2,873, 589, 396, 326, 261, 248, 232, 225, 224, 218, 208, 208,
+208, 204, 204, 414, 311, 284, 259, 243, 240, where ``top_route_04`` reached 0
+by its eighth pass (17,495, 3,028, 2,317, 193, 30, 7, 7, 0). It was stopped in
+its 23rd pass, so no violation report was written and the cause is not known.
+The suspects are what this variant adds to the routed area: the 64 nets on
+the double-width rule, which also applies on M1 to M3 at the pins, and the 460
+buffers placed against the partitions' pin clusters. The next try should put
+the wide rule on M4 and above only and check pin access of the buffers beside
+the partitions at global route. The ECO rounds and sign-off of this variant
+were not run.
