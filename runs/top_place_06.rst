@@ -110,3 +110,7 @@ buffers placed against the partitions' pin clusters. The next try should put
 the wide rule on M4 and above only and check pin access of the buffers beside
 the partitions at global route. The ECO rounds and sign-off of this variant
 were not run.
+
+Since the route did not converge, ``pin_buffers.tcl`` was taken out of the
+placement hook; the beam registers' leaf and the test-mode round stay in the
+flow.

@@ -1,4 +1,3 @@
-# Global placement hook: the top's own chains, the partition chains' retiming flops, pin buffers
+# Global placement hook: the top's own chains, then the partition chains' retiming flops
 source [file join [file dirname [info script]] .. common scan_stitch.tcl]
 source [file join [file dirname [info script]] scan_retime.tcl]
-source [file join [file dirname [info script]] pin_buffers.tcl]

@@ -46,12 +46,14 @@ The specification's limits now carry outline goals (partition at most 15,000 um�
 top at most 88,000 um²) and cell plans corrected to synthesis at `TAPS` 3 (41,000 and
 38,000). The partition's routed database passes them: its whole `signoff` run ends
 with `SIGNOFF PASS dbf_partition`, 29 passed, die 14,724 um². The top's die is
-86,428 um². The top's flow has since changed for the slews, port skew and test-mode
-hold (pin buffers in placement, a clock leaf for the beam output registers, and the
+86,428 um². The top's flow has since changed for port skew and test-mode
+hold (a clock leaf for the beam output registers, and the
 test-mode ECO round as the last stage of `make signoff`). These changes were judged at
 global route (`top_place_06`: the test clock mux's slew fell from 937 to 37 ps on
 placement estimates, the beam registers from 29 to 11 ps ahead of the port registers'
-mean), and have not yet been through a routed sign-off. The test-mode round, run to the
+mean), but detailed routing with the pin buffers stopped at 240 violations, so
+`pin_buffers.tcl` is kept out of the placement hook until it routes, and the slews stay
+open. The test-mode round, run to the
 end on the functional round's result of `top_eco_05` (`top_eco_06`), meets hold in
 every mode: `signoff run --only slack` passes (hold +9.2 ps, setup +5.3 ps) and flat
 timing meets hold at SS and FF. Flat skew at SS is still
