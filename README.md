@@ -46,18 +46,17 @@ The specification's limits now carry outline goals (partition at most 15,000 um�
 top at most 88,000 um²) and cell plans corrected to synthesis at `TAPS` 3 (41,000 and
 38,000). The partition's routed database passes them: its whole `signoff` run ends
 with `SIGNOFF PASS dbf_partition`, 29 passed, die 14,724 um². The top's die is
-86,428 um². The top's flow has since changed for port skew and test-mode
-hold (a clock leaf for the beam output registers, and the
-test-mode ECO round as the last stage of `make signoff`). These changes were judged at
-global route (`top_place_06`: the test clock mux's slew fell from 937 to 37 ps on
-placement estimates, the beam registers from 29 to 11 ps ahead of the port registers'
-mean), but detailed routing with the pin buffers stopped at 240 violations, so
+86,428 um². The top's flow has since changed for port skew and test-mode hold: the beam output
+registers get a clock leaf of their own (at the tree they went from 29 to 11 ps ahead of
+the port registers' mean, `top_place_06`), and the test-mode ECO round is the last
+stage of `make signoff`. That round, run to the end on the functional round's result of
+`top_eco_05` (`top_eco_06`), meets hold in every mode: `signoff run --only slack`
+passes (hold +9.2 ps, setup +5.3 ps) and flat timing meets hold at SS and FF. Buffers
+beside the ports and partition pins took the test clock mux's slew from 937 to 37 ps at
+global route, but detailed routing with them stopped at 240 violations, so
 `pin_buffers.tcl` is kept out of the placement hook until it routes, and the slews stay
-open. The test-mode round, run to the
-end on the functional round's result of `top_eco_05` (`top_eco_06`), meets hold in
-every mode: `signoff run --only slack` passes (hold +9.2 ps, setup +5.3 ps) and flat
-timing meets hold at SS and FF. Flat skew at SS is still
-open: the tree builder balances the top's registers against the partitions' at FF.
+open. Flat skew at SS is still open: the tree builder balances the top's registers
+against the partitions' at FF.
 
 The `drc` item of the top stays open as a `tool:` row: the command takes the top's own
 memories as black boxes with their LEF pins, but not the memories inside the
