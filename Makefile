@@ -95,7 +95,7 @@ ci-flow:
 
 # Whole sign-off, from a clean checkout to GDS at both levels. The flows run
 # at a pinned thread count, since their results repeat only at a fixed one.
-FLOW_THREADS ?= 8
+FLOW_THREADS ?= 12
 # The ECO round closes each level on its routed database and writes the
 # final database, report and GDS
 PARTITION_STAGES = partition-synth partition-floorplan partition-place partition-place-repair \

@@ -8,8 +8,6 @@
 ECO_VARIANT ?= eco
 ECO_HOLD_MARGIN ?= 10
 ECO_SETUP_MARGIN ?= 0
-# Lead of the chain end latches on the registers' mean arrival (ps); empty: left alone
-ECO_END_LEAD ?=
 # 1: repair_design ahead of timing repair
 ECO_REPAIR_DESIGN ?= 0
 # SDC under which the routed result is timed again, and must pass
@@ -37,7 +35,7 @@ define eco_round
 	$(call orfs,$(1),$(2),FLOW_VARIANT=$(ECO_VARIANT) $(7) ECO_INPUT=$$input ECO_SPEF=$$slow \
 	  RUN_SCRIPT=$(ECO_FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_extract run) > /dev/null; \
 	$(call orfs,$(1),$(2),FLOW_VARIANT=$(ECO_VARIANT) $(7) ECO_INPUT=$$input ECO_SDC=$(abspath $(5)) \
-	  ECO_SPEF_WC=$$slow ECO_SPEF_BC=$$fast ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_END_LEAD=$(ECO_END_LEAD) ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) \
+	  ECO_SPEF_WC=$$slow ECO_SPEF_BC=$$fast ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) \
 	  RUN_SCRIPT=$(ECO_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco run); \
 	try=1; \
 	while :; do \
@@ -56,10 +54,9 @@ endef
 
 .PHONY: partition-eco top-eco
 
-# The partition's end latches stay on their leaves. Moved 30 ps ahead by
-# ECO_END_LEAD, they landed 60 ps ahead, beyond port skew's 47 ps, with 68 ps
-# of clock slew (dbf_partition_route_05), while setup sizing alone gives
-# their scan_out paths a margin.
+# The partition's end latches stay on their leaves: moved 30 ps ahead, they
+# landed 60 ps ahead, beyond port skew's 47 ps (dbf_partition_route_05),
+# while setup sizing alone gives their scan_out paths a margin.
 # The round's extraction and sign-off's agreed within 0.1 ps on its input;
 # 5 ps covers the wires of the cells that it adds or resizes
 partition-eco: ECO_SETUP_MARGIN = 5

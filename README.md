@@ -122,7 +122,7 @@ four-state reset check, `signoff run --only lock,design,bench,coverage,mutants` 
 levels, the partition flow through global placement with scan stitched and its flow,
 floorplan and early sign-off checks, and the top's synthesis with its early sign-off.
 
-`make signoff` builds both levels from a clean checkout to GDS at 8 threads, writes the
+`make signoff` builds both levels from a clean checkout to GDS at 12 threads (`FLOW_THREADS`), writes the
 partition's and the top's hand-off views, and then runs `signoff run` on the partition
 and the top together with the project's own checks: flat timing of the whole die in
 `sta` (`make flat-timing`), the scan checks and shift simulation of each level's final
