@@ -67,6 +67,9 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # at ports, so no end latch; the partitions' chains take scan_out[39:8], each
 # through a retiming flop beside its port.
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_place.tcl
+# 1: port and partition pin buffers, test_mode chains, spaced crossing nets
+# (pin_buffers.tcl)
+export TOP_PIN_BUFFERS ?= 0
 export SCAN_CHAINS = 8
 export SCAN_FIRST_BIT = 0
 export SCAN_END_LOCKUP = 0
@@ -89,6 +92,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size 12 -sink_clustering_max_diameter 40 -buf_list BUFx12f_ASAP7_75t_SL
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
+# Register groups' delay chains trimmed to the partitions' register mean at
+# SS plus this (ps, cts_balance.tcl); empty: as the builder left them
+export CTS_BALANCE_OFFSET ?=
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Final

@@ -166,6 +166,11 @@ proc place_taps {taps label} {
     }
 }
 
+# register groups to one arrival
+if {$::env(CTS_BALANCE_OFFSET) ne ""} {
+    source [file join [file dirname [info script]] cts_balance.tcl]
+}
+
 # The AHB half is listed under core_clk too, through the mux's test input.
 set ahb_pins [register_clock_pins hclk]
 set ahb_names [lmap pin $ahb_pins { get_full_name $pin }]

@@ -112,11 +112,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# wide nets over the partitions
+# spaced nets over the partitions
 # The scan ports sit on the south edge, the partitions' scan pins face the
 # middle channel, so each link crosses a partition. dont_touch keeps repair
 # from splitting it with repeaters that could only land off its path.
-create_ndr -name scan_crossing -width *2 -spacing *2
+# Spacing only: at double width, 249 of 259 violations left at the 20th
+# detailed-route pass were Rect Only on these nets (top_place_06).
+create_ndr -name scan_crossing -spacing *2
 set wide 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "dbf_partition"} continue
@@ -133,5 +135,5 @@ foreach inst [$block getInsts] {
     incr wide
   }
 }
-puts "pin_buffers.tcl: $moved port buffers beside their ports, $chain_buffers test_mode buffers in $chain chains, $pin_buffers partition output pins buffered, $wide nets on the wide rule"
+puts "pin_buffers.tcl: $moved port buffers beside their ports, $chain_buffers test_mode buffers in $chain chains, $pin_buffers partition output pins buffered, $wide nets on the spaced rule"
 global_connect
