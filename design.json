@@ -96,7 +96,8 @@
       "+test=bist",
       "+test=bist_enable",
       "+test=gap",
-      "+test=dropped"
+      "+test=dropped",
+    "+test=bist_faults"
     ]
   },
   "spec": "doc/specification.rst",

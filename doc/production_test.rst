@@ -141,6 +141,14 @@ appear step for step, and the check also regenerates the description and fails w
 committed one no longer follows from the RTL. ``make signoff`` runs it on the four
 gate-level runs of ``test=bist`` on the final netlist that sign-off's ``gatesim`` leaves in
 ``build/signoff/washita_dbf/gatesim/final``. ``test=bist`` runs all 28 macros step for
-step, and three subsets and five macros alone (7, 14, 23, 24 and 27) by the same rules. The
-other 23 single-macro sequences are therefore not run, although every select bit takes part
-in the runs of all 28 and of the subsets.
+step, and three subsets and five macros alone (7, 14, 23, 24 and 27) by the same rules.
+
+The bench's ``test=bist_faults`` runs the single-macro sequence of every macro, in the
+description's order and with its wait, with one bit of that macro's memory model stuck (on
+the read data, and in a second run of a two-port macro on the data written). Each run must
+end with that macro alone done and failing in ``BIST_STATUS``, so a select code that starts
+another macro of the same kind is caught, which no run on good memories can show. It is not
+checked by ``make bist-sequence``, whose rules expect good memories. The test failed on
+three copies of the RTL with two macros' select, done and fail wiring swapped (the two
+library memories, the two sum memories and the two weight banks of each partition), on
+which every other run passed.

@@ -32,6 +32,9 @@ cycles between two events is exact.
        prints every instruction and data register scan for ``make bist-sequence``
    * - ``tb/dbf_tb_beam_checker.sv``
      - beam output against the model, frame by frame
+   * - ``tb/models/dbf_tb_memory_fault.svh``
+     - one stuck bit on the read data or the stored data of one memory model, which the
+       bench picks by the instance name of the BIST description; every model includes it
    * - ``tests/cases/gen_cases.py``
      - writes ``tests/cases/NAME/`` for each run from the reference model
 
@@ -167,6 +170,15 @@ Runs
        ``elem_valid``, and ``elem_sof`` inside a frame; dropped frames are not sent and
        the model zero-fills them
      - S2
+   * - ``test=bist_faults``
+     - each of the 28 macros alone, in the order of the BIST description, with one bit of
+       that macro's model stuck: on the read data, and in a second run of a two-port macro
+       on the data written (46 runs). Each run takes the description's steps and wait,
+       then needs ``bist_done`` and ``bist_fail`` high and ``BIST_STATUS`` showing that
+       macro alone done and failing, read as selected and again with all 28 selected. A
+       line per run gives the instance, select bit, ``BIST_CTRL`` value, cycles, wait and
+       status read
+     - per-macro BIST through the TAP, both ports
 
 Partition bench
 ---------------
@@ -396,10 +408,13 @@ One that is too small by up to 2 cycles is not seen, because the last shadow wri
 the late end of its window of 260 to 263 cycles. The partition bench
 places its swaps so that the read latency does not matter, and therefore does not check a
 swap at the exact cycle boundary. The core's acceptance of a command within 3 cycles of E
-is seen only inside the 263-cycle bound. BIST failure detection cannot be provoked,
-because no macro can be made faulty from the ports, so only passing runs and the done and
-fail bits are checked. History clearing is checked by the model comparison after each
-reset and BIST run, not word by word. At the top, ``sum_valid`` and ``wt_bank`` are seen
+is seen only inside the 263-cycle bound. No macro can be made faulty from the ports, so
+``test=bist_faults`` places its faults in the memory models, the one place where the bench
+acts below the ports. It uses one bit per port and macro, so an engine that compares only
+part of its word would be caught only where that part holds the stuck bit. A fail output
+stuck high is not seen there, and ``test=bist`` catches it with its passing runs. History
+clearing is checked by the model comparison after each reset and BIST run, not word by
+word. At the top, ``sum_valid`` and ``wt_bank`` are seen
 only through ``beam_valid`` and ``STATUS``; the partition bench checks both directly. The
 scan ports are held inactive in both benches.
 

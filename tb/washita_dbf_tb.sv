@@ -877,6 +877,39 @@ module washita_dbf_tb;
     endcase
   endfunction
 
+  function automatic int macro_bits(input int macro);
+    if (macro >= 26)
+      return 64;
+    if (macro >= 24)
+      return 256;
+    return macro % 6 >= 4 ? 46 : 64;
+  endfunction
+
+  function automatic bit macro_two_port(input int macro);
+    return macro >= 26 || (macro < 24 && macro % 6 >= 2);
+  endfunction
+
+  // Instance names as the BIST description gives them, with / between levels
+  function automatic string macro_instance(input int macro);
+    int part;
+    if (macro >= 26)
+      return $sformatf("u_beam_synth/u_history/g_macro[%0d].u_history", macro - 26);
+    if (macro >= 24)
+      return $sformatf("u_band_library/u_library_%0d", macro - 24);
+    part = macro / 6;
+    case (macro % 6)
+      0, 1: return $sformatf("u_part%0d/u_weights.g_bank[%0d].u_macro", part, macro % 6);
+      2, 3: return $sformatf("u_part%0d/u_analysis.g_history[%0d].u_macro", part, macro % 6 - 2);
+      default: return $sformatf("u_part%0d/u_sums.g_sum[%0d].u_macro", part, macro % 6 - 4);
+    endcase
+  endfunction
+
+  // Wait of a single-macro sequence in core cycles from Update-DR: the start stages (five
+  // to a partition's engines, four at the top), the engine's 10N + 4 and one more
+  function automatic int macro_wait(input int macro);
+    return (macro < 24 ? 5 : 4) + 10 * macro_words(macro) + 4 + 1;
+  endfunction
+
   // BIST_STATUS read at chosen times in a run of all 28: an engine is done no earlier than
   // 10N cycles after the start, and by 10N plus the slack and the synchronizers. The done
   // bits are captured at the edge that leaves Capture-DR.
@@ -911,6 +944,74 @@ module washita_dbf_tb;
       fail("BIST of all macros never done");
     if (bist_fail)
       fail("BIST of all macros fails");
+  endtask
+
+  // One macro's sequence of the BIST description with one bit of that macro stuck, on its
+  // read data or on the data it stores. The wait is the description's, and only this
+  // macro may read done and failing, on the pins, in BIST_STATUS and again with all 28
+  // selected.
+  task automatic bist_fault_run(input int macro, input bit write_port);
+    localparam int STATUS_TCK = 3;
+    string name;
+    string port;
+    int index;
+    int position;
+    bit value;
+    logic [27:0] select;
+    logic [29:0] control;
+    logic [55:0] expected;
+    logic [3:0] captured;
+    logic [63:0] status;
+    logic [63:0] status_all;
+    longint start_cycle;
+    int captured_at;
+
+    name = macro_instance(macro);
+    index = dbf_tb_memory_fault::find(name);
+    if (index < 0) begin
+      fail($sformatf("macro %0d: %s is not one memory model", macro, name));
+      return;
+    end
+    if (write_port)
+      port = "write";
+    else
+      port = "read";
+    position = (7 * macro + 29 * write_port) % macro_bits(macro);
+    value = 1'((macro + write_port) % 2);
+    dbf_tb_memory_fault::place(index, write_port, position, value);
+
+    // Steps 1 to 4, then the wait of step 5
+    select = 28'd1 << macro;
+    control = {select, 1'b1, 1'b1};
+    bist_ctrl(1'b1, 1'b0, select);
+    bist_ctrl(1'b1, 1'b1, select);
+    start_cycle = cycle_at(u_tap.update_ps);
+    wait_cycle(start_cycle + macro_wait(macro));
+    u_tap.idle(STATUS_TCK);
+    if (bist_done !== 1'b1 || bist_fail !== 1'b1)
+      fail($sformatf("macro %0d: bist_done %b bist_fail %b after the wait", macro, bist_done, bist_fail));
+
+    // Steps 6 and 7
+    expected = (56'd1 << macro) | (56'd1 << (28 + macro));
+    u_tap.scan_ir(IR_BIST_STATUS, captured);
+    u_tap.scan_dr(56, '0, status);
+    captured_at = int'(cycle_at(u_tap.capture_ps) - start_cycle);
+    if (status[55:0] !== expected)
+      fail($sformatf("macro %0d: BIST_STATUS 0x%014h, expected 0x%014h", macro, status[55:0], expected));
+
+    // No other engine ran
+    bist_ctrl(1'b1, 1'b0, ALL_MACROS);
+    u_tap.scan_ir(IR_BIST_STATUS, captured);
+    u_tap.scan_dr(56, '0, status_all);
+    if (status_all[55:0] !== expected)
+      fail($sformatf("macro %0d: BIST_STATUS 0x%014h with all 28 selected, expected 0x%014h", macro,
+                     status_all[55:0], expected));
+    dbf_tb_memory_fault::clear();
+
+    $display("BIST fault: macro %0d %s, %s bit %0d stuck at %0d, select %0d (BIST_CTRL 0x%08h), ",
+             macro, name, port, position, value, macro + 2, control,
+             "cycles %0d, wait core %0d tck %0d, BIST_STATUS 0x%014h captured %0d cycles after Update-DR",
+             10 * macro_words(macro) + 4, macro_wait(macro), STATUS_TCK, status[55:0], captured_at);
   endtask
 
   // Tests
@@ -1563,6 +1664,25 @@ module washita_dbf_tb;
     drain();
   endtask
 
+  // Every macro in the order of its number, both ports of a two-port macro, then the hand-back
+  task automatic test_bist_faults();
+    int runs;
+    start_up(1);
+    runs = 0;
+    for (int macro = 0; macro < 28; macro++) begin
+      bist_fault_run(macro, 1'b0);
+      runs++;
+      if (macro_two_port(macro)) begin
+        bist_fault_run(macro, 1'b1);
+        runs++;
+      end
+    end
+    bist_ctrl(1'b0, 1'b0, 28'd0);
+    $display("%0d BIST runs, each with one stuck bit", runs);
+    if (runs != 46)
+      fail($sformatf("%0d BIST runs with a fault", runs));
+  endtask
+
   task automatic test_gap();
     start_up(1);
     load_group(0);
@@ -1621,7 +1741,7 @@ module washita_dbf_tb;
       test_name = "workload";
     #0.1;
     $display("test %s, core clock period %0d ps, T_WR %0d", test_name, core_period_ps, T_WR);
-    if (test_name != "ahb")
+    if (!(test_name inside {"ahb", "bist_faults"}))
       load_case();
     test_start = 1;
   end
@@ -1702,6 +1822,14 @@ module washita_dbf_tb;
 
   initial begin
     wait (test_start);
+    if (test_name == "bist_faults") begin
+      test_bist_faults();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (test_start);
     if (test_name == "gap") begin
       test_gap();
       finish();
@@ -1719,7 +1847,7 @@ module washita_dbf_tb;
   initial begin
     wait (test_start);
     if (!(test_name inside {"workload", "band_switch", "switch_after_write", "steering", "ahb", "resets",
-                            "tap", "bist", "bist_enable", "gap", "dropped"})) begin
+                            "tap", "bist", "bist_enable", "bist_faults", "gap", "dropped"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish();
     end

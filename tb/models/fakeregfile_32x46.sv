@@ -1,4 +1,6 @@
 // Behavioural model of the fakeregfile_32x46 macro (two port, bit write mask, registered read)
+`include "tb/models/dbf_tb_memory_fault.svh"
+
 module fakeregfile_32x46 (
   input  logic        wclk,
   input  logic        wen_in,
@@ -13,15 +15,17 @@ module fakeregfile_32x46 (
 
   logic [45:0] mem [32];
 
+  `DBF_TB_MEMORY_FAULT_HOOK(46)
+
   always_ff @(posedge wclk) begin
     if (wen_in) begin
-      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (port_word(1'b1, wdata_in) & wmask_in);
     end
   end
 
   always_ff @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= mem[raddr_in];
+      rdata_out <= port_word(1'b0, mem[raddr_in]);
     end
   end
 
