@@ -292,8 +292,10 @@ CI runs the same checks at both levels on every landing (``make bench-partition
 bench-top``), so coverage below 90% of lines or branches fails CI.
 
 Every run of both benches passes. ``T_OUT`` is 150 cycles and the partition's sum latency
-97 cycles in every run. The top-level bench's eleven runs take 10.7 s of simulation and
-the partition bench's five under a second.
+97 cycles in every run. The top-level bench's first eleven runs took 10.7 s of simulation
+and the partition bench's five under a second. ``test=bist_faults`` took 3.2 to 4.9 s in
+direct Verilator runs, and about 99 s on the top's final netlist. All twelve top-level runs
+passed in CI on a clean clone of ``c31f87b`` (bench, coverage and mutants of both levels).
 
 .. list-table::
    :header-rows: 1
