@@ -14,13 +14,27 @@ puts $out "die [microns [$block getDieArea]]"
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
-        puts $out "block [$inst getName] [microns [$inst getBBox]]"
+        puts $out "block [$inst getName] [$master getName] [$inst getOrient] [microns [$inst getBBox]]"
         continue
     }
     if {[$master isFiller] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER} || [$inst isPlaced] == 0} continue
-    set name [$inst getName]
-    set group [expr {[string first / $name] > 0 ? [lindex [split $name /] 0] : "top"}]
+    # clock and repair cells carry escaped paths and count with the top
+    set group top
+    regexp {^([^/\\]+)/} [$inst getName] -> group
     puts $out "cell $group [microns [$inst getBBox]]"
+}
+
+# memories inside the partition, in its own coordinates
+if {[info exists ::env(PICTURE_PARTITION_ODB)] && $::env(PICTURE_PARTITION_ODB) ne ""} {
+    set partition_db [odb::dbDatabase_create]
+    odb::read_db $partition_db $::env(PICTURE_PARTITION_ODB)
+    set partition [[$partition_db getChip] getBlock]
+    puts $out "partition_die [microns [$partition getDieArea]]"
+    foreach inst [$partition getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            puts $out "partition_macro [[$inst getMaster] getName] [microns [$inst getBBox]]"
+        }
+    }
 }
 
 foreach bterm [$block getBTerms] {

@@ -89,6 +89,7 @@ top-ir:
 TOP_PICTURE_STAGE ?= 3_place
 top-picture:
 	PICTURE_ODB=$(TOP_RESULTS)/$(TOP_PICTURE_STAGE).odb PICTURE_DUMP=$(TOP_WORK)/$(TOP_PICTURE_STAGE).outline \
+		PICTURE_PARTITION_ODB=$(wildcard $(PARTITION_FINAL).odb) \
 		$(TOP_OPENROAD) flow/washita_dbf/picture.tcl
 	$(PYTHON_EXE) flow/washita_dbf/picture.py $(TOP_WORK)/$(TOP_PICTURE_STAGE).outline $(TOP_WORK)/$(TOP_PICTURE_STAGE).png
 
