@@ -8,13 +8,12 @@ with one time-shared IFFT and synthesis filter, and sends one 16-bit I/Q beam sa
 other cycle. It runs at 1.0625 GHz in ASAP7 with 28 SRAM macros, AHB-Lite configuration
 on `hclk` and an IEEE 1149.1 TAP for March C- BIST.
 
-![Routed top with the partitions merged](runs/top_route_04.png)
+![Routed top of release 1.0](runs/release_1_0.png)
 
-The picture is the routed top's merged GDS (run `top_route_04`, base variant, 360.072 x
-240.030 um): the four partitions at the corners with their macros, the centre column
-with the band library and the synthesis memories, and the library broadcast on M7
-running north to south through it. The routed partition alone (132.936 x 110.760 um)
-is in `runs/dbf_partition_route_05.png`.
+The picture is the routed top of release 1.0 (run `release_1_0`, 360.072 x 240.030 um),
+drawn by `make top-picture` from its final database: the four partitions at the corners
+with their six memories each, drawn in their orientation, the top's four memories in the
+centre column, and the top's cells coloured by unit. The ports are red.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports,
 registers and latencies are in [doc/interface.rst](doc/interface.rst), the review of the
