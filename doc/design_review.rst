@@ -186,10 +186,13 @@ These came from the routed top, after the review, and are tracked the same way.
        with no room for a repeater. The partition scan outputs broke the slew limit
        (0.32 to 0.41 ns at SS), and the links add to the top's scan wiring.
      - minor
-     - Buffers beside the ports and the partition pins, and a double-width rule on the
-       64 crossing nets. The port sides stay as the plan gives them.
-     - sign-off ``electrical`` of the top (``top_place_06`` judged at global route,
-       routed result pending)
+     - Buffers beside the ports and the partition pins, and a spacing-only rule on the
+       64 crossing nets (``pin_buffers.tcl``). The double width of ``top_place_06`` left
+       ``Rect Only`` shapes that detailed routing could not clear; with spacing only
+       (``top_place_07``) global routing is unchanged, and detailed routing has not run
+       to the end. The script stays out of the default flow (``TOP_PIN_BUFFERS``) until
+       it does. The port sides stay as the plan gives them.
+     - sign-off ``electrical`` of the top (open)
    * - L2
      - ``test_mode`` is held by case analysis, so no repair buffered it, and it ran about
        200 um to the test clock mux (0.90 ns at SS).
@@ -201,5 +204,9 @@ These came from the routed top, after the review, and are tracked the same way.
        top's path is buffers and clock gates, the partitions' is wire-heavy, so at SS the
        top's registers arrive 38 to 42 ps later and flat skew reaches 119.9 ps.
      - major
-     - Open. The top's tree must be balanced at SS and checked at FF.
+     - Open. Three attempts on the top's tree moved clock gates and leaves
+       (``top_place_06``, twice) and trimmed its delay chains to one SS arrival
+       (``top_place_07``): the group means line up, but the spread inside the groups and
+       the partition's own register spread (83 ps at SS) keep flat skew near 110 ps. The
+       partition's tree must be tightened in a partition rebuild.
      - ``make flat-timing``
