@@ -68,3 +68,5 @@ signoff_01,dbf_partition,make signoff from a clean checkout of 0ca722c (SIGNOFF 
 signoff_01,washita_dbf,make signoff from a clean checkout of 0ca722c (SIGNOFF OPEN; every failure pending),5.5,0,-11.2,0,2956,,41337,signoff_01.rst
 top_place_06,washita_dbf,placement to global route with pin buffers and the beam registers' leaf (variant s7); detailed route stopped unconverged at 240 violations,0.02,0,,0,240,,,top_place_06.rst
 top_eco_06,washita_dbf,test-mode ECO round on eco6 with the functional recheck (variant eco6_t3),5.3,0,1.0,,0,,,top_eco_06.rst
+top_place_07,washita_dbf,placement to global route with pin buffers on a spacing-only rule (variant s8); detailed route stopped in its first pass to spare memory for the release run,0.024,0,,0,,,,top_place_07.rst
+top_place_07,washita_dbf,s8 with the register tree's delay chains trimmed to one SS arrival (variant s8d); not routed,0.042,0,,0,,,,top_place_07.rst

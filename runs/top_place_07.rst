@@ -44,8 +44,11 @@ chains, 460 partition output pins buffered, 64 nets on the spaced rule.
      - +0.02 ps
      - +0.024 ps
 
-Detailed routing of ``s8`` runs at 3 threads beside the release run and is
-recorded below when it ends.
+Detailed routing of ``s8`` started at 3 threads beside the release run's own
+detailed route. The two together reached 38 GB of the machine's 47 GB in the
+first pass, so ``s8``'s route was stopped there to keep the release run safe.
+Whether the spaced rule routes to zero violations is therefore not known, and
+``pin_buffers.tcl`` stays out of the default flow (``TOP_PIN_BUFFERS=0``).
 
 Delay chains trimmed (flat skew, third attempt)
 -----------------------------------------------
