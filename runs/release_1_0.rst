@@ -3,7 +3,7 @@ Release 1.0: make signoff from a clean checkout
 
 ``make signoff`` in a fresh clone of commit ``1e44d2a`` (release 1.0), with its
 own empty build folder, at 12 threads (``FLOW_THREADS``), started at 18:42 and
-ended at 02:18 (7 h 36 min). Small runs at 2 to 3 threads and CI shared the
+ended at 00:55 (6 h 13 min; make exits 2, since checks failed). Small runs at 2 to 3 threads and CI shared the
 machine. The layout picture is ``runs/release_1_0.png``.
 
 .. list-table::
@@ -30,7 +30,7 @@ machine. The layout picture is ``runs/release_1_0.png``.
      - test-mode hold -12.0 to +1.0 ps (43 buffers); under ``flow.sdc`` setup +6.1 ps,
        hold +1.0 ps
    * - hand-off views, sign-off and project checks
-     - 23:44, 02:18
+     - 23:44, 00:55
      - summary in ``runs/excerpts/release_1_0_summary.txt``
 
 Sign-off

@@ -25,21 +25,14 @@ notes are in [doc/integration.rst](doc/integration.rst). Runs are recorded in
 
 ## Status
 
-The design is not signed off. The partition is: rebuilt from an empty build folder
-stage by stage as `make signoff` runs them, its whole `signoff` run ends with
-`SIGNOFF PASS dbf_partition` (run `dbf_partition_route_05`, repeated exactly in
-`top_route_04`), though its scan wiring misses our own 3% target. The top has been
-rebuilt on the partition's routed views, routed with no violation and closed by its ECO
-round (`top_route_04`); its whole `signoff` run ends with `SIGNOFF OPEN washita_dbf`,
-25 passed, every failure on a pending row: hold at FF in the test modes (-10.2 ps),
-port skew 0.03 ps over, slews on the unbuffered `test_mode` net, and drc markers that
-the command reads on the partition's memory vias (a `tool:` row, below). Flat skew at
-SS (119.4 ps) and scan wiring miss our own targets. Every miss stands in
-`signoff/pending` with its figure. One `make signoff` from a clean checkout of commit
-`0ca722c` ran through at both levels in 6 h 15 min (record `signoff_01`): `SIGNOFF PASS
-dbf_partition` (28 passed), `SIGNOFF OPEN washita_dbf` (26 passed, hold -11.2 ps at FF
-in the test modes, port skew 47.14 ps, 33 slews, the drc `tool:` row), and the project's
-checks failing only on flat skew and test-mode hold and on scan wiring.
+Release 1.0 is commit `1e44d2a`. Its `make signoff` from a clean checkout (record
+`release_1_0`) gives `SIGNOFF PASS dbf_partition` (also under `--release`) and `SIGNOFF
+FAIL washita_dbf`, so the top is not signed off. The top meets setup and hold in every
+mode and corner; its sign-off fails on a pending row that no longer covers a failure
+(port skew, now closed; row removed after the run) and on the recorded hold figure,
+and stays open on 34 slews (test clock mux, 0.88 ns at SS) and the drc `tool:` row.
+Flat skew (119.6 ps at SS) and scan wiring (partition 3.29%, top 5.04%) miss our own
+targets. Every open item stands in `signoff/pending` or in the record.
 
 The specification's limits now carry outline goals (partition at most 15,000 um²,
 top at most 88,000 um²) and cell plans corrected to synthesis at `TAPS` 3 (41,000 and
