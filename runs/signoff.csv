@@ -26,7 +26,7 @@ washita_dbf,core_area_um2,85136.5
 washita_dbf,die_area_um2,86428.1
 washita_dbf,excepted_endpoints,1516
 washita_dbf,exceptions,12
-washita_dbf,hold_slack_ns,-0.010172
+washita_dbf,hold_slack_ns,0.009747
 washita_dbf,max_delays_ns,10.9412
 washita_dbf,period_ns,0.94118
 washita_dbf,power_mw,229.317
