@@ -45,6 +45,30 @@ proc net_driver {net} {
   return NULL
 }
 
+# Clock buffer of its own for a group of clock pins, and its delay to them
+# from a trial on a tree net
+proc tap_buffer {name master x y pins trial_net} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master ${name}_buffer]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $trial_net
+  estimate_parasitics -placement
+  set delay 0.0
+  foreach iterm $pins {
+    set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set delay [expr {max($delay, [clock_arrival $pin] - [clock_arrival [$buffer getName]/A])}]
+  }
+  [$buffer findITerm A] disconnect
+  return [list $buffer $delay]
+}
+
 # Free-running tree nets: driven by a buffer with no clock gate above it
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -78,8 +102,15 @@ puts "Free-running tree nets: [llength $tree_nets]"
 # net whose arrival is about 40 ps ahead of the registers that drive its
 # inputs, so that the macros' 50 ps of hold holds at FF with few buffers.
 # Each micron from the net's driver counts as half a picosecond of error.
+# With CTS_TAP_BUFFERS set, each macro gets a clock buffer of its own beside
+# its pins. A macro clock pin loads its net with 25 fF, as much as ten leaf
+# buffers, and the leaves that share a net with a register file's two pins
+# came 20 to 25 ps after the rest of the tree.
 set macro_lead 40.0
+set tap_buffers [expr {[info exists ::env(CTS_TAP_BUFFERS)] && $::env(CTS_TAP_BUFFERS)}]
+set clock_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set tapped [dict create]
+set macro_taps [dict create]
 foreach entry $::macro_clock_pins {
   dict lappend tapped [lindex $entry 0] [lindex $entry 1]
 }
@@ -104,12 +135,19 @@ dict for {macro_name pins} $tapped {
   set pin_box [[$macro findITerm [lindex $pins 0]] getBBox]
   set pin_x [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}]
   set pin_y [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]
+
+  set buffer_delay 0.0
+  if {$tap_buffers} {
+    lassign [tap_buffer macro_clock_[dict size $macro_taps] $clock_master [expr {round($pin_x * $dbu)}] \
+      [expr {round($pin_y * $dbu)}] [lmap pin $pins { $macro findITerm $pin }] [lindex $tree_nets 0 0]] buffer buffer_delay
+  }
+
   set best ""
   set best_error 1e9
   foreach candidate $tree_nets {
     lassign $candidate net arrival x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    set error [expr {abs($arrival - $target) + 0.5 * $distance}]
+    set error [expr {abs($arrival + $buffer_delay - $target) + 0.5 * $distance}]
     if {$error < $best_error} {
       set best $net
       set best_arrival $arrival
@@ -120,11 +158,25 @@ dict for {macro_name pins} $tapped {
   if {$best eq ""} {
     error "cts_post.tcl: no tree net found for $macro_name"
   }
-  foreach pin $pins {
-    [$macro findITerm $pin] connect $best
+  if {$tap_buffers} {
+    [$buffer findITerm A] connect $best
+  } else {
+    foreach pin $pins {
+      [$macro findITerm $pin] connect $best
+    }
   }
+  dict set macro_taps $macro_name [list [lindex $pins 0] $register_arrival]
   puts [format "Macro clock %-36s on %-36s %6.1f ps at %5.1f um, its input registers %6.1f ps (%d)" \
-    $macro_name [$best getName] $best_arrival $best_distance $register_arrival [llength $arrivals]]
+    $macro_name [$best getName] [expr {$best_arrival + $buffer_delay}] $best_distance $register_arrival [llength $arrivals]]
+}
+if {$tap_buffers} {
+  estimate_parasitics -placement
+  dict for {macro_name tap} $macro_taps {
+    lassign $tap pin register_arrival
+    set arrival [clock_arrival $macro_name/$pin]
+    puts [format "Macro clock buffer for %-36s %6.1f ps at the pin, %5.1f ps ahead of its input registers" \
+      $macro_name $arrival [expr {$register_arrival - $arrival}]]
+  }
 }
 
 # Port registers near the mean. Registers on port paths must arrive within 5%
@@ -263,6 +315,7 @@ puts [format "Port registers: %d, mean %.1f ps, %d moved, %d gated ones left out
 # would take it out of the 47 ps that port registers may stray from the mean.
 set end_lead 42.0
 set end_target [expr {$port_mean - $end_lead}]
+set end_latches {}
 foreach bterm [$block getBTerms] {
   if {![string match {scan_out*} [$bterm getName]]} {
     continue
@@ -294,8 +347,73 @@ foreach bterm [$block getBTerms] {
     }
   }
   [$latch findITerm CLK] connect $best
+  lappend end_latches $latch
   puts [format "Chain end %-14s %-18s on %-36s %6.1f ps at %5.1f um, target %6.1f ps" \
     [$bterm getName] [$latch getName] [$best getName] $best_arrival $best_distance $end_target]
+}
+
+# With tap buffers the port budgets' mean comes about 10 ps earlier, and the
+# latches on their leaves lose that much of the scan_out ports' slack. They
+# then share a buffer beside them, 25 ps ahead of the mean by its measured
+# delay. The buffer's size sets the delay between two levels of the tree.
+if {$tap_buffers} {
+  set end_target [expr {$port_mean - 25.0}]
+  set sum_x 0
+  set sum_y 0
+  foreach latch $end_latches {
+    lassign [$latch getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set latch_x [expr {$sum_x / [llength $end_latches]}]
+  set latch_y [expr {$sum_y / [llength $end_latches]}]
+  set choices {}
+  foreach size {4 6 12} {
+    set master [[ord::get_db] findMaster BUFx${size}f_ASAP7_75t_SL]
+    lassign [tap_buffer chain_end_clock_$size $master $latch_x $latch_y \
+      [lmap latch $end_latches { $latch findITerm CLK }] [lindex $tree_nets 0 0]] buffer delay
+    foreach candidate $tree_nets {
+      lassign $candidate net arrival x y
+      set distance [expr {abs($x - double($latch_x) / $dbu) + abs($y - double($latch_y) / $dbu)}]
+      lappend choices [list [expr {abs($arrival + $delay - $end_target) + 0.5 * $distance}] $net $buffer $arrival $delay $distance]
+    }
+  }
+
+  # The six best estimates are tried in place, since the wire to the buffer
+  # adds up to 7 ps that the estimate leaves out
+  set best ""
+  set best_error 1e9
+  foreach choice [lrange [lsort -real -index 0 $choices] 0 5] {
+    lassign $choice estimate net buffer arrival delay distance
+    foreach latch $end_latches {
+      [$latch findITerm CLK] connect [[$buffer findITerm Y] getNet]
+    }
+    [$buffer findITerm A] connect $net
+    estimate_parasitics -placement
+    set error [expr {abs([clock_arrival [[lindex $end_latches 0] getName]/CLK] - $end_target) + 0.1 * $distance}]
+    [$buffer findITerm A] disconnect
+    if {$error < $best_error} {
+      set best $choice
+      set best_error $error
+    }
+  }
+  lassign $best estimate net buffer arrival delay distance
+  foreach latch $end_latches {
+    [$latch findITerm CLK] connect [[$buffer findITerm Y] getNet]
+  }
+  [$buffer findITerm A] connect $net
+  foreach size {4 6 12} {
+    set other [$block findInst chain_end_clock_${size}_buffer]
+    if {$other ne $buffer} {
+      set other_net [[$other findITerm Y] getNet]
+      odb::dbInst_destroy $other
+      odb::dbNet_destroy $other_net
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "Chain end latches on %s through %s (%.1f ps) on %s %.1f ps at %.1f um: %.1f ps, target %.1f ps" \
+    [[[$buffer findITerm Y] getNet] getName] [[$buffer getMaster] getName] $delay [$net getName] $arrival $distance \
+    [clock_arrival [[lindex $end_latches 0] getName]/CLK] $end_target]
 }
 
 estimate_parasitics -placement

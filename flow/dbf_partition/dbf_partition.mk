@@ -22,7 +22,7 @@ PARTITION_CHECK_STAGE ?= placed
 .PHONY: partition-synth partition-floorplan partition-place-gp partition-place partition-place-repair \
 	partition-cts partition-grt partition-route partition-final \
 	partition-flow-checks partition-floorplan-check partition-early partition-ci \
-	partition-lef partition-views partition-handoff partition-report partition-image partition-picture partition-clean
+	partition-lef partition-views partition-handoff partition-report partition-clock-arrivals partition-image partition-picture partition-clean
 
 # Stages; each saves its database, and make restarts from the one that changed
 partition-synth:
@@ -130,6 +130,18 @@ partition-report: $(PARTITION_WORK)/libs_WC.txt
 	VIEW_LIBS="$$(cat $<)" DATABASE=$(PARTITION_CHECK_DB) SDC=constraints/dbf_partition/func.sdc \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 REPORT=$(basename $(PARTITION_CHECK_DB))_timing.txt \
 	  $(PARTITION_OPENROAD) flow/common/timing_report.tcl > $(PARTITION_LOGS)/timing_report.log 2>&1 || { tail $(PARTITION_LOGS)/timing_report.log; exit 1; }
+
+# Register clock arrivals of the checked database at SS and FF, on placement
+# estimates or, with PARTITION_CLOCK_ROUTE=1, on a fresh global route
+PARTITION_CLOCK_ROUTE ?= 0
+partition-clock-arrivals: $(PARTITION_WORK)/libs_WC.txt $(PARTITION_WORK)/libs_BC.txt
+	@mkdir -p $(PARTITION_LOGS)
+	@for corner in WC BC; do \
+	  VIEW_LIBS="$$(cat $(PARTITION_WORK)/libs_$$corner.txt)" DATABASE=$(PARTITION_CHECK_DB) SDC=constraints/dbf_partition/func.sdc \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PARTITION_SDC_DIR=$(abspath constraints/dbf_partition) GLOBAL_ROUTE=$(PARTITION_CLOCK_ROUTE) \
+	    $(PARTITION_OPENROAD) flow/dbf_partition/clock_arrivals.tcl > $(PARTITION_LOGS)/clock_arrivals_$$corner.log 2>&1 || exit 1; \
+	  echo "== corner $$corner"; sed -n '/^== register/,$$p' $(PARTITION_LOGS)/clock_arrivals_$$corner.log; \
+	done
 
 # Layout picture of the checked database
 partition-image:
