@@ -207,6 +207,9 @@ These came from the routed top, after the review, and are tracked the same way.
      - Open. Three attempts on the top's tree moved clock gates and leaves
        (``top_place_06``, twice) and trimmed its delay chains to one SS arrival
        (``top_place_07``): the group means line up, but the spread inside the groups and
-       the partition's own register spread (83 ps at SS) keep flat skew near 110 ps. The
-       partition's tree must be tightened in a partition rebuild.
+       the partition's own register spread (83 ps at SS) keep flat skew near 110 ps. Most
+       of the partition's spread came from its memory clock pins (25 fF each) hung on
+       finished tree nets: with buffers of their own (``CTS_TAP_BUFFERS``,
+       ``dbf_partition_cts_01``) it fell from 76.1 to 34.4 ps at global route. The
+       option stays off until a partition rebuild carries it to sign-off.
      - ``make flat-timing``

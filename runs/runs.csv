@@ -70,3 +70,6 @@ top_place_06,washita_dbf,placement to global route with pin buffers and the beam
 top_eco_06,washita_dbf,test-mode ECO round on eco6 with the functional recheck (variant eco6_t3),5.3,0,1.0,,0,,,top_eco_06.rst
 top_place_07,washita_dbf,placement to global route with pin buffers on a spacing-only rule (variant s8); detailed route stopped in its first pass to spare memory for the release run,0.024,0,,0,,,,top_place_07.rst
 top_place_07,washita_dbf,s8 with the register tree's delay chains trimmed to one SS arrival (variant s8d); not routed,0.042,0,,0,,,,top_place_07.rst
+dbf_partition_cts_01,dbf_partition,tree stage of signoff_02's placement (base),4.3,,5.3,,,,,dbf_partition_cts_01.rst
+dbf_partition_cts_01,dbf_partition,tree stage with CTS_TAP_BUFFERS=1 (memory and end latch clock buffers),0.0,,9.9,,,,,dbf_partition_cts_01.rst
+dbf_partition_cts_01,dbf_partition,global route with CTS_TAP_BUFFERS=1,-1.3,-1.5,10.1,0,,,,dbf_partition_cts_01.rst

@@ -1,0 +1,105 @@
+Partition clock tree: macro taps through buffers of their own
+=============================================================
+
+The flat clock skew of the die is 119.6 ps at SS (``release_1_0``), and the
+partition's own register spread is part of it. We read the partition's tree on
+``signoff_02``'s ``4_cts.odb`` (the same database as ``release_1_0``'s) and
+tried the fix at the tree stage, from ``signoff_02``'s placement, at 3 threads.
+Arrivals were measured by ``make partition-clock-arrivals`` (``func.sdc``,
+placement estimates at ``4_cts``, a fresh global route at ``5_1_grt``), with
+flip-flops and latches counted as flat timing counts them.
+
+Cause
+-----
+
+Each memory clock pin loads its net with 25 fF in its Liberty view, as much as
+ten ``BUFx12f`` inputs, and the register files put both clock pins on one net.
+``cts_post.tcl`` hung those pins on nets of the finished register tree, chosen
+by the arrival at the net's driver before the tap, so the tap's own load was
+never counted::
+
+    u_analysis.g_history[0]  on clknet_5_10__leaf_core_clk_regs  223.6 ps at 9.7 um
+    u_analysis.g_history[1]  on clknet_5_8__leaf_core_clk_regs   222.4 ps at 7.5 um
+    u_sums.g_sum[0]          on clknet_5_17__leaf_core_clk_regs  216.2 ps at 8.6 um
+    u_sums.g_sum[1]          on clknet_3_5_0_core_clk_regs       188.6 ps
+
+The loaded last-level drivers came out at 235.9 to 237.6 ps against 220 to
+229 ps for their unloaded siblings, and their leaves held the latest registers
+(``clkbuf_leaf_76``, ``77`` at 283.5 ps). The memory pins themselves arrived
+after their input registers instead of 40 ps ahead, so hold repair in the tree
+stage added 853 buffers, most on the weight banks' write data. Twelve port
+registers on the loaded branches were moved to leaves of their own and
+overshot to 214.8 to 221.4 ps, the partition's earliest registers.
+Disconnecting only the ten memory clock pins on the base database, with nothing
+rebuilt, took the spread from 68.9 to 45.6 ps. The 15 clock gates' groups lie
+within -18.9 to +2.7 ps of the mean, so they are not the cause.
+
+Fix
+---
+
+With ``CTS_TAP_BUFFERS=1`` each memory gets a ``BUFx12f`` beside its clock
+pins, and the tree net is chosen by the old 40 ps rule plus the buffer's
+measured delay. Once the late branches were gone, the port budgets' mean came
+about 10 ps earlier, and ``scan_out[0]`` in ``func`` at SS went from +7.3 to
+-2.5 ps with the memory buffers alone. The eight chain end latches therefore
+share one buffer beside them, 25 ps ahead of the port mean, with its size and
+net chosen from the six best estimates measured in place. Sizing the last-level
+drivers towards the mean was also tried and made the spread worse (28.8 ps
+among the flip-flops against 23.0 ps), so it is not in the flow. The option is
+off by default; with it off the tree stage gives the same database as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - At ``4_cts``, ps
+     - Base
+     - Memory buffers only
+     - Memory and latch buffers
+   * - Registers at SS, min to max (mean)
+     - 214.8 to 283.7 (252.0)
+     - 231.6 to 256.8 (247.1)
+     - 222.1 to 257.0 (247.4)
+   * - Spread at SS, at FF
+     - 68.9, 41.8
+     - 25.2, 21.8
+     - 34.9, 24.2
+   * - Hold buffers in the tree stage
+     - 853
+     - 209
+     - 211
+   * - ``func`` setup at SS, ``scan_out[0]``
+     - +4.3, +7.3
+     - -2.5, -2.5
+     - 0.0, +9.9
+   * - ``func`` hold at FF
+     - +5.3
+     - +9.9
+     - +9.9
+
+.. list-table::
+   :header-rows: 1
+
+   * - At ``5_1_grt``, ps
+     - Base (``signoff_02``)
+     - Memory and latch buffers
+   * - Registers at SS, min to max (mean)
+     - 225.9 to 302.0 (262.1)
+     - 231.1 to 265.5 (256.9)
+   * - Spread at SS, at FF
+     - 76.1, 54.2
+     - 34.4, 24.7
+   * - Hold buffers in the database
+     - 1,294
+     - 561
+   * - ``func`` setup at SS, hold at FF
+     - +0.02, -1.4
+     - -1.3, +10.1
+   * - Overflow, wire
+     - 0, 226,724 um
+     - 0, 223,627 um
+
+The memories now lead their input registers by 36 to 51 ps at the tree stage
+(the weight banks by the most), and the end latches sit 25.3 ps ahead of the
+mean at SS. The -1.3 ps at global route is on a multiplier path of the FFT
+twiddle that is at +0.02 ps in the base, left to the later repair and the ECO
+round.
