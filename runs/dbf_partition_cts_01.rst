@@ -103,3 +103,54 @@ The memories now lead their input registers by 36 to 51 ps at the tree stage
 mean at SS. The -1.3 ps at global route is on a multiplier path of the FFT
 twiddle that is at +0.02 ps in the base, left to the later repair and the ECO
 round.
+
+Full partition run
+------------------
+
+The partition was then built from a clean checkout of ``e9750b5`` with
+``CTS_TAP_BUFFERS=1``, through routing, its ECO round and hand-off views, at 3
+threads beside ``signoff_02`` (04:18 to 06:40), and signed off on its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``signoff_02``
+     - ``CTS_TAP_BUFFERS=1``
+   * - Detailed route, violations by pass
+     - 13,879, 2,155, 1,717, 84, 3, 3, 0
+     - 13,614, 2,035, 1,788, 89, 4, 3, 3, 0
+   * - ECO round, routed setup and hold
+     - +3.4 ps, +6.8 ps
+     - +8.5 ps, +4.4 ps
+   * - View registers at SS, min to max (mean)
+     - 152.6 to 231.0 (189.61)
+     - 129.0 to 195.7 (184.24)
+   * - View registers at FF, min to max (mean)
+     - 107.9 to 167.6 (131.53)
+     - 92.7 to 135.0 (128.42)
+   * - Sign-off setup, hold
+     - +1.8 ps, +10.0 ps
+     - +9.7 ps, +10.1 ps
+   * - Cell area, wire, power
+     - 5,550 um², 162,901 um, 47.84 mW
+     - 5,498 um², 159,980 um, 47.67 mW
+   * - Sign-off verdict
+     - ``SIGNOFF PASS``, 29 passed
+     - ``SIGNOFF FAIL``, 28 passed, ``ir`` failed
+
+The latest register comes 35 ps earlier at SS and 33 ps earlier at FF, setup
+gains 7.9 ps, and the cells shrink by the hold buffers saved. ``clocks`` passes,
+so the end latches stay inside the port window. ``ir`` fails by a hair::
+
+    FAIL  ir           1 of 2 items passed, 808 s
+            fail drop/VDD: 0.50271 % (at most 0.5), 3.52 mV at macro_clock_2_buffer (83.376, 17.55)
+
+All six memory clock buffers lie among the 35 lowest of the 94,784 VDD pins
+(0.503% at the worst, 0.40% and 0.39% at the next two, 0.22% at the weight
+banks'). Each sits at the end of a row segment beside its memory's pins,
+where the M1 rails end, and each switches 25 to 50 fF at the core clock (33 uW
+for a register file's buffer). The base's worst point was 0.38% on a tree
+buffer in the same area.
+The buffers must be placed some microns into the rows, or be smaller, before the
+option can go into the flow; until then ``CTS_TAP_BUFFERS`` stays off.

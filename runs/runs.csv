@@ -73,3 +73,4 @@ top_place_07,washita_dbf,s8 with the register tree's delay chains trimmed to one
 dbf_partition_cts_01,dbf_partition,tree stage of signoff_02's placement (base),4.3,,5.3,,,,,dbf_partition_cts_01.rst
 dbf_partition_cts_01,dbf_partition,tree stage with CTS_TAP_BUFFERS=1 (memory and end latch clock buffers),0.0,,9.9,,,,,dbf_partition_cts_01.rst
 dbf_partition_cts_01,dbf_partition,global route with CTS_TAP_BUFFERS=1,-1.3,-1.5,10.1,0,,,,dbf_partition_cts_01.rst
+dbf_partition_cts_01,dbf_partition,full partition run with CTS_TAP_BUFFERS=1 (commit e9750b5); sign-off fails ir only (0.503% at a memory clock buffer),9.7,0,10.1,0,0,5498,,dbf_partition_cts_01.rst
