@@ -29,27 +29,33 @@ final database of their level's ECO round (``6_final.odb``). In the table ``NAME
    * - File
      - Corner or mode
      - Rests on
+     - Run
    * - ``NAME.lef``
      - all
      - ``write_abstract_lef`` of the final database, with every layer the level uses as an
        obstruction outside the pins
+     - ``signoff_02``
    * - ``NAME.gds``, ``NAME.v``
      - all
      - the final GDS (the top's with the partition's merged in) and netlist
+     - ``signoff_02``
    * - ``NAME_slow.lib``, ``NAME_typ.lib``, ``NAME_fast.lib``
      - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
      - ``write_timing_model`` in a session of its own for each corner, with that corner's
        kit Liberty (memories by their typical view), its SPEF, and the functional mode
        without driving cells (``constraints/LEVEL/views.sdc``). The top's view times the
        partition by the partition's view of the same corner
+     - ``signoff_02``
    * - ``NAME_slow.spef``, ``NAME_typ.spef``, ``NAME_fast.spef``
      - SS, TT, FF
      - ``extract_parasitics`` of the final database with the platform's
        ``rcx_patterns.rules``, one session a corner
+     - ``signoff_02``
    * - ``NAME_func.sdc``, ``NAME_shift.sdc``, ``NAME_capture.sdc``, ``NAME_bist.sdc``
      - func, shift, capture, bist
      - ``constraints/LEVEL/MODE.sdc`` as sign-off reads it, read by OpenROAD on the final
        database with the SPEF of all three corners and written back by ``write_sdc``
+     - ``signoff_02``
 
 Every file names the database, the corner or mode and the commit that made it in its first
 lines (a Liberty file in its ``comment`` attribute). The ASAP7 extraction rules hold a single
@@ -63,14 +69,19 @@ hand-off netlist and the slow Liberty files, and every SPEF together with the fu
 SDC, and stop on any message of that reading. A copy of the functional SDC with one port
 renamed must fail the same reading.
 
-The LEF, GDS, netlist and Liberty views of both levels as handed over so far come from
-``signoff_01`` (``make signoff`` from a clean checkout of ``0ca722c``). Its register clock
-means behind the partition's clock pin, to which the top's tree is balanced, are 189.61 ps
-at SS, 151.20 ps at TT and 131.53 ps at FF. ``signoff_01`` still handed over a single SPEF
-and the flow's SDC. The SPEF of each corner and the SDC of each mode were first written from
-the final databases of ``dbf_partition_route_05`` and ``top_eco_05`` (variant ``eco6``), and
-``make signoff`` has not yet run with them. The netlists and Liberty views written there are
-identical to those of ``signoff_01``, apart from the Liberty comment.
+The views handed over are those of ``signoff_02``, a ``make signoff`` from a clean
+checkout of ``b9e0b0e``, whose layout of both levels repeats that of release 1.0
+(``release_1_0``, commit ``1e44d2a``) violation for violation and figure for figure.
+The partition's registers behind its clock pin arrive at 152.6 to 231.0 ps (mean 189.61 ps)
+at SS, 123.1 to 188.7 ps (mean 151.20 ps) at TT and 107.9 to 167.6 ps (mean 131.53 ps) at
+FF, and the top's tree is balanced to those means (``dbf_partition_CORNER.clock`` beside
+each Liberty view).
+
+Every timing figure that passes through a memory rests on the memories' typical-only
+Liberty views, used at SS and FF with a 10% derate: the memories' access and setup
+times, the hold of their inputs, the partition's Liberty arcs that start or end at a
+memory, and the top's paths into its own four memories. Those figures are estimates
+until the memories have views at each corner.
 
 Clocks
 ------

@@ -154,3 +154,33 @@ for a register file's buffer). The base's worst point was 0.38% on a tree
 buffer in the same area.
 The buffers must be placed some microns into the rows, or be smaller, before the
 option can go into the flow; until then ``CTS_TAP_BUFFERS`` stays off.
+
+Flat timing with the unchanged top
+----------------------------------
+
+``make flat-timing`` on ``signoff_02``'s final top (balanced to the old
+partition views) with this partition's final netlist and SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat, SS
+     - ``signoff_02``
+     - With ``CTS_TAP_BUFFERS=1``
+   * - Partition registers
+     - 379.4 to 462.2 ps (82.8)
+     - 384.1 to 425.3 ps (41.1)
+   * - Top registers
+     - 401.4 to 498.9 ps (97.5)
+     - 401.3 to 498.9 ps (97.6)
+   * - Skew at SS, at FF
+     - 119.6 ps, 88.5 ps
+     - 114.8 ps, 72.8 ps
+
+The partition's registers now sit inside the top's range but for the end
+latches (``u_part2/scan_lockup_3_9`` at 384.1 ps), so the top's own spread of
+97.6 ps bounds flat skew. Hold misses of up to -6.8 ps at SS in ``shift`` and
+-0.5 ps in ``capture`` appeared on ``hwdata`` and ``hresetn`` into the AHB
+bridge, whose input delays count from the registers' mean, which this
+partition moved; a top built on the new views would repair them. Flat skew
+closes only with the top's register groups brought within about 95 ps as well.

@@ -1,0 +1,102 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``1e44d2a``. Its ``make signoff`` from a clean checkout with an
+empty build folder is run record ``release_1_0`` (12 threads, 6 h 13 min).
+
+Contents
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - What it is
+   * - RTL
+     - ``dbf_partition`` (polyphase filter, FFT, weights, beam sums, six memories) and
+       ``washita_dbf`` (partition sums, IFFT, synthesis filter, reorder buffer, AHB-Lite
+       bridge, TAP and BIST control, four memories), frozen at ``b177200``, ``TAPS`` 3
+   * - Bench and model
+     - bit-exact reference model, the benches of both levels with their tests,
+       coverage and mutants, run by ``make ci``
+   * - Constraints
+     - SDC of both levels for ``func``, ``shift``, ``capture`` and ``bist``, the flow's
+       SDC and the views' SDC, each exception with its reason
+   * - Flows
+     - both levels from RTL to GDS on the flow scripts, with scan stitched in placement,
+       memory taps, the partition's views, the top's clock leaves, an ECO round at each
+       level and a test-mode ECO round at the top; ``make signoff`` runs it all
+   * - Hand-off views
+     - ``make handoff``: GDS, LEF, netlist, Liberty at SS, TT and FF, SPEF a corner and
+       SDC a mode for each level (:doc:`integration`)
+   * - Test program
+     - chain descriptions of both levels and the BIST description, each written by a
+       committed generator (:doc:`production_test`)
+   * - Sign-off
+     - the sign-off configuration of both levels, the specification's limits, the
+       recorded figures and the pending list
+
+Result of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Figures
+   * - ``dbf_partition``
+     - ``SIGNOFF PASS`` (29 passed), also under ``--release``
+     - setup +1.8 ps, hold +10.0 ps, die 14,724 um², 47.8 mW
+   * - ``washita_dbf``
+     - ``SIGNOFF FAIL`` (26 passed): a stale pending row (``clocks``) and the recorded
+       hold figure (``record``) fail; ``electrical`` and ``drc`` are open
+     - slack met in every mode and corner, hold +9.7 ps, die 86,428 um², 229.3 mW
+
+The top is therefore not signed off in release 1.0, and ``signoff run --release`` of the
+top was not run.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure (``release_1_0``)
+     - Cause
+   * - Slews at the top
+     - 34 pins over the limit at SS (24 at TT, 20 at FF), worst 0.88 ns at the test clock
+       mux
+     - ``test_mode`` and the partition scan pins run unbuffered about 120 to 200 um; the
+       repair does not buffer nets driven by a port or a partition pin
+   * - Flat clock skew
+     - 119.6 ps at SS against 100 ps
+     - the top's register groups spread about 97 ps and the partition's registers 83 ps;
+       hold is met in every mode
+   * - Scan wiring
+     - partition 3.29%, top 5.04% of signal wire against 3%
+     - branches to scan pins under the partition's memories; at the top, lockup hops in
+       the reorder buffer and the crossing links from the south ports
+   * - Top ``drc``
+     - open as a ``tool:`` row (``M4.W.3`` on supply via pads)
+     - sign-off takes the memories inside the partition's GDS without their pins; the
+       partition's own drc passes and ``make partition-memory-vias`` stands in
+   * - Memory timing
+     - every figure
+     - the memories have typical views only, used at every corner with a 10% derate, so
+       SS and FF timing through them is an estimate
+   * - Parasitics
+     - the three SPEF files are equal
+     - the kit's extraction rules hold one RC model
+   * - Pin buffers
+     - not in the flow
+     - ``pin_buffers.tcl`` is in the tree but left out of the placement hook, since its
+       double-width rule on the crossing nets stopped detailed routing
+   * - Test program files
+     - written before the release run
+     - the chain and BIST descriptions in ``doc/generated`` were generated from the final
+       databases of ``top_eco_05`` and the partition's ECO round, not from the release run

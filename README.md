@@ -25,38 +25,26 @@ notes are in [doc/integration.rst](doc/integration.rst). Runs are recorded in
 
 ## Status
 
-Release 1.0 is commit `1e44d2a`. Its `make signoff` from a clean checkout (record
-`release_1_0`) gives `SIGNOFF PASS dbf_partition` (also under `--release`) and `SIGNOFF
-FAIL washita_dbf`, so the top is not signed off. The top meets setup and hold in every
-mode and corner; its sign-off fails on a pending row that no longer covers a failure
-(port skew, now closed; row removed after the run) and on the recorded hold figure,
-and stays open on 34 slews (test clock mux, 0.88 ns at SS) and the drc `tool:` row.
-Flat skew (119.6 ps at SS) and scan wiring (partition 3.29%, top 5.04%) miss our own
-targets. Every open item stands in `signoff/pending` or in the record.
+Release 1.0 is commit `1e44d2a`, and its release run (`release_1_0`) gave `SIGNOFF PASS
+dbf_partition` (also under `--release`) and `SIGNOFF FAIL washita_dbf`. The top failed on
+a pending row that no longer covered a failure and on its recorded hold figure, both
+set right after the run. A second `make signoff` from a clean checkout of `b9e0b0e`
+(`signoff_02`) repeats the layout of both levels violation for violation and gives
+`SIGNOFF PASS dbf_partition` and `SIGNOFF OPEN washita_dbf`: the top meets setup and
+hold in every mode and corner, and all that fails stands on the pending list. The top
+is therefore not signed off. The items still open are these.
 
-The specification's limits now carry outline goals (partition at most 15,000 um²,
-top at most 88,000 um²) and cell plans corrected to synthesis at `TAPS` 3 (41,000 and
-38,000). The partition's routed database passes them: its whole `signoff` run ends
-with `SIGNOFF PASS dbf_partition`, 29 passed, die 14,724 um². The top's die is
-86,428 um². The top's flow has since changed for port skew and test-mode hold: the beam output
-registers get a clock leaf of their own (at the tree they went from 29 to 11 ps ahead of
-the port registers' mean, `top_place_06`), and the test-mode ECO round is the last
-stage of `make signoff`. That round, run to the end on the functional round's result of
-`top_eco_05` (`top_eco_06`), meets hold in every mode: `signoff run --only slack`
-passes (hold +9.2 ps, setup +5.3 ps) and flat timing meets hold at SS and FF. Buffers
-beside the ports and partition pins took the test clock mux's slew from 937 to 37 ps at
-global route, but detailed routing with them stopped at 240 violations, so
-`pin_buffers.tcl` is kept out of the placement hook until it routes, and the slews stay
-open. Flat skew at SS is still open: the tree builder balances the top's registers
-against the partitions' at FF.
+| Item | Figure (`signoff_02`) | Cause |
+|---|---|---|
+| Slews at the top (`electrical`) | 34 pins at SS, worst 0.88 ns at the test clock mux | `test_mode` and the partition scan pins run unbuffered about 120 to 200 um, and repair skips nets driven by a port or a partition pin. `pin_buffers.tcl` (`TOP_PIN_BUFFERS`) buffers them, but its route has not yet run to the end |
+| Top `drc` | `tool:` row, `M4.W.3` on supply via pads | the command takes the memories inside the partition's GDS without their pins; the partition's own drc passes and `make partition-memory-vias` stands in |
+| Flat clock skew | 119.6 ps at SS against 100 ps | the top's register groups spread about 97 ps and the partition's registers 83 ps (flat, four instances). Memory clock buffers (`CTS_TAP_BUFFERS`, `dbf_partition_cts_01`) take the partition's spread to 34 ps at global route, not yet in a `make signoff` |
+| Scan wiring | partition 3.29%, top 5.04% against 3% | branches to the partition's scan pins under its memories; at the top, lockup hops in the reorder buffer and the crossing links from the south ports |
 
-The `drc` item of the top stays open as a `tool:` row: the command takes the top's own
-memories as black boxes with their LEF pins, but not the memories inside the
-partition's GDS, so the partition's supply vias over their M4 pins read as lone M4
-pads (`M4.W.3`). The partition's own `signoff` run, which gives them their pins,
-passes drc. `make partition-memory-vias` stands in: it finds all 4,244 grid via M4 pads
-over the partition's memories inside a memory supply pin, and fails when the VSS pins are
-left out of its pin list.
+The drc row is open because the command cannot judge the nested memories: all 2,956
+`M4.W.3` markers were traced to supply via pads on the partitions' memory pins, in all
+four instances and over every memory type, and `make partition-memory-vias` finds all
+4,244 such pads inside a memory supply pin.
 
 The RTL is frozen at commit `b177200`. A later RTL change needs a reason from a report, a
 review or a failing test, and CI holds line and branch coverage at 90% at both levels.
@@ -125,8 +113,8 @@ routed database as a stage of its own. The round repairs and places in one sessi
 routes in another, which starts again from the pre-route database when the router stops
 with DRT-1231 (a pin without access point), after moving the blocked cell. `make
 top-eco-test` runs a second round at the top in the test modes (`flow_test.sdc`: test
-mode at 1, scan enable free) on the first round's result. It is not yet a stage of `make
-signoff` (run record `top_eco_05`).
+mode at 1, scan enable free) on the first round's result and then times the functional
+mode again, as the last stage of the top in `make signoff`.
 
 ## Layout
 
