@@ -152,3 +152,30 @@ checked by ``make bist-sequence``, whose rules expect good memories. The test fa
 three copies of the RTL with two macros' select, done and fail wiring swapped (the two
 library memories, the two sum memories and the two weight banks of each partition), on
 which every other run passed.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Netlist
+     - Result
+     - Run
+   * - Scan shift, ``make scan-partition``
+     - partition final netlist
+     - 8 chains of 495 and 496 flip-flops pass
+     - ``signoff_02``
+   * - Scan shift, ``make scan-top``
+     - top final netlist with the partition's
+     - 40 chains pass (top 651 and 652, partition chains with their retiming flop)
+     - ``signoff_02``
+   * - BIST, sign-off ``gatesim``
+     - top final netlist
+     - 22 of 22 bench runs pass, ``test=bist`` included (2,644 cycles for all 28 macros)
+     - ``signoff_02``
+   * - ``make bist-sequence``
+     - the ``test=bist`` runs above
+     - the runs follow the description step for step; the moved select code fails
+     - ``signoff_02``

@@ -50,32 +50,33 @@ The RTL is frozen at commit `b177200`. A later RTL change needs a reason from a 
 review or a failing test, and CI holds line and branch coverage at 90% at both levels.
 The retiming flops at the scan outputs are inserted by the flow, not the RTL.
 
-The figures come from the runs named in the last column (`runs/runs.csv`): the
-partition's from `dbf_partition_route_05` and its third ECO round (flow scripts of
-commit `ddbc108`, repeated on those of `48da4f1` with hand-off views written by those of `2c799b3`), the top's from `top_route_04`
-(commit `2c799b3`; sign-off, flat timing and scan after its ECO round, whose script is that of commit `84db36e`).
+The figures below come from `signoff_02` (commit `b9e0b0e`, `make signoff` from a clean
+checkout, 5 h 42 min at 12 threads), whose layout repeats `release_1_0`'s. Run rows are in
+`runs/runs.csv` and the record is `runs/signoff_02.rst`.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured (`signoff_02`) | Check |
 |---|---|---|---|
-| Core clock at SS with OCV | 941 ps | partition +1.8 ps in every mode; top +1.5 ps in every mode | `dbf_partition_route_05`, `top_route_04` sign-off |
-| Hold at SS and FF | met | partition +10.0 ps; top met at SS, -10.2 ps at FF in `shift` and `capture` on 6 endpoints of the AHB bridge's request (miss) | same |
-| Slew, capacitance, fanout | met | partition met; top 34 pins over the slew limit at SS, worst 0.89 ns on `test_mode` at the test clock mux (miss) | same |
+| Core clock at SS with OCV | 941 ps | partition +1.8 ps, top +6.1 ps, in every mode | sign-off `slack` |
+| Hold at SS and FF | met | partition +10.0 ps, top +9.7 ps, in every mode; flat timing met in every mode | sign-off `slack`, `make flat-timing` |
+| Other clocks and modes | `hclk` 250 MHz, `tck` 50 MHz, shift and capture at 100 MHz, BIST at core speed | met in `func`, `shift`, `capture` and `bist` at SS, TT and FF | sign-off `slack`, `sdc` |
+| I/O budgets and port skew | west 375 ps, east 425 ps, AHB 2.0 ns, south 40% | met at both levels | sign-off `clocks` |
+| Slew, capacitance, fanout | met | partition met; top 34 pins over the slew limit at SS, worst 0.88 ns at the test clock mux (open) | sign-off `electrical` |
 | Throughput | 500 samples per 1,000 cycles | 500 | bench `test=workload` |
-| Band switch | within 330 cycles | at most 303 in simulation, 328 by design | bench `test=band_switch` |
-| BIST of all 28 macros | under 40,000 cycles | 2,644 | bench `test=bist` |
-| Gate-level simulation | every bench run on the final netlist | 22 of 22 items at the top, BIST included | `top_route_04` sign-off |
-| Cells at `TAPS` 3 | partition 41,000, top 38,000 (plans corrected to the first synthesis) | partition 40,904 synthesized, 41,668 routed; top 37,049 synthesized, 41,231 routed | `dbf_partition_route_05`, `top_route_04` |
-| SLVT share | at most 28% | partition 16.5%, top 3.0% | `make targets-top` on `top_route_04` |
-| Partition floorplan | 1.2:1 at 54% routed, die at most 15,000 um² | 132.936 x 110.760 um (14,724 um²), 54.2% routed | `make partition-targets` on `dbf_partition_route_05` |
-| Top floorplan | 1.5:1, channels under 12 um, M7, die at most 88,000 um² | 360.072 x 240.030 um (86,428 um²), channels of 9.91 to 10 um, nothing routed above M7 | `make targets-top` on `top_route_04` |
-| Clock insertion, flat | 595 ps | 499.6 ps at the latest sink, SS | `make flat-timing` on `top_route_04` |
-| Clock skew, flat | 100 ps | 119.4 ps at SS (miss), 88.9 ps at FF: the top's registers spread 98.5 ps and sit 40.6 ps after the partitions' at SS | same |
-| IR drop | top 1.9%, partition 0.5% | partition 0.38% (VDD) and 0.32% (VSS); top 1.23% (VDD) and 1.67% (VSS) | `dbf_partition_route_05`, `top_route_04` sign-off |
-| Scan chains | 8 a level, at most 1,000 flops, within 5% | partition 8 of 495 and 496, top 8 of 651 and 652 with 984 lockup latches, and a retiming flop at each partition chain's output; shift simulation of the final netlists passes on all 40 chains | `make scan-partition scan-top` on `top_route_04` |
-| Scan wiring | under 3% of signal wire | partition 3.29%, top 5.05% (misses) | `make scan-partition` on `dbf_partition_route_05`, `make scan-top` on `top_route_04` |
-| Hold buffers | counted | partition 1,311 from the flow and 17 from the ECO round; top 162 at placement, 1,018 after the tree, 76 at global route | `dbf_partition_route_05`, `top_route_04` |
-| Mutants | 85% of 30, 70% of 20 control | partition 27/30 and 19/20, top 29/30 and 17/20 | `make ci` |
-| Coverage | 90% of lines and branches | partition 99.5% and 99.4%, top 99.4% and 99.3% | `make ci` |
+| Band switch | within 330 cycles | at most 321 in simulation | bench `test=band_switch` |
+| BIST of all 28 macros | under 40,000 cycles, passing on the final netlist | 2,644 cycles; passes in gate-level simulation, sequence as described | sign-off `gatesim`, `make bist-sequence` |
+| Cells at `TAPS` 3 | partition 41,000, top 38,000 | partition 40,904 synthesized, 41,685 placed; top 37,049 synthesized, 41,414 placed | sign-off `design`, `placement` |
+| SLVT share | at most 28% | partition 16.5%, top 3.0% | `make targets-top` |
+| Partition floorplan | 1.2:1 at 54%, M6, die at most 15,000 um² | 132.936 x 110.760 um (14,724 um²), 54.2% | `make partition-targets`, sign-off `goals` |
+| Top floorplan | 1.5:1, channels under 12 um, M7, die at most 88,000 um² | 360.072 x 240.030 um (86,428 um²), channels of 9.91 to 10 um, nothing routed above M7 | `make targets-top`, sign-off `goals` |
+| M8 and M9 | power only | no signal above M7 | `make targets-top` |
+| Clock insertion, flat | 595 ps | 498.9 ps at SS, 341.7 ps at FF | `make flat-timing` |
+| Clock skew, flat | 100 ps | 119.6 ps at SS (miss), 88.5 ps at FF | `make flat-timing` |
+| IR drop | 3% shared: top 1.9%, partition 0.5% | partition 0.38% (VDD), 0.32% (VSS); top 1.23% (VDD), 1.67% (VSS) | sign-off `ir` |
+| Scan chains | 8 a level, at most 1,000 flops, within 5% | partition 8 of 495 and 496 with 75 lockup latches, top 8 of 651 and 652 with 984; shift simulation passes on all 40 chains | `make scan-partition scan-top` |
+| Scan wiring | under 3% of signal wire | partition 3.29%, top 5.04% (misses) | same |
+| Hold buffers | counted | partition 331, 853, 110 and 17; top 162, 1,033, 76, 117 and 43 (placement, tree, global route, ECO, test-mode round) | flow logs |
+| Mutants | 85% of 30, 70% of 20 control | partition 90% and 95%, top 96.7% and 85% | sign-off `mutants` |
+| Coverage | 90% of lines and branches | partition 99.5% and 99.4%, top 99.6% and 99.6% | sign-off `coverage` |
 
 Every timing figure uses the memories' typical-only views with a 10% derate. The cell
 estimates of the plan are far below the design at the smallest allowed `TAPS`; the
