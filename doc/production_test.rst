@@ -173,7 +173,7 @@ Results
      - ``signoff_02``
    * - BIST, sign-off ``gatesim``
      - top final netlist
-     - 22 of 22 bench runs pass, ``test=bist`` included (2,644 cycles for all 28 macros)
+     - 24 of 24 items pass, ``test=bist`` included (2,644 cycles for all 28 macros)
      - ``signoff_02``
    * - ``make bist-sequence``
      - the ``test=bist`` runs above

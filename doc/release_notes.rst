@@ -100,3 +100,30 @@ Known limitations
      - written before the release run
      - the chain and BIST descriptions in ``doc/generated`` were generated from the final
        databases of ``top_eco_05`` and the partition's ECO round, not from the release run
+
+After release 1.0
+-----------------
+
+``signoff_02`` is a ``make signoff`` from a clean checkout of ``b9e0b0e``, which
+adds the bench's ``test=bist_faults``, records the top's hold figure that the
+release run measured and removes the stale pending row. It repeats release 1.0's
+layout of both levels exactly and gives ``SIGNOFF PASS dbf_partition`` and
+``SIGNOFF OPEN washita_dbf``, with only the slews and the drc ``tool:`` row open
+at the top. The hand-off views and the test program files now come from that run.
+
+Two options in the flow are off by default and not yet in a ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Option
+     - What it does
+     - Where it stands
+   * - ``TOP_PIN_BUFFERS``
+     - buffers beside the top's ports and partition pins, with a spacing-only rule
+       on the crossing scan nets
+     - global route clean (``top_place_07``), detailed route not run to the end
+   * - ``CTS_TAP_BUFFERS``
+     - clock buffers of their own for the partition's memories and chain end latches
+     - partition spread 76.1 to 34.4 ps at global route; its sign-off fails IR drop
+       by 0.003% at a memory clock buffer (``dbf_partition_cts_01``)
