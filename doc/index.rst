@@ -10,3 +10,4 @@ Washita-DBF
    design_review
    verification
    production_test
+   release_notes
