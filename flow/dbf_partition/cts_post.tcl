@@ -109,6 +109,7 @@ puts "Free-running tree nets: [llength $tree_nets]"
 set macro_lead 40.0
 set tap_buffers [expr {[info exists ::env(CTS_TAP_BUFFERS)] && $::env(CTS_TAP_BUFFERS)}]
 set clock_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set tap_offset 5.0
 set tapped [dict create]
 set macro_taps [dict create]
 foreach entry $::macro_clock_pins {
@@ -138,7 +139,12 @@ dict for {macro_name pins} $tapped {
 
   set buffer_delay 0.0
   if {$tap_buffers} {
-    lassign [tap_buffer macro_clock_[dict size $macro_taps] $clock_master [expr {round($pin_x * $dbu)}] \
+    # Buffer a few microns into the rows, away from the macro. At the row end
+    # beside its memory one read 0.503% of drop at sign-off (dbf_partition_cts_01).
+    set macro_box [$macro getBBox]
+    set outward [expr {$pin_x * $dbu - [$macro_box xMin] < [$macro_box xMax] - $pin_x * $dbu ? -1 : 1}]
+    set buffer_x [expr {$pin_x + $outward * $tap_offset}]
+    lassign [tap_buffer macro_clock_[dict size $macro_taps] $clock_master [expr {round($buffer_x * $dbu)}] \
       [expr {round($pin_y * $dbu)}] [lmap pin $pins { $macro findITerm $pin }] [lindex $tree_nets 0 0]] buffer buffer_delay
   }
 
