@@ -95,6 +95,9 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
 # Register groups' delay chains trimmed to the partitions' register mean at
 # SS plus this (ps, cts_balance.tcl); empty: as the builder left them
 export CTS_BALANCE_OFFSET ?=
+# Gated groups and partition clock pins retapped to the free-running
+# registers' mean (cts_groups.tcl)
+export CTS_GROUP_TAPS ?= 0
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Final

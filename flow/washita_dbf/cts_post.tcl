@@ -170,6 +170,9 @@ proc place_taps {taps label} {
 if {$::env(CTS_BALANCE_OFFSET) ne ""} {
     source [file join [file dirname [info script]] cts_balance.tcl]
 }
+if {$::env(CTS_GROUP_TAPS)} {
+    source [file join [file dirname [info script]] cts_groups.tcl]
+}
 
 # The AHB half is listed under core_clk too, through the mux's test input.
 set ahb_pins [register_clock_pins hclk]
