@@ -210,6 +210,9 @@ These came from the routed top, after the review, and are tracked the same way.
        the partition's own register spread (83 ps at SS) keep flat skew near 110 ps. Most
        of the partition's spread came from its memory clock pins (25 fF each) hung on
        finished tree nets: with buffers of their own (``CTS_TAP_BUFFERS``,
-       ``dbf_partition_cts_01``) it fell from 76.1 to 34.4 ps at global route. The
-       option stays off until a partition rebuild carries it to sign-off.
+       ``dbf_partition_cts_01``) it fell from 76.1 to 34.4 ps at global route, and the
+       rebuilt partition passes sign-off with 41.5 ps of skew (``dbf_partition_cts_02``,
+       option now on). A fourth attempt on the top moved its late gates and leaves up
+       their own clock paths, and the loaded upper nets made other registers later
+       (``top_cts_02``); delay buffers ahead of the early groups alone are an option.
      - ``make flat-timing``

@@ -111,7 +111,8 @@ layout of both levels exactly and gives ``SIGNOFF PASS dbf_partition`` and
 ``SIGNOFF OPEN washita_dbf``, with only the slews and the drc ``tool:`` row open
 at the top. The hand-off views and the test program files now come from that run.
 
-Two options in the flow are off by default and not yet in a ``make signoff``:
+The flow options below came after release 1.0. None of them is yet in a
+``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -119,11 +120,17 @@ Two options in the flow are off by default and not yet in a ``make signoff``:
    * - Option
      - What it does
      - Where it stands
-   * - ``TOP_PIN_BUFFERS``
+   * - ``TOP_PIN_BUFFERS`` (off)
      - buffers beside the top's ports and partition pins, with a spacing-only rule
        on the crossing scan nets
      - global route clean (``top_place_07``), detailed route not run to the end
-   * - ``CTS_TAP_BUFFERS``
-     - clock buffers of their own for the partition's memories and chain end latches
-     - partition spread 76.1 to 34.4 ps at global route; its sign-off fails IR drop
-       by 0.003% at a memory clock buffer (``dbf_partition_cts_01``)
+   * - ``CTS_TAP_BUFFERS`` (on)
+     - clock buffers of their own for the partition's memories and chain end latches,
+       placed 5 um into the rows
+     - partition ``SIGNOFF PASS`` on its own, sign-off skew 41.5 ps against 81.8 ps
+       (``dbf_partition_cts_02``); the first try failed IR drop by 0.003% at a
+       row-end buffer (``dbf_partition_cts_01``)
+   * - ``CTS_GROUP_TAPS`` (off)
+     - delay buffers ahead of the top's early clock gates, leaves and partition
+       clock pins
+     - judged at the tree stage only (``top_cts_02``)

@@ -77,3 +77,4 @@ dbf_partition_cts_01,dbf_partition,full partition run with CTS_TAP_BUFFERS=1 (co
 signoff_02,dbf_partition,make signoff of b9e0b0e from a clean checkout; SIGNOFF PASS,1.8,0,10.0,0,0,5550,41685,signoff_02.rst
 signoff_02,washita_dbf,make signoff of b9e0b0e from a clean checkout; SIGNOFF OPEN (electrical and drc tool row open),6.1,0,9.7,0,2956,5830,41414,signoff_02.rst
 dbf_partition_cts_02,dbf_partition,full partition run with CTS_TAP_BUFFERS=1 and memory clock buffers 5 um into the rows; SIGNOFF PASS,9.0,0,9.0,0,0,5503,41176,dbf_partition_cts_02.rst
+top_cts_02,washita_dbf,global route with TOP_PIN_BUFFERS=1 and CTS_GROUP_TAPS=1 on the views of dbf_partition_cts_02 (top registers 431.7 to 512.3 ps at SS),0.002,,-15.7,0,,,,top_cts_02.rst

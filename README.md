@@ -38,8 +38,13 @@ is therefore not signed off. The items still open are these.
 |---|---|---|
 | Slews at the top (`electrical`) | 34 pins at SS, worst 0.88 ns at the test clock mux | `test_mode` and the partition scan pins run unbuffered about 120 to 200 um, and repair skips nets driven by a port or a partition pin. `pin_buffers.tcl` (`TOP_PIN_BUFFERS`) buffers them, but its route has not yet run to the end |
 | Top `drc` | `tool:` row, `M4.W.3` on supply via pads | the command takes the memories inside the partition's GDS without their pins; the partition's own drc passes and `make partition-memory-vias` stands in |
-| Flat clock skew | 119.6 ps at SS against 100 ps | the top's register groups spread about 97 ps and the partition's registers 83 ps (flat, four instances). Memory clock buffers (`CTS_TAP_BUFFERS`, `dbf_partition_cts_01`) take the partition's spread to 34 ps at global route, not yet in a `make signoff` |
+| Flat clock skew | 119.6 ps at SS against 100 ps | the top's register groups spread about 97 ps and the partition's registers 83 ps (flat, four instances). Memory clock buffers (`CTS_TAP_BUFFERS`, now on) take the partition's sign-off skew from 81.8 to 41.5 ps (`dbf_partition_cts_02`, `SIGNOFF PASS`), not yet in a `make signoff`; the top's spread is still open |
 | Scan wiring | partition 3.29%, top 5.04% against 3% | branches to the partition's scan pins under its memories; at the top, lockup hops in the reorder buffer and the crossing links from the south ports |
+
+After `signoff_02` the partition's memory clock buffers were moved 5 um into the rows
+and `CTS_TAP_BUFFERS` was turned on (`dbf_partition_cts_02`). That partition gives
+`SIGNOFF PASS dbf_partition` on its own with IR drop 0.30%, setup +9.0 ps and hold
++9.0 ps. The figures below stay `signoff_02`'s until a `make signoff` carries it.
 
 The drc row is open because the command cannot judge the nested memories: all 2,956
 `M4.W.3` markers were traced to supply via pads on the partitions' memory pins, in all
