@@ -60,6 +60,11 @@ The drc markers are the same 2,956 as in ``signoff_01`` and ``top_eco_05``'s
 retry, so the ``tool:`` row stands. ``record`` and ``clocks``, which failed in
 ``release_1_0``, pass. The top is not signed off, so ``--release`` was not run.
 
+The drc check was later run again on this run's top alone (``signoff run
+signoff/washita_dbf.toml --only drc -j 3``, signoff 1.6d, 54 minutes). It gave the
+same result, 3 of 4 items passed and the same 2,956 ``M4.W.3`` markers, so the row
+stays a ``tool:`` row.
+
 Project checks
 --------------
 
