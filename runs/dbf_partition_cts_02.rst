@@ -74,6 +74,11 @@ result at 4 threads (excerpt in ``runs/excerpts/dbf_partition_cts_02_signoff.txt
      - 92.7 to 135.0 (128.42)
      - 94.4 to 139.5 (128.47)
 
+.. image:: dbf_partition_cts_02.png
+
+The picture is the routed partition of this run, drawn by ``make
+partition-picture`` from its final database.
+
 The view figures count every register behind the clock pin, latches too,
 so they run wider than sign-off's skew. The latest register in the view sits
 13.6 ps later than in ``dbf_partition_cts_01``. It was not traced; the end
