@@ -22,3 +22,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "Macro clock pins off the tree: [llength $::macro_clock_pins]"
+
+# Chains ordered again on the legal placement (SCAN_REORDER)
+if {[info exists ::env(SCAN_REORDER)] && $::env(SCAN_REORDER)} {
+  source $::env(COMMON_FLOW_DIR)/scan_reorder.tcl
+}
