@@ -42,6 +42,9 @@ class ScanLoads:
             return True
         if pin == "D" and LATCH.match(master.getName()):
             return True
+        # a retiming flop takes the bit on D and SI alike
+        if pin == "D" and inst.findITerm("SI") is not None and inst.findITerm("SI").getNet() == iterm.getNet():
+            return True
         if master.isBlock() and pin.startswith("scan_in["):
             return True
         if BUFFER.match(master.getName()):
