@@ -31,15 +31,16 @@ proc scan_reorder::is_buffer {inst} {
   return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }
 
-# Next chain element on a net: {flop inst} {latch inst} {out bterm} or
-# {stop reason}; buffers passed on the way are noted for clean-up
+# Next chain element on a net and the pin that leads to it: {flop inst pin},
+# {latch inst pin}, {out bterm pin} or {stop reason}; buffers passed on the
+# way are noted for clean-up
 proc scan_reorder::next {net} {
   variable out_port
   variable buffers
   set found {}
   foreach bterm [$net getBTerms] {
     if {[$bterm getIoType] eq "OUTPUT" && [string match "$out_port\\\[*" [$bterm getName]]} {
-      lappend found [list out $bterm]
+      lappend found [list out $bterm $bterm]
     }
   }
   foreach iterm [$net getITerms] {
@@ -50,16 +51,16 @@ proc scan_reorder::next {net} {
     set pin [[$iterm getMTerm] getName]
     set master [[$inst getMaster] getName]
     if {$pin eq "SI" && [$inst findITerm SE] ne "NULL"} {
-      lappend found [list flop $inst]
+      lappend found [list flop $inst $iterm]
     } elseif {$pin eq "D" && [string match DLL* $master]} {
-      lappend found [list latch $inst]
+      lappend found [list latch $inst $iterm]
     } elseif {[is_buffer $inst]} {
       set out [[$inst findITerm Y] getNet]
       if {$out ne "NULL"} {
         set behind [next $out]
         if {[lindex $behind 0] ne "none"} {
           lappend buffers $inst
-          lappend found $behind
+          lappend found [list {*}[lrange $behind 0 1] $iterm]
         }
       }
     } elseif {[string match INV* $master]} {
@@ -190,22 +191,27 @@ for {set k 0} {$k < $scan_reorder::chains} {incr k} {
     error "scan_reorder.tcl: no net on $scan_reorder::in_port\[$bit\]"
   }
   # A run: start pin, flops in order, end pin
-  set start [list port $bterm]
+  # A run: the net into its first SI, its flops, the pin that its last QN
+  # drives; buffers at either end stay
   set flops {}
   set net [$bterm getNet]
   set count 0
   while {1} {
-    lassign [scan_reorder::next $net] kind object
+    lassign [scan_reorder::next $net] kind object pin
     if {$kind eq "flop"} {
+      if {![llength $flops]} {
+        set start [[$object findITerm SI] getNet]
+      }
       lappend flops $object
       set net [[$object findITerm QN] getNet]
       incr count
     } elseif {$kind eq "latch" || $kind eq "out"} {
-      lappend scan_reorder::runs [list $k $start $flops [list $kind $object]]
+      if {[llength $flops]} {
+        lappend scan_reorder::runs [list $k $start $flops $pin]
+      }
       if {$kind eq "out"} {
         break
       }
-      set start [list latch $object]
       set flops {}
       set net [[$object findITerm Q] getNet]
     } else {
@@ -232,33 +238,28 @@ foreach run $scan_reorder::runs {
   array unset scan_reorder::box
   array unset scan_reorder::si
   array unset scan_reorder::members
-  lassign $start kind object
-  set pin [expr {$kind eq "port" ? $object : [$object findITerm Q]}]
-  if {$kind eq "port"} {
-    set box [$object getBBox]
-    set x [expr {double([$box xCenter]) / $scan_reorder::dbu}]
-    set y [expr {double([$box yCenter]) / $scan_reorder::dbu}]
-  } else {
-    lassign [scan_reorder::xy $pin] x y
+  # start: the driver of the net into the first SI
+  set x ""
+  foreach iterm [$start getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [scan_reorder::xy $iterm] x y
+    }
+  }
+  if {$x eq ""} {
+    foreach bterm [$start getBTerms] {
+      set box [$bterm getBBox]
+      set x [expr {double([$box xCenter]) / $scan_reorder::dbu}]
+      set y [expr {double([$box yCenter]) / $scan_reorder::dbu}]
+    }
   }
   set scan_reorder::box(start) [list $x $y $x $y]
-  lassign $end kind object
-  if {$kind eq "latch"} {
-    set end_pin [$object findITerm D]
+  set end_pin $end
+  if {[string match *dbBTerm* $end_pin]} {
+    set box [$end_pin getBBox]
+    set scan_reorder::si(end) [list [expr {double([$box xCenter]) / $scan_reorder::dbu}] [expr {double([$box yCenter]) / $scan_reorder::dbu}]]
   } else {
-    # the port's own buffer
-    set end_pin NULL
-    foreach iterm [[$object getNet] getITerms] {
-      if {[$iterm isOutputSignal] && [scan_reorder::is_buffer [$iterm getInst]]} {
-        set end_pin [[$iterm getInst] findITerm A]
-      }
-    }
-    if {$end_pin eq "NULL"} {
-      puts "scan_reorder.tcl: [$object getName] has no buffer, run left as it is"
-      continue
-    }
+    set scan_reorder::si(end) [scan_reorder::xy $end_pin]
   }
-  set scan_reorder::si(end) [scan_reorder::xy $end_pin]
   set order [list start]
   for {set i 0} {$i < [llength $flops]} {incr i} {
     set flop [lindex $flops $i]
@@ -284,8 +285,7 @@ foreach run $scan_reorder::runs {
   set scan_reorder::after [expr {$scan_reorder::after + $new}]
   incr scan_reorder::moved
 
-  lassign $start kind object
-  set data [expr {$kind eq "latch" ? [[$object findITerm Q] getNet] : [$object getNet]}]
+  set data $start
   foreach node [lrange $new_order 1 end-1] {
     set flop [lindex $scan_reorder::members($node) 0]
     set si [$flop findITerm SI]

@@ -91,6 +91,9 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size 12 -sink_clustering_max_diameter 40 -buf_list BUFx12f_ASAP7_75t_SL
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_pre.tcl
+# Own chains ordered again on the legal placement (scan_reorder.tcl,
+# dbf_partition_scan_01)
+export SCAN_REORDER ?= 0
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
 # Register groups' delay chains trimmed to the partitions' register mean at
 # SS plus this (ps, cts_balance.tcl); empty: as the builder left them

@@ -43,3 +43,8 @@ foreach entry [concat $macro_clock_pins $mux_test_pins] {
     [[$block findInst $inst_name] findITerm $pin_name] disconnect
 }
 puts "cts_pre.tcl: [llength $macro_clock_pins] memory clock pins and the test clock mux input off core_clk"
+
+# Chains ordered again on the legal placement (SCAN_REORDER)
+if {[info exists ::env(SCAN_REORDER)] && $::env(SCAN_REORDER)} {
+    source $::env(COMMON_FLOW_DIR)/scan_reorder.tcl
+}
