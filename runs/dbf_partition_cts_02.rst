@@ -20,9 +20,15 @@ Run
 
 The partition was built with the change and the option on, from the
 ``signoff_02`` database's inputs at 12 threads (clone of ``ee8b44b`` with the
-change, 09:35 to 10:38). Synthesis, floorplan and placement repeat
-``signoff_02``'s exactly (``3_6_place_repair_timing.odb`` has the same
-SHA-1), so only the tree stage and what follows differ. The hand-off views
+change, 09:35 to 10:38). Synthesis, floorplan and detailed placement repeat
+``signoff_02``'s exactly (``3_5_place_dp.odb`` has the same SHA-1). The tree
+stage, however, started from ``3_5_place_dp.odb`` and not from the placement
+repair's ``3_6_place_repair_timing.odb`` as ``make signoff`` does: that file
+was a copy from ``signoff_02``'s build, older than the rebuilt detailed
+placement, so ORFS copied ``3_5_place_dp.odb`` over ``3_place.odb`` (line
+``cp .../3_5_place_dp.odb .../3_place.odb`` in the run's log). The run
+therefore leaves out the placement stage's setup repair, and its figures
+stand for the tree change only, not for a ``make signoff``. The hand-off views
 were written, and ``signoff run signoff/dbf_partition.toml`` was run on the
 result at 4 threads (excerpt in ``runs/excerpts/dbf_partition_cts_02_signoff.txt``).
 
