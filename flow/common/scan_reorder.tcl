@@ -3,11 +3,12 @@
 # scan_stitch.tcl orders the chains after global placement by the distance
 # from each QN to the next SI. What the scan wiring costs is only the wire
 # that an SI adds to its launching flop's net, and most of those nets run on
-# to functional loads. Here each run of flops between two chain elements that
-# stay (ports, lockup latches) is ordered again by the distance from an SI to
-# the box of the launching net's functional pins. A run keeps its flops, so
-# its clock branch and its lockup latches stay as they are. Buffers left with
-# no load are removed.
+# to functional loads. Here the runs of flops between two chain elements that
+# stay (ports, lockup latches) are ordered again by the distance from an SI to
+# the box of the launching net's other pins (scan_reorder.py). A flop may move
+# to another run, in any chain, only if that run is on its own clock branch,
+# so the lockup latches stay where they are. Buffers left with no load are
+# removed.
 
 namespace eval scan_reorder {
   variable block [ord::get_db_block]
@@ -17,7 +18,6 @@ namespace eval scan_reorder {
   variable out_port [expr {[info exists ::env(SCAN_OUT)] ? $::env(SCAN_OUT) : "scan_out"}]
   variable first_bit [expr {[info exists ::env(SCAN_FIRST_BIT)] ? $::env(SCAN_FIRST_BIT) : 0}]
   variable sync_first [expr {[info exists ::env(SCAN_SYNC_FIRST)] ? $::env(SCAN_SYNC_FIRST) : "*_sync*meta*"}]
-  variable window 80
   variable buffers {}
 }
 
@@ -105,80 +105,21 @@ proc scan_reorder::qbox {flop} {
   return [list $x0 $y0 $x1 $y1]
 }
 
-# Link cost: SI of b outside the launching box of a
-proc scan_reorder::cost {a b} {
-  variable box
-  variable si
-  lassign $box($a) x0 y0 x1 y1
-  lassign $si($b) x y
-  return [expr {max($x0 - $x, 0.0, $x - $x1) + max($y0 - $y, 0.0, $y - $y1)}]
-}
-
-proc scan_reorder::path_cost {order} {
-  set total 0.0
-  foreach a [lrange $order 0 end-1] b [lrange $order 1 end] {
-    set total [expr {$total + [cost $a $b]}]
-  }
-  return $total
-}
-
-# 2-opt and segment moves inside a window, ends fixed; costs are asymmetric,
-# so a reversed stretch is costed link by link
-proc scan_reorder::improve {order} {
-  variable window
-  set n [llength $order]
-  for {set pass 0} {$pass < 40} {incr pass} {
-    set moves 0
-    for {set i 0} {$i < $n - 3} {incr i} {
-      set a [lindex $order $i]
-      set b [lindex $order [expr {$i + 1}]]
-      set ab [cost $a $b]
-      set forward 0.0
-      set backward 0.0
-      set last [expr {min($n - 2, $i + $window)}]
-      for {set j [expr {$i + 2}]} {$j <= $last} {incr j} {
-        set p [lindex $order [expr {$j - 1}]]
-        set c [lindex $order $j]
-        set d [lindex $order [expr {$j + 1}]]
-        set forward [expr {$forward + [cost $p $c]}]
-        set backward [expr {$backward + [cost $c $p]}]
-        set old [expr {$ab + $forward + [cost $c $d]}]
-        set new [expr {[cost $a $c] + $backward + [cost $b $d]}]
-        if {$new < $old - 1e-6} {
-          set order [lreplace $order [expr {$i + 1}] $j {*}[lreverse [lrange $order [expr {$i + 1}] $j]]]
-          incr moves
-          break
-        }
+# Clock net behind buffers and inverters
+proc scan_reorder::branch {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
       }
     }
-    foreach length {1 2 3} {
-      for {set i 1} {$i + $length < $n} {incr i} {
-        set end [expr {$i + $length - 1}]
-        set head [lindex $order $i]
-        set tail [lindex $order $end]
-        set before [lindex $order [expr {$i - 1}]]
-        set after [lindex $order [expr {$end + 1}]]
-        set saved [expr {[cost $before $head] + [cost $tail $after] - [cost $before $after]}]
-        set segment [lrange $order $i $end]
-        set rest [lreplace $order $i $end]
-        set from [expr {max(1, $i - $window)}]
-        set to [expr {min([llength $rest] - 1, $i + $window)}]
-        for {set k $from} {$k <= $to} {incr k} {
-          set p [lindex $rest [expr {$k - 1}]]
-          set q [lindex $rest $k]
-          if {[cost $p $head] + [cost $tail $q] - [cost $p $q] < $saved - 1e-6} {
-            set order [linsert $rest $k {*}$segment]
-            incr moves
-            break
-          }
-        }
-      }
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} {
+      return [$net getName]
     }
-    if {!$moves} {
-      break
-    }
+    set net [[$driver findITerm A] getNet]
   }
-  return $order
 }
 
 # Chains traced from their ports
@@ -222,79 +163,84 @@ for {set k 0} {$k < $scan_reorder::chains} {incr k} {
   }
 }
 
-# Reorder each run and connect it again
-set scan_reorder::before 0.0
-set scan_reorder::after 0.0
-set scan_reorder::moved 0
-set scan_reorder::flops 0
+# Runs and nodes for scan_reorder.py: a node is a flop, or a synchronizer's
+# two stages, which only move together and stay in their run
+set work [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "."}]
+set runs_file [file join $work scan_reorder_runs.txt]
+set orders_file [file join $work scan_reorder_orders.txt]
+set stream [open $runs_file w]
+set index 0
+set node_count 0
 foreach run $scan_reorder::runs {
   lassign $run k start flops end
-  # a run that ends on a synchronizer's first stage is left as it is
-  if {[llength $flops] < 3 || [string match $scan_reorder::sync_first [[lindex $flops end] getName]]} {
-    continue
+  set frozen [expr {[string match $scan_reorder::sync_first [[lindex $flops end] getName]]}]
+  set branches [lsort -unique [lmap flop $flops {scan_reorder::branch $flop}]]
+  if {[llength $branches] != 1} {
+    set frozen 1
   }
-  incr scan_reorder::flops [llength $flops]
-  # Nodes: a flop, or a synchronizer's two stages
-  array unset scan_reorder::box
-  array unset scan_reorder::si
-  array unset scan_reorder::members
-  # start: the driver of the net into the first SI
   set x ""
   foreach iterm [$start getITerms] {
     if {[$iterm isOutputSignal]} {
       lassign [scan_reorder::xy $iterm] x y
     }
   }
-  if {$x eq ""} {
-    foreach bterm [$start getBTerms] {
-      set box [$bterm getBBox]
-      set x [expr {double([$box xCenter]) / $scan_reorder::dbu}]
-      set y [expr {double([$box yCenter]) / $scan_reorder::dbu}]
-    }
+  foreach bterm [$start getBTerms] {
+    set box [$bterm getBBox]
+    set x [expr {double([$box xCenter]) / $scan_reorder::dbu}]
+    set y [expr {double([$box yCenter]) / $scan_reorder::dbu}]
   }
-  set scan_reorder::box(start) [list $x $y $x $y]
-  set end_pin $end
-  if {[string match *dbBTerm* $end_pin]} {
-    set box [$end_pin getBBox]
-    set scan_reorder::si(end) [list [expr {double([$box xCenter]) / $scan_reorder::dbu}] [expr {double([$box yCenter]) / $scan_reorder::dbu}]]
+  if {[string match *dbBTerm* $end]} {
+    set box [$end getBBox]
+    set end_xy [list [expr {double([$box xCenter]) / $scan_reorder::dbu}] [expr {double([$box yCenter]) / $scan_reorder::dbu}]]
   } else {
-    set scan_reorder::si(end) [scan_reorder::xy $end_pin]
+    set end_xy [scan_reorder::xy $end]
   }
-  set order [list start]
+  set scan_reorder::run_start(r$index) $start
+  set scan_reorder::run_end(r$index) $end
+  puts $stream [format "run r%d %d %s %d %.4f %.4f %.4f %.4f" $index $k [lindex $branches 0] $frozen $x $y {*}$end_xy]
   for {set i 0} {$i < [llength $flops]} {incr i} {
     set flop [lindex $flops $i]
-    set node $i
-    set scan_reorder::members($node) [list $flop]
-    if {[string match $scan_reorder::sync_first [$flop getName]]} {
+    set members [list $flop]
+    if {[string match $scan_reorder::sync_first [$flop getName]] && $i + 1 < [llength $flops]} {
       incr i
-      lappend scan_reorder::members($node) [lindex $flops $i]
+      lappend members [lindex $flops $i]
     }
-    set scan_reorder::si($node) [scan_reorder::xy [$flop findITerm SI]]
-    set scan_reorder::box($node) [scan_reorder::qbox [lindex $scan_reorder::members($node) end]]
-    lappend order $node
+    set scan_reorder::members(n$node_count) $members
+    lassign [scan_reorder::xy [$flop findITerm SI]] sx sy
+    puts $stream [format "node n%d r%d %d %d %.4f %.4f %.4f %.4f %.4f %.4f" $node_count $index \
+      [expr {[llength $members] > 1}] [llength $members] $sx $sy {*}[scan_reorder::qbox [lindex $members end]]]
+    incr node_count
   }
-  lappend order end
-  set old [scan_reorder::path_cost $order]
-  set new_order [scan_reorder::improve $order]
-  set new [scan_reorder::path_cost $new_order]
-  set scan_reorder::before [expr {$scan_reorder::before + $old}]
-  if {$new >= $old - 1e-6} {
-    set scan_reorder::after [expr {$scan_reorder::after + $old}]
-    continue
-  }
-  set scan_reorder::after [expr {$scan_reorder::after + $new}]
-  incr scan_reorder::moved
+  incr index
+}
+close $stream
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+puts [exec $python [file join [file dirname [info script]] scan_reorder.py] $runs_file $orders_file]
 
-  set data $start
-  foreach node [lrange $new_order 1 end-1] {
-    set flop [lindex $scan_reorder::members($node) 0]
-    set si [$flop findITerm SI]
+# Each run connected again in its new order
+set stream [open $orders_file]
+set placed 0
+while {[gets $stream line] >= 0} {
+  set nodes [lassign $line keyword run]
+  if {$keyword ne "run" || ![info exists scan_reorder::run_start($run)]} {
+    error "scan_reorder.tcl: unparsed line in $orders_file: $line"
+  }
+  set data $scan_reorder::run_start($run)
+  foreach node $nodes {
+    set members $scan_reorder::members($node)
+    set si [[lindex $members 0] findITerm SI]
     $si disconnect
     $si connect $data
-    set data [[[lindex $scan_reorder::members($node) end] findITerm QN] getNet]
+    set data [[[lindex $members end] findITerm QN] getNet]
+    incr placed
   }
-  $end_pin disconnect
-  $end_pin connect $data
+  set end $scan_reorder::run_end($run)
+  $end disconnect
+  $end connect $data
+}
+close $stream
+if {$placed != $node_count} {
+  error "scan_reorder.tcl: $placed of $node_count nodes connected again"
 }
 
 # Buffers left without a load
@@ -328,6 +274,5 @@ while {$changed} {
   set scan_reorder::buffers $kept
 }
 
-puts [format "Scan reorder: %d runs of %d flops, %d reordered, %d chains left alone, %d buffers removed, link cost %.0f -> %.0f um" \
-  [llength $scan_reorder::runs] $scan_reorder::flops $scan_reorder::moved $scan_reorder::skipped $scan_reorder::removed \
-  $scan_reorder::before $scan_reorder::after]
+puts [format "Scan reorder: %d runs, %d nodes, %d chains left alone, %d buffers removed" \
+  [llength $scan_reorder::runs] $node_count $scan_reorder::skipped $scan_reorder::removed]
