@@ -216,3 +216,17 @@ These came from the routed top, after the review, and are tracked the same way.
        their own clock paths, and the loaded upper nets made other registers later
        (``top_cts_02``); delay buffers ahead of the early groups alone are an option.
      - ``make flat-timing``
+   * - L4
+     - Scan wiring read 3.29% in the partition and 5.04% at the top against 3%. The
+       chains were ordered after global placement by QN-to-SI distance, while the
+       check counts only the wire that an SI adds to its launching net. The check
+       also counted the 32 partition ``scan_out`` nets to the top's retiming flops
+       as functional wire, so the top's true figure was 6.92%.
+     - major
+     - The check counts a retiming flop's D as a scan load. The chains are ordered
+       again ahead of the tree by the added wire, with single flops moved between
+       runs of one clock branch (``SCAN_REORDER``): the routed partition reads 2.80%
+       (``dbf_partition_scan_01``). At the top, the 64 crossing links from the south
+       ports to the partitions' scan pins are 3.80% alone (at least 2.37% by
+       Manhattan distance), so the plan's pin edges put 3% out of reach there.
+     - ``make scan-partition scan-top``

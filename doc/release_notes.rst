@@ -130,6 +130,11 @@ The flow options below came after release 1.0. None of them is yet in a
      - partition ``SIGNOFF PASS`` on its own, sign-off skew 41.5 ps against 81.8 ps
        (``dbf_partition_cts_02``); the first try failed IR drop by 0.003% at a
        row-end buffer (``dbf_partition_cts_01``)
+   * - ``SCAN_REORDER`` (partition on, top off)
+     - chains ordered again ahead of the tree by the wire that each SI adds, with
+       single flops moved between runs of one clock branch
+     - partition routed scan wiring 2.80% against 3.31% (``dbf_partition_scan_01``);
+       at the top judged on a placement only
    * - ``CTS_GROUP_TAPS`` (off)
      - delay buffers ahead of the top's early clock gates, leaves and partition
        clock pins

@@ -154,3 +154,20 @@ other scan target passing). Its 992 runs of about five flops leave it little to
 do, since the reorder buffer's 32 gated entries are interleaved and a chain
 changes branch every few flops. ``SCAN_REORDER`` stays off at the top until a
 top rebuild carries it.
+
+The ECO round and the final database followed (setup +8.4 ps, hold +10.0 ps at
+sign-off). On the final database ``make scan-partition`` passes every item,
+scan wiring included (4,233 um of 150,995 um, 2.80%), and shifts all 8 chains of
+``6_final.v``; ``make partition-targets`` passes (53.8% of the core, 16.8% SLVT,
+chains of 485 to 505). ``signoff run signoff/dbf_partition.toml`` at 3 threads
+passed 28 items and failed ``record`` alone: the wire length, 159,120 um, lies
+2.3% below ``signoff_02``'s recorded 162,900 um, the scan wire saved being part
+of it (excerpt in ``runs/excerpts/dbf_partition_scan_01_signoff.txt``).
+``signoff_03``'s partition reads 159,970 um, so the record renewed from that run
+takes both.
+
+``SCAN_REORDER`` is now on for the partition. ``make signoff`` has not yet run
+with it, and the figures here come from a 3-thread run, whose routing differs
+from a 12-thread one.
+
+.. image:: dbf_partition_scan_01.png

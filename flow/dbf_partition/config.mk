@@ -68,7 +68,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
 export PRE_CTS_TCL = $(PARTITION_FLOW_DIR)/cts_pre.tcl
 # Chains ordered again on the legal placement by the wire that each SI adds
 # to its launching net (scan_reorder.tcl, dbf_partition_scan_01)
-export SCAN_REORDER ?= 0
+export SCAN_REORDER ?= 1
 # Macros and chain end latches tapped through clock buffers of their own
 # (cts_post.tcl, dbf_partition_cts_02); 0 hangs them on the tree nets
 export CTS_TAP_BUFFERS ?= 1
