@@ -79,3 +79,5 @@ signoff_02,washita_dbf,make signoff of b9e0b0e from a clean checkout; SIGNOFF OP
 dbf_partition_cts_02,dbf_partition,full partition run with CTS_TAP_BUFFERS=1 and memory clock buffers 5 um into the rows; SIGNOFF PASS,9.0,0,9.0,0,0,5503,41176,dbf_partition_cts_02.rst
 top_cts_02,washita_dbf,global route with TOP_PIN_BUFFERS=1 and CTS_GROUP_TAPS=1 on the views of dbf_partition_cts_02 (top registers 431.7 to 512.3 ps at SS),0.002,,-15.7,0,,,,top_cts_02.rst
 dbf_partition_scan_01,dbf_partition,full partition run with SCAN_REORDER=1 from the placement repair (3 threads); scan wiring 2.80%; sign-off fails record alone (wire 2.3% under signoff_02),8.4,0,10.0,0,0,5497,,dbf_partition_scan_01.rst
+signoff_03,dbf_partition,make signoff of ce4a5d5 from a clean checkout; SIGNOFF PASS,9.2,0,10.1,0,0,5497,40952,signoff_03.rst
+signoff_03,washita_dbf,make signoff of ce4a5d5 from a clean checkout; SIGNOFF FAIL (clock slew at TT and record; electrical and drc tool row open),1.1,0,6.3,0,2506,5919,42573,signoff_03.rst
