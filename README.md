@@ -25,61 +25,60 @@ notes are in [doc/integration.rst](doc/integration.rst). Runs are recorded in
 
 ## Status
 
-Release 1.0 is commit `1e44d2a`, and its release run (`release_1_0`) gave `SIGNOFF PASS
-dbf_partition` (also under `--release`) and `SIGNOFF FAIL washita_dbf`. The top failed on
-a pending row that no longer covered a failure and on its recorded hold figure, both
-set right after the run. A second `make signoff` from a clean checkout of `b9e0b0e`
-(`signoff_02`) repeats the layout of both levels violation for violation and gives
-`SIGNOFF PASS dbf_partition` and `SIGNOFF OPEN washita_dbf`: the top meets setup and
-hold in every mode and corner, and all that fails stands on the pending list. The top
-is therefore not signed off. The items still open are these.
+Release 1.0 is commit `1e44d2a`. The latest `make signoff` from a clean checkout is
+`signoff_03` (commit `ce4a5d5`, the first with the partition's memory clock buffers). It
+gives `SIGNOFF PASS dbf_partition` and `SIGNOFF FAIL washita_dbf`, so the top is not
+signed off. The top meets setup and hold in every mode and corner, and flat timing meets
+them too. The items still open are these.
 
-| Item | Figure (`signoff_02`) | Cause |
+| Item | Figure (`signoff_03`) | Cause |
 |---|---|---|
-| Slews at the top (`electrical`) | 34 pins at SS, worst 0.88 ns at the test clock mux | `test_mode` and the partition scan pins run unbuffered about 120 to 200 um, and repair skips nets driven by a port or a partition pin. `pin_buffers.tcl` (`TOP_PIN_BUFFERS`) buffers them, but its route has not yet run to the end |
-| Top `drc` | `tool:` row, `M4.W.3` on supply via pads | the command takes the memories inside the partition's GDS without their pins; the partition's own drc passes and `make partition-memory-vias` stands in |
-| Flat clock skew | 119.6 ps at SS against 100 ps | the top's register groups spread about 97 ps and the partition's registers 83 ps (flat, four instances). Memory clock buffers (`CTS_TAP_BUFFERS`, now on) take the partition's sign-off skew from 81.8 to 41.5 ps (`dbf_partition_cts_02`, `SIGNOFF PASS`), not yet in a `make signoff`; the top's spread is still open |
-| Scan wiring | partition 3.29%, top 5.04% against 3% | branches to the partition's scan pins under its memories; at the top, lockup hops in the reorder buffer and the crossing links from the south ports |
+| Top clock slew (`clocks`) | 105.3 ps at TT against 60 ps, 11 sinks | two leaf nets of the output reorder buffer's entries 0 and 29 were routed 96 and 108 um for boxes of about 20 x 10 um; not yet mended |
+| Top `record` | wire 3.7% over the record, 1,500 excepted endpoints against 1,516 | the new partition views; the top's record is renewed once it passes |
+| Slews at the top (`electrical`) | 27 pins at SS, worst 0.83 ns at the test clock mux | `test_mode` and the partition scan pins run unbuffered about 120 to 200 um, and repair skips nets driven by a port or a partition pin. `pin_buffers.tcl` (`TOP_PIN_BUFFERS`) buffers them, but its route has not yet run to the end |
+| Top `drc` | `tool:` row, 2,506 `M4.W.3` on supply via pads | the command takes the memories inside the partition's GDS without their pins; the partition's own drc passes and `make partition-memory-vias` stands in |
+| Flat clock skew | 124.6 ps at SS against 100 ps (66.2 ps at FF) | the partitions' registers (361 to 438 ps) sit 28 ps ahead of the top's mean, and the top's own registers spread 86 ps |
+| Scan wiring | partition 3.32%, top 6.74% against 3% | partition: fixed by `SCAN_REORDER`, now on (2.80% in `dbf_partition_scan_01`), not yet in a `make signoff`. Top: the 64 crossing links from the south ports to the partitions' scan pins are 3.8% alone, so the plan's pin edges put 3% out of reach |
 
-After `signoff_02` the partition's memory clock buffers were moved 5 um into the rows
-and `CTS_TAP_BUFFERS` was turned on (`dbf_partition_cts_02`). That partition gives
-`SIGNOFF PASS dbf_partition` on its own with IR drop 0.30%, setup +9.0 ps and hold
-+9.0 ps. The figures below stay `signoff_02`'s until a `make signoff` carries it.
+The top's scan figure is the check as it is now: it counts the 32 partition `scan_out`
+nets to the retiming flops, which the check of `signoff_03` took as functional wire
+(4.91%).
 
-The drc row is open because the command cannot judge the nested memories: all 2,956
-`M4.W.3` markers were traced to supply via pads on the partitions' memory pins, in all
-four instances and over every memory type, and `make partition-memory-vias` finds all
-4,244 such pads inside a memory supply pin.
+The drc row is open because the command cannot judge the nested memories: all 2,506
+`M4.W.3` markers of `signoff_03` (and the 2,956 of `signoff_01`) were traced by `make
+top-drc-trace` to supply via pads on the partitions' memory pins, in all four instances and
+over every memory type, and `make partition-memory-vias` finds all 4,244 such pads inside a
+memory supply pin.
 
 The RTL is frozen at commit `b177200`. A later RTL change needs a reason from a report, a
 review or a failing test, and CI holds line and branch coverage at 90% at both levels.
 The retiming flops at the scan outputs are inserted by the flow, not the RTL.
 
-The figures below come from `signoff_02` (commit `b9e0b0e`, `make signoff` from a clean
-checkout, 5 h 42 min at 12 threads), whose layout repeats `release_1_0`'s. Run rows are in
-`runs/runs.csv` and the record is `runs/signoff_02.rst`.
+The figures below come from `signoff_03` (commit `ce4a5d5`, `make signoff` from a clean
+checkout, 5 h 25 min at 12 threads). Run rows are in `runs/runs.csv` and the record is
+`runs/signoff_03.rst`.
 
-| Target | Specification | Measured (`signoff_02`) | Check |
+| Target | Specification | Measured (`signoff_03`) | Check |
 |---|---|---|---|
-| Core clock at SS with OCV | 941 ps | partition +1.8 ps, top +6.1 ps, in every mode | sign-off `slack` |
-| Hold at SS and FF | met | partition +10.0 ps, top +9.7 ps, in every mode; flat timing met in every mode | sign-off `slack`, `make flat-timing` |
+| Core clock at SS with OCV | 941 ps | partition +9.2 ps, top +1.1 ps, in every mode | sign-off `slack` |
+| Hold at SS and FF | met | partition +10.1 ps, top +6.3 ps, in every mode; flat timing met in every mode (+1.9 ps at FF) | sign-off `slack`, `make flat-timing` |
 | Other clocks and modes | `hclk` 250 MHz, `tck` 50 MHz, shift and capture at 100 MHz, BIST at core speed | met in `func`, `shift`, `capture` and `bist` at SS, TT and FF | sign-off `slack`, `sdc` |
 | I/O budgets and port skew | west 375 ps, east 425 ps, AHB 2.0 ns, south 40% | met at both levels | sign-off `clocks` |
-| Slew, capacitance, fanout | met | partition met; top 34 pins over the slew limit at SS, worst 0.88 ns at the test clock mux (open) | sign-off `electrical` |
+| Slew, capacitance, fanout | met | partition met; top 27 pins over the slew limit at SS, worst 0.83 ns at the test clock mux (open) | sign-off `electrical` |
 | Throughput | 500 samples per 1,000 cycles | 500 | bench `test=workload` |
 | Band switch | within 330 cycles | at most 321 in simulation | bench `test=band_switch` |
 | BIST of all 28 macros | under 40,000 cycles, passing on the final netlist | 2,644 cycles; passes in gate-level simulation, sequence as described | sign-off `gatesim`, `make bist-sequence` |
-| Cells at `TAPS` 3 | partition 41,000, top 38,000 | partition 40,904 synthesized, 41,685 placed; top 37,049 synthesized, 41,414 placed | sign-off `design`, `placement` |
+| Cells at `TAPS` 3 | partition 41,000, top 38,000 | partition 40,904 synthesized, 40,952 placed; top 37,049 synthesized, 42,573 placed | sign-off `design`, `placement` |
 | SLVT share | at most 28% | partition 16.5%, top 3.0% | `make targets-top` |
 | Partition floorplan | 1.2:1 at 54%, M6, die at most 15,000 um² | 132.936 x 110.760 um (14,724 um²), 54.2% | `make partition-targets`, sign-off `goals` |
 | Top floorplan | 1.5:1, channels under 12 um, M7, die at most 88,000 um² | 360.072 x 240.030 um (86,428 um²), channels of 9.91 to 10 um, nothing routed above M7 | `make targets-top`, sign-off `goals` |
 | M8 and M9 | power only | no signal above M7 | `make targets-top` |
-| Clock insertion, flat | 595 ps | 498.9 ps at SS, 341.7 ps at FF | `make flat-timing` |
-| Clock skew, flat | 100 ps | 119.6 ps at SS (miss), 88.5 ps at FF | `make flat-timing` |
-| IR drop | 3% shared: top 1.9%, partition 0.5% | partition 0.38% (VDD), 0.32% (VSS); top 1.23% (VDD), 1.67% (VSS) | sign-off `ir` |
-| Scan chains | 8 a level, at most 1,000 flops, within 5% | partition 8 of 495 and 496 with 75 lockup latches, top 8 of 651 and 652 with 984; shift simulation passes on all 40 chains | `make scan-partition scan-top` |
-| Scan wiring | under 3% of signal wire | partition 3.29%, top 5.04% (misses) | same |
-| Hold buffers | counted | partition 331, 853, 110 and 17; top 162, 1,033, 76, 117 and 43 (placement, tree, global route, ECO, test-mode round) | flow logs |
+| Clock insertion, flat | 595 ps | 485.9 ps at SS, 319.2 ps at FF | `make flat-timing` |
+| Clock skew, flat | 100 ps | 124.6 ps at SS (miss), 66.2 ps at FF | `make flat-timing` |
+| IR drop | 3% shared: top 1.9%, partition 0.5% | partition 0.26% (VDD), 0.30% (VSS); top 1.23% (VDD), 1.67% (VSS) | sign-off `ir` |
+| Scan chains | 8 a level, at most 1,000 flops, within 5% | partition 8 of 495 and 496 with 75 lockup latches, top 8 of 651 and 652 with 976; shift simulation passes on all 40 chains | `make scan-partition scan-top` |
+| Scan wiring | under 3% of signal wire | partition 3.32%, top 4.91% as checked then, 6.74% as checked now (misses); partition 2.80% with `SCAN_REORDER` (`dbf_partition_scan_01`) | same |
+| Hold buffers | counted | top 163, 715, 96, 54 and 234 (placement, tree, global route, ECO, test-mode round); partition 213 at the tree and 12 in the ECO round | flow logs |
 | Mutants | 85% of 30, 70% of 20 control | partition 90% and 95%, top 96.7% and 85% | sign-off `mutants` |
 | Coverage | 90% of lines and branches | partition 99.5% and 99.4%, top 99.6% and 99.6% | sign-off `coverage` |
 
