@@ -109,3 +109,9 @@ The project checks passed ``bist-sequence``, ``top-sources-check``,
 BIST description in ``doc/generated`` were written from this run.
 
 .. image:: signoff_03.png
+
+``make top-drc-trace`` on this run's drc markers traced all 2,506 ``M4.W.3``
+markers to supply via pads on the memory supply pins inside the partitions
+(``u_part0`` 148, ``u_part1`` 630, ``u_part2`` 1,205, ``u_part3`` 523; over
+``fakeram_256x64`` 2,054, ``fakeregfile_64x64`` 232 and ``fakeregfile_32x46``
+220), none elsewhere, so the ``tool:`` row stands.
