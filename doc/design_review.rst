@@ -215,6 +215,9 @@ These came from the routed top, after the review, and are tracked the same way.
        option now on). A fourth attempt on the top moved its late gates and leaves up
        their own clock paths, and the loaded upper nets made other registers later
        (``top_cts_02``); delay buffers ahead of the early groups alone are an option.
+       In ``signoff_03``, with the memory clock buffers, the partition's sign-off skew
+       is 31.6 ps and the top's registers spread 86 ps, but the partitions' registers
+       sit 28 ps ahead of the top's mean and flat skew is 124.6 ps at SS.
      - ``make flat-timing``
    * - L4
      - Scan wiring read 3.29% in the partition and 5.04% at the top against 3%. The

@@ -111,8 +111,8 @@ layout of both levels exactly and gives ``SIGNOFF PASS dbf_partition`` and
 ``SIGNOFF OPEN washita_dbf``, with only the slews and the drc ``tool:`` row open
 at the top. The hand-off views and the test program files now come from that run.
 
-The flow options below came after release 1.0. None of them is yet in a
-``make signoff``.
+The flow options below came after release 1.0. Of those on by default, only
+``CTS_TAP_BUFFERS`` has been in a ``make signoff`` (``signoff_03``).
 
 .. list-table::
    :header-rows: 1
@@ -128,8 +128,8 @@ The flow options below came after release 1.0. None of them is yet in a
      - clock buffers of their own for the partition's memories and chain end latches,
        placed 5 um into the rows
      - partition ``SIGNOFF PASS`` on its own, sign-off skew 41.5 ps against 81.8 ps
-       (``dbf_partition_cts_02``); the first try failed IR drop by 0.003% at a
-       row-end buffer (``dbf_partition_cts_01``)
+       (``dbf_partition_cts_02``), and 31.6 ps in ``signoff_03``; the first try
+       failed IR drop by 0.003% at a row-end buffer (``dbf_partition_cts_01``)
    * - ``SCAN_REORDER`` (partition on, top off)
      - chains ordered again ahead of the tree by the wire that each SI adds, with
        single flops moved between runs of one clock branch
