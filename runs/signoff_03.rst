@@ -105,8 +105,8 @@ database reads 6.74% of scan wiring (22,997 um of 340,992 um) and not 4.91%.
 The project checks passed ``bist-sequence``, ``top-sources-check``,
 ``partition-targets``, ``partition-memory-vias`` and ``fourstate``, and failed
 ``flat-timing`` (skew at SS), ``scan-partition`` and ``scan-top`` (wiring) and
-``targets-top`` (the same two wiring figures). The chain descriptions and the
-BIST description in ``doc/generated`` were written from this run.
+``targets-top`` (the same two wiring figures). Since the top failed, the hand-off
+views, the chain descriptions and the BIST description stay ``signoff_02``'s.
 
 .. image:: signoff_03.png
 
