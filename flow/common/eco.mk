@@ -10,6 +10,9 @@ ECO_HOLD_MARGIN ?= 10
 ECO_SETUP_MARGIN ?= 0
 # 1: repair_design ahead of timing repair
 ECO_REPAIR_DESIGN ?= 0
+# Clock leaves routed over RATIO times their pins' half perimeter and MINIMUM
+# um are split ("RATIO MINIMUM"; empty: off)
+ECO_CLOCK_DETOUR ?=
 # SDC under which the routed result is timed again, and must pass
 ECO_CHECK_SDC ?=
 ECO_FLOW_DIR = $(abspath flow/common)
@@ -35,7 +38,7 @@ define eco_round
 	$(call orfs,$(1),$(2),FLOW_VARIANT=$(ECO_VARIANT) $(7) ECO_INPUT=$$input ECO_SPEF=$$slow \
 	  RUN_SCRIPT=$(ECO_FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_extract run) > /dev/null; \
 	$(call orfs,$(1),$(2),FLOW_VARIANT=$(ECO_VARIANT) $(7) ECO_INPUT=$$input ECO_SDC=$(abspath $(5)) \
-	  ECO_SPEF_WC=$$slow ECO_SPEF_BC=$$fast ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) \
+	  ECO_SPEF_WC=$$slow ECO_SPEF_BC=$$fast ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) ECO_CLOCK_DETOUR="$(ECO_CLOCK_DETOUR)" \
 	  RUN_SCRIPT=$(ECO_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco run); \
 	try=1; \
 	while :; do \
@@ -66,6 +69,8 @@ partition-eco:
 # The top's first sign-off found 31 pins over the slew limit, the worst at
 # 0.72 ns at SS (top_route_02)
 top-eco: ECO_REPAIR_DESIGN = 1
+# signoff_03: two reorder-entry leaves routed 3 and 3.6 times their box
+top-eco: ECO_CLOCK_DETOUR = 2 40
 # The top is timed by the routed partition's own views, which replace the
 # clock budget views of its tree, and its GDS is merged with the partition's
 top-eco:

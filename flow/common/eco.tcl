@@ -37,6 +37,11 @@ foreach net [$block getNets] {
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Clock leaves routed round a crowded area
+if {[info exists ::env(ECO_CLOCK_DETOUR)] && $::env(ECO_CLOCK_DETOUR) ne ""} {
+  puts "Clock leaves split: [split_clock_detours {*}$::env(ECO_CLOCK_DETOUR)]"
+}
+
 # Output ports that the scan stitch joined to a flop after the flow had
 # buffered the ports get a buffer beside the pin
 set core [$block getCoreArea]

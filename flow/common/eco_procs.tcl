@@ -49,3 +49,132 @@ proc load_design {database} {
   read_db $database
   source $::env(LAYER_PARASITICS_FILE)
 }
+
+# Routed length of a wire in database units: the steps between the points of
+# each path, vias left out
+proc wire_length {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set length 0
+  set previous {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]} {
+      set previous {}
+    } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+      lassign [expr {$op == $::odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] x y
+      if {[llength $previous]} {
+        set length [expr {$length + abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}]
+      }
+      set previous [list $x $y]
+    }
+  }
+  return $length
+}
+
+proc pins_hpwl {points} {
+  set xs {}
+  set ys {}
+  foreach point $points {
+    lappend xs [lindex $point 0]
+    lappend ys [lindex $point 1]
+  }
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+# Clock leaves that the router took round a crowded area (signoff_03: 96 and
+# 108 um for boxes of 27 and 36 um, 105 ps of slew at TT) are split: the
+# sinks far from the driver get a copy of the leaf buffer among them, fed
+# from the buffer's own input net, which is routed on the clock layers. A
+# leaf is a net driven by a buffer whose loads are all clock pins, routed
+# over RATIO times its pins' half perimeter and MINIMUM um.
+proc split_clock_detours {ratio minimum} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "NULL" || [llength $loads] < 2 || [llength [$net getBTerms]]
+        || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set points {}
+    foreach iterm [concat [list $driver] $loads] {
+      lassign [$iterm getAvgXY] ok x y
+      lappend points [list $x $y]
+    }
+    set length [wire_length [$net getWire]]
+    set hpwl [pins_hpwl $points]
+    if {$length < $minimum * $dbu || $length < $ratio * $hpwl} {
+      continue
+    }
+    # Two groups about the two loads furthest apart, the driver's nearest kept
+    set load_points [lrange $points 1 end]
+    set far {0 0 -1}
+    for {set i 0} {$i < [llength $load_points]} {incr i} {
+      for {set j [expr {$i + 1}]} {$j < [llength $load_points]} {incr j} {
+        lassign [lindex $load_points $i] xi yi
+        lassign [lindex $load_points $j] xj yj
+        set d [expr {abs($xi - $xj) + abs($yi - $yj)}]
+        if {$d > [lindex $far 2]} {
+          set far [list $i $j $d]
+        }
+      }
+    }
+    lassign [lindex $points 0] xd yd
+    lassign [lindex $load_points [lindex $far 0]] xa ya
+    lassign [lindex $load_points [lindex $far 1]] xb yb
+    if {abs($xa - $xd) + abs($ya - $yd) > abs($xb - $xd) + abs($yb - $yd)} {
+      lassign [list $xb $yb $xa $ya] xa ya xb yb
+    }
+    set moved {}
+    set sx 0
+    set sy 0
+    foreach iterm $loads point $load_points {
+      lassign $point x y
+      if {abs($x - $xb) + abs($y - $yb) < abs($x - $xa) + abs($y - $ya)} {
+        lappend moved $iterm
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+    }
+    set source [[$driver getInst] findITerm A]
+    if {![llength $moved] || $source eq "NULL" || [$source getNet] eq "NULL"} {
+      continue
+    }
+    set master [[$driver getInst] getMaster]
+    set index 0
+    while {[$block findInst eco_clock_split_$index] ne "NULL"} {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block $master eco_clock_split_$index]
+    $buffer setLocation [expr {$sx / [llength $moved] - [$master getWidth] / 2}] [expr {$sy / [llength $moved]}]
+    $buffer setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block eco_clock_split_net_$index]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect [$source getNet]
+    [$buffer findITerm Y] connect $leaf
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    puts [format "clock detour: %s routed %.1f um for %.1f um, %d of %d loads to %s" [$net getName] \
+      [expr {double($length) / $dbu}] [expr {double($hpwl) / $dbu}] [llength $moved] [llength $loads] [$buffer getName]]
+    incr split
+  }
+  return $split
+}

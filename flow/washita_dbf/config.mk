@@ -68,8 +68,9 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # through a retiming flop beside its port.
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_place.tcl
 # 1: port and partition pin buffers, test_mode chains, spaced crossing nets
-# (pin_buffers.tcl)
-export TOP_PIN_BUFFERS ?= 0
+# (pin_buffers.tcl). Without them, 27 pins broke the slew limit at SS in
+# signoff_03, the worst 0.83 ns on test_mode at the test clock mux.
+export TOP_PIN_BUFFERS ?= 1
 export SCAN_CHAINS = 8
 export SCAN_FIRST_BIT = 0
 export SCAN_END_LOCKUP = 0

@@ -7,7 +7,7 @@
 # skipped by buffer_ports) and each partition output pin get one of their own,
 # and repair_design in the resize step then buffers the long nets behind them.
 # The nets to and from the partitions' scan pins must cross a partition on M7
-# without a repeater, so they get a double-width rule.
+# without a repeater, so they get a spaced rule.
 #
 # Sourced after scan_retime.tcl in the global placement hook.
 
