@@ -13,6 +13,9 @@ ECO_REPAIR_DESIGN ?= 0
 # Clock leaves routed over RATIO times their pins' half perimeter and MINIMUM
 # um are split ("RATIO MINIMUM"; empty: off)
 ECO_CLOCK_DETOUR ?=
+# Partition clock pins buffered and brought to the top registers' mean at SS
+# by chains of MASTER, STEP ps each ("MASTER STEP"; empty: off)
+ECO_PARTITION_BALANCE ?=
 # SDC under which the routed result is timed again, and must pass
 ECO_CHECK_SDC ?=
 ECO_FLOW_DIR = $(abspath flow/common)
@@ -39,6 +42,7 @@ define eco_round
 	  RUN_SCRIPT=$(ECO_FLOW_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_extract run) > /dev/null; \
 	$(call orfs,$(1),$(2),FLOW_VARIANT=$(ECO_VARIANT) $(7) ECO_INPUT=$$input ECO_SDC=$(abspath $(5)) \
 	  ECO_SPEF_WC=$$slow ECO_SPEF_BC=$$fast ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) ECO_CLOCK_DETOUR="$(ECO_CLOCK_DETOUR)" \
+	  ECO_PARTITION_BALANCE="$(ECO_PARTITION_BALANCE)" \
 	  RUN_SCRIPT=$(ECO_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco run); \
 	try=1; \
 	while :; do \
@@ -86,7 +90,7 @@ top-eco:
 TOP_TEST_VARIANT ?= eco_test
 .PHONY: top-eco-test
 top-eco-test:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) ECO_VARIANT=$(TOP_TEST_VARIANT) ECO_REPAIR_DESIGN=0 \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) ECO_VARIANT=$(TOP_TEST_VARIANT) ECO_REPAIR_DESIGN=0 ECO_PARTITION_BALANCE= \
 	  ECO_INPUT=$(TOP_WORK)/results/asap7/washita_dbf/$(ECO_VARIANT)/6_final.odb \
 	  ECO_SDC=constraints/washita_dbf/flow_test.sdc ECO_CHECK_SDC=constraints/washita_dbf/flow.sdc top-eco
 

@@ -37,6 +37,11 @@ foreach net [$block getNets] {
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Partition clock pins to the latest at SS
+if {[info exists ::env(ECO_PARTITION_BALANCE)] && $::env(ECO_PARTITION_BALANCE) ne ""} {
+  puts "Partition clock buffers: [balance_partition_clocks {*}$::env(ECO_PARTITION_BALANCE)]"
+}
+
 # Clock leaves routed round a crowded area
 if {[info exists ::env(ECO_CLOCK_DETOUR)] && $::env(ECO_CLOCK_DETOUR) ne ""} {
   puts "Clock leaves split: [split_clock_detours {*}$::env(ECO_CLOCK_DETOUR)]"

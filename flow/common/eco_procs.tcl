@@ -178,3 +178,111 @@ proc split_clock_detours {ratio minimum} {
   }
   return $split
 }
+
+# The top's tree reaches the four partition clock pins up to 37 ps apart at
+# SS and 41 ps at FF (signoff_03, flat timing per instance), more than each
+# partition's own register spread. Two of the pins hang on one leaf 90 um
+# long at 195 ps of slew, which the partition's view does not see, so their
+# registers come later still. Each pin gets a MASTER beside it, so that all
+# four see one slew, and then more, one STEP ps each, up to six, until it
+# lies within STEP/2 of the top registers' mean less the partition's
+# insertion at SS. Returns the buffers added.
+proc partition_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set iterm [$inst findITerm core_clk]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+proc partition_clock_report {label} {
+  foreach iterm [partition_clock_pins] {
+    set pin [get_pins [[$iterm getInst] getName]/core_clk]
+    puts [format "partition clock %s: %s arrival %.1f ps, slew %.1f ps" $label [get_full_name $pin] \
+      [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise]]
+  }
+}
+
+proc partition_clock_buffer {iterm master} {
+  set block [ord::get_db_block]
+  set index 0
+  set stem eco_partition_clock_[[$iterm getInst] getName]
+  while {[$block findInst ${stem}_$index] ne "NULL"} {
+    incr index
+  }
+  lassign [$iterm getAvgXY] -> x y
+  set buffer [odb::dbInst_create $block $master ${stem}_$index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${stem}_${index}_net]
+  $net setSigType CLOCK
+  set driver_net [$iterm getNet]
+  $iterm disconnect
+  [$buffer findITerm A] connect $driver_net
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+}
+
+# Mean SS arrival of the top's own registers, clock gates and memories left out
+proc top_register_mean {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match ICG* $master] || [string match fake* $master]} {
+      continue
+    }
+    set time [get_property $pin arrival_max_rise]
+    if {[string is double -strict $time] && $time > -1e20} {
+      set sum [expr {$sum + $time}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "balance_partition_clocks: no top register with a clock arrival"
+  }
+  return [expr {$sum / $count}]
+}
+
+proc balance_partition_clocks {master_name step} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "balance_partition_clocks: no cell $master_name"
+  }
+  set pins [partition_clock_pins]
+  if {![llength $pins]} {
+    error "balance_partition_clocks: no partition clock pin"
+  }
+  # The slow view's insertion is its registers' mean (partition_clock_view.py)
+  set stream [open $::env(PARTITION_VIEWS)/dbf_partition_slow.lib]
+  set text [read $stream]
+  close $stream
+  if {![regexp {pin\("core_clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text -> insertion]} {
+    error "balance_partition_clocks: no max_clock_tree_path on core_clk in the slow view"
+  }
+  set top_mean [top_register_mean]
+  set target [expr {$top_mean - $insertion}]
+  puts [format "partition clock: top registers' mean %.1f ps, partition insertion %.1f ps, pin target %.1f ps at SS" \
+    $top_mean $insertion $target]
+  partition_clock_report input
+  foreach iterm $pins {
+    partition_clock_buffer $iterm $master
+  }
+  partition_clock_report "pin buffers"
+  set added [llength $pins]
+  foreach iterm $pins {
+    set name [[$iterm getInst] getName]/core_clk
+    for {set i 0} {$i < 6 && [get_property [get_pins $name] arrival_max_rise] < $target - $step / 2.0} {incr i} {
+      partition_clock_buffer $iterm $master
+      incr added
+    }
+  }
+  partition_clock_report balanced
+  return $added
+}

@@ -194,6 +194,9 @@ proc spread {label sinks} {
 spread registers [dict get $registers all]
 spread partition_registers [dict get $registers partition]
 spread top_registers [dict get $registers top]
+foreach instance $partitions {
+    spread ${instance}_registers [lsearch -all -inline -index 1 -glob [dict get $registers partition] $instance/*]
+}
 spread macros $macros
 spread all [concat [dict get $registers all] $macros]
 
