@@ -123,7 +123,8 @@ The flow options below came after release 1.0. Of those on by default, only
    * - ``TOP_PIN_BUFFERS`` (off)
      - buffers beside the top's ports and partition pins, with a spacing-only rule
        on the crossing scan nets
-     - global route clean (``top_place_07``), detailed route not run to the end
+     - global route clean (``top_place_07``, ``signoff_04``); detailed route stalled
+       at 15 violations in ``signoff_04``, which was stopped there
    * - ``CTS_TAP_BUFFERS`` (on)
      - clock buffers of their own for the partition's memories and chain end latches,
        placed 5 um into the rows
@@ -135,6 +136,16 @@ The flow options below came after release 1.0. Of those on by default, only
        single flops moved between runs of one clock branch
      - partition routed scan wiring 2.80% against 3.31% (``dbf_partition_scan_01``);
        at the top judged on a placement only
+   * - ``ECO_CLOCK_DETOUR`` (top on since ``16883a5``)
+     - the top's ECO round splits clock leaves routed over twice their pins' half
+       perimeter and 40 um, with a copy of the leaf buffer among the far loads
+     - six leaves of ``signoff_03`` split, new guides 14 to 49 um (``top_eco_07``,
+       not routed)
+   * - ``ECO_PARTITION_BALANCE`` (off)
+     - the top's ECO round buffers each partition clock pin and brings it to the
+       top registers' mean at SS
+     - pins 30.9 ps apart brought within 12 ps, slews from up to 196 ps to 21 ps
+       (``top_eco_07``, not routed)
    * - ``CTS_GROUP_TAPS`` (off)
      - delay buffers ahead of the top's early clock gates, leaves and partition
        clock pins

@@ -69,8 +69,11 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_place.tcl
 # 1: port and partition pin buffers, test_mode chains, spaced crossing nets
 # (pin_buffers.tcl). Without them, 27 pins broke the slew limit at SS in
-# signoff_03, the worst 0.83 ns on test_mode at the test clock mux.
-export TOP_PIN_BUFFERS ?= 1
+# signoff_03, the worst 0.83 ns on test_mode at the test clock mux; with them,
+# detailed routing stalled at 15 to 16 violations from its 6th pass
+# (signoff_04); of 30 after the 5th, 10 lay on spaced scan nets at u_part2's
+# south-west corner and 20 in the output reorder buffer's crowded clock area.
+export TOP_PIN_BUFFERS ?= 0
 export SCAN_CHAINS = 8
 export SCAN_FIRST_BIT = 0
 export SCAN_END_LOCKUP = 0
