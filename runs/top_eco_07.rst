@@ -3,8 +3,11 @@ Clock leaf detours and partition clock pins in the top's ECO round
 
 Two new steps of the top's functional ECO round (``eco.tcl``), tried on the
 routed top of ``signoff_03`` (its ``5_route.odb`` and partition views), in a
-build folder of their own at 2 to 3 threads beside ``signoff_04``. Only the
-round's first session (repair, placement, global route) ran to the end.
+build folder of their own. The first trials ran the round's first session
+only (repair, placement, global route) at 2 to 3 threads beside
+``signoff_04``; after that run was stopped, whole rounds were routed at 10
+and 12 threads and judged by flat timing and by ``signoff run --only clocks,slack,electrical``
+on the round's own database (``-D final=`` its variant).
 
 Clock leaf detours (``ECO_CLOCK_DETOUR``)
 -----------------------------------------
@@ -47,10 +50,12 @@ half perimeter and 40 um.
      - 9 of 19
      - 49.0, 41.6 um
 
-Detailed routing of this round was stopped in its third pass (328 violations
-after the second) to keep memory for ``signoff_04``'s own detailed route, so
-the routed lengths and the slew at TT are not measured here. The step is on
-at the top since commit ``16883a5`` (``ECO_CLOCK_DETOUR = 2 40``).
+Detailed routing of this first trial was stopped in its third pass to keep
+memory for ``signoff_04``'s own detailed route. The routed rounds below carry
+the step: the top's clock slew at TT is then 38.5 ps at
+``scan_lockup_1_214/CLK``, with no pin over 60 ps (``signoff_03``: 105.3 ps, 11
+pins). The step is on at the top since commit ``16883a5``
+(``ECO_CLOCK_DETOUR = 2 40``).
 
 Partition clock pins (``ECO_PARTITION_BALANCE``)
 -------------------------------------------------
@@ -124,3 +129,59 @@ top's 400 to 486 ps. That is an estimate only: no detailed route, extraction
 or flat timing of this step has run, and the FF arrivals were not read in the
 session. The step is off (``ECO_PARTITION_BALANCE`` empty) until a routed
 round and flat timing show it.
+
+Routed round 1: balance without dummy loads
+-------------------------------------------
+
+The whole functional round with both steps, at 10 threads: 14 partition
+clock buffers, six leaves split; detailed route 958, 346, 315, 3, 3 and 0
+violations by pass (52 min for the route session). The round's own timing of
+the routed result: setup +1.1 ps at SS, hold +2.9 ps at FF.
+
+Flat timing (``make flat-timing`` on this round's netlist and SPEF with
+``signoff_03``'s partition):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers (func)
+     - SS earliest, mean, latest (ps)
+     - FF earliest, mean, latest (ps)
+   * - ``u_part0``
+     - 409.3, 435.5, 450.7
+     - 283.2, 298.9, 305.5
+   * - ``u_part1``
+     - 415.0, 441.3, 456.5
+     - 295.1, 310.8, 317.4
+   * - ``u_part2``
+     - 399.3, 425.6, 440.8
+     - 275.8, 291.4, 298.1
+   * - ``u_part3``
+     - 415.4, 441.7, 456.9
+     - 295.4, 311.1, 317.7
+   * - top
+     - 382.6, 439.3, 477.3
+     - 252.9, 285.7, 315.7
+   * - flat skew
+     - 94.7 (``signoff_03``: 124.6)
+     - 64.8 (66.2)
+
+Flat setup is +1.1 ps at SS and hold +9.8 ps at FF in func and bist. Shift
+and capture miss hold by up to 25.6 ps on the ``hwdata`` input registers of
+``u_ahb_bridge``, which the test-mode round (not run here) repairs, as in
+``signoff_03``.
+
+Sign-off on the round's database passed clock slew but failed port skew:
+53.5 ps against 47.1 ps on ``u_elem_input/part_valid`` (357.8 ps against the
+mean of 411.3 ps, 2 of 181 port registers). That register is also the top's
+earliest in flat timing. Its leaf hangs on the net that fed ``u_part2``'s clock
+pin, whose 16.9 fF load the pin buffer took away, so the net's other sinks came
+about 17 ps earlier.
+
+Routed round 2: with dummy loads
+--------------------------------
+
+The step now leaves the pin's load on its old net as ``INVx13`` dummy loads
+(two a pin, 14.9 fF against the 14.6 fF that the buffer takes off). In the
+round's session the pins then lie at 230.4 to 235.0 ps with 10 buffers and
+8 dummy loads.

@@ -271,9 +271,30 @@ proc balance_partition_clocks {master_name step} {
   puts [format "partition clock: top registers' mean %.1f ps, partition insertion %.1f ps, pin target %.1f ps at SS" \
     $top_mean $insertion $target]
   partition_clock_report input
+  # The pin's load stays on its old net as dummy loads, so that the other
+  # sinks there keep their arrival: without them the west port registers
+  # behind u_part2's net came 17 ps earlier and broke port skew (top_eco_07).
+  set load_master [[ord::get_db] findMaster INVx13_ASAP7_75t_SL]
+  set block [ord::get_db_block]
+  set loads 0
   foreach iterm $pins {
+    set net [$iterm getNet]
+    set master_name [[[$iterm getInst] getMaster] getName]
+    set pin_cap [get_property [lindex [get_lib_pins */$master_name/core_clk] 0] capacitance]
     partition_clock_buffer $iterm $master
+    set buffer_cap [get_property [lindex [get_lib_pins */[$master getName]/A] 0] capacitance]
+    set load_cap [get_property [lindex [get_lib_pins */[$load_master getName]/A] 0] capacitance]
+    set count [expr {int(round(($pin_cap - $buffer_cap) / $load_cap))}]
+    lassign [$iterm getAvgXY] -> x y
+    for {set i 0} {$i < $count} {incr i} {
+      set load [odb::dbInst_create $block $load_master eco_partition_clock_load_$loads]
+      $load setLocation $x $y
+      $load setPlacementStatus PLACED
+      [$load findITerm A] connect $net
+      incr loads
+    }
   }
+  puts "partition clock: $loads dummy loads of [$load_master getName] on the pins' old nets"
   partition_clock_report "pin buffers"
   set added [llength $pins]
   foreach iterm $pins {
