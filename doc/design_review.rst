@@ -189,9 +189,10 @@ These came from the routed top, after the review, and are tracked the same way.
      - Buffers beside the ports and the partition pins, and a spacing-only rule on the
        64 crossing nets (``pin_buffers.tcl``). The double width of ``top_place_06`` left
        ``Rect Only`` shapes that detailed routing could not clear; with spacing only
-       (``top_place_07``) global routing is unchanged, and detailed routing has not run
-       to the end. The script stays out of the default flow (``TOP_PIN_BUFFERS``) until
-       it does. The port sides stay as the plan gives them.
+       (``top_place_07``) global routing is unchanged, but in ``signoff_04`` detailed
+       routing stalled at 15 violations, ten of the last 30 on the spaced nets at
+       ``u_part2``'s south-west corner. The script stays out of the default flow
+       (``TOP_PIN_BUFFERS``). The port sides stay as the plan gives them.
      - sign-off ``electrical`` of the top (open)
    * - L2
      - ``test_mode`` is held by case analysis, so no repair buffered it, and it ran about
@@ -217,7 +218,15 @@ These came from the routed top, after the review, and are tracked the same way.
        (``top_cts_02``); delay buffers ahead of the early groups alone are an option.
        In ``signoff_03``, with the memory clock buffers, the partition's sign-off skew
        is 31.6 ps and the top's registers spread 86 ps, but the partitions' registers
-       sit 28 ps ahead of the top's mean and flat skew is 124.6 ps at SS.
+       sit 28 ps ahead of the top's mean and flat skew is 124.6 ps at SS. Flat timing
+       per instance showed why: the four partitions' means lay 36.6 ps apart, since
+       their clock pins hung on unequal leaves, two of them on one 90 um leaf at
+       195 ps of slew, which the partition's view does not see. The ECO round now
+       can give each pin a buffer of its own, leave its load on the old net as
+       dummy loads, and bring it to the top registers' mean at SS
+       (``ECO_PARTITION_BALANCE``): on ``signoff_03``'s top, routed, flat skew is
+       94.7 ps at SS and 64.8 ps at FF (``top_eco_07``), not yet in a
+       ``make signoff``.
      - ``make flat-timing``
    * - L4
      - Scan wiring read 3.29% in the partition and 5.04% at the top against 3%. The
@@ -233,3 +242,14 @@ These came from the routed top, after the review, and are tracked the same way.
        ports to the partitions' scan pins are 3.80% alone (at least 2.37% by
        Manhattan distance), so the plan's pin edges put 3% out of reach there.
      - ``make scan-partition scan-top``
+   * - L5
+     - Two leaves of the output reorder buffer's entries were routed 96 and 108 um for
+       pin boxes of 27 and 36 um, round the crowded entry area, and broke the clock
+       slew limit at TT (105.3 ps against 60 ps, ``signoff_03``). Leaf nets are routed
+       on the signal layers, and the global route already took them round.
+     - major
+     - The top's ECO round splits every clock leaf routed over twice its pins' half
+       perimeter and 40 um, with a copy of the leaf buffer among the far loads
+       (``ECO_CLOCK_DETOUR``, on): 38.5 ps at TT on ``signoff_03``'s top
+       (``top_eco_07``).
+     - sign-off ``clocks``
