@@ -224,9 +224,11 @@ These came from the routed top, after the review, and are tracked the same way.
        195 ps of slew, which the partition's view does not see. The ECO round now
        can give each pin a buffer of its own, leave its load on the old net as
        dummy loads, and bring it to the top registers' mean at SS
-       (``ECO_PARTITION_BALANCE``): on ``signoff_03``'s top, routed, flat skew is
-       94.7 ps at SS and 64.8 ps at FF (``top_eco_07``), not yet in a
-       ``make signoff``.
+       (``ECO_PARTITION_BALANCE``, off): on ``signoff_03``'s top, routed, flat skew
+       is 94.7 ps at SS and 64.8 ps at FF, but the pins' old nets then drive their
+       other sinks early and a west port register broke port skew by 6.5 ps; dummy
+       loads beside the pins kept port skew but made two partitions 45 ps late
+       (``top_eco_07``). Open.
      - ``make flat-timing``
    * - L4
      - Scan wiring read 3.29% in the partition and 5.04% at the top against 3%. The

@@ -139,13 +139,14 @@ The flow options below came after release 1.0. Of those on by default, only
    * - ``ECO_CLOCK_DETOUR`` (top on since ``16883a5``)
      - the top's ECO round splits clock leaves routed over twice their pins' half
        perimeter and 40 um, with a copy of the leaf buffer among the far loads
-     - six leaves of ``signoff_03`` split, new guides 14 to 49 um (``top_eco_07``,
-       not routed)
+     - six leaves of ``signoff_03`` split; clock slew at TT 38.5 ps against 105.3 ps
+       in two routed rounds (``top_eco_07``), not yet in a ``make signoff``
    * - ``ECO_PARTITION_BALANCE`` (off)
      - the top's ECO round buffers each partition clock pin and brings it to the
        top registers' mean at SS
-     - pins 30.9 ps apart brought within 12 ps, slews from up to 196 ps to 21 ps
-       (``top_eco_07``, not routed)
+     - routed on ``signoff_03``'s top: flat skew 94.7 ps at SS, 64.8 ps at FF, but
+       port skew 53.5 ps; with dummy loads, port skew met and flat skew 111.1 ps at
+       FF (``top_eco_07``)
    * - ``CTS_GROUP_TAPS`` (off)
      - delay buffers ahead of the top's early clock gates, leaves and partition
        clock pins

@@ -81,6 +81,7 @@ top_cts_02,washita_dbf,global route with TOP_PIN_BUFFERS=1 and CTS_GROUP_TAPS=1 
 dbf_partition_scan_01,dbf_partition,full partition run with SCAN_REORDER=1 from the placement repair (3 threads); scan wiring 2.80%; sign-off fails record alone (wire 2.3% under signoff_02),8.4,0,10.0,0,0,5497,,dbf_partition_scan_01.rst
 signoff_03,dbf_partition,make signoff of ce4a5d5 from a clean checkout; SIGNOFF PASS,9.2,0,10.1,0,0,5497,40952,signoff_03.rst
 signoff_03,washita_dbf,make signoff of ce4a5d5 from a clean checkout; SIGNOFF FAIL (clock slew at TT and record; electrical and drc tool row open),1.1,0,6.3,0,2506,5919,42573,signoff_03.rst
-top_eco_07,washita_dbf,first session of the functional ECO round on signoff_03's top with ECO_CLOCK_DETOUR (6 leaves split) and ECO_PARTITION_BALANCE (14 partition clock buffers); placement estimates; not routed,10.8,0,3.2,,,,,top_eco_07.rst
+top_eco_07,washita_dbf,functional ECO round on signoff_03's top with ECO_CLOCK_DETOUR and ECO_PARTITION_BALANCE; routed round 1: clock slew 38.5 ps at TT; flat skew 94.7 SS 64.8 FF; port skew 53.5 ps fails,1.1,0,2.9,,0,,,top_eco_07.rst
 signoff_04,dbf_partition,make signoff of 16883a5 from a clean checkout (partition stages; its checks run after the stop); SIGNOFF PASS; scan wiring 2.80%,8.4,0,10.0,0,0,5497,40951,signoff_04.rst
 signoff_04,washita_dbf,make signoff of 16883a5 with TOP_PIN_BUFFERS=1; stopped in detailed route at 15 violations after pass 7,,,,0,15,,,signoff_04.rst
+top_eco_07,washita_dbf,routed round 2 with dummy loads beside the pins: clocks pass; flat skew 96.1 SS 111.1 FF; func FF hold -5.7 ps (sign-off),1.0,0,-5.7,,0,,,top_eco_07.rst

@@ -182,6 +182,49 @@ Routed round 2: with dummy loads
 --------------------------------
 
 The step now leaves the pin's load on its old net as ``INVx13`` dummy loads
-(two a pin, 14.9 fF against the 14.6 fF that the buffer takes off). In the
-round's session the pins then lie at 230.4 to 235.0 ps with 10 buffers and
-8 dummy loads.
+beside the pin (two a pin, 14.9 fF against the 14.6 fF that the buffer takes
+off). In the round's session the pins then lay at 230.4 to 235.0 ps with 10
+buffers and 8 dummy loads. Detailed route 994, 337, 300, 22, 0 violations by
+pass (47 min at 12 threads, beside a CI check); routed setup +1.0 ps, hold
++3.0 ps in the round's own timing.
+
+Sign-off on the round's database now passes ``clocks`` in full (port skew and
+clock slew), but ``slack`` fails func hold at FF by 5.7 ps on one endpoint,
+``scan_in[22]`` into ``u_part1/scan_in[6]``, besides the test-mode misses of
+round 1. Flat timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers (func)
+     - SS mean (ps)
+     - FF mean (ps)
+   * - ``u_part0``, ``u_part2``
+     - 436.7, 433.9
+     - 303.1, 299.7
+   * - ``u_part1``, ``u_part3``
+     - 480.9, 480.2
+     - 357.4, 356.7
+   * - top (earliest to latest)
+     - 439.8 (399.9 to 477.3)
+     - 286.1 (252.9 to 315.7)
+   * - flat skew
+     - 96.1
+     - 111.1 (miss)
+
+``u_part1`` and ``u_part3`` came 45 ps later than the session had them. Their
+pin buffers sit at the far end of the 90 um leaf, which the dummy loads keep
+at its old load, so the buffers see the old slow slew; the session timed the
+changed leaf with the input's SPEF, which has no node for the new pins, and
+did not see it.
+
+Where it stands
+---------------
+
+Round 1 balances the partitions (flat skew under 100 ps at SS and FF) but
+moves the other sinks of the pins' old nets; round 2 keeps those sinks but
+misjudges the pins behind the long leaf. The next form puts the dummy loads
+beside the leaf's driver, so that the pin buffer sees a light net as in
+round 1, and times the changed nets on estimates before counting buffers.
+``ECO_PARTITION_BALANCE`` stays off, and neither round ran the test-mode
+round, the views or the full sign-off.

@@ -274,6 +274,8 @@ proc balance_partition_clocks {master_name step} {
   # The pin's load stays on its old net as dummy loads, so that the other
   # sinks there keep their arrival: without them the west port registers
   # behind u_part2's net came 17 ps earlier and broke port skew (top_eco_07).
+  # Beside the pin they also keep the pin buffer's slow input slew, which the
+  # input's SPEF does not show: routed, u_part1 and u_part3 came 45 ps late.
   set load_master [[ord::get_db] findMaster INVx13_ASAP7_75t_SL]
   set block [ord::get_db_block]
   set loads 0
