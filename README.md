@@ -37,7 +37,7 @@ and its scan check, at 2.80% of scan wiring. The items still open are these.
 |---|---|---|
 | Top clock slew (`clocks`) | 105.3 ps at TT against 60 ps, 11 sinks | two leaf nets of the output reorder buffer's entries 0 and 29 were routed 96 and 108 um for boxes of about 20 x 10 um. The ECO round now splits such leaves (`ECO_CLOCK_DETOUR`, on): 38.5 ps on `signoff_03`'s top (`top_eco_07`), not yet in a `make signoff` |
 | Top `record` | wire 3.7% over the record, 1,500 excepted endpoints against 1,516 | the new partition views; the top's record is renewed once it passes |
-| Slews at the top (`electrical`) | 27 pins at SS, worst 0.83 ns at the test clock mux | `test_mode` and the partition scan pins run unbuffered about 120 to 200 um, and repair skips nets driven by a port or a partition pin. `pin_buffers.tcl` (`TOP_PIN_BUFFERS`) buffers them, but in `signoff_04` detailed routing stalled at 15 violations, ten of them on its spaced scan nets at a partition corner, so it is off |
+| Slews at the top (`electrical`) | 27 pins at SS, worst 0.83 ns at the test clock mux | `test_mode` and the partition scan pins run unbuffered about 120 to 200 um, and repair skips nets driven by a port or a partition pin. `pin_buffers.tcl` (`TOP_PIN_BUFFERS`) buffers them, but in `signoff_04` detailed routing stalled at 15 violations (of 30 after the fifth pass, ten lay on its spaced scan nets at a partition corner), so it is off |
 | Top `drc` | `tool:` row, 2,506 `M4.W.3` on supply via pads | the command takes the memories inside the partition's GDS without their pins; the partition's own drc passes and `make partition-memory-vias` stands in |
 | Flat clock skew | 124.6 ps at SS against 100 ps (66.2 ps at FF) | the four partitions' clock pins hang on unequal leaves, so their register means lie 36.6 ps apart. The ECO round can buffer and balance them (`ECO_PARTITION_BALANCE`, off): 94.7 ps at SS and 64.8 ps at FF on `signoff_03`'s top, but a west port register then broke port skew, and the variant that kept it made two partitions 45 ps late (`top_eco_07`) |
 | Scan wiring | partition 3.32%, top 6.74% against 3% | partition: fixed by `SCAN_REORDER`, now on: 2.80% on `signoff_04`'s partition, whose make was stopped in the top's route. Top: the 64 crossing links from the south ports to the partitions' scan pins are 3.8% alone, so the plan's pin edges put 3% out of reach |
