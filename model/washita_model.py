@@ -48,16 +48,24 @@ def round_half_away(value):
 
 # Prototype filter
 
+# Frequency-sampling design with P[k]**2 + P[taps-k]**2 = 1, P[1] (and P[2] at five taps)
+# chosen for the least reconstruction error. h[0] is zero, so h is symmetric about L/2 and
+# the modulation phases of both banks are multiples of a quarter turn.
+PROTOTYPE_P = {3: (0.916,), 4: (0.972, math.sqrt(0.5)), 5: (0.994, 0.875)}
+
+
+def prototype_points(taps):
+    p = [1.0] + list(PROTOTYPE_P[taps])
+    while len(p) < taps:
+        p.append(math.sqrt(1.0 - p[taps - len(p)] ** 2))
+    return p
+
+
 def prototype(taps):
     length = SUBBANDS * taps
-
-    def sinc(x):
-        if x == 0:
-            return 1.0
-        return math.sin(math.pi * x) / (math.pi * x)
-
-    window = [0.54 - 0.46 * math.cos(2 * math.pi * n / (length - 1)) for n in range(length)]
-    c = [sinc((n - (length - 1) / 2) / SUBBANDS) * window[n] for n in range(length)]
+    p = prototype_points(taps)
+    c = [0.0] + [p[0] + 2 * sum((-1) ** k * p[k] * math.cos(2 * math.pi * k * n / length) for k in range(1, taps))
+                 for n in range(1, length)]
     peak = max(c)
     return [math.floor(32767 * value / peak + 0.5) for value in c]
 
@@ -114,6 +122,16 @@ def slot_order(values):
     return [values[bitrev4(t)] for t in range(16)]
 
 
+# Weighted subband sample to one real value: Re((-j)**quarter * X * w), at full width
+
+def real_part(value, weight, quarter):
+    xr, xi = value
+    wr, wi = weight
+    re = xr * wr - xi * wi
+    im = xr * wi + xi * wr
+    return (re, im, -re, -im)[quarter % 4]
+
+
 # Partition
 
 # Both banks follow the polyphase-plus-FFT structure of "A 6×5×4mm³ General Purpose Audio
@@ -130,7 +148,7 @@ class Partition:
         self.reset()
 
     def reset(self):
-        self.history = [[[(0, 0)] * (self.taps - 1) for _ in range(SUBBANDS)] for _ in range(ELEMENTS)]
+        self.history = [[[(0, 0)] * self.taps for _ in range(SUBBANDS)] for _ in range(ELEMENTS)]
         self.active = 0
         self.known = False
         self.swap_armed = False
@@ -157,15 +175,27 @@ class Partition:
         self.next_state = state & 3
 
     def analysis(self, element, samples):
-        """Polyphase filter of one element block; updates that element's history."""
-        branches = []
+        """Both polyphase filters of one element block; updates that element's history.
+
+        Returns the branch outputs of window A, which ends with the block, and of window B,
+        which ends half a block earlier, each in cycle order.
+        """
+        h = self.coeff
+        taps = self.taps
+        window_a = []
+        window_b = []
         for j in range(SUBBANDS):
             line = [samples[j]] + self.history[element][j]
-            acc_re = sum(self.coeff[SUBBANDS * (self.taps - 1 - t) + j] * line[t][0] for t in range(self.taps))
-            acc_im = sum(self.coeff[SUBBANDS * (self.taps - 1 - t) + j] * line[t][1] for t in range(self.taps))
-            branches.append((wrap(acc_re >> 12, 16), wrap(acc_im >> 12, 16)))
-            self.history[element][j] = line[:self.taps - 1]
-        return branches
+            a = [sum(h[SUBBANDS * (taps - 1 - t) + j] * line[t][part] for t in range(taps)) for part in (0, 1)]
+            if j < SUBBANDS // 2:
+                b = [sum(h[SUBBANDS * (taps - 1 - t) + j + 8] * line[t][part] for t in range(taps)) for part in (0, 1)]
+            else:
+                b = [sum(h[SUBBANDS * (taps - 1 - t) + j - 8] * line[t + 1][part] for t in range(taps))
+                     for part in (0, 1)]
+            window_a.append((wrap(a[0] >> 12, 16), wrap(a[1] >> 12, 16)))
+            window_b.append((wrap(b[0] >> 12, 16), wrap(b[1] >> 12, 16)))
+            self.history[element][j] = line[:taps]
+        return window_a, window_b
 
     def frame(self, samples, dropped_after=None):
         """samples[element][n] = (I, Q). Returns 16 sums (b0 I, b0 Q, b1 I, b1 Q) by subband, or None."""
@@ -185,17 +215,17 @@ class Partition:
                     block.append((0, 0))
                 else:
                     block.append((field(samples[e][n][0], 0, 12), field(samples[e][n][1], 0, 12)))
-            spectrum = fft16(self.analysis(e, block))
-            self.spectra.append(spectrum)
+            window_a, window_b = self.analysis(e, block)
+            spectrum_a = fft16(window_a)
+            spectrum_b = fft16(window_b)
+            self.spectra.append((spectrum_a, spectrum_b))
 
             for k in range(SUBBANDS):
                 word = self.banks[self.active][(self.state << 6) | (e << 4) | k]
-                xr, xi = spectrum[k]
                 for b in range(BEAMS):
-                    wr = field(word, 32 * b, 16)
-                    wi = field(word, 32 * b + 16, 16)
-                    sums[k][2 * b] += wrap((xr * wr - xi * wi) >> 11, 21)
-                    sums[k][2 * b + 1] += wrap((xr * wi + xi * wr) >> 11, 21)
+                    weight = (field(word, 32 * b, 16), field(word, 32 * b + 16, 16))
+                    sums[k][2 * b] += wrap(real_part(spectrum_a[k], weight, k) >> 11, 21)
+                    sums[k][2 * b + 1] += wrap(real_part(spectrum_b[k], weight, k + 1) >> 11, 21)
 
         if dropped_after is not None or not self.known:
             self.sums = None
@@ -215,31 +245,52 @@ class Top:
         self.reset()
 
     def reset(self):
-        self.history = [[[(0, 0)] * (self.taps - 1) for _ in range(SUBBANDS)] for _ in range(BEAMS)]
+        # partial[b][j][part][i]: output frame m - taps + i of beam b, sample j, in units of 2**5
+        self.partial = [[[[0] * self.taps for _ in range(2)] for _ in range(SUBBANDS)] for _ in range(BEAMS)]
         self.spectra = None
         self.blocks = None
 
+    def separate(self, v):
+        """Window A and window B parts of one IFFT block, by time index j."""
+        parts_a = []
+        parts_b = []
+        for j in range(SUBBANDS):
+            p = v[(j + 4) % SUBBANDS]
+            q = v[(12 - j) % SUBBANDS]
+            parts_a.append(((p[0] + q[0] + 1) >> 1, (p[1] - q[1] + 1) >> 1))
+            parts_b.append(((p[0] - q[0] + 1) >> 1, (p[1] + q[1] + 1) >> 1))
+        return parts_a, parts_b
+
     def frame(self, partition_sums):
         """partition_sums: four lists of 16 (b0 I, b0 Q, b1 I, b1 Q). Returns 32 (beam, I, Q)."""
+        h = self.coeff
+        taps = self.taps
         spectra = [[], []]
         for k in range(SUBBANDS):
             for b in range(BEAMS):
-                z_re = sum(sums[k][2 * b] for sums in partition_sums)
-                z_im = sum(sums[k][2 * b + 1] for sums in partition_sums)
-                assert wrap(z_re, 25) == z_re and wrap(z_im, 25) == z_im
-                spectra[b].append((sat(z_re >> 6, 16), sat(z_im >> 6, 16)))
+                z_a = sum(sums[k][2 * b] for sums in partition_sums)
+                z_b = sum(sums[k][2 * b + 1] for sums in partition_sums)
+                assert wrap(z_a, 25) == z_a and wrap(z_b, 25) == z_b
+                spectra[b].append((sat((z_a + 4) >> 3, 16), sat((z_b + 4) >> 3, 16)))
         self.spectra = spectra
 
         blocks = []
         for b in range(BEAMS):
-            v = fft16(spectra[b], inverse=True)
+            parts_a, parts_b = self.separate(fft16(spectra[b], inverse=True))
             block = []
             for j in range(SUBBANDS):
-                line = [v[j]] + self.history[b][j]
-                acc_re = sum(self.coeff[SUBBANDS * t + j] * line[t][0] for t in range(self.taps))
-                acc_im = sum(self.coeff[SUBBANDS * t + j] * line[t][1] for t in range(self.taps))
-                block.append((sat(acc_re >> 14, 16), sat(acc_im >> 14, 16)))
-                self.history[b][j] = line[:self.taps - 1]
+                sample = []
+                for part in (0, 1):
+                    total = self.partial[b][j][part] + [0]
+                    for t in range(taps):
+                        total[t + 1] += (h[SUBBANDS * t + j] * parts_a[j][part]) >> 5
+                        if j < SUBBANDS // 2:
+                            total[t + 1] += (h[SUBBANDS * t + j + 8] * parts_b[j][part]) >> 5
+                        else:
+                            total[t] += (h[SUBBANDS * t + j - 8] * parts_b[j][part]) >> 5
+                    sample.append(sat((total[0] + 256) >> 9, 16))
+                    self.partial[b][j][part] = [sat(value, 25) for value in total[1:]]
+                block.append(tuple(sample))
             blocks.append(block)
         self.blocks = blocks
 
