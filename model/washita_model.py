@@ -288,7 +288,7 @@ class Top:
                             total[t + 1] += (h[SUBBANDS * t + j + 8] * parts_b[j][part]) >> 5
                         else:
                             total[t] += (h[SUBBANDS * t + j - 8] * parts_b[j][part]) >> 5
-                    sample.append(sat((total[0] + 256) >> 9, 16))
+                    sample.append(sat((total[0] + 128) >> 8, 16))
                     self.partial[b][j][part] = [sat(value, 25) for value in total[1:]]
                 block.append(tuple(sample))
             blocks.append(block)
