@@ -17,10 +17,20 @@ import washita_model as wm
 
 FFT_BOUND = 3.0
 
+# Reconstruction with unit weights on one element, as the specification states it
+RECONSTRUCTION_DB = 37.0
 
-def unit_weights():
-    # beam 0 takes every element at 1.0, beam 1 at -j
-    return [[[((32767, 0), (0, -32767)) for _ in range(16)] for _ in range(16)] for _ in range(4)]
+
+def unit_weights(value=32767):
+    # beam 0 takes every element at value, beam 1 at -j times value
+    return [[[((value, 0), (0, -value)) for _ in range(16)] for _ in range(16)] for _ in range(4)]
+
+
+def element_weights():
+    # element 0 alone at 1.0 in both beams
+    weights = [[[((0, 0), (0, 0)) for _ in range(16)] for _ in range(16)] for _ in range(4)]
+    weights[0][0] = [((32767, 0), (32767, 0)) for _ in range(16)]
+    return weights
 
 
 def tone_block(frame, bin_position, amplitude):
@@ -70,7 +80,8 @@ def test_slot_order_is_bit_reversed():
 def test_prototype_is_symmetric(taps):
     h = wm.prototype(taps)
     assert len(h) == 16 * taps
-    assert h == h[::-1]
+    assert h[0] == 0
+    assert h[1:] == h[:0:-1]
     assert max(h) == 32767
     assert all(-32768 <= value <= 32767 for value in h)
 
@@ -88,15 +99,17 @@ def test_subband_tone_lands_in_its_subband():
     for frame in range(taps + 2):
         blocks = [tone_block(frame, 5, 1500) for _ in range(4)]
         partition.frame(blocks)
-    for spectrum in partition.spectra:
-        power = [re * re + im * im for re, im in spectrum]
-        assert power.index(max(power)) == 5
-        assert max(power) > 1000 * sorted(power)[-2]
+    for spectra in partition.spectra:
+        for spectrum in spectra:
+            power = [re * re + im * im for re, im in spectrum]
+            assert power.index(max(power)) == 5
+            assert max(power) > 1000 * sorted(power)[-2]
 
 
 def round_trip_snr(taps, bin_position, frames=30):
+    # 16 elements at 1/16 each, so the beam should be the tone at the gain of one element
     bf = wm.Beamformer(taps)
-    bf.load_band(0, wm.band_words(unit_weights()))
+    bf.load_band(0, wm.band_words(unit_weights(2048)))
     assert bf.band_switch(0)
     inputs = []
     outputs = []
@@ -106,31 +119,76 @@ def round_trip_snr(taps, bin_position, frames=30):
         samples = bf.frame([block] * 16)
         outputs += [complex(i, q) for beam, i, q in samples if beam == 0]
     settle = 16 * (taps + 2)
-    x = numpy.array(inputs[settle:])
+    delay = 16 * taps
+    x = numpy.array(inputs[settle - delay:len(outputs) - delay])
     y = numpy.array(outputs[settle:])
     gain = numpy.vdot(x, y) / numpy.vdot(x, x)
     error = y - gain * x
     return 10 * math.log10(numpy.vdot(gain * x, gain * x).real / numpy.vdot(error, error).real), abs(gain)
 
 
-@pytest.mark.parametrize("taps,floor_db", [(3, 26), (4, 38), (5, 46)])
-def test_round_trip_of_subband_tone(taps, floor_db):
-    snr, gain = round_trip_snr(taps, 3)
-    print(f"TAPS {taps}: subband-centre tone SNR {snr:.1f} dB, gain {gain:.3f}")
-    assert snr > floor_db
-    assert 0.9 < gain < 1.1
+@pytest.mark.parametrize("taps", [3, 4, 5])
+@pytest.mark.parametrize("bin_position", [3.0, 3.5, 6.25])
+def test_round_trip_of_tone(taps, bin_position):
+    snr, gain = round_trip_snr(taps, bin_position)
+    print(f"TAPS {taps}: tone at {bin_position} SNR {snr:.1f} dB, gain {gain:.3f}")
+    assert snr > RECONSTRUCTION_DB
+    assert 0.6 < gain < 0.8
+
+
+def element_round_trip(taps, bank=None, frames=120, rms=300, seed=1):
+    """Unit weights on element 0 with white noise on it: error of beam 0 against the input
+    delayed 16*TAPS samples at the best complex gain, in dB below the signal."""
+    bf = wm.Beamformer(taps)
+    if bank is not None:
+        bf.top.separate = bank
+    bf.load_band(0, wm.band_words(element_weights()))
+    assert bf.band_switch(0)
+    generator = random.Random(seed)
+    inputs = []
+    outputs = []
+    for frame in range(frames):
+        block = [(max(-2048, min(2047, round(generator.gauss(0, rms)))),
+                  max(-2048, min(2047, round(generator.gauss(0, rms))))) for _ in range(16)]
+        inputs += [complex(*sample) for sample in block]
+        samples = bf.frame([block] + [[(0, 0)] * 16] * 15)
+        outputs += [complex(i, q) for beam, i, q in samples if beam == 0]
+    settle = 16 * taps + 80
+    delay = 16 * taps
+    x = numpy.array(inputs[settle - delay:len(outputs) - delay])
+    y = numpy.array(outputs[settle:])
+    gain = numpy.vdot(x, y) / numpy.vdot(x, x)
+    error = y - gain * x
+    return 10 * math.log10(numpy.vdot(gain * x, gain * x).real / numpy.vdot(error, error).real), gain
+
+
+@pytest.mark.parametrize("taps", [3, 4, 5])
+def test_unit_weight_beam_is_its_element(taps):
+    ratio, gain = element_round_trip(taps)
+    print(f"TAPS {taps}: white noise on one element, error {ratio:.1f} dB below the signal, gain {gain:.4f}")
+    assert ratio > RECONSTRUCTION_DB
+    assert abs(gain - 0.68) < 0.05
+
+
+def test_unpaired_separation_is_detected():
+    # without the conjugate partner, window B's part is window A's and aliasing stays
+    def unpaired(v):
+        parts = [v[(j + 4) % 16] for j in range(16)]
+        return parts, parts
+    ratio, _ = element_round_trip(3, bank=unpaired, frames=40)
+    assert ratio < 20
 
 
 def test_beams_are_weighted_separately():
     bf = wm.Beamformer(4)
-    bf.load_band(1, wm.band_words(unit_weights()))
+    bf.load_band(1, wm.band_words(unit_weights(2048)))
     bf.band_switch(1)
-    for frame in range(6):
+    for frame in range(8):
         samples = bf.frame([tone_block(frame, 2, 1000)] * 16)
     beam0 = [complex(i, q) for beam, i, q in samples if beam == 0]
     beam1 = [complex(i, q) for beam, i, q in samples if beam == 1]
     for a, b in zip(beam0, beam1):
-        assert abs(b - a * -1j) <= 8
+        assert abs(b - a * -1j) <= 0.02 * abs(a) + 2
 
 
 # Number formats
@@ -160,7 +218,8 @@ def test_full_scale_input_never_wraps(monkeypatch):
                    for _ in range(16)]
         bf.frame(samples)
         for partition in bf.partitions:
-            peak = max(peak, max(abs(value) for spectrum in partition.spectra for bin_ in spectrum for value in bin_))
+            peak = max(peak, max(abs(value) for spectra in partition.spectra for spectrum in spectra
+                                 for bin_ in spectrum for value in bin_))
         saturated += sum(abs(value) >= 32767 for block in bf.top.spectra for bin_ in block for value in bin_)
     print(f"full-scale random input: FFT peak {peak}, saturated Y parts {saturated} of {8 * 64}")
     assert wrapped == []
@@ -179,16 +238,16 @@ def test_unknown_bank_and_dropped_frames_are_not_sent():
     assert len(bf.frame(blocks)) == 32
     assert bf.known and not bf.switch_running
 
-    kept = [list(line) for line in bf.top.history[0]]
+    kept = [[list(part) for part in line] for line in bf.top.partial[0]]
     assert bf.frame(blocks, dropped_after=20) == []
-    assert bf.top.history[0] == kept
+    assert bf.top.partial[0] == kept
     assert bf.partitions[0].history[1][3][0] == blocks[1][3]
     assert bf.partitions[0].history[1][4][0] == (0, 0)
     assert bf.partitions[0].history[1][4][1] == blocks[1][4]
 
     bf.reset()
     assert bf.frame(blocks) == []
-    assert bf.partitions[0].history[0][0] == [blocks[0][0], (0, 0)]
+    assert bf.partitions[0].history[0][0] == [blocks[0][0], (0, 0), (0, 0)]
     bf.bist()
     assert bf.library[0][0] == 0 and not bf.known
 
@@ -233,9 +292,10 @@ def test_analysis_bank_rejects_distant_tone(taps):
         peak = 0.0
         for frame in range(3 * taps):
             block = tone_block(frame, bin_position, 2000)
-            spectrum = wm.fft16(partition.analysis(0, block))
-            if frame >= taps:
-                peak = max(peak, abs(complex(*spectrum[5])))
+            for window in partition.analysis(0, block):
+                spectrum = wm.fft16(window)
+                if frame >= taps:
+                    peak = max(peak, abs(complex(*spectrum[5])))
         return peak
 
     assert 20 * math.log10(max(level(8.25), 1e-3) / level(5.0)) < -40.0
