@@ -15,9 +15,13 @@ gives the behaviour, the number formats and the latencies that verification need
 
 Both filter banks use the polyphase-plus-FFT structure of "A 6×5×4mm³ General Purpose
 Audio Sensor Node with a 4.7μW Audio Processing IC" (section "Audio Processing IC"), where
-polyphase subband filtering is computed with an FFT instead of a direct filter bank. Here
-the analysis bank is critically sampled with 16 subbands, and the synthesis bank is its
-transpose.
+polyphase subband filtering is computed with an FFT instead of a direct filter bank. That
+paper's pseudo-QMF bank cancels the aliasing between neighbouring bands of a real signal.
+A complex DFT bank that is critically sampled cannot do that, so both banks here are a
+modified DFT bank: 16 subbands, critically sampled, with two analysis windows half a block
+apart, of which each subband keeps one real value per window. The synthesis bank is the
+transpose of the analysis bank, and with equal weights in every subband a beam gives its
+elements' signal back (see Reconstruction below).
 
 Stream and frames
 -----------------
@@ -63,34 +67,74 @@ Q (``elem_data[11:0]`` is I, ``elem_data[23:12]`` is Q at the partition).
 Prototype filter
 ~~~~~~~~~~~~~~~~
 
-The coefficients are fixed 16-bit constants, computed as follows with ``L = 16*TAPS``::
+The coefficients are fixed 16-bit constants from a frequency-sampling design, computed as
+follows with ``L = 16*TAPS`` and ``T = TAPS``::
 
-    c[n] = sinc((n - (L-1)/2) / 16) * (0.54 - 0.46*cos(2*pi*n/(L-1)))
-    h[n] = floor(32767 * c[n] / max(c) + 0.5)          n = 0 .. L-1
+    c[n] = P[0] + 2 * sum over k = 1 .. T-1 of (-1)**k * P[k] * cos(2*pi*k*n/L)
+    h[n] = floor(32767 * c[n] / max(c) + 0.5)          n = 1 .. L-1
+    h[0] = 0
 
-``sinc(x)`` is ``sin(pi*x)/(pi*x)`` with ``sinc(0) = 1``. The reference model computes the
-table, and the RTL holds it as a generated package. Both banks use the same ``h``.
+.. list-table::
+   :header-rows: 1
+
+   * - ``TAPS``
+     - ``P[0]``
+     - ``P[1]``
+     - ``P[2]``
+     - ``P[3]``
+     - ``P[4]``
+   * - 3
+     - 1
+     - 0.916
+     - ``sqrt(1 - P[1]**2)``
+     -
+     -
+   * - 4
+     - 1
+     - 0.972
+     - ``sqrt(0.5)``
+     - ``sqrt(1 - P[1]**2)``
+     -
+   * - 5
+     - 1
+     - 0.994
+     - 0.875
+     - ``sqrt(1 - P[2]**2)``
+     - ``sqrt(1 - P[1]**2)``
+
+``P[k]**2 + P[T-k]**2 = 1`` makes the prototype nearly orthogonal at a shift of half a
+block, which is what reconstruction needs. ``P[1]`` (and ``P[2]`` at five taps) were chosen
+for the least reconstruction error. ``h`` is symmetric about ``L/2``, so ``h[0]`` is zero
+and every modulation phase below is a multiple of a quarter turn. Beyond one subband width
+from its centre the prototype is 33.9, 39.9 and 50.5 dB down at ``TAPS`` 3, 4 and 5.
+The reference model computes the table, and the RTL holds it as a generated package. Both
+banks use the same ``h``.
 
 Analysis polyphase filter
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Branch ``j`` of element ``e`` gets sample ``j`` of each frame::
+Window A ends with the element block and window B half a block earlier. Branch ``j`` of
+element ``e`` gets sample ``j`` of each frame and gives one output for each window::
 
-    acc        = sum over t = 0 .. TAPS-1 of h[16*(TAPS-1-t) + j] * x[e][m-t][j]
-    u[e][m][j] = wrap16(acc >>> 12)
+    a_acc       = sum over t = 0 .. TAPS-1 of h[16*(TAPS-1-t) + j] * x[e][m-t][j]
+    b_acc       = sum over t = 0 .. TAPS-1 of h[16*(TAPS-1-t) + j + 8] * x[e][m-t][j]      j < 8
+    b_acc       = sum over t = 0 .. TAPS-1 of h[16*(TAPS-1-t) + j - 8] * x[e][m-1-t][j]    j >= 8
+    uA[e][m][j] = wrap16(a_acc >>> 12)
+    uB[e][m][j] = wrap16(b_acc >>> 12)
 
 The oldest sample takes the first block of ``h``, so the branch filters together form one
-time-invariant filter. Pairing the newest sample with the first block instead reverses
-``h`` inside each block and costs about 50 dB of stopband rejection at ``TAPS`` = 4.
+time-invariant filter. Window B's second half (``j >= 8``) lies in the previous block, so
+it uses the ``TAPS`` samples before the new one.
 
-Samples before the first frame after a reset or BIST run are zero. The ``TAPS-1`` older
+Samples before the first frame after a reset or BIST run are zero. The ``TAPS`` older
 samples of each (element, branch) line are kept in the history macros, I parts in one and
 Q parts in the other, 12 bits a sample.
 
 16-point FFT
 ~~~~~~~~~~~~
 
-The 16 branch outputs ``u[0..15]`` of an element block go through a radix-2² decimation in
+The 16 branch outputs of each window, ``uA[0..15]`` and ``uB[0..15]``, go through two
+identical FFTs side by side, giving ``XA[k]`` and ``XB[k]``. Each is a radix-2² decimation in
 frequency FFT, written below with ``n = 8*n1 + 4*n2 + n3`` and ``k = k1 + 2*k2 + 4*k3``.
 Every butterfly output is halved, and the twiddle multiply halves once more, so the result
 is the DFT divided by 32. Sums inside a butterfly are formed at full width before the
@@ -117,18 +161,25 @@ Weights
 
 The active weight bank is read at address ``{state[1:0], e[1:0], k[3:0]}``. The 64-bit
 word holds the beam 0 weight in bits 31:0 and beam 1 in bits 63:32, each with I in the
-low 16 bits and Q in the high 16 bits (Q15 format). For beam ``b``::
+low 16 bits and Q in the high 16 bits (Q15 format). One weight serves both windows. Each
+window keeps one real value of the weighted subband sample, turned by a quarter-turn
+phase that depends on the subband and the window. For beam ``b``, with ``re`` and ``im``
+the full-width parts of the complex product ``X * w[b]``::
 
-    P[b] = wrap21(X * w[b] >>> 11)            complex product, parts shifted separately
+    R(X, q)  = re, im, -re, -im          for q mod 4 = 0, 1, 2, 3   (that is, Re((-j)**q * X * w[b]))
+    PA[b]    = wrap21(R(XA[k], k) >>> 11)
+    PB[b]    = wrap21(R(XB[k], k+1) >>> 11)
 
 ``state`` is the steering state in use for the frame.
 
 Element sums
 ~~~~~~~~~~~~
 
-Per frame, subband and beam::
+Per frame, subband and beam, window A's values are summed into the I part and window
+B's into the Q part::
 
-    S[b][k] = wrap23(P[b] of element 0 + element 1 + element 2 + element 3)
+    S[b][k] = wrap23(PA[b] of element 0 + element 1 + element 2 + element 3),
+              wrap23(PB[b] of element 0 + element 1 + element 2 + element 3)
 
 The sums of a frame are sent as a burst of 16 cycles on ``sum_data`` in natural subband
 order, with ``sum_valid`` high and ``sum_sof`` high on subband 0. ``sum_data`` holds, from
@@ -143,9 +194,12 @@ The top adds the four partitions' sums::
 
     Z[b][k] = S[b][k] of u_part0 + u_part1 + u_part2 + u_part3        (25 bits, exact)
 
-and scales them for the synthesis bank::
+and scales them for the synthesis bank, with rounding::
 
-    Y[b][k] = sat16(Z[b][k] >>> 6)
+    Y[b][k] = sat16((Z[b][k] + 4) >>> 3)
+
+The I part of ``Y`` carries window A's real values and the Q part window B's, so one
+complex IFFT serves both windows.
 
 The four partitions run in lock step, so their bursts arrive in the same cycle.
 
@@ -157,24 +211,59 @@ It takes ``Y[b][0..15]`` in natural order and gives ``v[b][m][t']`` for time ind
 ``t' = bitrev4(t)`` at its ``t``-th output. Beam 0's block goes first, beam 1's block
 follows it.
 
+The two windows' parts are separated by pairing each time index with its mirror. For
+``j`` = 0 to 15, with ``p = v[b][m][(j+4) mod 16]`` and ``q = v[b][m][(12-j) mod 16]``::
+
+    A[b][m][j] = ((p.I + q.I + 1) >>> 1, (p.Q - q.Q + 1) >>> 1)
+    B[b][m][j] = ((p.I - q.I + 1) >>> 1, (p.Q + q.Q + 1) >>> 1)
+
+So the whole IFFT block of a beam is held before its first sample is formed.
+
 Synthesis polyphase filter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-For received frame ``m``, beam ``b`` and time index ``j``::
+The synthesis filter is the transpose of the analysis filter. Each sample of window A or B
+adds into the ``TAPS`` output frames that its window covers, so it is computed in
+transposed form, with a running partial sum for each pending output frame. For beam ``b``,
+time index ``j`` and each part (I and Q alike), ``P[0..TAPS-1]`` are the partial sums of
+output frames ``m-TAPS`` to ``m-1`` in units of 2**5. Received frame ``m`` does::
 
-    acc           = sum over t = 0 .. TAPS-1 of h[16*t + j] * v[b][m-t][j]
-    y[b][16*m+j]  = sat16(acc >>> 14)
+    T[i]     = P[i]                                   i = 0 .. TAPS-1,  T[TAPS] = 0
+    T[t+1]  += (h[16*t + j] * A[b][m][j]) >>> 5       t = 0 .. TAPS-1
+    T[t+1]  += (h[16*t + j + 8] * B[b][m][j]) >>> 5   t = 0 .. TAPS-1, j < 8
+    T[t]    += (h[16*t + j - 8] * B[b][m][j]) >>> 5   t = 0 .. TAPS-1, j >= 8
+    y[b][16*(m-TAPS)+j] = sat16((T[0] + 128) >>> 8)
+    P[i]     = sat25(T[i+1])                          i = 0 .. TAPS-1
 
 ``m`` counts the frames that the top has received. A frame that a partition did not send
-is not counted, and samples before the first received frame after a reset or BIST run are
-zero. The history macros hold the ``TAPS-1`` older ``v`` samples of each (beam, branch)
-line, I in one macro and Q in the other, 16 bits a sample.
+is not counted, and the partial sums start at zero after a reset or BIST run. Each
+(beam, time index) keeps its ``TAPS`` partial sums of 25 bits in two words of each history
+macro, I parts in one macro and Q parts in the other, so all 64 words are used.
+
+Reconstruction
+~~~~~~~~~~~~~~
+
+With the same weight in every subband and element 0 alone driven, beam ``b`` is element
+0's input times that weight times about 0.68, delayed by ``16*TAPS`` samples (the output
+frame ``m-TAPS`` above). The error, at the best complex gain, is at least 37 dB below the
+signal for white noise of 300 rms in I and Q at every ``TAPS`` from 3 to 5. The reference
+model gives 38.3, 39.4 and 39.5 dB at ``TAPS`` 3, 4 and 5 (``make model-test``), and the
+top-level bench measures it on the RTL (``test=reconstruct``). Tones between subband
+centres come back 39 to 51 dB clean. Three steps set the figure at ``TAPS`` 3: the
+prototype's own error (about 45 dB in floating point), and rounding in the IFFT, whose
+output is the DFT over 32, and in the separation.
+
+The scaling ahead of the IFFT favours small signals. A full-scale tone on one element at
+unit weight reaches 14,400 there, so a beam saturates once its weighted element sum in a
+subband exceeds about 2.3 times that. Weights for a coherent sum of many elements should
+therefore be scaled by about one over their number.
 
 Beam output
 ~~~~~~~~~~~
 
-Each received frame gives 32 output samples in this order: ``y[0][16m]``, ``y[1][16m]``,
-``y[0][16m+1]``, ``y[1][16m+1]`` and so on to ``y[1][16m+15]``. They leave on alternate
+Each received frame ``m`` gives 32 output samples of output frame ``n = m - TAPS`` in this
+order: ``y[0][16n]``, ``y[1][16n]``, ``y[0][16n+1]``, ``y[1][16n+1]`` and so on to
+``y[1][16n+15]``. They leave on alternate
 cycles, with ``beam_valid`` high, ``beam_id`` the beam, ``beam_data[15:0]`` I and
 ``beam_data[31:16]`` Q, and ``beam_sof`` high on the first sample of the frame. The last
 sample leaves 62 cycles after the first. ``beam_valid`` is low in every other cycle.
