@@ -97,7 +97,8 @@ Resets
 ------
 
 Each reset can be asserted alone at any time. ``core_rst_n`` may be asynchronous and is
-synchronized inside; it must be low for at least one ``core_clk`` cycle. ``hresetn`` must
+synchronized inside; it must be low for at least two ``core_clk`` cycles, because a
+shorter pulse can fall inside the first synchronizer stage's setup window at both edges. ``hresetn`` must
 be released synchronously to ``hclk``, as AHB requires. ``tms`` must be high while
 ``trst_n`` rises. After ``core_rst_n`` the host must run a band switch before beams are
 sent, because the weights in use are then unknown.
@@ -130,5 +131,6 @@ Bring-up sequence
    partition has swapped.
 4. Start the element stream. Beams follow ``T_OUT`` cycles after each frame.
 
-A BIST run overwrites the weights, the library and both filters' histories, so steps 2
-and 3 must be repeated after it.
+A BIST run overwrites the weights and the library words of the macros that it selects,
+and both filters' histories are cleared when enable falls in any case, so steps 2 and 3
+must be repeated after it.

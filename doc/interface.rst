@@ -191,11 +191,14 @@ registers on both sides.
 Latencies
 ---------
 
-Cycles are ``core_clk`` cycles. Edge ``E`` is the ``hclk`` edge that ends the
-``BAND_SWITCH`` write's first data-phase cycle, and edge 1 is the first ``core_clk`` edge
-after it. The figures are those of the RTL at ``TAPS`` = 3, measured by the testbench
-(``T_OUT``) or counted from the RTL's pipeline, and they are checked by the bench runs
-named in :doc:`verification`.
+Cycles count ``core_clk`` edges from the edge that samples the input to the edge that
+drives the output or at which the memory acts, so a receiver samples ``beam_sof`` one edge
+after the figure below (``T_OUT`` + 1 edges after the edge that sampled ``elem_sof``). Edge
+``E`` is the ``hclk`` edge that ends a write's first data-phase cycle, and edge 1 is the
+first ``core_clk`` edge after it. For a transfer that the AHB half holds after
+``hresetn``, edge ``E`` is the ``hclk`` edge at which the hold ends. The figures hold at
+every ``TAPS`` from 3 to 5. They are measured by the testbench (``T_OUT``) or counted from
+the RTL's pipeline, and they are checked by the bench runs named in :doc:`verification`.
 
 .. list-table::
    :header-rows: 1
@@ -230,13 +233,16 @@ named in :doc:`verification`.
    * - edge ``E``
      - ``wt_bank`` change when no frame is in the weight-read stage
      - edge 264
+   * - edge ``E`` of a ``STEER`` write
+     - core takes the new state; first frame that uses it
+     - edge 4; a frame whose weight reads start at edge 6 or later
    * - BIST start
      - engine done, for a macro of ``N`` words
      - ``10N`` + 4
 
-The band-switch edges assume that the request is caught at the first ``core_clk`` edge
-after ``E``, as it always is in simulation. A first synchronizer stage that resolves late
-adds one cycle to each of them.
+The band-switch and steering edges assume that the request is caught at the first
+``core_clk`` edge after ``E``, as it always is in simulation. A first synchronizer stage
+that resolves late adds one cycle to each of them.
 
 AHB-Lite slave
 --------------
@@ -252,9 +258,9 @@ acknowledge the reset, when it accesses the library or writes ``BAND_SWITCH`` wh
 it writes ``BAND_SWITCH`` while a switch is running. Enabling BIST abandons a running
 switch.
 
-A core reset that comes in the last two or three ``hclk`` cycles of a transfer, after the
-core has already dropped its acknowledge, cannot reach the AHB half in time. That transfer
-completes with OKAY, and it was carried out before the reset.
+A transfer that completes within six ``hclk`` cycles after ``core_rst_n`` falls may
+complete with OKAY, because the core had already acknowledged it. It was then carried out
+before the reset.
 
 Address map
 ~~~~~~~~~~~
@@ -300,6 +306,10 @@ Address map
      - bit 0 switch running (accepted, not yet swapped in every partition); bit 1 weights
        known in every partition; bits 7:4 ``wt_bank`` of partitions 3 to 0
 
+Register bits that are not listed read 0 and are ignored on write. ``STATUS`` reads 0
+while BIST is enabled. A ``STATUS`` read shows the state at edge 3 after its ``E``, and its
+bits follow a partition's ``wt_bank`` one ``core_clk`` cycle after it changes.
+
 A library write is a read-modify-write of the 256-bit word in the core. Library accesses
 wait while a band switch reads the library.
 
@@ -329,15 +339,19 @@ Requests that meet
    * - Library access while BIST is enabled
      - ERROR, no effect.
    * - BIST enabled while frames stream
-     - The macros belong to BIST from the cycle in which enable is seen; the data path
+     - BIST enable acts from the fourth ``core_clk`` edge after the ``tck`` edge that
+       updates ``BIST_CTRL`` (fifth when the synchronizer resolves late). The macros belong
+       to BIST from then on; the data path
        output is undefined and ``beam_valid`` and ``sum_valid`` stay low until frames
        weighted after the next band switch arrive.
 
 TAP
 ---
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register (capture value ``0001``).
-Test-Logic-Reset selects ``IDCODE``.
+The TAP is the block's own test access port, with the IEEE 1149.1 controller and a 4-bit
+instruction register (capture value ``0001``). The die's boundary scan lies outside it, so
+it has no boundary-scan register and no ``EXTEST`` or ``SAMPLE/PRELOAD``. Test-Logic-Reset
+selects ``IDCODE``, and ``tdo`` is driven low outside the Shift states.
 
 .. list-table::
    :header-rows: 1
@@ -358,13 +372,16 @@ Test-Logic-Reset selects ``IDCODE``.
      - ``1111`` and every other code
      - 1 bit
 
-The instruction register and ``BIST_CTRL`` are loaded on the rising ``tck`` edge that
-leaves Update-IR or Update-DR. Test-Logic-Reset selects ``IDCODE`` but keeps
-``BIST_CTRL``, which only ``trst_n`` clears. A run starts when start rises while enable is
-high, and the selected engines run once. Status bits are cleared when a run starts and by
+The instruction register and ``BIST_CTRL`` are loaded on the falling ``tck`` edge in
+Update-IR and Update-DR, as IEEE 1149.1 requires, so a value takes effect even when
+``tck`` stops low after that edge. Capture-DR of ``BIST_CTRL`` loads its current value.
+Test-Logic-Reset selects ``IDCODE`` but keeps ``BIST_CTRL``, which only ``trst_n`` clears.
+A run starts when start rises while enable is high, and the selected engines run once.
+Enable and start may rise in the same update, and the run then starts. Status bits are cleared when a run starts and by
 a core reset. ``bist_done`` is high when every selected engine is done (also when none is
 selected), and it is held low for three ``tck`` cycles after each ``BIST_CTRL`` update so
-that an earlier run's result is never shown as the new one's.
+that an earlier run's result is never shown as the new one's. ``trst_n`` holds
+``bist_done`` and ``bist_fail`` low until the first rising ``tck`` edge after its release.
 
 BIST macro numbers
 ~~~~~~~~~~~~~~~~~~

@@ -101,8 +101,9 @@ description's steps for the macros chosen:
 The macros pass when the done bit of every selected macro is 1 and every fail bit is 0.
 ``BIST_STATUS`` shows only the macros selected in ``BIST_CTRL`` when it is captured, so the
 bits of the others read 0. A macro that does not finish reads done 0, and a fail bit names
-its macro directly. A run leaves every word of the tested macros at zero, so the bring-up
-sequence in :doc:`integration` must be repeated before frames are processed. For example,
+its macro directly. A run writes only the macros that it selects and leaves every word of them at zero (the
+histories are cleared when enable falls in any case), so the bring-up sequence in
+:doc:`integration` must be repeated before frames are processed. For example,
 a run of all 28 waits 2,570 core cycles for the 256-word engines of the partitions (five
 register stages, then ``10N + 4`` cycles and one for the asynchronous start), and the
 result shows three ``tck`` cycles later.

@@ -268,7 +268,7 @@ cycles, with ``beam_valid`` high, ``beam_id`` the beam, ``beam_data[15:0]`` I an
 ``beam_data[31:16]`` Q, and ``beam_sof`` high on the first sample of the frame. The last
 sample leaves 62 cycles after the first. ``beam_valid`` is low in every other cycle.
 While ``beam_valid`` is low, ``beam_id`` and ``beam_sof`` are low and ``beam_data`` holds
-the last sample sent (unknown until the first one).
+the last sample sent (unknown until the first one), also through a core reset and BIST.
 
 Latencies
 ~~~~~~~~~
@@ -352,11 +352,16 @@ Clocks and resets
      - 20 ns
      - TAP controller, instruction register, ``BIST_CTRL`` and ``BIST_STATUS``
 
-The three clocks are asynchronous to each other. Every reset can be asserted and released
-alone, and a reset pulse can be as short as one cycle of its clock.
+The three clocks are asynchronous to each other, and ``hclk`` and ``tck`` may be slower
+than these periods. Every reset can be asserted and released alone. ``core_rst_n`` must be
+low for at least two ``core_clk`` cycles, and the other two resets for at least one cycle
+of their clock.
 
 ``core_rst_n``
-   Synchronized into the core domain and used as a synchronous reset. It clears the data
+   Synchronized into the core domain by two plain flip-flops and used as a synchronous
+   reset. It acts from the third ``core_clk`` edge after it falls, and its release
+   likewise (one edge later when the first stage resolves late). The AHB half has seen
+   the reset end within 14 ``hclk`` cycles after ``core_rst_n`` rises. It clears the data
    path, the configuration registers, the band-switch state and the BIST engines, marks
    the weights unknown and clears both filters' histories (the history macros are swept
    with zeros, which takes at most ``T_READY`` cycles). Weight banks and library keep
