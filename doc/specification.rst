@@ -249,14 +249,31 @@ frame ``m-TAPS`` above). The error, at the best complex gain, is at least 37 dB 
 signal for white noise of 300 rms in I and Q at every ``TAPS`` from 3 to 5. The reference
 model gives 38.3, 39.4 and 39.5 dB at ``TAPS`` 3, 4 and 5 (``make model-test``), and the
 top-level bench measures it on the RTL (``test=reconstruct``). Tones between subband
-centres come back 39 to 51 dB clean. Three steps set the figure at ``TAPS`` 3: the
-prototype's own error (about 45 dB in floating point), and rounding in the IFFT, whose
-output is the DFT over 32, and in the separation.
+centres come back 39 to 51 dB clean. The prototype's own error is about 45 dB at ``TAPS``
+3 and 65 dB at 4 and 5 in floating point.
 
-The scaling ahead of the IFFT favours small signals. A full-scale tone on one element at
-unit weight reaches 14,400 there, so a beam saturates once its weighted element sum in a
-subband exceeds about 2.3 times that. Weights for a coherent sum of many elements should
-therefore be scaled by about one over their number.
+The rest of the error is rounding in and after the IFFT, whose output is the DFT over 32.
+It is about 2.5 output LSB rms per part at any input level, so the figure follows the
+input level (model, ``TAPS`` 3 to 5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - White noise, rms
+     - 30
+     - 100
+     - 300
+     - 1,000
+   * - Error below the signal, dB
+     - 19.3 to 19.4
+     - 29.6 to 30.0
+     - 38.3 to 39.5
+     - 43.6 to 49.5
+
+A full-scale tone on one element at unit weight reaches 14,400 at the IFFT input, so a
+beam saturates there once its weighted element sum in a subband exceeds about 2.3 times
+that. Weights for a
+coherent sum of many elements should therefore be scaled by about one over their number.
 
 Beam output
 ~~~~~~~~~~~
