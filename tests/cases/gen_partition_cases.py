@@ -41,8 +41,12 @@ EARLY_READ = 40
 
 
 def taps():
+    """TAPS of a build without a DBF_TAPS define, which the cases are written for."""
     text = open(os.path.join(ROOT, "rtl", "common", "dbf_pkg.sv")).read()
-    return int(re.search(r"localparam\s+int\s+TAPS\s*=\s*(\d+)", text).group(1))
+    found = re.search(r"`else\s+localparam\s+int\s+TAPS\s*=\s*(\d+)\s*;", text)
+    if not found:
+        raise SystemExit("dbf_pkg.sv gives no default TAPS after `else")
+    return int(found.group(1))
 
 
 class Case:
