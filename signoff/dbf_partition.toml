@@ -46,7 +46,7 @@ model = ["tb/models/fakeregfile_32x46.sv"]
 top = "dbf_partition_tb"
 files = ["tb/dbf_partition_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=stream", "+test=switch", "+test=dropped", "+test=bist", "+test=cut"]
+plusargs = ["+test=stream", "+test=switch", "+test=dropped", "+test=bist", "+test=cut", "+test=bist_stop"]
 
 # Scan lockup latches
 [[allow]]

@@ -690,6 +690,39 @@ module dbf_partition_tb;
     end
   endtask
 
+  // A run stopped by enable. The engines take the start one edge after the partition samples
+  // it, write N words in the first element and then run 2N operations an element, so an
+  // enable sampled low at start_edge + 1 + N + 2N*k meets the first read of element k + 1.
+  // Nothing may read done or failing afterwards.
+  task automatic bist_stop(input int first, input int k, input int offset);
+    logic [5:0] select;
+    longint start_edge;
+    longint stop_edge;
+    int words;
+    select = 6'(3 << first);
+    words = bist_words(first);
+    @(negedge core_clk);
+    bist_en = 1'b1;
+    bist_sel = select;
+    core_cycles(2);
+    bist_start = 1'b1;
+    start_edge = cycle + 1;
+    @(negedge core_clk);
+    bist_start = 1'b0;
+    stop_edge = start_edge + 1 + words + 2 * words * k + offset;
+    wait_cycle(stop_edge - 1);
+    bist_en = 1'b0;
+    repeat (12) begin
+      @(negedge core_clk);
+      if ((bist_done & select) !== 6'd0 || bist_fail !== 6'd0) begin
+        fail($sformatf("BIST of %b stopped %0d cycles after the start (%0d from element %0d): %s %b %s %b",
+                       select, stop_edge - start_edge, offset, k + 1, "bist_done", bist_done, "bist_fail",
+                       bist_fail));
+        break;
+      end
+    end
+  endtask
+
   // Status held for `cycles`
   task automatic bist_hold(input logic [5:0] done, input int cycles);
     repeat (cycles) begin
@@ -767,6 +800,19 @@ module dbf_partition_tb;
     drain();
   endtask
 
+  // Stops at each March C- element boundary of both macros of each kind, and a cycle either
+  // side. The boundaries go from the last to the first, so that the stops at element 1 find
+  // the output registers holding ones, as they can after live data, and not the zeros that a
+  // March C- run reads first.
+  task automatic test_bist_stop();
+    int first [3] = '{0, 2, 4};
+    start_up();
+    foreach (first[i])
+      for (int k = 3; k >= 0; k--)
+        for (int offset = -1; offset <= 1; offset++)
+          bist_stop(first[i], k, offset);
+  endtask
+
   task automatic test_cut();
     start_up();
     load_idle(0);
@@ -805,13 +851,15 @@ module dbf_partition_tb;
       test_name = "stream";
     #0.1;
     $display("test %s, core clock period %0d ps", test_name, 2 * half_ps);
-    load_case();
+    if (test_name != "bist_stop")
+      load_case();
     case (test_name)
       "stream": test_stream();
       "switch": test_switch();
       "dropped": test_dropped();
       "bist": test_bist();
       "cut": test_cut();
+      "bist_stop": test_bist_stop();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish();
