@@ -55,7 +55,7 @@ module dbf_tb_tap_driver (
         #(HALF_NS);
         response_tdo[i] = tdo;
         tck = 1'b1;
-        if (i == request_update + 1)
+        if (request_update >= 0 && i == request_update + 1)
           update_ps = now_ps();
         if (i == request_capture)
           capture_ps = now_ps();

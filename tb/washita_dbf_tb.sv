@@ -16,6 +16,10 @@ module washita_dbf_tb;
   // Synchronizers at both ends of a BIST run and the poll: five tck periods
   localparam int BIST_SYNC = 5 * 21;
   localparam int WATCHDOG_NS = 1000000;
+  localparam longint TCK_PS = 20000;
+  // From the start of a two-bit BIST_CTRL scan in Run-Test/Idle to the rising edge that
+  // leaves Update-DR: Select, Capture, two shifts, Exit1 and Update, then half a period
+  localparam longint SHORT_SCAN_PS = 6 * TCK_PS + TCK_PS / 2;
 
   localparam logic [14:0] ADDR_ID = 15'h4000;
   localparam logic [14:0] ADDR_STEER = 15'h4004;
@@ -1014,6 +1018,55 @@ module washita_dbf_tb;
              10 * macro_words(macro) + 4, macro_wait(macro), STATUS_TCK, status[55:0], captured_at);
   endtask
 
+  // A run of every macro of `words` words (macro 0 aside) stopped at the first read of March
+  // C- element k + 1. With c1 the first core edge after the start's BIST_CTRL update, enable
+  // must fall between edges c1 + E - 1 and c1 + E, E = 2 + N + 2N*k, so the stop comes
+  // exactly E core periods after that update. A stop by trst_n clears BIST_CTRL at once. A
+  // stop by scan shifts two bits, which moves select bit 0 into enable; its update edge is
+  // the same kind of edge as the start's, so the distance holds whichever edge loads
+  // BIST_CTRL. The status is then read with the same macros selected and start 0.
+  task automatic bist_stop(input int words, input int k, input bit by_scan);
+    logic [27:0] select;
+    logic [27:0] done;
+    logic [27:0] failed;
+    logic [63:0] out;
+    longint stop_ps;
+    longint wait_ps;
+    int distance;
+    string how;
+    select = '0;
+    for (int m = 1; m < 28; m++)
+      select[m] = macro_words(m) == words;
+    distance = 2 + words + 2 * words * k;
+    how = by_scan ? "a BIST_CTRL scan" : "trst_n";
+    bist_ctrl(1'b1, 1'b0, select);
+    bist_ctrl(1'b1, 1'b1, select);
+    stop_ps = u_tap.update_ps + distance * core_period_ps;
+    wait_ps = stop_ps - now_ps() - (by_scan ? SHORT_SCAN_PS : 0);
+    if (wait_ps < 0) begin
+      fail($sformatf("stop by %s %0d cycles after the start cannot be placed", how, distance));
+      return;
+    end
+    #(wait_ps / 1000.0);
+    if (by_scan) begin
+      u_tap.scan_dr(2, '0, out);
+      if (u_tap.update_ps != stop_ps || out[1:0] != 2'b11)
+        fail($sformatf("stop scan updated at %0d ps, planned %0d, captured %b", u_tap.update_ps, stop_ps,
+                       out[1:0]));
+    end else begin
+      trst_n = 1'b0;
+      #20;
+      u_tap.park();
+      trst_n = 1'b1;
+      u_tap.idle(1);
+    end
+    bist_ctrl(1'b0, 1'b0, select);
+    bist_status(done, failed);
+    if (done != 28'd0 || failed != 28'd0 || bist_fail !== 1'b0)
+      fail($sformatf("BIST of 0x%07h (%0d words) stopped by %s %0d cycles after the start: %s", select, words,
+                     how, distance, $sformatf("done 0x%07h fail 0x%07h bist_fail %b", done, failed, bist_fail)));
+  endtask
+
   // Tests
   task automatic test_workload();
     longint first_ns;
@@ -1633,6 +1686,8 @@ module washita_dbf_tb;
 
   task automatic test_bist_enable();
     logic [3:0] captured;
+    int sizes [3] = '{256, 64, 32};
+    int order [4] = '{3, 1, 2, 0};
     start_up(1);
     load_group(0);
     switch_idle(1'b0);
@@ -1662,6 +1717,18 @@ module washita_dbf_tb;
     end
     stream(4);
     drain();
+
+    // Runs stopped at each March C- element boundary. A scan stop needs about 140 ns after
+    // the start, so it cannot reach the first boundaries of the small macros. Element 1 goes
+    // last, right after a stop in element 3, so that the output registers hold ones.
+    foreach (sizes[i]) begin
+      foreach (order[j]) begin
+        if ((2 + sizes[i] + 2 * sizes[i] * order[j]) * core_period_ps > SHORT_SCAN_PS + TCK_PS)
+          bist_stop(sizes[i], order[j], 1'b1);
+        bist_stop(sizes[i], order[j], 1'b0);
+      end
+    end
+    bist_ctrl(1'b0, 1'b0, 28'd0);
   endtask
 
   // Every macro in the order of its number, both ports of a two-port macro, then the hand-back
