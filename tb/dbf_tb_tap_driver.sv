@@ -9,6 +9,10 @@ module dbf_tb_tap_driver (
 
   localparam real HALF_NS = 10.0;
   localparam int STEPS = 128;
+  // Edge on which Update-IR and Update-DR load their registers, as the interface gives it:
+  // the rising edge that leaves the state (0) or the falling edge in it (1). update_ps is
+  // set on that edge.
+  localparam bit UPDATE_ON_FALL = 1'b0;
 
   longint update_ps = 0;
   longint capture_ps = 0;
@@ -55,12 +59,14 @@ module dbf_tb_tap_driver (
         #(HALF_NS);
         response_tdo[i] = tdo;
         tck = 1'b1;
-        if (request_update >= 0 && i == request_update + 1)
+        if (!UPDATE_ON_FALL && request_update >= 0 && i == request_update + 1)
           update_ps = now_ps();
         if (i == request_capture)
           capture_ps = now_ps();
         #(HALF_NS);
         tck = 1'b0;
+        if (UPDATE_ON_FALL && request_update >= 0 && i == request_update)
+          update_ps = now_ps();
       end
       request = 0;
     end
@@ -120,9 +126,26 @@ module dbf_tb_tap_driver (
     log_ir(code);
   endtask
 
+  // A DR scan from Run-Test/Idle started so that its update edge comes at update_at
+  function automatic longint scan_dr_lead_ps(input int n);
+    return longint'((2 * (n + 4) + (UPDATE_ON_FALL ? 0 : 1)) * HALF_NS * 1000.0);
+  endfunction
+
+  task automatic scan_dr_at(input int n, input logic [63:0] data_in, input longint update_at,
+                            output logic [63:0] data_out);
+    longint start;
+    start = update_at - scan_dr_lead_ps(n);
+    if (start < now_ps())
+      fail($sformatf("DR scan for an update at %0d ps starts too late", update_at));
+    else
+      #((start - now_ps()) / 1000.0);
+    scan_dr(n, data_in, data_out);
+    if (update_ps != update_at)
+      fail($sformatf("DR scan updated at %0d ps, planned %0d ps", update_ps, update_at));
+  endtask
+
   // Select-DR, Capture-DR, Shift-DR for n bits, Exit1-DR, Update-DR, Run-Test/Idle; the
-  // rising edge that leaves Capture-DR sets capture_ps, and the one that leaves Update-DR
-  // loads the register and sets update_ps
+  // rising edge that leaves Capture-DR sets capture_ps, and the update edge sets update_ps
   task automatic scan_dr(input int n, input logic [63:0] data_in, output logic [63:0] data_out);
     logic [STEPS-1:0] modes;
     logic [STEPS-1:0] data;
@@ -187,6 +210,34 @@ module dbf_tb_tap_driver (
     if (n < 64)
       data_out = data_out & ((64'd1 << n) - 1);
     log_dr(n, data_in, data_out);
+  endtask
+
+  // The same two scans stopped in Update-IR or Update-DR with TCK low after its falling
+  // edge; leave_update then goes on to Run-Test/Idle, and a DR scan can follow at once
+  task automatic scan_ir_hold(input logic [3:0] code, output logic [3:0] captured);
+    logic [STEPS-1:0] out;
+    clock_steps(9, STEPS'(9'b1_1000_0011), STEPS'({code, 4'b0000}), -1, out);
+    captured = out[7:4];
+    log_ir(code);
+  endtask
+
+  task automatic scan_dr_hold(input int n, input logic [63:0] data_in, output logic [63:0] data_out);
+    logic [STEPS-1:0] modes;
+    logic [STEPS-1:0] out;
+    modes = STEPS'(1) | (STEPS'(3) << (n + 2));
+    request_capture = 2;
+    clock_steps(n + 4, modes, STEPS'(data_in) << 3, n + 3, out);
+    request_capture = -1;
+    data_out = 64'(out >> 3);
+    if (n < 64)
+      data_out = data_out & ((64'd1 << n) - 1);
+    log_dr(n, data_in, data_out);
+  endtask
+
+  task automatic leave_update();
+    steps('0, 1);
+    if (!UPDATE_ON_FALL)
+      update_ps = now_ps() - longint'(HALF_NS * 1000.0);
   endtask
 
   // Capture-IR straight to Exit1-IR and Update-IR, which loads the capture value 0001

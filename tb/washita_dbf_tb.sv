@@ -17,9 +17,6 @@ module washita_dbf_tb;
   localparam int BIST_SYNC = 5 * 21;
   localparam int WATCHDOG_NS = 1000000;
   localparam longint TCK_PS = 20000;
-  // From the start of a two-bit BIST_CTRL scan in Run-Test/Idle to the rising edge that
-  // leaves Update-DR: Select, Capture, two shifts, Exit1 and Update, then half a period
-  localparam longint SHORT_SCAN_PS = 6 * TCK_PS + TCK_PS / 2;
 
   localparam logic [14:0] ADDR_ID = 15'h4000;
   localparam logic [14:0] ADDR_STEER = 15'h4004;
@@ -1031,7 +1028,6 @@ module washita_dbf_tb;
     logic [27:0] failed;
     logic [63:0] out;
     longint stop_ps;
-    longint wait_ps;
     int distance;
     string how;
     select = '0;
@@ -1042,18 +1038,12 @@ module washita_dbf_tb;
     bist_ctrl(1'b1, 1'b0, select);
     bist_ctrl(1'b1, 1'b1, select);
     stop_ps = u_tap.update_ps + distance * core_period_ps;
-    wait_ps = stop_ps - now_ps() - (by_scan ? SHORT_SCAN_PS : 0);
-    if (wait_ps < 0) begin
-      fail($sformatf("stop by %s %0d cycles after the start cannot be placed", how, distance));
-      return;
-    end
-    #(wait_ps / 1000.0);
     if (by_scan) begin
-      u_tap.scan_dr(2, '0, out);
-      if (u_tap.update_ps != stop_ps || out[1:0] != 2'b11)
-        fail($sformatf("stop scan updated at %0d ps, planned %0d, captured %b", u_tap.update_ps, stop_ps,
-                       out[1:0]));
+      u_tap.scan_dr_at(2, '0, stop_ps, out);
+      if (out[1:0] != 2'b11)
+        fail($sformatf("stop scan captured start and enable %b", out[1:0]));
     end else begin
+      #((stop_ps - now_ps()) / 1000.0);
       trst_n = 1'b0;
       #20;
       u_tap.park();
@@ -1493,6 +1483,8 @@ module washita_dbf_tb;
   task automatic test_tap();
     logic [3:0] captured;
     logic [63:0] out;
+    logic error;
+    logic [31:0] data;
     logic [15:0] pattern;
     logic [3:0] codes [4] = '{4'b1111, 4'b0000, 4'b0110, 4'b1011};
 
@@ -1587,6 +1579,32 @@ module washita_dbf_tb;
     switch_idle(1'b0);
     stream(3);
     drain();
+
+    // BIST_CTRL loads on the falling TCK edge in Update-DR and holds while TCK stays low
+    // there: enable closes the library to AHB, and enable 0 opens it again
+    u_tap.idle(1);
+    u_tap.scan_ir(IR_BIST_CTRL, captured);
+    u_tap.scan_dr_hold(30, {34'd0, 28'd0, 1'b0, 1'b1}, out);
+    core_cycles(100);
+    u_ahb.transfer(1'b0, 3'd2, entry_address(group_start[0]), '0, error, data);
+    if (!error)
+      fail("library read answered OKAY with TCK held low in Update-DR after BIST_CTRL enable");
+    u_tap.leave_update();
+    u_tap.scan_dr_hold(30, 64'd0, out);
+    core_cycles(100);
+    u_ahb.transfer(1'b0, 3'd2, entry_address(group_start[0]), '0, error, data);
+    if (error || data !== entry_data(group_start[0]))
+      fail($sformatf("library read answered %s 0x%08h with TCK held low in Update-DR after BIST_CTRL 0",
+                     error ? "ERROR" : "OKAY", data));
+    u_tap.leave_update();
+
+    // The instruction loaded with TCK held low in Update-IR selects its register in a scan
+    // that goes from Update-IR straight to Select-DR
+    u_tap.scan_ir_hold(IR_IDCODE, captured);
+    core_cycles(100);
+    u_tap.scan_dr(32, '0, out);
+    if (out[31:0] != IDCODE_VALUE)
+      fail($sformatf("IDCODE 0x%08h after a stop in Update-IR", out[31:0]));
   endtask
 
   task automatic test_bist();
@@ -1718,12 +1736,13 @@ module washita_dbf_tb;
     stream(4);
     drain();
 
-    // Runs stopped at each March C- element boundary. A scan stop needs about 140 ns after
-    // the start, so it cannot reach the first boundaries of the small macros. Element 1 goes
-    // last, right after a stop in element 3, so that the output registers hold ones.
+    // Runs stopped at each March C- element boundary. A scan stop comes at least seven TCK
+    // periods after the start, so it cannot reach the first boundaries of the small macros.
+    // Element 1 goes last, right after a stop in element 3, so that the output registers
+    // hold ones.
     foreach (sizes[i]) begin
       foreach (order[j]) begin
-        if ((2 + sizes[i] + 2 * sizes[i] * order[j]) * core_period_ps > SHORT_SCAN_PS + TCK_PS)
+        if ((2 + sizes[i] + 2 * sizes[i] * order[j]) * core_period_ps >= 7 * TCK_PS)
           bist_stop(sizes[i], order[j], 1'b1);
         bist_stop(sizes[i], order[j], 1'b0);
       end
