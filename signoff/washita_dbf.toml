@@ -54,6 +54,34 @@ lef = "$partition/dbf_partition.lef"
 gds = "$partition/dbf_partition.gds"
 lib = { slow = "$partition/dbf_partition_slow.lib", typical = "$partition/dbf_partition_typ.lib", fast = "$partition/dbf_partition_fast.lib" }
 
+# Reconstruction with unit weights, at TAPS 3 as built and at 4 and 5. The design's
+# bench is at its limit of twelve runs, so this run stands as a bench of its own.
+[[extra_bench]]
+top = "washita_dbf_tb"
+files = ["tb/models/fakeram7_256x256.sv", "tb/models/fakeram_256x64.sv", "tb/models/fakeregfile_64x64.sv",
+         "tb/models/fakeregfile_32x46.sv", "tb/dbf_tb_ahb_master.sv", "tb/dbf_tb_tap_driver.sv",
+         "tb/dbf_tb_beam_checker.sv", "tb/washita_dbf_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=reconstruct"]
+
+[[extra_bench]]
+top = "washita_dbf_tb"
+files = ["tb/models/fakeram7_256x256.sv", "tb/models/fakeram_256x64.sv", "tb/models/fakeregfile_64x64.sv",
+         "tb/models/fakeregfile_32x46.sv", "tb/dbf_tb_ahb_master.sv", "tb/dbf_tb_tap_driver.sv",
+         "tb/dbf_tb_beam_checker.sv", "tb/washita_dbf_tb.sv"]
+timescale = "1ns/1ps"
+defines = { DBF_TAPS = 4 }
+plusargs = ["+test=reconstruct"]
+
+[[extra_bench]]
+top = "washita_dbf_tb"
+files = ["tb/models/fakeram7_256x256.sv", "tb/models/fakeram_256x64.sv", "tb/models/fakeregfile_64x64.sv",
+         "tb/models/fakeregfile_32x46.sv", "tb/dbf_tb_ahb_master.sv", "tb/dbf_tb_tap_driver.sv",
+         "tb/dbf_tb_beam_checker.sv", "tb/washita_dbf_tb.sv"]
+timescale = "1ns/1ps"
+defines = { DBF_TAPS = 5 }
+plusargs = ["+test=reconstruct"]
+
 [[allow]]
 what = "unread_input"
 names = ["htrans[0]"]

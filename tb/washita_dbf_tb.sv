@@ -1810,6 +1810,162 @@ module washita_dbf_tb;
     drain();
   endtask
 
+  // Reconstruction: with the same unit weight in every subband a beam must give back its
+  // element's signal, delayed and scaled. Element 0 of partition 0 carries white noise from
+  // a fixed seed, every other element 0, and both beams of partition 0 weight element 0 by
+  // 0x7FFF in band 0. The delay is searched up to 16 * 5 + 64 samples, enough for every
+  // TAPS allowed, and the first samples of that length are left out at every delay.
+  localparam int RECON_FRAMES = 120;
+  localparam int RECON_SAMPLES = 16 * RECON_FRAMES;
+  localparam int RECON_SEARCH = 16 * 5 + 64;
+  localparam real RECON_RMS = 300.0;
+
+  int unsigned noise_state = 32'h2545_F491;
+  int          recon_in_re [RECON_SAMPLES];
+  int          recon_in_im [RECON_SAMPLES];
+  int          recon_out_re [2][RECON_SAMPLES];
+  int          recon_out_im [2][RECON_SAMPLES];
+  int          recon_count [2] = '{0, 0};
+  bit          recon_capture = 0;
+
+  // xorshift32, so that the noise does not depend on the simulator's seed
+  function automatic real noise_uniform();
+    noise_state ^= noise_state << 13;
+    noise_state ^= noise_state >> 17;
+    noise_state ^= noise_state << 5;
+    return (real'(noise_state) + 1.0) / 4294967296.0;
+  endfunction
+
+  // Box-Muller, rounded and clipped to the 12-bit input
+  function automatic int noise_sample();
+    real value;
+    int sample;
+    value = $sqrt(-2.0 * $ln(noise_uniform())) * $cos(2.0 * 3.14159265358979 * noise_uniform());
+    sample = int'(value * RECON_RMS);
+    if (sample > 2047)
+      sample = 2047;
+    if (sample < -2048)
+      sample = -2048;
+    return sample;
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (recon_capture && beam_valid === 1'b1 && recon_count[beam_id] < RECON_SAMPLES) begin
+      recon_out_re[beam_id][recon_count[beam_id]] = int'($signed(beam_data[15:0]));
+      recon_out_im[beam_id][recon_count[beam_id]] = int'($signed(beam_data[31:16]));
+      recon_count[beam_id]++;
+    end
+  end
+
+  // Best delay and least-squares complex gain of one beam against the input; returns the
+  // ratio of the beam's power to the error's in dB
+  function automatic real reconstruction(input int beam, output int delay, output real gain_re,
+                                         output real gain_im);
+    real best;
+    best = -1000.0;
+    for (int d = 0; d <= RECON_SEARCH; d++) begin
+      real sxx;
+      real syy;
+      real sxy_re;
+      real sxy_im;
+      real error;
+      real ratio;
+      sxx = 0.0;
+      syy = 0.0;
+      sxy_re = 0.0;
+      sxy_im = 0.0;
+      for (int m = RECON_SEARCH; m < recon_count[beam]; m++) begin
+        real xr;
+        real xi;
+        real yr;
+        real yi;
+        xr = recon_in_re[m - d];
+        xi = recon_in_im[m - d];
+        yr = recon_out_re[beam][m];
+        yi = recon_out_im[beam][m];
+        sxx += xr * xr + xi * xi;
+        syy += yr * yr + yi * yi;
+        sxy_re += yr * xr + yi * xi;
+        sxy_im += yi * xr - yr * xi;
+      end
+      error = syy - (sxy_re * sxy_re + sxy_im * sxy_im) / sxx;
+      ratio = 10.0 * $log10(syy / error);
+      if (ratio > best) begin
+        best = ratio;
+        delay = d;
+        gain_re = sxy_re / sxx;
+        gain_im = sxy_im / sxx;
+      end
+    end
+    return best;
+  endfunction
+
+  task automatic test_reconstruct();
+    real min_db;
+    real worst;
+    if (!$value$plusargs("reconstruct_min_db=%f", min_db))
+      min_db = 30.0;
+    start_up(1);
+    // The checker has no expected samples here; the beams are captured below
+    u_check.armed = 0;
+
+    // Band 0, steering state 0
+    for (int word = 0; word < 64; word++) begin
+      u_ahb.acquire();
+      for (int lane = 0; lane < 8; lane++)
+        u_ahb.set(lane, 1'b1, NONSEQ, 1'b1, 3'd2, 15'(word * 32 + lane * 4),
+                  word < 16 && lane < 2 ? 32'h0000_7FFF : 32'h0, 0);
+      u_ahb.run(8, -1);
+      for (int lane = 0; lane < 8; lane++)
+        if (u_ahb.res_error[lane])
+          fail($sformatf("library write of word %0d lane %0d answered ERROR", word, lane));
+    end
+    switch_idle(1'b0);
+
+    // Frames back to back
+    recon_capture = 1;
+    for (int f = 0; f < RECON_FRAMES; f++) begin
+      for (int c = 0; c < FRAME; c++) begin
+        logic [95:0] data;
+        data = '0;
+        if (c < 16) begin
+          int n;
+          n = 16 * f + c;
+          recon_in_re[n] = noise_sample();
+          recon_in_im[n] = noise_sample();
+          data[11:0] = 12'(recon_in_re[n]);
+          data[23:12] = 12'(recon_in_im[n]);
+        end
+        drive_core(1'b1, c == 0, data);
+      end
+    end
+    drive_core(1'b0, 1'b0, '0);
+    drive_idle();
+    for (int i = 0; i < 1000 && (recon_count[0] < RECON_SAMPLES || recon_count[1] < RECON_SAMPLES); i++)
+      @(negedge core_clk);
+    recon_capture = 0;
+
+    worst = 1000.0;
+    for (int beam = 0; beam < 2; beam++) begin
+      int delay;
+      real gain_re;
+      real gain_im;
+      real ratio;
+      if (recon_count[beam] < RECON_SAMPLES) begin
+        fail($sformatf("beam %0d: %0d of %0d samples came out", beam, recon_count[beam], RECON_SAMPLES));
+        continue;
+      end
+      ratio = reconstruction(beam, delay, gain_re, gain_im);
+      $display("reconstruction beam %0d: error %0.2f dB below the beam at a delay of %0d samples, gain %0.5f %0.5fj",
+               beam, ratio, delay, gain_re, gain_im);
+      if (ratio < worst)
+        worst = ratio;
+      if (ratio < min_db)
+        fail($sformatf("beam %0d: error only %0.2f dB below the beam, %0.1f dB required", beam, ratio, min_db));
+    end
+    $display("FIGURE reconstruction_db %0.2f", worst);
+  endtask
+
   // Run
   bit test_start = 0;
 
@@ -1827,7 +1983,7 @@ module washita_dbf_tb;
       test_name = "workload";
     #0.1;
     $display("test %s, core clock period %0d ps, T_WR %0d", test_name, core_period_ps, T_WR);
-    if (!(test_name inside {"ahb", "bist_faults"}))
+    if (!(test_name inside {"ahb", "bist_faults", "reconstruct"}))
       load_case();
     test_start = 1;
   end
@@ -1932,8 +2088,16 @@ module washita_dbf_tb;
 
   initial begin
     wait (test_start);
+    if (test_name == "reconstruct") begin
+      test_reconstruct();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (test_start);
     if (!(test_name inside {"workload", "band_switch", "switch_after_write", "steering", "ahb", "resets",
-                            "tap", "bist", "bist_enable", "bist_faults", "gap", "dropped"})) begin
+                            "tap", "bist", "bist_enable", "bist_faults", "gap", "dropped", "reconstruct"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish();
     end
