@@ -350,12 +350,14 @@ module washita_dbf_tb;
 
   // Band switches accepted so far, by the core cycle of edge E
   longint switch_edge [256];
+  longint switch_edge_ps [256];
   int     switch_count = 0;
   int     switch_figure = -1;
   int     bank_bits = -1;
 
   function automatic void record_switch(input longint edge_ps);
     switch_edge[switch_count % 256] = cycle_at(edge_ps);
+    switch_edge_ps[switch_count % 256] = edge_ps;
     switch_count++;
   endfunction
 
@@ -1061,6 +1063,10 @@ module washita_dbf_tb;
   task automatic test_workload();
     longint first_ns;
     longint last_ns;
+    longint broadcast_start_ps;
+    longint broadcast_end_ps;
+    longint stream_start;
+    longint stream_end;
     int a;
     int b;
     longint per_kcycle;
@@ -1072,6 +1078,23 @@ module washita_dbf_tb;
     stream(0);
     drain();
     last_ns = longint'($realtime);
+
+    // Broadcast of the switch inside the stream, from edge E to the core edge of its last
+    // shadow write; the input must carry frames back to back all through it
+    if (switch_count != 2) begin
+      fail($sformatf("%0d switches in the workload, expected one before the stream and one in it",
+                     switch_count));
+    end else begin
+      broadcast_start_ps = switch_edge_ps[1];
+      broadcast_end_ps = core_first_ps + (switch_edge[1] + SWITCH_LAST_WRITE_MAX) * core_period_ps;
+      stream_start = frame_sof[segment_first[0]];
+      stream_end = frame_sof[segment_first[0] + segment_count[0] - 1] + FRAME;
+      if (switch_edge[1] < stream_start || switch_edge[1] + SWITCH_LAST_WRITE_MAX > stream_end)
+        fail($sformatf("broadcast from cycle %0d to %0d outside the stream, cycles %0d to %0d", switch_edge[1],
+                       switch_edge[1] + SWITCH_LAST_WRITE_MAX, stream_start, stream_end));
+      $display("FIGURE broadcast_start_ns %0d", broadcast_start_ps / 1000);
+      $display("FIGURE broadcast_end_ns %0d", (broadcast_end_ps + 999) / 1000);
+    end
 
     // Throughput over whole frames, first sample of frame a to first sample of frame b
     a = 1;
