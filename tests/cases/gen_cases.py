@@ -169,9 +169,13 @@ class Case:
 
     # Frames
 
-    def samples(self):
+    def samples(self, noise=False):
         r = self.rng
-        if self.run_left == 0:
+        if noise:
+            self.run = ("noise", 0.0, 0, 0.0)
+            self.run_left = 1
+            self.run_frame = 0
+        elif self.run_left == 0:
             kind = r.choice(["noise", "tone", "tone", "loud", "mixed", "impulse", "extreme"])
             if kind == "loud" and not self.coherent:
                 kind = "tone"
@@ -222,9 +226,9 @@ class Case:
         return len(self.segments) - 1
 
     def frame(self, gap=0, anchored=False, drop=None, pulse=False, extra_sof=False, ghost=False,
-              nostart=False, action=0, value=0, distance=0, measure=False, after=False):
+              nostart=False, action=0, value=0, distance=0, measure=False, after=False, noise=False):
         assert self.segment_open is not None
-        samples = self.samples()
+        samples = self.samples(noise)
         if ghost or nostart:
             out = []
         else:
@@ -281,6 +285,9 @@ class Case:
 # Cases, each in the order of the bench's test task
 
 def case_workload():
+    """Frames back to back, with a band switch whose broadcast runs from frame 19 to 23.
+    Frames 14 to 25, which fill the data path from input to output in that window, are
+    full-scale noise, so that the window's activity is full load."""
     c = Case("workload", 1)
     c.band_group(0, 0)
     c.band_group(1, 0)
@@ -289,9 +296,9 @@ def case_workload():
     for i in range(64):
         if i == 24:
             c.switch(1)
-            c.frame(action=ACT_SWITCH, value=1, distance=300, measure=True)
+            c.frame(action=ACT_SWITCH, value=1, distance=300, measure=True, noise=True)
         else:
-            c.frame(gap=10 if i == 0 else 0)
+            c.frame(gap=10 if i == 0 else 0, noise=14 <= i <= 25)
     c.end()
     return c
 
