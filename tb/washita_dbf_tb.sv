@@ -1045,7 +1045,10 @@ module washita_dbf_tb;
       if (out[1:0] != 2'b11)
         fail($sformatf("stop scan captured start and enable %b", out[1:0]));
     end else begin
-      #((stop_ps - now_ps()) / 1000.0);
+      if (stop_ps < now_ps())
+        fail($sformatf("trst_n %0d cycles after the start comes too late", distance));
+      else
+        #((stop_ps - now_ps()) / 1000.0);
       trst_n = 1'b0;
       #20;
       u_tap.park();
@@ -1912,6 +1915,8 @@ module washita_dbf_tb;
         sxy_im += yi * xr - yr * xi;
       end
       error = syy - (sxy_re * sxy_re + sxy_im * sxy_im) / sxx;
+      if (error < 1.0e-9 * syy)
+        error = 1.0e-9 * syy;
       ratio = 10.0 * $log10(syy / error);
       if (ratio > best) begin
         best = ratio;
