@@ -16,6 +16,7 @@ module washita_dbf_tb;
   // Synchronizers at both ends of a BIST run and the poll: five tck periods
   localparam int BIST_SYNC = 5 * 21;
   localparam int WATCHDOG_NS = 1000000;
+  localparam longint TCK_PS = 20000;
 
   localparam logic [14:0] ADDR_ID = 15'h4000;
   localparam logic [14:0] ADDR_STEER = 15'h4004;
@@ -349,12 +350,14 @@ module washita_dbf_tb;
 
   // Band switches accepted so far, by the core cycle of edge E
   longint switch_edge [256];
+  longint switch_edge_ps [256];
   int     switch_count = 0;
   int     switch_figure = -1;
   int     bank_bits = -1;
 
   function automatic void record_switch(input longint edge_ps);
     switch_edge[switch_count % 256] = cycle_at(edge_ps);
+    switch_edge_ps[switch_count % 256] = edge_ps;
     switch_count++;
   endfunction
 
@@ -1014,10 +1017,59 @@ module washita_dbf_tb;
              10 * macro_words(macro) + 4, macro_wait(macro), STATUS_TCK, status[55:0], captured_at);
   endtask
 
+  // A run of every macro of `words` words (macro 0 aside) stopped at the first read of March
+  // C- element k + 1. With c1 the first core edge after the start's BIST_CTRL update, enable
+  // must fall between edges c1 + E - 1 and c1 + E, E = 2 + N + 2N*k, so the stop comes
+  // exactly E core periods after that update. A stop by trst_n clears BIST_CTRL at once. A
+  // stop by scan shifts two bits, which moves select bit 0 into enable; its update edge is
+  // the same kind of edge as the start's, so the distance holds whichever edge loads
+  // BIST_CTRL. The status is then read with the same macros selected and start 0.
+  task automatic bist_stop(input int words, input int k, input bit by_scan);
+    logic [27:0] select;
+    logic [27:0] done;
+    logic [27:0] failed;
+    logic [63:0] out;
+    longint stop_ps;
+    int distance;
+    string how;
+    select = '0;
+    for (int m = 1; m < 28; m++)
+      select[m] = macro_words(m) == words;
+    distance = 2 + words + 2 * words * k;
+    how = by_scan ? "a BIST_CTRL scan" : "trst_n";
+    bist_ctrl(1'b1, 1'b0, select);
+    bist_ctrl(1'b1, 1'b1, select);
+    stop_ps = u_tap.update_ps + distance * core_period_ps;
+    if (by_scan) begin
+      u_tap.scan_dr_at(2, '0, stop_ps, out);
+      if (out[1:0] != 2'b11)
+        fail($sformatf("stop scan captured start and enable %b", out[1:0]));
+    end else begin
+      if (stop_ps < now_ps())
+        fail($sformatf("trst_n %0d cycles after the start comes too late", distance));
+      else
+        #((stop_ps - now_ps()) / 1000.0);
+      trst_n = 1'b0;
+      #20;
+      u_tap.park();
+      trst_n = 1'b1;
+      u_tap.idle(1);
+    end
+    bist_ctrl(1'b0, 1'b0, select);
+    bist_status(done, failed);
+    if (done != 28'd0 || failed != 28'd0 || bist_fail !== 1'b0)
+      fail($sformatf("BIST of 0x%07h (%0d words) stopped by %s %0d cycles after the start: %s", select, words,
+                     how, distance, $sformatf("done 0x%07h fail 0x%07h bist_fail %b", done, failed, bist_fail)));
+  endtask
+
   // Tests
   task automatic test_workload();
     longint first_ns;
     longint last_ns;
+    longint broadcast_start_ps;
+    longint broadcast_end_ps;
+    longint stream_start;
+    longint stream_end;
     int a;
     int b;
     longint per_kcycle;
@@ -1029,6 +1081,23 @@ module washita_dbf_tb;
     stream(0);
     drain();
     last_ns = longint'($realtime);
+
+    // Broadcast of the switch inside the stream, from edge E to the core edge of its last
+    // shadow write; the input must carry frames back to back all through it
+    if (switch_count != 2) begin
+      fail($sformatf("%0d switches in the workload, expected one before the stream and one in it",
+                     switch_count));
+    end else begin
+      broadcast_start_ps = switch_edge_ps[1];
+      broadcast_end_ps = core_first_ps + (switch_edge[1] + SWITCH_LAST_WRITE_MAX) * core_period_ps;
+      stream_start = frame_sof[segment_first[0]];
+      stream_end = frame_sof[segment_first[0] + segment_count[0] - 1] + FRAME;
+      if (switch_edge[1] < stream_start || switch_edge[1] + SWITCH_LAST_WRITE_MAX > stream_end)
+        fail($sformatf("broadcast from cycle %0d to %0d outside the stream, cycles %0d to %0d", switch_edge[1],
+                       switch_edge[1] + SWITCH_LAST_WRITE_MAX, stream_start, stream_end));
+      $display("FIGURE broadcast_start_ns %0d", broadcast_start_ps / 1000);
+      $display("FIGURE broadcast_end_ns %0d", (broadcast_end_ps + 999) / 1000);
+    end
 
     // Throughput over whole frames, first sample of frame a to first sample of frame b
     a = 1;
@@ -1440,6 +1509,8 @@ module washita_dbf_tb;
   task automatic test_tap();
     logic [3:0] captured;
     logic [63:0] out;
+    logic error;
+    logic [31:0] data;
     logic [15:0] pattern;
     logic [3:0] codes [4] = '{4'b1111, 4'b0000, 4'b0110, 4'b1011};
 
@@ -1534,6 +1605,32 @@ module washita_dbf_tb;
     switch_idle(1'b0);
     stream(3);
     drain();
+
+    // BIST_CTRL loads on the falling TCK edge in Update-DR and holds while TCK stays low
+    // there: enable closes the library to AHB, and enable 0 opens it again
+    u_tap.idle(1);
+    u_tap.scan_ir(IR_BIST_CTRL, captured);
+    u_tap.scan_dr_hold(30, {34'd0, 28'd0, 1'b0, 1'b1}, out);
+    core_cycles(100);
+    u_ahb.transfer(1'b0, 3'd2, entry_address(group_start[0]), '0, error, data);
+    if (!error)
+      fail("library read answered OKAY with TCK held low in Update-DR after BIST_CTRL enable");
+    u_tap.leave_update();
+    u_tap.scan_dr_hold(30, 64'd0, out);
+    core_cycles(100);
+    u_ahb.transfer(1'b0, 3'd2, entry_address(group_start[0]), '0, error, data);
+    if (error || data !== entry_data(group_start[0]))
+      fail($sformatf("library read answered %s 0x%08h with TCK held low in Update-DR after BIST_CTRL 0",
+                     error ? "ERROR" : "OKAY", data));
+    u_tap.leave_update();
+
+    // The instruction loaded with TCK held low in Update-IR selects its register in a scan
+    // that goes from Update-IR straight to Select-DR
+    u_tap.scan_ir_hold(IR_IDCODE, captured);
+    core_cycles(100);
+    u_tap.scan_dr(32, '0, out);
+    if (out[31:0] != IDCODE_VALUE)
+      fail($sformatf("IDCODE 0x%08h after a stop in Update-IR", out[31:0]));
   endtask
 
   task automatic test_bist();
@@ -1633,6 +1730,8 @@ module washita_dbf_tb;
 
   task automatic test_bist_enable();
     logic [3:0] captured;
+    int sizes [3] = '{256, 64, 32};
+    int order [4] = '{3, 1, 2, 0};
     start_up(1);
     load_group(0);
     switch_idle(1'b0);
@@ -1662,6 +1761,19 @@ module washita_dbf_tb;
     end
     stream(4);
     drain();
+
+    // Runs stopped at each March C- element boundary. A scan stop comes at least seven TCK
+    // periods after the start, so it cannot reach the first boundaries of the small macros.
+    // Element 1 goes last, right after a stop in element 3, so that the output registers
+    // hold ones.
+    foreach (sizes[i]) begin
+      foreach (order[j]) begin
+        if ((2 + sizes[i] + 2 * sizes[i] * order[j]) * core_period_ps >= 7 * TCK_PS)
+          bist_stop(sizes[i], order[j], 1'b1);
+        bist_stop(sizes[i], order[j], 1'b0);
+      end
+    end
+    bist_ctrl(1'b0, 1'b0, 28'd0);
   endtask
 
   // Every macro in the order of its number, both ports of a two-port macro, then the hand-back
@@ -1724,6 +1836,164 @@ module washita_dbf_tb;
     drain();
   endtask
 
+  // Reconstruction: with the same unit weight in every subband a beam must give back its
+  // element's signal, delayed and scaled. Element 0 of partition 0 carries white noise from
+  // a fixed seed, every other element 0, and both beams of partition 0 weight element 0 by
+  // 0x7FFF in band 0. The delay is searched up to 16 * 5 + 64 samples, enough for every
+  // TAPS allowed, and the first samples of that length are left out at every delay.
+  localparam int RECON_FRAMES = 120;
+  localparam int RECON_SAMPLES = 16 * RECON_FRAMES;
+  localparam int RECON_SEARCH = 16 * 5 + 64;
+  localparam real RECON_RMS = 300.0;
+
+  int unsigned noise_state = 32'h2545_F491;
+  int          recon_in_re [RECON_SAMPLES];
+  int          recon_in_im [RECON_SAMPLES];
+  int          recon_out_re [2][RECON_SAMPLES];
+  int          recon_out_im [2][RECON_SAMPLES];
+  int          recon_count [2] = '{0, 0};
+  bit          recon_capture = 0;
+
+  // xorshift32, so that the noise does not depend on the simulator's seed
+  function automatic real noise_uniform();
+    noise_state ^= noise_state << 13;
+    noise_state ^= noise_state >> 17;
+    noise_state ^= noise_state << 5;
+    return (real'(noise_state) + 1.0) / 4294967296.0;
+  endfunction
+
+  // Box-Muller, rounded and clipped to the 12-bit input
+  function automatic int noise_sample();
+    real value;
+    int sample;
+    value = $sqrt(-2.0 * $ln(noise_uniform())) * $cos(2.0 * 3.14159265358979 * noise_uniform());
+    sample = int'(value * RECON_RMS);
+    if (sample > 2047)
+      sample = 2047;
+    if (sample < -2048)
+      sample = -2048;
+    return sample;
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (recon_capture && beam_valid === 1'b1 && recon_count[beam_id] < RECON_SAMPLES) begin
+      recon_out_re[beam_id][recon_count[beam_id]] = int'($signed(beam_data[15:0]));
+      recon_out_im[beam_id][recon_count[beam_id]] = int'($signed(beam_data[31:16]));
+      recon_count[beam_id]++;
+    end
+  end
+
+  // Best delay and least-squares complex gain of one beam against the input; returns the
+  // ratio of the beam's power to the error's in dB
+  function automatic real reconstruction(input int beam, output int delay, output real gain_re,
+                                         output real gain_im);
+    real best;
+    best = -1000.0;
+    for (int d = 0; d <= RECON_SEARCH; d++) begin
+      real sxx;
+      real syy;
+      real sxy_re;
+      real sxy_im;
+      real error;
+      real ratio;
+      sxx = 0.0;
+      syy = 0.0;
+      sxy_re = 0.0;
+      sxy_im = 0.0;
+      for (int m = RECON_SEARCH; m < recon_count[beam]; m++) begin
+        real xr;
+        real xi;
+        real yr;
+        real yi;
+        xr = recon_in_re[m - d];
+        xi = recon_in_im[m - d];
+        yr = recon_out_re[beam][m];
+        yi = recon_out_im[beam][m];
+        sxx += xr * xr + xi * xi;
+        syy += yr * yr + yi * yi;
+        sxy_re += yr * xr + yi * xi;
+        sxy_im += yi * xr - yr * xi;
+      end
+      error = syy - (sxy_re * sxy_re + sxy_im * sxy_im) / sxx;
+      if (error < 1.0e-9 * syy)
+        error = 1.0e-9 * syy;
+      ratio = 10.0 * $log10(syy / error);
+      if (ratio > best) begin
+        best = ratio;
+        delay = d;
+        gain_re = sxy_re / sxx;
+        gain_im = sxy_im / sxx;
+      end
+    end
+    return best;
+  endfunction
+
+  task automatic test_reconstruct();
+    real min_db;
+    real worst;
+    if (!$value$plusargs("reconstruct_min_db=%f", min_db))
+      min_db = 30.0;
+    start_up(1);
+    // The checker has no expected samples here; the beams are captured below
+    u_check.armed = 0;
+
+    // Band 0, steering state 0
+    for (int word = 0; word < 64; word++) begin
+      u_ahb.acquire();
+      for (int lane = 0; lane < 8; lane++)
+        u_ahb.set(lane, 1'b1, NONSEQ, 1'b1, 3'd2, 15'(word * 32 + lane * 4),
+                  word < 16 && lane < 2 ? 32'h0000_7FFF : 32'h0, 0);
+      u_ahb.run(8, -1);
+      for (int lane = 0; lane < 8; lane++)
+        if (u_ahb.res_error[lane])
+          fail($sformatf("library write of word %0d lane %0d answered ERROR", word, lane));
+    end
+    switch_idle(1'b0);
+
+    // Frames back to back
+    recon_capture = 1;
+    for (int f = 0; f < RECON_FRAMES; f++) begin
+      for (int c = 0; c < FRAME; c++) begin
+        logic [95:0] data;
+        data = '0;
+        if (c < 16) begin
+          int n;
+          n = 16 * f + c;
+          recon_in_re[n] = noise_sample();
+          recon_in_im[n] = noise_sample();
+          data[11:0] = 12'(recon_in_re[n]);
+          data[23:12] = 12'(recon_in_im[n]);
+        end
+        drive_core(1'b1, c == 0, data);
+      end
+    end
+    drive_core(1'b0, 1'b0, '0);
+    drive_idle();
+    for (int i = 0; i < 1000 && (recon_count[0] < RECON_SAMPLES || recon_count[1] < RECON_SAMPLES); i++)
+      @(negedge core_clk);
+    recon_capture = 0;
+
+    worst = 1000.0;
+    for (int beam = 0; beam < 2; beam++) begin
+      int delay;
+      real gain_re;
+      real gain_im;
+      real ratio;
+      if (recon_count[beam] < RECON_SAMPLES) begin
+        fail($sformatf("beam %0d: %0d of %0d samples came out", beam, recon_count[beam], RECON_SAMPLES));
+        continue;
+      end
+      ratio = reconstruction(beam, delay, gain_re, gain_im);
+      $display("reconstruction beam %0d: error %0.2f dB below the beam at a delay of %0d samples, gain %0.5f %0.5fj",
+               beam, ratio, delay, gain_re, gain_im);
+      if (ratio < worst)
+        worst = ratio;
+      if (ratio < min_db)
+        fail($sformatf("beam %0d: error only %0.2f dB below the beam, %0.1f dB required", beam, ratio, min_db));
+    end
+    $display("FIGURE reconstruction_db %0.2f", worst);
+  endtask
+
   // Run
   bit test_start = 0;
 
@@ -1741,7 +2011,7 @@ module washita_dbf_tb;
       test_name = "workload";
     #0.1;
     $display("test %s, core clock period %0d ps, T_WR %0d", test_name, core_period_ps, T_WR);
-    if (!(test_name inside {"ahb", "bist_faults"}))
+    if (!(test_name inside {"ahb", "bist_faults", "reconstruct"}))
       load_case();
     test_start = 1;
   end
@@ -1846,8 +2116,16 @@ module washita_dbf_tb;
 
   initial begin
     wait (test_start);
+    if (test_name == "reconstruct") begin
+      test_reconstruct();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (test_start);
     if (!(test_name inside {"workload", "band_switch", "switch_after_write", "steering", "ahb", "resets",
-                            "tap", "bist", "bist_enable", "bist_faults", "gap", "dropped"})) begin
+                            "tap", "bist", "bist_enable", "bist_faults", "gap", "dropped", "reconstruct"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish();
     end
