@@ -477,6 +477,16 @@ With the 132.168 x 110.136 um partition of run ``top_floorplan_01`` the die was
 the rest. Signals route on M2 to M7. M7, M8 and M9 carry the grid, fed from a 50 um bump
 array for each rail.
 
+Power and IR drop
+-----------------
+
+Static IR drop is judged at full load with a band switch running: the power of the
+top-level bench's sustained workload (``test=workload``) over the window of the band switch
+that it runs inside its stream of back-to-back frames, from edge ``E`` to the last shadow
+write (its figures ``broadcast_start_ns`` and ``broadcast_end_ns``). The specification's 3%
+at 1.25 times that power is 2.4% at it. The drops of the two levels add, so the top takes
+1.9% and each partition 0.5%, and both levels' sign-off names the same window.
+
 Clocking
 --------
 

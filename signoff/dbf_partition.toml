@@ -113,3 +113,9 @@ input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# Full load with a band switch running, the same window as the top's
+[power]
+workload = "test=workload"
+from_ns = "broadcast_start_ns"
+to_ns = "broadcast_end_ns"
