@@ -46,14 +46,14 @@ HEADER = """\
 # A macro passes when its done bit is 1 and its fail bit is 0 after a run.
 #
 # 'cycles' is the engine's own run, {operations}N + read latency + 1 core cycles for N words. 'start' counts the
-# core_clk register stages from BIST_CTRL to the engine's start input, the first of which takes the TAP's
-# Update-DR asynchronously, and the engine starts on the edge after the last. 'status' counts the tck
-# register stages from the engine's done and fail outputs up to the BIST_STATUS shift register. A run's
-# wait is the longest of its engines: start + cycles + 1 core cycles from Update-DR, then 'status' tck
-# cycles before BIST_STATUS and the bist_done pin show the result. A run of several macros sets the select
-# bits of each, and its BIST_STATUS shows the done bits of each. Instance names are those of the final
-# netlists, with the partition instance and a / ahead of the names inside a partition, whose own select,
-# done and fail pins follow.
+# core_clk register stages from BIST_CTRL to the engine's start input, the first of which takes BIST_CTRL
+# asynchronously, and the engine starts on the edge after the last. 'status' counts the tck register
+# stages from the engine's done and fail outputs up to the BIST_STATUS shift register. A run's wait is the
+# longest of its engines: start + cycles + 1 core cycles from the falling tck edge in Update-DR, which loads
+# BIST_CTRL, then 'status' tck cycles before BIST_STATUS and the bist_done pin show the result. A run of
+# several macros sets the select bits of each, and its BIST_STATUS shows the done bits of each. Instance
+# names are those of the final netlists, with the partition instance and a / ahead of the names inside a
+# partition, whose own select, done and fail pins follow.
 #
 # tap <instruction register length> <tck period ns> <core_clk period ns>
 # instruction <name> <code> <data register length>     (any other code selects BYPASS, 1 bit)

@@ -56,8 +56,11 @@ module dbf_bist_march #(
   assign descending = element == 3'd3 || element == 3'd4;
   assign next_descending = element == 3'd2 || element == 3'd3;
 
-  assign op_read = running && has_read && !second;
-  assign op_write = running && has_write && (second || !has_read);
+  // Running clears only on the edge after enable falls, but the wrapper's port registers
+  // follow the data path at once. Requests and read checks are gated by enable too, so a
+  // read that is never made is never checked against a stale output register.
+  assign op_read = running && enable && has_read && !second;
+  assign op_write = running && enable && has_write && (second || !has_read);
   assign address_done = op_write || (op_read && !has_write);
   assign last_address = descending ? address == '0 : address == '1;
 

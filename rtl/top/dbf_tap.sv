@@ -1,9 +1,11 @@
 // IEEE 1149.1 TAP with IDCODE, BYPASS, BIST_CTRL and BIST_STATUS.
-// The controller, the instruction register and BIST_CTRL are reset by trst_n
-// asynchronously, and trst_n is used without a release synchronizer because tms is high
-// while it rises. BIST status comes from the core through synchronizers, and bist_done is
-// held low for a few tck cycles after each BIST_CTRL update, until the status of a new
-// run has had time to arrive.
+// The instruction is loaded in Update-IR, or set to IDCODE in Test-Logic-Reset, and
+// BIST_CTRL is loaded in Update-DR, each on the falling tck edge in that state. The
+// controller, the instruction register and BIST_CTRL are reset by trst_n asynchronously,
+// and trst_n is used without a release synchronizer because tms is high while it rises.
+// BIST status comes from the core through synchronizers, and bist_done is held low for a
+// few tck cycles after each BIST_CTRL update, until the status of a new run has had time
+// to arrive.
 module dbf_tap (
   input  logic        tck,
   input  logic        trst_n,
@@ -88,7 +90,7 @@ module dbf_tap (
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction <= IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -135,12 +137,21 @@ module dbf_tap (
 
   assign control_update = state == UPDATE_DR && instruction == BIST_CTRL;
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       bist_ctrl <= '0;
-      done_mask <= '0;
     end else if (control_update) begin
       bist_ctrl <= data_shift[29:0];
+    end
+  end
+
+  // Done hold
+  // The hold starts on the rising edge that leaves Update-DR, half a cycle after the load,
+  // so the first status that bist_done shows was sampled 30 ns after the load.
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      done_mask <= '0;
+    end else if (control_update) begin
       done_mask <= 2'd2;
     end else if (done_mask != 2'd0) begin
       done_mask <= done_mask - 2'd1;
