@@ -12,7 +12,7 @@ module dbf_tb_tap_driver (
   // Edge on which Update-IR and Update-DR load their registers, as the interface gives it:
   // the rising edge that leaves the state (0) or the falling edge in it (1). update_ps is
   // set on that edge.
-  localparam bit UPDATE_ON_FALL = 1'b0;
+  localparam bit UPDATE_ON_FALL = 1'b1;
 
   longint update_ps = 0;
   longint capture_ps = 0;

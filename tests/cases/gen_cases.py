@@ -44,14 +44,15 @@ NEW_BAND_AT = 264
 # reaches the core three cycles later, through the reset synchronizer. The partitions'
 # sums of a frame leave 98 to 113 cycles after its elem_sof (the partition bench measures
 # 97 from the partition pin, behind the west-edge register), and its beam samples 150 to
-# 212 cycles after it. BIST_CTRL loads 733 cycles after a 30-bit DR scan starts, which is
-# T_WR + 733 - distance cycles after elem_sof, and BIST enable reaches the partitions
+# 212 cycles after it. BIST_CTRL loads 722 cycles after a 30-bit DR scan starts (on the
+# falling tck edge in Update-DR), which is
+# T_WR + 722 - distance cycles after elem_sof, and BIST enable reaches the partitions
 # about four cycles later.
 T_WR = 27
 RESET_IN_SUMS = 102
 RESET_IN_OUTPUT = 175
-ENABLE_IN_SUMS = T_WR + 733 - 102
-ENABLE_IN_OUTPUT = T_WR + 733 - 175
+ENABLE_IN_SUMS = T_WR + 722 - 102
+ENABLE_IN_OUTPUT = T_WR + 722 - 175
 
 
 def taps():
@@ -621,7 +622,7 @@ def case_bist_enable():
     c.band_group(0, 0)
     c.switch_idle(0)
 
-    # BIST_CTRL loads about 20 cycles after frame 14 starts, 733 cycles after the action
+    # BIST_CTRL loads about 20 cycles after frame 14 starts, 722 cycles after the action
     # starts its 30-bit DR scan; later frames meet a data path in BIST
     c.begin()
     for i in range(25):
