@@ -375,12 +375,13 @@ selects ``IDCODE``, and ``tdo`` is driven low outside the Shift states.
 The instruction register and ``BIST_CTRL`` are loaded on the falling ``tck`` edge in
 Update-IR and Update-DR, as IEEE 1149.1 requires, so a value takes effect even when
 ``tck`` stops low after that edge. Capture-DR of ``BIST_CTRL`` loads its current value.
-Test-Logic-Reset selects ``IDCODE`` but keeps ``BIST_CTRL``, which only ``trst_n`` clears.
-A run starts when start rises while enable is high, and the selected engines run once.
-Enable and start may rise in the same update, and the run then starts. Status bits are cleared when a run starts and by
-a core reset. ``bist_done`` is high when every selected engine is done (also when none is
-selected), and it is held low for three ``tck`` cycles after each ``BIST_CTRL`` update so
-that an earlier run's result is never shown as the new one's. ``trst_n`` holds
+Test-Logic-Reset selects ``IDCODE`` (on its falling edge too) but keeps ``BIST_CTRL``,
+which only ``trst_n`` clears. A run starts when start rises while enable is high, and the
+selected engines run once. Enable and start may rise in the same update, and the run then
+starts. Status bits are cleared when a run starts and by a core reset. ``bist_done`` is
+high when every selected engine is done (also when none is selected). It is held low for
+three ``tck`` cycles from the rising edge that leaves Update-DR after each ``BIST_CTRL``
+update, so that an earlier run's result is never shown as the new one's. ``trst_n`` holds
 ``bist_done`` and ``bist_fail`` low until the first rising ``tck`` edge after its release.
 
 BIST macro numbers

@@ -28,8 +28,8 @@ cycles between two events is exact.
        response and that IDLE and BUSY complete at once
    * - ``tb/dbf_tb_tap_driver.sv``
      - IEEE 1149.1 driver; TCK runs only while it clocks a sequence, so it can be stopped
-       low or high. It records the ``tck`` edges that leave Capture-DR and Update-DR, and
-       prints every instruction and data register scan for ``make bist-sequence``
+       low or high. It records the ``tck`` edge that leaves Capture-DR and the falling edge
+       in Update-DR, which loads ``BIST_CTRL``, and prints every instruction and data register scan for ``make bist-sequence``
    * - ``tb/dbf_tb_beam_checker.sv``
      - beam output against the model, frame by frame
    * - ``tb/models/dbf_tb_memory_fault.svh``
