@@ -43,15 +43,15 @@ module dbf_synth_adder_tree (
     end
   end
 
-  // First adder level
-  logic signed [23:0] pair_low [4];
+  // First adder level, with the rounding constant of the scaling in the low pair
+  logic signed [24:0] pair_low [4];
   logic signed [23:0] pair_high [4];
   logic               level1_valid;
   logic               level1_sof;
 
   for (genvar c = 0; c < 4; c++) begin : g_level1
     always_ff @(posedge clk) begin
-      pair_low[c] <= 24'(field[0][c]) + 24'(field[1][c]);
+      pair_low[c] <= 25'(field[0][c]) + 25'(field[1][c]) + 25'sd4;
       pair_high[c] <= 24'(field[2][c]) + 24'(field[3][c]);
     end
   end
@@ -66,19 +66,19 @@ module dbf_synth_adder_tree (
     end
   end
 
-  // Second adder level and sat16(Z >>> 6)
-  logic signed [24:0] total [4];
-  logic signed [18:0] scaled [4];
+  // Second adder level and sat16((Z + 4) >>> 3)
+  logic signed [25:0] total [4];
+  logic signed [22:0] scaled [4];
   logic signed [15:0] limited [4];
 
   for (genvar c = 0; c < 4; c++) begin : g_level2
-    assign total[c] = 25'(pair_low[c]) + 25'(pair_high[c]);
-    assign scaled[c] = total[c][24:6];
+    assign total[c] = 26'(pair_low[c]) + 26'(pair_high[c]);
+    assign scaled[c] = total[c][25:3];
 
     always_comb begin
-      if (scaled[c] > 19'sd32767) begin
+      if (scaled[c] > 23'sd32767) begin
         limited[c] = 16'sh7fff;
-      end else if (scaled[c] < -19'sd32768) begin
+      end else if (scaled[c] < -23'sd32768) begin
         limited[c] = 16'sh8000;
       end else begin
         limited[c] = scaled[c][15:0];
