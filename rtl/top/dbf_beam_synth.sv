@@ -1,9 +1,12 @@
 // Beam synthesis data path of the top level.
 // The four partitions' subband sums are added and scaled, and both beams go through one
-// IFFT in turn. A reorder buffer puts the IFFT outputs in output order, beams interleaved,
-// and one polyphase filter turns them into one output sample every other cycle. BIST enable clears every valid flag in the
+// IFFT in turn. A block buffer holds each frame's IFFT output and gives its values in
+// mirrored pairs, beams interleaved, and the transposed synthesis filter turns each pair
+// into one output sample every other cycle. BIST enable clears every valid flag in the
 // path, so no frame in flight is sent after the macros have been taken.
-module dbf_beam_synth (
+module dbf_beam_synth #(
+  parameter int TAPS = dbf_pkg::TAPS
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -98,86 +101,94 @@ module dbf_beam_synth (
     .out_side  (ifft_out_beam)
   );
 
-  // Reorder into output order
-  logic               fetch_valid;
-  logic [4:0]         fetch_line;
-  logic               sample_valid;
-  logic               sample_sof;
-  logic [4:0]         sample_line;
-  logic signed [15:0] sample_re;
-  logic signed [15:0] sample_im;
+  // Block buffer, pairs in output order
+  logic        fetch_valid;
+  logic        fetch_beam;
+  logic [3:0]  fetch_index;
+  logic        pair_valid;
+  logic        pair_sof;
+  logic        pair_beam;
+  logic [3:0]  pair_index;
+  logic [31:0] pair_p;
+  logic [31:0] pair_q;
 
   dbf_synth_reorder u_reorder (
-    .clk          (clk),
-    .clear_n      (clear_n),
-    .scan_en      (scan_en),
-    .in_valid     (ifft_out_valid),
-    .in_sof       (ifft_out_sof),
-    .in_beam      (ifft_out_beam),
-    .in_slot      (ifft_out_slot),
-    .in_re        (ifft_out_re),
-    .in_im        (ifft_out_im),
-    .fetch_valid  (fetch_valid),
-    .fetch_line   (fetch_line),
-    .sample_valid (sample_valid),
-    .sample_sof   (sample_sof),
-    .sample_line  (sample_line),
-    .sample_re    (sample_re),
-    .sample_im    (sample_im)
+    .clk         (clk),
+    .clear_n     (clear_n),
+    .scan_en     (scan_en),
+    .in_valid    (ifft_out_valid),
+    .in_sof      (ifft_out_sof),
+    .in_beam     (ifft_out_beam),
+    .in_slot     (ifft_out_slot),
+    .in_re       (ifft_out_re),
+    .in_im       (ifft_out_im),
+    .fetch_valid (fetch_valid),
+    .fetch_beam  (fetch_beam),
+    .fetch_index (fetch_index),
+    .pair_valid  (pair_valid),
+    .pair_sof    (pair_sof),
+    .pair_beam   (pair_beam),
+    .pair_index  (pair_index),
+    .pair_p      (pair_p),
+    .pair_q      (pair_q)
   );
 
-  // Synthesis filter and its history
+  // Synthesis filter and its partial sums
   logic        history_read_enable;
-  logic [4:0]  history_read_line;
-  logic [63:0] history_read_i;
-  logic [63:0] history_read_q;
+  logic [5:0]  history_read_address;
+  logic [63:0] history_read_low;
+  logic [63:0] history_read_high;
   logic        history_write_enable;
-  logic [4:0]  history_write_line;
-  logic [63:0] history_write_i;
-  logic [63:0] history_write_q;
+  logic [5:0]  history_write_address;
+  logic [63:0] history_write_low;
+  logic [63:0] history_write_high;
 
-  dbf_synth_filter u_filter (
-    .clk          (clk),
-    .clear_n      (clear_n),
-    .scan_en      (scan_en),
-    .fetch_valid  (fetch_valid),
-    .fetch_line   (fetch_line),
-    .sample_valid (sample_valid),
-    .sample_sof   (sample_sof),
-    .sample_line  (sample_line),
-    .sample_re    (sample_re),
-    .sample_im    (sample_im),
-    .read_enable  (history_read_enable),
-    .read_line    (history_read_line),
-    .read_data_i  (history_read_i),
-    .read_data_q  (history_read_q),
-    .write_enable (history_write_enable),
-    .write_line   (history_write_line),
-    .write_data_i (history_write_i),
-    .write_data_q (history_write_q),
-    .beam_data    (beam_data),
-    .beam_valid   (beam_valid),
-    .beam_id      (beam_id),
-    .beam_sof     (beam_sof)
+  dbf_synth_filter #(
+    .TAPS (TAPS)
+  ) u_filter (
+    .clk             (clk),
+    .clear_n         (clear_n),
+    .scan_en         (scan_en),
+    .fetch_valid     (fetch_valid),
+    .fetch_beam      (fetch_beam),
+    .fetch_index     (fetch_index),
+    .pair_valid      (pair_valid),
+    .pair_sof        (pair_sof),
+    .pair_beam       (pair_beam),
+    .pair_index      (pair_index),
+    .pair_p          (pair_p),
+    .pair_q          (pair_q),
+    .read_enable     (history_read_enable),
+    .read_address    (history_read_address),
+    .read_data_low   (history_read_low),
+    .read_data_high  (history_read_high),
+    .write_enable    (history_write_enable),
+    .write_address   (history_write_address),
+    .write_data_low  (history_write_low),
+    .write_data_high (history_write_high),
+    .beam_data       (beam_data),
+    .beam_valid      (beam_valid),
+    .beam_id         (beam_id),
+    .beam_sof        (beam_sof)
   );
 
   dbf_synth_history u_history (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .read_enable  (history_read_enable),
-    .read_line    (history_read_line),
-    .read_data_i  (history_read_i),
-    .read_data_q  (history_read_q),
-    .write_enable (history_write_enable),
-    .write_line   (history_write_line),
-    .write_data_i (history_write_i),
-    .write_data_q (history_write_q),
-    .bist_en      (bist_en),
-    .bist_start   (bist_start),
-    .bist_sel     (bist_sel),
-    .bist_done    (bist_done),
-    .bist_fail    (bist_fail)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .read_enable     (history_read_enable),
+    .read_address    (history_read_address),
+    .read_data_low   (history_read_low),
+    .read_data_high  (history_read_high),
+    .write_enable    (history_write_enable),
+    .write_address   (history_write_address),
+    .write_data_low  (history_write_low),
+    .write_data_high (history_write_high),
+    .bist_en         (bist_en),
+    .bist_start      (bist_start),
+    .bist_sel        (bist_sel),
+    .bist_done       (bist_done),
+    .bist_fail       (bist_fail)
   );
 
 endmodule

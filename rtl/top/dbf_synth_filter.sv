@@ -1,149 +1,255 @@
-// Synthesis polyphase filter, shared by both beams and by the I and Q parts.
-// Samples arrive in output order every other cycle, and their history lines are fetched
-// two cycles ahead, so one set of TAPS multipliers takes the I part in one cycle and the
-// Q part in the next. The products with h[16*t + j] are summed in two levels, shifted by
-// 14 and saturated, and each line is written back shifted by one sample with v in front.
-module dbf_synth_filter
-  import dbf_pkg::TAPS;
-(
+// Synthesis filter in transposed form, shared by both beams and by the I and Q parts.
+// Each pair of IFFT values is separated into the window A and window B values, I part in
+// one cycle and Q part in the next. Every (beam, time index, part) keeps TAPS partial sums
+// of 25 bits in a 128-bit record across the two history macros: the A and B products of
+// the new values are added to them, the oldest sum leaves as the output sample, and the
+// record is written back one frame older.
+module dbf_synth_filter #(
+  parameter int TAPS = dbf_pkg::TAPS
+) (
   input  logic               clk,
   input  logic               clear_n,
   input  logic               scan_en,
   input  logic               fetch_valid,
-  input  logic [4:0]         fetch_line,
-  input  logic               sample_valid,
-  input  logic               sample_sof,
-  input  logic [4:0]         sample_line,
-  input  logic signed [15:0] sample_re,
-  input  logic signed [15:0] sample_im,
+  input  logic               fetch_beam,
+  input  logic [3:0]         fetch_index,
+  input  logic               pair_valid,
+  input  logic               pair_sof,
+  input  logic               pair_beam,
+  input  logic [3:0]         pair_index,
+  input  logic [31:0]        pair_p,
+  input  logic [31:0]        pair_q,
   output logic               read_enable,
-  output logic [4:0]         read_line,
-  input  logic [63:0]        read_data_i,
-  input  logic [63:0]        read_data_q,
+  output logic [5:0]         read_address,
+  input  logic [63:0]        read_data_low,
+  input  logic [63:0]        read_data_high,
   output logic               write_enable,
-  output logic [4:0]         write_line,
-  output logic [63:0]        write_data_i,
-  output logic [63:0]        write_data_q,
+  output logic [5:0]         write_address,
+  output logic [63:0]        write_data_low,
+  output logic [63:0]        write_data_high,
   output logic [31:0]        beam_data,
   output logic               beam_valid,
   output logic               beam_id,
   output logic               beam_sof
 );
 
-  localparam int GROUPS = (TAPS + 1) / 2;
+  // Record fetch: I part with the pair read, Q part one cycle later. The address is
+  // {beam, time index, part}.
+  assign read_enable = fetch_valid || pair_valid;
+  assign read_address = fetch_valid ? {fetch_beam, fetch_index, 1'b0} : {pair_beam, pair_index, 1'b1};
 
-  // History fetch and write-back
-  assign read_enable = fetch_valid;
-  assign read_line = fetch_line;
-
-  assign write_enable = sample_valid;
-  assign write_line = sample_line;
-  assign write_data_i = 64'({read_data_i[16*(TAPS-2)-1:0], sample_re});
-  assign write_data_q = 64'({read_data_q[16*(TAPS-2)-1:0], sample_im});
-
-  // Multiplier operands. The Q part is taken one cycle after the I part from the same
-  // sample and history registers, which hold until the next slot two cycles later.
-  logic signed [15:0] operand [TAPS];
+  // Separation, I part then Q part of the pair
+  logic               pair_part;
+  logic signed [15:0] p_part;
+  logic signed [15:0] q_part;
+  logic signed [16:0] pair_sum;
+  logic signed [16:0] pair_difference;
 
   always_ff @(posedge clk) begin
-    operand[0] <= sample_valid ? sample_re : sample_im;
-    for (int t = 1; t < TAPS; t++) begin
-      operand[t] <= sample_valid ? read_data_i[16*(t-1) +: 16] : read_data_q[16*(t-1) +: 16];
+    if (!clear_n) begin
+      pair_part <= 1'b0;
+    end else begin
+      pair_part <= pair_valid;
     end
   end
 
-  // Coefficients of the branch, held for both parts
+  assign p_part = pair_part ? pair_p[31:16] : pair_p[15:0];
+  assign q_part = pair_part ? pair_q[31:16] : pair_q[15:0];
+  assign pair_sum = 17'(p_part) + 17'(q_part) + 17'sd1;
+  assign pair_difference = 17'(p_part) - 17'(q_part) + 17'sd1;
+
+  // Operand registers: A = (p.I + q.I + 1) >>> 1 and B = (p.I - q.I + 1) >>> 1 for the
+  // I part, A = (p.Q - q.Q + 1) >>> 1 and B = (p.Q + q.Q + 1) >>> 1 for the Q part
+  logic               operand_valid;
+  logic               operand_part;
+  logic               operand_sof;
+  logic               operand_beam;
+  logic [3:0]         operand_index;
+  logic signed [15:0] operand_a;
+  logic signed [15:0] operand_b;
+
+  always_ff @(posedge clk) begin
+    operand_a <= pair_part ? pair_difference[16:1] : pair_sum[16:1];
+    operand_b <= pair_part ? pair_sum[16:1] : pair_difference[16:1];
+    operand_part <= pair_part;
+    operand_sof <= pair_sof;
+    operand_beam <= pair_beam;
+    operand_index <= pair_index;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!clear_n) begin
+      operand_valid <= 1'b0;
+    end else begin
+      operand_valid <= pair_valid || pair_part;
+    end
+  end
+
+  // Coefficients of the time index, held for both parts. Multiplier t takes h[16*t + j]
+  // for window A and h[16*t + (j ^ 8)] for window B, which is j + 8 for j < 8 and j - 8
+  // above.
   logic               coeff_clk;
-  logic signed [15:0] coeff [TAPS];
+  logic signed [15:0] coeff_a [TAPS];
+  logic signed [15:0] coeff_b [TAPS];
 
   dbf_clock_gate u_coeff_gate (
     .clk         (clk),
-    .enable      (sample_valid),
+    .enable      (pair_valid),
     .test_enable (scan_en),
     .gated_clk   (coeff_clk)
   );
 
   always_ff @(posedge coeff_clk) begin
     for (int t = 0; t < TAPS; t++) begin
-      coeff[t] <= dbf_coeff_pkg::proto_coeff(TAPS, 16 * t + int'(sample_line[3:0]));
+      coeff_a[t] <= dbf_coeff_pkg::proto_coeff(TAPS, 16 * t + int'(pair_index));
+      coeff_b[t] <= dbf_coeff_pkg::proto_coeff(TAPS, 16 * t + int'({~pair_index[3], pair_index[2:0]}));
     end
   end
 
-  // Products in two stages, first with each byte of the coefficient
-  logic signed [24:0] product_low [TAPS];
-  logic signed [23:0] product_high [TAPS];
-  logic signed [31:0] product [TAPS];
+  // First product stage, each coefficient byte apart. Only (product >>> 5) is used, and
+  // the low byte's product adds no carry into it beyond its own (low >>> 5), so that is
+  // all we keep of it.
+  logic               slice_valid;
+  logic               slice_part;
+  logic               slice_sof;
+  logic               slice_beam;
+  logic [3:0]         slice_index;
+  logic signed [19:0] a_low [TAPS];
+  logic signed [23:0] a_high [TAPS];
+  logic signed [19:0] b_low [TAPS];
+  logic signed [23:0] b_high [TAPS];
+
+  for (genvar t = 0; t < TAPS; t++) begin : g_slice
+    logic signed [24:0] a_low_product;
+    logic signed [24:0] b_low_product;
+
+    assign a_low_product = operand_a * $signed({1'b0, coeff_a[t][7:0]});
+    assign b_low_product = operand_b * $signed({1'b0, coeff_b[t][7:0]});
+
+    always_ff @(posedge clk) begin
+      a_low[t] <= a_low_product[24:5];
+      a_high[t] <= operand_a * $signed(coeff_a[t][15:8]);
+      b_low[t] <= b_low_product[24:5];
+      b_high[t] <= operand_b * $signed(coeff_b[t][15:8]);
+    end
+  end
 
   always_ff @(posedge clk) begin
+    slice_part <= operand_part;
+    slice_sof <= operand_sof;
+    slice_beam <= operand_beam;
+    slice_index <= operand_index;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!clear_n) begin
+      slice_valid <= 1'b0;
+    end else begin
+      slice_valid <= operand_valid;
+    end
+  end
+
+  // Second product stage with the record. Lane i takes (h * A) >>> 5 of multiplier i-1,
+  // and lane 0 the rounding constant of the output. The B products are summed alone and
+  // added in the next stage, where their lane depends on the half of the block.
+  logic [127:0]       record;
+  logic signed [24:0] partial [TAPS];
+  logic signed [26:0] a_term [TAPS];
+
+  assign record = {read_data_high, read_data_low};
+
+  always_comb begin
     for (int t = 0; t < TAPS; t++) begin
-      product_low[t] <= operand[t] * $signed({1'b0, coeff[t][7:0]});
-      product_high[t] <= operand[t] * $signed(coeff[t][15:8]);
+      partial[t] = record[25*t +: 25];
+      a_term[t] = (27'(a_high[t]) <<< 3) + 27'(a_low[t]);
+    end
+  end
+
+  logic               sum_valid;
+  logic               sum_part;
+  logic               sum_sof;
+  logic               sum_beam;
+  logic [3:0]         sum_index;
+  logic signed [26:0] lane_sum [TAPS+1];
+  logic signed [25:0] b_sum [TAPS];
+
+  always_ff @(posedge clk) begin
+    lane_sum[0] <= 27'(partial[0]) + 27'sd128;
+    for (int i = 1; i < TAPS; i++) begin
+      lane_sum[i] <= 27'(partial[i]) + a_term[i-1];
+    end
+    lane_sum[TAPS] <= a_term[TAPS-1];
+    for (int t = 0; t < TAPS; t++) begin
+      b_sum[t] <= (26'(b_high[t]) <<< 3) + 26'(b_low[t]);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int t = 0; t < TAPS; t++) begin
-      product[t] <= (32'(product_high[t]) <<< 8) + 32'(product_low[t]);
+    sum_part <= slice_part;
+    sum_sof <= slice_sof;
+    sum_beam <= slice_beam;
+    sum_index <= slice_index;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!clear_n) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= slice_valid;
     end
   end
 
-  // First sum level, products in pairs
-  logic signed [32:0] group [GROUPS];
+  // B products into their lanes: lane t+1 in the first half of the block, lane t in the
+  // second. Lane 0 leaves as sat16(T[0] >>> 8), lanes 1 to TAPS are kept as sat25.
+  logic               late_half;
+  logic signed [27:0] total [TAPS+1];
+  logic [127:0]       record_next;
 
-  for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    if (2 * g + 1 < TAPS) begin : g_pair
-      always_ff @(posedge clk) begin
-        group[g] <= 33'(product[2*g]) + 33'(product[2*g+1]);
-      end
-    end else begin : g_single
-      always_ff @(posedge clk) begin
-        group[g] <= 33'(product[2*g]);
+  assign late_half = sum_index[3];
+
+  always_comb begin
+    for (int i = 0; i <= TAPS; i++) begin
+      total[i] = 28'(lane_sum[i]);
+      if (late_half && i < TAPS) begin
+        total[i] = total[i] + 28'(b_sum[i]);
+      end else if (!late_half && i > 0) begin
+        total[i] = total[i] + 28'(b_sum[i-1]);
       end
     end
   end
 
-  // Second sum level and sat16(acc >>> 14)
-  logic signed [34:0] acc;
-  logic signed [20:0] scaled;
+  always_comb begin
+    record_next = '0;
+    for (int i = 0; i < TAPS; i++) begin
+      if (total[i+1] > 28'sd16777215) begin
+        record_next[25*i +: 25] = 25'h0ffffff;
+      end else if (total[i+1] < -28'sd16777216) begin
+        record_next[25*i +: 25] = 25'h1000000;
+      end else begin
+        record_next[25*i +: 25] = total[i+1][24:0];
+      end
+    end
+  end
+
+  assign write_enable = sum_valid;
+  assign write_address = {sum_beam, sum_index, sum_part};
+  assign write_data_low = record_next[63:0];
+  assign write_data_high = record_next[127:64];
+
+  // Output sample
+  logic signed [19:0] scaled;
   logic signed [15:0] limited;
 
-  always_comb begin
-    acc = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      acc = acc + 35'(group[g]);
-    end
-  end
-
-  assign scaled = acc[34:14];
+  assign scaled = total[0][27:8];
 
   always_comb begin
-    if (scaled > 21'sd32767) begin
+    if (scaled > 20'sd32767) begin
       limited = 16'sh7fff;
-    end else if (scaled < -21'sd32768) begin
+    end else if (scaled < -20'sd32768) begin
       limited = 16'sh8000;
     end else begin
       limited = scaled[15:0];
     end
-  end
-
-  // Control beside the arithmetic: the I part reaches the limiter 4 cycles after the
-  // sample, and the Q part one cycle later
-  logic [5:1] part_valid;
-  logic [5:1] part_sof;
-  logic [5:1] part_beam;
-
-  always_ff @(posedge clk) begin
-    if (!clear_n) begin
-      part_valid <= '0;
-      part_sof <= '0;
-    end else begin
-      part_valid <= {part_valid[4:1], sample_valid};
-      part_sof <= {part_sof[4:1], sample_valid && sample_sof};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    part_beam <= {part_beam[4:1], sample_line[4]};
   end
 
   // Output registers, the I part held one cycle for its Q part
@@ -153,7 +259,7 @@ module dbf_synth_filter
 
   dbf_clock_gate u_result_i_gate (
     .clk         (clk),
-    .enable      (part_valid[4]),
+    .enable      (sum_valid && !sum_part),
     .test_enable (scan_en),
     .gated_clk   (result_i_clk)
   );
@@ -164,7 +270,7 @@ module dbf_synth_filter
 
   dbf_clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (part_valid[5] && clear_n),
+    .enable      (sum_valid && sum_part && clear_n),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
   );
@@ -179,9 +285,9 @@ module dbf_synth_filter
       beam_id <= 1'b0;
       beam_sof <= 1'b0;
     end else begin
-      beam_valid <= part_valid[5];
-      beam_id <= part_valid[5] && part_beam[5];
-      beam_sof <= part_sof[5];
+      beam_valid <= sum_valid && sum_part;
+      beam_id <= sum_valid && sum_part && sum_beam;
+      beam_sof <= sum_valid && sum_part && sum_sof;
     end
   end
 

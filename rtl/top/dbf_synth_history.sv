@@ -1,20 +1,21 @@
-// History store of the synthesis filter: I parts in one 64x64 two-port macro and Q parts
-// in the other, line {beam, branch} at addresses 0 to 31.
-// After a reset and after BIST enable falls, a sweep writes zeros to the 32 lines. The
-// BIST engines, the sweep and the filter are multiplexed ahead of the macro input
-// registers, and read data is registered straight from the macro outputs.
+// Partial-sum store of the synthesis filter: the low 64 bits of each record in one 64x64
+// two-port macro and the high 64 bits in the other, record {beam, time index, part} at
+// the same address in both. After a reset and after BIST enable falls, a sweep writes
+// zeros to all 64 records. The BIST engines, the sweep and the filter are multiplexed
+// ahead of the macro input registers, and read data is registered straight from the
+// macro outputs.
 module dbf_synth_history (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        read_enable,
-  input  logic [4:0]  read_line,
-  output logic [63:0] read_data_i,
-  output logic [63:0] read_data_q,
+  input  logic [5:0]  read_address,
+  output logic [63:0] read_data_low,
+  output logic [63:0] read_data_high,
   input  logic        write_enable,
-  input  logic [4:0]  write_line,
-  input  logic [63:0] write_data_i,
-  input  logic [63:0] write_data_q,
+  input  logic [5:0]  write_address,
+  input  logic [63:0] write_data_low,
+  input  logic [63:0] write_data_high,
   input  logic        bist_en,
   input  logic        bist_start,
   input  logic [1:0]  bist_sel,
@@ -22,30 +23,30 @@ module dbf_synth_history (
   output logic [1:0]  bist_fail
 );
 
-  // Clear sweep, held at line 0 through reset and BIST
+  // Clear sweep, held at address 0 through reset and BIST
   logic       sweep_active;
-  logic [4:0] sweep_line;
+  logic [5:0] sweep_address;
 
   always_ff @(posedge clk) begin
     if (!rst_n || bist_en) begin
       sweep_active <= 1'b1;
-      sweep_line <= '0;
+      sweep_address <= '0;
     end else if (sweep_active) begin
-      sweep_active <= sweep_line != 5'd31;
-      sweep_line <= sweep_line + 5'd1;
+      sweep_active <= sweep_address != 6'd63;
+      sweep_address <= sweep_address + 6'd1;
     end
   end
 
-  // One macro per part, I then Q
+  // One macro per record half, low then high
   logic [63:0] functional_write_data [2];
   logic [63:0] macro_read_data [2];
 
-  assign functional_write_data[0] = write_data_i;
-  assign functional_write_data[1] = write_data_q;
-  assign read_data_i = macro_read_data[0];
-  assign read_data_q = macro_read_data[1];
+  assign functional_write_data[0] = write_data_low;
+  assign functional_write_data[1] = write_data_high;
+  assign read_data_low = macro_read_data[0];
+  assign read_data_high = macro_read_data[1];
 
-  for (genvar part = 0; part < 2; part++) begin : g_macro
+  for (genvar half = 0; half < 2; half++) begin : g_macro
     logic        march_read_en;
     logic [5:0]  march_read_addr;
     logic        march_write_en;
@@ -63,16 +64,16 @@ module dbf_synth_history (
       .scan_en    (scan_en),
       .enable     (bist_en),
       .start      (bist_start),
-      .select     (bist_sel[part]),
+      .select     (bist_sel[half]),
       .busy       (),
-      .done       (bist_done[part]),
-      .fail       (bist_fail[part]),
+      .done       (bist_done[half]),
+      .fail       (bist_fail[half]),
       .read_en    (march_read_en),
       .read_addr  (march_read_addr),
       .write_en   (march_write_en),
       .write_addr (march_write_addr),
       .write_data (march_write_data),
-      .read_data  (macro_read_data[part])
+      .read_data  (macro_read_data[half])
     );
 
     // Request select
@@ -91,16 +92,16 @@ module dbf_synth_history (
         next_write_data = march_write_data;
       end else if (sweep_active) begin
         next_read_enable = 1'b0;
-        next_read_address = {1'b0, read_line};
+        next_read_address = read_address;
         next_write_enable = 1'b1;
-        next_write_address = {1'b0, sweep_line};
+        next_write_address = sweep_address;
         next_write_data = '0;
       end else begin
         next_read_enable = read_enable;
-        next_read_address = {1'b0, read_line};
+        next_read_address = read_address;
         next_write_enable = write_enable;
-        next_write_address = {1'b0, write_line};
-        next_write_data = functional_write_data[part];
+        next_write_address = write_address;
+        next_write_data = functional_write_data[half];
       end
     end
 
@@ -170,7 +171,7 @@ module dbf_synth_history (
       read_data <= macro_output;
     end
 
-    assign macro_read_data[part] = read_data;
+    assign macro_read_data[half] = read_data;
   end
 
 endmodule

@@ -1,9 +1,9 @@
-// Reorder buffer between the IFFT and the synthesis filter. The IFFT delivers sample
-// p = {beam, t} of a frame at time index bitrev4(t), and the filter takes the samples in
-// output order, slot s = 2*j + beam, which is the 5-bit reversal of p, one every other
-// cycle. We reorder in place: the write address alternates each frame between p and its
-// reversal, so the next frame writes the entries in the order they are read, and with
-// frames at least 64 cycles apart every write comes after the read of its entry.
+// Block buffer between the IFFT and the synthesis filter. The IFFT delivers beam 0's
+// block and then beam 1's in bit-reversed order, and the filter takes the pairs
+// v[(j+4) mod 16], v[(12-j) mod 16] for j = 0 to 15, beams interleaved, one every other
+// cycle. The 32 entries hold one frame. With frames at least 64 cycles apart the next
+// frame writes each entry only after its last read, because six late beam-0 values trade
+// entries with six early beam-1 values in every other frame (address XOR 5'b10110).
 module dbf_synth_reorder (
   input  logic               clk,
   input  logic               clear_n,
@@ -15,30 +15,36 @@ module dbf_synth_reorder (
   input  logic signed [15:0] in_re,
   input  logic signed [15:0] in_im,
   output logic               fetch_valid,
-  output logic [4:0]         fetch_line,
-  output logic               sample_valid,
-  output logic               sample_sof,
-  output logic [4:0]         sample_line,
-  output logic signed [15:0] sample_re,
-  output logic signed [15:0] sample_im
+  output logic               fetch_beam,
+  output logic [3:0]         fetch_index,
+  output logic               pair_valid,
+  output logic               pair_sof,
+  output logic               pair_beam,
+  output logic [3:0]         pair_index,
+  output logic [31:0]        pair_p,
+  output logic [31:0]        pair_q
 );
 
-  // Slot 3 (p = 24) is written 24 cycles after the frame's first sample and is read 6
-  // cycles after slot 0, so reading starts 19 cycles after the first write. The history
-  // fetch of a slot runs 2 cycles ahead of its read.
-  localparam int READ_START = 19;
-  localparam int FETCH_AHEAD = 2;
-  localparam int FETCH_START = READ_START - FETCH_AHEAD;
+  // First pair read, in cycles after the frame's first IFFT output. Beam 1's slot 13
+  // (time index 11) is written in cycle 29 and read for j = 1, the fourth pair, in
+  // cycle 30, so no earlier start is possible. The traded entries suit this start and
+  // the next one, and any later start overwrites values before their last read.
+  localparam int READ_START = 24;
 
-  function automatic logic [4:0] reverse5(input logic [4:0] value);
-    return {value[0], value[1], value[2], value[3], value[4]};
+  // Traded entries {beam, slot}: beam 0 slots 0, 4, 7, 8, 11, 12 and beam 1 slots 1, 2,
+  // 6, 10, 13, 14
+  localparam logic [31:0] TRADED = 32'h6446_1991;
+  localparam logic [4:0] TRADE = 5'b10110;
+
+  function automatic logic [3:0] reverse4(input logic [3:0] value);
+    return {value[0], value[1], value[2], value[3]};
   endfunction
 
-  function automatic logic [4:0] slot_line(input logic [4:0] slot);
-    return {slot[0], slot[4:1]};
+  function automatic logic [4:0] place(input logic map, input logic [4:0] entry);
+    return (map && TRADED[entry]) ? entry ^ TRADE : entry;
   endfunction
 
-  // Write map, flipped at each frame start (beam 0's block start)
+  // Write map, flipped at each frame start (beam 0's slot 0)
   logic       frame_start;
   logic       frame_map;
   logic       write_map;
@@ -46,7 +52,7 @@ module dbf_synth_reorder (
 
   assign frame_start = in_valid && in_sof && !in_beam;
   assign write_map = frame_start ? !frame_map : frame_map;
-  assign write_address = write_map ? reverse5({in_beam, in_slot}) : {in_beam, in_slot};
+  assign write_address = place(write_map, {in_beam, in_slot});
 
   always_ff @(posedge clk) begin
     if (!clear_n) begin
@@ -77,11 +83,11 @@ module dbf_synth_reorder (
     assign entry[i] = value;
   end
 
-  // Read sequence start
+  // Read sequence start, one cycle ahead of the first read
   logic [4:0] start_count;
   logic       sequence_start;
 
-  assign sequence_start = start_count == 5'(FETCH_START - 1);
+  assign sequence_start = start_count == 5'(READ_START - 2);
 
   always_ff @(posedge clk) begin
     if (!clear_n) begin
@@ -95,10 +101,13 @@ module dbf_synth_reorder (
     end
   end
 
-  // Fetch sequence, one slot on every even count
+  // Address sequence, one pair on every even count
   logic       sequence_active;
   logic [5:0] sequence_count;
   logic       read_map;
+  logic       address_valid;
+  logic       address_beam;
+  logic [3:0] address_index;
 
   always_ff @(posedge clk) begin
     if (!clear_n) begin
@@ -108,7 +117,7 @@ module dbf_synth_reorder (
       sequence_active <= 1'b1;
       sequence_count <= '0;
     end else if (sequence_active) begin
-      sequence_active <= sequence_count != 6'd62;
+      sequence_active <= sequence_count != 6'd63;
       sequence_count <= sequence_count + 6'd1;
     end
   end
@@ -119,67 +128,56 @@ module dbf_synth_reorder (
     end
   end
 
-  assign fetch_valid = sequence_active && !sequence_count[0];
-  assign fetch_line = slot_line(sequence_count[5:1]);
+  assign address_valid = sequence_active && !sequence_count[0];
+  assign address_beam = sequence_count[1];
+  assign address_index = sequence_count[5:2];
 
-  // Read, FETCH_AHEAD cycles behind the fetch. The address is mapped at the fetch,
-  // because the next frame's map is taken before this frame's last read.
-  logic       delay_valid [FETCH_AHEAD];
-  logic       delay_sof [FETCH_AHEAD];
-  logic [4:0] delay_line [FETCH_AHEAD];
-  logic [4:0] delay_address [FETCH_AHEAD];
-  logic [4:0] read_address;
+  // Entry addresses of the pair, registered ahead of the read
+  logic [4:0] read_address_p;
+  logic [4:0] read_address_q;
+  logic       fetch_sof;
 
   always_ff @(posedge clk) begin
     if (!clear_n) begin
-      for (int i = 0; i < FETCH_AHEAD; i++) begin
-        delay_valid[i] <= 1'b0;
-        delay_sof[i] <= 1'b0;
-      end
+      fetch_valid <= 1'b0;
     end else begin
-      delay_valid[0] <= fetch_valid;
-      delay_sof[0] <= fetch_valid && sequence_count == '0;
-      for (int i = 1; i < FETCH_AHEAD; i++) begin
-        delay_valid[i] <= delay_valid[i-1];
-        delay_sof[i] <= delay_sof[i-1];
-      end
+      fetch_valid <= address_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    delay_line[0] <= fetch_line;
-    delay_address[0] <= read_map ? sequence_count[5:1] : reverse5(sequence_count[5:1]);
-    for (int i = 1; i < FETCH_AHEAD; i++) begin
-      delay_line[i] <= delay_line[i-1];
-      delay_address[i] <= delay_address[i-1];
+    if (address_valid) begin
+      fetch_sof <= sequence_count == '0;
+      fetch_beam <= address_beam;
+      fetch_index <= address_index;
+      read_address_p <= place(read_map, {address_beam, reverse4(address_index + 4'd4)});
+      read_address_q <= place(read_map, {address_beam, reverse4(4'd12 - address_index)});
     end
   end
 
-  assign read_address = delay_address[FETCH_AHEAD-1];
+  // Pair registers, loaded on reads only
+  logic pair_clk;
 
-  // Sample register, loaded on reads only
-  logic sample_clk;
-
-  dbf_clock_gate u_sample_gate (
+  dbf_clock_gate u_pair_gate (
     .clk         (clk),
-    .enable      (delay_valid[FETCH_AHEAD-1]),
+    .enable      (fetch_valid),
     .test_enable (scan_en),
-    .gated_clk   (sample_clk)
+    .gated_clk   (pair_clk)
   );
 
-  always_ff @(posedge sample_clk) begin
-    sample_re <= entry[read_address][15:0];
-    sample_im <= entry[read_address][31:16];
-    sample_line <= delay_line[FETCH_AHEAD-1];
+  always_ff @(posedge pair_clk) begin
+    pair_p <= entry[read_address_p];
+    pair_q <= entry[read_address_q];
+    pair_sof <= fetch_sof;
+    pair_beam <= fetch_beam;
+    pair_index <= fetch_index;
   end
 
   always_ff @(posedge clk) begin
     if (!clear_n) begin
-      sample_valid <= 1'b0;
-      sample_sof <= 1'b0;
+      pair_valid <= 1'b0;
     end else begin
-      sample_valid <= delay_valid[FETCH_AHEAD-1];
-      sample_sof <= delay_sof[FETCH_AHEAD-1];
+      pair_valid <= fetch_valid;
     end
   end
 
