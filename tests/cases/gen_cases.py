@@ -43,15 +43,17 @@ NEW_BAND_AT = 264
 # Cuts timed from a frame's elem_sof at the top port. A core reset driven at the offset
 # reaches the core three cycles later, through the reset synchronizer. The partitions'
 # sums of a frame leave 98 to 113 cycles after its elem_sof (the partition bench measures
-# 97 from the partition pin, behind the west-edge register), and its beam samples 150 to
-# 212 cycles after it. BIST_CTRL loads 733 cycles after a 30-bit DR scan starts, which is
-# T_WR + 733 - distance cycles after elem_sof, and BIST enable reaches the partitions
-# about four cycles later.
+# 97 from the partition pin, behind the west-edge register), and its beam samples T_OUT
+# to T_OUT + 62 cycles after it. The cut in the output burst reaches the core at sample
+# 14 of 32, in the middle of the burst whatever T_OUT is. BIST_CTRL loads 733 cycles
+# after a 30-bit DR scan starts, which is T_WR + 733 - distance cycles after elem_sof,
+# and BIST enable reaches the partitions about four cycles later.
 T_WR = 27
+T_OUT = 154
 RESET_IN_SUMS = 102
-RESET_IN_OUTPUT = 175
-ENABLE_IN_SUMS = T_WR + 733 - 102
-ENABLE_IN_OUTPUT = T_WR + 733 - 175
+RESET_IN_OUTPUT = T_OUT + 25
+ENABLE_IN_SUMS = T_WR + 733 - RESET_IN_SUMS
+ENABLE_IN_OUTPUT = T_WR + 733 - RESET_IN_OUTPUT
 
 
 def taps():
