@@ -150,11 +150,13 @@ module dbf_synth_filter #(
   end
 
   // Second product stage with the record. Lane i takes (h * A) >>> 5 of multiplier i-1,
-  // and lane 0 the rounding constant of the output. The B products are summed alone and
-  // added in the next stage, where their lane depends on the half of the block.
+  // and lane 0 the rounding constant of the output. The B products go to lane t+1 in the
+  // first half of the block and to lane t in the second, and are added in the next stage.
   logic [127:0]       record;
   logic signed [24:0] partial [TAPS];
   logic signed [26:0] a_term [TAPS];
+  logic signed [25:0] b_term [TAPS];
+  logic signed [25:0] b_routed [TAPS+1];
 
   assign record = {read_data_high, read_data_low};
 
@@ -162,6 +164,15 @@ module dbf_synth_filter #(
     for (int t = 0; t < TAPS; t++) begin
       partial[t] = record[25*t +: 25];
       a_term[t] = (27'(a_high[t]) <<< 3) + 27'(a_low[t]);
+      b_term[t] = (26'(b_high[t]) <<< 3) + 26'(b_low[t]);
+    end
+    for (int i = 0; i <= TAPS; i++) begin
+      b_routed[i] = '0;
+      if (slice_index[3] && i < TAPS) begin
+        b_routed[i] = b_term[i];
+      end else if (!slice_index[3] && i > 0) begin
+        b_routed[i] = b_term[i-1];
+      end
     end
   end
 
@@ -171,7 +182,7 @@ module dbf_synth_filter #(
   logic               sum_beam;
   logic [3:0]         sum_index;
   logic signed [26:0] lane_sum [TAPS+1];
-  logic signed [25:0] b_sum [TAPS];
+  logic signed [25:0] lane_b [TAPS+1];
 
   always_ff @(posedge clk) begin
     lane_sum[0] <= 27'(partial[0]) + 27'sd128;
@@ -179,8 +190,8 @@ module dbf_synth_filter #(
       lane_sum[i] <= 27'(partial[i]) + a_term[i-1];
     end
     lane_sum[TAPS] <= a_term[TAPS-1];
-    for (int t = 0; t < TAPS; t++) begin
-      b_sum[t] <= (26'(b_high[t]) <<< 3) + 26'(b_low[t]);
+    for (int i = 0; i <= TAPS; i++) begin
+      lane_b[i] <= b_routed[i];
     end
   end
 
@@ -199,27 +210,17 @@ module dbf_synth_filter #(
     end
   end
 
-  // B products into their lanes: lane t+1 in the first half of the block, lane t in the
-  // second. Lane 0 leaves as sat16(T[0] >>> 8), lanes 1 to TAPS are kept as sat25.
-  logic               late_half;
+  // Lane totals. Lane 0 leaves as sat16(T[0] >>> 8), lanes 1 to TAPS are kept as sat25.
   logic signed [27:0] total [TAPS+1];
-  logic [127:0]       record_next;
-
-  assign late_half = sum_index[3];
+  logic [25*TAPS-1:0] record_next;
 
   always_comb begin
     for (int i = 0; i <= TAPS; i++) begin
-      total[i] = 28'(lane_sum[i]);
-      if (late_half && i < TAPS) begin
-        total[i] = total[i] + 28'(b_sum[i]);
-      end else if (!late_half && i > 0) begin
-        total[i] = total[i] + 28'(b_sum[i-1]);
-      end
+      total[i] = 28'(lane_sum[i]) + 28'(lane_b[i]);
     end
   end
 
   always_comb begin
-    record_next = '0;
     for (int i = 0; i < TAPS; i++) begin
       if (total[i+1] > 28'sd16777215) begin
         record_next[25*i +: 25] = 25'h0ffffff;
@@ -231,10 +232,25 @@ module dbf_synth_filter #(
     end
   end
 
-  assign write_enable = sum_valid;
-  assign write_address = {sum_beam, sum_index, sum_part};
-  assign write_data_low = record_next[63:0];
-  assign write_data_high = record_next[127:64];
+  // Record write-back. The register keeps the adders and saturation off the path to the
+  // history macros' input registers, which stand at the macros.
+  logic [25*TAPS-1:0] write_record;
+
+  always_ff @(posedge clk) begin
+    if (!clear_n) begin
+      write_enable <= 1'b0;
+    end else begin
+      write_enable <= sum_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_address <= {sum_beam, sum_index, sum_part};
+    write_record <= record_next;
+  end
+
+  assign write_data_low = 64'(write_record);
+  assign write_data_high = 64'(128'(write_record) >> 64);
 
   // Output sample
   logic signed [19:0] scaled;
