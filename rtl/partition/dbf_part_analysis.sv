@@ -1,9 +1,11 @@
-// Analysis polyphase filter
-// Sample j of an element block meets the TAPS-1 older samples of line {element, j},
-// read from the history macros (I in one, Q in the other), and the TAPS products with
-// the prototype coefficients are summed and scaled to 16 bits. The line, shifted by the
-// new sample, is written back at once and read again only by the next frame. BIST and
-// the sweep after reset share the macro input registers with the filter.
+// Analysis polyphase filter, two staggered windows
+// Sample j of an element block meets the TAPS older samples of line {element, j}, read
+// from the history macros (I in one, Q in the other). Window A sums the new sample and
+// the TAPS-1 samples before it against the prototype. Window B ends half a block
+// earlier, so it takes the coefficients half a block on and, from j = 8, the samples one
+// frame older. The TAPS newest samples are written back at once and read again only by
+// the next frame. BIST and the sweep after reset share the macro input registers with
+// the filter.
 module dbf_part_analysis
   import dbf_pkg::TAPS;
 (
@@ -23,11 +25,13 @@ module dbf_part_analysis
   output logic [1:0]         bist_fail,
   output logic               u_valid,
   output logic               u_block_start,
-  output logic signed [15:0] u_re,
-  output logic signed [15:0] u_im
+  output logic signed [15:0] window_a_re,
+  output logic signed [15:0] window_a_im,
+  output logic signed [15:0] window_b_re,
+  output logic signed [15:0] window_b_im
 );
 
-  localparam int HISTORY = 12 * (TAPS - 1);
+  localparam int HISTORY = 12 * TAPS;
 
   // Prototype table, h[i] in bits 16*i+15:16*i
   localparam int TABLE_BITS = 16 * 16 * TAPS;
@@ -194,97 +198,126 @@ module dbf_part_analysis
     assign history_q[m] = read_q;
   end
 
-  // Coefficients for the sample now at stage 2, ready beside it at stage 3. The sample
-  // of t frames before takes h[16*(TAPS-1-t) + j], so the oldest one takes the first block.
-  logic signed [15:0] coeff [TAPS];
-
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < TAPS; t++) begin
-      coeff[t] <= COEFF[16 * (16*(TAPS-1-t) + int'(position_2[3:0])) +: 16];
-    end
-  end
-
-  // Products: tap 0 is the new sample, tap t the sample of t frames before
-  logic signed [11:0] tap_re [TAPS];
-  logic signed [11:0] tap_im [TAPS];
-  logic signed [27:0] product_re [TAPS];
-  logic signed [27:0] product_im [TAPS];
+  // Line taps: 0 is the new sample, t the sample of t frames before
+  logic signed [11:0] line_re [TAPS+1];
+  logic signed [11:0] line_im [TAPS+1];
 
   always_comb begin
-    tap_re[0] = x_re_3;
-    tap_im[0] = x_im_3;
-    for (int t = 1; t < TAPS; t++) begin
-      tap_re[t] = history_q[0][12*(t-1) +: 12];
-      tap_im[t] = history_q[1][12*(t-1) +: 12];
+    line_re[0] = x_re_3;
+    line_im[0] = x_im_3;
+    for (int t = 1; t <= TAPS; t++) begin
+      line_re[t] = history_q[0][12*(t-1) +: 12];
+      line_im[t] = history_q[1][12*(t-1) +: 12];
     end
   end
 
-  for (genvar t = 0; t < TAPS; t++) begin : g_tap
-    dbf_multiplier #(
-      .A_BITS (12),
-      .B_BITS (16)
-    ) u_multiply_re (
-      .clk     (clk),
-      .a       (tap_re[t]),
-      .b       (coeff[t]),
-      .product (product_re[t])
-    );
-
-    dbf_multiplier #(
-      .A_BITS (12),
-      .B_BITS (16)
-    ) u_multiply_im (
-      .clk     (clk),
-      .a       (tap_im[t]),
-      .b       (coeff[t]),
-      .product (product_im[t])
-    );
-  end
-
-  // Sums of tap pairs, then the total. Modulo 2**28 is enough for wrap16(acc >>> 12).
+  // Windows A and B from the same read
   localparam int PAIRS = (TAPS + 1) / 2;
 
-  logic signed [27:0] pair_re [PAIRS];
-  logic signed [27:0] pair_im [PAIRS];
+  logic signed [15:0] result_re [2];
+  logic signed [15:0] result_im [2];
 
-  for (genvar i = 0; i < PAIRS; i++) begin : g_pair
-    logic signed [27:0] sum_re;
-    logic signed [27:0] sum_im;
-    logic signed [27:0] sum_re_q;
-    logic signed [27:0] sum_im_q;
+  for (genvar w = 0; w < 2; w++) begin : g_window
+    // Window B is window A moved on by half a block. Its coefficient column is therefore
+    // j xor 8, and from j = 8 on its taps are one frame older.
+    logic [3:0]         column;
+    logic               older;
+    logic signed [15:0] coeff [TAPS];
+    logic signed [11:0] tap_re [TAPS];
+    logic signed [11:0] tap_im [TAPS];
+    logic signed [27:0] product_re [TAPS];
+    logic signed [27:0] product_im [TAPS];
 
-    if (2*i + 1 < TAPS) begin : g_two
-      assign sum_re = product_re[2*i] + product_re[2*i + 1];
-      assign sum_im = product_im[2*i] + product_im[2*i + 1];
-    end else begin : g_one
-      assign sum_re = product_re[2*i];
-      assign sum_im = product_im[2*i];
+    assign column = w == 0 ? position_2[3:0] : position_2[3:0] ^ 4'd8;
+    assign older = w == 1 && position_3[3];
+
+    // Coefficients for the sample now at stage 2, ready beside it at stage 3. Tap t
+    // takes h[16*(TAPS-1-t) + column], so the oldest tap takes the first block.
+    always_ff @(posedge clk) begin
+      for (int t = 0; t < TAPS; t++) begin
+        coeff[t] <= COEFF[16 * (16*(TAPS-1-t) + int'(column)) +: 16];
+      end
     end
+
+    always_comb begin
+      for (int t = 0; t < TAPS; t++) begin
+        tap_re[t] = older ? line_re[t+1] : line_re[t];
+        tap_im[t] = older ? line_im[t+1] : line_im[t];
+      end
+    end
+
+    // Products
+    for (genvar t = 0; t < TAPS; t++) begin : g_tap
+      dbf_multiplier #(
+        .A_BITS (12),
+        .B_BITS (16)
+      ) u_multiply_re (
+        .clk     (clk),
+        .a       (tap_re[t]),
+        .b       (coeff[t]),
+        .product (product_re[t])
+      );
+
+      dbf_multiplier #(
+        .A_BITS (12),
+        .B_BITS (16)
+      ) u_multiply_im (
+        .clk     (clk),
+        .a       (tap_im[t]),
+        .b       (coeff[t]),
+        .product (product_im[t])
+      );
+    end
+
+    // Sums of tap pairs, then the total. Modulo 2**28 is enough for wrap16(acc >>> 12).
+    logic signed [27:0] pair_re [PAIRS];
+    logic signed [27:0] pair_im [PAIRS];
+
+    for (genvar i = 0; i < PAIRS; i++) begin : g_pair
+      logic signed [27:0] sum_re;
+      logic signed [27:0] sum_im;
+
+      if (2*i + 1 < TAPS) begin : g_two
+        assign sum_re = product_re[2*i] + product_re[2*i + 1];
+        assign sum_im = product_im[2*i] + product_im[2*i + 1];
+      end else begin : g_one
+        assign sum_re = product_re[2*i];
+        assign sum_im = product_im[2*i];
+      end
+
+      always_ff @(posedge clk) begin
+        pair_re[i] <= sum_re;
+        pair_im[i] <= sum_im;
+      end
+    end
+
+    logic signed [27:0] acc_re;
+    logic signed [27:0] acc_im;
+
+    always_comb begin
+      acc_re = '0;
+      acc_im = '0;
+      for (int i = 0; i < PAIRS; i++) begin
+        acc_re = acc_re + pair_re[i];
+        acc_im = acc_im + pair_im[i];
+      end
+    end
+
+    logic signed [15:0] out_re;
+    logic signed [15:0] out_im;
 
     always_ff @(posedge clk) begin
-      sum_re_q <= sum_re;
-      sum_im_q <= sum_im;
+      out_re <= acc_re[27:12];
+      out_im <= acc_im[27:12];
     end
 
-    assign pair_re[i] = sum_re_q;
-    assign pair_im[i] = sum_im_q;
+    assign result_re[w] = out_re;
+    assign result_im[w] = out_im;
   end
 
-  logic signed [27:0] acc_re;
-  logic signed [27:0] acc_im;
-
-  always_comb begin
-    acc_re = '0;
-    acc_im = '0;
-    for (int i = 0; i < PAIRS; i++) begin
-      acc_re = acc_re + pair_re[i];
-      acc_im = acc_im + pair_im[i];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    u_re <= acc_re[27:12];
-    u_im <= acc_im[27:12];
-  end
+  assign window_a_re = result_re[0];
+  assign window_a_im = result_im[0];
+  assign window_b_re = result_re[1];
+  assign window_b_im = result_im[1];
 
 endmodule

@@ -1,81 +1,121 @@
-// Weight multiply, two complex products a cycle
-// P = wrap21(X * w >>> 11) for each beam. The products take two cycles and the adds a third.
+// Weight multiply, one real value per window and beam
+// Subband k of window A gives the real part of (-j)**k * X * w and window B that of
+// (-j)**(k+1) * X * w, so each needs only the two real products of either Re(X * w)
+// (k even for A) or Im(X * w), and its sign follows k mod 4. The spectrum operands are
+// swapped by k's parity ahead of the multipliers, and the sign is applied to the
+// full-width sum before the shift, so -P >>> 11 is exact. Products take two cycles and
+// the signed sum a third.
 module dbf_part_multiply (
   input  logic               clk,
-  input  logic signed [15:0] x_re,
-  input  logic signed [15:0] x_im,
+  input  logic [3:0]         subband_slot,
+  input  logic signed [15:0] spectrum_a_re,
+  input  logic signed [15:0] spectrum_a_im,
+  input  logic signed [15:0] spectrum_b_re,
+  input  logic signed [15:0] spectrum_b_im,
   input  logic [63:0]        weight,
-  output logic signed [20:0] beam0_re,
-  output logic signed [20:0] beam0_im,
-  output logic signed [20:0] beam1_re,
-  output logic signed [20:0] beam1_im
+  output logic signed [20:0] beam0_i,
+  output logic signed [20:0] beam0_q,
+  output logic signed [20:0] beam1_i,
+  output logic signed [20:0] beam1_q
 );
 
-  logic signed [31:0] sum_re [2];
-  logic signed [31:0] sum_im [2];
+  // Subband k = bitrev4(slot), so k[0] is slot[3] and k[1] is slot[2]
+  logic [1:0] quarter;
+  logic [1:0] quarter_1;
 
-  // Products, two cycles
+  assign quarter = {subband_slot[2], subband_slot[3]};
+
+  always_ff @(posedge clk) begin
+    quarter_1 <= quarter;
+  end
+
+  // Spectrum operands of the w_re and w_im products, window A then B. For k even
+  // window A needs x_re*w_re - x_im*w_im and window B x_im*w_re + x_re*w_im, for k odd
+  // the other pair.
+  logic signed [15:0] operand_re [2];
+  logic signed [15:0] operand_im [2];
+
+  always_comb begin
+    if (quarter[0]) begin
+      operand_re[0] = spectrum_a_im;
+      operand_im[0] = spectrum_a_re;
+      operand_re[1] = spectrum_b_re;
+      operand_im[1] = spectrum_b_im;
+    end else begin
+      operand_re[0] = spectrum_a_re;
+      operand_im[0] = spectrum_a_im;
+      operand_re[1] = spectrum_b_im;
+      operand_im[1] = spectrum_b_re;
+    end
+  end
+
+  // Signs of the w_re and w_im products by k mod 4, ready with the products
+  //   window A: k = 0 +re -im, 1 +re +im, 2 -re +im, 3 -re -im
+  //   window B: k = 0 +re +im, 1 -re +im, 2 -re -im, 3 +re -im
+  logic negate_re [2];
+  logic negate_im [2];
+
+  always_ff @(posedge clk) begin
+    negate_re[0] <= quarter_1[1];
+    negate_im[0] <= quarter_1[1] == quarter_1[0];
+    negate_re[1] <= quarter_1[1] ^ quarter_1[0];
+    negate_im[1] <= quarter_1[1];
+  end
+
+  // Beam b, window w in entry 2*b + w
+  logic signed [20:0] value [4];
+
   for (genvar b = 0; b < 2; b++) begin : g_beam
     logic signed [15:0] w_re;
     logic signed [15:0] w_im;
-    logic signed [31:0] product_rr;
-    logic signed [31:0] product_ii;
-    logic signed [31:0] product_ri;
-    logic signed [31:0] product_ir;
 
     assign w_re = weight[32*b +: 16];
     assign w_im = weight[32*b + 16 +: 16];
 
-    dbf_multiplier #(
-      .A_BITS (16),
-      .B_BITS (16)
-    ) u_multiply_rr (
-      .clk     (clk),
-      .a       (x_re),
-      .b       (w_re),
-      .product (product_rr)
-    );
+    for (genvar w = 0; w < 2; w++) begin : g_window
+      logic signed [31:0] product_re;
+      logic signed [31:0] product_im;
+      logic [31:0]        term_re;
+      logic [31:0]        term_im;
+      logic [31:0]        total;
+      logic signed [20:0] total_q;
 
-    dbf_multiplier #(
-      .A_BITS (16),
-      .B_BITS (16)
-    ) u_multiply_ii (
-      .clk     (clk),
-      .a       (x_im),
-      .b       (w_im),
-      .product (product_ii)
-    );
+      dbf_multiplier #(
+        .A_BITS (16),
+        .B_BITS (16)
+      ) u_multiply_re (
+        .clk     (clk),
+        .a       (operand_re[w]),
+        .b       (w_re),
+        .product (product_re)
+      );
 
-    dbf_multiplier #(
-      .A_BITS (16),
-      .B_BITS (16)
-    ) u_multiply_ri (
-      .clk     (clk),
-      .a       (x_re),
-      .b       (w_im),
-      .product (product_ri)
-    );
+      dbf_multiplier #(
+        .A_BITS (16),
+        .B_BITS (16)
+      ) u_multiply_im (
+        .clk     (clk),
+        .a       (operand_im[w]),
+        .b       (w_im),
+        .product (product_im)
+      );
 
-    dbf_multiplier #(
-      .A_BITS (16),
-      .B_BITS (16)
-    ) u_multiply_ir (
-      .clk     (clk),
-      .a       (x_im),
-      .b       (w_re),
-      .product (product_ir)
-    );
+      // Only bits 31:11 are kept, so the sum may wrap at 32 bits
+      assign term_re = product_re ^ {32{negate_re[w]}};
+      assign term_im = product_im ^ {32{negate_im[w]}};
+      assign total = term_re + term_im + 32'(negate_re[w]) + 32'(negate_im[w]);
 
-    // Only bits 31:11 are kept, so the sums may wrap at 32 bits
-    assign sum_re[b] = product_rr - product_ii;
-    assign sum_im[b] = product_ri + product_ir;
+      always_ff @(posedge clk) begin
+        total_q <= total[31:11];
+      end
+
+      assign value[2*b + w] = total_q;
+    end
   end
 
-  always_ff @(posedge clk) begin
-    beam0_re <= sum_re[0][31:11];
-    beam0_im <= sum_im[0][31:11];
-    beam1_re <= sum_re[1][31:11];
-    beam1_im <= sum_im[1][31:11];
-  end
+  assign beam0_i = value[0];
+  assign beam0_q = value[1];
+  assign beam1_i = value[2];
+  assign beam1_q = value[3];
 
 endmodule

@@ -13,10 +13,10 @@ module dbf_part_sums (
   input  logic               weight_start,
   input  logic               frame_known,
   input  logic               frame_good,
-  input  logic signed [20:0] beam0_re,
-  input  logic signed [20:0] beam0_im,
-  input  logic signed [20:0] beam1_re,
-  input  logic signed [20:0] beam1_im,
+  input  logic signed [20:0] beam0_i,
+  input  logic signed [20:0] beam0_q,
+  input  logic signed [20:0] beam1_i,
+  input  logic signed [20:0] beam1_q,
   output logic [91:0]        sum_data,
   output logic               sum_valid,
   output logic               sum_sof,
@@ -169,26 +169,26 @@ module dbf_part_sums (
   end
 
   // New words: element 0 starts the sum, the others add to it
-  logic signed [20:0] product_re [2];
-  logic signed [20:0] product_im [2];
+  logic signed [20:0] value_i [2];
+  logic signed [20:0] value_q [2];
   logic [45:0]        word_next [2];
 
-  assign product_re[0] = beam0_re;
-  assign product_im[0] = beam0_im;
-  assign product_re[1] = beam1_re;
-  assign product_im[1] = beam1_im;
+  assign value_i[0] = beam0_i;
+  assign value_q[0] = beam0_q;
+  assign value_i[1] = beam1_i;
+  assign value_q[1] = beam1_q;
 
   for (genvar b = 0; b < 2; b++) begin : g_add
-    logic signed [22:0] base_re;
-    logic signed [22:0] base_im;
-    logic signed [22:0] total_re;
-    logic signed [22:0] total_im;
+    logic signed [22:0] base_i;
+    logic signed [22:0] base_q;
+    logic signed [22:0] total_i;
+    logic signed [22:0] total_q;
 
-    assign base_re = write_position[5:4] == 2'd0 ? 23'sd0 : sum_q[b][45:23];
-    assign base_im = write_position[5:4] == 2'd0 ? 23'sd0 : sum_q[b][22:0];
-    assign total_re = base_re + 23'(product_re[b]);
-    assign total_im = base_im + 23'(product_im[b]);
-    assign word_next[b] = {total_re, total_im};
+    assign base_i = write_position[5:4] == 2'd0 ? 23'sd0 : sum_q[b][45:23];
+    assign base_q = write_position[5:4] == 2'd0 ? 23'sd0 : sum_q[b][22:0];
+    assign total_i = base_i + 23'(value_i[b]);
+    assign total_q = base_q + 23'(value_q[b]);
+    assign word_next[b] = {total_i, total_q};
   end
 
   // New words are registered before the write port registers

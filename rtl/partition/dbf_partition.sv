@@ -1,7 +1,8 @@
 // Washita-DBF partition: four elements, 16 subbands, two beams
-// Each element block of 16 samples runs through the analysis filter and the FFT, every
-// subband sample is weighted for both beams from the active bank, and the four
-// elements' products are summed per subband and sent as one 16-cycle burst per frame.
+// Each element block of 16 samples runs through the two windows of the analysis filter
+// and an FFT for each, every subband is weighted for both beams from the active bank and
+// turned into one real value per window, and the four elements' values are summed per
+// subband and sent as one 16-cycle burst per frame.
 // Frame timing is carried by counters that start when a frame's first sample reaches
 // each stage, so the pipeline drains on its own when the input stops.
 module dbf_partition (
@@ -92,8 +93,10 @@ module dbf_partition (
   // Analysis filter
   logic               u_valid;
   logic               u_block_start;
-  logic signed [15:0] u_re;
-  logic signed [15:0] u_im;
+  logic signed [15:0] window_a_re;
+  logic signed [15:0] window_a_im;
+  logic signed [15:0] window_b_re;
+  logic signed [15:0] window_b_im;
 
   dbf_part_analysis u_analysis (
     .clk           (core_clk),
@@ -112,30 +115,54 @@ module dbf_partition (
     .bist_fail     (bist_fail[3:2]),
     .u_valid       (u_valid),
     .u_block_start (u_block_start),
-    .u_re          (u_re),
-    .u_im          (u_im)
+    .window_a_re   (window_a_re),
+    .window_a_im   (window_a_im),
+    .window_b_re   (window_b_re),
+    .window_b_im   (window_b_im)
   );
 
-  // FFT
-  logic signed [15:0] x_re;
-  logic signed [15:0] x_im;
+  // FFTs, one a window, in step
+  logic [3:0]         subband_slot;
+  logic signed [15:0] spectrum_a_re;
+  logic signed [15:0] spectrum_a_im;
+  logic signed [15:0] spectrum_b_re;
+  logic signed [15:0] spectrum_b_im;
 
   dbf_fft16 #(
     .INVERSE (1'b0),
     .SIDE    (1)
-  ) u_fft (
+  ) u_fft_a (
     .clk       (core_clk),
     .rst_n     (rst_n),
     .in_valid  (u_valid),
     .in_sof    (u_block_start),
-    .in_re     (u_re),
-    .in_im     (u_im),
+    .in_re     (window_a_re),
+    .in_im     (window_a_im),
+    .in_side   (1'b0),
+    .out_valid (),
+    .out_sof   (),
+    .out_index (subband_slot),
+    .out_re    (spectrum_a_re),
+    .out_im    (spectrum_a_im),
+    .out_side  ()
+  );
+
+  dbf_fft16 #(
+    .INVERSE (1'b0),
+    .SIDE    (1)
+  ) u_fft_b (
+    .clk       (core_clk),
+    .rst_n     (rst_n),
+    .in_valid  (u_valid),
+    .in_sof    (u_block_start),
+    .in_re     (window_b_re),
+    .in_im     (window_b_im),
     .in_side   (1'b0),
     .out_valid (),
     .out_sof   (),
     .out_index (),
-    .out_re    (x_re),
-    .out_im    (x_im),
+    .out_re    (spectrum_b_re),
+    .out_im    (spectrum_b_im),
     .out_side  ()
   );
 
@@ -164,20 +191,23 @@ module dbf_partition (
   );
 
   // Weight multiply
-  logic signed [20:0] beam0_re;
-  logic signed [20:0] beam0_im;
-  logic signed [20:0] beam1_re;
-  logic signed [20:0] beam1_im;
+  logic signed [20:0] beam0_i;
+  logic signed [20:0] beam0_q;
+  logic signed [20:0] beam1_i;
+  logic signed [20:0] beam1_q;
 
   dbf_part_multiply u_multiply (
-    .clk      (core_clk),
-    .x_re     (x_re),
-    .x_im     (x_im),
-    .weight   (weight),
-    .beam0_re (beam0_re),
-    .beam0_im (beam0_im),
-    .beam1_re (beam1_re),
-    .beam1_im (beam1_im)
+    .clk           (core_clk),
+    .subband_slot  (subband_slot),
+    .spectrum_a_re (spectrum_a_re),
+    .spectrum_a_im (spectrum_a_im),
+    .spectrum_b_re (spectrum_b_re),
+    .spectrum_b_im (spectrum_b_im),
+    .weight        (weight),
+    .beam0_i       (beam0_i),
+    .beam0_q       (beam0_q),
+    .beam1_i       (beam1_i),
+    .beam1_q       (beam1_q)
   );
 
   // Element sums and read-out
@@ -188,10 +218,10 @@ module dbf_partition (
     .weight_start (weight_start),
     .frame_known  (frame_known),
     .frame_good   (frame_good),
-    .beam0_re     (beam0_re),
-    .beam0_im     (beam0_im),
-    .beam1_re     (beam1_re),
-    .beam1_im     (beam1_im),
+    .beam0_i      (beam0_i),
+    .beam0_q      (beam0_q),
+    .beam1_i      (beam1_i),
+    .beam1_q      (beam1_q),
     .sum_data     (sum_data),
     .sum_valid    (sum_valid),
     .sum_sof      (sum_sof),

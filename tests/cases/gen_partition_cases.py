@@ -32,8 +32,8 @@ ACT_RESET = 4       # rst_n low for `value` cycles
 ACT_BIST_ENABLE = 5 # bist_en high for `value` cycles
 
 # A frame's weight reads start L cycles after its elem_sof and last 64 cycles. L is not
-# given at the partition's ports, but the sums leave 93 cycles after elem_sof, after the
-# last read, so L is 1 to 29. A swap or steering change sampled 29 to 64 cycles after
+# given at the partition's ports, but the sums leave 97 cycles after elem_sof, after the
+# last read, so L is 1 to 33. A swap or steering change sampled 33 to 64 cycles after
 # elem_sof lands in the frame's reads for every such L: the frame keeps the old bank or
 # state, and the next frame, back to back, takes the new one.
 MID_READ = 62
