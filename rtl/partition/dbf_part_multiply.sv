@@ -1,10 +1,11 @@
 // Weight multiply, one real value per window and beam
-// Subband k of window A gives the real part of (-j)**k * X * w and window B that of
-// (-j)**(k+1) * X * w, so each needs only the two real products of either Re(X * w)
-// (k even for A) or Im(X * w), and its sign follows k mod 4. The spectrum operands are
-// swapped by k's parity ahead of the multipliers, and the sign is applied to the
-// full-width sum before the shift, so -P >>> 11 is exact. Products take two cycles and
-// the signed sum a third.
+// Subband k of window A contributes Re((-j)**k * X * w) and window B that of
+// (-j)**(k+1) * X * w, so each needs only the two real products of Re(X * w) or of
+// Im(X * w), with a sign set by k mod 4. The weight arrives with its halves exchanged
+// for odd k, so window A multiplies (x_re, x_im) by (w_first, w_second) and window B by
+// (w_second, w_first). The sign is applied to the full-width sum, because a negation
+// after the shift would round the other way. Products take two cycles and the signed
+// sum a third.
 module dbf_part_multiply (
   input  logic               clk,
   input  logic [3:0]         subband_slot,
@@ -29,27 +30,16 @@ module dbf_part_multiply (
     quarter_1 <= quarter;
   end
 
-  // Spectrum operands of the w_re and w_im products, window A then B. For k even
-  // window A needs x_re*w_re - x_im*w_im and window B x_im*w_re + x_re*w_im, for k odd
-  // the other pair.
-  logic signed [15:0] operand_re [2];
-  logic signed [15:0] operand_im [2];
+  // Spectrum operands, window A then B
+  logic signed [15:0] x_re [2];
+  logic signed [15:0] x_im [2];
 
-  always_comb begin
-    if (quarter[0]) begin
-      operand_re[0] = spectrum_a_im;
-      operand_im[0] = spectrum_a_re;
-      operand_re[1] = spectrum_b_re;
-      operand_im[1] = spectrum_b_im;
-    end else begin
-      operand_re[0] = spectrum_a_re;
-      operand_im[0] = spectrum_a_im;
-      operand_re[1] = spectrum_b_im;
-      operand_im[1] = spectrum_b_re;
-    end
-  end
+  assign x_re[0] = spectrum_a_re;
+  assign x_im[0] = spectrum_a_im;
+  assign x_re[1] = spectrum_b_re;
+  assign x_im[1] = spectrum_b_im;
 
-  // Signs of the w_re and w_im products by k mod 4, ready with the products
+  // Signs of the x_re and x_im products by k mod 4, ready with the products
   //   window A: k = 0 +re -im, 1 +re +im, 2 -re +im, 3 -re -im
   //   window B: k = 0 +re +im, 1 -re +im, 2 -re -im, 3 +re -im
   logic negate_re [2];
@@ -66,13 +56,15 @@ module dbf_part_multiply (
   logic signed [20:0] value [4];
 
   for (genvar b = 0; b < 2; b++) begin : g_beam
-    logic signed [15:0] w_re;
-    logic signed [15:0] w_im;
+    logic signed [15:0] w_first;
+    logic signed [15:0] w_second;
 
-    assign w_re = weight[32*b +: 16];
-    assign w_im = weight[32*b + 16 +: 16];
+    assign w_first = weight[32*b +: 16];
+    assign w_second = weight[32*b + 16 +: 16];
 
     for (genvar w = 0; w < 2; w++) begin : g_window
+      logic signed [15:0] w_for_re;
+      logic signed [15:0] w_for_im;
       logic signed [31:0] product_re;
       logic signed [31:0] product_im;
       logic [31:0]        term_re;
@@ -80,13 +72,16 @@ module dbf_part_multiply (
       logic [31:0]        total;
       logic signed [20:0] total_q;
 
+      assign w_for_re = w == 0 ? w_first : w_second;
+      assign w_for_im = w == 0 ? w_second : w_first;
+
       dbf_multiplier #(
         .A_BITS (16),
         .B_BITS (16)
       ) u_multiply_re (
         .clk     (clk),
-        .a       (operand_re[w]),
-        .b       (w_re),
+        .a       (x_re[w]),
+        .b       (w_for_re),
         .product (product_re)
       );
 
@@ -95,8 +90,8 @@ module dbf_part_multiply (
         .B_BITS (16)
       ) u_multiply_im (
         .clk     (clk),
-        .a       (operand_im[w]),
-        .b       (w_im),
+        .a       (x_im[w]),
+        .b       (w_for_im),
         .product (product_im)
       );
 

@@ -107,11 +107,13 @@ module dbf_part_weights (
 
   assign read_address = {state_now, read_position[5:4], read_position[0], read_position[1], read_position[2], read_position[3]};
 
-  // Bank of each read, kept until its data is in the output register
+  // Bank and subband parity of each read, kept until its data is in the output register
   logic [2:0] read_bank;
+  logic [2:0] read_odd;
 
   always_ff @(posedge clk) begin
     read_bank <= {read_bank[1:0], active_bank};
+    read_odd <= {read_odd[1:0], read_position[3]};
   end
 
   // Banks
@@ -224,9 +226,15 @@ module dbf_part_weights (
     assign bank_q[b] = read_q;
   end
 
-  // Weight register ahead of the multipliers
+  // Weight register ahead of the multipliers. For an odd subband each beam's real and
+  // imaginary halves are exchanged, which puts the operands in the order that the
+  // weight multiply needs, so no select sits in front of its multipliers.
+  logic [63:0] word;
+
+  assign word = read_bank[2] ? bank_q[1] : bank_q[0];
+
   always_ff @(posedge clk) begin
-    weight <= read_bank[2] ? bank_q[1] : bank_q[0];
+    weight <= read_odd[2] ? {word[47:32], word[63:48], word[15:0], word[31:16]} : word;
   end
 
 endmodule
