@@ -37,8 +37,8 @@ Bench runs are named by their plusargs (see :doc:`verification`).
      - A fixed 32-entry output map let the next frame overwrite beam 0 sample 14 at
        cycle 71 before it was sent at cycle 75.
      - serious
-     - The output buffer reorders in place with the write map alternating each frame
-       between the slot and its 5-bit reversal, or has 64 entries.
+     - The output now leaves in time order from the synthesis bank's block buffer, whose
+       own overwrite hazard is B4.
      - bench ``test=workload`` against the model over many frames
    * - R4
      - A toggle synchronizer for the command turned an ``hclk`` reset after an odd number
@@ -165,6 +165,66 @@ Bench runs are named by their plusargs (see :doc:`verification`).
      - ``trst_n`` drives the TAP's asynchronous resets directly; ``tms`` is high at
        release, as IEEE 1149.1 recommends.
      - bench ``test=tap``
+
+Review of the filter bank change
+--------------------------------
+
+The first banks failed a beam-equals-element test, B1 below. Both banks were then
+replaced, and the change was reviewed in the same way as the plan, by a reviewer who had
+no part in it and worked from the requirements, the plan and the changed specification
+with its reference model. B2 to B4 are that review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Unit weights on element 0 alone, white noise of 300 rms on it: the beam missed the
+       delayed input by 8.5 dB at ``TAPS`` 3 and 10.4 dB at ``TAPS`` 5. With flat weights
+       the critically sampled DFT bank and its transpose filter each branch by the
+       autocorrelation of its polyphase component, a periodically time-varying filter
+       that cancels no aliasing.
+     - serious
+     - Modified DFT banks: two analysis windows half a block apart, one real value per
+       window and subband, one IFFT split into both windows, and a transposed
+       synthesis, with a prototype nearly orthogonal at half a block. 38.3 to 39.5 dB.
+     - bench ``test=reconstruct`` at ``TAPS`` 3, 4 and 5; ``make model-test``
+   * - B2
+     - The second FFT, the doubled analysis multipliers (four per tap) and the doubled
+       synthesis multipliers do not fit the old outlines: a partition of about
+       9,100 um² of cells and macros needs a die near 17,400 um² at 54%, against the
+       15,000 um² goal, and the top follows at 93,000 to 101,000 um² against 88,000 um².
+       A per-branch least-squares inverse of the old bank reaches only 6 to 10 dB in its
+       worst branch, so no cheaper structure was found.
+     - serious
+     - None within the outline goals, which were set from the first banks. The outlines
+       are sized again from the new netlists and the goal misses stand in the pending
+       list.
+     - ``make partition-targets``, sign-off ``goals``
+   * - B3
+     - Rounding in and after the IFFT leaves about 2.5 LSB rms at the output at any input
+       level, so white noise of 100 rms comes back only 29.6 dB clean and 30 rms 19.4 dB.
+       The specification's first text said the scaling favoured small signals.
+     - minor
+     - The specification gives the figure against the input level. Widening the IFFT,
+       separation and synthesis operands by two bits would give 43 to 48 dB at 300 rms in
+       the model; it is not taken, because it adds area to a top already over its goal.
+     - ``make model-test``
+   * - B4
+     - The IFFT block of a frame must be held for pairs that reach across it, and with
+       frames back to back a 32-entry buffer with a fixed slot per (beam, index) lets
+       the next frame overwrite ``v[b][0]`` at cycle 64 before its last read at cycle 72.
+     - minor
+     - The 32-entry block buffer trades six beam-0 entries for six beam-1 entries already
+       read in every other frame, and reads start 24 cycles after the block's first
+       output (``T_OUT`` 154). Without the trade the top-level bench fails 10 of its 12
+       runs.
+     - bench ``test=workload`` against the model over many frames
 
 Findings from layout
 --------------------

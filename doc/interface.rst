@@ -216,8 +216,9 @@ the RTL's pipeline, and they are checked by the bench runs named in :doc:`verifi
      - ``sum_sof`` of the frame
      - 97
    * - ``elem_sof`` sampled at the top port
-     - ``beam_sof`` of the frame (``T_OUT``)
-     - 150
+     - ``beam_sof`` of the burst that the frame releases, output frame ``m - TAPS``
+       (``T_OUT``)
+     - 154
    * - ``rst_n`` high at the partition pin, or ``bist_en`` low
      - first ``elem_sof`` accepted by the partition
      - 63 (65 after BIST)
@@ -401,4 +402,4 @@ BIST macro numbers
    * - 24, 25
      - band library 0 and 1 (256x256)
    * - 26, 27
-     - synthesis history, I and Q (64x64 two-port)
+     - synthesis history, low and high words (64x64 two-port)

@@ -236,9 +236,10 @@ output frames ``m-TAPS`` to ``m-1`` in units of 2**5. Received frame ``m`` does:
     P[i]     = sat25(T[i+1])                          i = 0 .. TAPS-1
 
 ``m`` counts the frames that the top has received. A frame that a partition did not send
-is not counted, and the partial sums start at zero after a reset or BIST run. Each
-(beam, time index) keeps its ``TAPS`` partial sums of 25 bits in two words of each history
-macro, I parts in one macro and Q parts in the other, so all 64 words are used.
+is not counted, and the partial sums start at zero after a reset or BIST run. The
+``TAPS`` partial sums of one (beam, time index, part) are a record of up to 125 bits at
+address ``{b, j, part}`` of both history macros, its low 64 bits in one and its high 64
+bits in the other, so all 64 words are used and each record arrives in one read.
 
 Reconstruction
 ~~~~~~~~~~~~~~

@@ -67,10 +67,10 @@ model comparison then shows that the swap came at the predicted frame.
 
 Cuts are timed from a frame's ``elem_sof`` at the top port. The partitions send a frame's
 sums 98 to 113 cycles after it (the partition bench measures 97 cycles from the partition
-pin, which is one register behind the port), and its beam samples 150 to 212 cycles after
+pin, which is one register behind the port), and its beam samples 154 to 216 cycles after
 it. A core reset driven 102 cycles after ``elem_sof`` reaches the core through the reset
-synchronizer in the sum burst, one driven 175 cycles after it in the output burst. BIST
-enable is timed by the ``tck`` edge that loads ``BIST_CTRL``, 102 and 175 cycles after
+synchronizer in the sum burst, one driven 179 cycles after it (``T_OUT`` + 25) in the output
+burst. BIST enable is timed by the ``tck`` edge that loads ``BIST_CTRL``, 102 and 179 cycles after
 ``elem_sof``, and reaches the partitions about four cycles later. These offsets follow the
 RTL's latencies and must be moved with them.
 
