@@ -85,8 +85,10 @@ Runs
      - What it checks
      - Covers
    * - ``test=workload``
-     - 64 frames back to back against the model, with a band switch in the stream;
-       throughput over whole frames; band-switch latency; activity for power
+     - 64 frames back to back against the model, with a band switch in the stream and
+       full-scale noise in frames 14 to 25 around it; throughput over whole frames;
+       band-switch latency; activity for power, and the switch's broadcast window, which
+       must lie inside the stream
      - R3; throughput and band-switch goals
    * - ``test=band_switch``
      - two switches back to back with the input idle, the second checked by a frame
@@ -134,8 +136,13 @@ Runs
        codes; scans through Pause-IR and Pause-DR, and an IR update with no shift;
        BIST enabled and the TAP left mid-sequence with TCK stopped low, and again
        stopped high in Shift-DR, then ``trst_n``: the library answers again and the data
-       path works after a switch
-     - R2, S5
+       path works after a switch; ``BIST_CTRL`` loaded with enable, and again with
+       enable 0, with TCK stopped low after the falling edge in Update-DR, each followed
+       by a library read that must answer ERROR and then OKAY; TCK stopped low in
+       Update-IR, after which the new instruction must be the one captured (no port
+       shows the instruction before Capture-DR, so this part passes on a TAP that loads
+       on the rising edge too)
+     - R2, S5; the falling-edge update
    * - ``test=bist``
      - all 28 engines through the TAP with ``bist_done``, ``bist_fail`` and
        ``BIST_STATUS``; no new run after a core reset with enable and start left high,
@@ -155,8 +162,12 @@ Runs
        on (8 cycles allowed for the synchronizer) no frame comes out, not even one already
        waiting at the output; after enable falls, nothing is sent until a switch, and then
        on cleared histories; BIST enabled in the sum burst of a frame alone and in an
-       output burst in mid stream, each followed by a switch and frames against the model
-     - S1
+       output burst in mid stream, each followed by a switch and frames against the model;
+       runs of a 256-, a 64- and a 32-word macro stopped at each March C- element boundary
+       (``2 + N + 2Nk`` cycles after the start, ``k`` = 0 to 3), by ``trst_n`` at all 12 and
+       by a ``BIST_CTRL`` scan with enable 0 at the 9 that a scan can reach, each read back
+       as done 0 and fail 0 with ``bist_fail`` low
+     - S1; no false fail after a stopped run
    * - ``test=gap``
      - nine switches whose last shadow write lands at different phases around the last
        frame before a gap (weight read 140 to 300 cycles after E); that frame comes out
@@ -179,6 +190,14 @@ Runs
        line per run gives the instance, select bit, ``BIST_CTRL`` value, cycles, wait and
        status read
      - per-macro BIST through the TAP, both ports
+
+``test=reconstruct`` runs as three extra benches of the top's sign-off configuration, at
+``TAPS`` 3, 4 and 5 (``DBF_TAPS``), because the design's bench holds the most runs that the
+sign-off allows. It loads unit weights (``0x00007fff``) into band 0 words 0 to 15, lanes 0
+and 1, switches to band 0, and sends 120 frames back to back with white noise of about 300
+rms in I and Q on element 0 of partition 0 and zero on the others. It finds the best delay
+and complex gain of beam 0 against that input by least squares and fails when the error is
+less than 37 dB below the signal (``+reconstruct_min_db``, the specification's figure).
 
 Partition bench
 ---------------
@@ -250,6 +269,11 @@ a reset and after BIST enable falls, and change exactly once within 66 cycles of
        model. After a reset a swap with no new writes makes the bank loaded before the
        reset active again, since resets keep the bank contents
      - S1, S4
+   * - ``test=bist_stop``
+     - each macro size (256, 64 and 32 words) run alone and stopped by ``bist_en`` falling
+       at each March C- element boundary (``2 + N + 2Nk`` cycles, ``k`` = 0 to 3) and one
+       cycle either side: done 0 and fail 0 at every stop
+     - no false fail after a stopped run
 
 Figures
 -------
@@ -276,7 +300,12 @@ Each run of the top-level bench prints its figures as ``FIGURE name value``.
        macros to ``bist_done``, including both synchronizers
    * - ``workload_start_ns``, ``workload_end_ns``
      - ``test=workload``
-     - the window of the frame stream, for the power analysis
+     - the window of the frame stream
+   * - ``broadcast_start_ns``, ``broadcast_end_ns``
+     - ``test=workload``
+     - the band switch's broadcast inside the stream, from edge E to 263 cycles after it
+       (the last shadow write), which the sign-off's power and IR analysis takes as full
+       load with a band switch running
 
 Results
 -------

@@ -63,7 +63,7 @@ files = ["tb/models/fakeram7_256x256.sv", "tb/models/fakeram_256x64.sv", "tb/mod
          "tb/models/fakeregfile_32x46.sv", "tb/dbf_tb_ahb_master.sv", "tb/dbf_tb_tap_driver.sv",
          "tb/dbf_tb_beam_checker.sv", "tb/washita_dbf_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=reconstruct", "+reconstruct_min_db=37"]
+plusargs = ["+test=reconstruct"]
 
 [[extra_bench]]
 top = "washita_dbf_tb"
@@ -72,7 +72,7 @@ files = ["tb/models/fakeram7_256x256.sv", "tb/models/fakeram_256x64.sv", "tb/mod
          "tb/dbf_tb_beam_checker.sv", "tb/washita_dbf_tb.sv"]
 timescale = "1ns/1ps"
 defines = { DBF_TAPS = 4 }
-plusargs = ["+test=reconstruct", "+reconstruct_min_db=37"]
+plusargs = ["+test=reconstruct"]
 
 [[extra_bench]]
 top = "washita_dbf_tb"
@@ -81,7 +81,7 @@ files = ["tb/models/fakeram7_256x256.sv", "tb/models/fakeram_256x64.sv", "tb/mod
          "tb/dbf_tb_beam_checker.sv", "tb/washita_dbf_tb.sv"]
 timescale = "1ns/1ps"
 defines = { DBF_TAPS = 5 }
-plusargs = ["+test=reconstruct", "+reconstruct_min_db=37"]
+plusargs = ["+test=reconstruct"]
 
 [[allow]]
 what = "unread_input"

@@ -1931,8 +1931,9 @@ module washita_dbf_tb;
   task automatic test_reconstruct();
     real min_db;
     real worst;
+    // The specification's figure, above the 30 dB that it requires
     if (!$value$plusargs("reconstruct_min_db=%f", min_db))
-      min_db = 30.0;
+      min_db = 37.0;
     start_up(1);
     // The checker has no expected samples here; the beams are captured below
     u_check.armed = 0;
