@@ -85,3 +85,5 @@ top_eco_07,washita_dbf,functional ECO round on signoff_03's top with ECO_CLOCK_D
 signoff_04,dbf_partition,make signoff of 16883a5 from a clean checkout (partition stages; its checks run after the stop); SIGNOFF PASS; scan wiring 2.80%,8.4,0,10.0,0,0,5497,40951,signoff_04.rst
 signoff_04,washita_dbf,make signoff of 16883a5 with TOP_PIN_BUFFERS=1; stopped in detailed route at 15 violations after pass 7,,,,0,15,,,signoff_04.rst
 top_eco_07,washita_dbf,routed round 2 with dummy loads beside the pins: clocks pass; flat skew 96.1 SS 111.1 FF; func FF hold -5.7 ps (sign-off),1.0,0,-5.7,,0,,,top_eco_07.rst
+dbf_partition_bank,dbf_partition,synthesis with two analysis windows and two FFTs (TAPS 3; ideal clocks and no wires),-137,-7660,-15,,,7820,63799,dbf_partition_bank.rst
+dbf_partition_bank,dbf_partition,placement repair on a trial outline of 155.928 x 130.2 um (registers -0.3 ps),-13.8,-72,12.2,,,8251,62994,dbf_partition_bank.rst
