@@ -26,11 +26,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 941.18
 # Floorplan. The outline is 1.2:1, and both sides are 0.024 um more than a
 # multiple of the M4 and M5 pitch (0.048 um), so that pins stay on track when
 # the top mirrors the partition. The core keeps a margin of four rows.
-# Size (TAPS 3, two-stage multipliers): the cells at global route (5,522 um2,
-# 3% over the scan netlist, since timing is met from placement on), with taps
-# and macros (2,143 um2), are 54% of the core.
-export DIE_AREA = 0 0 132.936 110.76
-export CORE_AREA = 1.08 1.08 131.814 109.62
+# Size (TAPS 3, two analysis windows, dbf_partition_bank): the cells after
+# placement repair (8,251 um2) with 3% growth to global route, taps and macros
+# (2,127 um2) are 54% of the core.
+export DIE_AREA = 0 0 155.928 130.2
+export CORE_AREA = 1.08 1.08 154.818 129.06
 export FOOTPRINT_TCL = $(PARTITION_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PARTITION_FLOW_DIR)/macros.tcl
