@@ -439,32 +439,28 @@ partitions one cycle after the top's own logic, so the reset is budgeted instead
 Floorplan
 ---------
 
-The partition outline is sized from its synthesized netlist, because the 54% target
-holds for the routed partition. For the current RTL (run ``dbf_partition_pipeline``):
+The partition outline is sized from its placed netlist, because the 54% target holds
+for the routed partition and earlier layouts grew only 3% from placement to global
+routing. For the current RTL (run ``dbf_partition_bank``):
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - um²
-   * - standard cells at synthesis
-     - 5,072
-   * - scan flip-flops in place of plain ones (3,962)
-     - 289
-   * - growth to routing, allowed 20%
-     - 1,072
+   * - standard cells after placement repair, scan flip-flops included
+     - 8,251
+   * - growth to global routing, 3%
+     - 248
    * - taps and macros
-     - 2,122
+     - 2,127
    * - total, at 54% of the core
-     - 8,555 of 15,843
+     - 10,626 of 19,675
 
-That gave a die of 140.280 x 116.904 um (1.2:1). The measured growth from the scan
-netlist to global routing was 3% rather than 20%, which left that partition at 48.5%, so
-the outline is now sized from the measured growth: 14,190 um² of core, a die of
-132.936 x 110.760 um, and 53.9% at global routing (run ``dbf_partition_route``). Both
-sides are 0.024 um over a multiple of 0.048 um, so the pins stay on their tracks in all
-four orientations at the top. The history macros stand at the west edge next to the analysis
-filter, the weight banks at the north-east corner and the sum macros at the south-east
+That gives a die of 155.928 x 130.2 um (1.2:1), 38% more than the 14,724 um² of the
+first banks. Both sides are 0.024 um over a multiple of 0.048 um, so the pins stay on
+their tracks in all four orientations at the top. The history macros stand at the west
+edge next to the analysis filter, the weight banks at the north-east corner and the sum macros at the south-east
 corner beside the east pins, every macro with its pins towards the logic. Signals route
 on M2 to M6, and the supply pins are on M6.
 
