@@ -65,6 +65,19 @@ gives it the new one, and checks this placement when the read happens. A timed c
 lands on the last ``hclk`` edge at or before its target, up to 4 core cycles early. The
 model comparison then shows that the swap came at the predicted frame.
 
+The phase sweep of ``test=band_switch`` is the exception. There the bench places each
+command on a known ``hclk`` edge, checks that edge E came at exactly that cycle, and holds
+the switch to the exact boundary of the RTL simulation, where the request is caught at the
+first core edge after E and the last shadow write lands 263 cycles after it. A frame that
+reads 263 cycles after E must then keep the old band, and one that reads 264 cycles after
+E must take the new one. Only 15 or 16 of the 64 cycles of a frame hold an ``hclk`` edge,
+so the bench matches the 64 distances from E to the first new frame's weight read (264 to
+327 cycles) to the 64 switches, using for each switch only the cycles of its window that
+hold an edge. This works because the bench's core period (942 ps) is not a simple
+fraction of the ``hclk`` period, so the cycles that hold an edge move from one switch to
+the next. At a core period of 1,000 ps every fourth cycle holds an edge, and the run fails
+because it reaches only 16 phases.
+
 Cuts are timed from a frame's ``elem_sof`` at the top port. The partitions send a frame's
 sums 98 to 113 cycles after it (the partition bench measures 97 cycles from the partition
 pin, which is one register behind the port), and its beam samples 154 to 216 cycles after
@@ -92,11 +105,14 @@ Runs
      - R3; throughput and band-switch goals
    * - ``test=band_switch``
      - two switches back to back with the input idle, the second checked by a frame
-       reading 264 cycles after E; a switch at the worst frame phase (the frame before
-       reads 255 to 259 cycles after E); three further commands refused with ERROR during
-       a running switch, the last between its last shadow write and its swap, with the
-       weights in use unchanged; ``STATUS`` while a switch runs
-     - R4, R9
+       reading 264 cycles after E; a switch whose frame before reads 255 to 259 cycles
+       after E; three further commands refused with ERROR during a running switch, the
+       last between its last shadow write and its swap, with the weights in use
+       unchanged; ``STATUS`` while a switch runs. Then the phase sweep: 387 frames of
+       noise back to back with 64 switches six frames apart, bands alternating, edge E in
+       a different cycle of the frame for each, every distance from 264 to 327 cycles seen
+       once, and every frame compared with the model
+     - R4, R9; band-switch latency at every phase
    * - ``test=switch_after_write``
      - ``BAND_SWITCH`` on the transfer right after a ``STEER`` write and right after a
        library write, each checked by a frame reading 264 cycles after E, which must use
@@ -293,7 +309,8 @@ Each run of the top-level bench prints its figures as ``FIGURE name value``.
    * - ``band_switch_cycles``
      - every run with a switch
      - the largest distance in core cycles from edge E to the weight read of the first
-       frame that uses the new band, where the bench placed that frame at the boundary
+       frame that uses the new band, over the switches whose first new frame the bench
+       measures (in ``test=band_switch`` every phase of the frame)
    * - ``bist_cycles``
      - ``test=bist``
      - core cycles from the ``tck`` edge that loads ``BIST_CTRL`` with start for all 28
@@ -325,6 +342,9 @@ Every run of both benches passes. ``T_OUT`` is 150 cycles and the partition's su
 and the partition bench's five under a second. ``test=bist_faults`` took 3.2 to 4.9 s in
 direct Verilator runs, and about 99 s on the top's final netlist. All twelve top-level runs
 passed in CI on a clean clone of ``c31f87b`` (bench, coverage and mutants of both levels).
+The figure of the phase sweep comes from ``signoff run signoff/washita_dbf.toml --only
+lock,design,bench``, in which all twelve runs passed in 9.0 s of simulation, 0.67 s of it
+in ``test=band_switch`` (0.39 s without the sweep).
 
 .. list-table::
    :header-rows: 1
@@ -336,7 +356,11 @@ passed in CI on a clean clone of ``c31f87b`` (bench, coverage and mutants of bot
      - 500
      - ``test=workload``
    * - ``band_switch_cycles``
-     - 303 in ``test=workload``, at most 321
+     - 303 in ``test=workload``; 327 in ``test=band_switch`` with the phase swept, with E
+       in cycle 20 of a frame (counted from the edge that samples ``elem_sof``), where
+       the frame before reads 263 cycles after E and keeps the old band. The other 63
+       phases give 264 to 326. The specification's 328 adds a first synchronizer stage
+       that resolves late, which RTL simulation never shows
      - ``test=band_switch``
    * - ``bist_cycles``
      - 2,644
@@ -435,8 +459,10 @@ ports, so the top-level bench holds it as the constant of 27 cycles that :doc:`i
 lists: the west-edge register, the partition's input register and its
 weight-read offset of 25 slot cycles. A value that is too large shows up as a mismatch at
 the frames next to a swap (``test=band_switch`` and ``test=switch_after_write`` fail with 28).
-One that is too small by up to 2 cycles is not seen, because the last shadow write lands at
-the late end of its window of 260 to 263 cycles. The partition bench
+Outside the phase sweep, one that is too small by up to 2 cycles is not seen, because the
+last shadow write lands at the late end of its window of 260 to 263 cycles. The sweep
+holds the read to the exact cycle, and with 26 its switch at the boundary fails the model
+comparison. The partition bench
 places its swaps so that the read latency does not matter, and therefore does not check a
 swap at the exact cycle boundary. The core's acceptance of a command within 3 cycles of E
 is seen only inside the 263-cycle bound. No macro can be made faulty from the ports, so

@@ -45,6 +45,7 @@ module washita_dbf_tb;
   localparam int ACT_HCLK_RESET = 7;
   localparam int ACT_TAP_RESET = 8;
   localparam int ACT_BIST_ENABLE = 9;
+  localparam int ACT_SWITCH_SWEPT = 10;
 
   localparam int MAX_FRAMES = 512;
   localparam int MAX_LIBRARY = 8192;
@@ -55,6 +56,7 @@ module washita_dbf_tb;
   longint core_half_ps;
   longint core_period_ps;
   longint core_first_ps;
+  longint hclk_first_ps;
   longint hclk_period_ps;
   logic   core_clk;
   logic   hclk;
@@ -79,12 +81,13 @@ module washita_dbf_tb;
   initial begin
     hclk = 1'b0;
     hclk_period_ps = 4000;
-    #1.3;
+    hclk_first_ps = 1300;
+    #(hclk_first_ps / 1000.0);
     forever begin
       hclk = 1'b1;
-      #2.0;
+      #(hclk_period_ps / 2000.0);
       hclk = 1'b0;
-      #2.0;
+      #(hclk_period_ps / 2000.0);
     end
   end
 
@@ -351,6 +354,7 @@ module washita_dbf_tb;
   // Band switches accepted so far, by the core cycle of edge E
   longint switch_edge [256];
   longint switch_edge_ps [256];
+  bit     switch_exact [256];
   int     switch_count = 0;
   int     switch_figure = -1;
   int     bank_bits = -1;
@@ -358,13 +362,33 @@ module washita_dbf_tb;
   function automatic void record_switch(input longint edge_ps);
     switch_edge[switch_count % 256] = cycle_at(edge_ps);
     switch_edge_ps[switch_count % 256] = edge_ps;
+    switch_exact[switch_count % 256] = 0;
     switch_count++;
+  endfunction
+
+  // Phase sweep. Each swept switch gets its own distance from E to the weight read of its
+  // first new frame, 264 to 327 cycles, so that E meets each phase of the frame once. E
+  // falls only on an hclk edge, which only 15 or 16 of a frame's 64 cycles hold, so the
+  // distances are matched to the switches over the cycles that do.
+  int     sweep_distance [MAX_FRAMES];
+  int     sweep_frame [FRAME];
+  longint sweep_read [FRAME];
+  int     sweep_owner [FRAME];
+  int     sweep_taken [FRAME];
+  int     sweep_count = 0;
+  int     sweep_hits [FRAME];
+
+  // Cycle of the frame, counted from the edge that samples elem_sof, in which E falls
+  function automatic int sweep_phase(input longint distance);
+    return int'(((T_WR - distance) % FRAME + FRAME) % FRAME);
   endfunction
 
   // Every frame's weight read is checked against the switch windows when it happens: a
   // frame of the newest band must start its weight reads at least 264 cycles after E, a
   // frame of the band before at most 259 cycles after E. The last shadow write lands 260
-  // to 263 cycles after E, so only these placements are predictable.
+  // to 263 cycles after E, so only these placements are predictable. A swept switch is
+  // held to the exact boundary instead, with the last write at 263 cycles, because its E
+  // is placed on a known hclk edge and the request is caught at the next core edge.
   longint gen_read [$];
   int     gen_frame [$];
   int     gen_value [$];
@@ -383,23 +407,30 @@ module washita_dbf_tb;
   function automatic void check_generation(input longint read_cycle, input int frame, input int gen,
                                            input bit measure);
     longint distance;
+    bit exact;
     if (switch_count == 0) begin
       if (gen != 0)
         fail($sformatf("frame %0d expects switch %0d before any switch", frame, gen));
       return;
     end
     distance = read_cycle - switch_edge[(switch_count - 1) % 256];
+    exact = switch_exact[(switch_count - 1) % 256];
     if (gen == switch_count % 16) begin
       if (distance < SWITCH_LAST_WRITE_MAX + 1)
         fail($sformatf("frame %0d reads weights %0d cycles after E, too early for the new band",
                        frame, distance));
-      if (measure) begin
+      if (measure && exact) begin
+        $display("band switch: frame %0d reads the new band %0d cycles after E, E in cycle %0d of a frame",
+                 frame, distance, sweep_phase(distance));
+        if (distance <= SWITCH_LAST_WRITE_MAX + FRAME)
+          sweep_hits[distance - SWITCH_LAST_WRITE_MAX - 1]++;
+      end else if (measure) begin
         $display("band switch: frame %0d reads the new band %0d cycles after E", frame, distance);
-        if (distance > switch_figure)
-          switch_figure = int'(distance);
       end
+      if (measure && distance > switch_figure)
+        switch_figure = int'(distance);
     end else if (gen == (switch_count - 1) % 16) begin
-      if (distance > SWITCH_LAST_WRITE_MIN - 1)
+      if (distance > (exact ? SWITCH_LAST_WRITE_MAX : SWITCH_LAST_WRITE_MIN - 1))
         fail($sformatf("frame %0d reads weights %0d cycles after E, too late for the old band",
                        frame, distance));
     end else begin
@@ -488,6 +519,8 @@ module washita_dbf_tb;
       if (s_action(w) != 0 && !launched[j]) begin
         automatic int frame = j;
         automatic longint target = s_after(w) ? sof + s_distance(w) : sof + T_WR - s_distance(w);
+        if (s_action(w) == ACT_SWITCH_SWEPT)
+          target = sof + T_WR - sweep_distance[j];
         launched[j] = 1;
         actions_running++;
         fork
@@ -496,6 +529,118 @@ module washita_dbf_tb;
       end
     end
   endtask
+
+  // Phase sweep plan, made when a segment's first frame is placed
+  function automatic bit hclk_edge_in(input longint cycle);
+    longint start_ps;
+    longint edge_ps;
+    start_ps = core_first_ps + cycle * core_period_ps;
+    edge_ps = hclk_first_ps + (start_ps - hclk_first_ps + hclk_period_ps - 1) / hclk_period_ps * hclk_period_ps;
+    return cycle_at(edge_ps) == cycle;
+  endfunction
+
+  // Augmenting path from switch s, breadth first over the phases
+  function automatic bit sweep_augment(input int s);
+    int queue [FRAME];
+    int from [FRAME];
+    bit tried [FRAME];
+    int tail;
+    int owner;
+    int d;
+    int previous;
+    foreach (tried[e])
+      tried[e] = 0;
+    tail = 0;
+    owner = s;
+    for (int head = 0; head <= tail; head++) begin
+      for (int e = 0; e < FRAME; e++) begin
+        if (!tried[e] && hclk_edge_in(sweep_read[owner] - SWITCH_LAST_WRITE_MAX - 1 - e)) begin
+          tried[e] = 1;
+          from[e] = owner;
+          queue[tail] = e;
+          tail++;
+        end
+      end
+      if (head == tail)
+        return 0;
+      d = queue[head];
+
+      // Free phase: each switch on the path takes the phase through which it was reached
+      if (sweep_owner[d] < 0) begin
+        for (int step = 0; step < FRAME; step++) begin
+          owner = from[d];
+          previous = sweep_taken[owner];
+          sweep_owner[d] = owner;
+          sweep_taken[owner] = d;
+          if (owner == s)
+            return 1;
+          d = previous;
+        end
+      end
+      owner = sweep_owner[d];
+    end
+    return 0;
+  endfunction
+
+  function automatic void sweep_plan(input int first, input int last);
+    longint sof;
+    logic [63:0] w;
+    int matched;
+    sweep_count = 0;
+    sof = frame_sof[first];
+    for (int j = first; j <= last; j++) begin
+      w = sched_mem[j];
+      if (j > first) begin
+        if (s_anchored(w))
+          break;
+        sof = sof + FRAME + s_gap(w);
+      end
+      if (s_action(w) == ACT_SWITCH_SWEPT) begin
+        // mid-window until matched
+        sweep_distance[j] = SWITCH_LAST_WRITE_MAX + 1 + FRAME / 2;
+        if (sweep_count < FRAME) begin
+          sweep_frame[sweep_count] = j;
+          sweep_read[sweep_count] = sof + T_WR;
+        end
+        sweep_count++;
+      end
+    end
+    if (sweep_count == 0)
+      return;
+    if (sweep_count != FRAME)
+      fail($sformatf("%0d swept switches in a segment, expected one per phase", sweep_count));
+
+    foreach (sweep_owner[d]) begin
+      sweep_owner[d] = -1;
+      sweep_taken[d] = -1;
+    end
+    matched = 0;
+    for (int s = 0; s < sweep_count && s < FRAME; s++)
+      matched += int'(sweep_augment(s));
+    if (matched != FRAME)
+      fail($sformatf("hclk edges give only %0d of the %0d phases to the swept switches", matched, FRAME));
+    foreach (sweep_owner[d])
+      if (sweep_owner[d] >= 0)
+        sweep_distance[sweep_frame[sweep_owner[d]]] = SWITCH_LAST_WRITE_MAX + 1 + d;
+    foreach (sweep_hits[d])
+      sweep_hits[d] = 0;
+  endfunction
+
+  // Every phase must have given exactly one first new frame
+  function automatic void sweep_report();
+    int longest;
+    longest = -1;
+    foreach (sweep_hits[d]) begin
+      if (sweep_hits[d] != 1)
+        fail($sformatf("%0d swept switches read the new band %0d cycles after E, expected one", sweep_hits[d],
+                       SWITCH_LAST_WRITE_MAX + 1 + d));
+      else
+        longest = SWITCH_LAST_WRITE_MAX + 1 + d;
+    end
+    if (longest >= 0)
+      $display("band switch sweep: longest %0d cycles after E, with E in cycle %0d of a frame", longest,
+               sweep_phase(longest));
+  endfunction
 
   // One process drives every segment, so the frame code is built only once
   bit stream_request = 0;
@@ -535,6 +680,7 @@ module washita_dbf_tb;
         frame_sof[i] = switch_edge[(switch_count - 1) % 256] + s_gap(w) - T_WR;
       end else if (i == first) begin
         frame_sof[i] = next_drive_edge() + s_gap(w);
+        sweep_plan(first, last);
       end else begin
         frame_sof[i] = frame_sof[i - 1] + FRAME + s_gap(w);
       end
@@ -708,7 +854,7 @@ module washita_dbf_tb;
     post_error[j] = 0;
     post_done[j] = 0;
     case (s_action(w))
-      ACT_SWITCH, ACT_SWITCH_REFUSED, ACT_STEER, ACT_LIBRARY_WRITE, ACT_STATUS_RUNNING: begin
+      ACT_SWITCH, ACT_SWITCH_SWEPT, ACT_SWITCH_REFUSED, ACT_STEER, ACT_LIBRARY_WRITE, ACT_STATUS_RUNNING: begin
         wait_cycle(target - 30);
         u_ahb.acquire();
         case (s_action(w))
@@ -731,6 +877,17 @@ module washita_dbf_tb;
               fail($sformatf("BAND_SWITCH %0d before frame %0d answered ERROR", value, j));
             else
               record_switch(u_ahb.res_edge_ps[0]);
+          end
+          ACT_SWITCH_SWEPT: begin
+            if (act_error[j]) begin
+              fail($sformatf("swept BAND_SWITCH %0d before frame %0d answered ERROR", value, j));
+            end else begin
+              record_switch(u_ahb.res_edge_ps[0]);
+              switch_exact[(switch_count - 1) % 256] = 1;
+              if (cycle_at(u_ahb.res_edge_ps[0]) != target)
+                fail($sformatf("swept BAND_SWITCH before frame %0d has E at cycle %0d, planned %0d", j,
+                               cycle_at(u_ahb.res_edge_ps[0]), target));
+            end
           end
           ACT_SWITCH_REFUSED: begin
             if (!act_error[j]) begin
@@ -1116,6 +1273,7 @@ module washita_dbf_tb;
   endtask
 
   task automatic test_band_switch();
+    int banks;
     start_up(1);
     load_group(0);
     load_group(1);
@@ -1139,6 +1297,19 @@ module washita_dbf_tb;
     drain();
     wait_switch_done();
     u_ahb.read_check(ADDR_BAND_SWITCH, 32'h1, 32'h1);
+
+    // Phase sweep: frames back to back and a switch every six frames, bands alternating,
+    // with E at each phase of the frame once. An even number of swaps leaves every
+    // partition on the bank it started from.
+    banks = bank_bits;
+    stream(3);
+    drain();
+    bank_bits = -1;
+    wait_switch_done();
+    if (bank_bits != banks)
+      fail($sformatf("banks 0x%0h after the sweep, 0x%0h before it", bank_bits, banks));
+    u_ahb.read_check(ADDR_BAND_SWITCH, 32'h1, 32'h1);
+    sweep_report();
   endtask
 
   task automatic test_switch_after_write();

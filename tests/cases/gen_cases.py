@@ -34,11 +34,17 @@ ACT_CORE_RESET = 6
 ACT_HCLK_RESET = 7
 ACT_TAP_RESET = 8
 ACT_BIST_ENABLE = 9
+ACT_SWITCH_SWEPT = 10
 POST_ACCESS = 256
 
 # Frame placement against edge E of a band switch: the last shadow write lands 260 to 263
 # cycles after E, and a timed command may land up to 4 cycles before its target.
 NEW_BAND_AT = 264
+
+# Phase sweep: one switch for each of the 64 phases of the frame. The next command must
+# wait for the swap, which comes up to 327 cycles after E, so switches are six frames apart.
+SWEEP_SWITCHES = 64
+SWEEP_SPACING = 6
 
 # Cuts timed from a frame's elem_sof at the top port. A core reset driven at the offset
 # reaches the core three cycles later, through the reset synchronizer. The partitions'
@@ -347,6 +353,22 @@ def case_band_switch():
             c.frame(action=ACT_SWITCH_REFUSED, value=0, distance=157)
         else:
             c.frame()
+    c.end()
+
+    # Phase sweep. Noise puts signal in every subband, so a frame weighted from the wrong
+    # band cannot match. The bench picks each switch's distance from E to the weight read
+    # of its first new frame, which carries the action.
+    c.begin()
+    c.frame(gap=20, noise=True)
+    band = 1
+    for _ in range(SWEEP_SWITCHES):
+        for _ in range(SWEEP_SPACING - 1):
+            c.frame(noise=True)
+        band ^= 1
+        c.switch(band)
+        c.frame(action=ACT_SWITCH_SWEPT, value=band, measure=True, noise=True)
+    for _ in range(2):
+        c.frame(noise=True)
     c.end()
     return c
 
