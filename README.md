@@ -25,7 +25,25 @@ notes are in [doc/integration.rst](doc/integration.rst). Runs are recorded in
 
 ## Status
 
-Release 1.0 is commit `1e44d2a`. The latest `make signoff` from a clean checkout is
+Release 1.0 is commit `1e44d2a`. The RTL has changed at both levels since the last
+`make signoff`, in three ways, at commit `93a56e6`:
+
+- Both filter banks are modified DFT banks: two analysis windows half a block apart, one
+  real value a window and subband, and a synthesis bank that is their transpose. With
+  unit weights on one element a beam gives that element's white-noise input back 38.3 dB
+  clean at `TAPS` 3 (39.4 and 39.5 dB at 4 and 5), where the first banks gave 8.5 dB.
+- A BIST run stopped by `trst_n` or by a `BIST_CTRL` scan no longer leaves a false fail
+  bit.
+- The TAP loads its instruction and `BIST_CTRL` on the falling `tck` edge in Update-IR
+  and Update-DR.
+
+The new banks need a second FFT and twice the analysis products, so the partition
+synthesizes to 63,799 cells and takes a 155.928 x 130.2 um outline (20,302 um²). That is
+over the planned cell count and over the outline goals of both levels, which were set
+from the first banks (design review B2; the misses stand in `signoff/pending`). No `make
+signoff` has run on this RTL yet. BANK_LAYOUT_SUMMARY
+
+The latest `make signoff` from a clean checkout, on the earlier RTL, is
 `signoff_03` (commit `ce4a5d5`, the first with the partition's memory clock buffers). It
 gives `SIGNOFF PASS dbf_partition` and `SIGNOFF FAIL washita_dbf`, so the top is not
 signed off. The top meets setup and hold in every mode and corner, and flat timing meets
@@ -52,32 +70,35 @@ top-drc-trace` to supply via pads on the partitions' memory pins, in all four in
 over every memory type, and `make partition-memory-vias` finds all 4,244 such pads inside a
 memory supply pin.
 
-The RTL is frozen at commit `b177200`. A later RTL change needs a reason from a report, a
-review or a failing test, and CI holds line and branch coverage at 90% at both levels.
+The RTL was frozen at commit `b177200`. A later RTL change needs a reason from a report, a
+review or a failing test, as the three above had, and CI holds line and branch coverage at
+90% at both levels.
 The retiming flops at the scan outputs are inserted by the flow, not the RTL.
 
 The figures below come from `signoff_03` (commit `ce4a5d5`, `make signoff` from a clean
-checkout, 5 h 25 min at 12 threads). Run rows are in `runs/runs.csv` and the record is
-`runs/signoff_03.rst`.
+checkout, 5 h 25 min at 12 threads) on the earlier RTL, except in the rows that name the
+current RTL, whose figures come from the benches and synthesis of commit `93a56e6`. Run
+rows are in `runs/runs.csv` and the record is `runs/signoff_03.rst`.
 
-| Target | Specification | Measured (`signoff_03`) | Check |
+| Target | Specification | Measured (`signoff_03`, or current RTL where named) | Check |
 |---|---|---|---|
 | Core clock at SS with OCV | 941 ps | partition +9.2 ps, top +1.1 ps, in every mode | sign-off `slack` |
 | Hold at SS and FF | met | partition +10.1 ps, top +6.3 ps, in every mode; flat timing met in every mode (+1.9 ps at FF) | sign-off `slack`, `make flat-timing` |
 | Other clocks and modes | `hclk` 250 MHz, `tck` 50 MHz, shift and capture at 100 MHz, BIST at core speed | met in `func`, `shift`, `capture` and `bist` at SS, TT and FF | sign-off `slack`, `sdc` |
 | I/O budgets and port skew | west 375 ps, east 425 ps, AHB 2.0 ns, south 40% | met at both levels | sign-off `clocks` |
 | Slew, capacitance, fanout | met | partition met; top 27 pins over the slew limit at SS, worst 0.83 ns at the test clock mux (open) | sign-off `electrical` |
-| Throughput | 500 samples per 1,000 cycles | 500 | bench `test=workload` |
-| Band switch | within 330 cycles | at most 321 in simulation | bench `test=band_switch` |
-| BIST of all 28 macros | under 40,000 cycles, passing on the final netlist | 2,644 cycles; passes in gate-level simulation, sequence as described | sign-off `gatesim`, `make bist-sequence` |
-| Cells at `TAPS` 3 | partition 41,000, top 38,000 | partition 40,904 synthesized, 40,952 placed; top 37,049 synthesized, 42,573 placed | sign-off `design`, `placement` |
+| Beam with unit weights | its element's signal, error 30 dB down for white noise | current RTL: 38.3, 39.4 and 39.5 dB at `TAPS` 3, 4 and 5 (300 rms), against 8.5 dB with the first banks | bench `test=reconstruct`, `make model-test` |
+| Throughput | 500 samples per 1,000 cycles | 500 (current RTL too) | bench `test=workload` |
+| Band switch | within 330 cycles | 328 by design; current RTL: 327 at worst with the command swept over all 64 phases of the frame | bench `test=band_switch` |
+| BIST of all 28 macros | under 40,000 cycles, passing on the final netlist | 2,644 cycles, passes in gate-level simulation, sequence as described; current RTL: 2,632 cycles on the RTL | sign-off `gatesim`, `make bist-sequence` |
+| Cells at `TAPS` 3 | partition 41,000, top 38,000 | partition 40,904 synthesized, 40,952 placed; top 37,049 synthesized, 42,573 placed; current RTL: partition 63,799 synthesized (miss), top 45,554 | sign-off `design`, `size`, `placement` |
 | SLVT share | at most 28% | partition 16.5%, top 3.0% | `make targets-top` |
 | Partition floorplan | 1.2:1 at 54%, M6, die at most 15,000 um² | 132.936 x 110.760 um (14,724 um²), 54.2% | `make partition-targets`, sign-off `goals` |
 | Top floorplan | 1.5:1, channels under 12 um, M7, die at most 88,000 um² | 360.072 x 240.030 um (86,428 um²), channels of 9.91 to 10 um, nothing routed above M7 | `make targets-top`, sign-off `goals` |
 | M8 and M9 | power only | no signal above M7 | `make targets-top` |
 | Clock insertion, flat | 595 ps | 485.9 ps at SS, 319.2 ps at FF | `make flat-timing` |
 | Clock skew, flat | 100 ps | 124.6 ps at SS (miss), 66.2 ps at FF | `make flat-timing` |
-| IR drop | 3% shared: top 1.9%, partition 0.5% | partition 0.26% (VDD), 0.30% (VSS); top 1.23% (VDD), 1.67% (VSS) | sign-off `ir` |
+| IR drop | 3% at 1.25 times full load with a band switch running, shared: top 1.9%, partition 0.5% at that load | partition 0.26% (VDD), 0.30% (VSS); top 1.23% (VDD), 1.67% (VSS), at the power of the whole workload run, whose data path idles for 90% of it. Sign-off now takes the power over the band switch's broadcast inside the stream (`broadcast_start_ns` to `broadcast_end_ns` of `test=workload`); no layout has been judged that way yet | sign-off `power`, `ir` |
 | Scan chains | 8 a level, at most 1,000 flops, within 5% | partition 8 of 495 and 496 with 75 lockup latches, top 8 of 651 and 652 with 976; shift simulation passes on all 40 chains | `make scan-partition scan-top` |
 | Scan wiring | under 3% of signal wire | partition 3.32%, top 4.91% as checked then, 6.74% as checked now (misses); partition 2.80% with `SCAN_REORDER` (`dbf_partition_scan_01`) | same |
 | Hold buffers | counted | top 163, 715, 96, 54 and 234 (placement, tree, global route, ECO, test-mode round); partition 213 at the tree and 12 in the ECO round | flow logs |
