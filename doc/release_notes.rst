@@ -111,6 +111,16 @@ layout of both levels exactly and gives ``SIGNOFF PASS dbf_partition`` and
 ``SIGNOFF OPEN washita_dbf``, with only the slews and the drc ``tool:`` row open
 at the top. The hand-off views and the test program files now come from that run.
 
+Commit ``93a56e6`` changes the RTL of both levels. Both filter banks are modified DFT
+banks that give a beam back as its element's signal with unit weights (38.3 dB at
+``TAPS`` 3 against 8.5 dB, design review B1), a stopped BIST run no longer leaves a false
+fail bit, and the TAP loads its instruction and ``BIST_CTRL`` on the falling ``tck`` edge.
+The partition grows to 63,799 cells and a 155.928 x 130.2 um outline, so the top's die
+grows with it. Sign-off now judges power and IR drop over the window of a band switch
+inside the workload's stream at both levels. No ``make signoff`` has run on this RTL yet,
+and the hand-off views, the chain and BIST descriptions and the records below are of the
+earlier RTL.
+
 The flow options below came after release 1.0. Of those on by default, only
 ``CTS_TAP_BUFFERS`` has been in a ``make signoff`` (``signoff_03``).
 
