@@ -249,7 +249,8 @@ With the same weight in every subband and element 0 alone driven, beam ``b`` is 
 frame ``m-TAPS`` above). The error, at the best complex gain, is at least 37 dB below the
 signal for white noise of 300 rms in I and Q at every ``TAPS`` from 3 to 5. The reference
 model gives 38.3, 39.4 and 39.5 dB at ``TAPS`` 3, 4 and 5 (``make model-test``), and the
-top-level bench measures it on the RTL (``test=reconstruct``). Tones between subband
+top-level bench measures 38.5, 39.3 and 39.4 dB on the RTL with its own noise
+(``test=reconstruct``). Tones between subband
 centres come back 39 to 51 dB clean. The prototype's own error is about 45 dB at ``TAPS``
 3 and 65 dB at 4 and 5 in floating point.
 

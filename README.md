@@ -30,8 +30,9 @@ Release 1.0 is commit `1e44d2a`. The RTL has changed at both levels since the la
 
 - Both filter banks are modified DFT banks: two analysis windows half a block apart, one
   real value a window and subband, and a synthesis bank that is their transpose. With
-  unit weights on one element a beam gives that element's white-noise input back 38.3 dB
-  clean at `TAPS` 3 (39.4 and 39.5 dB at 4 and 5), where the first banks gave 8.5 dB.
+  unit weights on one element a beam gives that element's white-noise input back 38.5 dB
+  clean at `TAPS` 3 (39.3 and 39.4 dB at 4 and 5) in the top-level bench, where the first
+  banks gave 8.5 dB.
 - A BIST run stopped by `trst_n` or by a `BIST_CTRL` scan no longer leaves a false fail
   bit.
 - The TAP loads its instruction and `BIST_CTRL` on the falling `tck` edge in Update-IR
@@ -87,7 +88,7 @@ rows are in `runs/runs.csv` and the record is `runs/signoff_03.rst`.
 | Other clocks and modes | `hclk` 250 MHz, `tck` 50 MHz, shift and capture at 100 MHz, BIST at core speed | met in `func`, `shift`, `capture` and `bist` at SS, TT and FF | sign-off `slack`, `sdc` |
 | I/O budgets and port skew | west 375 ps, east 425 ps, AHB 2.0 ns, south 40% | met at both levels | sign-off `clocks` |
 | Slew, capacitance, fanout | met | partition met; top 27 pins over the slew limit at SS, worst 0.83 ns at the test clock mux (open) | sign-off `electrical` |
-| Beam with unit weights | its element's signal, error 30 dB down for white noise | current RTL: 38.3, 39.4 and 39.5 dB at `TAPS` 3, 4 and 5 (300 rms), against 8.5 dB with the first banks | bench `test=reconstruct`, `make model-test` |
+| Beam with unit weights | its element's signal, error 30 dB down for white noise | current RTL: 38.5, 39.3 and 39.4 dB at `TAPS` 3, 4 and 5 in the bench (300 rms; the model gives 38.3, 39.4 and 39.5 on its own noise), against 8.5 dB with the first banks | bench `test=reconstruct`, `make model-test` |
 | Throughput | 500 samples per 1,000 cycles | 500 (current RTL too) | bench `test=workload` |
 | Band switch | within 330 cycles | 328 by design; current RTL: 327 at worst with the command swept over all 64 phases of the frame | bench `test=band_switch` |
 | BIST of all 28 macros | under 40,000 cycles, passing on the final netlist | 2,644 cycles, passes in gate-level simulation, sequence as described; current RTL: 2,632 cycles on the RTL | sign-off `gatesim`, `make bist-sequence` |
