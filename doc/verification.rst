@@ -34,7 +34,8 @@ cycles between two events is exact.
      - beam output against the model, frame by frame
    * - ``tb/models/dbf_tb_memory_fault.svh``
      - one stuck bit on the read data or the stored data of one memory model, which the
-       bench picks by the instance name of the BIST description; every model includes it
+       bench picks by the instance name of the BIST description, and write-through reads
+       in every two-port model; every model includes it
    * - ``tests/cases/gen_cases.py``
      - writes ``tests/cases/NAME/`` for each run from the reference model
 
@@ -204,8 +205,10 @@ Runs
        then needs ``bist_done`` and ``bist_fail`` high and ``BIST_STATUS`` showing that
        macro alone done and failing, read as selected and again with all 28 selected. A
        line per run gives the instance, select bit, ``BIST_CTRL`` value, cycles, wait and
-       status read
-     - per-macro BIST through the TAP, both ports
+       status read. Then all 28 engines run together with write-through reads in every
+       two-port model (a read of the word being written in the same cycle returns the new
+       word), and every engine must be done without a fail
+     - per-macro BIST through the TAP, both ports; one operation a cycle
 
 ``test=reconstruct`` runs as three extra benches of the top's sign-off configuration, at
 ``TAPS`` 3, 4 and 5 (``DBF_TAPS``), because the design's bench holds the most runs that the
@@ -468,12 +471,16 @@ swap at the exact cycle boundary. The core's acceptance of a command within 3 cy
 is seen only inside the 263-cycle bound. No macro can be made faulty from the ports, so
 ``test=bist_faults`` places its faults in the memory models, the one place where the bench
 acts below the ports. It uses one bit per port and macro, so an engine that compares only
-part of its word would be caught only where that part holds the stuck bit. A fail output
-stuck high is not seen there, and ``test=bist`` catches it with its passing runs. History
-clearing is checked by the model comparison after each reset and BIST run, not word by
-word. At the top, ``sum_valid`` and ``wt_bank`` are seen
-only through ``beam_valid`` and ``STATUS``; the partition bench checks both directly. The
-scan ports are held inactive in both benches.
+part of its word would be caught only where that part holds the stuck bit. The
+specification gives an engine one operation a cycle, so it never reads a word in the cycle
+that writes it. Our two-port models, like the kit's, return the old word on such a read,
+which is also the word that March C- expects, so the bench turns every two-port model to
+write-through for one run of all 28 engines. An engine that read in its write cycles
+would then fail good macros. A fail output stuck high is not seen there, and
+``test=bist`` catches it with its passing runs. History clearing is checked by the model
+comparison after each reset and BIST run, not word by word. At the top, ``sum_valid`` and
+``wt_bank`` are seen only through ``beam_valid`` and ``STATUS``; the partition bench checks
+both directly. The scan ports are held inactive in both benches.
 
 Four-state reset check
 ----------------------

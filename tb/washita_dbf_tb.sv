@@ -1947,9 +1947,13 @@ module washita_dbf_tb;
     bist_ctrl(1'b0, 1'b0, 28'd0);
   endtask
 
-  // Every macro in the order of its number, both ports of a two-port macro, then the hand-back
+  // Every macro in the order of its number, both ports of a two-port macro, then all 28 with
+  // write-through reads and the hand-back
   task automatic test_bist_faults();
     int runs;
+    int cycles;
+    logic [27:0] done;
+    logic [27:0] failed;
     start_up(1);
     runs = 0;
     for (int macro = 0; macro < 28; macro++) begin
@@ -1960,10 +1964,22 @@ module washita_dbf_tb;
         runs++;
       end
     end
-    bist_ctrl(1'b0, 1'b0, 28'd0);
     $display("%0d BIST runs, each with one stuck bit", runs);
     if (runs != 46)
       fail($sformatf("%0d BIST runs with a fault", runs));
+
+    // An engine makes one operation a cycle, so it never reads a word in the cycle that
+    // writes it. Every two-port model now returns the new word on such a read, and all 28
+    // engines must still pass.
+    dbf_tb_memory_fault::write_through = 1;
+    bist_run(ALL_MACROS, cycles);
+    bist_status(done, failed);
+    dbf_tb_memory_fault::clear();
+    if (done != ALL_MACROS || failed != 28'd0)
+      fail($sformatf("BIST with write-through reads: done 0x%07h fail 0x%07h", done, failed));
+    $display("BIST with write-through reads on every two-port macro: %0d cycles, done 0x%07h fail 0x%07h",
+             cycles, done, failed);
+    bist_ctrl(1'b0, 1'b0, 28'd0);
   endtask
 
   task automatic test_gap();

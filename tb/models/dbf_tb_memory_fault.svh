@@ -1,4 +1,4 @@
-// Stuck-at fault that the testbench places in one memory model
+// Faults that the testbench places in the memory models
 `ifndef DBF_TB_MEMORY_FAULT_SVH
 `define DBF_TB_MEMORY_FAULT_SVH
 
@@ -16,6 +16,7 @@ package dbf_tb_memory_fault;
   int            write_target = -1;
   logic [255:0]  stuck_mask = '0;
   logic [255:0]  stuck_value = '0;
+  bit            write_through = 0;
 
   function automatic int add(input string path);
     instances.push_back(path);
@@ -64,6 +65,7 @@ package dbf_tb_memory_fault;
     write_target = -1;
     stuck_mask = '0;
     stuck_value = '0;
+    write_through = 0;
   endfunction
 
   function automatic logic [255:0] stuck(input logic [255:0] word);
@@ -72,7 +74,9 @@ package dbf_tb_memory_fault;
 
 endpackage
 
-// Port data of a model, with the stuck bit where the testbench placed it
+// Port data of a model, with the stuck bit where the testbench placed it. With
+// write_through set, a two-port model's read of the word that its write port writes in the
+// same cycle returns the new word instead of the old one.
 `define DBF_TB_MEMORY_FAULT_HOOK(BITS) \
   int fault_index; \
   initial fault_index = dbf_tb_memory_fault::add($sformatf("%m")); \
@@ -80,6 +84,12 @@ endpackage
     if (fault_index != (write_port ? dbf_tb_memory_fault::write_target : dbf_tb_memory_fault::read_target)) \
       return word; \
     return BITS'(dbf_tb_memory_fault::stuck(256'(word))); \
+  endfunction \
+  function automatic logic [BITS-1:0] read_word(input bit same_word, input logic [BITS-1:0] stored, \
+                                                input logic [BITS-1:0] written); \
+    if (same_word && dbf_tb_memory_fault::write_through) \
+      return written; \
+    return stored; \
   endfunction
 
 `else
@@ -89,6 +99,10 @@ endpackage
 `define DBF_TB_MEMORY_FAULT_HOOK(BITS) \
   function automatic logic [BITS-1:0] port_word(input bit write_port, input logic [BITS-1:0] word); \
     port_word = word; \
+  endfunction \
+  function automatic logic [BITS-1:0] read_word(input bit same_word, input logic [BITS-1:0] stored, \
+                                                input logic [BITS-1:0] written); \
+    read_word = stored; \
   endfunction
 
 `endif

@@ -17,15 +17,19 @@ module fakeregfile_64x64 (
 
   `DBF_TB_MEMORY_FAULT_HOOK(64)
 
+  logic [63:0] written;
+
+  assign written = (mem[waddr_in] & ~wmask_in) | (port_word(1'b1, wdata_in) & wmask_in);
+
   always_ff @(posedge wclk) begin
     if (wen_in) begin
-      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (port_word(1'b1, wdata_in) & wmask_in);
+      mem[waddr_in] <= written;
     end
   end
 
   always_ff @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= port_word(1'b0, mem[raddr_in]);
+      rdata_out <= port_word(1'b0, read_word(wen_in && waddr_in == raddr_in, mem[raddr_in], written));
     end
   end
 
