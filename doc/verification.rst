@@ -338,7 +338,11 @@ mutants::
     signoff run signoff/washita_dbf.toml --only lock,design,bench,coverage,mutants --out build/vf/top -j 6
 
 CI runs the same checks at both levels on every landing (``make bench-partition
-bench-top``), so coverage below 90% of lines or branches fails CI.
+bench-top``), so coverage below 90% of lines or branches fails CI. The mutant figures come
+from a later run of ``--only mutants`` at each level, at ``-j 3``, on the RTL with two
+analysis windows and two FFTs per partition and with the write-through run of
+``test=bist_faults``. In ``--only lock,design,bench`` on that RTL the twelve top-level runs
+took 14.2 s together, 4.1 s of it in ``test=bist_faults``.
 
 Every run of both benches passes. ``T_OUT`` is 150 cycles and the partition's sum latency
 97 cycles in every run. The top-level bench's first eleven runs took 10.7 s of simulation
@@ -382,10 +386,11 @@ in ``test=band_switch`` (0.39 s without the sweep).
        top-level bench alone
      - ``dbf_partition.toml``, coverage
    * - top: mutants caught
-     - 29 of 30, and 17 of 20 in control logic
+     - 29 of 30, and 17 of 20 in control logic (the read in the write cycle is caught
+       by ``test=bist_faults``)
      - ``washita_dbf.toml``, mutants
    * - partition: mutants caught
-     - 27 of 30, and 19 of 20 in control logic; 26 of 30 and 18 of 20 by the top-level
+     - 29 of 30, and 18 of 20 in control logic; 28 of 30 and 17 of 20 by the top-level
        bench alone
      - ``dbf_partition.toml``, mutants
 
@@ -409,33 +414,38 @@ Surviving mutants
        rises 10N to 10N + 8 cycles after the start, as the specification allows, and the
        macro sees the same operations at its rising-edge port registers. Only static
        timing sees the half-cycle paths.
-   * - partition 21, 110; top 93, 111
+   * - partition 96, 99
+     - the end of a block never taken in the twiddle stage of window A's FFT (96), or an
+       idle twiddle stage made active again in the next cycle in window B's FFT (99), so
+       the twiddle position runs on between blocks
+     - Every block start sets the position again, so the 16 samples of a block get the
+       same twiddles. Only samples after a block's 16th and before the next block start
+       get others, and stages 4 and 5 pass those along their delay lines without
+       combining them, ahead of the next block. A frame slot always lasts 64 cycles with a
+       block start every 16 (a dropped frame goes on with zeros), and the sums take the
+       FFT outputs only in those 64 cycles, so no input sequence gives a different output.
+   * - top 28, 90, 107
      - the reset of one element of an FFT's frame-start delay line goes to another
-       (partition 21), or the line is not reset at all (partition 110, and at the top in
-       partition 2's FFT and in the IFFT)
-     - Only a block start that is in flight when a reset or BIST enable comes survives
-       it, and it leaves the line within 22 cycles. The valid line beside it is cleared,
-       no frame is accepted until the history sweep has ended 64 cycles after the reset,
-       and every FFT stage takes its phase from the next real block start, so the outputs
-       in valid cycles are unchanged. The resets and BIST enables in a burst cut streams
-       with block starts in flight, and these mutants still pass.
-   * - partition 23
-     - bit 3 of the count of FFT stage 4 inverted at every step
-     - Stage 4 combines on bit 1 of the count alone, and the count still reaches 15 at
-       the 16th sample, so the stage ends each block at the same cycle. Blocks start at
-       least 16 cycles apart, so no input sequence gives a different output. Frames 1 to
-       15 cycles apart do not change this.
-   * - top 8
-     - the end of a block in stage 5 of partition 3's FFT never taken, so the stage stays
-       active between blocks
-     - Between blocks the stage only sends samples that are never valid, and the next
-       block start sets its count again. In the first cycle after a block, which carries
-       the block's last output, the stage does not combine in either case.
-   * - top 97
-     - a March C- read also issued in the write cycle of each read-write step, in
-       partition 0's beam 0 sum engine
-     - The extra read returns the word before the write lands, which is the value the
-       engine expects, so only a faulty macro would show it.
+       element (28, element 3 of partition 1's window A FFT), is never asserted (90,
+       element 11 of partition 3's window A FFT) or is inverted (107, element 8 of
+       partition 3's window B FFT, which then keeps its value through a reset and takes
+       the shifted one otherwise)
+     - Only a block start that is in flight when a core reset comes survives it, and it
+       leaves the line within 22 cycles. The stages that it starts run one block on stale
+       samples and are idle again, as a reset leaves them, within 40 cycles of the
+       reset. No frame is accepted until the history sweep has ended 64 cycles after the
+       reset, and every FFT stage and window A's subband count take their phase from the
+       next real block start, so the outputs are unchanged. The FFTs' own valid and
+       frame-start outputs are not used. The resets in the sum and output bursts of
+       ``test=resets`` cut streams with block starts in flight, and these mutants still
+       pass.
+   * - top 109
+     - bit 3 of the address of partition 2's analysis history Q engine cleared in every
+       engine clock while enable is low
+     - With enable low the engine makes no request, and the port registers take the
+       data path's addresses. Once enable is high again, the engine's address reaches
+       only the macro's address pins while both enables are low, until the next start
+       sets it to 0 before the first operation.
 
 Deviations found
 ~~~~~~~~~~~~~~~~
