@@ -344,11 +344,13 @@ analysis windows and two FFTs per partition and with the write-through run of
 ``test=bist_faults``. In ``--only lock,design,bench`` on that RTL the twelve top-level runs
 took 14.2 s together, 4.1 s of it in ``test=bist_faults``.
 
-Every run of both benches passes. ``T_OUT`` is 150 cycles and the partition's sum latency
-97 cycles in every run. The top-level bench's first eleven runs took 10.7 s of simulation
-and the partition bench's five under a second. ``test=bist_faults`` took 3.2 to 4.9 s in
-direct Verilator runs, and about 99 s on the top's final netlist. All twelve top-level runs
-passed in CI on a clean clone of ``c31f87b`` (bench, coverage and mutants of both levels).
+Every run of both benches passes. ``T_OUT`` is 154 cycles and the partition's sum latency
+97 cycles in every run, and ``T_OUT`` is 154 cycles at ``TAPS`` 4 and 5 too (the workload
+run built with ``DBF_TAPS``, whose samples then differ from the ``TAPS`` 3 vectors). The
+partition bench's six runs take under a second. On the earlier RTL ``test=bist_faults`` took
+about 99 s on the top's final netlist. All twelve top-level runs and the three reconstruct
+benches passed in CI's checks on a clean clone of ``93a56e6`` (bench, coverage and mutants
+of both levels, 19 min for ``.ci/run``).
 The figure of the phase sweep comes from ``signoff run signoff/washita_dbf.toml --only
 lock,design,bench``, in which all twelve runs passed in 9.0 s of simulation, 0.67 s of it
 in ``test=band_switch`` (0.39 s without the sweep).

@@ -103,8 +103,8 @@ rows are in `runs/runs.csv` and the record is `runs/signoff_03.rst`.
 | Scan chains | 8 a level, at most 1,000 flops, within 5% | partition 8 of 495 and 496 with 75 lockup latches, top 8 of 651 and 652 with 976; shift simulation passes on all 40 chains | `make scan-partition scan-top` |
 | Scan wiring | under 3% of signal wire | partition 3.32%, top 4.91% as checked then, 6.74% as checked now (misses); partition 2.80% with `SCAN_REORDER` (`dbf_partition_scan_01`) | same |
 | Hold buffers | counted | top 163, 715, 96, 54 and 234 (placement, tree, global route, ECO, test-mode round); partition 213 at the tree and 12 in the ECO round | flow logs |
-| Mutants | 85% of 30, 70% of 20 control | partition 90% and 95%, top 96.7% and 85% | sign-off `mutants` |
-| Coverage | 90% of lines and branches | partition 99.5% and 99.4%, top 99.6% and 99.6% | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 control | current RTL: partition 96.7% and 90%, top 96.7% and 85% | sign-off `mutants` |
+| Coverage | 90% of lines and branches | current RTL: partition 99.6% and 99.5%, top 99.3% and 99.2% (the design's own bench) | sign-off `coverage` |
 
 Every timing figure uses the memories' typical-only views with a 10% derate. The cell
 estimates of the plan are far below the design at the smallest allowed `TAPS`; the
