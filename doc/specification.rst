@@ -469,10 +469,11 @@ The top's die is two partition heights, the 10 um middle channel and two 4.32 um
 margins high, and 1.5 times that wide. What is left between the partitions, after two
 10 um channels and the margins, is the centre column with ``lib0`` at the north,
 ``lib1`` at the south and the adder-tree and broadcast registers in the middle row.
-With the 132.168 x 110.136 um partition of run ``top_floorplan_01`` the die was
-358.452 x 238.950 um and the column 65.5 um wide, with 9,000 um² of rows for about
-8,850 um² of the top's placed logic at 65% density, so the channels and margins take
-the rest. Signals route on M2 to M7. M7, M8 and M9 carry the grid, fed from a 50 um bump
+With the 155.928 x 130.2 um partition of the current RTL the die is 418.392 x 278.910 um
+and the column 77.9 um wide (run ``bank_layout_01``), and the beam synthesis is placed in
+the column around the history macros. With the first banks' 132.168 x 110.136 um partition
+(run ``top_floorplan_01``) the die was 358.452 x 238.950 um and the column 65.5 um wide, so
+the channels and margins took the top's logic that the column could not hold. Signals route on M2 to M7. M7, M8 and M9 carry the grid, fed from a 50 um bump
 array for each rail.
 
 Power and IR drop
