@@ -87,3 +87,5 @@ signoff_04,washita_dbf,make signoff of 16883a5 with TOP_PIN_BUFFERS=1; stopped i
 top_eco_07,washita_dbf,routed round 2 with dummy loads beside the pins: clocks pass; flat skew 96.1 SS 111.1 FF; func FF hold -5.7 ps (sign-off),1.0,0,-5.7,,0,,,top_eco_07.rst
 dbf_partition_bank,dbf_partition,synthesis with two analysis windows and two FFTs (TAPS 3; ideal clocks and no wires),-137,-7660,-15,,,7820,63799,dbf_partition_bank.rst
 dbf_partition_bank,dbf_partition,placement repair on a trial outline of 155.928 x 130.2 um (registers -0.3 ps),-13.8,-72,12.2,,,8251,62994,dbf_partition_bank.rst
+bank_layout_01,dbf_partition,global route on 155.928 x 130.2 um (registers +26.8 ps; scan_out -5.0 ps),-5.0,-22.8,40.4,0,,8479,64376,bank_layout_01.rst
+bank_layout_01,washita_dbf,global route on 418.392 x 278.910 um (synthesis filter output -5.1 ps),-5.1,-9.0,10.0,0,,,51484,bank_layout_01.rst
