@@ -7,7 +7,7 @@ transposed synthesis bank (commit ``0dcebe1``, whose RTL and flow are those of
 folders of their own at six and five threads, so its figures are trial figures.
 
 The partition ran ``make partition-synth`` to ``partition-grt`` on the new 155.928 x
-130.2 um outline. Its detailed route was stopped at the start of the first pass, when the
+130.2 um outline. Its detailed route was stopped in its first pass, when the
 ``make signoff`` of the same RTL (``signoff_05``) was started, since that run routes the
 same partition. The top ran ``top-synth`` to ``top-grt`` on partition views written from
 that partition's global-route database (``make partition-lef partition-views`` with

@@ -42,7 +42,11 @@ The new banks need a second FFT and twice the analysis products, so the partitio
 synthesizes to 63,799 cells and takes a 155.928 x 130.2 um outline (20,302 um²). That is
 over the planned cell count and over the outline goals of both levels, which were set
 from the first banks (design review B2; the misses stand in `signoff/pending`). No `make
-signoff` has run on this RTL yet. BANK_LAYOUT_SUMMARY
+signoff` has completed on this RTL yet. A trial layout of both levels to global route
+(`bank_layout_01`) meets timing on the partition's registers with no overflow, and leaves
+the top 5.1 ps short on the synthesis filter's output register, with no overflow either.
+The first `make signoff` of this RTL (`signoff_05`, commit `5481118`) is recorded in
+`runs/signoff_05.rst` as far as it ran.
 
 The latest `make signoff` from a clean checkout, on the earlier RTL, is
 `signoff_03` (commit `ce4a5d5`, the first with the partition's memory clock buffers). It
