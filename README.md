@@ -1,10 +1,11 @@
 # Washita-DBF
 
 Washita-DBF is the digital beamformer of one 16-element subarray. Four hardened partitions
-(`dbf_partition`) split each element's complex stream into 16 subbands with a polyphase
-filter and an FFT, weight every subband sample for two beams and add their four elements.
-The top (`washita_dbf`) adds the four partitions, turns both beams back into time samples
-with one time-shared IFFT and synthesis filter, and sends one 16-bit I/Q beam sample every
+(`dbf_partition`) split each element's complex stream into 16 subbands with a modified
+DFT bank (a polyphase filter with two windows half a block apart and two FFTs), weight
+every subband sample for two beams and add their four elements. The top (`washita_dbf`)
+adds the four partitions, turns both beams back into time samples with one time-shared
+IFFT and a transposed synthesis filter, and sends one 16-bit I/Q beam sample every
 other cycle. It runs at 1.0625 GHz in ASAP7 with 28 SRAM macros, AHB-Lite configuration
 on `hclk` and an IEEE 1149.1 TAP for March C- BIST.
 
