@@ -14,7 +14,9 @@ on `hclk` and an IEEE 1149.1 TAP for March C- BIST.
 The picture is the routed top of release 1.0 (run `release_1_0`, 360.072 x 240.030 um),
 drawn by `make top-picture` from its final database: the four partitions at the corners
 with their six memories each, drawn in their orientation, the top's four memories in the
-centre column, and the top's cells coloured by unit. The ports are red.
+centre column, and the top's cells coloured by unit. The ports are red. It shows the first
+banks' layout; the placed top of the current RTL, on its larger die, is
+`runs/bank_layout_01.png`.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports,
 registers and latencies are in [doc/interface.rst](doc/interface.rst), the review of the
