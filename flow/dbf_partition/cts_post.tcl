@@ -360,10 +360,12 @@ foreach bterm [$block getBTerms] {
 
 # With tap buffers the port budgets' mean comes about 10 ps earlier, and the
 # latches on their leaves lose that much of the scan_out ports' slack. They
-# then share a buffer beside them, 25 ps ahead of the mean by its measured
-# delay. The buffer's size sets the delay between two levels of the tree.
+# then share a buffer beside them, 40 ps ahead of the mean by its measured
+# delay. The buffer's size sets the delay between two levels of the tree. At
+# 25 ps the two-window partition's latches came 14 ps ahead and the ports
+# missed by 17.2 ps at SS (signoff_05); 40 ps stays inside the 47 ps above.
 if {$tap_buffers} {
-  set end_target [expr {$port_mean - 25.0}]
+  set end_target [expr {$port_mean - 40.0}]
   set sum_x 0
   set sum_y 0
   foreach latch $end_latches {

@@ -8,11 +8,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard-cell grid. M6 every 2.7 um: at 5.4 um the two 6.8 mW register
-# files on the south edge met 18 M5-M6 vias each and dropped 0.67%.
+# files on the south edge met 18 M5-M6 vias each and dropped 0.67%. M5 every
+# 1.35 um halves the rail run to a strap: at 2.7 um the two-window partition
+# dropped 0.515% on VSS at a clock buffer at full load (signoff_05), and M5
+# carries under 3% of the signal wire.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
