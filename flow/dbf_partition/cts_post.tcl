@@ -388,7 +388,9 @@ if {$tap_buffers} {
   }
 
   # The six best estimates are tried in place, since the wire to the buffer
-  # adds up to 7 ps that the estimate leaves out
+  # adds up to 7 ps that the estimate leaves out. Each tree net is also tried
+  # without the buffer: on the two-window partition the nearest net that a
+  # buffer can hang from left the latches 26 ps late (signoff_05).
   set best ""
   set best_error 1e9
   foreach choice [lrange [lsort -real -index 0 $choices] 0 5] {
@@ -404,12 +406,27 @@ if {$tap_buffers} {
       set best $choice
       set best_error $error
     }
+    foreach latch $end_latches {
+      [$latch findITerm CLK] connect $net
+    }
+    estimate_parasitics -placement
+    set error [expr {abs([clock_arrival [[lindex $end_latches 0] getName]/CLK] - $end_target) + 0.1 * $distance}]
+    if {$error < $best_error} {
+      set best [list $estimate $net "" $arrival 0.0 $distance]
+      set best_error $error
+    }
   }
   lassign $best estimate net buffer arrival delay distance
-  foreach latch $end_latches {
-    [$latch findITerm CLK] connect [[$buffer findITerm Y] getNet]
+  if {$buffer eq ""} {
+    foreach latch $end_latches {
+      [$latch findITerm CLK] connect $net
+    }
+  } else {
+    foreach latch $end_latches {
+      [$latch findITerm CLK] connect [[$buffer findITerm Y] getNet]
+    }
+    [$buffer findITerm A] connect $net
   }
-  [$buffer findITerm A] connect $net
   foreach size {4 6 12} {
     set other [$block findInst chain_end_clock_${size}_buffer]
     if {$other ne $buffer} {
@@ -419,9 +436,9 @@ if {$tap_buffers} {
     }
   }
   estimate_parasitics -placement
-  puts [format "Chain end latches on %s through %s (%.1f ps) on %s %.1f ps at %.1f um: %.1f ps, target %.1f ps" \
-    [[[$buffer findITerm Y] getNet] getName] [[$buffer getMaster] getName] $delay [$net getName] $arrival $distance \
-    [clock_arrival [[lindex $end_latches 0] getName]/CLK] $end_target]
+  set through [expr {$buffer eq "" ? "directly" : "through [[$buffer getMaster] getName] ([format %.1f $delay] ps)"}]
+  puts [format "Chain end latches %s on %s %.1f ps at %.1f um: %.1f ps, target %.1f ps" \
+    $through [$net getName] $arrival $distance [clock_arrival [[lindex $end_latches 0] getName]/CLK] $end_target]
 }
 
 estimate_parasitics -placement
