@@ -107,6 +107,12 @@ export CTS_BALANCE_OFFSET ?=
 export CTS_GROUP_TAPS ?= 0
 export SKIP_CTS_REPAIR_TIMING = 1
 
+# Global route. The repair after it is skipped: with the two-window partitions
+# OpenROAD's repair_timing crashed there with signal 11 after its 420th move,
+# the same way in three runs (signoff_05), and the ECO round repairs setup and
+# hold on the routed database instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # Final
 # The partitions' layout comes from their own GDS. The stock drop analysis
 # stops on M8 and M9, which have no resistance in the platform, and drop is
