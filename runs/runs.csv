@@ -89,3 +89,5 @@ dbf_partition_bank,dbf_partition,synthesis with two analysis windows and two FFT
 dbf_partition_bank,dbf_partition,placement repair on a trial outline of 155.928 x 130.2 um (registers -0.3 ps),-13.8,-72,12.2,,,8251,62994,dbf_partition_bank.rst
 bank_layout_01,dbf_partition,global route on 155.928 x 130.2 um (registers +26.8 ps; scan_out -5.0 ps),-5.0,-22.8,40.4,0,,8479,64376,bank_layout_01.rst
 bank_layout_01,washita_dbf,global route on 418.392 x 278.910 um (synthesis filter output -5.1 ps),-5.1,-9.0,10.0,0,,,51484,bank_layout_01.rst
+signoff_05,dbf_partition,ECO round routed; sign-off FAIL (scan_out -17.2 ps; VSS drop 0.515% at 83.1 mW; record; goals open),-17.2,,10.0,0,0,8483,63983,signoff_05.rst
+signoff_05,washita_dbf,global route: repair_timing crashed (signal 11) three times; with SKIP_INCREMENTAL_REPAIR no overflow,-25.2,,,0,,,,signoff_05.rst

@@ -68,8 +68,12 @@ Top
 Synthesis, floorplan, placement and the tree ran. At global route the flow's timing repair
 crashed with signal 11 (``Command terminated by signal 11``) after its 420th move, with
 the worst path at -25.2 ps on the synthesis filter's partial sums
-(``u_beam_synth/u_filter/a_low[0][35]``). A second ``make -j1 top-grt`` crashed at the
-same move.
+(``u_beam_synth/u_filter/a_low[0][35]``). ``make -j1 top-grt`` crashed at the same move
+again, and a third time with ``SKIP_LAST_GASP=1``. With ``SKIP_INCREMENTAL_REPAIR=1`` on the
+command line global routing finished in 4 min with no overflow, and the top's
+``config.mk`` now sets it, so that the ECO round repairs on the routed database. The top's
+detailed route was then started by hand in the same folder (``make -j1 top-route``), so
+from the global route on this build is no longer a clean-checkout run of ``5481118``.
 
 A second ``make signoff`` in the same folder, meant to resume at the top's global route,
 ran the partition's ECO round again first, because ``partition-eco`` has no file
