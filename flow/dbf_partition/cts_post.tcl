@@ -69,6 +69,15 @@ proc tap_buffer {name master x y pins trial_net} {
   return [list $buffer $delay]
 }
 
+# Worst clock slew at a group of latches, in ps
+proc latch_clock_slew {latches} {
+  set slew 0.0
+  foreach latch $latches {
+    set slew [expr {max($slew, [get_property [get_pins [$latch getName]/CLK] slew_max])}]
+  }
+  return $slew
+}
+
 # Free-running tree nets: driven by a buffer with no clock gate above it
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -319,8 +328,21 @@ puts [format "Port registers: %d, mean %.1f ps, %d moved, %d gated ones left out
 # beside its port buffer and is clocked 42 ps ahead of the registers, which is
 # safe because it closes on the same edge that launches its data. More lead
 # would take it out of the 47 ps that port registers may stray from the mean.
+# The port budgets count from the mean of every register, not of the port
+# registers, which came 14 ps later on the two-window partition (signoff_06).
+set register_sum 0.0
+set register_count 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm CLK] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]
+      || [string match DLL* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set register_sum [expr {$register_sum + [clock_arrival [$inst getName]/CLK]}]
+  incr register_count
+}
+set register_mean [expr {$register_sum / $register_count}]
 set end_lead 42.0
-set end_target [expr {$port_mean - $end_lead}]
+set end_target [expr {$register_mean - $end_lead}]
 set end_latches {}
 foreach bterm [$block getBTerms] {
   if {![string match {scan_out*} [$bterm getName]]} {
@@ -365,7 +387,7 @@ foreach bterm [$block getBTerms] {
 # 25 ps the two-window partition's latches came 14 ps ahead and the ports
 # missed by 17.2 ps at SS (signoff_05); 40 ps stays inside the 47 ps above.
 if {$tap_buffers} {
-  set end_target [expr {$port_mean - 40.0}]
+  set end_target [expr {$register_mean - 40.0}]
   set sum_x 0
   set sum_y 0
   foreach latch $end_latches {
@@ -390,7 +412,10 @@ if {$tap_buffers} {
   # The six best estimates are tried in place, since the wire to the buffer
   # adds up to 7 ps that the estimate leaves out. Each tree net is also tried
   # without the buffer: on the two-window partition the nearest net that a
-  # buffer can hang from left the latches 26 ps late (signoff_05).
+  # buffer can hang from left the latches 26 ps late (signoff_05). A choice
+  # whose clock slew at the latches tops 40 ps is dropped: a mid-tree net 43 um
+  # away gave them 67.3 ps at TT against the 60 ps limit (signoff_06).
+  set end_slew 40.0
   set best ""
   set best_error 1e9
   foreach choice [lrange [lsort -real -index 0 $choices] 0 5] {
@@ -401,8 +426,9 @@ if {$tap_buffers} {
     [$buffer findITerm A] connect $net
     estimate_parasitics -placement
     set error [expr {abs([clock_arrival [[lindex $end_latches 0] getName]/CLK] - $end_target) + 0.1 * $distance}]
+    set slew [latch_clock_slew $end_latches]
     [$buffer findITerm A] disconnect
-    if {$error < $best_error} {
+    if {$slew <= $end_slew && $error < $best_error} {
       set best $choice
       set best_error $error
     }
@@ -411,10 +437,13 @@ if {$tap_buffers} {
     }
     estimate_parasitics -placement
     set error [expr {abs([clock_arrival [[lindex $end_latches 0] getName]/CLK] - $end_target) + 0.1 * $distance}]
-    if {$error < $best_error} {
+    if {[latch_clock_slew $end_latches] <= $end_slew && $error < $best_error} {
       set best [list $estimate $net "" $arrival 0.0 $distance]
       set best_error $error
     }
+  }
+  if {$best eq ""} {
+    error "cts_post.tcl: no clock for the chain end latches within $end_slew ps of slew"
   }
   lassign $best estimate net buffer arrival delay distance
   if {$buffer eq ""} {
@@ -437,8 +466,9 @@ if {$tap_buffers} {
   }
   estimate_parasitics -placement
   set through [expr {$buffer eq "" ? "directly" : "through [[$buffer getMaster] getName] ([format %.1f $delay] ps)"}]
-  puts [format "Chain end latches %s on %s %.1f ps at %.1f um: %.1f ps, target %.1f ps" \
-    $through [$net getName] $arrival $distance [clock_arrival [[lindex $end_latches 0] getName]/CLK] $end_target]
+  puts [format "Chain end latches %s on %s %.1f ps at %.1f um: %.1f ps, target %.1f ps, register mean %.1f ps, slew %.1f ps" \
+    $through [$net getName] $arrival $distance [clock_arrival [[lindex $end_latches 0] getName]/CLK] $end_target \
+    $register_mean [latch_clock_slew $end_latches]]
 }
 
 estimate_parasitics -placement
