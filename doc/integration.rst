@@ -69,9 +69,10 @@ hand-off netlist and the slow Liberty files, and every SPEF together with the fu
 SDC, and stop on any message of that reading. A copy of the functional SDC with one port
 renamed must fail the same reading.
 
-The views handed over are those of ``signoff_02``. The later ``signoff_03`` passes the
-partition but fails the top on clock slew, so its views are not handed over, nor its
-chain descriptions. ``signoff_02`` is a ``make signoff`` from a clean checkout of
+The views handed over are those of ``signoff_02``, on the RTL before the modified DFT
+banks. The later ``signoff_03`` passes the partition but fails the top on clock slew, so
+its views are not handed over, nor its chain descriptions. ``signoff_06`` writes views of
+the current RTL, but its partition fails sign-off, so they are not handed over either. ``signoff_02`` is a ``make signoff`` from a clean checkout of
 ``b9e0b0e``, whose layout of both levels repeats that of release 1.0
 (``release_1_0``, commit ``1e44d2a``) violation for violation and figure for figure.
 The partition's registers behind its clock pin arrive at 152.6 to 231.0 ps (mean 189.61 ps)

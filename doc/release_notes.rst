@@ -117,9 +117,11 @@ banks that give a beam back as its element's signal with unit weights (38.3 dB a
 fail bit, and the TAP loads its instruction and ``BIST_CTRL`` on the falling ``tck`` edge.
 The partition grows to 63,799 cells and a 155.928 x 130.2 um outline, so the top's die
 grows with it. Sign-off now judges power and IR drop over the window of a band switch
-inside the workload's stream at both levels. No ``make signoff`` has run on this RTL yet,
-and the hand-off views, the chain and BIST descriptions and the records below are of the
-earlier RTL.
+inside the workload's stream at both levels. Its first complete layout is ``signoff_06``
+(commit ``142738c``), whose partition fails sign-off on the chain end latches'
+``scan_out`` timing and clock slew and whose top had not reached sign-off when it was
+recorded. The hand-off views, the chain descriptions and the records below are therefore
+still of the earlier RTL.
 
 The flow options below came after release 1.0. Of those on by default, only
 ``CTS_TAP_BUFFERS`` has been in a ``make signoff`` (``signoff_03``).

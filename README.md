@@ -28,8 +28,8 @@ notes are in [doc/integration.rst](doc/integration.rst). Runs are recorded in
 
 ## Status
 
-Release 1.0 is commit `1e44d2a`. The RTL has changed at both levels since the last
-`make signoff`, in three ways, at commit `93a56e6`:
+Release 1.0 is commit `1e44d2a`. The RTL has changed at both levels since, in three ways,
+at commit `93a56e6`:
 
 - Both filter banks are modified DFT banks: two analysis windows half a block apart, one
   real value a window and subband, and a synthesis bank that is their transpose. With
@@ -42,41 +42,41 @@ Release 1.0 is commit `1e44d2a`. The RTL has changed at both levels since the la
   and Update-DR.
 
 The new banks need a second FFT and twice the analysis products, so the partition
-synthesizes to 63,799 cells, 1.56 times the planned 41,000 (the sign-off's size check,
+synthesizes to 63,983 cells, 1.56 times the planned 41,000 (the sign-off's size check,
 which leaves buffers out, still passes), and takes a 155.928 x 130.2 um outline (20,302
 um²). That is over the outline goals of both levels, which were set from the first banks
-(design review B2; the misses stand in `signoff/pending`). No `make
-signoff` has completed on this RTL yet. A trial layout of both levels to global route
-(`bank_layout_01`) meets timing on the partition's registers with no overflow, and leaves
-the top 5.1 ps short on the synthesis filter's output register, with no overflow either.
-The first `make signoff` of this RTL (`signoff_05`, commit `5481118`) stopped at the top's
-global route, where OpenROAD's timing repair crashed, so the top has no sign-off yet
-(`runs/signoff_05.rst`). Its partition routes clean, and its sign-off passes 24 checks
-and fails on two figures: the eight `scan_out` ports miss by 17.2 ps at SS, and the VSS
-drop is 0.515% against 0.5% at full load with a band switch running (83.1 mW). The tree
-and grid scripts now carry a fix for each, and the top skips the crashing repair; none of
-these has been through a `make signoff` yet.
+(design review B2; the misses stand in `signoff/pending`).
 
-The latest `make signoff` from a clean checkout, on the earlier RTL, is
-`signoff_03` (commit `ce4a5d5`, the first with the partition's memory clock buffers). It
-gives `SIGNOFF PASS dbf_partition` and `SIGNOFF FAIL washita_dbf`, so the top is not
-signed off. The top meets setup and hold in every mode and corner, and flat timing meets
-them too. A later `make signoff` (`signoff_04`, commit `16883a5`) was stopped in the top's
-detailed route, which the pin buffers left at 15 violations; its partition passes sign-off
-and its scan check, at 2.80% of scan wiring. The items still open are these.
+The latest `make signoff` is `signoff_06`, from a clean checkout of commit `142738c` at 13
+threads (`runs/signoff_06.rst`). Its partition routes clean, and the partition's
+sign-off, run on that build with the same command, gives `SIGNOFF FAIL dbf_partition`:
+24 checks pass, and it misses on two items that have one cause. The eight `scan_out`
+ports miss setup by 3.5 ps at SS, and the chain end latches' clock pins see 67.3 ps of
+slew against 60 ps at TT. The tree step hung the latches straight on a mid-tree net and
+aimed them from the port registers' mean, which lies 14 ps after the mean that the port
+budgets count from. The tree script now aims from the mean of every register and keeps
+the latches' clock slew under 40 ps (commit `1f07487`). On `signoff_06`'s placement the
+tree step then puts them 39.5 ps ahead of the mean, against 24.8 ps, with 13.8 ps of slew,
+which should clear both; that change has not been routed yet. The VSS drop at full load
+with a band switch running, which `signoff_05` missed, is now 0.30% at 83.1 mW against
+the partition's 0.5%, and the scan wiring is 2.72%.
 
-| Item | Figure (`signoff_03`) | Cause |
+The top of `signoff_06` routed to 0 violations in 2 h 34 min with no overflow and no
+crash, since timing repair at its global route is now skipped, and its ECO round
+repaired the routed top from -55.1 ps to +1.8 ps in the round's own timing. That round
+was still routing when this status was written, so the top's test-mode round, its
+sign-off, flat timing and the top's own checks have not run on the current RTL, and the
+top has no verdict yet. The top rows below are those of `signoff_03`, on the earlier RTL.
+
+| Item | Figure | Cause |
 |---|---|---|
-| Top clock slew (`clocks`) | 105.3 ps at TT against 60 ps, 11 sinks | two leaf nets of the output reorder buffer's entries 0 and 29 were routed 96 and 108 um for boxes of about 20 x 10 um. The ECO round now splits such leaves (`ECO_CLOCK_DETOUR`, on): 38.5 ps on `signoff_03`'s top (`top_eco_07`), not yet in a `make signoff` |
-| Top `record` | wire 3.7% over the record, 1,500 excepted endpoints against 1,516 | the new partition views; the top's record is renewed once it passes |
-| Slews at the top (`electrical`) | 27 pins at SS, worst 0.83 ns at the test clock mux | `test_mode` and the partition scan pins run unbuffered about 120 to 200 um, and repair skips nets driven by a port or a partition pin. `pin_buffers.tcl` (`TOP_PIN_BUFFERS`) buffers them, but in `signoff_04` detailed routing stalled at 15 violations (of 30 after the fifth pass, ten lay on its spaced scan nets at a partition corner), so it is off |
-| Top `drc` | `tool:` row, 2,506 `M4.W.3` on supply via pads | the command takes the memories inside the partition's GDS without their pins; the partition's own drc passes and `make partition-memory-vias` stands in |
-| Flat clock skew | 124.6 ps at SS against 100 ps (66.2 ps at FF) | the four partitions' clock pins hang on unequal leaves, so their register means lie 36.6 ps apart. The ECO round can buffer and balance them (`ECO_PARTITION_BALANCE`, off): 94.7 ps at SS and 64.8 ps at FF on `signoff_03`'s top, but a west port register then broke port skew, and the variant that kept it made two partitions 45 ps late (`top_eco_07`) |
-| Scan wiring | partition 3.32%, top 6.74% against 3% | partition: fixed by `SCAN_REORDER`, now on: 2.80% on `signoff_04`'s partition, whose make was stopped in the top's route. Top: the 64 crossing links from the south ports to the partitions' scan pins are 3.8% alone, so the plan's pin edges put 3% out of reach |
-
-The top's scan figure is the check as it is now: it counts the 32 partition `scan_out`
-nets to the retiming flops, which the check of `signoff_03` took as functional wire
-(4.91%).
+| Partition `scan_out` setup (`slack`) | -3.5 ps at SS, 6 of 115 outputs (`signoff_06`) | chain end latches 15 ps ahead of the mean; tree script changed, not yet routed |
+| Partition clock slew (`clocks`) | 67.3 ps at TT at 8 latch clock pins (`signoff_06`) | the same latches on a mid-tree net 43 um away |
+| Outline goals (`goals`) | partition 20,302 um² against 15,000, top 116,694 um² against 88,000 | the goals are the first banks' routed outlines; the banks that reconstruct need the area (design review B2) |
+| Records (`record`) | every size figure of both levels moved with the new banks | renewed once a level passes |
+| Top clock slew, slews, drc | see `signoff/pending` (`signoff_03`, earlier RTL) | not yet measured on the current RTL |
+| Flat clock skew | 124.6 ps at SS against 100 ps (`signoff_03`, earlier RTL) | the four partitions' clock pins hang on unequal leaves |
+| Top scan wiring | 6.74% against 3% (`signoff_03`, earlier RTL) | the 64 crossing links from the south ports are 3.8% alone |
 
 The drc row is open because the command cannot judge the nested memories: all 2,506
 `M4.W.3` markers of `signoff_03` (and the 2,956 of `signoff_01`) were traced by `make
@@ -84,38 +84,43 @@ top-drc-trace` to supply via pads on the partitions' memory pins, in all four in
 over every memory type, and `make partition-memory-vias` finds all 4,244 such pads inside a
 memory supply pin.
 
+No script or patch of an earlier ECO was dropped with the new layout: every ECO step of
+the earlier runs (`ECO_CLOCK_DETOUR`, `ECO_PARTITION_BALANCE`, `pin_buffers.tcl`) is still
+part of the flow, on or off as the release notes list.
+
 The RTL was frozen at commit `b177200`. A later RTL change needs a reason from a report, a
 review or a failing test, as the three above had, and CI holds line and branch coverage at
 90% at both levels.
 The retiming flops at the scan outputs are inserted by the flow, not the RTL.
 
 The figures below come from `signoff_03` (commit `ce4a5d5`, `make signoff` from a clean
-checkout, 5 h 25 min at 12 threads) on the earlier RTL, except in the rows that name the
-current RTL, whose figures come from the benches and synthesis of commit `93a56e6`. Run
-rows are in `runs/runs.csv` and the record is `runs/signoff_03.rst`.
+checkout, 5 h 25 min at 12 threads) on the earlier RTL, except where a row names the
+current RTL. Those figures come from `signoff_06` (the partition's sign-off and scan check
+on that run's build) or from the benches of commit `93a56e6`. Run rows are in
+`runs/runs.csv` and the records are `runs/signoff_03.rst` and `runs/signoff_06.rst`.
 
 | Target | Specification | Measured (`signoff_03`, or current RTL where named) | Check |
 |---|---|---|---|
-| Core clock at SS with OCV | 941 ps | partition +9.2 ps, top +1.1 ps, in every mode | sign-off `slack` |
-| Hold at SS and FF | met | partition +10.1 ps, top +6.3 ps, in every mode; flat timing met in every mode (+1.9 ps at FF) | sign-off `slack`, `make flat-timing` |
+| Core clock at SS with OCV | 941 ps | partition +9.2 ps, top +1.1 ps, in every mode; current RTL: partition register paths met, `scan_out` -3.5 ps in `func` and `bist` (miss) | sign-off `slack` |
+| Hold at SS and FF | met | partition +10.1 ps, top +6.3 ps, in every mode; flat timing met in every mode (+1.9 ps at FF); current RTL: partition +9.8 ps | sign-off `slack`, `make flat-timing` |
 | Other clocks and modes | `hclk` 250 MHz, `tck` 50 MHz, shift and capture at 100 MHz, BIST at core speed | met in `func`, `shift`, `capture` and `bist` at SS, TT and FF | sign-off `slack`, `sdc` |
-| I/O budgets and port skew | west 375 ps, east 425 ps, AHB 2.0 ns, south 40% | met at both levels | sign-off `clocks` |
-| Slew, capacitance, fanout | met | partition met; top 27 pins over the slew limit at SS, worst 0.83 ns at the test clock mux (open) | sign-off `electrical` |
+| I/O budgets and port skew | west 375 ps, east 425 ps, AHB 2.0 ns, south 40% | met at both levels; current RTL: partition port skew met, clock slew 67.3 ps at TT at the chain end latches (miss) | sign-off `clocks` |
+| Slew, capacitance, fanout | met | partition met (current RTL too); top 27 pins over the slew limit at SS, worst 0.83 ns at the test clock mux (open) | sign-off `electrical` |
 | Beam with unit weights | its element's signal, error 30 dB down for white noise | current RTL: 38.5, 39.3 and 39.4 dB at `TAPS` 3, 4 and 5 in the bench (300 rms; the model gives 38.3, 39.4 and 39.5 on its own noise), against 8.5 dB with the first banks | bench `test=reconstruct`, `make model-test` |
 | Throughput | 500 samples per 1,000 cycles | 500 (current RTL too) | bench `test=workload` |
 | Band switch | within 330 cycles | 328 by design; current RTL: 327 at worst with the command swept over all 64 phases of the frame | bench `test=band_switch` |
 | BIST of all 28 macros | under 40,000 cycles, passing on the final netlist | 2,644 cycles, passes in gate-level simulation, sequence as described; current RTL: 2,632 cycles on the RTL | sign-off `gatesim`, `make bist-sequence` |
-| Cells at `TAPS` 3 | partition 41,000, top 38,000 | partition 40,904 synthesized, 40,952 placed; top 37,049 synthesized, 42,573 placed; current RTL: partition 63,983 synthesized (size check passes), top 45,554 | sign-off `design`, `size`, `placement` |
+| Cells at `TAPS` 3 | partition 41,000, top 38,000 | partition 40,904 synthesized, 40,952 placed; top 37,049 synthesized, 42,573 placed; current RTL: partition 63,983 synthesized, 64,420 placed (size check passes), top 45,552 synthesized | sign-off `design`, `size`, `placement` |
 | SLVT share | at most 28% | partition 16.5%, top 3.0% | `make targets-top` |
-| Partition floorplan | 1.2:1 at 54%, M6, die at most 15,000 um² | 132.936 x 110.760 um (14,724 um²), 54.2%; current RTL: 155.928 x 130.2 um (20,302 um², over the goal), 54.1% routed (`signoff_05`) | `make partition-targets`, sign-off `goals` |
+| Partition floorplan | 1.2:1 at 54%, M6, die at most 15,000 um² | 132.936 x 110.760 um (14,724 um²), 54.2%; current RTL: 155.928 x 130.2 um (20,302 um², over the goal), 54.0% routed (`signoff_06`) | `make partition-targets`, sign-off `goals` |
 | Top floorplan | 1.5:1, channels under 12 um, M7, die at most 88,000 um² | 360.072 x 240.030 um (86,428 um²), channels of 9.91 to 10 um, nothing routed above M7 | `make targets-top`, sign-off `goals` |
 | M8 and M9 | power only | no signal above M7 | `make targets-top` |
 | Clock insertion, flat | 595 ps | 485.9 ps at SS, 319.2 ps at FF | `make flat-timing` |
 | Clock skew, flat | 100 ps | 124.6 ps at SS (miss), 66.2 ps at FF | `make flat-timing` |
-| IR drop | 3% at 1.25 times full load with a band switch running, shared: top 1.9%, partition 0.5% at that load | partition 0.26% (VDD), 0.30% (VSS); top 1.23% (VDD), 1.67% (VSS), at the power of the whole workload run, whose data path idles for 90% of it. Sign-off now takes the power over the band switch's broadcast inside the stream (`broadcast_start_ns` to `broadcast_end_ns` of `test=workload`); the partition of `signoff_05` reads 0.515% on VSS (miss) at 83.1 mW, VDD within its share; the top has not been judged that way yet | sign-off `power`, `ir` |
-| Scan chains | 8 a level, at most 1,000 flops, within 5% | partition 8 of 495 and 496 with 75 lockup latches, top 8 of 651 and 652 with 976; shift simulation passes on all 40 chains; current RTL: partition 8 of 712 to 732 with 71 lockup latches (`signoff_05`) | `make scan-partition scan-top` |
-| Scan wiring | under 3% of signal wire | partition 3.32%, top 4.91% as checked then, 6.74% as checked now (misses); partition 2.80% with `SCAN_REORDER` (`dbf_partition_scan_01`), 2.76% on the current RTL (`signoff_05`) | same |
-| Hold buffers | counted | top 163, 715, 96, 54 and 234 (placement, tree, global route, ECO, test-mode round); partition 213 at the tree and 12 in the ECO round | flow logs |
+| IR drop | 3% at 1.25 times full load with a band switch running, shared: top 1.9%, partition 0.5% at that load | partition 0.26% (VDD), 0.30% (VSS); top 1.23% (VDD), 1.67% (VSS), at the power of the whole workload run, whose data path idles for 90% of it. Sign-off now takes the power over the band switch's broadcast inside the stream (`broadcast_start_ns` to `broadcast_end_ns` of `test=workload`); on the current RTL the partition reads 0.27% (VDD) and 0.30% (VSS) at 83.1 mW (`signoff_06`); the top has not been judged that way yet | sign-off `power`, `ir` |
+| Scan chains | 8 a level, at most 1,000 flops, within 5% | partition 8 of 495 and 496 with 75 lockup latches, top 8 of 651 and 652 with 976; shift simulation passes on all 40 chains; current RTL: partition 8 of 713 to 732 with 65 lockup latches, shift simulation passes (`signoff_06`) | `make scan-partition scan-top` |
+| Scan wiring | under 3% of signal wire | partition 3.32%, top 4.91% as checked then, 6.74% as checked now (misses); partition 2.80% with `SCAN_REORDER` (`dbf_partition_scan_01`), 2.72% on the current RTL (`signoff_06`) | same |
+| Hold buffers | counted | top 163, 715, 96, 54 and 234 (placement, tree, global route, ECO, test-mode round); partition 213 at the tree and 12 in the ECO round; current RTL (`signoff_06`): top 163 and 1,411 (placement, tree), partition 51 in the ECO round | flow logs |
 | Mutants | 85% of 30, 70% of 20 control | current RTL: partition 96.7% and 90%, top 96.7% and 85% | sign-off `mutants` |
 | Coverage | 90% of lines and branches | current RTL: partition 99.6% and 99.5%, top 99.3% and 99.2% (the design's own bench) | sign-off `coverage` |
 
