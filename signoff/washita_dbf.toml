@@ -159,5 +159,5 @@ reason = "scan flops are swapped in at the floorplan and stitched in placement o
 workload = "test=workload"
 from_ns = "broadcast_start_ns"
 to_ns = "broadcast_end_ns"
-sources.VDD = [["M9", 12.240, 14.000], ["M9", 12.240, 20.000], ["M9", 12.240, 26.000], ["M9", 17.520, 14.000], ["M9", 17.520, 20.000], ["M9", 17.520, 26.000], ["M9", 22.800, 14.000], ["M9", 22.800, 20.000], ["M9", 22.800, 26.000], ["M9", 12.240, 64.000], ["M9", 12.240, 70.000], ["M9", 12.240, 76.000], ["M9", 17.520, 64.000], ["M9", 17.520, 70.000], ["M9", 17.520, 76.000], ["M9", 22.800, 64.000], ["M9", 22.800, 70.000], ["M9", 22.800, 76.000], ["M9", 12.240, 114.000], ["M9", 12.240, 120.000], ["M9", 12.240, 126.000], ["M9", 17.520, 114.000], ["M9", 17.520, 120.000], ["M9", 17.520, 126.000], ["M9", 22.800, 114.000], ["M9", 22.800, 120.000], ["M9", 22.800, 126.000], ["M9", 12.240, 164.000], ["M9", 12.240, 170.000], ["M9", 12.240, 176.000], ["M9", 17.520, 164.000], ["M9", 17.520, 170.000], ["M9", 17.520, 176.000], ["M9", 22.800, 164.000], ["M9", 22.800, 170.000], ["M9", 22.800, 176.000], ["M9", 12.240, 214.000], ["M9", 12.240, 220.000], ["M9", 12.240, 226.000], ["M9", 17.520, 214.000], ["M9", 17.520, 220.000], ["M9", 17.520, 226.000], ["M9", 22.800, 214.000], ["M9", 22.800, 220.000], ["M9", 22.800, 226.000], ["M9", 62.240, 14.000], ["M9", 62.240, 20.000], ["M9", 62.240, 26.000], ["M9", 67.520, 14.000], ["M9", 67.520, 20.000], ["M9", 67.520, 26.000], ["M9", 72.800, 14.000], ["M9", 72.800, 20.000], ["M9", 72.800, 26.000], ["M9", 62.240, 64.000], ["M9", 62.240, 70.000], ["M9", 62.240, 76.000], ["M9", 67.520, 64.000], ["M9", 67.520, 70.000], ["M9", 67.520, 76.000], ["M9", 72.800, 64.000], ["M9", 72.800, 70.000], ["M9", 72.800, 76.000], ["M9", 62.240, 114.000], ["M9", 62.240, 120.000], ["M9", 62.240, 126.000], ["M9", 67.520, 114.000], ["M9", 67.520, 120.000], ["M9", 67.520, 126.000], ["M9", 72.800, 114.000], ["M9", 72.800, 120.000], ["M9", 72.800, 126.000], ["M9", 62.240, 164.000], ["M9", 62.240, 170.000], ["M9", 62.240, 176.000], ["M9", 67.520, 164.000], ["M9", 67.520, 170.000], ["M9", 67.520, 176.000], ["M9", 72.800, 164.000], ["M9", 72.800, 170.000], ["M9", 72.800, 176.000], ["M9", 62.240, 214.000], ["M9", 62.240, 220.000], ["M9", 62.240, 226.000], ["M9", 67.520, 214.000], ["M9", 67.520, 220.000], ["M9", 67.520, 226.000], ["M9", 72.800, 214.000], ["M9", 72.800, 220.000], ["M9", 72.800, 226.000], ["M9", 112.240, 14.000], ["M9", 112.240, 20.000], ["M9", 112.240, 26.000], ["M9", 117.520, 14.000], ["M9", 117.520, 20.000], ["M9", 117.520, 26.000], ["M9", 122.800, 14.000], ["M9", 122.800, 20.000], ["M9", 122.800, 26.000], ["M9", 112.240, 64.000], ["M9", 112.240, 70.000], ["M9", 112.240, 76.000], ["M9", 117.520, 64.000], ["M9", 117.520, 70.000], ["M9", 117.520, 76.000], ["M9", 122.800, 64.000], ["M9", 122.800, 70.000], ["M9", 122.800, 76.000], ["M9", 112.240, 114.000], ["M9", 112.240, 120.000], ["M9", 112.240, 126.000], ["M9", 117.520, 114.000], ["M9", 117.520, 120.000], ["M9", 117.520, 126.000], ["M9", 122.800, 114.000], ["M9", 122.800, 120.000], ["M9", 122.800, 126.000], ["M9", 112.240, 164.000], ["M9", 112.240, 170.000], ["M9", 112.240, 176.000], ["M9", 117.520, 164.000], ["M9", 117.520, 170.000], ["M9", 117.520, 176.000], ["M9", 122.800, 164.000], ["M9", 122.800, 170.000], ["M9", 122.800, 176.000], ["M9", 112.240, 214.000], ["M9", 112.240, 220.000], ["M9", 112.240, 226.000], ["M9", 117.520, 214.000], ["M9", 117.520, 220.000], ["M9", 117.520, 226.000], ["M9", 122.800, 214.000], ["M9", 122.800, 220.000], ["M9", 122.800, 226.000], ["M9", 162.240, 14.000], ["M9", 162.240, 20.000], ["M9", 162.240, 26.000], ["M9", 167.520, 14.000], ["M9", 167.520, 20.000], ["M9", 167.520, 26.000], ["M9", 172.800, 14.000], ["M9", 172.800, 20.000], ["M9", 172.800, 26.000], ["M9", 162.240, 64.000], ["M9", 162.240, 70.000], ["M9", 162.240, 76.000], ["M9", 167.520, 64.000], ["M9", 167.520, 70.000], ["M9", 167.520, 76.000], ["M9", 172.800, 64.000], ["M9", 172.800, 70.000], ["M9", 172.800, 76.000], ["M9", 162.240, 114.000], ["M9", 162.240, 120.000], ["M9", 162.240, 126.000], ["M9", 167.520, 114.000], ["M9", 167.520, 120.000], ["M9", 167.520, 126.000], ["M9", 172.800, 114.000], ["M9", 172.800, 120.000], ["M9", 172.800, 126.000], ["M9", 162.240, 164.000], ["M9", 162.240, 170.000], ["M9", 162.240, 176.000], ["M9", 167.520, 164.000], ["M9", 167.520, 170.000], ["M9", 167.520, 176.000], ["M9", 172.800, 164.000], ["M9", 172.800, 170.000], ["M9", 172.800, 176.000], ["M9", 162.240, 214.000], ["M9", 162.240, 220.000], ["M9", 162.240, 226.000], ["M9", 167.520, 214.000], ["M9", 167.520, 220.000], ["M9", 167.520, 226.000], ["M9", 172.800, 214.000], ["M9", 172.800, 220.000], ["M9", 172.800, 226.000], ["M9", 212.240, 14.000], ["M9", 212.240, 20.000], ["M9", 212.240, 26.000], ["M9", 217.520, 14.000], ["M9", 217.520, 20.000], ["M9", 217.520, 26.000], ["M9", 222.800, 14.000], ["M9", 222.800, 20.000], ["M9", 222.800, 26.000], ["M9", 212.240, 64.000], ["M9", 212.240, 70.000], ["M9", 212.240, 76.000], ["M9", 217.520, 64.000], ["M9", 217.520, 70.000], ["M9", 217.520, 76.000], ["M9", 222.800, 64.000], ["M9", 222.800, 70.000], ["M9", 222.800, 76.000], ["M9", 212.240, 114.000], ["M9", 212.240, 120.000], ["M9", 212.240, 126.000], ["M9", 217.520, 114.000], ["M9", 217.520, 120.000], ["M9", 217.520, 126.000], ["M9", 222.800, 114.000], ["M9", 222.800, 120.000], ["M9", 222.800, 126.000], ["M9", 212.240, 164.000], ["M9", 212.240, 170.000], ["M9", 212.240, 176.000], ["M9", 217.520, 164.000], ["M9", 217.520, 170.000], ["M9", 217.520, 176.000], ["M9", 222.800, 164.000], ["M9", 222.800, 170.000], ["M9", 222.800, 176.000], ["M9", 212.240, 214.000], ["M9", 212.240, 220.000], ["M9", 212.240, 226.000], ["M9", 217.520, 214.000], ["M9", 217.520, 220.000], ["M9", 217.520, 226.000], ["M9", 222.800, 214.000], ["M9", 222.800, 220.000], ["M9", 222.800, 226.000], ["M9", 262.240, 14.000], ["M9", 262.240, 20.000], ["M9", 262.240, 26.000], ["M9", 267.520, 14.000], ["M9", 267.520, 20.000], ["M9", 267.520, 26.000], ["M9", 272.800, 14.000], ["M9", 272.800, 20.000], ["M9", 272.800, 26.000], ["M9", 262.240, 64.000], ["M9", 262.240, 70.000], ["M9", 262.240, 76.000], ["M9", 267.520, 64.000], ["M9", 267.520, 70.000], ["M9", 267.520, 76.000], ["M9", 272.800, 64.000], ["M9", 272.800, 70.000], ["M9", 272.800, 76.000], ["M9", 262.240, 114.000], ["M9", 262.240, 120.000], ["M9", 262.240, 126.000], ["M9", 267.520, 114.000], ["M9", 267.520, 120.000], ["M9", 267.520, 126.000], ["M9", 272.800, 114.000], ["M9", 272.800, 120.000], ["M9", 272.800, 126.000], ["M9", 262.240, 164.000], ["M9", 262.240, 170.000], ["M9", 262.240, 176.000], ["M9", 267.520, 164.000], ["M9", 267.520, 170.000], ["M9", 267.520, 176.000], ["M9", 272.800, 164.000], ["M9", 272.800, 170.000], ["M9", 272.800, 176.000], ["M9", 262.240, 214.000], ["M9", 262.240, 220.000], ["M9", 262.240, 226.000], ["M9", 267.520, 214.000], ["M9", 267.520, 220.000], ["M9", 267.520, 226.000], ["M9", 272.800, 214.000], ["M9", 272.800, 220.000], ["M9", 272.800, 226.000], ["M9", 312.240, 14.000], ["M9", 312.240, 20.000], ["M9", 312.240, 26.000], ["M9", 317.520, 14.000], ["M9", 317.520, 20.000], ["M9", 317.520, 26.000], ["M9", 322.800, 14.000], ["M9", 322.800, 20.000], ["M9", 322.800, 26.000], ["M9", 312.240, 64.000], ["M9", 312.240, 70.000], ["M9", 312.240, 76.000], ["M9", 317.520, 64.000], ["M9", 317.520, 70.000], ["M9", 317.520, 76.000], ["M9", 322.800, 64.000], ["M9", 322.800, 70.000], ["M9", 322.800, 76.000], ["M9", 312.240, 114.000], ["M9", 312.240, 120.000], ["M9", 312.240, 126.000], ["M9", 317.520, 114.000], ["M9", 317.520, 120.000], ["M9", 317.520, 126.000], ["M9", 322.800, 114.000], ["M9", 322.800, 120.000], ["M9", 322.800, 126.000], ["M9", 312.240, 164.000], ["M9", 312.240, 170.000], ["M9", 312.240, 176.000], ["M9", 317.520, 164.000], ["M9", 317.520, 170.000], ["M9", 317.520, 176.000], ["M9", 322.800, 164.000], ["M9", 322.800, 170.000], ["M9", 322.800, 176.000], ["M9", 312.240, 214.000], ["M9", 312.240, 220.000], ["M9", 312.240, 226.000], ["M9", 317.520, 214.000], ["M9", 317.520, 220.000], ["M9", 317.520, 226.000], ["M9", 322.800, 214.000], ["M9", 322.800, 220.000], ["M9", 322.800, 226.000]]
-sources.VSS = [["M9", 37.240, 39.000], ["M9", 37.240, 45.000], ["M9", 37.240, 51.000], ["M9", 42.520, 39.000], ["M9", 42.520, 45.000], ["M9", 42.520, 51.000], ["M9", 47.800, 39.000], ["M9", 47.800, 45.000], ["M9", 47.800, 51.000], ["M9", 37.240, 89.000], ["M9", 37.240, 95.000], ["M9", 37.240, 101.000], ["M9", 42.520, 89.000], ["M9", 42.520, 95.000], ["M9", 42.520, 101.000], ["M9", 47.800, 89.000], ["M9", 47.800, 95.000], ["M9", 47.800, 101.000], ["M9", 37.240, 139.000], ["M9", 37.240, 145.000], ["M9", 37.240, 151.000], ["M9", 42.520, 139.000], ["M9", 42.520, 145.000], ["M9", 42.520, 151.000], ["M9", 47.800, 139.000], ["M9", 47.800, 145.000], ["M9", 47.800, 151.000], ["M9", 37.240, 189.000], ["M9", 37.240, 195.000], ["M9", 37.240, 201.000], ["M9", 42.520, 189.000], ["M9", 42.520, 195.000], ["M9", 42.520, 201.000], ["M9", 47.800, 189.000], ["M9", 47.800, 195.000], ["M9", 47.800, 201.000], ["M9", 87.240, 39.000], ["M9", 87.240, 45.000], ["M9", 87.240, 51.000], ["M9", 92.520, 39.000], ["M9", 92.520, 45.000], ["M9", 92.520, 51.000], ["M9", 97.800, 39.000], ["M9", 97.800, 45.000], ["M9", 97.800, 51.000], ["M9", 87.240, 89.000], ["M9", 87.240, 95.000], ["M9", 87.240, 101.000], ["M9", 92.520, 89.000], ["M9", 92.520, 95.000], ["M9", 92.520, 101.000], ["M9", 97.800, 89.000], ["M9", 97.800, 95.000], ["M9", 97.800, 101.000], ["M9", 87.240, 139.000], ["M9", 87.240, 145.000], ["M9", 87.240, 151.000], ["M9", 92.520, 139.000], ["M9", 92.520, 145.000], ["M9", 92.520, 151.000], ["M9", 97.800, 139.000], ["M9", 97.800, 145.000], ["M9", 97.800, 151.000], ["M9", 87.240, 189.000], ["M9", 87.240, 195.000], ["M9", 87.240, 201.000], ["M9", 92.520, 189.000], ["M9", 92.520, 195.000], ["M9", 92.520, 201.000], ["M9", 97.800, 189.000], ["M9", 97.800, 195.000], ["M9", 97.800, 201.000], ["M9", 137.240, 39.000], ["M9", 137.240, 45.000], ["M9", 137.240, 51.000], ["M9", 142.520, 39.000], ["M9", 142.520, 45.000], ["M9", 142.520, 51.000], ["M9", 147.800, 39.000], ["M9", 147.800, 45.000], ["M9", 147.800, 51.000], ["M9", 137.240, 89.000], ["M9", 137.240, 95.000], ["M9", 137.240, 101.000], ["M9", 142.520, 89.000], ["M9", 142.520, 95.000], ["M9", 142.520, 101.000], ["M9", 147.800, 89.000], ["M9", 147.800, 95.000], ["M9", 147.800, 101.000], ["M9", 137.240, 139.000], ["M9", 137.240, 145.000], ["M9", 137.240, 151.000], ["M9", 142.520, 139.000], ["M9", 142.520, 145.000], ["M9", 142.520, 151.000], ["M9", 147.800, 139.000], ["M9", 147.800, 145.000], ["M9", 147.800, 151.000], ["M9", 137.240, 189.000], ["M9", 137.240, 195.000], ["M9", 137.240, 201.000], ["M9", 142.520, 189.000], ["M9", 142.520, 195.000], ["M9", 142.520, 201.000], ["M9", 147.800, 189.000], ["M9", 147.800, 195.000], ["M9", 147.800, 201.000], ["M9", 187.240, 39.000], ["M9", 187.240, 45.000], ["M9", 187.240, 51.000], ["M9", 192.520, 39.000], ["M9", 192.520, 45.000], ["M9", 192.520, 51.000], ["M9", 197.800, 39.000], ["M9", 197.800, 45.000], ["M9", 197.800, 51.000], ["M9", 187.240, 89.000], ["M9", 187.240, 95.000], ["M9", 187.240, 101.000], ["M9", 192.520, 89.000], ["M9", 192.520, 95.000], ["M9", 192.520, 101.000], ["M9", 197.800, 89.000], ["M9", 197.800, 95.000], ["M9", 197.800, 101.000], ["M9", 187.240, 139.000], ["M9", 187.240, 145.000], ["M9", 187.240, 151.000], ["M9", 192.520, 139.000], ["M9", 192.520, 145.000], ["M9", 192.520, 151.000], ["M9", 197.800, 139.000], ["M9", 197.800, 145.000], ["M9", 197.800, 151.000], ["M9", 187.240, 189.000], ["M9", 187.240, 195.000], ["M9", 187.240, 201.000], ["M9", 192.520, 189.000], ["M9", 192.520, 195.000], ["M9", 192.520, 201.000], ["M9", 197.800, 189.000], ["M9", 197.800, 195.000], ["M9", 197.800, 201.000], ["M9", 237.240, 39.000], ["M9", 237.240, 45.000], ["M9", 237.240, 51.000], ["M9", 242.520, 39.000], ["M9", 242.520, 45.000], ["M9", 242.520, 51.000], ["M9", 247.800, 39.000], ["M9", 247.800, 45.000], ["M9", 247.800, 51.000], ["M9", 237.240, 89.000], ["M9", 237.240, 95.000], ["M9", 237.240, 101.000], ["M9", 242.520, 89.000], ["M9", 242.520, 95.000], ["M9", 242.520, 101.000], ["M9", 247.800, 89.000], ["M9", 247.800, 95.000], ["M9", 247.800, 101.000], ["M9", 237.240, 139.000], ["M9", 237.240, 145.000], ["M9", 237.240, 151.000], ["M9", 242.520, 139.000], ["M9", 242.520, 145.000], ["M9", 242.520, 151.000], ["M9", 247.800, 139.000], ["M9", 247.800, 145.000], ["M9", 247.800, 151.000], ["M9", 237.240, 189.000], ["M9", 237.240, 195.000], ["M9", 237.240, 201.000], ["M9", 242.520, 189.000], ["M9", 242.520, 195.000], ["M9", 242.520, 201.000], ["M9", 247.800, 189.000], ["M9", 247.800, 195.000], ["M9", 247.800, 201.000], ["M9", 287.240, 39.000], ["M9", 287.240, 45.000], ["M9", 287.240, 51.000], ["M9", 292.520, 39.000], ["M9", 292.520, 45.000], ["M9", 292.520, 51.000], ["M9", 297.800, 39.000], ["M9", 297.800, 45.000], ["M9", 297.800, 51.000], ["M9", 287.240, 89.000], ["M9", 287.240, 95.000], ["M9", 287.240, 101.000], ["M9", 292.520, 89.000], ["M9", 292.520, 95.000], ["M9", 292.520, 101.000], ["M9", 297.800, 89.000], ["M9", 297.800, 95.000], ["M9", 297.800, 101.000], ["M9", 287.240, 139.000], ["M9", 287.240, 145.000], ["M9", 287.240, 151.000], ["M9", 292.520, 139.000], ["M9", 292.520, 145.000], ["M9", 292.520, 151.000], ["M9", 297.800, 139.000], ["M9", 297.800, 145.000], ["M9", 297.800, 151.000], ["M9", 287.240, 189.000], ["M9", 287.240, 195.000], ["M9", 287.240, 201.000], ["M9", 292.520, 189.000], ["M9", 292.520, 195.000], ["M9", 292.520, 201.000], ["M9", 297.800, 189.000], ["M9", 297.800, 195.000], ["M9", 297.800, 201.000], ["M9", 337.240, 39.000], ["M9", 337.240, 45.000], ["M9", 337.240, 51.000], ["M9", 342.520, 39.000], ["M9", 342.520, 45.000], ["M9", 342.520, 51.000], ["M9", 347.800, 39.000], ["M9", 347.800, 45.000], ["M9", 347.800, 51.000], ["M9", 337.240, 89.000], ["M9", 337.240, 95.000], ["M9", 337.240, 101.000], ["M9", 342.520, 89.000], ["M9", 342.520, 95.000], ["M9", 342.520, 101.000], ["M9", 347.800, 89.000], ["M9", 347.800, 95.000], ["M9", 347.800, 101.000], ["M9", 337.240, 139.000], ["M9", 337.240, 145.000], ["M9", 337.240, 151.000], ["M9", 342.520, 139.000], ["M9", 342.520, 145.000], ["M9", 342.520, 151.000], ["M9", 347.800, 139.000], ["M9", 347.800, 145.000], ["M9", 347.800, 151.000], ["M9", 337.240, 189.000], ["M9", 337.240, 195.000], ["M9", 337.240, 201.000], ["M9", 342.520, 189.000], ["M9", 342.520, 195.000], ["M9", 342.520, 201.000], ["M9", 347.800, 189.000], ["M9", 347.800, 195.000], ["M9", 347.800, 201.000]]
+sources.VDD = [["M9", 3.920, 8.480], ["M9", 3.920, 14.480], ["M9", 3.920, 20.480], ["M9", 9.200, 8.480], ["M9", 9.200, 14.480], ["M9", 9.200, 20.480], ["M9", 14.480, 8.480], ["M9", 14.480, 14.480], ["M9", 14.480, 20.480], ["M9", 3.920, 58.480], ["M9", 3.920, 64.480], ["M9", 3.920, 70.480], ["M9", 9.200, 58.480], ["M9", 9.200, 64.480], ["M9", 9.200, 70.480], ["M9", 14.480, 58.480], ["M9", 14.480, 64.480], ["M9", 14.480, 70.480], ["M9", 3.920, 108.480], ["M9", 3.920, 114.480], ["M9", 3.920, 120.480], ["M9", 9.200, 108.480], ["M9", 9.200, 114.480], ["M9", 9.200, 120.480], ["M9", 14.480, 108.480], ["M9", 14.480, 114.480], ["M9", 14.480, 120.480], ["M9", 3.920, 158.480], ["M9", 3.920, 164.480], ["M9", 3.920, 170.480], ["M9", 9.200, 158.480], ["M9", 9.200, 164.480], ["M9", 9.200, 170.480], ["M9", 14.480, 158.480], ["M9", 14.480, 164.480], ["M9", 14.480, 170.480], ["M9", 3.920, 208.480], ["M9", 3.920, 214.480], ["M9", 3.920, 220.480], ["M9", 9.200, 208.480], ["M9", 9.200, 214.480], ["M9", 9.200, 220.480], ["M9", 14.480, 208.480], ["M9", 14.480, 214.480], ["M9", 14.480, 220.480], ["M9", 3.920, 258.480], ["M9", 3.920, 264.480], ["M9", 3.920, 270.480], ["M9", 9.200, 258.480], ["M9", 9.200, 264.480], ["M9", 9.200, 270.480], ["M9", 14.480, 258.480], ["M9", 14.480, 264.480], ["M9", 14.480, 270.480], ["M9", 53.920, 8.480], ["M9", 53.920, 14.480], ["M9", 53.920, 20.480], ["M9", 59.200, 8.480], ["M9", 59.200, 14.480], ["M9", 59.200, 20.480], ["M9", 64.480, 8.480], ["M9", 64.480, 14.480], ["M9", 64.480, 20.480], ["M9", 53.920, 58.480], ["M9", 53.920, 64.480], ["M9", 53.920, 70.480], ["M9", 59.200, 58.480], ["M9", 59.200, 64.480], ["M9", 59.200, 70.480], ["M9", 64.480, 58.480], ["M9", 64.480, 64.480], ["M9", 64.480, 70.480], ["M9", 53.920, 108.480], ["M9", 53.920, 114.480], ["M9", 53.920, 120.480], ["M9", 59.200, 108.480], ["M9", 59.200, 114.480], ["M9", 59.200, 120.480], ["M9", 64.480, 108.480], ["M9", 64.480, 114.480], ["M9", 64.480, 120.480], ["M9", 53.920, 158.480], ["M9", 53.920, 164.480], ["M9", 53.920, 170.480], ["M9", 59.200, 158.480], ["M9", 59.200, 164.480], ["M9", 59.200, 170.480], ["M9", 64.480, 158.480], ["M9", 64.480, 164.480], ["M9", 64.480, 170.480], ["M9", 53.920, 208.480], ["M9", 53.920, 214.480], ["M9", 53.920, 220.480], ["M9", 59.200, 208.480], ["M9", 59.200, 214.480], ["M9", 59.200, 220.480], ["M9", 64.480, 208.480], ["M9", 64.480, 214.480], ["M9", 64.480, 220.480], ["M9", 53.920, 258.480], ["M9", 53.920, 264.480], ["M9", 53.920, 270.480], ["M9", 59.200, 258.480], ["M9", 59.200, 264.480], ["M9", 59.200, 270.480], ["M9", 64.480, 258.480], ["M9", 64.480, 264.480], ["M9", 64.480, 270.480], ["M9", 103.920, 8.480], ["M9", 103.920, 14.480], ["M9", 103.920, 20.480], ["M9", 109.200, 8.480], ["M9", 109.200, 14.480], ["M9", 109.200, 20.480], ["M9", 114.480, 8.480], ["M9", 114.480, 14.480], ["M9", 114.480, 20.480], ["M9", 103.920, 58.480], ["M9", 103.920, 64.480], ["M9", 103.920, 70.480], ["M9", 109.200, 58.480], ["M9", 109.200, 64.480], ["M9", 109.200, 70.480], ["M9", 114.480, 58.480], ["M9", 114.480, 64.480], ["M9", 114.480, 70.480], ["M9", 103.920, 108.480], ["M9", 103.920, 114.480], ["M9", 103.920, 120.480], ["M9", 109.200, 108.480], ["M9", 109.200, 114.480], ["M9", 109.200, 120.480], ["M9", 114.480, 108.480], ["M9", 114.480, 114.480], ["M9", 114.480, 120.480], ["M9", 103.920, 158.480], ["M9", 103.920, 164.480], ["M9", 103.920, 170.480], ["M9", 109.200, 158.480], ["M9", 109.200, 164.480], ["M9", 109.200, 170.480], ["M9", 114.480, 158.480], ["M9", 114.480, 164.480], ["M9", 114.480, 170.480], ["M9", 103.920, 208.480], ["M9", 103.920, 214.480], ["M9", 103.920, 220.480], ["M9", 109.200, 208.480], ["M9", 109.200, 214.480], ["M9", 109.200, 220.480], ["M9", 114.480, 208.480], ["M9", 114.480, 214.480], ["M9", 114.480, 220.480], ["M9", 103.920, 258.480], ["M9", 103.920, 264.480], ["M9", 103.920, 270.480], ["M9", 109.200, 258.480], ["M9", 109.200, 264.480], ["M9", 109.200, 270.480], ["M9", 114.480, 258.480], ["M9", 114.480, 264.480], ["M9", 114.480, 270.480], ["M9", 153.920, 8.480], ["M9", 153.920, 14.480], ["M9", 153.920, 20.480], ["M9", 159.200, 8.480], ["M9", 159.200, 14.480], ["M9", 159.200, 20.480], ["M9", 164.480, 8.480], ["M9", 164.480, 14.480], ["M9", 164.480, 20.480], ["M9", 153.920, 58.480], ["M9", 153.920, 64.480], ["M9", 153.920, 70.480], ["M9", 159.200, 58.480], ["M9", 159.200, 64.480], ["M9", 159.200, 70.480], ["M9", 164.480, 58.480], ["M9", 164.480, 64.480], ["M9", 164.480, 70.480], ["M9", 153.920, 108.480], ["M9", 153.920, 114.480], ["M9", 153.920, 120.480], ["M9", 159.200, 108.480], ["M9", 159.200, 114.480], ["M9", 159.200, 120.480], ["M9", 164.480, 108.480], ["M9", 164.480, 114.480], ["M9", 164.480, 120.480], ["M9", 153.920, 158.480], ["M9", 153.920, 164.480], ["M9", 153.920, 170.480], ["M9", 159.200, 158.480], ["M9", 159.200, 164.480], ["M9", 159.200, 170.480], ["M9", 164.480, 158.480], ["M9", 164.480, 164.480], ["M9", 164.480, 170.480], ["M9", 153.920, 208.480], ["M9", 153.920, 214.480], ["M9", 153.920, 220.480], ["M9", 159.200, 208.480], ["M9", 159.200, 214.480], ["M9", 159.200, 220.480], ["M9", 164.480, 208.480], ["M9", 164.480, 214.480], ["M9", 164.480, 220.480], ["M9", 153.920, 258.480], ["M9", 153.920, 264.480], ["M9", 153.920, 270.480], ["M9", 159.200, 258.480], ["M9", 159.200, 264.480], ["M9", 159.200, 270.480], ["M9", 164.480, 258.480], ["M9", 164.480, 264.480], ["M9", 164.480, 270.480], ["M9", 203.920, 8.480], ["M9", 203.920, 14.480], ["M9", 203.920, 20.480], ["M9", 209.200, 8.480], ["M9", 209.200, 14.480], ["M9", 209.200, 20.480], ["M9", 214.480, 8.480], ["M9", 214.480, 14.480], ["M9", 214.480, 20.480], ["M9", 203.920, 58.480], ["M9", 203.920, 64.480], ["M9", 203.920, 70.480], ["M9", 209.200, 58.480], ["M9", 209.200, 64.480], ["M9", 209.200, 70.480], ["M9", 214.480, 58.480], ["M9", 214.480, 64.480], ["M9", 214.480, 70.480], ["M9", 203.920, 108.480], ["M9", 203.920, 114.480], ["M9", 203.920, 120.480], ["M9", 209.200, 108.480], ["M9", 209.200, 114.480], ["M9", 209.200, 120.480], ["M9", 214.480, 108.480], ["M9", 214.480, 114.480], ["M9", 214.480, 120.480], ["M9", 203.920, 158.480], ["M9", 203.920, 164.480], ["M9", 203.920, 170.480], ["M9", 209.200, 158.480], ["M9", 209.200, 164.480], ["M9", 209.200, 170.480], ["M9", 214.480, 158.480], ["M9", 214.480, 164.480], ["M9", 214.480, 170.480], ["M9", 203.920, 208.480], ["M9", 203.920, 214.480], ["M9", 203.920, 220.480], ["M9", 209.200, 208.480], ["M9", 209.200, 214.480], ["M9", 209.200, 220.480], ["M9", 214.480, 208.480], ["M9", 214.480, 214.480], ["M9", 214.480, 220.480], ["M9", 203.920, 258.480], ["M9", 203.920, 264.480], ["M9", 203.920, 270.480], ["M9", 209.200, 258.480], ["M9", 209.200, 264.480], ["M9", 209.200, 270.480], ["M9", 214.480, 258.480], ["M9", 214.480, 264.480], ["M9", 214.480, 270.480], ["M9", 253.920, 8.480], ["M9", 253.920, 14.480], ["M9", 253.920, 20.480], ["M9", 259.200, 8.480], ["M9", 259.200, 14.480], ["M9", 259.200, 20.480], ["M9", 264.480, 8.480], ["M9", 264.480, 14.480], ["M9", 264.480, 20.480], ["M9", 253.920, 58.480], ["M9", 253.920, 64.480], ["M9", 253.920, 70.480], ["M9", 259.200, 58.480], ["M9", 259.200, 64.480], ["M9", 259.200, 70.480], ["M9", 264.480, 58.480], ["M9", 264.480, 64.480], ["M9", 264.480, 70.480], ["M9", 253.920, 108.480], ["M9", 253.920, 114.480], ["M9", 253.920, 120.480], ["M9", 259.200, 108.480], ["M9", 259.200, 114.480], ["M9", 259.200, 120.480], ["M9", 264.480, 108.480], ["M9", 264.480, 114.480], ["M9", 264.480, 120.480], ["M9", 253.920, 158.480], ["M9", 253.920, 164.480], ["M9", 253.920, 170.480], ["M9", 259.200, 158.480], ["M9", 259.200, 164.480], ["M9", 259.200, 170.480], ["M9", 264.480, 158.480], ["M9", 264.480, 164.480], ["M9", 264.480, 170.480], ["M9", 253.920, 208.480], ["M9", 253.920, 214.480], ["M9", 253.920, 220.480], ["M9", 259.200, 208.480], ["M9", 259.200, 214.480], ["M9", 259.200, 220.480], ["M9", 264.480, 208.480], ["M9", 264.480, 214.480], ["M9", 264.480, 220.480], ["M9", 253.920, 258.480], ["M9", 253.920, 264.480], ["M9", 253.920, 270.480], ["M9", 259.200, 258.480], ["M9", 259.200, 264.480], ["M9", 259.200, 270.480], ["M9", 264.480, 258.480], ["M9", 264.480, 264.480], ["M9", 264.480, 270.480], ["M9", 303.920, 8.480], ["M9", 303.920, 14.480], ["M9", 303.920, 20.480], ["M9", 309.200, 8.480], ["M9", 309.200, 14.480], ["M9", 309.200, 20.480], ["M9", 314.480, 8.480], ["M9", 314.480, 14.480], ["M9", 314.480, 20.480], ["M9", 303.920, 58.480], ["M9", 303.920, 64.480], ["M9", 303.920, 70.480], ["M9", 309.200, 58.480], ["M9", 309.200, 64.480], ["M9", 309.200, 70.480], ["M9", 314.480, 58.480], ["M9", 314.480, 64.480], ["M9", 314.480, 70.480], ["M9", 303.920, 108.480], ["M9", 303.920, 114.480], ["M9", 303.920, 120.480], ["M9", 309.200, 108.480], ["M9", 309.200, 114.480], ["M9", 309.200, 120.480], ["M9", 314.480, 108.480], ["M9", 314.480, 114.480], ["M9", 314.480, 120.480], ["M9", 303.920, 158.480], ["M9", 303.920, 164.480], ["M9", 303.920, 170.480], ["M9", 309.200, 158.480], ["M9", 309.200, 164.480], ["M9", 309.200, 170.480], ["M9", 314.480, 158.480], ["M9", 314.480, 164.480], ["M9", 314.480, 170.480], ["M9", 303.920, 208.480], ["M9", 303.920, 214.480], ["M9", 303.920, 220.480], ["M9", 309.200, 208.480], ["M9", 309.200, 214.480], ["M9", 309.200, 220.480], ["M9", 314.480, 208.480], ["M9", 314.480, 214.480], ["M9", 314.480, 220.480], ["M9", 303.920, 258.480], ["M9", 303.920, 264.480], ["M9", 303.920, 270.480], ["M9", 309.200, 258.480], ["M9", 309.200, 264.480], ["M9", 309.200, 270.480], ["M9", 314.480, 258.480], ["M9", 314.480, 264.480], ["M9", 314.480, 270.480], ["M9", 353.920, 8.480], ["M9", 353.920, 14.480], ["M9", 353.920, 20.480], ["M9", 359.200, 8.480], ["M9", 359.200, 14.480], ["M9", 359.200, 20.480], ["M9", 364.480, 8.480], ["M9", 364.480, 14.480], ["M9", 364.480, 20.480], ["M9", 353.920, 58.480], ["M9", 353.920, 64.480], ["M9", 353.920, 70.480], ["M9", 359.200, 58.480], ["M9", 359.200, 64.480], ["M9", 359.200, 70.480], ["M9", 364.480, 58.480], ["M9", 364.480, 64.480], ["M9", 364.480, 70.480], ["M9", 353.920, 108.480], ["M9", 353.920, 114.480], ["M9", 353.920, 120.480], ["M9", 359.200, 108.480], ["M9", 359.200, 114.480], ["M9", 359.200, 120.480], ["M9", 364.480, 108.480], ["M9", 364.480, 114.480], ["M9", 364.480, 120.480], ["M9", 353.920, 158.480], ["M9", 353.920, 164.480], ["M9", 353.920, 170.480], ["M9", 359.200, 158.480], ["M9", 359.200, 164.480], ["M9", 359.200, 170.480], ["M9", 364.480, 158.480], ["M9", 364.480, 164.480], ["M9", 364.480, 170.480], ["M9", 353.920, 208.480], ["M9", 353.920, 214.480], ["M9", 353.920, 220.480], ["M9", 359.200, 208.480], ["M9", 359.200, 214.480], ["M9", 359.200, 220.480], ["M9", 364.480, 208.480], ["M9", 364.480, 214.480], ["M9", 364.480, 220.480], ["M9", 353.920, 258.480], ["M9", 353.920, 264.480], ["M9", 353.920, 270.480], ["M9", 359.200, 258.480], ["M9", 359.200, 264.480], ["M9", 359.200, 270.480], ["M9", 364.480, 258.480], ["M9", 364.480, 264.480], ["M9", 364.480, 270.480], ["M9", 403.920, 8.480], ["M9", 403.920, 14.480], ["M9", 403.920, 20.480], ["M9", 409.200, 8.480], ["M9", 409.200, 14.480], ["M9", 409.200, 20.480], ["M9", 414.480, 8.480], ["M9", 414.480, 14.480], ["M9", 414.480, 20.480], ["M9", 403.920, 58.480], ["M9", 403.920, 64.480], ["M9", 403.920, 70.480], ["M9", 409.200, 58.480], ["M9", 409.200, 64.480], ["M9", 409.200, 70.480], ["M9", 414.480, 58.480], ["M9", 414.480, 64.480], ["M9", 414.480, 70.480], ["M9", 403.920, 108.480], ["M9", 403.920, 114.480], ["M9", 403.920, 120.480], ["M9", 409.200, 108.480], ["M9", 409.200, 114.480], ["M9", 409.200, 120.480], ["M9", 414.480, 108.480], ["M9", 414.480, 114.480], ["M9", 414.480, 120.480], ["M9", 403.920, 158.480], ["M9", 403.920, 164.480], ["M9", 403.920, 170.480], ["M9", 409.200, 158.480], ["M9", 409.200, 164.480], ["M9", 409.200, 170.480], ["M9", 414.480, 158.480], ["M9", 414.480, 164.480], ["M9", 414.480, 170.480], ["M9", 403.920, 208.480], ["M9", 403.920, 214.480], ["M9", 403.920, 220.480], ["M9", 409.200, 208.480], ["M9", 409.200, 214.480], ["M9", 409.200, 220.480], ["M9", 414.480, 208.480], ["M9", 414.480, 214.480], ["M9", 414.480, 220.480], ["M9", 403.920, 258.480], ["M9", 403.920, 264.480], ["M9", 403.920, 270.480], ["M9", 409.200, 258.480], ["M9", 409.200, 264.480], ["M9", 409.200, 270.480], ["M9", 414.480, 258.480], ["M9", 414.480, 264.480], ["M9", 414.480, 270.480]]
+sources.VSS = [["M9", 28.920, 33.480], ["M9", 28.920, 39.480], ["M9", 28.920, 45.480], ["M9", 34.200, 33.480], ["M9", 34.200, 39.480], ["M9", 34.200, 45.480], ["M9", 39.480, 33.480], ["M9", 39.480, 39.480], ["M9", 39.480, 45.480], ["M9", 28.920, 83.480], ["M9", 28.920, 89.480], ["M9", 28.920, 95.480], ["M9", 34.200, 83.480], ["M9", 34.200, 89.480], ["M9", 34.200, 95.480], ["M9", 39.480, 83.480], ["M9", 39.480, 89.480], ["M9", 39.480, 95.480], ["M9", 28.920, 133.480], ["M9", 28.920, 139.480], ["M9", 28.920, 145.480], ["M9", 34.200, 133.480], ["M9", 34.200, 139.480], ["M9", 34.200, 145.480], ["M9", 39.480, 133.480], ["M9", 39.480, 139.480], ["M9", 39.480, 145.480], ["M9", 28.920, 183.480], ["M9", 28.920, 189.480], ["M9", 28.920, 195.480], ["M9", 34.200, 183.480], ["M9", 34.200, 189.480], ["M9", 34.200, 195.480], ["M9", 39.480, 183.480], ["M9", 39.480, 189.480], ["M9", 39.480, 195.480], ["M9", 28.920, 233.480], ["M9", 28.920, 239.480], ["M9", 28.920, 245.480], ["M9", 34.200, 233.480], ["M9", 34.200, 239.480], ["M9", 34.200, 245.480], ["M9", 39.480, 233.480], ["M9", 39.480, 239.480], ["M9", 39.480, 245.480], ["M9", 78.920, 33.480], ["M9", 78.920, 39.480], ["M9", 78.920, 45.480], ["M9", 84.200, 33.480], ["M9", 84.200, 39.480], ["M9", 84.200, 45.480], ["M9", 89.480, 33.480], ["M9", 89.480, 39.480], ["M9", 89.480, 45.480], ["M9", 78.920, 83.480], ["M9", 78.920, 89.480], ["M9", 78.920, 95.480], ["M9", 84.200, 83.480], ["M9", 84.200, 89.480], ["M9", 84.200, 95.480], ["M9", 89.480, 83.480], ["M9", 89.480, 89.480], ["M9", 89.480, 95.480], ["M9", 78.920, 133.480], ["M9", 78.920, 139.480], ["M9", 78.920, 145.480], ["M9", 84.200, 133.480], ["M9", 84.200, 139.480], ["M9", 84.200, 145.480], ["M9", 89.480, 133.480], ["M9", 89.480, 139.480], ["M9", 89.480, 145.480], ["M9", 78.920, 183.480], ["M9", 78.920, 189.480], ["M9", 78.920, 195.480], ["M9", 84.200, 183.480], ["M9", 84.200, 189.480], ["M9", 84.200, 195.480], ["M9", 89.480, 183.480], ["M9", 89.480, 189.480], ["M9", 89.480, 195.480], ["M9", 78.920, 233.480], ["M9", 78.920, 239.480], ["M9", 78.920, 245.480], ["M9", 84.200, 233.480], ["M9", 84.200, 239.480], ["M9", 84.200, 245.480], ["M9", 89.480, 233.480], ["M9", 89.480, 239.480], ["M9", 89.480, 245.480], ["M9", 128.920, 33.480], ["M9", 128.920, 39.480], ["M9", 128.920, 45.480], ["M9", 134.200, 33.480], ["M9", 134.200, 39.480], ["M9", 134.200, 45.480], ["M9", 139.480, 33.480], ["M9", 139.480, 39.480], ["M9", 139.480, 45.480], ["M9", 128.920, 83.480], ["M9", 128.920, 89.480], ["M9", 128.920, 95.480], ["M9", 134.200, 83.480], ["M9", 134.200, 89.480], ["M9", 134.200, 95.480], ["M9", 139.480, 83.480], ["M9", 139.480, 89.480], ["M9", 139.480, 95.480], ["M9", 128.920, 133.480], ["M9", 128.920, 139.480], ["M9", 128.920, 145.480], ["M9", 134.200, 133.480], ["M9", 134.200, 139.480], ["M9", 134.200, 145.480], ["M9", 139.480, 133.480], ["M9", 139.480, 139.480], ["M9", 139.480, 145.480], ["M9", 128.920, 183.480], ["M9", 128.920, 189.480], ["M9", 128.920, 195.480], ["M9", 134.200, 183.480], ["M9", 134.200, 189.480], ["M9", 134.200, 195.480], ["M9", 139.480, 183.480], ["M9", 139.480, 189.480], ["M9", 139.480, 195.480], ["M9", 128.920, 233.480], ["M9", 128.920, 239.480], ["M9", 128.920, 245.480], ["M9", 134.200, 233.480], ["M9", 134.200, 239.480], ["M9", 134.200, 245.480], ["M9", 139.480, 233.480], ["M9", 139.480, 239.480], ["M9", 139.480, 245.480], ["M9", 178.920, 33.480], ["M9", 178.920, 39.480], ["M9", 178.920, 45.480], ["M9", 184.200, 33.480], ["M9", 184.200, 39.480], ["M9", 184.200, 45.480], ["M9", 189.480, 33.480], ["M9", 189.480, 39.480], ["M9", 189.480, 45.480], ["M9", 178.920, 83.480], ["M9", 178.920, 89.480], ["M9", 178.920, 95.480], ["M9", 184.200, 83.480], ["M9", 184.200, 89.480], ["M9", 184.200, 95.480], ["M9", 189.480, 83.480], ["M9", 189.480, 89.480], ["M9", 189.480, 95.480], ["M9", 178.920, 133.480], ["M9", 178.920, 139.480], ["M9", 178.920, 145.480], ["M9", 184.200, 133.480], ["M9", 184.200, 139.480], ["M9", 184.200, 145.480], ["M9", 189.480, 133.480], ["M9", 189.480, 139.480], ["M9", 189.480, 145.480], ["M9", 178.920, 183.480], ["M9", 178.920, 189.480], ["M9", 178.920, 195.480], ["M9", 184.200, 183.480], ["M9", 184.200, 189.480], ["M9", 184.200, 195.480], ["M9", 189.480, 183.480], ["M9", 189.480, 189.480], ["M9", 189.480, 195.480], ["M9", 178.920, 233.480], ["M9", 178.920, 239.480], ["M9", 178.920, 245.480], ["M9", 184.200, 233.480], ["M9", 184.200, 239.480], ["M9", 184.200, 245.480], ["M9", 189.480, 233.480], ["M9", 189.480, 239.480], ["M9", 189.480, 245.480], ["M9", 228.920, 33.480], ["M9", 228.920, 39.480], ["M9", 228.920, 45.480], ["M9", 234.200, 33.480], ["M9", 234.200, 39.480], ["M9", 234.200, 45.480], ["M9", 239.480, 33.480], ["M9", 239.480, 39.480], ["M9", 239.480, 45.480], ["M9", 228.920, 83.480], ["M9", 228.920, 89.480], ["M9", 228.920, 95.480], ["M9", 234.200, 83.480], ["M9", 234.200, 89.480], ["M9", 234.200, 95.480], ["M9", 239.480, 83.480], ["M9", 239.480, 89.480], ["M9", 239.480, 95.480], ["M9", 228.920, 133.480], ["M9", 228.920, 139.480], ["M9", 228.920, 145.480], ["M9", 234.200, 133.480], ["M9", 234.200, 139.480], ["M9", 234.200, 145.480], ["M9", 239.480, 133.480], ["M9", 239.480, 139.480], ["M9", 239.480, 145.480], ["M9", 228.920, 183.480], ["M9", 228.920, 189.480], ["M9", 228.920, 195.480], ["M9", 234.200, 183.480], ["M9", 234.200, 189.480], ["M9", 234.200, 195.480], ["M9", 239.480, 183.480], ["M9", 239.480, 189.480], ["M9", 239.480, 195.480], ["M9", 228.920, 233.480], ["M9", 228.920, 239.480], ["M9", 228.920, 245.480], ["M9", 234.200, 233.480], ["M9", 234.200, 239.480], ["M9", 234.200, 245.480], ["M9", 239.480, 233.480], ["M9", 239.480, 239.480], ["M9", 239.480, 245.480], ["M9", 278.920, 33.480], ["M9", 278.920, 39.480], ["M9", 278.920, 45.480], ["M9", 284.200, 33.480], ["M9", 284.200, 39.480], ["M9", 284.200, 45.480], ["M9", 289.480, 33.480], ["M9", 289.480, 39.480], ["M9", 289.480, 45.480], ["M9", 278.920, 83.480], ["M9", 278.920, 89.480], ["M9", 278.920, 95.480], ["M9", 284.200, 83.480], ["M9", 284.200, 89.480], ["M9", 284.200, 95.480], ["M9", 289.480, 83.480], ["M9", 289.480, 89.480], ["M9", 289.480, 95.480], ["M9", 278.920, 133.480], ["M9", 278.920, 139.480], ["M9", 278.920, 145.480], ["M9", 284.200, 133.480], ["M9", 284.200, 139.480], ["M9", 284.200, 145.480], ["M9", 289.480, 133.480], ["M9", 289.480, 139.480], ["M9", 289.480, 145.480], ["M9", 278.920, 183.480], ["M9", 278.920, 189.480], ["M9", 278.920, 195.480], ["M9", 284.200, 183.480], ["M9", 284.200, 189.480], ["M9", 284.200, 195.480], ["M9", 289.480, 183.480], ["M9", 289.480, 189.480], ["M9", 289.480, 195.480], ["M9", 278.920, 233.480], ["M9", 278.920, 239.480], ["M9", 278.920, 245.480], ["M9", 284.200, 233.480], ["M9", 284.200, 239.480], ["M9", 284.200, 245.480], ["M9", 289.480, 233.480], ["M9", 289.480, 239.480], ["M9", 289.480, 245.480], ["M9", 328.920, 33.480], ["M9", 328.920, 39.480], ["M9", 328.920, 45.480], ["M9", 334.200, 33.480], ["M9", 334.200, 39.480], ["M9", 334.200, 45.480], ["M9", 339.480, 33.480], ["M9", 339.480, 39.480], ["M9", 339.480, 45.480], ["M9", 328.920, 83.480], ["M9", 328.920, 89.480], ["M9", 328.920, 95.480], ["M9", 334.200, 83.480], ["M9", 334.200, 89.480], ["M9", 334.200, 95.480], ["M9", 339.480, 83.480], ["M9", 339.480, 89.480], ["M9", 339.480, 95.480], ["M9", 328.920, 133.480], ["M9", 328.920, 139.480], ["M9", 328.920, 145.480], ["M9", 334.200, 133.480], ["M9", 334.200, 139.480], ["M9", 334.200, 145.480], ["M9", 339.480, 133.480], ["M9", 339.480, 139.480], ["M9", 339.480, 145.480], ["M9", 328.920, 183.480], ["M9", 328.920, 189.480], ["M9", 328.920, 195.480], ["M9", 334.200, 183.480], ["M9", 334.200, 189.480], ["M9", 334.200, 195.480], ["M9", 339.480, 183.480], ["M9", 339.480, 189.480], ["M9", 339.480, 195.480], ["M9", 328.920, 233.480], ["M9", 328.920, 239.480], ["M9", 328.920, 245.480], ["M9", 334.200, 233.480], ["M9", 334.200, 239.480], ["M9", 334.200, 245.480], ["M9", 339.480, 233.480], ["M9", 339.480, 239.480], ["M9", 339.480, 245.480], ["M9", 378.920, 33.480], ["M9", 378.920, 39.480], ["M9", 378.920, 45.480], ["M9", 384.200, 33.480], ["M9", 384.200, 39.480], ["M9", 384.200, 45.480], ["M9", 389.480, 33.480], ["M9", 389.480, 39.480], ["M9", 389.480, 45.480], ["M9", 378.920, 83.480], ["M9", 378.920, 89.480], ["M9", 378.920, 95.480], ["M9", 384.200, 83.480], ["M9", 384.200, 89.480], ["M9", 384.200, 95.480], ["M9", 389.480, 83.480], ["M9", 389.480, 89.480], ["M9", 389.480, 95.480], ["M9", 378.920, 133.480], ["M9", 378.920, 139.480], ["M9", 378.920, 145.480], ["M9", 384.200, 133.480], ["M9", 384.200, 139.480], ["M9", 384.200, 145.480], ["M9", 389.480, 133.480], ["M9", 389.480, 139.480], ["M9", 389.480, 145.480], ["M9", 378.920, 183.480], ["M9", 378.920, 189.480], ["M9", 378.920, 195.480], ["M9", 384.200, 183.480], ["M9", 384.200, 189.480], ["M9", 384.200, 195.480], ["M9", 389.480, 183.480], ["M9", 389.480, 189.480], ["M9", 389.480, 195.480], ["M9", 378.920, 233.480], ["M9", 378.920, 239.480], ["M9", 378.920, 245.480], ["M9", 384.200, 233.480], ["M9", 384.200, 239.480], ["M9", 384.200, 245.480], ["M9", 389.480, 233.480], ["M9", 389.480, 239.480], ["M9", 389.480, 245.480]]
