@@ -92,4 +92,4 @@ bank_layout_01,washita_dbf,global route on 418.392 x 278.910 um (synthesis filte
 signoff_05,dbf_partition,ECO round routed; sign-off FAIL (scan_out -17.2 ps; VSS drop 0.515% at 83.1 mW; record; goals open),-17.2,,10.0,0,0,8483,63983,signoff_05.rst
 signoff_05,washita_dbf,global route: repair_timing crashed (signal 11) three times; with SKIP_INCREMENTAL_REPAIR no overflow,-25.2,,,0,,,,signoff_05.rst
 signoff_06,dbf_partition,ECO round routed; sign-off FAIL (scan_out -3.5 ps; latch clock slew 67.3 ps at TT; record; goals open); IR 0.30% at 83.1 mW,-3.5,-11.7,9.8,0,0,8478,63983,signoff_06.rst
-signoff_06,washita_dbf,detailed route 0 violations; ECO round -55.1 to +1.8 ps before its route (own timing),-55.1,-684.4,-7.4,0,0,,45552,signoff_06.rst
+signoff_06,washita_dbf,first ECO round routed; signoff --only by hand: setup -83.2 ps (ECO long-wire buffer); VDD drop 2.46% at 385.3 mW; 54 slew pins,-83.2,-153.2,2.9,0,0,,45552,signoff_06.rst

@@ -28,9 +28,13 @@ timing repair at the top's global route.
      - violations by pass 20,456, 3,116, 2,284, 183, 59, 26, 18, 1, 1, 0 (2 h 34 min,
        23.9 GB); the fifth pass ran on one thread for about 30 min
    * - top ECO round
-     - running at 22:10
-     - -55.1 ps to +1.8 ps in the round's own timing, 242 cells new or resized, 538 nets
-       rerouted; the route stopped once on DRT-1231 and was routing its second try
+     - 23:16
+     - -55.1 ps to +1.8 ps in the round's own timing before routing, 242 cells new or
+       resized, 538 nets rerouted; the route stopped once on DRT-1231, and its second try
+       routed clean at -83.2 ps
+   * - top test-mode round
+     - running at 23:50
+     - hold -27.6 ps at FF in its own timing repaired to -4.8 ps before routing
 
 Partition
 ---------
@@ -98,7 +102,48 @@ in its own timing, sized it to +0.4 ps, repaired hold to +10.0 ps and ended at +
 before routing. Its route stopped on DRT-1231 at a history write-data register of the
 synthesis filter and started again from the pre-route database.
 
-Not run when this record was written: the end of the top's ECO round, its test-mode
-round, the top's hand-off views and sign-off, flat timing, ``make scan-top``, ``make
-targets-top``, ``make top-sources-check``, ``make partition-memory-vias``, ``make
-bist-sequence`` and the four-state check. The make was still running.
+The round's database was judged by hand while the test-mode round ran, with ``signoff run
+signoff/washita_dbf.toml --out build/signoff/t06e -j 2 -D
+final=build/washita_dbf/results/asap7/washita_dbf/eco --only
+slack,clocks,electrical,power,ir``. The ``ir`` check stopped at once: the ``[power]``
+sources were still the bump points of the 360.072 x 240.030 um die, and the first lay on
+no M9 wire. ``bump_sources.tcl`` wrote them again from this run's partition LEF, and
+``check_sources.tcl`` finds all 846 on an M9 wire of this top (the old set had 252 of
+252 VSS points off the wires). ``ir`` then ran on its own with the new points
+(``--out build/signoff/t06ir --only ir``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on the first ECO round
+   * - ``slack``
+     - setup -83.2 ps at SS in ``func`` and ``bist`` on 7 endpoints
+       (``u_beam_synth/u_filter/lane_sum[0][1]`` to ``result_i[15]``); hold misses in
+       ``shift`` and ``capture`` (-26.8 ps at FF on ``hwdata`` to the AHB bridge), which
+       the test-mode round repairs by design
+   * - ``ir`` at 385.3 mW
+     - VDD 2.46% against 1.9% at ``u_part3`` (336.1, 69.1) um; VSS 1.82%
+   * - ``electrical``
+     - 54 pins over the slew limit at SS, worst 0.85 ns at the test clock mux
+   * - ``clocks``
+     - port skew 47.2 ps at TT and 49.1 ps at FF against 47.1 ps
+       (``scan_retime_u_part1_5``); clock slew 86.8 ps at TT at
+       ``u_tap/u_status_sync/meta[14]``
+   * - ``power``
+     - pass; 385.3 mW over 39,221 to 39,469 ns, each partition counted at 83.1 mW
+
+The setup miss comes from the round itself. Its ``repair_design`` put a BUFx2
+(``u_beam_synth/u_filter/wire16784``) beside its driver at x = 256.7 um, while the
+inverter and the result registers that it feeds sit at the east edge near x = 415.3 um.
+Routed, the buffer drives 44.7 fF at 0.25 ns of slew, and the inverter behind it takes
+181 ps. The round judged the new nets on placement estimates and read +1.8 ps. The
+test-mode round times setup only in the test modes, so the miss stays in the final
+database. A later round on the routed parasitics, or a size floor for long-wire
+buffers, would be the next step; neither has been tried.
+
+Not run when this record was written: the end of the test-mode round, the top's hand-off
+views, the full sign-off of both levels in ``make signoff``, flat timing, ``make
+scan-top``, ``make targets-top``, ``make top-sources-check``, ``make
+partition-memory-vias``, ``make bist-sequence`` and the four-state check. The make was
+still running.

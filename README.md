@@ -62,11 +62,17 @@ with a band switch running, which `signoff_05` missed, is now 0.30% at 83.1 mW a
 the partition's 0.5%, and the scan wiring is 2.72%.
 
 The top of `signoff_06` routed to 0 violations in 2 h 34 min with no overflow and no
-crash, since timing repair at its global route is now skipped, and its ECO round
-repaired the routed top from -55.1 ps to +1.8 ps in the round's own timing. That round
-was still routing when this status was written, so the top's test-mode round, its
-sign-off, flat timing and the top's own checks have not run on the current RTL, and the
-top has no verdict yet. The top rows below are those of `signoff_03`, on the earlier RTL.
+crash, since timing repair at its global route is now skipped. Its first ECO round routed
+clean too. That round's database was judged by hand with `signoff run --only
+slack,clocks,electrical,power,ir`, ahead of the test-mode round and the make's own
+sign-off, which had not finished when this was written. It misses setup by 83.2 ps on
+the synthesis filter's result registers, where the round's own long-wire buffer (a BUFx2
+beside its driver, 159 um from its loads) came out slow once routed. The VDD drop is
+2.46% against the top's 1.9% at 385.3 mW over the band switch window (VSS 1.82%), and
+54 pins break the slew limit. The top therefore fails, and the misses stand in
+`signoff/pending`. The top's power sources had to be written again for the larger die
+first (commit `9e14f72`). Flat timing, the top's scan check and the drc of the current
+RTL have not run.
 
 | Item | Figure | Cause |
 |---|---|---|
@@ -74,7 +80,10 @@ top has no verdict yet. The top rows below are those of `signoff_03`, on the ear
 | Partition clock slew (`clocks`) | 67.3 ps at TT at 8 latch clock pins (`signoff_06`) | the same latches on a mid-tree net 43 um away |
 | Outline goals (`goals`) | partition 20,302 um² against 15,000, top 116,694 um² against 88,000 | the goals are the first banks' routed outlines; the banks that reconstruct need the area (design review B2) |
 | Records (`record`) | every size figure of both levels moved with the new banks | renewed once a level passes |
-| Top clock slew, slews, drc | see `signoff/pending` (`signoff_03`, earlier RTL) | not yet measured on the current RTL |
+| Top setup (`slack`) | -83.2 ps at SS, 7 endpoints (`signoff_06`, first ECO round) | an ECO long-wire buffer routed slow |
+| Top IR drop (`ir`) | VDD 2.46% against 1.9% at 385.3 mW (`signoff_06`, first ECO round) | full-load partitions (83.1 mW each); not analysed further |
+| Top slews (`electrical`) | 54 pins at SS, worst 0.85 ns at the test clock mux (`signoff_06`, first ECO round) | unbuffered port and partition pin nets, and the ECO's long-wire buffers |
+| Top clocks, drc | see `signoff/pending` | port skew 49.1 ps at FF; drc not yet run on the current RTL |
 | Flat clock skew | 124.6 ps at SS against 100 ps (`signoff_03`, earlier RTL) | the four partitions' clock pins hang on unequal leaves |
 | Top scan wiring | 6.74% against 3% (`signoff_03`, earlier RTL) | the 64 crossing links from the south ports are 3.8% alone |
 
@@ -117,7 +126,7 @@ on that run's build) or from the benches of commit `93a56e6`. Run rows are in
 | M8 and M9 | power only | no signal above M7 | `make targets-top` |
 | Clock insertion, flat | 595 ps | 485.9 ps at SS, 319.2 ps at FF | `make flat-timing` |
 | Clock skew, flat | 100 ps | 124.6 ps at SS (miss), 66.2 ps at FF | `make flat-timing` |
-| IR drop | 3% at 1.25 times full load with a band switch running, shared: top 1.9%, partition 0.5% at that load | partition 0.26% (VDD), 0.30% (VSS); top 1.23% (VDD), 1.67% (VSS), at the power of the whole workload run, whose data path idles for 90% of it. Sign-off now takes the power over the band switch's broadcast inside the stream (`broadcast_start_ns` to `broadcast_end_ns` of `test=workload`); on the current RTL the partition reads 0.27% (VDD) and 0.30% (VSS) at 83.1 mW (`signoff_06`); the top has not been judged that way yet | sign-off `power`, `ir` |
+| IR drop | 3% at 1.25 times full load with a band switch running, shared: top 1.9%, partition 0.5% at that load | partition 0.26% (VDD), 0.30% (VSS); top 1.23% (VDD), 1.67% (VSS), at the power of the whole workload run, whose data path idles for 90% of it. Sign-off now takes the power over the band switch's broadcast inside the stream (`broadcast_start_ns` to `broadcast_end_ns` of `test=workload`); on the current RTL the partition reads 0.27% (VDD) and 0.30% (VSS) at 83.1 mW (`signoff_06`); the top reads 2.46% (VDD, miss) and 1.82% (VSS) at 385.3 mW on its first ECO round (`signoff_06`) | sign-off `power`, `ir` |
 | Scan chains | 8 a level, at most 1,000 flops, within 5% | partition 8 of 495 and 496 with 75 lockup latches, top 8 of 651 and 652 with 976; shift simulation passes on all 40 chains; current RTL: partition 8 of 713 to 732 with 65 lockup latches, shift simulation passes (`signoff_06`) | `make scan-partition scan-top` |
 | Scan wiring | under 3% of signal wire | partition 3.32%, top 4.91% as checked then, 6.74% as checked now (misses); partition 2.80% with `SCAN_REORDER` (`dbf_partition_scan_01`), 2.72% on the current RTL (`signoff_06`) | same |
 | Hold buffers | counted | top 163, 715, 96, 54 and 234 (placement, tree, global route, ECO, test-mode round); partition 213 at the tree and 12 in the ECO round; current RTL (`signoff_06`): top 163 and 1,411 (placement, tree), partition 51 in the ECO round | flow logs |
