@@ -93,3 +93,4 @@ signoff_05,dbf_partition,ECO round routed; sign-off FAIL (scan_out -17.2 ps; VSS
 signoff_05,washita_dbf,global route: repair_timing crashed (signal 11) three times; with SKIP_INCREMENTAL_REPAIR no overflow,-25.2,,,0,,,,signoff_05.rst
 signoff_06,dbf_partition,ECO round routed; sign-off FAIL (scan_out -3.5 ps; latch clock slew 67.3 ps at TT; record; goals open); IR 0.30% at 83.1 mW,-3.5,-11.7,9.8,0,0,8478,63983,signoff_06.rst
 signoff_06,washita_dbf,first ECO round routed; signoff --only by hand: setup -83.2 ps (ECO long-wire buffer); VDD drop 2.46% at 385.3 mW; 54 slew pins,-83.2,-153.2,2.9,0,0,,45552,signoff_06.rst
+signoff_06,washita_dbf,test-mode round routed clean; its functional check stopped make signoff (setup -82.2 ps),-82.2,,4.3,0,0,,45552,signoff_06.rst

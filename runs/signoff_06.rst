@@ -2,7 +2,8 @@ signoff_06: make signoff of the modified DFT banks with the tree, grid and top r
 =========================================================================================
 
 ``make signoff FLOW_THREADS=13`` in a fresh clone of ``142738c`` with an empty build
-folder, started at 17:00. It is the first ``make signoff`` with the chain end latch
+folder, started at 17:00. It stopped at 00:05 on the top's test-mode round, whose result
+misses the functional setup by 82.2 ps (below). It is the first ``make signoff`` with the chain end latch
 clocking that may hang from a tree net, M5 straps every 1.35 um in the partition, and no
 timing repair at the top's global route.
 
@@ -33,8 +34,10 @@ timing repair at the top's global route.
        resized, 538 nets rerouted; the route stopped once on DRT-1231, and its second try
        routed clean at -83.2 ps
    * - top test-mode round
-     - running at 23:50
-     - hold -27.6 ps at FF in its own timing repaired to -4.8 ps before routing
+     - 00:05
+     - test-mode hold -27.6 ps at FF repaired, routed clean at +2.7 ps; its check of the
+       functional SDC then stopped the make (``eco_check.tcl: the round's result fails
+       flow.sdc: setup -82.2 ps, hold 4.3 ps``)
 
 Partition
 ---------
@@ -142,8 +145,9 @@ test-mode round times setup only in the test modes, so the miss stays in the fin
 database. A later round on the routed parasitics, or a size floor for long-wire
 buffers, would be the next step; neither has been tried.
 
-Not run when this record was written: the end of the test-mode round, the top's hand-off
-views, the full sign-off of both levels in ``make signoff``, flat timing, ``make
-scan-top``, ``make targets-top``, ``make top-sources-check``, ``make
-partition-memory-vias``, ``make bist-sequence`` and the four-state check. The make was
-still running.
+The make stopped there with error 2, as ``top-eco-test`` is meant to when its result
+misses the functional timing. So ``make signoff`` wrote no top hand-off views and ran none
+of its checks: the sign-off of both levels, flat timing, ``make scan-top``, ``make
+targets-top``, ``make top-sources-check``, ``make partition-memory-vias``, ``make
+bist-sequence`` and the four-state check. The partition figures above come from the hand
+runs on the same build.

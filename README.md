@@ -64,9 +64,10 @@ the partition's 0.5%, and the scan wiring is 2.72%.
 The top of `signoff_06` routed to 0 violations in 2 h 34 min with no overflow and no
 crash, since timing repair at its global route is now skipped. Its first ECO round routed
 clean too. That round's database was judged by hand with `signoff run --only
-slack,clocks,electrical,power,ir`, ahead of the test-mode round and the make's own
-sign-off, which had not finished when this was written. It misses setup by 83.2 ps on
-the synthesis filter's result registers, where the round's own long-wire buffer (a BUFx2
+slack,clocks,electrical,power,ir`, while the test-mode round ran. The test-mode round then
+stopped the make, as it is meant to, because its result misses the functional setup by
+82.2 ps, so the make's own sign-off of both levels did not run. The top misses setup by
+83.2 ps on the synthesis filter's result registers, where the round's own long-wire buffer (a BUFx2
 beside its driver, 159 um from its loads) came out slow once routed. The VDD drop is
 2.46% against the top's 1.9% at 385.3 mW over the band switch window (VSS 1.82%), and
 54 pins break the slew limit. The top therefore fails, and the misses stand in
