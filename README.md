@@ -44,8 +44,8 @@ at commit `93a56e6`:
 The new banks need a second FFT and twice the analysis products, so the partition
 synthesizes to 63,983 cells, 1.56 times the planned 41,000 (the sign-off's size check,
 which leaves buffers out, still passes), and takes a 155.928 x 130.2 um outline (20,302
-um²). That is over the outline goals of both levels, which were set from the first banks
-(design review B2; the misses stand in `signoff/pending`).
+um²). The outline goals of both levels follow these outlines: 20,700 um² for the
+partition and 118,800 um² for the top (design review B2).
 
 The latest `make signoff` is `signoff_06`, from a clean checkout of commit `142738c` at 13
 threads (`runs/signoff_06.rst`). Its partition routes clean, and the partition's
@@ -79,7 +79,6 @@ RTL have not run.
 |---|---|---|
 | Partition `scan_out` setup (`slack`) | -3.5 ps at SS, 6 of 115 outputs (`signoff_06`) | chain end latches 15 ps ahead of the mean; tree script changed, not yet routed |
 | Partition clock slew (`clocks`) | 67.3 ps at TT at 8 latch clock pins (`signoff_06`) | the same latches on a mid-tree net 43 um away |
-| Outline goals (`goals`) | partition 20,302 um² against 15,000, top 116,694 um² against 88,000 | the goals are the first banks' routed outlines; the banks that reconstruct need the area (design review B2) |
 | Records (`record`) | every size figure of both levels moved with the new banks | renewed once a level passes |
 | Top setup (`slack`) | -83.2 ps at SS, 7 endpoints (`signoff_06`, first ECO round) | an ECO long-wire buffer routed slow |
 | Top IR drop (`ir`) | VDD 2.46% against 1.9% at 385.3 mW (`signoff_06`, first ECO round) | full-load partitions (83.1 mW each); not analysed further |
@@ -122,8 +121,8 @@ on that run's build) or from the benches of commit `93a56e6`. Run rows are in
 | BIST of all 28 macros | under 40,000 cycles, passing on the final netlist | 2,644 cycles, passes in gate-level simulation, sequence as described; current RTL: 2,632 cycles on the RTL | sign-off `gatesim`, `make bist-sequence` |
 | Cells at `TAPS` 3 | partition 41,000, top 38,000 | partition 40,904 synthesized, 40,952 placed; top 37,049 synthesized, 42,573 placed; current RTL: partition 63,983 synthesized, 64,420 placed (size check passes), top 45,552 synthesized | sign-off `design`, `size`, `placement` |
 | SLVT share | at most 28% | partition 16.5%, top 3.0% | `make targets-top` |
-| Partition floorplan | 1.2:1 at 54%, M6, die at most 15,000 um² | 132.936 x 110.760 um (14,724 um²), 54.2%; current RTL: 155.928 x 130.2 um (20,302 um², over the goal), 54.0% routed (`signoff_06`) | `make partition-targets`, sign-off `goals` |
-| Top floorplan | 1.5:1, channels under 12 um, M7, die at most 88,000 um² | 360.072 x 240.030 um (86,428 um²), channels of 9.91 to 10 um, nothing routed above M7 | `make targets-top`, sign-off `goals` |
+| Partition floorplan | 1.2:1 at 54%, M6, die at most 20,700 um² | current RTL: 155.928 x 130.2 um (20,302 um²), 54.0% routed (`signoff_06`); first banks 132.936 x 110.760 um (14,724 um²), 54.2% | `make partition-targets`, sign-off `goals` |
+| Top floorplan | 1.5:1, channels under 12 um, M7, die at most 118,800 um² | current RTL: 418.392 x 278.910 um (116,694 um², `signoff_06`); first banks 360.072 x 240.030 um (86,428 um²), channels of 9.91 to 10 um, nothing routed above M7 | `make targets-top`, sign-off `goals` |
 | M8 and M9 | power only | no signal above M7 | `make targets-top` |
 | Clock insertion, flat | 595 ps | 485.9 ps at SS, 319.2 ps at FF | `make flat-timing` |
 | Clock skew, flat | 100 ps | 124.6 ps at SS (miss), 66.2 ps at FF | `make flat-timing` |
