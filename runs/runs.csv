@@ -94,3 +94,4 @@ signoff_05,washita_dbf,global route: repair_timing crashed (signal 11) three tim
 signoff_06,dbf_partition,ECO round routed; sign-off FAIL (scan_out -3.5 ps; latch clock slew 67.3 ps at TT; record; goals open); IR 0.30% at 83.1 mW,-3.5,-11.7,9.8,0,0,8478,63983,signoff_06.rst
 signoff_06,washita_dbf,first ECO round routed; signoff --only by hand: setup -83.2 ps (ECO long-wire buffer); VDD drop 2.46% at 385.3 mW; 54 slew pins,-83.2,-153.2,2.9,0,0,,45552,signoff_06.rst
 signoff_06,washita_dbf,test-mode round routed clean; its functional check stopped make signoff (setup -82.2 ps),-82.2,,4.3,0,0,,45552,signoff_06.rst
+top_ir_01,washita_dbf,grid above M6 on signoff_06's routed ECO top: M7 pair on partition pin centre lines; M8 2.0 um at 1.0 um spacing; 7 M9 straps a column; signoff --only ir VDD 1.33% VSS 1.07% (was 2.46% and 1.82%),,,,,,,,top_ir_01.rst

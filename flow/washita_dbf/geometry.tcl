@@ -83,13 +83,15 @@ set areas [dict create \
 
 # bumps
 # Each rail has its own 50 um array, VSS offset from VDD by 25 um in both
-# directions, and the union is centred on the die. Under every pad of 16 um, three
-# of the five M9 straps of its column carry the current down.
+# directions, and the union is centred on the die. Under every pad of 16 um, five
+# of the seven M9 straps of its column carry the current down. The straps are as
+# wide as the deck allows (2.0 um) at its 1.0 um spacing, since M9 carries each
+# column's current along the column.
 set bump_pitch 50.0
 set bump_pad 16.0
-set m9_width 1.6
-set m9_pitch 5.28
-set m9_count 5
+set m9_width 2.0
+set m9_pitch 3.0
+set m9_count 7
 proc first_bump {extent} {
     set steps [expr {int(($extent - $::bump_pad) / ($::bump_pitch / 2))}]
     return [snap [expr {($extent - $steps * $::bump_pitch / 2) / 2}] 0.08]

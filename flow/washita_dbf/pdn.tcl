@@ -24,17 +24,39 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offs
 # M7, one pair every 10.8 um, light enough for the top's vertical signals
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0 -extend_to_boundary
 
+# M7 on the centre line of each partition column's supply pins
+# The drop analysis draws a partition's whole current from the midpoints of its
+# M6 pins, 0.288 um wide, so a VDD strap lies on that line and a VSS strap beside it.
+set core_x0 [lindex $::env(CORE_AREA) 0]
+set block [ord::get_db_block]
+set pin_centres {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "dbf_partition"} continue
+    set pins [[$inst findITerm VDD] getBBox]
+    lappend pin_centres [expr {([$pins xMin] + [$pins xMax]) / 2.0 / [$block getDefUnits]}]
+}
+foreach x [lsort -real -unique $pin_centres] {
+    add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.072 -pitch 10.8 -number_of_straps 1 -starts_with POWER \
+        -offset [expr {$x - $core_x0}] -extend_to_boundary
+}
+
 # M8, dense, since it spreads each bump's current sideways
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.96 -pitch 5.12 -offset 1.0 -extend_to_boundary
+# (the deck's widest strap, at its 1.0 um spacing beside long edges)
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0 -extend_to_boundary
 
 # M9, a group of straps under every bump column, each column of one rail
-# (the offset is to the strap centre line)
-set core_x0 [lindex $::env(CORE_AREA) 0]
-foreach net {VDD VSS} column_x [list $bump_x0 [expr {$bump_x0 + $bump_pitch / 2}]] {
-    foreach x [pad_straps $column_x] {
-        add_pdn_stripe -grid top -layer M9 -nets $net -width $m9_width -pitch $bump_pitch \
-            -offset [expr {$x - $core_x0}] -extend_to_boundary
-    }
+# (the offset is to the strap centre line). Each column is one stripe with its
+# spacing given, because pdngen silently dropped every second strap when they
+# came one call each at gaps of 1 to 2 um.
+set columns {}
+foreach bump [bumps] {
+    lassign $bump net x
+    dict set columns $x $net
+}
+dict for {x net} $columns {
+    add_pdn_stripe -grid top -layer M9 -nets $net -width $m9_width -spacing [expr {$m9_pitch - $m9_width}] \
+        -pitch $m9_pitch -number_of_straps $m9_count -offset [expr {[lindex [pad_straps $x] 0] - $core_x0}] \
+        -extend_to_boundary
 }
 
 add_pdn_connect -grid top -layers {M1 M2}
