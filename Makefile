@@ -102,24 +102,47 @@ PARTITION_STAGES = partition-synth partition-floorplan partition-place partition
 	partition-cts partition-grt partition-route partition-eco
 TOP_STAGES = top-synth top-floorplan top-place top-place-repair top-cts top-grt top-route top-eco top-eco-test
 
+# The partition's checks run beside the top's flow, on threads of their own.
+PARTITION_CHECK_THREADS ?= 3
 signoff:
 	$(MAKE) -j1 ORFS_THREADS=$(FLOW_THREADS) $(PARTITION_STAGES)
 	$(MAKE) -j1 partition-handoff
-	$(MAKE) -j1 ORFS_THREADS=$(FLOW_THREADS) $(TOP_STAGES)
+	@mkdir -p build/signoff; rm -f build/signoff/summary*.txt
+	$(MAKE) -j2 top-flow SIGNOFF_THREADS=$(PARTITION_CHECK_THREADS) partition-checks
 	$(MAKE) -j1 top-handoff
-	$(MAKE) -j1 signoff-checks
+	$(MAKE) -j1 top-checks
+	@$(MAKE) --no-print-directory -j1 checks-summary
+
+top-flow:
+	$(MAKE) -j1 ORFS_THREADS=$(FLOW_THREADS) $(TOP_STAGES)
 
 # Sign-off of each level, then the project's own checks. Every step runs, and
 # the summary fails if any did.
-SIGNOFF_CHECKS = signoff-partition signoff-top bist-sequence flat-timing scan-partition scan-top targets-top \
-	top-sources-check partition-targets partition-memory-vias fourstate
-signoff-checks: export TOP_SOURCES_DB = $(abspath $(TOP_FINAL)).odb
+PARTITION_CHECKS = signoff-partition scan-partition partition-targets partition-memory-vias fourstate
+TOP_CHECKS = signoff-top bist-sequence flat-timing scan-top targets-top top-sources-check
+SIGNOFF_CHECKS = $(PARTITION_CHECKS) $(TOP_CHECKS)
+run_checks = @mkdir -p build/signoff; rm -f build/signoff/summary_$(1).txt; \
+	for check in $(2); do \
+	  if $(MAKE) -j1 $$check > build/signoff/$$check.log 2>&1; then result=passed; else result=FAILED; fi; \
+	  printf '%-20s %s (build/signoff/%s.log)\n' $$check $$result $$check | tee -a build/signoff/summary_$(1).txt; \
+	done
+
+.PHONY: top-flow partition-checks top-checks checks-summary
+partition-checks:
+	$(call run_checks,partition,$(PARTITION_CHECKS))
+
+top-checks: export TOP_SOURCES_DB = $(abspath $(TOP_FINAL)).odb
+top-checks:
+	$(call run_checks,top,$(TOP_CHECKS))
+
+checks-summary:
+	@cat build/signoff/summary_partition.txt build/signoff/summary_top.txt > build/signoff/summary.txt
+	@test $$(grep -c passed build/signoff/summary.txt) -eq $(words $(SIGNOFF_CHECKS))
+
 signoff-checks:
-	@mkdir -p build/signoff; rm -f build/signoff/summary.txt
-	@status=0; for check in $(SIGNOFF_CHECKS); do \
-	  if $(MAKE) -j1 $$check > build/signoff/$$check.log 2>&1; then result=passed; else result=FAILED; status=1; fi; \
-	  printf '%-20s %s (build/signoff/%s.log)\n' $$check $$result $$check | tee -a build/signoff/summary.txt; \
-	done; exit $$status
+	$(MAKE) -j1 partition-checks
+	$(MAKE) -j1 top-checks
+	@$(MAKE) --no-print-directory -j1 checks-summary
 
 signoff-partition:
 	signoff run signoff/dbf_partition.toml -j $(SIGNOFF_THREADS)

@@ -153,6 +153,23 @@ The flow options below came after release 1.0. Of those on by default, only
        perimeter and 40 um, with a copy of the leaf buffer among the far loads
      - six leaves of ``signoff_03`` split; clock slew at TT 38.5 ps against 105.3 ps
        in two routed rounds (``top_eco_07``), not yet in a ``make signoff``
+   * - ``ECO_TRUNK_SINKS`` (top on)
+     - the ECO round moves a register that the tree builder left on a clock net
+       among two or more clock buffers to the nearest of those buffers' outputs
+     - one ``tck`` synchronizer flop of ``signoff_06`` moved (86.8 ps of clock slew
+       at TT there); routed result in ``top_eco_08``
+   * - ``ECO_PIN_NET_BUFFERS`` (top on)
+     - the ECO round buffers nets from input ports and partition pins over 250 ps
+       of slew at a load, every 60 um from the driver, since repair_design can size
+       neither and skips case-analysis constants
+     - 53 nets of ``signoff_06`` (``test_mode``, 32 ``scan_in`` ports, 20 partition
+       ``scan_out`` pins); routed result in ``top_eco_08``
+   * - ``ECO_MAX_WIRE_LENGTH`` (top 80 um)
+     - repeaters on longer nets from the round's repair_design, which is timed on
+       placement estimates for the nets that it changes
+     - a 159 um net behind a new buffer read +0.3 ps on placement estimates and
+       -59 ps at global route; with the limit, 1,360 repeaters on 1,324 nets and
+       +27.9 ps at global route (``top_eco_08``)
    * - ``ECO_PARTITION_BALANCE`` (off)
      - the top's ECO round buffers each partition clock pin and brings it to the
        top registers' mean at SS

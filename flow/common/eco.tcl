@@ -7,20 +7,7 @@ step "libraries and database"
 load_design $::env(ECO_INPUT)
 set block [ord::get_db_block]
 
-step "parasitics and constraints"
-read_spef -corner WC $::env(ECO_SPEF_WC)
-read_spef -corner BC $::env(ECO_SPEF_BC)
-
-# The tree is built, so the SDC propagates the clocks and counts the port
-# budgets from the registers' mean arrival. Its port loads are timed right
-# only once the SPEF is read again.
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-read_spef -corner WC $::env(ECO_SPEF_WC)
-read_spef -corner BC $::env(ECO_SPEF_BC)
-timing_summary input
-
-step "repair"
+step "structural edits"
 remove_fillers
 source $::env(FASTROUTE_TCL)
 set cells_before [dict create]
@@ -37,14 +24,14 @@ foreach net [$block getNets] {
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Partition clock pins to the latest at SS
-if {[info exists ::env(ECO_PARTITION_BALANCE)] && $::env(ECO_PARTITION_BALANCE) ne ""} {
-  puts "Partition clock buffers: [balance_partition_clocks {*}$::env(ECO_PARTITION_BALANCE)]"
-}
-
 # Clock leaves routed round a crowded area
 if {[info exists ::env(ECO_CLOCK_DETOUR)] && $::env(ECO_CLOCK_DETOUR) ne ""} {
   puts "Clock leaves split: [split_clock_detours {*}$::env(ECO_CLOCK_DETOUR)]"
+}
+
+# Registers left on trunk nets see the slew of the whole fanout
+if {[info exists ::env(ECO_TRUNK_SINKS)] && $::env(ECO_TRUNK_SINKS)} {
+  puts "Trunk sinks moved: [move_trunk_sinks]"
 }
 
 # Output ports that the scan stitch joined to a flop after the flow had
@@ -80,22 +67,61 @@ foreach bterm [$block getBTerms] {
 }
 global_connect
 puts "ECO port buffers: $port_buffers"
+
+step "parasitics and constraints"
+# The tree is built, so the SDC propagates the clocks and counts the port
+# budgets from the registers' mean arrival. Its port loads are timed right
+# only once the SPEF is read again.
+read_spef -corner WC $::env(ECO_SPEF_WC)
+read_spef -corner BC $::env(ECO_SPEF_BC)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+read_spef -corner WC $::env(ECO_SPEF_WC)
+read_spef -corner BC $::env(ECO_SPEF_BC)
+timing_summary input
+
+# Partition clock pins to the latest at SS
+if {[info exists ::env(ECO_PARTITION_BALANCE)] && $::env(ECO_PARTITION_BALANCE) ne ""} {
+  puts "Partition clock buffers: [balance_partition_clocks {*}$::env(ECO_PARTITION_BALANCE)]"
+}
+
+# Long nets from ports and partition pins
+if {[info exists ::env(ECO_PIN_NET_BUFFERS)] && $::env(ECO_PIN_NET_BUFFERS) ne ""} {
+  puts "Pin net buffers: [buffer_pin_nets {*}$::env(ECO_PIN_NET_BUFFERS)]"
+}
+
+global_connect
+
+# Placement estimates, so that nets which the repair adds or changes are
+# estimated again, and the SPEF once more over every routed net (the nets
+# edited above keep the parasitics of their old wires). With the SPEF alone,
+# repair_design saw new nets without wire (EST-0027) and put a long-wire
+# buffer beside its driver, 159 um from its loads (signoff_06). Once the
+# estimates are in, the estimator stops on edits through the database
+# (EST-0104), so those come first.
+estimate_parasitics -placement
+read_spef -corner WC $::env(ECO_SPEF_WC)
+read_spef -corner BC $::env(ECO_SPEF_BC)
+timing_summary edited
+
+step "repair"
 # Buffers are kept, so that the round only adds and resizes cells, which the
-# frozen check then lists. Setup is repaired first on the routed parasitics,
-# by sizing and Vt only: rebuffering builds its trees from the global routes as
-# the database holds them, and stopped there with RSZ-0074. A second setup pass
-# on placement estimates may buffer. On placement estimates alone, a routed
-# -11.7 ps path read +6.5 ps and was left as it was (dbf_partition_route_05).
+# frozen check then lists. Setup is repaired first by sizing and Vt only:
+# rebuffering builds its trees from the global routes as the database holds
+# them, and stopped there with RSZ-0074. A second setup pass may buffer.
 # Slew and capacitance first where the level asks for it
 if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
-  repair_design -verbose
+  set wire_limit {}
+  if {[info exists ::env(ECO_MAX_WIRE_LENGTH)] && $::env(ECO_MAX_WIRE_LENGTH) ne ""} {
+    set wire_limit [list -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)]
+  }
+  repair_design -verbose {*}$wire_limit
   timing_summary design
 }
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -verbose
 timing_summary sized
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal -verbose
-estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
 timing_summary repaired
 
@@ -163,6 +189,8 @@ foreach net $rerouted {
 }
 puts "Cells new, resized or moved: [dict size $moved], nets rerouted: [llength $rerouted]"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
+estimate_parasitics -global_routing
+timing_summary groute
 
 step "write"
 # A detailed route that stops with DRT-1231 leaves the database in memory

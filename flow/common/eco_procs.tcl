@@ -251,7 +251,6 @@ proc top_register_mean {} {
 }
 
 proc balance_partition_clocks {master_name step} {
-  set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
     error "balance_partition_clocks: no cell $master_name"
   }
@@ -307,5 +306,138 @@ proc balance_partition_clocks {master_name step} {
     }
   }
   partition_clock_report balanced
+  return $added
+}
+
+# Register clock pins that the tree builder left on a trunk net, among two or
+# more clock buffers, move to the nearest of those buffers' outputs
+proc move_trunk_sinks {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set buffers {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        lappend buffers [$iterm getInst]
+      } elseif {[regexp {^(DFF|SDF|DLL|DHL)} [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $buffers] < 2} {
+      continue
+    }
+    foreach sink $sinks {
+      lassign [$sink getAvgXY] ok x y
+      set best {}
+      foreach buffer $buffers {
+        lassign [[$buffer findITerm Y] getAvgXY] ok bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {![llength $best] || $distance < [lindex $best 1]} {
+          set best [list $buffer $distance]
+        }
+      }
+      set target [[[lindex $best 0] findITerm Y] getNet]
+      $sink disconnect
+      $sink connect $target
+      puts "Trunk sink [[$sink getInst] getName] to [$target getName], [format %.1f [expr {[lindex $best 1] / 1000.0}]] um"
+      incr moved
+    }
+  }
+  return $moved
+}
+
+# Nets that an input port or a partition pin drives, over the slew limit at a
+# load, get a chain of buffers every SPACING um from the driver towards the
+# loads' centre; the last buffer drives the loads. repair_design passes over
+# such nets: it can size no port or partition pin, and skips case-analysis
+# constants such as test_mode.
+proc buffer_pin_nets {spacing limit master_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} {
+      continue
+    }
+    set driver {}
+    set loads {}
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set box [$bterm getBBox]
+        set driver [list [$box xCenter] [$box yCenter]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          lassign [$iterm getAvgXY] ok x y
+          set driver [list $x $y]
+        } else {
+          set driver {}
+          break
+        }
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {![llength $driver] || ![llength $loads]} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm $loads {
+      set pin [get_pins -quiet [$iterm getName]]
+      if {$pin ne ""} {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$worst > $limit} {
+      lappend found [list $net $driver $loads]
+    }
+  }
+  set master [[ord::get_db] findMaster $master_name]
+  set added 0
+  foreach entry $found {
+    lassign $entry net driver loads
+    lassign $driver xd yd
+    set sx 0
+    set sy 0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] ok x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set xc [expr {$sx / [llength $loads]}]
+    set yc [expr {$sy / [llength $loads]}]
+    set length [expr {abs($xc - $xd) + abs($yc - $yd)}]
+    set count [expr {max(1, int(ceil($length / ($spacing * $dbu))) - 1)}]
+    # the first buffer beside the driver, the others along the way
+    set previous $net
+    for {set k 0} {$k < $count} {incr k} {
+      set fraction [expr {double($k) / $count}]
+      set buffer [odb::dbInst_create $block $master eco_pin_buffer_$added]
+      $buffer setLocation [expr {max([$core xMin], min([$core xMax] - 2000, round($xd + ($xc - $xd) * $fraction)))}] \
+        [expr {max([$core yMin], min([$core yMax] - 2000, round($yd + ($yc - $yd) * $fraction)))}]
+      $buffer setPlacementStatus PLACED
+      set next [odb::dbNet_create $block eco_pin_net_$added]
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $next
+      set previous $next
+      incr added
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $previous
+    }
+    puts [format "Pin net %s: %d buffers over %.1f um" [$net getName] $count [expr {$length / double($dbu)}]]
+  }
   return $added
 }

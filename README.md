@@ -158,14 +158,17 @@ four-state reset check, `signoff run --only lock,design,bench,coverage,mutants` 
 levels, the partition flow through global placement with scan stitched and its flow,
 floorplan and early sign-off checks, and the top's synthesis with its early sign-off.
 
-`make signoff` builds both levels from a clean checkout to GDS at 12 threads (`FLOW_THREADS`), writes the
-partition's and the top's hand-off views, and then runs `signoff run` on the partition
-and the top together with the project's own checks: flat timing of the whole die in
+`make signoff` builds both levels from a clean checkout to GDS at 12 threads (`FLOW_THREADS`) and writes the
+partition's and the top's hand-off views. The partition's checks run beside the top's
+flow at 3 threads, and the top's once it is built. Together they are `signoff run` on
+each level and the project's own checks: flat timing of the whole die in
 `sta` (`make flat-timing`), the scan checks and shift simulation of each level's final
 netlist (`make scan-partition scan-top`), the top's target check (`make targets-top`),
 the top's supply sources on its M9 straps (`make top-sources-check`), the partition's floorplan and scan targets, its grid vias on its memories' pins (`make partition-memory-vias`), the four-state check, and the gate-level BIST runs against the BIST description (`make bist-sequence`). The summary is in
 `build/signoff/summary.txt`. `make partition-eco` and `make top-eco` repair timing on a
-routed database as a stage of its own. The round repairs and places in one session and
+routed database as a stage of its own, and a round whose input, constraints, scripts and
+settings are unchanged since it last finished is not run again, so a stopped `make
+signoff` resumes where it stood. The round repairs and places in one session and
 routes in another, which starts again from the pre-route database when the router stops
 with DRT-1231 (a pin without access point), after moving the blocked cell. `make
 top-eco-test` runs a second round at the top in the test modes (`flow_test.sdc`: test
