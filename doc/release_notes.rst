@@ -164,12 +164,12 @@ The flow options below came after release 1.0. Of those on by default, only
        neither and skips case-analysis constants
      - 53 nets of ``signoff_06`` (``test_mode``, 32 ``scan_in`` ports, 20 partition
        ``scan_out`` pins); routed result in ``top_eco_08``
-   * - ``ECO_MAX_WIRE_LENGTH`` (top 80 um)
+   * - ``ECO_MAX_WIRE_LENGTH`` (top 120 um)
      - repeaters on longer nets from the round's repair_design, which is timed on
        placement estimates for the nets that it changes
      - a 159 um net behind a new buffer read +0.3 ps on placement estimates and
-       -59 ps at global route; with the limit, 1,360 repeaters on 1,324 nets and
-       +27.9 ps at global route (``top_eco_08``)
+       -59 ps at global route; at 120 um, 164 repeaters on 145 nets and +6.3 ps at
+       global route, at 80 um 1,360 on 1,324 nets and +27.9 ps (``top_eco_08``)
    * - ``ECO_PARTITION_BALANCE`` (off)
      - the top's ECO round buffers each partition clock pin and brings it to the
        top registers' mean at SS

@@ -92,8 +92,9 @@ partition-eco:
 # 0.72 ns at SS (top_route_02)
 top-eco: ECO_REPAIR_DESIGN = 1
 # signoff_06: a new net of 159 um from a repair buffer to its load read
-# -59 ps at global route where placement estimates gave +0.3 ps
-top-eco: ECO_MAX_WIRE_LENGTH = 80
+# -59 ps at global route where placement estimates gave +0.3 ps. At 80 um
+# the round added 1,360 repeaters and its route began with 12,820 violations.
+top-eco: ECO_MAX_WIRE_LENGTH = 120
 # signoff_03: two reorder-entry leaves routed 3 and 3.6 times their box
 top-eco: ECO_CLOCK_DETOUR = 2 40
 # signoff_06: test_mode ran 276 um unbuffered from its port (0.85 ns at SS),
