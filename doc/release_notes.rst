@@ -156,20 +156,26 @@ The flow options below came after release 1.0. Of those on by default, only
    * - ``ECO_TRUNK_SINKS`` (top on)
      - the ECO round moves a register that the tree builder left on a clock net
        among two or more clock buffers to the nearest of those buffers' outputs
-     - one ``tck`` synchronizer flop of ``signoff_06`` moved (86.8 ps of clock slew
-       at TT there); routed result in ``top_eco_08``
+     - one ``tck`` synchronizer flop of ``signoff_06`` moved; worst clock pin slew
+       at TT 36.7 ps against 86.8 ps, routed (``top_eco_08``)
    * - ``ECO_PIN_NET_BUFFERS`` (top on)
-     - the ECO round buffers nets from input ports and partition pins over 250 ps
-       of slew at a load, every 60 um from the driver, since repair_design can size
-       neither and skips case-analysis constants
-     - 53 nets of ``signoff_06`` (``test_mode``, 32 ``scan_in`` ports, 20 partition
-       ``scan_out`` pins); routed result in ``top_eco_08``
+     - the ECO round buffers nets from input ports and partition pins over 300 ps
+       of slew at a load, every 60 um from the driver, with a chain a load where
+       the loads lie apart, since repair_design can size neither driver and skips
+       case-analysis constants
+     - slew pins at SS 2 against 54, routed with one chain a net (``top_eco_08``);
+       the chain a load, for ``test_mode``, is not yet routed
    * - ``ECO_MAX_WIRE_LENGTH`` (top 120 um)
      - repeaters on longer nets from the round's repair_design, which is timed on
        placement estimates for the nets that it changes
      - a 159 um net behind a new buffer read +0.3 ps on placement estimates and
        -59 ps at global route; at 120 um, 164 repeaters on 145 nets and +6.3 ps at
        global route, at 80 um 1,360 on 1,324 nets and +27.9 ps (``top_eco_08``)
+   * - ``ECO_SETUP_MARGIN`` (top 30 ps, partition 5 ps)
+     - setup slack that the ECO round repairs to, for the nets it changes, which it
+       times on placement estimates
+     - at the top the round met +0.3 ps on its estimates and routed -25.2 ps
+       (``top_eco_08``); with 30 ps, +31.8 ps at global route, not yet routed
    * - ``ECO_PARTITION_BALANCE`` (off)
      - the top's ECO round buffers each partition clock pin and brings it to the
        top registers' mean at SS

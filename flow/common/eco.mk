@@ -95,11 +95,14 @@ top-eco: ECO_REPAIR_DESIGN = 1
 # -59 ps at global route where placement estimates gave +0.3 ps. At 80 um
 # the round added 1,360 repeaters and its route began with 12,820 violations.
 top-eco: ECO_MAX_WIRE_LENGTH = 120
+# top_eco_08: the round met setup at +0.3 ps on placement estimates for the
+# nets that it changed, and routed it read -25.2 ps at SS
+top-eco: ECO_SETUP_MARGIN = 30
 # signoff_03: two reorder-entry leaves routed 3 and 3.6 times their box
 top-eco: ECO_CLOCK_DETOUR = 2 40
 # signoff_06: test_mode ran 276 um unbuffered from its port (0.85 ns at SS),
 # and each partition scan_out 143 um to its retiming flop (0.51 ns)
-top-eco: ECO_PIN_NET_BUFFERS = 60 250 BUFx6f_ASAP7_75t_R
+top-eco: ECO_PIN_NET_BUFFERS = 60 300 BUFx6f_ASAP7_75t_R
 # signoff_06: a tck synchronizer flop on a trunk net of 11 leaf buffers saw
 # 86.8 ps of clock slew at TT
 top-eco: ECO_TRUNK_SINKS = 1

@@ -354,9 +354,10 @@ proc move_trunk_sinks {} {
   return $moved
 }
 
-# Nets that an input port or a partition pin drives, over the slew limit at a
-# load, get a chain of buffers every SPACING um from the driver towards the
-# loads' centre; the last buffer drives the loads. repair_design passes over
+# Nets that an input port or a partition pin drives, over LIMIT ps of slew at
+# a load, get a chain of buffers every SPACING um from the driver towards the
+# loads' centre, or one a load where the loads lie apart; the last buffer of a
+# chain drives its loads. repair_design passes over
 # such nets: it can size no port or partition pin, and skips case-analysis
 # constants such as test_mode.
 proc buffer_pin_nets {spacing limit master_name} {
@@ -408,6 +409,7 @@ proc buffer_pin_nets {spacing limit master_name} {
   foreach entry $found {
     lassign $entry net driver loads
     lassign $driver xd yd
+    # one chain to the loads' centre, or one a load where they lie apart
     set sx 0
     set sy 0
     foreach iterm $loads {
@@ -417,27 +419,43 @@ proc buffer_pin_nets {spacing limit master_name} {
     }
     set xc [expr {$sx / [llength $loads]}]
     set yc [expr {$sy / [llength $loads]}]
-    set length [expr {abs($xc - $xd) + abs($yc - $yd)}]
-    set count [expr {max(1, int(ceil($length / ($spacing * $dbu))) - 1)}]
-    # the first buffer beside the driver, the others along the way
-    set previous $net
-    for {set k 0} {$k < $count} {incr k} {
-      set fraction [expr {double($k) / $count}]
-      set buffer [odb::dbInst_create $block $master eco_pin_buffer_$added]
-      $buffer setLocation [expr {max([$core xMin], min([$core xMax] - 2000, round($xd + ($xc - $xd) * $fraction)))}] \
-        [expr {max([$core yMin], min([$core yMax] - 2000, round($yd + ($yc - $yd) * $fraction)))}]
-      $buffer setPlacementStatus PLACED
-      set next [odb::dbNet_create $block eco_pin_net_$added]
-      [$buffer findITerm A] connect $previous
-      [$buffer findITerm Y] connect $next
-      set previous $next
-      incr added
-    }
+    set groups [list [list $xc $yc $loads]]
     foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $previous
+      lassign [$iterm getAvgXY] ok x y
+      if {abs($x - $xc) + abs($y - $yc) > $spacing * $dbu} {
+        set groups [lmap iterm $loads {lassign [$iterm getAvgXY] ok x y; list $x $y [list $iterm]}]
+        break
+      }
     }
-    puts [format "Pin net %s: %d buffers over %.1f um" [$net getName] $count [expr {$length / double($dbu)}]]
+    set buffers 0
+    set longest 0
+    foreach group $groups {
+      lassign $group xg yg members
+      set length [expr {abs($xg - $xd) + abs($yg - $yd)}]
+      set longest [expr {max($longest, $length)}]
+      set count [expr {max(1, int(ceil($length / ($spacing * $dbu))) - 1)}]
+      # the first buffer beside the driver, the others along the way
+      set previous $net
+      for {set k 0} {$k < $count} {incr k} {
+        set fraction [expr {double($k) / $count}]
+        set buffer [odb::dbInst_create $block $master eco_pin_buffer_$added]
+        $buffer setLocation [expr {max([$core xMin], min([$core xMax] - 2000, round($xd + ($xg - $xd) * $fraction)))}] \
+          [expr {max([$core yMin], min([$core yMax] - 2000, round($yd + ($yg - $yd) * $fraction)))}]
+        $buffer setPlacementStatus PLACED
+        set next [odb::dbNet_create $block eco_pin_net_$added]
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm Y] connect $next
+        set previous $next
+        incr added
+        incr buffers
+      }
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $previous
+      }
+    }
+    puts [format "Pin net %s: %d buffers in %d chains, the longest over %.1f um" [$net getName] $buffers \
+      [llength $groups] [expr {$longest / double($dbu)}]]
   }
   return $added
 }

@@ -142,7 +142,7 @@ timing_summary routed
 
 set report [open $::env(REPORTS_DIR)/6_eco_timing.rpt w]
 puts $report "ECO of [file normalize $::env(ECO_INPUT)], hold margin $::env(ECO_HOLD_MARGIN) ps, setup margin $::env(ECO_SETUP_MARGIN) ps"
-puts $report "Input timed with its SPEF, sized for setup and repaired for hold on it, setup then on placement estimates, routed with a fresh extraction (ps)"
+puts $report "Input timed with its SPEF, the nets that the round changes on placement estimates, routed with a fresh extraction (ps)"
 puts $report [format "%-9s %10s %12s %6s %10s %12s %6s %6s %6s" stage "setup WNS" "setup TNS" count "hold WNS" "hold TNS" count slew cap]
 foreach row $summary_rows {
   puts $report [format "%-9s %10s %12s %6s %10s %12s %6s %6s %6s" {*}$row]

@@ -9,14 +9,14 @@ IFFT and a transposed synthesis filter, and sends one 16-bit I/Q beam sample eve
 other cycle. It runs at 1.0625 GHz in ASAP7 with 28 SRAM macros, AHB-Lite configuration
 on `hclk` and an IEEE 1149.1 TAP for March C- BIST.
 
-![Routed top of release 1.0](runs/release_1_0.png)
+![Routed top of the current RTL](runs/top_eco_08.png)
 
-The picture is the routed top of release 1.0 (run `release_1_0`, 360.072 x 240.030 um),
-drawn by `make top-picture` from its final database: the four partitions at the corners
-with their six memories each, drawn in their orientation, the top's four memories in the
-centre column, and the top's cells coloured by unit. The ports are red. It shows the first
-banks' layout; the placed top of the current RTL, on its larger die, is
-`runs/bank_layout_01.png`.
+The picture is the routed top of the current RTL after its ECO round (run `top_eco_08`,
+418.392 x 278.910 um), drawn by `make top-picture` from its final database: the four
+partitions at the corners with their six memories each, drawn in their orientation, the
+top's four memories in the centre column, and the top's cells coloured by unit. The ports
+are red. The routed top of release 1.0, on the first banks' smaller die, is
+`runs/release_1_0.png`.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports,
 registers and latencies are in [doc/interface.rst](doc/interface.rst), the review of the
@@ -47,43 +47,44 @@ which leaves buffers out, still passes), and takes a 155.928 x 130.2 um outline 
 um²). The outline goals of both levels follow these outlines: 20,700 um² for the
 partition and 118,800 um² for the top (design review B2).
 
-The latest `make signoff` is `signoff_06`, from a clean checkout of commit `142738c` at 13
-threads (`runs/signoff_06.rst`). Its partition routes clean, and the partition's
-sign-off, run on that build with the same command, gives `SIGNOFF FAIL dbf_partition`:
-24 checks pass, and it misses on two items that have one cause. The eight `scan_out`
-ports miss setup by 3.5 ps at SS, and the chain end latches' clock pins see 67.3 ps of
-slew against 60 ps at TT. The tree step hung the latches straight on a mid-tree net and
-aimed them from the port registers' mean, which lies 14 ps after the mean that the port
-budgets count from. The tree script now aims from the mean of every register and keeps
-the latches' clock slew under 40 ps (commit `1f07487`). On `signoff_06`'s placement the
-tree step then puts them 39.5 ps ahead of the mean, against 24.8 ps, with 13.8 ps of slew,
-which should clear both; that change has not been routed yet. The VSS drop at full load
-with a band switch running, which `signoff_05` missed, is now 0.30% at 83.1 mW against
-the partition's 0.5%, and the scan wiring is 2.72%.
+The latest finished `make signoff` is `signoff_06`, from a clean checkout of commit
+`142738c` at 13 threads (`runs/signoff_06.rst`). It routed both levels clean. Its
+partition failed sign-off only on the chain end latches, and its top failed setup, slews,
+clock slew, port skew and the VDD drop in the first ECO round, whose check then stopped
+the make before the sign-off of either level.
 
-The top of `signoff_06` routed to 0 violations in 2 h 34 min with no overflow and no
-crash, since timing repair at its global route is now skipped. Its first ECO round routed
-clean too. That round's database was judged by hand with `signoff run --only
-slack,clocks,electrical,power,ir`, while the test-mode round ran. The test-mode round then
-stopped the make, as it is meant to, because its result misses the functional setup by
-82.2 ps, so the make's own sign-off of both levels did not run. The top misses setup by
-83.2 ps on the synthesis filter's result registers, where the round's own long-wire buffer (a BUFx2
-beside its driver, 159 um from its loads) came out slow once routed. The VDD drop is
-2.46% against the top's 1.9% at 385.3 mW over the band switch window (VSS 1.82%), and
-54 pins break the slew limit. The top therefore fails, and the misses stand in
-`signoff/pending`. The top's power sources had to be written again for the larger die
-first (commit `9e14f72`). Flat timing, the top's scan check and the drc of the current
-RTL have not run.
+Three changes since then were each judged on `signoff_06`'s databases, by the sign-off
+command on a build of their own:
+
+- The partition's tree step aims the chain end latches from the mean of every register.
+  Routed, the partition passes every check but `record` (`dbf_partition_cts_03`): the
+  `scan_out` ports meet setup by 24.4 ps at SS and the worst clock pin sees 18.3 ps of
+  slew at TT.
+- The top's grid above M6 has an M7 pair on each partition column's supply pin centre
+  line, M8 at 2.0 um and 1.0 um spacing, and seven 2.0 um M9 straps a bump column. On
+  `signoff_06`'s routed top the drop is 1.33% VDD and 1.07% VSS at 385.3 mW over the band
+  switch window, against 2.46% and 1.82% (`top_ir_01`). The drop analysis takes each
+  partition's current at the midpoints of its M6 supply pins, and the centre pair
+  shortens exactly that stretch, so most of the gain rests on that model.
+- The top's ECO round times the nets that it changes on placement estimates, buffers long
+  port and partition-pin nets, moves a register off a clock trunk and puts repeaters on
+  wires over 120 um. Routed, it leaves 2 slew pins against 54 and a worst clock pin slew of
+  36.7 ps against 86.8 ps, but it still misses setup by 25.2 ps at SS, and port skew grew
+  to 68.4 ps at FF (`top_eco_08`). The round now repairs to a 30 ps margin and gives the
+  test mode input a chain a load; those two changes are judged at global route only.
+
+`signoff_07`, a `make signoff` from a clean checkout of commit `ab52970` at 12 threads, has
+routed the partition and was still running when this README was written; neither level
+has a verdict from it yet. The misses that stand are in `signoff/pending`:
 
 | Item | Figure | Cause |
 |---|---|---|
-| Partition `scan_out` setup (`slack`) | -3.5 ps at SS, 6 of 115 outputs (`signoff_06`) | chain end latches 15 ps ahead of the mean; tree script changed, not yet routed |
-| Partition clock slew (`clocks`) | 67.3 ps at TT at 8 latch clock pins (`signoff_06`) | the same latches on a mid-tree net 43 um away |
-| Records (`record`) | every size figure of both levels moved with the new banks | renewed once a level passes |
-| Top setup (`slack`) | -83.2 ps at SS, 7 endpoints (`signoff_06`, first ECO round) | an ECO long-wire buffer routed slow |
-| Top IR drop (`ir`) | VDD 2.46% against 1.9% at 385.3 mW (`signoff_06`, first ECO round) | full-load partitions (83.1 mW each); not analysed further |
-| Top slews (`electrical`) | 54 pins at SS, worst 0.85 ns at the test clock mux (`signoff_06`, first ECO round) | unbuffered port and partition pin nets, and the ECO's long-wire buffers |
-| Top clocks, drc | see `signoff/pending` | port skew 49.1 ps at FF; drc not yet run on the current RTL |
+| Records (`record`) | every size figure of both levels moved with the new banks | renewed by the first passing `make signoff` |
+| Top setup (`slack`) | -25.2 ps at SS, 20 endpoints (`top_eco_08`) | registers resized in the ECO round and timed on estimates |
+| Top port skew (`clocks`) | 68.4 ps at FF against 47.1 ps (`top_eco_08`) | the east partitions' 16 retiming flops behind a 149 um clock trunk |
+| Top slews (`electrical`) | 2 pins at SS, 0.46 ns at the test clock mux (`top_eco_08`) | one buffer chain for loads up to 320 um apart |
+| Top IR drop (`ir`) | VDD 2.46% in `signoff_06`, 1.33% with the new grid (`top_ir_01`) | stands until a `make signoff` builds the new grid |
+| Top drc | see `signoff/pending` | the command does not take the partitions' nested memories' pins |
 | Flat clock skew | 124.6 ps at SS against 100 ps (`signoff_03`, earlier RTL) | the four partitions' clock pins hang on unequal leaves |
 | Top scan wiring | 6.74% against 3% (`signoff_03`, earlier RTL) | the 64 crossing links from the south ports are 3.8% alone |
 
@@ -110,11 +111,11 @@ on that run's build) or from the benches of commit `93a56e6`. Run rows are in
 
 | Target | Specification | Measured (`signoff_03`, or current RTL where named) | Check |
 |---|---|---|---|
-| Core clock at SS with OCV | 941 ps | partition +9.2 ps, top +1.1 ps, in every mode; current RTL: partition register paths met, `scan_out` -3.5 ps in `func` and `bist` (miss) | sign-off `slack` |
-| Hold at SS and FF | met | partition +10.1 ps, top +6.3 ps, in every mode; flat timing met in every mode (+1.9 ps at FF); current RTL: partition +9.8 ps | sign-off `slack`, `make flat-timing` |
+| Core clock at SS with OCV | 941 ps | partition +9.2 ps, top +1.1 ps, in every mode; current RTL: partition +6.2 ps, `scan_out` +24.4 ps (`dbf_partition_cts_03`); top -25.2 ps in `func` and `bist` (miss, `top_eco_08`) | sign-off `slack` |
+| Hold at SS and FF | met | partition +10.1 ps, top +6.3 ps, in every mode; flat timing met in every mode (+1.9 ps at FF); current RTL: partition +10.0 ps (`dbf_partition_cts_03`) | sign-off `slack`, `make flat-timing` |
 | Other clocks and modes | `hclk` 250 MHz, `tck` 50 MHz, shift and capture at 100 MHz, BIST at core speed | met in `func`, `shift`, `capture` and `bist` at SS, TT and FF | sign-off `slack`, `sdc` |
-| I/O budgets and port skew | west 375 ps, east 425 ps, AHB 2.0 ns, south 40% | met at both levels; current RTL: partition port skew met, clock slew 67.3 ps at TT at the chain end latches (miss) | sign-off `clocks` |
-| Slew, capacitance, fanout | met | partition met (current RTL too); top 27 pins over the slew limit at SS, worst 0.83 ns at the test clock mux (open) | sign-off `electrical` |
+| I/O budgets and port skew | west 375 ps, east 425 ps, AHB 2.0 ns, south 40% | met at both levels; current RTL: partition met, port skew 19.1 ps at TT (`dbf_partition_cts_03`); top port skew 68.4 ps at FF (miss, `top_eco_08`) | sign-off `clocks` |
+| Slew, capacitance, fanout | met | partition met (current RTL too); top 27 pins over the slew limit at SS; current RTL: top 2 pins at SS, 0.46 ns at the test clock mux (miss, `top_eco_08`) | sign-off `electrical` |
 | Beam with unit weights | its element's signal, error 30 dB down for white noise | current RTL: 38.5, 39.3 and 39.4 dB at `TAPS` 3, 4 and 5 in the bench (300 rms; the model gives 38.3, 39.4 and 39.5 on its own noise), against 8.5 dB with the first banks | bench `test=reconstruct`, `make model-test` |
 | Throughput | 500 samples per 1,000 cycles | 500 (current RTL too) | bench `test=workload` |
 | Band switch | within 330 cycles | 328 by design; current RTL: 327 at worst with the command swept over all 64 phases of the frame | bench `test=band_switch` |
@@ -126,7 +127,7 @@ on that run's build) or from the benches of commit `93a56e6`. Run rows are in
 | M8 and M9 | power only | no signal above M7 | `make targets-top` |
 | Clock insertion, flat | 595 ps | 485.9 ps at SS, 319.2 ps at FF | `make flat-timing` |
 | Clock skew, flat | 100 ps | 124.6 ps at SS (miss), 66.2 ps at FF | `make flat-timing` |
-| IR drop | 3% at 1.25 times full load with a band switch running, shared: top 1.9%, partition 0.5% at that load | partition 0.26% (VDD), 0.30% (VSS); top 1.23% (VDD), 1.67% (VSS), at the power of the whole workload run, whose data path idles for 90% of it. Sign-off now takes the power over the band switch's broadcast inside the stream (`broadcast_start_ns` to `broadcast_end_ns` of `test=workload`); on the current RTL the partition reads 0.27% (VDD) and 0.30% (VSS) at 83.1 mW (`signoff_06`); the top reads 2.46% (VDD, miss) and 1.82% (VSS) at 385.3 mW on its first ECO round (`signoff_06`) | sign-off `power`, `ir` |
+| IR drop | 3% at 1.25 times full load with a band switch running, shared: top 1.9%, partition 0.5% at that load | sign-off takes the power over the band switch's broadcast inside the stream (`broadcast_start_ns` to `broadcast_end_ns` of `test=workload`). Current RTL: partition 0.27% (VDD) and 0.30% (VSS) at 83.1 mW (`dbf_partition_cts_03`); top 2.46% (VDD, miss) and 1.82% (VSS) at 385.3 mW with `signoff_06`'s grid, 1.33% and 1.07% with the current grid on the same routed top (`top_ir_01`). The first banks read partition 0.26% and 0.30%, top 1.23% and 1.67%, over the whole workload run | sign-off `power`, `ir` |
 | Scan chains | 8 a level, at most 1,000 flops, within 5% | partition 8 of 495 and 496 with 75 lockup latches, top 8 of 651 and 652 with 976; shift simulation passes on all 40 chains; current RTL: partition 8 of 713 to 732 with 65 lockup latches, shift simulation passes (`signoff_06`) | `make scan-partition scan-top` |
 | Scan wiring | under 3% of signal wire | partition 3.32%, top 4.91% as checked then, 6.74% as checked now (misses); partition 2.80% with `SCAN_REORDER` (`dbf_partition_scan_01`), 2.72% on the current RTL (`signoff_06`) | same |
 | Hold buffers | counted | top 163, 715, 96, 54 and 234 (placement, tree, global route, ECO, test-mode round); partition 213 at the tree and 12 in the ECO round; current RTL (`signoff_06`): top 163 and 1,411 (placement, tree), partition 51 in the ECO round | flow logs |
