@@ -73,9 +73,9 @@ command on a build of their own:
   to 68.4 ps at FF (`top_eco_08`). The round now repairs to a 30 ps margin and gives the
   test mode input a chain a load; those two changes are judged at global route only.
 
-`signoff_07`, a `make signoff` from a clean checkout of commit `ab52970` at 12 threads, has
-routed the partition and was still running when this README was written; neither level
-has a verdict from it yet. The misses that stand are in `signoff/pending`:
+`signoff_07`, a `make signoff` from a clean checkout of commit `ab52970` at 12 threads
+(`runs/signoff_07.rst`), had routed the partition and built the top's new grid when this
+README was written. It was still running, and neither level has a verdict from it yet. The misses that stand are in `signoff/pending`:
 
 | Item | Figure | Cause |
 |---|---|---|
