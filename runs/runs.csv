@@ -98,3 +98,4 @@ top_ir_01,washita_dbf,grid above M6 on signoff_06's routed ECO top: M7 pair on p
 dbf_partition_cts_03,dbf_partition,signoff_06 placement with the latch aim of 1f07487 routed and ECO'd (10e6115); sign-off 26 passed; slack and clocks fail only on stale pending rows (scan_out +24.4 ps; clock slew 18.3 ps),6.2,0,10.0,0,0,8475,63983,dbf_partition_cts_03.rst
 top_eco_08,washita_dbf,ECO round of 10e6115/46d7742 on signoff_06's top (estimates under the SPEF; wire limit 120 um; pin-net chains; trunk sink) routed; signoff --only: setup -25.2 ps; 2 slew pins; clock slew 36.7 ps; port skew 68.4 ps at FF,-25.2,-138.1,-8.0,,0,,45552,top_eco_08.rst
 signoff_07,both,make signoff of ab52970 at 12 threads: partition routed and ECO round done; top grid built; running when recorded,,,,,,,,signoff_07.rst
+signoff_07,dbf_partition,make signoff of ab52970: partition SIGNOFF OPEN (27 passed; record open); scan-partition 2.72%; partition checks pass,6.2,0,10.0,0,0,8475,63983,signoff_07.rst

@@ -74,8 +74,10 @@ command on a build of their own:
   test mode input a chain a load; those two changes are judged at global route only.
 
 `signoff_07`, a `make signoff` from a clean checkout of commit `ab52970` at 12 threads
-(`runs/signoff_07.rst`), had routed the partition and built the top's new grid when this
-README was written. It was still running, and neither level has a verdict from it yet. The misses that stand are in `signoff/pending`:
+(`runs/signoff_07.rst`), was still routing the top when this README was written. Its
+partition's sign-off reads `SIGNOFF OPEN dbf_partition`: 27 checks pass, and only
+`record` is open until the records are renewed. The partition's scan, floorplan, memory
+via and four-state checks pass too. The top has no verdict from it yet. The misses that stand are in `signoff/pending`:
 
 | Item | Figure | Cause |
 |---|---|---|
