@@ -1,21 +1,23 @@
 name,figure,value
 dbf_partition,bench_band_switch_cycles,303
 dbf_partition,bench_beam_samples_per_kcycle,500
-dbf_partition,bench_bist_cycles,2644
-dbf_partition,bench_workload_end_ns,42127
+dbf_partition,bench_bist_cycles,2632
+dbf_partition,bench_broadcast_end_ns,39469
+dbf_partition,bench_broadcast_start_ns,39221
+dbf_partition,bench_workload_end_ns,42131
 dbf_partition,bench_workload_start_ns,38024
-dbf_partition,cell_area_um2,5496.82
-dbf_partition,core_area_um2,14189.9
-dbf_partition,die_area_um2,14724
+dbf_partition,cell_area_um2,8474.95
+dbf_partition,core_area_um2,19675.4
+dbf_partition,die_area_um2,20301.8
 dbf_partition,excepted_endpoints,0
 dbf_partition,exceptions,12
-dbf_partition,hold_slack_ns,0.01008
+dbf_partition,hold_slack_ns,0.010002
 dbf_partition,period_ns,0.94118
-dbf_partition,power_mw,47.6683
-dbf_partition,setup_slack_ns,0.009218
-dbf_partition,synth_cells,40904
-dbf_partition,timed_endpoints,34193
-dbf_partition,wire_length_um,159970
+dbf_partition,power_mw,83.0891
+dbf_partition,setup_slack_ns,0.006181
+dbf_partition,synth_cells,63983
+dbf_partition,timed_endpoints,48697
+dbf_partition,wire_length_um,241746
 washita_dbf,bench_band_switch_cycles,303
 washita_dbf,bench_beam_samples_per_kcycle,500
 washita_dbf,bench_bist_cycles,2644
