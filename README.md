@@ -170,8 +170,10 @@ netlist (`make scan-partition scan-top`), the top's target check (`make targets-
 the top's supply sources on its M9 straps (`make top-sources-check`), the partition's floorplan and scan targets, its grid vias on its memories' pins (`make partition-memory-vias`), the four-state check, and the gate-level BIST runs against the BIST description (`make bist-sequence`). The summary is in
 `build/signoff/summary.txt`. `make partition-eco` and `make top-eco` repair timing on a
 routed database as a stage of its own, and a round whose input, constraints, scripts and
-settings are unchanged since it last finished is not run again, so a stopped `make
-signoff` resumes where it stood. The round repairs and places in one session and
+settings are unchanged since it last finished is not run again. The partition's stages
+follow ORFS's file dates, so a stopped `make signoff` resumes at the partition's first
+unfinished stage, but the top's stages after synthesis run again each time, since they
+use ORFS's `do-` targets. The round repairs and places in one session and
 routes in another, which starts again from the pre-route database when the router stops
 with DRT-1231 (a pin without access point), after moving the blocked cell. `make
 top-eco-test` runs a second round at the top in the test modes (`flow_test.sdc`: test
