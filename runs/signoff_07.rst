@@ -1,52 +1,93 @@
-Run signoff_07: make signoff of ab52970 (in progress)
-=====================================================
+Run signoff_07: make signoff of ab52970, resumed by stage
+===========================================================
 
-``make signoff FLOW_THREADS=12`` in a clean checkout of commit ``ab52970``,
-with its build folder inside the checkout. The partition's stages up to global
-route were started first with the make's own stage targets (``make -j1
-ORFS_THREADS=12 partition-synth partition-floorplan partition-place
-partition-place-repair partition-cts partition-grt``), while a routed trial held
-the memory that the partition's detailed route needs. ``make signoff`` then
-found those stages up to date and went on from the detailed route.
+``make signoff FLOW_THREADS=12`` in a clean checkout of commit ``ab52970``, with its
+build folder inside the checkout. It was stopped once by the end of a session, in the
+top's detailed route, and resumed with the make's own targets in the same checkout.
+Only that detailed route ran twice, both times from the same global route:
 
-State when this record was written:
+.. list-table::
+   :header-rows: 1
+
+   * - Steps
+     - Commit of the checkout
+     - How they ran
+   * - partition synthesis to global route
+     - ``ab52970``
+     - ``make -j1 ORFS_THREADS=12 partition-synth ... partition-grt`` by hand, then
+       ``make signoff`` found them up to date
+   * - partition detailed route, ECO round, hand-off, checks; top synthesis to global
+       route
+     - ``ab52970``
+     - ``make signoff``
+   * - top detailed route (again from its global route, after the stop), top ECO round
+     - ``67d1ac0`` (only the ECO scripts differ from ``ab52970``: the 30 ps setup margin
+       and a buffer chain for each load of ``12d1109``)
+     - ``make -j1 ORFS_THREADS=12 top-route top-eco top-eco-test``
+   * - top test-mode ECO round
+     - ``67d1ac0``
+     - stopped in its detailed route (below)
+   * - top checks on the functional round's database, top hand-off
+     - ``e32e871`` (pending rows only)
+     - the make's check targets with ``TOP_FINAL_VARIANT=eco``, ``signoff run`` with
+       ``-D final=`` on that round, two checks at a time
+
+The partition's checks in the make read ``SIGNOFF OPEN dbf_partition``: 27 checks pass
+and only ``record`` was open. ``signoff run --record`` on the same build (``-j 3``) then
+wrote the partition's figures, and failed only on the stale pending row, which is now
+removed (``runs/excerpts/signoff_07_partition_record.txt``).
+
+Top flow
+--------
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Result
-   * - partition detailed route
-     - 0 violations
-   * - partition ECO round
-     - input -1.6 ps, sized +6.1 ps, hold +10.0 ps before routing; routed
-   * - partition hand-off views
-     - written
-   * - partition checks, beside the top's flow
-     - ``signoff-partition``, ``scan-partition``, ``partition-targets``,
-       ``partition-memory-vias`` and ``fourstate`` passed
-   * - top grid (new M7 pairs, M8 and M9)
+   * - grid above M6 (M7 pairs on the partitions' supply pin centre lines, 2.0 um M8,
+       seven 2.0 um M9 straps a bump column)
      - built at the floorplan without error
-   * - top tree, global route
-     - 1,345 hold buffers at the tree; no overflow
-   * - top detailed route
-     - running
+   * - tree, global route
+     - 1,345 hold buffers at the tree; no overflow (15.7% of resources)
+   * - detailed route
+     - 0 violations in 1 h 59 min at 12 threads, 25.0 GB
+   * - functional ECO round
+     - 1 trunk sink moved, 61 pin-net buffers (22 in six chains for ``test_mode``), 164
+       repeaters, 984 cells resized, 152 hold buffers; routed clean on the third try
+       (DRT-1231 twice on scan flops' SE pins, each blocked cell moved), 60 min
+   * - test-mode ECO round
+     - hold repaired before routing; its detailed route stood at 189, 160 and 160
+       violations (138 M2 spacing) after passes of 22 minutes each and was stopped,
+       since its sign-off could no longer finish in the session
 
-The partition's sign-off reads ``SIGNOFF OPEN dbf_partition``: 27 checks pass
-and only ``record`` is open, since its figures are still the first banks'
-(``lock`` is not applicable from a checkout with no lock beside it). Setup
-+6.2 ps and ``scan_out`` +24.4 ps at SS, hold +10.0 ps at FF, 63,983 cells
-synthesized, cell area 8,474.9 um², die 20,302 um², 83.1 mW over the band
-switch window, drop 0.27% (VDD) and 0.30% (VSS); its scan wiring is 2.72% with
-chains of 713 to 732 flops. These equal ``dbf_partition_cts_03``'s figures,
-from the same placement and ECO round.
+The functional round's rows (ps; the round's own extraction after routing):
 
 ::
 
-    SIGNOFF OPEN dbf_partition (not signed off): 27 passed; open: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-    SCAN CHECK PASSED: 0 failed on build/dbf_partition/results/asap7/dbf_partition/eco/6_final.odb
+    stage      setup WNS    setup TNS  count   hold WNS     hold TNS  count   slew    cap
+    input          -51.3      -1065.7     85      -20.1       -145.6     21     70      0
+    edited         -51.3      -1065.7     85      -20.1       -145.6     21     22      0
+    design         -51.3      -1065.7     85      -20.1       -145.6     21      7      0
+    sized           18.8          0.0      0      -20.1       -145.6     21      7      0
+    repaired        30.0          0.0      0       10.0          0.0      0      7      0
+    groute          30.0          0.0      0      -32.9      -3207.8    596      1      0
+    routed          -4.6        -12.8      4       -7.8       -109.9     18      1      0
 
-The top's ECO settings changed after ``ab52970`` (commit ``12d1109``: a 30 ps
-setup margin and a buffer chain for each load). They are to be pulled into the
-checkout before its ECO round starts, and this record then names the commit at
-which the make finished and which stages ran under which commit.
+Setup lost 34.6 ps from global route to the routed extraction even with the 30 ps
+margin, on IFFT twiddle registers that the round resized. The slew pin that stands
+(``wire16978/A``, 0.388 ns at SS) is the far end of a net from ``wire14486`` that routes
+281.6 um round a partition for 148 um between its pins: repair_design saw placement
+estimates and put its long-wire buffer beside the far load.
+
+Top sign-off
+------------
+
+By hand on the functional round before the top's checks (``--only``; excerpt
+``runs/excerpts/signoff_07_top_eco.txt``): port skew 41.1 ps at SS and 39.6 ps at FF
+against 47.1 ps, clock pin slew 31.3 ps at TT, and the drop VDD 1.33% and VSS 1.07% at
+385.3 mW over the band switch window, all passing, so the ``clocks`` and ``ir`` pending
+rows were removed.
+
+The top's whole sign-off and its own checks on the functional round were running when
+this record was written.

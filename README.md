@@ -47,45 +47,30 @@ which leaves buffers out, still passes), and takes a 155.928 x 130.2 um outline 
 um²). The outline goals of both levels follow these outlines: 20,700 um² for the
 partition and 118,800 um² for the top (design review B2).
 
-The latest finished `make signoff` is `signoff_06`, from a clean checkout of commit
-`142738c` at 13 threads (`runs/signoff_06.rst`). It routed both levels clean. Its
-partition failed sign-off only on the chain end latches, and its top failed setup, slews,
-clock slew, port skew and the VDD drop in the first ECO round, whose check then stopped
-the make before the sign-off of either level.
+The latest `make signoff` is `signoff_07`, from a clean checkout of commit `ab52970` at
+12 threads (`runs/signoff_07.rst`). It was stopped once by the end of a session and
+resumed with the make's own stage targets in the same checkout; the top's ECO round ran
+with the 30 ps setup margin and the buffer chain for each load of commit `12d1109`. The
+top's test-mode ECO round was stopped in a detailed route that did not converge (160
+violations after three passes), so the top's checks judged the functional round's
+database.
 
-Three changes since then were each judged on `signoff_06`'s databases, by the sign-off
-command on a build of their own:
+- Partition: the make's sign-off reads `SIGNOFF OPEN dbf_partition`, 27 checks passing
+  and only `record` open. The record was then renewed by `signoff run --record` on the
+  same build. Its scan, floorplan, memory via and four-state checks pass.
+- Top: on the functional round's database, `signoff run --only` gives port skew 41.1 ps
+  at SS against 47.1 ps, clock pin slew 31.3 ps at TT and a drop of 1.33% (VDD) and
+  1.07% (VSS) at 385.3 mW, all passing, with setup -4.6 ps at SS and one slew pin. The
+  whole sign-off of the top and its own checks were still running when this was
+  written, so the top has no verdict from this run yet.
 
-- The partition's tree step aims the chain end latches from the mean of every register.
-  Routed, the partition passes every check but `record` (`dbf_partition_cts_03`): the
-  `scan_out` ports meet setup by 24.4 ps at SS and the worst clock pin sees 18.3 ps of
-  slew at TT.
-- The top's grid above M6 has an M7 pair on each partition column's supply pin centre
-  line, M8 at 2.0 um and 1.0 um spacing, and seven 2.0 um M9 straps a bump column. On
-  `signoff_06`'s routed top the drop is 1.33% VDD and 1.07% VSS at 385.3 mW over the band
-  switch window, against 2.46% and 1.82% (`top_ir_01`). The drop analysis takes each
-  partition's current at the midpoints of its M6 supply pins, and the centre pair
-  shortens exactly that stretch, so most of the gain rests on that model.
-- The top's ECO round times the nets that it changes on placement estimates, buffers long
-  port and partition-pin nets, moves a register off a clock trunk and puts repeaters on
-  wires over 120 um. Routed, it leaves 2 slew pins against 54 and a worst clock pin slew of
-  36.7 ps against 86.8 ps, but it still misses setup by 25.2 ps at SS, and port skew grew
-  to 68.4 ps at FF (`top_eco_08`). The round now repairs to a 30 ps margin and gives the
-  test mode input a chain a load; those two changes are judged at global route only.
-
-`signoff_07`, a `make signoff` from a clean checkout of commit `ab52970` at 12 threads
-(`runs/signoff_07.rst`), was still routing the top when this README was written. Its
-partition's sign-off reads `SIGNOFF OPEN dbf_partition`: 27 checks pass, and only
-`record` is open until the records are renewed. The partition's scan, floorplan, memory
-via and four-state checks pass too. The top has no verdict from it yet. The misses that stand are in `signoff/pending`:
+The misses that stand are in `signoff/pending`:
 
 | Item | Figure | Cause |
 |---|---|---|
-| Records (`record`) | every size figure of both levels moved with the new banks | renewed by the first passing `make signoff` |
-| Top setup (`slack`) | -25.2 ps at SS, 20 endpoints (`top_eco_08`) | registers resized in the ECO round and timed on estimates |
-| Top port skew (`clocks`) | 68.4 ps at FF against 47.1 ps (`top_eco_08`) | the east partitions' 16 retiming flops behind a 149 um clock trunk |
-| Top slews (`electrical`) | 2 pins at SS, 0.46 ns at the test clock mux (`top_eco_08`) | one buffer chain for loads up to 320 um apart |
-| Top IR drop (`ir`) | VDD 2.46% in `signoff_06`, 1.33% with the new grid (`top_ir_01`) | stands until a `make signoff` builds the new grid |
+| Top setup and hold (`slack`) | setup -4.6 ps at SS, 4 endpoints; hold -1.5 ps at FF in `func`, -36.7 ps in `shift` and `capture` (`signoff_07`) | resized IFFT twiddle registers 34.6 ps slower routed than at global route; the test-mode round was stopped |
+| Top slews (`electrical`) | 1 pin, 0.388 ns at SS against 0.32 ns (`signoff_07`) | a net routed 281.6 um round a partition, its long-wire buffer beside the far load |
+| Top record (`record`) | every size figure moved with the new banks | renewed by the first passing top |
 | Top drc | see `signoff/pending` | the command does not take the partitions' nested memories' pins |
 | Flat clock skew | 124.6 ps at SS against 100 ps (`signoff_03`, earlier RTL) | the four partitions' clock pins hang on unequal leaves |
 | Top scan wiring | 6.74% against 3% (`signoff_03`, earlier RTL) | the 64 crossing links from the south ports are 3.8% alone |
