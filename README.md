@@ -9,13 +9,13 @@ IFFT and a transposed synthesis filter, and sends one 16-bit I/Q beam sample eve
 other cycle. It runs at 1.0625 GHz in ASAP7 with 28 SRAM macros, AHB-Lite configuration
 on `hclk` and an IEEE 1149.1 TAP for March C- BIST.
 
-![Routed top of the current RTL](runs/top_eco_08.png)
+![Routed top of the current RTL](runs/signoff_07.png)
 
-The picture is the routed top of the current RTL after its ECO round (run `top_eco_08`,
-418.392 x 278.910 um), drawn by `make top-picture` from its final database: the four
-partitions at the corners with their six memories each, drawn in their orientation, the
-top's four memories in the centre column, and the top's cells coloured by unit. The ports
-are red. The routed top of release 1.0, on the first banks' smaller die, is
+The picture is the routed top of the current RTL after its functional ECO round in run
+`signoff_07` (418.392 x 278.910 um), drawn by `make top-picture TOP_VARIANT=eco
+TOP_PICTURE_STAGE=6_final` from that round's final database: the four partitions at the
+corners with their six memories each, drawn in their orientation, the top's four
+memories in the centre column, and the top's cells coloured by unit. The ports are red. The routed top of release 1.0, on the first banks' smaller die, is
 `runs/release_1_0.png`.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports,
