@@ -89,5 +89,45 @@ against 47.1 ps, clock pin slew 31.3 ps at TT, and the drop VDD 1.33% and VSS 1.
 385.3 mW over the band switch window, all passing, so the ``clocks`` and ``ir`` pending
 rows were removed.
 
-The top's whole sign-off and its own checks on the functional round were running when
-this record was written.
+The top's whole sign-off on the functional round (``signoff run -D final=... -j 10``,
+46 minutes) reads::
+
+    SIGNOFF FAIL washita_dbf (not signed off): 23 passed; failed: rtl, levels; open: drc, slack, electrical, record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``slack`` (open)
+     - setup -4.6 ps at SS in ``func`` and ``bist``, 4 endpoints; hold -1.5 ps at FF in
+       ``func`` and ``bist``, -36.7 ps at FF in ``shift`` and ``capture``
+   * - ``electrical`` (open)
+     - ``wire16978/A`` at 0.388 ns at SS
+   * - ``drc`` (open, 'tool:')
+     - 2,664 ``M4.W.3`` markers, not traced
+   * - ``record`` (open)
+     - the top's figures are still the first banks'
+   * - ``rtl`` (failed, not on the pending list then)
+     - 160 of 5,483 registers' next states differ and 320 RTL registers have no
+       partner, all in the IFFT's input delay lines (``u_ifft_feed`` ``delay_re`` and
+       ``delay_im``, ``u_ifft/u_stage1`` ``line_re`` and ``line_im``). Synthesis keeps each
+       such array as two flat register vectors of half its words, so the check pairs
+       registers by name with the wrong words. ``gatesim`` (24 of 24, ``test=workload``
+       among them) and ``equiv`` pass on the same netlist. This was the first ``rtl``
+       check of the current RTL's top.
+   * - ``levels`` (failed)
+     - it read the partition's ``--record`` run, which had failed on the stale record row
+   * - ``clocks``, ``ir``, ``gatesim``, ``equiv``, ``lvs``, ``routing``, ``goals`` and the rest
+     - pass: port skew 41.1 ps, clock slew 31.3 ps, drop 1.33% and 1.07% at 385.3 mW,
+       2,632 BIST cycles
+
+The top's own checks: ``flat-timing`` fails on skew (126.0 ps at SS, 80.9 ps at FF) and
+on the misses above, ``scan-top`` and ``targets-top`` fail on scan wiring (6.70%), and
+``top-sources-check`` and ``bist-sequence`` pass. ``make checks-summary`` therefore
+fails. Excerpts: ``runs/excerpts/signoff_07_top.txt``.
+
+The picture ``runs/signoff_07.png`` is the functional round's final database, drawn by
+``make top-picture TOP_VARIANT=eco TOP_PICTURE_STAGE=6_final``. The chain descriptions
+and the BIST description in ``doc/generated`` were written from this run's final
+databases and netlists.

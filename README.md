@@ -58,28 +58,33 @@ database.
 - Partition: the make's sign-off reads `SIGNOFF OPEN dbf_partition`, 27 checks passing
   and only `record` open. The record was then renewed by `signoff run --record` on the
   same build. Its scan, floorplan, memory via and four-state checks pass.
-- Top: on the functional round's database, `signoff run --only` gives port skew 41.1 ps
-  at SS against 47.1 ps, clock pin slew 31.3 ps at TT and a drop of 1.33% (VDD) and
-  1.07% (VSS) at 385.3 mW, all passing, with setup -4.6 ps at SS and one slew pin. The
-  whole sign-off of the top and its own checks were still running when this was
-  written, so the top has no verdict from this run yet.
+- Top: `signoff run` on the functional round's database reads `SIGNOFF FAIL washita_dbf`:
+  23 checks pass, and `drc`, `slack`, `electrical` and `record` are open on their pending
+  rows. Two checks fail outside the pending list. `rtl` fails on 160 registers of the
+  IFFT's input delay lines, a first finding of this run that is now a pending row.
+  `levels` fails because it read the partition's `--record` run, which had failed on the
+  stale record row. Port skew (41.1 ps), clock slew (31.3 ps) and the drop (1.33% and
+  1.07%) pass. Of the top's own checks, flat timing, scan wiring and the target check
+  fail on the rows below; the supply source check and the BIST sequence pass.
 
 The misses that stand are in `signoff/pending`:
 
 | Item | Figure | Cause |
 |---|---|---|
-| Top setup and hold (`slack`) | setup -4.6 ps at SS, 4 endpoints; hold -1.5 ps at FF in `func`, -36.7 ps in `shift` and `capture` (`signoff_07`) | resized IFFT twiddle registers 34.6 ps slower routed than at global route; the test-mode round was stopped |
-| Top slews (`electrical`) | 1 pin, 0.388 ns at SS against 0.32 ns (`signoff_07`) | a net routed 281.6 um round a partition, its long-wire buffer beside the far load |
+| Top setup and hold (`slack`) | setup -4.6 ps at SS, 4 endpoints; hold -1.5 ps at FF in `func`, -36.7 ps in `shift` and `capture` | resized IFFT twiddle registers 34.6 ps slower routed than at global route; the test-mode round was stopped |
+| Top slews (`electrical`) | 1 pin, 0.388 ns at SS against 0.32 ns | a net routed 281.6 um round a partition, its long-wire buffer beside the far load |
+| Top `rtl` | 160 of 5,483 registers differ, 320 RTL registers without partner | synthesis keeps the IFFT's input delay lines as two flat register vectors each, so registers pair with the wrong words; gate-level simulation and `equiv` pass |
 | Top record (`record`) | every size figure moved with the new banks | renewed by the first passing top |
-| Top drc | see `signoff/pending` | the command does not take the partitions' nested memories' pins |
-| Flat clock skew | 124.6 ps at SS against 100 ps (`signoff_03`, earlier RTL) | the four partitions' clock pins hang on unequal leaves |
-| Top scan wiring | 6.74% against 3% (`signoff_03`, earlier RTL) | the 64 crossing links from the south ports are 3.8% alone |
+| Top drc | 2,664 `M4.W.3` markers | the command does not take the partitions' nested memories' pins |
+| Flat clock skew | 126.0 ps at SS against 100 ps | the south-edge retiming flops and the partitions' clock pins on unequal leaves |
+| Top scan wiring | 6.70% against 3% | the 64 crossing links from the south ports are 3.8% alone |
 
-The drc row is open because the command cannot judge the nested memories: all 2,506
-`M4.W.3` markers of `signoff_03` (and the 2,956 of `signoff_01`) were traced by `make
-top-drc-trace` to supply via pads on the partitions' memory pins, in all four instances and
-over every memory type, and `make partition-memory-vias` finds all 4,244 such pads inside a
-memory supply pin.
+The drc row is open because the command cannot judge the nested memories. `signoff_07`
+reads 2,664 `M4.W.3` markers and no other marker that drc judges; they were not traced. All
+2,506 of `signoff_03` (and the 2,956 of `signoff_01`) were traced by `make top-drc-trace`
+to supply via pads on the partitions' memory pins, in all four instances and over every
+memory type, and `make partition-memory-vias` finds all 4,244 such pads inside a memory
+supply pin.
 
 No script or patch of an earlier ECO was dropped with the new layout: every ECO step of
 the earlier runs (`ECO_CLOCK_DETOUR`, `ECO_PARTITION_BALANCE`, `pin_buffers.tcl`) is still
@@ -90,36 +95,36 @@ review or a failing test, as the three above had, and CI holds line and branch c
 90% at both levels.
 The retiming flops at the scan outputs are inserted by the flow, not the RTL.
 
-The figures below come from `signoff_03` (commit `ce4a5d5`, `make signoff` from a clean
-checkout, 5 h 25 min at 12 threads) on the earlier RTL, except where a row names the
-current RTL. Those figures come from `signoff_06` (the partition's sign-off and scan check
-on that run's build) or from the benches of commit `93a56e6`. Run rows are in
-`runs/runs.csv` and the records are `runs/signoff_03.rst` and `runs/signoff_06.rst`.
+The figures below come from `signoff_07` (the partition's make run and its record run,
+and the top's checks on its functional ECO round, `runs/signoff_07.rst`), except where a
+row names the benches of commit `93a56e6` or the first banks (release 1.0, `signoff_03`).
+Run rows are in `runs/runs.csv`.
 
-| Target | Specification | Measured (`signoff_03`, or current RTL where named) | Check |
+| Target | Specification | Measured (`signoff_07` unless named) | Check |
 |---|---|---|---|
-| Core clock at SS with OCV | 941 ps | partition +9.2 ps, top +1.1 ps, in every mode; current RTL: partition +6.2 ps, `scan_out` +24.4 ps (`dbf_partition_cts_03`); top -25.2 ps in `func` and `bist` (miss, `top_eco_08`) | sign-off `slack` |
-| Hold at SS and FF | met | partition +10.1 ps, top +6.3 ps, in every mode; flat timing met in every mode (+1.9 ps at FF); current RTL: partition +10.0 ps (`dbf_partition_cts_03`) | sign-off `slack`, `make flat-timing` |
-| Other clocks and modes | `hclk` 250 MHz, `tck` 50 MHz, shift and capture at 100 MHz, BIST at core speed | met in `func`, `shift`, `capture` and `bist` at SS, TT and FF | sign-off `slack`, `sdc` |
-| I/O budgets and port skew | west 375 ps, east 425 ps, AHB 2.0 ns, south 40% | met at both levels; current RTL: partition met, port skew 19.1 ps at TT (`dbf_partition_cts_03`); top port skew 68.4 ps at FF (miss, `top_eco_08`) | sign-off `clocks` |
-| Slew, capacitance, fanout | met | partition met (current RTL too); top 27 pins over the slew limit at SS; current RTL: top 2 pins at SS, 0.46 ns at the test clock mux (miss, `top_eco_08`) | sign-off `electrical` |
-| Beam with unit weights | its element's signal, error 30 dB down for white noise | current RTL: 38.5, 39.3 and 39.4 dB at `TAPS` 3, 4 and 5 in the bench (300 rms; the model gives 38.3, 39.4 and 39.5 on its own noise), against 8.5 dB with the first banks | bench `test=reconstruct`, `make model-test` |
-| Throughput | 500 samples per 1,000 cycles | 500 (current RTL too) | bench `test=workload` |
-| Band switch | within 330 cycles | 328 by design; current RTL: 327 at worst with the command swept over all 64 phases of the frame | bench `test=band_switch` |
-| BIST of all 28 macros | under 40,000 cycles, passing on the final netlist | 2,644 cycles, passes in gate-level simulation, sequence as described; current RTL: 2,632 cycles on the RTL | sign-off `gatesim`, `make bist-sequence` |
-| Cells at `TAPS` 3 | partition 41,000, top 38,000 | partition 40,904 synthesized, 40,952 placed; top 37,049 synthesized, 42,573 placed; current RTL: partition 63,983 synthesized, 64,420 placed (size check passes), top 45,552 synthesized | sign-off `design`, `size`, `placement` |
-| SLVT share | at most 28% | partition 16.5%, top 3.0% | `make targets-top` |
-| Partition floorplan | 1.2:1 at 54%, M6, die at most 20,700 um² | current RTL: 155.928 x 130.2 um (20,302 um²), 54.0% routed (`signoff_06`); first banks 132.936 x 110.760 um (14,724 um²), 54.2% | `make partition-targets`, sign-off `goals` |
-| Top floorplan | 1.5:1, channels under 12 um, M7, die at most 118,800 um² | current RTL: 418.392 x 278.910 um (116,694 um², `signoff_06`); first banks 360.072 x 240.030 um (86,428 um²), channels of 9.91 to 10 um, nothing routed above M7 | `make targets-top`, sign-off `goals` |
+| Core clock at SS with OCV | 941 ps | partition +6.2 ps, `scan_out` +24.4 ps; top -4.6 ps in `func` and `bist`, 4 endpoints (miss) | sign-off `slack` |
+| Hold at SS and FF | met | partition +10.0 ps in every mode; top -1.5 ps at FF in `func` and `bist`, -36.7 ps in `shift` and `capture` (misses: the test-mode round was stopped); flat timing -37.1 ps in `shift` | sign-off `slack`, `make flat-timing` |
+| Other clocks and modes | `hclk` 250 MHz, `tck` 50 MHz, shift and capture at 100 MHz, BIST at core speed | met at both levels but for the top's hold misses above | sign-off `slack`, `sdc` |
+| I/O budgets and port skew | west 375 ps, east 425 ps, AHB 2.0 ns, south 40% | met at both levels; port skew 29.6 ps (partition) and 41.1 ps at SS (top) against 47.1 ps | sign-off `clocks` |
+| Clock pin slew at TT | 60 ps | partition 18.3 ps, top 31.3 ps | sign-off `clocks` |
+| Slew, capacitance, fanout | met | partition met; top 1 pin over the slew limit, 0.388 ns at SS (miss) | sign-off `electrical` |
+| Beam with unit weights | its element's signal, error 30 dB down for white noise | 38.5, 39.3 and 39.4 dB at `TAPS` 3, 4 and 5 in the bench of `93a56e6` (300 rms; the model gives 38.3, 39.4 and 39.5 on its own noise), against 8.5 dB with the first banks | bench `test=reconstruct`, `make model-test` |
+| Throughput | 500 samples per 1,000 cycles | 500 | bench `test=workload` |
+| Band switch | within 330 cycles | 327 at worst with the command swept over all 64 phases of the frame | bench `test=band_switch` |
+| BIST of all 28 macros | under 40,000 cycles, passing on the final netlist | 2,632 cycles; passes in gate-level simulation of the top's final netlist, sequence as described | sign-off `gatesim`, `make bist-sequence` |
+| Cells at `TAPS` 3 | partition 41,000, top 38,000 | partition 63,983 synthesized, 64,388 placed (the size check, which leaves buffers out, passes); top 45,544 synthesized, 51,372 placed | sign-off `design`, `size`, `placement` |
+| SLVT share | at most 28% | partition 14.96%, top 5.42% | `make targets-top` |
+| Partition floorplan | 1.2:1 at 54%, M6, die at most 20,700 um² | 155.928 x 130.2 um (20,302 um²), 54.0% routed | `make partition-targets`, sign-off `goals` |
+| Top floorplan | 1.5:1, channels under 12 um, M7, die at most 118,800 um² | 418.392 x 278.910 um (116,694 um²), channels of 9.91 to 11.40 um, nothing routed above M7 | `make targets-top`, sign-off `goals` |
 | M8 and M9 | power only | no signal above M7 | `make targets-top` |
-| Clock insertion, flat | 595 ps | 485.9 ps at SS, 319.2 ps at FF | `make flat-timing` |
-| Clock skew, flat | 100 ps | 124.6 ps at SS (miss), 66.2 ps at FF | `make flat-timing` |
-| IR drop | 3% at 1.25 times full load with a band switch running, shared: top 1.9%, partition 0.5% at that load | sign-off takes the power over the band switch's broadcast inside the stream (`broadcast_start_ns` to `broadcast_end_ns` of `test=workload`). Current RTL: partition 0.27% (VDD) and 0.30% (VSS) at 83.1 mW (`dbf_partition_cts_03`); top 2.46% (VDD, miss) and 1.82% (VSS) at 385.3 mW with `signoff_06`'s grid, 1.33% and 1.07% with the current grid on the same routed top (`top_ir_01`). The first banks read partition 0.26% and 0.30%, top 1.23% and 1.67%, over the whole workload run | sign-off `power`, `ir` |
-| Scan chains | 8 a level, at most 1,000 flops, within 5% | partition 8 of 495 and 496 with 75 lockup latches, top 8 of 651 and 652 with 976; shift simulation passes on all 40 chains; current RTL: partition 8 of 713 to 732 with 65 lockup latches, shift simulation passes (`signoff_06`) | `make scan-partition scan-top` |
-| Scan wiring | under 3% of signal wire | partition 3.32%, top 4.91% as checked then, 6.74% as checked now (misses); partition 2.80% with `SCAN_REORDER` (`dbf_partition_scan_01`), 2.72% on the current RTL (`signoff_06`) | same |
-| Hold buffers | counted | top 163, 715, 96, 54 and 234 (placement, tree, global route, ECO, test-mode round); partition 213 at the tree and 12 in the ECO round; current RTL (`signoff_06`): top 163 and 1,411 (placement, tree), partition 51 in the ECO round | flow logs |
-| Mutants | 85% of 30, 70% of 20 control | current RTL: partition 96.7% and 90%, top 96.7% and 85% | sign-off `mutants` |
-| Coverage | 90% of lines and branches | current RTL: partition 99.6% and 99.5%, top 99.3% and 99.2% (the design's own bench) | sign-off `coverage` |
+| Clock insertion, flat | 595 ps | 487.1 ps at SS, 340.8 ps at FF | `make flat-timing` |
+| Clock skew, flat | 100 ps | 126.0 ps at SS (miss), 80.9 ps at FF | `make flat-timing` |
+| IR drop | 3% at 1.25 times full load with a band switch running, shared: top 1.9%, partition 0.5% at that load | sign-off takes the power over the band switch's broadcast inside the stream (`broadcast_start_ns` to `broadcast_end_ns` of `test=workload`): partition 0.27% (VDD) and 0.30% (VSS) at 83.1 mW, top 1.33% and 1.07% at 385.3 mW. The drop analysis takes each partition's current at the midpoints of its M6 supply pins, and the top's grid has an M7 pair on those pins' centre lines, so much of the top's margin rests on that model (`top_ir_01`) | sign-off `power`, `ir` |
+| Scan chains | 8 a level, at most 1,000 flops, within 5% | partition 8 of 713 to 732 with 65 lockup latches; top 8 of 690 and 691 with 954; shift simulation passes on all 40 chains | `make scan-partition scan-top` |
+| Scan wiring | under 3% of signal wire | partition 2.72%; top 6.70% (miss) | same, `make targets-top` |
+| Hold buffers | counted | partition 363, 344 and 42 (placement, tree, ECO round); top 162, 1,345 and 152 | flow logs |
+| Mutants | 85% of 30, 70% of 20 control | partition 96.7% and 90%, top 96.7% and 85% | sign-off `mutants` |
+| Coverage | 90% of lines and branches | partition 99.6% and 99.5%, top 99.3% and 99.2% (the design's own bench) | sign-off `coverage` |
 
 Every timing figure uses the memories' typical-only views with a 10% derate. The cell
 estimates of the plan are far below the design at the smallest allowed `TAPS`; the
