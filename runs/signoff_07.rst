@@ -35,7 +35,9 @@ Only that detailed route ran twice, both times from the same global route:
 The partition's checks in the make read ``SIGNOFF OPEN dbf_partition``: 27 checks pass
 and only ``record`` was open. ``signoff run --record`` on the same build (``-j 3``) then
 wrote the partition's figures, and failed only on the stale pending row, which is now
-removed (``runs/excerpts/signoff_07_partition_record.txt``).
+removed (``runs/excerpts/signoff_07_partition_record.txt``). ``signoff run -j 12`` on the
+same build with that row gone reads ``SIGNOFF PASS dbf_partition: 28 passed``
+(``runs/excerpts/signoff_07_partition_pass.txt``).
 
 Top flow
 --------

@@ -55,15 +55,17 @@ top's test-mode ECO round was stopped in a detailed route that did not converge 
 violations after three passes), so the top's checks judged the functional round's
 database.
 
-- Partition: the make's sign-off reads `SIGNOFF OPEN dbf_partition`, 27 checks passing
-  and only `record` open. The record was then renewed by `signoff run --record` on the
-  same build. Its scan, floorplan, memory via and four-state checks pass.
+- Partition: `SIGNOFF PASS dbf_partition`, 28 checks passing, from `signoff run` on the
+  make's build once `signoff run --record` had renewed its figures (the make's own
+  sign-off had read OPEN on `record` alone). Its scan, floorplan, memory via and
+  four-state checks pass.
 - Top: `signoff run` on the functional round's database reads `SIGNOFF FAIL washita_dbf`:
   23 checks pass, and `drc`, `slack`, `electrical` and `record` are open on their pending
   rows. Two checks fail outside the pending list. `rtl` fails on 160 registers of the
   IFFT's input delay lines, a first finding of this run that is now a pending row.
   `levels` fails because it read the partition's `--record` run, which had failed on the
-  stale record row. Port skew (41.1 ps), clock slew (31.3 ps) and the drop (1.33% and
+  stale record row; the partition has passed since. A second top run, with the `rtl` row
+  and the passing partition, was under way when this was written. Port skew (41.1 ps), clock slew (31.3 ps) and the drop (1.33% and
   1.07%) pass. Of the top's own checks, flat timing, scan wiring and the target check
   fail on the rows below; the supply source check and the BIST sequence pass.
 
