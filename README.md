@@ -78,7 +78,7 @@ The misses that stand are in `signoff/pending`:
 | Top `rtl` | 160 of 5,483 registers differ, 320 RTL registers without partner | synthesis keeps the IFFT's input delay lines as two flat register vectors each, so registers pair with the wrong words; gate-level simulation and `equiv` pass |
 | Top record (`record`) | every size figure moved with the new banks | renewed by the first passing top |
 | Top drc | 2,664 `M4.W.3` markers | the command does not take the partitions' nested memories' pins |
-| Flat clock skew | 126.0 ps at SS against 100 ps | the south-edge retiming flops and the partitions' clock pins on unequal leaves |
+| Flat clock skew | 126.0 ps at SS against 100 ps | the top's registers reach 487.1 ps (the south-edge retiming flops), the partitions' start at 361.0 ps |
 | Top scan wiring | 6.70% against 3% | the 64 crossing links from the south ports are 3.8% alone |
 
 The drc row is open because the command cannot judge the nested memories. `signoff_07`
@@ -97,7 +97,7 @@ review or a failing test, as the three above had, and CI holds line and branch c
 90% at both levels.
 The retiming flops at the scan outputs are inserted by the flow, not the RTL.
 
-The figures below come from `signoff_07` (the partition's make run and its record run,
+The figures below come from `signoff_07` (the partition's make run and its sign-off runs,
 and the top's checks on its functional ECO round, `runs/signoff_07.rst`), except where a
 row names the benches of commit `93a56e6` or the first banks (release 1.0, `signoff_03`).
 Run rows are in `runs/runs.csv`.
