@@ -124,6 +124,15 @@ The top's whole sign-off on the functional round (``signoff run -D final=... -j 
      - pass: port skew 41.1 ps, clock slew 31.3 ps, drop 1.33% and 1.07% at 385.3 mW,
        2,632 BIST cycles
 
+With the ``rtl`` row added and the partition passed, a second whole run
+(``--out build/signoff/top07b -j 10``) reads ``SIGNOFF FAIL washita_dbf: 23 passed;
+failed: levels; open: rtl, drc, slack, electrical, record``. Its ``levels`` check again
+read ``build/signoff/p07rec/report.json``, the partition's ``--record`` run, and not the
+passing run in ``build/signoff/dbf_partition``. With ``p07rec`` moved out of
+``build/signoff``, ``signoff run --only levels`` passes
+(``runs/excerpts/signoff_07_top_second.txt``). A third whole run was started after that
+and had not finished when this record was written.
+
 The top's own checks: ``flat-timing`` fails on skew (126.0 ps at SS, 80.9 ps at FF) and
 on the misses above, ``scan-top`` and ``targets-top`` fail on scan wiring (6.70%), and
 ``top-sources-check`` and ``bist-sequence`` pass. ``make checks-summary`` therefore
