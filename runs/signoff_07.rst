@@ -130,8 +130,9 @@ failed: levels; open: rtl, drc, slack, electrical, record``. Its ``levels`` chec
 read ``build/signoff/p07rec/report.json``, the partition's ``--record`` run, and not the
 passing run in ``build/signoff/dbf_partition``. With ``p07rec`` moved out of
 ``build/signoff``, ``signoff run --only levels`` passes
-(``runs/excerpts/signoff_07_top_second.txt``). A third whole run was started after that
-and had not finished when this record was written.
+(``runs/excerpts/signoff_07_top_second.txt``). A third whole run then (``--out build/signoff/top07c -j 14``) reads::
+
+    SIGNOFF OPEN washita_dbf (not signed off): 24 passed; open: rtl, drc, slack, electrical, record; not applicable: lock, frozen, antenna, rebuilt, faults
 
 The top's own checks: ``flat-timing`` fails on skew (126.0 ps at SS, 80.9 ps at FF) and
 on the misses above, ``scan-top`` and ``targets-top`` fail on scan wiring (6.70%), and

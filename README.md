@@ -59,12 +59,12 @@ database.
   make's build once `signoff run --record` had renewed its figures (the make's own
   sign-off had read OPEN on `record` alone). Its scan, floorplan, memory via and
   four-state checks pass.
-- Top: `signoff run` on the functional round's database reads `SIGNOFF FAIL washita_dbf`,
+- Top: `signoff run` on the functional round's database first read `SIGNOFF FAIL washita_dbf`,
   failing on `levels` alone. 23 checks pass, and `rtl`, `drc`, `slack`, `electrical` and
   `record` are open on their pending rows. `levels` read the report of the partition's
   `--record` run, which had failed on the stale record row, although the passing
-  partition run lay beside it in `build/signoff`; with that folder moved away,
-  `signoff run --only levels` passes. A whole run since has not finished. Port skew
+  partition run lay beside it in `build/signoff`. With that folder moved away, a third
+  whole run reads `SIGNOFF OPEN washita_dbf`. Port skew
   (41.1 ps), clock slew (31.3 ps) and the drop (1.33% and 1.07%) pass. Of the top's own
   checks, flat timing, scan wiring and the target check fail on the rows below; the
   supply source check and the BIST sequence pass.
