@@ -64,7 +64,7 @@ database.
   `record` are open on their pending rows. `levels` read the report of the partition's
   `--record` run, which had failed on the stale record row, although the passing
   partition run lay beside it in `build/signoff`. With that folder moved away, a third
-  whole run reads `SIGNOFF OPEN washita_dbf`. Port skew
+  whole run reads `SIGNOFF OPEN washita_dbf`, 24 checks passing. Port skew
   (41.1 ps), clock slew (31.3 ps) and the drop (1.33% and 1.07%) pass. Of the top's own
   checks, flat timing, scan wiring and the target check fail on the rows below; the
   supply source check and the BIST sequence pass.
