@@ -40,6 +40,7 @@ export GDS_ALLOW_EMPTY = fake.*
 export ABC_CLOCK_PERIOD_IN_PS = 941.18
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW_DIR)/synth_memories.tcl
 
 # Floorplan
 # Die and core follow from the partition abstract (geometry.tcl). Partitions,
