@@ -100,7 +100,7 @@ FLOW_THREADS ?= 12
 # final database, report and GDS
 PARTITION_STAGES = partition-synth partition-floorplan partition-place partition-place-repair \
 	partition-cts partition-grt partition-route partition-eco
-TOP_STAGES = top-synth top-floorplan top-place top-place-repair top-cts top-grt top-route top-eco top-eco-test
+TOP_STAGES = top-synth top-floorplan top-place top-place-repair top-cts top-grt top-route top-eco top-eco-swap top-eco-test
 
 # The partition's checks run beside the top's flow, on threads of their own.
 PARTITION_CHECK_THREADS ?= 3

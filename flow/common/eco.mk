@@ -112,9 +112,28 @@ top-eco: ECO_KEY_FILES = $(wildcard $(PARTITION_VIEWS)/dbf_partition*)
 top-eco:
 	$(call eco_round,$(TOP_CONFIG),$(TOP_WORK),washita_dbf,$(TOP_RESULTS),$(or $(ECO_SDC),constraints/washita_dbf/flow.sdc),washita_dbf,PARTITION_VIEWS=$(PARTITION_VIEWS) ADDITIONAL_GDS=$(PARTITION_VIEWS)/dbf_partition.gds $(TOP_ORFS_ARGS))
 
+# Functional setup misses left by the round's route, mended on its routed
+# database by threshold-voltage swaps alone, which keep placement and route
+# (vt_swap.tcl). signoff_07's round read -4.6 ps at SS on four IFFT twiddle
+# endpoints; two swaps took that database to +12.3 ps in the round's timing.
+TOP_SWAP_VARIANT ?= eco_swap
+TOP_SWAP_MARGIN ?= 5
+TOP_SWAP_RESULTS = $(abspath $(TOP_WORK))/results/asap7/washita_dbf/$(TOP_SWAP_VARIANT)
+top_swap_orfs = $(call orfs,$(TOP_CONFIG),$(TOP_WORK),FLOW_VARIANT=$(TOP_SWAP_VARIANT) PARTITION_VIEWS=$(PARTITION_VIEWS) \
+	ADDITIONAL_GDS=$(PARTITION_VIEWS)/dbf_partition.gds $(TOP_ORFS_ARGS) $(1))
+.PHONY: top-eco-swap
+top-eco-swap:
+	@set -e; input=$(abspath $(TOP_WORK))/results/asap7/washita_dbf/$(ECO_VARIANT)/6_final; \
+	test -f $$input.odb && test -f $$input.spef || { echo "swap: no routed database and SPEF at $$input" >&2; exit 1; }; \
+	mkdir -p $(TOP_SWAP_RESULTS); rm -f $(TOP_SWAP_RESULTS)/6_*; \
+	$(call top_swap_orfs,ECO_INPUT=$$input.odb ECO_SPEF=$$input.spef ECO_SDC=$(abspath constraints/washita_dbf/flow.sdc) \
+	  ECO_SETUP_MARGIN=$(TOP_SWAP_MARGIN) RUN_SCRIPT=$(ECO_FLOW_DIR)/vt_swap.tcl RUN_LOG_NAME_STEM=6_swap run); \
+	cp $(TOP_SWAP_RESULTS)/6_1_fill.sdc $(TOP_SWAP_RESULTS)/6_final.sdc; \
+	$(call top_swap_orfs,do-6_report do-gds)
+
 # Second round at the top in the test modes (constraints flow_test.sdc), on
-# the functional round's result, which make signoff takes as the top's final
-# database. Its routed result must still meet the functional constraints. The functional flow times the bus crossings
+# the functional round's swapped result; make signoff takes this round's
+# result as the top's final database. Its routed result must still meet the functional constraints. The functional flow times the bus crossings
 # between the test clock mux's halves as asynchronous, which in shift and
 # capture are core_clk paths with hold checks (top_route_04: -10.2 ps at FF
 # into the request synchronizer). Slews are left to the functional round,
@@ -123,6 +142,6 @@ TOP_TEST_VARIANT ?= eco_test
 .PHONY: top-eco-test
 top-eco-test:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) ECO_VARIANT=$(TOP_TEST_VARIANT) ECO_REPAIR_DESIGN=0 ECO_PARTITION_BALANCE= ECO_PIN_NET_BUFFERS= \
-	  ECO_INPUT=$(TOP_WORK)/results/asap7/washita_dbf/$(ECO_VARIANT)/6_final.odb \
+	  ECO_INPUT=$(TOP_WORK)/results/asap7/washita_dbf/$(TOP_SWAP_VARIANT)/6_final.odb \
 	  ECO_SDC=constraints/washita_dbf/flow_test.sdc ECO_CHECK_SDC=constraints/washita_dbf/flow.sdc top-eco
 
