@@ -136,12 +136,16 @@ top-eco-swap:
 # result as the top's final database. Its routed result must still meet the functional constraints. The functional flow times the bus crossings
 # between the test clock mux's halves as asynchronous, which in shift and
 # capture are core_clk paths with hold checks (top_route_04: -10.2 ps at FF
-# into the request synchronizer). Slews are left to the functional round,
-# since buffering for them on the input's SPEF hid a hold miss (top_eco_05).
+# into the request synchronizer). The routed result is timed again under
+# sign-off's functional mode, where scan enable is held at 0: flow.sdc leaves
+# it free, and its hold into the south retiming flops, which no sign-off mode
+# times, read -7.8 ps there on signoff_07's functional round. Slews are left
+# to the functional round, since buffering for them on the input's SPEF hid a
+# hold miss (top_eco_05).
 TOP_TEST_VARIANT ?= eco_test
 .PHONY: top-eco-test
 top-eco-test:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) ECO_VARIANT=$(TOP_TEST_VARIANT) ECO_REPAIR_DESIGN=0 ECO_PARTITION_BALANCE= ECO_PIN_NET_BUFFERS= \
 	  ECO_INPUT=$(TOP_WORK)/results/asap7/washita_dbf/$(TOP_SWAP_VARIANT)/6_final.odb \
-	  ECO_SDC=constraints/washita_dbf/flow_test.sdc ECO_CHECK_SDC=constraints/washita_dbf/flow.sdc top-eco
+	  ECO_SDC=constraints/washita_dbf/flow_test.sdc ECO_CHECK_SDC=constraints/washita_dbf/func.sdc top-eco
 
