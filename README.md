@@ -168,9 +168,11 @@ unfinished stage, but the top's stages after synthesis run again each time, sinc
 use ORFS's `do-` targets. The round repairs and places in one session and
 routes in another, which starts again from the pre-route database when the router stops
 with DRT-1231 (a pin without access point), after moving the blocked cell. `make
-top-eco-test` runs a second round at the top in the test modes (`flow_test.sdc`: test
-mode at 1, scan enable free) on the first round's result and then times the functional
-mode again, as the last stage of the top in `make signoff`.
+top-eco-swap` then mends the functional round's remaining setup misses by
+threshold-voltage swaps alone, which keep placement and route, and `make top-eco-test`
+runs a second round at the top in the test modes (`flow_test.sdc`: test mode at 1, scan
+enable free) on the swapped result and then times sign-off's functional mode
+(`func.sdc`) again, as the last stage of the top in `make signoff`.
 
 ## Layout
 
