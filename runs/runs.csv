@@ -99,3 +99,4 @@ dbf_partition_cts_03,dbf_partition,signoff_06 placement with the latch aim of 1f
 top_eco_08,washita_dbf,ECO round of 10e6115/46d7742 on signoff_06's top (estimates under the SPEF; wire limit 120 um; pin-net chains; trunk sink) routed; signoff --only: setup -25.2 ps; 2 slew pins; clock slew 36.7 ps; port skew 68.4 ps at FF,-25.2,-138.1,-8.0,,0,,45552,top_eco_08.rst
 signoff_07,dbf_partition,make signoff of ab52970: partition SIGNOFF OPEN (27 passed; record open); --record renewed; then SIGNOFF PASS (28 passed); scan-partition 2.72%; partition checks pass,6.2,0,10.0,0,0,8475,63983,signoff_07.rst
 signoff_07,washita_dbf,make signoff of ab52970 resumed by stage; top ECO of 67d1ac0 routed; test-mode round stopped (route at 160 violations); checks on the functional round: SIGNOFF FAIL (rtl new; levels read the partition record run); third run SIGNOFF OPEN (24 passed); port skew 41.1 ps; IR 1.33%/1.07%; flat skew 126.0 ps; scan wiring 6.70%,-4.6,-12.8,-36.7,0,2664,6960,45544,signoff_07.rst
+signoff_07,washita_dbf,"make signoff of ab52970 resumed by stage; swap stage and test-mode round of 036b554 on the functional round: 2 VT swaps, 61 hold buffers, route clean in 85 min; checks on the test-mode round: SIGNOFF FAIL on slack alone (row left nothing to cover), then SIGNOFF OPEN (25 passed; rtl drc electrical record open); port skew 41.0 ps; IR 1.33%/1.07%; flat setup +6.2 / hold +2.5, flat skew 125.8 ps; scan wiring 6.70%",9.8,0,10.0,0,2664,6964,45544,signoff_07.rst

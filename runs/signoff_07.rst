@@ -31,6 +31,14 @@ Only that detailed route ran twice, both times from the same global route:
      - ``e32e871`` (pending rows only)
      - the make's check targets with ``TOP_FINAL_VARIANT=eco``, ``signoff run`` with
        ``-D final=`` on that round, two checks at a time
+   * - top swap stage, test-mode ECO round (again, from the functional round)
+     - ``036b554`` (the swap stage and the round's check under ``func.sdc`` are new;
+       the round's own scripts are those of ``67d1ac0``)
+     - ``make -j1 ORFS_THREADS=12 top-eco-swap top-eco-test``
+   * - top checks and hand-off on the test-mode round, the make's own final database
+     - ``036b554``, then ``0d401de`` (pending rows only)
+     - the make's check targets, two checks at a time, beside another run's detailed
+       route
 
 The partition's checks in the make read ``SIGNOFF OPEN dbf_partition``: 27 checks pass
 and only ``record`` was open. ``signoff run --record`` on the same build (``-j 3``) then
@@ -139,7 +147,83 @@ on the misses above, ``scan-top`` and ``targets-top`` fail on scan wiring (6.70%
 ``top-sources-check`` and ``bist-sequence`` pass. ``make checks-summary`` therefore
 fails. Excerpts: ``runs/excerpts/signoff_07_top.txt``.
 
-The picture ``runs/signoff_07.png`` is the functional round's final database, drawn by
-``make top-picture TOP_VARIANT=eco TOP_PICTURE_STAGE=6_final``. The chain descriptions
-and the BIST description in ``doc/generated`` were written from this run's final
-databases and netlists.
+The chain descriptions and the BIST description in ``doc/generated`` were written from
+the functional round's final databases and netlists; the test-mode round adds 61 hold
+buffers on scan and crossing paths and changes no chain order.
+
+Closing stages on the functional round
+--------------------------------------
+
+The functional round was taken up again one session later, with the make's targets at
+``036b554``, since its route had left setup 4.6 ps short and the test-mode round had been
+stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - swap stage (``vt_swap.tcl``, ``flow.sdc``, the round's SPEF)
+     - two cells to SLVT (``u_ifft/u_twiddle/place13090`` BUFx5,
+       ``u_multiply_ri/_3890_`` NAND2x1); setup -4.6 to +12.3 ps in the round's timing,
+       hold unchanged; no cell moved, no net rerouted
+   * - test-mode ECO round
+     - 61 hold buffers, 117 nets rerouted; detailed route 225, 160, 160, 7, 3, 3, 0
+       violations over seven passes (the sixth a stubborn-tiles pass), 85 min at 12
+       threads. The earlier attempt had been stopped during the third pass, which is the
+       one that takes most of them out.
+   * - round's check under ``func.sdc``
+     - setup +9.8 ps, hold +2.5 ps. Under ``flow.sdc`` it would have failed: scan
+       enable, free there, reaches the south retiming flops' SE pins 7.8 ps short of hold,
+       a path that no sign-off mode times, so the check now reads sign-off's functional
+       mode.
+
+The round's rows (ps)::
+
+    stage      setup WNS    setup TNS  count   hold WNS     hold TNS  count   slew    cap
+    input         1664.1          0.0      0      -36.6        -72.0      7      1      0
+    repaired      1664.1          0.0      0       10.0          0.0      0      1      0
+    groute        1816.7          0.0      0      -32.9      -3553.6    672      0      0
+    routed        1657.7          0.0      0       -0.7         -0.9      2      1      0
+    Under func.sdc: setup WNS 9.8 ps (0 endpoints), hold WNS 2.5 ps (0 endpoints)
+
+The make's top checks on the test-mode round (``signoff-top`` at ``-j 8``, 66 minutes,
+beside ``signoff_08``'s detailed route) read::
+
+    SIGNOFF FAIL washita_dbf (not signed off): 24 passed; failed: slack; open: rtl, drc, electrical, record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+``slack`` failed only because nothing was left under its pending row: setup +9.8 ps at
+SS in ``func`` and ``bist``, hold +10.0 ps at FF and +13.2 ps at SS in every mode. With
+the row removed (``0d401de``), a second whole run reads::
+
+    SIGNOFF OPEN washita_dbf (not signed off): 25 passed; open: rtl, drc, electrical, record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``slack``
+     - setup +9.8 ps at SS, +225.4 ps at FF (``func``, ``bist``); hold +10.0 ps at FF,
+       +13.2 ps at SS in every mode
+   * - ``clocks``, ``ir``
+     - port skew 41.0 ps, clock pin slew 31.3 ps; drop 1.33% (VDD) and 1.07% (VSS) at
+       385.3 mW
+   * - ``electrical`` (open)
+     - ``wire16978/A`` at 0.388 ns at SS, as before
+   * - ``drc`` (open, 'tool:')
+     - 2,664 ``M4.W.3`` markers again with signoff 1.6d, the same count as the functional
+       round's
+   * - ``rtl`` (open)
+     - the same 160 registers of the IFFT's delay lines
+   * - ``gatesim``, ``equiv``, ``lvs``, ``routing``, ``mutants`` and the rest
+     - pass; 51,433 placed cells, 6,964.2 um2 of cells
+
+The top's own checks: ``flat-timing`` passes setup (+6.2 ps at SS) and hold (+2.5 ps at
+FF) in every mode and fails on skew alone (125.8 ps at SS, 80.8 ps at FF); ``scan-top``
+and ``targets-top`` fail on scan wiring (6.70%); ``top-sources-check`` and
+``bist-sequence`` pass; ``top-handoff`` ran. Excerpts:
+``runs/excerpts/signoff_07_top_test.txt``.
+
+The picture ``runs/signoff_07.png`` is the test-mode round's final database, drawn by
+``make top-picture TOP_VARIANT=eco_test TOP_PICTURE_STAGE=6_final``.
