@@ -68,6 +68,10 @@ database, the make's own final database.
   scan wiring and the target check fail on scan wiring; the supply source check and the
   BIST sequence pass.
 
+Run `signoff_08` lays the top out again from the synthesis that keeps the delay lines'
+register names (`1975434`, with `signoff_07`'s partition). Its routed top passes `rtl`;
+its closing stages and checks have not finished (`runs/signoff_08.rst`).
+
 The misses that stand are in `signoff/pending`:
 
 | Item | Figure | Cause |
