@@ -41,6 +41,11 @@ The functional round's rows before its route (ps)::
     sized            6.0          0.0      0      -20.5       -221.8     33      7      0
     repaired        29.6          0.0      0       10.0          0.0      0      7      0
     groute          33.6          0.0      0      -26.8      -8493.4    878      0      0
+    routed          14.2          0.0      0       -0.1         -0.1      1      0      0
+
+The round routed clean on its first try (7,074, 631, 511, 36 and on to 0 violations), 78
+minutes in all, with no slew pin left in its own timing. The swap stage found no setup
+miss under ``flow.sdc`` and swapped nothing.
 
 rtl on the routed top
 ---------------------
@@ -54,5 +59,5 @@ Excerpt: ``runs/excerpts/signoff_08_top_rtl.txt``.
 Not yet run
 -----------
 
-The functional round's route, the swap stage, the test-mode round, the top's hand-off and
-all of the top's checks. Until they pass, ``signoff_07`` stays the signed-off layout.
+The test-mode round (started after the swap stage), the top's hand-off and all of the
+top's checks. Until they pass, ``signoff_07`` stays the signed-off layout.

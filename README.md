@@ -69,8 +69,9 @@ database, the make's own final database.
   BIST sequence pass.
 
 Run `signoff_08` lays the top out again from the synthesis that keeps the delay lines'
-register names (`1975434`, with `signoff_07`'s partition). Its routed top passes `rtl`;
-its closing stages and checks have not finished (`runs/signoff_08.rst`).
+register names (`1975434`, with `signoff_07`'s partition). Its routed top passes `rtl`,
+and its functional ECO round routed at +14.2 ps of setup in the round's own timing; its
+test-mode round and checks have not finished (`runs/signoff_08.rst`).
 
 The misses that stand are in `signoff/pending`:
 
