@@ -43,7 +43,7 @@ The functional round's rows before its route (ps)::
     groute          33.6          0.0      0      -26.8      -8493.4    878      0      0
     routed          14.2          0.0      0       -0.1         -0.1      1      0      0
 
-The round routed clean on its first try (7,074, 631, 511, 36 and on to 0 violations), 78
+The round routed clean on its first try (7,074, 631, 511, 36, 3 and 0 violations), 78
 minutes in all, with no slew pin left in its own timing. The swap stage found no setup
 miss under ``flow.sdc`` and swapped nothing.
 
