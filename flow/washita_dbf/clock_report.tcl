@@ -1,7 +1,8 @@
 # Clock arrivals of the top with its tree, one corner and mode a session
 #
 # openroad clock_report.tcl with TOP_RESULTS, PARTITION_VIEWS, CLOCK_CORNER
-# (SS or FF), CLOCK_MODE (func or shift) and optionally TOP_REPORT_STAGE
+# (SS or FF), CLOCK_MODE (func or shift), and optionally TOP_REPORT_STAGE and
+# CLOCK_SPEF (the corner's extraction; placement estimates without)
 
 set results $::env(TOP_RESULTS)
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -29,7 +30,11 @@ set ::clock_tree_built 1
 read_sdc constraints/washita_dbf/$mode.sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+    read_spef $::env(CLOCK_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 # the partition's insertion delay, from the max_clock_tree_path arc of core_clk;
 # its registers are taken to arrive at its clock pin plus this
@@ -115,6 +120,11 @@ puts [format "partition registers' mean %.1f, top registers' mean %.1f, differen
     $partition_mean $core_mean [expr {$core_mean - $partition_mean}]]
 set flat [concat [lmap pin $core_pins { arrival $pin }] [lmap time $partition_pins { expr {$time + $partition_insertion} }]]
 summary "core_clk: flat, top and partition registers" $flat
+
+puts "\n== port registers"
+source flow/washita_dbf/port_registers.tcl
+lassign [port_arrivals] port_names port_means
+port_summary $stage $port_names $port_means
 
 puts "\n== memory clock pins against their input registers"
 foreach inst [$block getInsts] {

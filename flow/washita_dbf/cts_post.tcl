@@ -275,6 +275,9 @@ if {$port_mean - $beam_mean > 15.0} {
 puts [format "cts_post.tcl: beam registers %.1f ps against the port registers' %.1f ps, now %.1f ps" \
     $beam_mean $port_mean [mean [lmap pin $beam_pins { arrival $pin }]]]
 
+# port registers to the mean
+source [file join [file dirname [info script]] cts_ports.tcl]
+
 # setup and hold repair with the tree
 puts "cts_post.tcl: before repair"
 report_worst_slack -max
