@@ -101,3 +101,5 @@ signoff_07,dbf_partition,make signoff of ab52970: partition SIGNOFF OPEN (27 pas
 signoff_07,washita_dbf,make signoff of ab52970 resumed by stage; top ECO of 67d1ac0 routed; test-mode round stopped (route at 160 violations); checks on the functional round: SIGNOFF FAIL (rtl new; levels read the partition record run); third run SIGNOFF OPEN (24 passed); port skew 41.1 ps; IR 1.33%/1.07%; flat skew 126.0 ps; scan wiring 6.70%,-4.6,-12.8,-36.7,0,2664,6960,45544,signoff_07.rst
 signoff_07,washita_dbf,"make signoff of ab52970 resumed by stage; swap stage and test-mode round of 036b554 on the functional round: 2 VT swaps, 61 hold buffers, route clean in 85 min; checks on the test-mode round: SIGNOFF FAIL on slack alone (row left nothing to cover), then SIGNOFF OPEN (25 passed; rtl drc electrical record open); port skew 41.0 ps; IR 1.33%/1.07%; flat setup +6.2 / hold +2.5, flat skew 125.8 ps; scan wiring 6.70%",9.8,0,10.0,0,2664,6964,45544,signoff_07.rst
 signoff_08,washita_dbf,"top stages of make signoff at 1975434 (renamed synthesis) with signoff_07's partition: no GRT overflow; detailed route 0 violations in 2 h 9 min; signoff --only rtl on 5_route passes (nothing under the rtl row); functional round at global route +33.6 ps; closing stages and checks not yet run",-29.4,-563.3,-20.5,0,,,45310,signoff_08.rst
+signoff_09,dbf_partition,make signoff stages of ea1564a from a clean checkout at 12 threads; ECO round routed; partition checks: SIGNOFF PASS (28 passed); scan targets memory vias four-state pass,6.2,0,10.0,0,0,8475,63983,signoff_09.rst
+signoff_09,washita_dbf,top stages at 213715c (tree step moves port registers to the mean): no GRT overflow; detailed route 0 violations in 1 h 37 min; signoff --only clocks on 5_route passes 38 of 38: port skew 35.0 ps SS / 25.6 ps FF (was 47.6 ps FF at ea1564a); closing rounds and checks not yet run,,,,0,,,,signoff_09.rst
