@@ -103,3 +103,4 @@ signoff_07,washita_dbf,"make signoff of ab52970 resumed by stage; swap stage and
 signoff_08,washita_dbf,"top stages of make signoff at 1975434 (renamed synthesis) with signoff_07's partition: no GRT overflow; detailed route 0 violations in 2 h 9 min; signoff --only rtl on 5_route passes (nothing under the rtl row); functional round at global route +33.6 ps; closing stages and checks not yet run",-29.4,-563.3,-20.5,0,,,45310,signoff_08.rst
 signoff_09,dbf_partition,make signoff stages of ea1564a from a clean checkout at 12 threads; ECO round routed; partition checks: SIGNOFF PASS (28 passed); scan targets memory vias four-state pass,6.2,0,10.0,0,0,8475,63983,signoff_09.rst
 signoff_09,washita_dbf,top stages at 213715c (tree step moves port registers to the mean): no GRT overflow; detailed route 0 violations in 1 h 37 min; signoff --only clocks on 5_route passes 38 of 38: port skew 35.0 ps SS / 25.6 ps FF (was 47.6 ps FF at ea1564a); closing rounds and checks not yet run,,,,0,,,,signoff_09.rst
+signoff_09,washita_dbf,functional ECO round of 213715c on signoff_09's top: routed clean on the first try in 80 min; signoff --only clocks on its final database passes 38 of 38: port skew 36.1 ps SS / 27.8 ps FF; clock slew 31.5 ps TT; swap stage 0 swaps; test-mode round and checks not yet run,10.5,0,-0.6,,0,,,signoff_09.rst

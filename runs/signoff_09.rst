@@ -81,10 +81,33 @@ element registers' trunk.
 ``u_beam_synth/u_reorder/pair_p[1]``, a gated register that the step leaves on its gate.
 Clock pin slew is 44.2 ps at TT against 60 ps.
 
+Functional ECO round and swap stage
+-----------------------------------
+
+The round split 2 clock leaves, moved 1 trunk sink, put 62 pin-net buffers and 147 hold
+buffers in, and routed clean on its first try (4,806 s). Its rows (ps; the round's own
+extraction after routing)::
+
+    stage      setup WNS    setup TNS  count   hold WNS     hold TNS  count   slew    cap
+    input          -23.6       -605.8     67      -17.6        -18.7      2     63      0
+    edited         -23.6       -605.8     67      -17.6        -18.7      2     16      0
+    design         -23.6       -624.0     71      -17.6        -18.7      2      7      0
+    sized           -2.7         -2.7      1      -17.6        -18.7      2      7      0
+    repaired        16.9          0.0      0       10.0          0.0      0      7      0
+    groute          34.3          0.0      0      -25.5      -9265.6    903      0      0
+    routed          10.5          0.0      0       -0.6         -0.6      2      0      0
+
+``signoff run --only clocks`` on the round's final database (1,070 s, beside the
+test-mode round) passes 38 of 38 items. Port skew in ``func`` and ``bist`` is 36.1 ps at SS,
+30.0 ps at TT and 27.8 ps at FF, the latest again ``u_reorder/pair_p[1]``, and clock pin
+slew is 31.5 ps at TT.
+
+The swap stage made 0 swaps, since setup under ``flow.sdc`` was +10.5 ps, above its 5 ps
+margin. The test-mode round, which
+repairs the hold that remains, was running at this record.
+
 Not yet run
 -----------
 
-At this record the functional ECO round was running. The swap stage, the test-mode
-round, the top's hand-off and the top's whole sign-off have not run, and neither has
-flat timing. The clocks figures above are from the detailed route. The rounds' clock
-edits (``ECO_CLOCK_DETOUR``, ``ECO_TRUNK_SINKS``) may still move them.
+The test-mode round, the top's hand-off, the top's whole sign-off and flat timing had
+not finished at this record.

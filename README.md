@@ -80,8 +80,9 @@ Since `213715c` the tree step `cts_ports.tcl` moves each port register more than
 from the registers' mean at SS or FF, with its neighbours, below a tap of its own, fed
 through repeaters where its source is far. Run `signoff_09` builds both levels again at
 12 threads (`runs/signoff_09.rst`): the partition reads `SIGNOFF PASS dbf_partition`, and
-`signoff run --only clocks` on the top's detailed route passes, with port skew 35.0 ps at
-SS and 25.6 ps at FF. Its closing rounds and the top's checks have not finished.
+`signoff run --only clocks` passes on the top's detailed route (port skew 35.0 ps at SS,
+25.6 ps at FF) and on its functional ECO round (36.1 ps at SS, 27.8 ps at FF). Its
+test-mode round and the top's checks have not finished.
 
 The misses that stand are in `signoff/pending`:
 
@@ -121,7 +122,7 @@ Run rows are in `runs/runs.csv`.
 | Core clock at SS with OCV | 941 ps | partition +6.2 ps, `scan_out` +24.4 ps; top +9.8 ps in `func` and `bist`; flat timing +6.2 ps | sign-off `slack`, `make flat-timing` |
 | Hold at SS and FF | met | partition +10.0 ps in every mode; top +10.0 ps at FF and +13.2 ps at SS in every mode; flat timing +2.5 ps at FF | sign-off `slack`, `make flat-timing` |
 | Other clocks and modes | `hclk` 250 MHz, `tck` 50 MHz, shift and capture at 100 MHz, BIST at core speed | met at both levels | sign-off `slack`, `sdc` |
-| I/O budgets and port skew | west 375 ps, east 425 ps, AHB 2.0 ns, south 40% | met at both levels; port skew 29.6 ps (partition) and 41.0 ps at SS (top) against 47.1 ps; `signoff_09`'s routed top with the port step 35.0 ps at SS, 25.6 ps at FF | sign-off `clocks` |
+| I/O budgets and port skew | west 375 ps, east 425 ps, AHB 2.0 ns, south 40% | met at both levels; port skew 29.6 ps (partition) and 41.0 ps at SS (top) against 47.1 ps; `signoff_09`'s top with the port step 36.1 ps at SS and 27.8 ps at FF after its functional ECO round | sign-off `clocks` |
 | Clock pin slew at TT | 60 ps | partition 18.3 ps, top 31.3 ps | sign-off `clocks` |
 | Slew, capacitance, fanout | met | partition met; top 1 pin over the slew limit, 0.388 ns at SS (miss) | sign-off `electrical` |
 | Beam with unit weights | its element's signal, error 30 dB down for white noise | 38.5, 39.3 and 39.4 dB at `TAPS` 3, 4 and 5 in the bench of `93a56e6` (300 rms; the model gives 38.3, 39.4 and 39.5 on its own noise), against 8.5 dB with the first banks | bench `test=reconstruct`, `make model-test` |
