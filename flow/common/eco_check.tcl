@@ -10,7 +10,7 @@ step "libraries and database"
 load_design $::env(RESULTS_DIR)/6_1_fill.odb
 set ::clock_tree_built 1
 read_sdc $::env(ECO_CHECK_SDC)
-read_spef $::env(RESULTS_DIR)/6_eco.spef
+read_routed_spef $::env(RESULTS_DIR)/6_eco.spef
 timing_summary checked
 
 lassign [lindex $summary_rows end] stage setup_wns setup_tns setup_count hold_wns hold_tns hold_count

@@ -25,6 +25,13 @@ proc timing_summary {stage} {
   puts [format "%-8s setup WC: WNS %s ps, TNS %s ps, %s endpoints; hold BC: WNS %s ps, TNS %s ps, %s endpoints; slew %s, cap %s" {*}$row]
 }
 
+# A routed extraction into both corners: read without -corner, the fast
+# corner is timed without the SPEF's wire capacitance
+proc read_routed_spef {spef} {
+  read_spef -corner WC $spef
+  read_spef -corner BC $spef
+}
+
 # Pins of a net, to tell which nets the repair changed
 proc net_pins {net} {
   set pins {}

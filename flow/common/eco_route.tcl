@@ -137,7 +137,7 @@ step "timing of the routed result"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_eco.spef
-read_spef $::env(RESULTS_DIR)/6_eco.spef
+read_routed_spef $::env(RESULTS_DIR)/6_eco.spef
 timing_summary routed
 
 set report [open $::env(REPORTS_DIR)/6_eco_timing.rpt w]

@@ -14,7 +14,7 @@ read_sdc $::env(ECO_SDC)
 if {![file exists $::env(ECO_SPEF)]} {
   error "vt_swap.tcl: no SPEF $::env(ECO_SPEF)"
 }
-read_spef $::env(ECO_SPEF)
+read_routed_spef $::env(ECO_SPEF)
 timing_summary input
 lassign [lindex $summary_rows end] stage setup_wns setup_tns setup_count input_hold_wns
 
