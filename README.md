@@ -9,10 +9,10 @@ IFFT and a transposed synthesis filter, and sends one 16-bit I/Q beam sample eve
 other cycle. It runs at 1.0625 GHz in ASAP7 with 28 SRAM macros, AHB-Lite configuration
 on `hclk` and an IEEE 1149.1 TAP for March C- BIST.
 
-![Routed top of the current RTL](runs/signoff_07.png)
+![Routed top of the current RTL](runs/signoff_09.png)
 
 The picture is the routed top of the current RTL after its last ECO round in run
-`signoff_07` (418.392 x 278.910 um), drawn by `make top-picture TOP_VARIANT=eco_test
+`signoff_09` (418.392 x 278.910 um), drawn by `make top-picture TOP_VARIANT=eco_test
 TOP_PICTURE_STAGE=6_final` from that round's final database: the four partitions at the
 corners with their six memories each, drawn in their orientation, the top's four
 memories in the centre column, and the top's cells coloured by unit. The ports are red. The routed top of release 1.0, on the first banks' smaller die, is
@@ -47,61 +47,42 @@ which leaves buffers out, still passes), and takes a 155.928 x 130.2 um outline 
 um²). The outline goals of both levels follow these outlines: 20,700 um² for the
 partition and 118,800 um² for the top (design review B2).
 
-The latest `make signoff` is `signoff_07`, from a clean checkout of commit `ab52970` at
-12 threads (`runs/signoff_07.rst`). It was stopped by the ends of sessions and resumed
-with the make's own stage targets in the same checkout, with later commits pulled for
-the top's closing stages: the functional ECO round at `67d1ac0` (the 30 ps setup margin
-and the buffer chain for each load of commit `12d1109`), and the swap stage and the
-test-mode ECO round at `036b554`. The top's checks judged the test-mode round's
-database, the make's own final database.
+The latest `make signoff` is `signoff_09`, from a clean checkout of commit `ea1564a` at
+12 threads (`runs/signoff_09.rst`). It ran one stage target at a time, as the make orders
+them, with later commits pulled into the same checkout: `213715c` before the top's tree,
+`c75faba` for the test-mode ECO round's own check, report and GDS (run again on that
+round's routed database), and `6c779ec` for the top's checks. The top's checks judged the
+test-mode round's database, the make's own final database.
 
-- Partition: `SIGNOFF PASS dbf_partition`, 28 checks passing, from `signoff run` on the
-  make's build once `signoff run --record` had renewed its figures (the make's own
-  sign-off had read OPEN on `record` alone). Its scan, floorplan, memory via and
-  four-state checks pass.
-- Top: the make's `signoff-top` on the test-mode round first read `SIGNOFF FAIL
-  washita_dbf` on `slack` alone, since nothing was left under its pending row. With
-  that row removed, a second whole run reads `SIGNOFF OPEN washita_dbf`, 25 checks
-  passing, with `rtl`, `drc`, `electrical` and `record` open on their pending rows.
-  Setup (+9.8 ps at SS), hold (+10.0 ps at FF in every mode), port skew (41.0 ps), clock
-  slew (31.3 ps) and the drop (1.33% and 1.07%) pass. Of the top's own checks, flat timing fails on skew alone, and
+- Partition: `SIGNOFF PASS dbf_partition`, 28 checks passing. Its scan, floorplan,
+  memory via and four-state checks pass.
+- Top: `SIGNOFF OPEN washita_dbf`, 27 checks passing, with `drc` and `record` open on
+  their pending rows. Setup (+10.5 ps at SS), hold (+9.2 ps at FF), port skew (35.9 ps at
+  SS, 27.7 ps at FF, against 47.1 ps), clock slew (31.5 ps), slews, `rtl` and the drop
+  (1.33% and 1.07%) pass. Of the top's own checks, flat timing fails on skew alone, and
   scan wiring and the target check fail on scan wiring; the supply source check and the
   BIST sequence pass.
 
-Run `signoff_08` lays the top out again from the synthesis that keeps the delay lines'
-register names (`1975434`, with `signoff_07`'s partition). Its routed top passes `rtl`,
-and its functional ECO round routed at +14.2 ps of setup in the round's own timing; its
-test-mode round and checks have not finished (`runs/signoff_08.rst`).
-
-A `make signoff` of a clean checkout of `ea1564a` read port skew 47.6 ps at FF in `func`
-and `bist` against 47.1 ps: 12 of 181 port registers over, the latest the south
-retiming flops, which the tree reached over one unbuffered wire along the south margin.
-Since `213715c` the tree step `cts_ports.tcl` moves each port register more than 15 ps
-from the registers' mean at SS or FF, with its neighbours, below a tap of its own, fed
-through repeaters where its source is far. Run `signoff_09` builds both levels again at
-12 threads (`runs/signoff_09.rst`): the partition reads `SIGNOFF PASS dbf_partition`, and
-`signoff run --only clocks` passes on the top's detailed route (port skew 35.0 ps at SS,
-25.6 ps at FF) and on its functional ECO round (36.1 ps at SS, 27.8 ps at FF). Its
-test-mode round and the top's checks have not finished.
+The top's tree step `cts_ports.tcl` moves each port register more than 15 ps from the
+registers' mean at SS or FF, with its neighbours, below a tap of its own, fed through
+repeaters where its source is far. The latest port register is a gated reorder register
+(`u_reorder/pair_p[1]`), which the step leaves on its gate, 11 ps inside the limit at SS.
 
 The misses that stand are in `signoff/pending`:
 
 | Item | Figure | Cause |
 |---|---|---|
-| Top slews (`electrical`) | 1 pin, 0.388 ns at SS against 0.32 ns | a net routed 281.6 um round a partition, its long-wire buffer beside the far load |
-| Top `rtl` | 160 of 5,483 registers differ, 320 RTL registers without partner | `signoff_07`'s synthesis kept the IFFT's input delay lines as two flat register vectors each, so registers pair with the wrong words; gate-level simulation and `equiv` pass. Synthesis keeps each word's name since `423568c`, which needs a new top layout |
 | Top record (`record`) | every size figure moved with the new banks | renewed by the first passing top |
-| Top drc | 2,664 `M4.W.3` markers | the command does not take the partitions' nested memories' pins |
-| Flat clock skew | 125.8 ps at SS against 100 ps | the top's registers reach 486.8 ps (the south-edge retiming flops), the partitions' start at 361.0 ps |
-| Top scan wiring | 6.70% against 3% | the 64 crossing links from the south ports are 3.8% alone |
+| Top drc | 2,708 `M4.W.3` markers | the command does not take the partitions' nested memories' pins |
+| Flat clock skew | 137.7 ps at SS against 100 ps | the top's registers reach 501.4 ps (a lockup latch of the top's chains), the partitions' start at 363.7 ps |
+| Top scan wiring | 6.59% against 3% | the 64 crossing links from the south ports are 3.8% alone |
 
-The drc row is open because the command cannot judge the nested memories. `signoff_07`
-reads 2,664 `M4.W.3` markers and no other marker that drc judges, on the functional and
-again on the test-mode round with signoff 1.6d; they were not traced. All
-2,506 of `signoff_03` (and the 2,956 of `signoff_01`) were traced by `make top-drc-trace`
-to supply via pads on the partitions' memory pins, in all four instances and over every
-memory type, and `make partition-memory-vias` finds all 4,244 such pads inside a memory
-supply pin.
+The drc row is open because the command cannot judge the nested memories. `signoff_09`
+reads 2,708 `M4.W.3` markers and no other marker that drc judges, and `make
+top-drc-trace` traces every one to a supply via pad on a partition's memory pin, in all
+four instances and over every partition memory type (as the 2,506 of `signoff_03` and the
+2,956 of `signoff_01`). `make partition-memory-vias` finds all 4,244 such pads inside a
+memory supply pin.
 
 No script or patch of an earlier ECO was dropped with the new layout: every ECO step of
 the earlier runs (`ECO_CLOCK_DETOUR`, `ECO_PARTITION_BALANCE`, `pin_buffers.tcl`) is still
@@ -112,34 +93,34 @@ review or a failing test, as the three above had, and CI holds line and branch c
 90% at both levels.
 The retiming flops at the scan outputs are inserted by the flow, not the RTL.
 
-The figures below come from `signoff_07` (the partition's make run and its sign-off runs,
-and the top's checks on its test-mode ECO round, `runs/signoff_07.rst`), except where a
-row names the benches of commit `93a56e6` or the first banks (release 1.0, `signoff_03`).
+The figures below come from `signoff_09` (the partition's make run and checks, and the
+top's checks on its test-mode ECO round, `runs/signoff_09.rst`), except where a row names
+the benches of commit `93a56e6`.
 Run rows are in `runs/runs.csv`.
 
-| Target | Specification | Measured (`signoff_07` unless named) | Check |
+| Target | Specification | Measured (`signoff_09` unless named) | Check |
 |---|---|---|---|
-| Core clock at SS with OCV | 941 ps | partition +6.2 ps, `scan_out` +24.4 ps; top +9.8 ps in `func` and `bist`; flat timing +6.2 ps | sign-off `slack`, `make flat-timing` |
-| Hold at SS and FF | met | partition +10.0 ps in every mode; top +10.0 ps at FF and +13.2 ps at SS in every mode; flat timing +2.5 ps at FF | sign-off `slack`, `make flat-timing` |
+| Core clock at SS with OCV | 941 ps | partition +6.2 ps, `scan_out` +24.4 ps; top +10.5 ps in `func` and `bist`; flat timing +6.2 ps | sign-off `slack`, `make flat-timing` |
+| Hold at SS and FF | met | partition +10.0 ps in every mode; top +9.2 ps at FF and +15.3 ps at SS in every mode; flat timing +3.0 ps at FF | sign-off `slack`, `make flat-timing` |
 | Other clocks and modes | `hclk` 250 MHz, `tck` 50 MHz, shift and capture at 100 MHz, BIST at core speed | met at both levels | sign-off `slack`, `sdc` |
-| I/O budgets and port skew | west 375 ps, east 425 ps, AHB 2.0 ns, south 40% | met at both levels; port skew 29.6 ps (partition) and 41.0 ps at SS (top) against 47.1 ps; `signoff_09`'s top with the port step 36.1 ps at SS and 27.8 ps at FF after its functional ECO round | sign-off `clocks` |
-| Clock pin slew at TT | 60 ps | partition 18.3 ps, top 31.3 ps | sign-off `clocks` |
-| Slew, capacitance, fanout | met | partition met; top 1 pin over the slew limit, 0.388 ns at SS (miss) | sign-off `electrical` |
+| I/O budgets and port skew | west 375 ps, east 425 ps, AHB 2.0 ns, south 40% | met at both levels; port skew 29.6 ps (partition) and 35.9 ps at SS, 27.7 ps at FF (top) against 47.1 ps | sign-off `clocks` |
+| Clock pin slew at TT | 60 ps | partition 18.3 ps, top 31.5 ps | sign-off `clocks` |
+| Slew, capacitance, fanout | met | met at both levels; worst slew 0.284 ns at SS at the top against 0.32 ns | sign-off `electrical` |
 | Beam with unit weights | its element's signal, error 30 dB down for white noise | 38.5, 39.3 and 39.4 dB at `TAPS` 3, 4 and 5 in the bench of `93a56e6` (300 rms; the model gives 38.3, 39.4 and 39.5 on its own noise), against 8.5 dB with the first banks | bench `test=reconstruct`, `make model-test` |
 | Throughput | 500 samples per 1,000 cycles | 500 | bench `test=workload` |
 | Band switch | within 330 cycles | 327 at worst with the command swept over all 64 phases of the frame | bench `test=band_switch` |
 | BIST of all 28 macros | under 40,000 cycles, passing on the final netlist | 2,632 cycles; passes in gate-level simulation of the top's final netlist, sequence as described | sign-off `gatesim`, `make bist-sequence` |
-| Cells at `TAPS` 3 | partition 41,000, top 38,000 | partition 63,983 synthesized, 64,388 placed (the size check, which leaves buffers out, passes); top 45,544 synthesized, 51,433 placed | sign-off `design`, `size`, `placement` |
-| SLVT share | at most 28% | partition 14.96%, top 5.42% | `make targets-top` |
+| Cells at `TAPS` 3 | partition 41,000, top 38,000 | partition 63,983 synthesized, 64,388 placed (the size check, which leaves buffers out, passes); top 45,310 synthesized, 51,536 placed | sign-off `design`, `size`, `placement` |
+| SLVT share | at most 28% | partition 14.96%, top 7.34% | `make targets-top` |
 | Partition floorplan | 1.2:1 at 54%, M6, die at most 20,700 um² | 155.928 x 130.2 um (20,302 um²), 54.0% routed | `make partition-targets`, sign-off `goals` |
 | Top floorplan | 1.5:1, channels under 12 um, M7, die at most 118,800 um² | 418.392 x 278.910 um (116,694 um²), channels of 9.91 to 11.40 um, nothing routed above M7 | `make targets-top`, sign-off `goals` |
 | M8 and M9 | power only | no signal above M7 | `make targets-top` |
-| Clock insertion, flat | 595 ps | 486.8 ps at SS, 340.5 ps at FF | `make flat-timing` |
-| Clock skew, flat | 100 ps | 125.8 ps at SS (miss), 80.8 ps at FF | `make flat-timing` |
-| IR drop | 3% at 1.25 times full load with a band switch running, shared: top 1.9%, partition 0.5% at that load | sign-off takes the power over the band switch's broadcast inside the stream (`broadcast_start_ns` to `broadcast_end_ns` of `test=workload`): partition 0.27% (VDD) and 0.30% (VSS) at 83.1 mW, top 1.33% and 1.07% at 385.3 mW. The drop analysis takes each partition's current at the midpoints of its M6 supply pins, and the top's grid has an M7 pair on those pins' centre lines, so much of the top's margin rests on that model (`top_ir_01`) | sign-off `power`, `ir` |
-| Scan chains | 8 a level, at most 1,000 flops, within 5% | partition 8 of 713 to 732 with 65 lockup latches; top 8 of 690 and 691 with 954; shift simulation passes on all 40 chains | `make scan-partition scan-top` |
-| Scan wiring | under 3% of signal wire | partition 2.72%; top 6.70% (miss) | same, `make targets-top` |
-| Hold buffers | counted | partition 363, 344 and 42 (placement, tree, ECO round); top 162, 1,345, 152 and 61 (placement, tree, functional and test-mode rounds) | flow logs |
+| Clock insertion, flat | 595 ps | 501.4 ps at SS, 334.2 ps at FF | `make flat-timing` |
+| Clock skew, flat | 100 ps | 137.7 ps at SS (miss), 71.8 ps at FF | `make flat-timing` |
+| IR drop | 3% at 1.25 times full load with a band switch running, shared: top 1.9%, partition 0.5% at that load | sign-off takes the power over the band switch's broadcast inside the stream (`broadcast_start_ns` to `broadcast_end_ns` of `test=workload`): partition 0.27% (VDD) and 0.30% (VSS) at 83.1 mW, top 1.33% and 1.07% at 385.7 mW. The drop analysis takes each partition's current at the midpoints of its M6 supply pins, and the top's grid has an M7 pair on those pins' centre lines, so much of the top's margin rests on that model (`top_ir_01`) | sign-off `power`, `ir` |
+| Scan chains | 8 a level, at most 1,000 flops, within 5% | partition 8 of 713 to 732 with 65 lockup latches; top 8 of 690 and 691 with 980; shift simulation passes on all 40 chains | `make scan-partition scan-top` |
+| Scan wiring | under 3% of signal wire | partition 2.72%; top 6.59% (miss) | same, `make targets-top` |
+| Hold buffers | counted | partition 363, 344, 59 and 42 (placement, tree, global route, ECO round); top 163, 1,179, 147 and 84 (placement, tree, functional and test-mode rounds) | flow logs |
 | Mutants | 85% of 30, 70% of 20 control | partition 96.7% and 90%, top 96.7% and 85% | sign-off `mutants` |
 | Coverage | 90% of lines and branches | partition 99.6% and 99.5%, top 99.3% and 99.2% (the design's own bench) | sign-off `coverage` |
 
