@@ -34,28 +34,31 @@ final database of their level's ECO round (``6_final.odb``). In the table ``NAME
      - all
      - ``write_abstract_lef`` of the final database, with every layer the level uses as an
        obstruction outside the pins
-     - ``signoff_02``
+     - ``signoff_09``
    * - ``NAME.gds``, ``NAME.v``
      - all
      - the final GDS (the top's with the partition's merged in) and netlist
-     - ``signoff_02``
+     - ``signoff_09``
    * - ``NAME_slow.lib``, ``NAME_typ.lib``, ``NAME_fast.lib``
      - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
      - ``write_timing_model`` in a session of its own for each corner, with that corner's
        kit Liberty (memories by their typical view), its SPEF, and the functional mode
        without driving cells (``constraints/LEVEL/views.sdc``). The top's view times the
        partition by the partition's view of the same corner
-     - ``signoff_02``
+     - ``signoff_09``
    * - ``NAME_slow.spef``, ``NAME_typ.spef``, ``NAME_fast.spef``
      - SS, TT, FF
      - ``extract_parasitics`` of the final database with the platform's
        ``rcx_patterns.rules``, one session a corner
-     - ``signoff_02``
+     - ``signoff_09``
    * - ``NAME_func.sdc``, ``NAME_shift.sdc``, ``NAME_capture.sdc``, ``NAME_bist.sdc``
      - func, shift, capture, bist
      - ``constraints/LEVEL/MODE.sdc`` as sign-off reads it, read by OpenROAD on the final
        database with the SPEF of all three corners and written back by ``write_sdc``
-     - ``signoff_02``
+     - ``signoff_09``
+
+The test program files in ``doc/generated`` were traced from ``signoff_09``'s final
+databases too, so they go with the views in the table.
 
 Every file names the database, the corner or mode and the commit that made it in its first
 lines (a Liberty file in its ``comment`` attribute). The ASAP7 extraction rules hold a single
@@ -69,16 +72,12 @@ hand-off netlist and the slow Liberty files, and every SPEF together with the fu
 SDC, and stop on any message of that reading. A copy of the functional SDC with one port
 renamed must fail the same reading.
 
-The views handed over are those of ``signoff_02``, on the RTL before the modified DFT
-banks. The later ``signoff_03`` passes the partition but fails the top on clock slew, so
-its views are not handed over, nor its chain descriptions. ``signoff_06`` writes views of
-the current RTL, but its partition fails sign-off, so they are not handed over either. ``signoff_02`` is a ``make signoff`` from a clean checkout of
-``b9e0b0e``, whose layout of both levels repeats that of release 1.0
-(``release_1_0``, commit ``1e44d2a``) violation for violation and figure for figure.
-The partition's registers behind its clock pin arrive at 152.6 to 231.0 ps (mean 189.61 ps)
-at SS, 123.1 to 188.7 ps (mean 151.20 ps) at TT and 107.9 to 167.6 ps (mean 131.53 ps) at
-FF, and the top's tree is balanced to those means (``dbf_partition_CORNER.clock`` beside
-each Liberty view).
+The views handed over are those of ``signoff_09``, a ``make signoff`` of the current RTL
+(``runs/signoff_09.rst``), whose partition reads ``SIGNOFF PASS`` and whose top reads
+``SIGNOFF OPEN`` on ``drc`` (a 'tool:' row) and ``record`` alone. The partition's registers behind its clock pin arrive at 148.4 to 211.3 ps
+(mean 191.35 ps) at SS, 121.9 to 171.4 ps (mean 155.63 ps) at TT and 109.0 to 154.5 ps
+(mean 138.16 ps) at FF, and the top's tree is balanced to those means
+(``dbf_partition_CORNER.clock`` beside each Liberty view).
 
 Every timing figure that passes through a memory rests on the memories' typical-only
 Liberty views, used at SS and FF with a 10% derate: the memories' access and setup

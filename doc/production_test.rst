@@ -34,7 +34,8 @@ own eight chains at its pins are in ``doc/generated/scan_chains_dbf_partition.tx
 ``make scan-description`` writes both from the final databases (``6_final.odb``),
 following each chain from its scan input through buffers, inverters, lockup latches and
 the partition's own chains to its scan output. The header of each file names the
-databases and the commit. Each chain has one ``chain`` line, one ``cell`` line a flip-flop
+databases and the commit. The committed files were traced from ``signoff_09``'s final
+databases, the top's test-mode ECO round and the partition's ECO round. Each chain has one ``chain`` line, one ``cell`` line a flip-flop
 in shift order from the scan input, and a ``lockup`` line after each cell whose output a
 latch holds.
 
@@ -83,7 +84,7 @@ writes it from the RTL. Yosys elaborates the design with the engines kept as cel
 each engine is traced back to ``BIST_CTRL``, forward to the ``BIST_STATUS`` shift register
 and forward to the memory pins that its requests reach. Only the instruction codes and
 data register lengths are read from the TAP's source. The memory names are checked against
-both final netlists.
+both final netlists; the committed file was checked against ``signoff_09``'s.
 
 A run is started and read out through the TAP as follows, with the values of the
 description's steps for the macros chosen:
@@ -166,17 +167,17 @@ Results
      - Run
    * - Scan shift, ``make scan-partition``
      - partition final netlist
-     - 8 chains of 495 and 496 flip-flops pass
-     - ``signoff_02``
+     - 8 chains of 713 to 732 flip-flops pass
+     - ``signoff_09``
    * - Scan shift, ``make scan-top``
      - top final netlist with the partition's
-     - 40 chains pass (top 651 and 652, partition chains with their retiming flop)
-     - ``signoff_02``
+     - 40 chains pass (top 690 and 691, partition chains with their retiming flop)
+     - ``signoff_09``
    * - BIST, sign-off ``gatesim``
      - top final netlist
-     - 24 of 24 items pass, ``test=bist`` included (2,644 cycles for all 28 macros)
-     - ``signoff_02``
+     - 24 of 24 items pass, ``test=bist`` included (2,632 cycles for all 28 macros)
+     - ``signoff_09``
    * - ``make bist-sequence``
      - the ``test=bist`` runs above
      - the runs follow the description step for step; the moved select code fails
-     - ``signoff_02``
+     - ``signoff_09``

@@ -109,7 +109,8 @@ adds the bench's ``test=bist_faults``, records the top's hold figure that the
 release run measured and removes the stale pending row. It repeats release 1.0's
 layout of both levels exactly and gives ``SIGNOFF PASS dbf_partition`` and
 ``SIGNOFF OPEN washita_dbf``, with only the slews and the drc ``tool:`` row open
-at the top. The hand-off views and the test program files now come from that run.
+at the top. The hand-off views and the test program files came from that run until
+``signoff_09``.
 
 Commit ``93a56e6`` changes the RTL of both levels. Both filter banks are modified DFT
 banks that give a beam back as its element's signal with unit weights (38.3 dB at
@@ -120,8 +121,10 @@ grows with it. Sign-off now judges power and IR drop over the window of a band s
 inside the workload's stream at both levels. Its first complete layout is ``signoff_06``
 (commit ``142738c``), whose partition fails sign-off on the chain end latches'
 ``scan_out`` timing and clock slew and whose top had not reached sign-off when it was
-recorded. The hand-off views, the chain descriptions and the records below are therefore
-still of the earlier RTL.
+recorded. The hand-off views and the chain and BIST descriptions are now of
+``signoff_09``, a ``make signoff`` of the current RTL (``runs/signoff_09.rst``). The
+partition's recorded figures are of ``signoff_07``'s partition, and the top's are still
+of ``signoff_02``, the first banks' layout.
 
 The flow options below came after release 1.0. Of those on by default, only
 ``CTS_TAP_BUFFERS`` has been in a ``make signoff`` (``signoff_03``).
