@@ -74,10 +74,10 @@ renamed must fail the same reading.
 
 The views handed over are those of ``signoff_09``, a ``make signoff`` of the current RTL
 (``runs/signoff_09.rst``), whose partition reads ``SIGNOFF PASS`` and whose top reads
-``SIGNOFF OPEN`` on ``drc`` (a 'tool:' row) and ``record`` alone. The partition's registers behind its clock pin arrive at 148.4 to 211.3 ps
-(mean 191.35 ps) at SS, 121.9 to 171.4 ps (mean 155.63 ps) at TT and 109.0 to 154.5 ps
-(mean 138.16 ps) at FF, and the top's tree is balanced to those means
-(``dbf_partition_CORNER.clock`` beside each Liberty view).
+``SIGNOFF OPEN`` on ``drc`` alone, a 'tool:' row. The partition's registers behind its
+clock pin arrive at 148.4 to 211.3 ps (mean 191.35 ps) at SS, 121.9 to 171.4 ps (mean
+155.63 ps) at TT and 109.0 to 154.5 ps (mean 138.16 ps) at FF, and the top's tree is
+balanced to those means (``dbf_partition_CORNER.clock`` beside each Liberty view).
 
 Every timing figure that passes through a memory rests on the memories' typical-only
 Liberty views, used at SS and FF with a 10% derate: the memories' access and setup

@@ -123,8 +123,8 @@ inside the workload's stream at both levels. Its first complete layout is ``sign
 ``scan_out`` timing and clock slew and whose top had not reached sign-off when it was
 recorded. The hand-off views and the chain and BIST descriptions are now of
 ``signoff_09``, a ``make signoff`` of the current RTL (``runs/signoff_09.rst``). The
-partition's recorded figures are of ``signoff_07``'s partition, and the top's are still
-of ``signoff_02``, the first banks' layout.
+partition's recorded figures are of ``signoff_07``'s partition, and the top's of
+``signoff_09``.
 
 The flow options below came after release 1.0. Of those on by default, only
 ``CTS_TAP_BUFFERS`` has been in a ``make signoff`` (``signoff_03``).

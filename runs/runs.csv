@@ -105,3 +105,4 @@ signoff_09,dbf_partition,make signoff stages of ea1564a from a clean checkout at
 signoff_09,washita_dbf,top stages at 213715c (tree step moves port registers to the mean): no GRT overflow; detailed route 0 violations in 1 h 37 min; signoff --only clocks on 5_route passes 38 of 38: port skew 35.0 ps SS / 25.6 ps FF (was 47.6 ps FF at ea1564a); closing rounds and checks not yet run,,,,0,,,,signoff_09.rst
 signoff_09,washita_dbf,functional ECO round of 213715c on signoff_09's top: routed clean on the first try in 80 min; signoff --only clocks on its final database passes 38 of 38: port skew 36.1 ps SS / 27.8 ps FF; clock slew 31.5 ps TT; swap stage 0 swaps; test-mode round and checks not yet run,10.5,0,-0.6,,0,,,signoff_09.rst
 signoff_09,washita_dbf,"test-mode ECO round of 213715c: 84 hold buffers, routed clean first try in 104 min; own check stopped on hold -0.6 ps read with one-corner SPEF, check/report/GDS again at c75faba: +10.5 / +7.4 ps; top checks at 6c779ec: SIGNOFF OPEN (27 passed; drc record open); port skew 35.9 ps SS / 27.7 ps FF; hold +9.2 ps FF; IR 1.33%/1.07%; flat setup +6.2 / hold +3.0, flat skew 137.7 ps SS; scan wiring 6.59%; drc 2,708 M4.W.3 all traced",10.5,0,9.2,0,2708,6983,45310,signoff_09.rst
+signoff_09,washita_dbf,"record renewed by signoff run --record on the test-mode round (8704be2); make signoff-top at 01432db: SIGNOFF OPEN (28 passed; drc open on its tool: row alone)",10.5,0,9.2,0,2708,6983,45310,signoff_09.rst

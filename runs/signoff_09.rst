@@ -167,7 +167,7 @@ reads::
        pad on a memory supply pin inside a partition (u_part0 429, u_part1 1,032, u_part2
        313, u_part3 934), none over the top's memories
    * - ``record`` (open)
-     - the recorded figures are still ``signoff_02``'s
+     - the recorded figures were still ``signoff_02``'s
    * - the rest
      - pass, ``gatesim`` 24 of 24 and ``mutants`` among them
 
@@ -178,6 +178,16 @@ register is the lockup latch ``scan_lockup_6_95`` at 501.4 ps, the partitions' s
 shift passes on all 40 chains (top chains of 690 and 691 flops with 980 lockup latches).
 ``bist-sequence`` and ``top-sources-check`` pass. With the partition's checks, ``make
 checks-summary`` lists 8 of 11 passed. Excerpts: ``runs/excerpts/signoff_09_top_test.txt``.
+
+Record
+------
+
+``signoff run --record`` on the same database (``8704be2``, 12 threads) wrote the top's
+figures to ``runs/signoff.csv`` and read ``record`` with nothing left under its pending
+row, which was then removed (``01432db``). The make's ``signoff-top`` at ``01432db``
+(44 min, 12 threads) then reads::
+
+    SIGNOFF OPEN washita_dbf (not signed off): 28 passed; open: drc; not applicable: lock, frozen, antenna, rebuilt, faults
 
 The picture ``runs/signoff_09.png`` is the test-mode round's final database, drawn by
 ``make top-picture TOP_VARIANT=eco_test TOP_PICTURE_STAGE=6_final``.
